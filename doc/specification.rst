@@ -1,0 +1,764 @@
+Stilt-SFB specification
+=======================
+
+Stilt-SFB is the transmit synthesis filter bank of the LEO user terminal. It
+takes mapped symbols for up to 16 MF-TDMA burst carriers from the modulator,
+resamples each carrier to 4.375 MS/s with its own Doppler time scale, shifts it
+by its own Doppler frequency, and sums all 16 into one complex composite at
+70 MS/s for the digital front end. The bank sits between the modulator (west)
+and the front end (east) of the transmit baseband. It is built in IHP SG13G2
+and runs its datapath at 140 MHz.
+
+Two levels are hardened. The top, ``sfb_top``, holds the input port, the
+configuration path, the burst scheduler, the range-rate predictor and the
+second-stage synthesizer. The partition ``carrier_group`` is placed four times
+(``u_group0`` to ``u_group3``), and each instance serves four carriers.
+
+This document is the reference for the RTL, the reference model in ``model/``
+and the testbench. Everything that can be seen at the ports is also listed in
+the interface description.
+
+Clocks and rates
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period (ns)
+     - Runs
+   * - ``clk_core``
+     - 140 MHz
+     - 7.142
+     - datapath, buffer read side, scheduler, predictor, output
+   * - ``clk_mod``
+     - 100 MHz
+     - 10.0
+     - input port, parser, buffer write side
+   * - ``clk_ncr``
+     - 27 MHz
+     - 37.037
+     - network clock reference time counter
+   * - ``scan_clk``
+     - 25 MHz
+     - 40.0
+     - every register, in shift mode only
+
+The three functional clocks are asynchronous to each other. There are two
+modes. In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift`` both are
+1, and a clock mux at each functional clock pin of the top passes
+``scan_clk``, so every register of both levels shifts on one clock.
+
+The datapath counts in core cycles. A frame is 32 cycles, which is one sample
+period of a carrier at 140/32 = 4.375 MS/s. A frame has four slots of 8
+cycles. Frame cycle ``t`` (0 to 31) belongs to slot ``t / 8``, and slot ``s``
+of every group belongs to that group's carrier ``s``. A group's sub-band runs
+at 17.5 MS/s (one sample every 8 cycles), and the composite at 70 MS/s (one
+sample every 2 cycles).
+
+The 4-bit carrier tag selects group ``tag[3:2]`` and slot ``tag[1:0]``.
+
+Frame timeline
+~~~~~~~~~~~~~~
+
+Cycle numbers below count rising edges of ``clk_core``. Cycle ``N`` is the
+clock period that begins with edge ``N``, and a register written at edge ``N``
+shows its new value in cycle ``N``. Edge 0 is the second rising edge after
+``rst_core_n`` rises (with ``test_mode`` at 0), at which the top's reset
+synchronizer releases; the first register update after reset is at edge 1.
+
+* Frame 0 starts at cycle 16, and frame ``f`` starts at cycle
+  ``16 + 32 f``. The top's frame counter is at frame cycle 0 in that cycle.
+  The top drives ``frame_sync`` high for one cycle so that each group's
+  registered copy of it is high in frame cycle 1. Nothing reaches the groups
+  before cycle 8, so every group's own reset synchronizer has released by
+  then.
+* A release of carrier ``(g, s)`` is driven on the start bus by the top in
+  frame cycle ``8 s`` (its slot's first cycle), and the group reads the first
+  symbol from its buffer two cycles later, in frame cycle ``8 s + 2``. This is
+  the *read cycle* of the burst.
+* Composite sample ``n`` (counting from 0) leaves the east port in cycle
+  ``16 + 2 n + 2 + L`` with ``out_valid`` high, where ``L`` is the fixed
+  latency. ``out_valid`` is high in exactly these cycles, every second cycle
+  from cycle ``18 + L`` on, also while every carrier is idle (the samples are
+  then 0).
+
+Fixed latency
+~~~~~~~~~~~~~
+
+The latency ``L`` runs from the read cycle of a carrier's first symbol to the
+cycle in which the first composite sample that carries the symbol is at the
+east port. It is the same for every carrier and burst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Section
+     - Cycles
+   * - buffer read, address register to data register
+     - 2
+   * - resampler products and accumulation
+     - 10
+   * - two-neighbour interpolation
+     - 3
+   * - gain and mixer
+     - 5
+   * - first-stage synthesizer and half-channel rotation, to the group output
+       register
+     - 14
+   * - group output register to top input register
+     - 1
+   * - second stage, to the output register
+     - 7
+   * - **L**
+     - **42**
+
+The limit is 56 cycles. The first symbol of a burst released in frame ``f``
+by carrier ``(g, s)`` is read in cycle ``16 + 32 f + 8 s + 2`` and first
+reaches composite sample ``16 f + 4 s``, which leaves the port in cycle
+``16 + 32 f + 8 s + 2 + L``. Every section's count may move while timing is
+closed, as long as the total stays at ``L``.
+
+The group-to-top step is exactly one register-to-register cycle. The group
+drives ``sub_*`` from registers at its east edge, and the top captures them in
+registers placed next to each group's east edge.
+
+Ports
+-----
+
+.. list-table:: Top ports
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Side
+     - Clock
+     - Purpose
+   * - ``clk_core``, ``clk_mod``, ``clk_ncr``, ``scan_clk``
+     - in
+     - west
+     -
+     - clocks
+   * - ``rst_core_n``, ``rst_mod_n``, ``rst_ncr_n``
+     - in
+     - west
+     - asynchronous
+     - resets, active low
+   * - ``in_valid``, ``in_type``, ``in_tag[3:0]``, ``in_data[31:0]``
+     - in
+     - west
+     - ``clk_mod``
+     - symbol stream
+   * - ``in_ready``
+     - out
+     - west
+     - ``clk_mod``
+     - symbol stream
+   * - ``out_valid``, ``out_i[13:0]``, ``out_q[13:0]``
+     - out
+     - east
+     - ``clk_core``
+     - composite
+   * - ``test_mode``, ``scan_en``
+     - in
+     - west
+     - static
+     - test controls
+   * - ``scan_in[7:0]``
+     - in
+     - west
+     - ``scan_clk``
+     - chain inputs
+   * - ``scan_out[7:0]``
+     - out
+     - east
+     - ``scan_clk``
+     - chain outputs, 0 while ``scan_en`` is 0
+
+.. list-table:: Group ports
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Side
+     - Clock
+     - Purpose
+   * - ``clk_core``, ``clk_mod``, ``rst_core_n``, ``rst_mod_n``
+     - in
+     - west
+     -
+     - clocks and raw resets
+   * - ``wr_valid``, ``wr_slot[1:0]``, ``wr_data[31:0]``
+     - in
+     - west
+     - ``clk_mod``
+     - symbol writes
+   * - ``wr_full[3:0]``
+     - out
+     - west
+     - ``clk_mod``
+     - no space, per slot
+   * - ``cfg_valid``, ``cfg_addr[11:0]``, ``cfg_data[31:0]``
+     - in
+     - west
+     - ``clk_core``
+     - configuration bus
+   * - ``start_valid``, ``start_op[1:0]``, ``start_slot[1:0]``,
+       ``start_length[11:0]``, ``start_gain[7:0]``, ``start_delay[4:0]``
+     - in
+     - west
+     - ``clk_core``
+     - start operations
+   * - ``busy[3:0]``
+     - out
+     - west
+     - ``clk_core``
+     - carrier in a burst, per slot
+   * - ``frame_sync``
+     - in
+     - west
+     - ``clk_core``
+     - frame start
+   * - ``group_id[1:0]``
+     - in
+     - west
+     - static
+     - strap, the instance's number
+   * - ``test_mode``, ``scan_en``
+     - in
+     - west
+     - static
+     - test controls
+   * - ``sub_valid``, ``sub_i[15:0]``, ``sub_q[15:0]``
+     - out
+     - east
+     - ``clk_core``
+     - sub-band sample
+   * - ``scan_in[7:0]``
+     - in
+     - north
+     - ``scan_clk``
+     - chain entries
+   * - ``scan_out[7:0]``
+     - out
+     - south
+     - ``scan_clk``
+     - chain exits
+
+Every group port is registered inside the group next to its pin. Group
+outputs come straight from registers. ``sub_valid`` is high in one cycle of
+every 8.
+
+Symbol stream
+-------------
+
+The west port is a valid/ready stream on ``clk_mod``. A beat is transferred in
+a cycle in which ``in_valid`` and ``in_ready`` are both high. ``in_type``
+selects the meaning of ``in_data``.
+
+.. list-table:: Symbol beat (``in_type`` = 0)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 11:0
+     - ``i``
+     - in-phase value, two's complement
+   * - 23:12
+     - ``q``
+     - quadrature value, two's complement
+   * - 24
+     - ``first``
+     - first symbol of a burst
+   * - 25
+     - ``plan_start``
+     - first symbol of the carrier's first burst after a reset (see below)
+   * - 31:26
+     - reserved
+     - stored and ignored
+
+``in_tag`` addresses the carrier. The symbol is appended to the carrier's
+buffer in group ``in_tag[3:2]``, slot ``in_tag[1:0]``.
+
+Configuration packets
+~~~~~~~~~~~~~~~~~~~~~
+
+Configuration beats have ``in_type`` = 1, and ``in_tag`` is ignored. A packet
+is a header beat followed by ``count`` data beats. Symbol beats may come
+between the beats of a packet and are taken as symbols.
+
+.. list-table:: Header beat
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15:0
+     - ``address``
+     - register address of the first data beat
+   * - 23:16
+     - ``count_minus_1``
+     - number of data beats minus one (1 to 256 beats)
+   * - 31:24
+     - reserved
+     - ignored
+
+Data beat ``k`` of the packet writes ``in_data`` to address ``address + k``
+(modulo 2^16). A write to an unused address is dropped.
+
+Registers
+---------
+
+All registers are written through configuration packets only, and none can
+be read back. Reset values apply after ``rst_core_n``.
+
+.. list-table:: Top registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Meaning
+   * - 0x0001
+     - ``OUT_SHIFT``
+     - 2:0
+     - 3
+     - composite scaling (output stage)
+   * - 0x0002
+     - ``RANGE_RATE``
+     - 19:0
+     - 0
+     - predicted range rate, two's complement, in units of c x 2^-32
+   * - 0x0010
+     - ``PLAN_LOW``
+     - 31:0
+     - 0
+     - bits 31:0 of the next plan entry
+   * - 0x0011
+     - ``PLAN_HIGH``
+     - 15:0
+     - 0
+     - bits 47:32 of the next plan entry; a write appends the entry
+   * - 0x0020 + c
+     - ``RF_FREQ[c]``
+     - 19:0
+     - 0
+     - RF frequency of carrier ``c``, unsigned, in units of 4.375 MHz / 16
+   * - 0x0030 + c
+     - ``NOMINAL_STEP[c]``
+     - 23:0
+     - 0
+     - nominal resampler step of carrier ``c``: symbol rate / 4.375 MHz x 2^24
+   * - 0x1000 to 0x1FFF
+     - group space
+     - 31:0
+     -
+     - passed to the configuration bus as ``cfg_addr = address[11:0]``
+   * - 0x2000 to 0x23FF
+     - group broadcast
+     - 31:0
+     -
+     - written to local address ``address[9:0]`` of all four groups
+
+In the group space, ``cfg_addr[11:10]`` selects the group (it must equal the
+strap ``group_id``) and ``cfg_addr[9:0]`` is the group's local address.
+
+.. list-table:: Group registers (local address)
+   :header-rows: 1
+
+   * - Local address
+     - Name
+     - Bits
+     - Reset
+     - Meaning
+   * - 0x000 + 2 w
+     - ``COEF_LOW[w]``
+     - 31:0
+     - 0
+     - taps 0 and 1 of coefficient word ``w`` (bits 31:0 of the word)
+   * - 0x001 + 2 w
+     - ``COEF_HIGH[w]``
+     - 31:0
+     - 0
+     - taps 2 and 3 of word ``w``; a write stores the 64-bit word
+   * - 0x200 + 2 s
+     - ``NCO_FREQ[s]``
+     - 23:0
+     - 0
+     - frequency word of slot ``s``, two's complement
+   * - 0x201 + 2 s
+     - ``STEP[s]``
+     - 23:0
+     - 0
+     - resampler step of slot ``s``, unsigned
+
+``COEF_LOW`` is a holding register shared by all words: a ``COEF_HIGH[w]``
+write stores ``{data, holding}`` as word ``w``. The coefficient memory has no
+reset, so it must be loaded after power-up. ``NCO_FREQ`` and ``STEP`` are
+written by the range-rate predictor. A host write to them is also taken, and
+lasts until the predictor's next update.
+
+Configuration bus timing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top drives ``cfg_valid``, ``cfg_addr`` and ``cfg_data`` to all four
+groups, at most one write a cycle and only in slot cycles 4 to 7 of the top's
+frame counter. The group registers the bus at its pins and writes its
+coefficient memory in the next cycle, which always falls in slot cycles 5 to
+7 or 0 of a slot, where the resampler does not read. A broadcast write takes
+four bus cycles, one for each group. The predictor and the decoder share the
+bus: while the predictor sends an update, the decoder waits.
+
+Plan entries
+------------
+
+.. list-table:: Plan entry (48 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 23:0
+     - ``start``
+     - start time in NCR ticks (27 MHz), modulo 2^24
+   * - 27:24
+     - ``tag``
+     - carrier
+   * - 39:28
+     - ``length``
+     - number of symbols, 1 to 4095 (0 is taken as 1)
+   * - 47:40
+     - ``gain``
+     - burst gain, unsigned, in units of 1/256
+
+Coefficient word
+----------------
+
+The resampler's coefficient memory holds 256 words of 64 bits, four 16-bit
+two's complement taps a word. Word ``w = 2 p + h`` holds taps ``4 h`` to
+``4 h + 3`` of phase ``p`` (0 to 127), tap ``4 h + k`` in bits
+``16 k + 15 : 16 k``.
+
+Time base and scheduler
+-----------------------
+
+The time counter counts ``clk_ncr`` cycles modulo 2^24 (0.62 s). It is crossed
+to ``clk_core`` in Gray code with a valid flag.
+
+The raw ``rst_ncr_n`` clears only the valid flag, at once. The counter keeps
+its value, so the Gray bus never tears while the core side may still take it.
+The core side returns an acknowledgement, which is its synchronized copy of
+the valid flag, and the ncr side takes it through its own synchronizer. The
+ncr side's reset synchronizer releases at the second rising edge ``r`` of
+``clk_ncr`` after ``rst_ncr_n`` rises. At edge ``r + 1`` the counter is set to
+0, provided that the acknowledgement is seen low (it always is after a reset
+pulse of at least 100 ns with both clocks running; otherwise the ncr side
+waits for it), and from edge ``r + 2`` on the counter increments at every edge
+and the valid flag is 1. So the first valid count is 1. The counter and its Gray copy
+are updated on the same ``clk_ncr`` edge. The core side takes the Gray value
+through a two-stage synchronizer and then one register that decodes and
+checks it, so a count becomes visible to the scheduler at the third
+``clk_core`` edge after the ``clk_ncr`` edge that produced it (in simulation,
+where edges never coincide). The core side accepts a new time sample only
+when it equals the last accepted one or the last plus one. At the first
+sample after the valid flag rises, any value is accepted.
+
+The plan memory (256 x 48) is a ring of entries in start-time order. A write
+to ``PLAN_HIGH`` appends one entry. While the ring is full, the decoder waits
+(the configuration FIFO then fills and ``in_ready`` falls). A write and a
+read of the plan memory in the same cycle are ordered write first; the read
+is made in the next cycle.
+
+The scheduler keeps one armed entry per carrier. It reads the entry at the
+head of the ring and arms it as soon as its carrier has no armed entry; the
+head then advances. An entry whose carrier is still armed waits at the head,
+and so do the entries behind it.
+
+An armed entry falls *due* in the first cycle in which
+``(time - start) mod 2^24 < 2^23``. It is *late* if at arming
+``(time - start) mod 2^24`` lies in 6 to 2^23 - 1, which is more than about
+one frame past its start; a late entry is skipped at once. In its due cycle
+``D`` the entry waits for its carrier's slot: it is released in the first
+cycle ``c > D`` with frame cycle ``8 s``, with the delay ``d = c - D - 1``
+(0 to 31) sent as ``start_delay``. An entry whose carrier is busy in cycle
+``c`` is skipped instead.
+
+A skip is sent to the group as a start operation (below), so that the
+group drops that burst's symbols.
+
+Range-rate predictor
+--------------------
+
+For each carrier ``c`` the predictor computes, with
+``R = RANGE_RATE`` (signed) and products taken exactly:
+
+* ``NCO_FREQ = sat24((RF_FREQ[c] x R + 2^11) >>> 12)``
+* ``STEP = sat24u(NOMINAL_STEP[c] + ((NOMINAL_STEP[c] x R + 2^31) >>> 32))``
+
+``sat24`` limits to the two's complement range of 24 bits and ``sat24u`` to 0
+to 2^24 - 1. ``>>>`` is an arithmetic shift (floor). A write to
+``RANGE_RATE``, ``RF_FREQ[c]`` or ``NOMINAL_STEP[c]`` starts an update of all
+16 carriers, carrier 0 first, as 32 bus writes (``NCO_FREQ`` then ``STEP`` for
+each carrier). A write that arrives during an update restarts it at carrier 0
+after the write in progress. A new value takes effect in the carrier's next
+frame after the group has stored it.
+
+Carrier group
+-------------
+
+Symbol buffer and flow control
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each carrier owns 64 words of the group's two-port buffer (slot ``s`` at
+addresses ``64 s`` to ``64 s + 63``), written on ``clk_mod`` and read on
+``clk_core``, with a 7-bit Gray write and read pointer crossing per carrier.
+``wr_full[s]`` is high while the write side counts 56 or more symbols in the
+carrier's buffer. It leaves 8 places for the writes already on their way. One
+full carrier stops the whole input stream, so the modulator must keep each
+carrier at most 56 symbols ahead of its bursts.
+
+Reading a carrier
+~~~~~~~~~~~~~~~~~
+
+A carrier is idle, active or flushing. Each carrier has a count ``stale``
+(0 to 15, saturating) of bursts whose first symbol is still to be dropped.
+In its read cycle of every frame (frame cycle ``8 s + 2``) a carrier either
+reads one symbol for its burst, or drops at most one symbol, by these rules:
+
+* **Flushing**: the head symbol is dropped, unless it has both ``first`` and
+  ``plan_start`` set. Such a symbol ends the flush: if ``stale`` is 0 it is
+  kept and the carrier becomes idle; otherwise it is dropped, ``stale`` is
+  decremented, and the carrier becomes idle.
+* **Idle**: a head symbol without ``first`` is dropped. A head symbol with
+  ``first`` is dropped if ``stale`` is above 0 (which then decrements), and
+  kept otherwise.
+* **Active**: see below.
+
+A release finds the carrier idle or flushing. If the carrier is idle and its
+head symbol has ``first`` and ``stale`` is 0, that symbol is read in the read
+cycle and the burst starts. Otherwise the burst is *starved*: it runs for its
+full length on zero symbols, ``stale`` is incremented, and a flushing carrier
+stays flushing (active with zeros, then back to flushing).
+
+An active burst reads a new symbol in each frame in which its time
+accumulator passes a symbol boundary, until ``length`` symbols have been
+taken. If the head is empty or has ``first`` set when a symbol is needed, the
+burst has *underflowed*: it takes zero for that symbol and for every later
+one, and reads nothing more. After its ``length`` symbols, the burst shifts in
+8 more zero symbols at its symbol rate, so that the pulse tails finish, and
+then ends. ``busy[s]`` is high from the release to the end. The symbols that
+an underflowed burst left are dropped by the idle rule after it ends.
+
+Start operations arrive on the start bus with ``start_op``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``start_op``
+     - Name
+     - Effect on carrier ``start_slot``
+   * - 0
+     - release
+     - starts a burst with ``start_length``, ``start_gain``, ``start_delay``
+   * - 1
+     - skip
+     - ``stale`` is incremented
+   * - 2
+     - flush
+     - every carrier of the group flushes after its active burst, if any,
+       with ``stale`` set to 0
+   * - 3
+     - reserved
+     - ignored
+
+Resets of the group's core side leave every carrier flushing. A reset of the
+group's write side (``rst_mod_n``), seen on the read side through the buffer
+clear, does the same. The modulator therefore marks with ``plan_start`` the
+first burst that it sends for each carrier after any reset of the bank.
+
+Resampler
+~~~~~~~~~
+
+Each carrier has a time accumulator ``mu`` (24-bit fraction of a symbol), a
+delay line ``x[0..7]`` of complex 12-bit symbols (``x[0]`` newest) and a
+24-bit ``STEP``. At release the delay line is cleared, the first symbol is
+shifted in, and ``mu`` starts at ``floor(d x STEP / 32)``. In every later frame
+of the burst, ``mu + STEP`` is formed; on a carry past 2^24 one symbol is
+shifted in, and ``mu`` keeps the remainder. The frame's output is then
+computed with the new ``mu`` and delay line.
+
+With ``p = mu[23:17]`` (phase) and ``f = mu[16:9]`` (interpolation weight),
+and ``c_p[k]`` the 16-bit coefficient of phase ``p``, tap ``k``, where phase 128
+of tap ``k`` is phase 0 of tap ``k + 1`` and phase 0 of tap 8 is 0:
+
+* ``S_p = sum_k x[k] c_p[k]`` and ``S_p1 = sum_k x[k] c_(p+1)[k]``, exactly,
+  separately for I and Q;
+* ``Y_p = sat16((S_p + 2^11) >>> 12)`` and ``Y_p1`` alike;
+* ``Y = sat16(Y_p + ((f x (Y_p1 - Y_p) + 128) >>> 8))``.
+
+Tap ``k`` at phase ``p`` is the root-Nyquist pulse at time
+``k + p/128 - 4`` symbols, so the delay line holds the pulse's eight symbol
+spans.
+
+Gain and mixer
+~~~~~~~~~~~~~~
+
+* ``G = (Y x gain + 128) >>> 8`` for I and Q, with ``gain`` from the release.
+* The NCO phase ``phi`` (24 bits) is 0 at release and advances by
+  ``NCO_FREQ`` after each frame's output. Its index ``a = phi[23:14]`` reads
+  ``cos`` and ``sin`` from a quarter-wave table
+  ``T[i] = round(32767 sin(2 pi i / 1024))``, ``i`` = 0 to 256, with
+  ``i = a[7:0]``:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - ``a[9:8]``
+       - ``cos``
+       - ``sin``
+     * - 0
+       - ``T[256 - i]``
+       - ``T[i]``
+     * - 1
+       - ``-T[i]``
+       - ``T[256 - i]``
+     * - 2
+       - ``-T[256 - i]``
+       - ``-T[i]``
+     * - 3
+       - ``T[i]``
+       - ``-T[256 - i]``
+
+* ``M_i = sat16((G_i cos - G_q sin + 2^14) >>> 15)`` and
+  ``M_q = sat16((G_i sin + G_q cos + 2^14) >>> 15)``.
+
+``M`` is the carrier's sample ``m_s[j]`` for frame ``j``. An idle carrier's
+sample is 0.
+
+First-stage synthesizer
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The prototype ``h1`` has ``4 T1`` taps (``T1 = TAPS_PER_BRANCH``), is
+symmetric, and sums to ``4 x 2^14``. Sub-band sample ``n = 4 q + r`` of the
+group is
+
+* ``A[n] = sum_s sum_k h1[4 k + b] W(s n) m_s[q - k - e]``, with branch
+  ``b = (r - s) mod 4`` and ``e = 1`` where ``r < s``, else 0;
+* ``W(k)`` multiplies by ``j^(k mod 4)``: ``(i, q)``, ``(-q, i)``,
+  ``(-i, -q)``, ``(q, -i)``, with 17-bit results;
+* ``U[n] = sat16((A[n] + 2^15) >>> 16)``.
+
+So carrier ``s`` sits on a time grid offset by ``s`` sub-band samples, and its
+sample of frame ``j`` first reaches sub-band sample ``4 j + s``. ``A`` is
+exact. The two carriers on branches ``b`` and ``3 - b`` share a product after a
+pre-add, since those branches hold the same taps in reverse order.
+
+The group then rotates its sub-band by half a channel,
+``V[n] = U[n] e^(j pi n / 4)``, with ``C = 23170``:
+
+* ``n`` even: ``V[n] = W(n / 2) U[n]``, saturated to 16 bits;
+* ``n`` odd: ``u_i = sat16(((U_i - U_q) C + 2^14) >>> 15)``,
+  ``u_q = sat16(((U_i + U_q) C + 2^14) >>> 15)``, and
+  ``V[n] = W((n - 1) / 2) u``, saturated to 16 bits.
+
+``n`` counts from 0 at frame 0. ``V[n]`` is driven on ``sub_i`` and ``sub_q``
+with ``sub_valid``.
+
+Second-stage synthesizer and output
+-----------------------------------
+
+The prototype ``h2`` has ``4 T2`` taps (``T2 = STAGE2_TAPS``), is symmetric,
+and sums to ``4 x 2^14``. The four groups' sub-band samples ``V_g[q]`` arrive
+in the same cycle. With ``P_r[q] = sum_g W(g r) V_g[q]`` (exact, 18 bits),
+composite sample ``4 q + r`` is
+
+* ``B[4 q + r] = sum_k h2[4 k + r] P_r[q - k]``, exact;
+* ``out = sat14((B + 2^(z - 1)) >>> z)`` with ``z = 14 + OUT_SHIFT``.
+
+Channel map
+-----------
+
+Group ``g`` is centred at ``g x 17.5`` MHz and its slot ``s`` at
+``s x 4.375 + 2.1875`` MHz within the sub-band (frequencies modulo the
+sample rate, taken into -35 to 35 MHz). So tag ``t = 4 g + s`` sits at
+
+    ``f(t) = ((17.5 g + 4.375 s + 2.1875 + 35) mod 70) - 35`` MHz,
+
+which is an odd multiple of 2.1875 MHz, from -32.8125 to 32.8125 MHz. The model
+prints the table of all 16 tags.
+
+Resets and errors
+-----------------
+
+Each domain has its own reset, asserted asynchronously and released through a
+synchronizer in each level that uses it (bypassed by ``test_mode``). Every
+reset pulse lasts at least 100 ns, so that each synchronizer sees it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - ``rst_mod_n``
+     - Parser, configuration FIFO and all buffers clear on both sides.
+       Active bursts run on with zeros (underflow), armed entries are
+       skipped, and every carrier flushes. The plan is kept.
+   * - ``rst_core_n``
+     - Scheduler, predictor, configuration FIFO, buffers, the groups' read
+       sides, synthesizers and output clear. The plan is empty (the memory
+       keeps its contents), every carrier flushes, ``out_valid`` is low.
+   * - ``rst_ncr_n``
+     - The raw reset clears only the time-valid flag, and the counter
+       restarts at 0 once the core side has seen the flag drop. The plan is
+       emptied and every armed entry disarmed, and every carrier is sent a
+       flush. Active bursts go on.
+
+Asynchronous FIFOs (the configuration FIFO and each group's buffer pointers)
+are cleared by the reset of either domain, through a handshake. No register of
+a running domain is cleared asynchronously by another domain's reset, and no
+pointer is cleared while the other side can still use it. Each side has a
+state, crossed to the other side as two flags (``stopped``, ``cleared``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Flags
+     - Entered
+     - Left
+   * - stop
+     - 1, 0
+     - own reset (asynchronously), or in run on seeing the other side in
+       stop
+     - to clear, once out of reset and the other side is seen stopped
+   * - clear
+     - 1, 1
+     - from stop; the side's own pointer is cleared on entry, and
+       ``cleared`` rises two cycles later
+     - to run, two cycles after the other side is seen cleared
+   * - run
+     - 0, 1
+     - from clear
+     - to stop (own reset, or other side seen in stop)
+
+A side accesses the FIFO only in run and while the other side is not seen
+stopped. Pointers have no reset of their own; they are cleared only in the
+clear state. A reset pulse that ends before the other side reacts still
+leaves its side in stop until the other side has stopped, so no reset is
+missed.
+
+``in_ready`` is a ``clk_mod`` register. It is low while the beat held in the
+input register cannot move on (its carrier reports no space, or the
+configuration FIFO is full), and while either the mod or the core side of the
+FIFOs is in reset or not yet resumed. After ``rst_core_n`` falls, ``in_ready``
+falls on a ``clk_mod`` edge, at most 4 ``clk_mod`` cycles later. A beat that
+was accepted in those cycles is discarded by the clear, as the reset requires.
+
+Floorplan and clocking
+----------------------
+
+The floorplan and clock plan are derived in the implementation notes
+(``doc/implementation.rst``) from the sizes found at synthesis.
