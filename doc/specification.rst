@@ -96,17 +96,17 @@ east port. It is the same for every carrier and burst.
 
    * - Section
      - Cycles
-   * - buffer read, address register to data register
-     - 2
+   * - buffer read (the head symbol is fetched ahead of the read cycle)
+     - 0
    * - resampler products and accumulation
-     - 10
+     - 14
    * - two-neighbour interpolation
      - 3
    * - gain and mixer
      - 5
    * - first-stage synthesizer and half-channel rotation, to the group output
        register
-     - 14
+     - 12
    * - group output register to top input register
      - 1
    * - second stage, to the output register
@@ -120,61 +120,25 @@ reaches composite sample ``16 f + 4 s``, which leaves the port in cycle
 ``16 + 32 f + 8 s + 2 + L``. Every section's count may move while timing is
 closed, as long as the total stays at ``L``.
 
+The group drives ``sub_valid`` high in frame cycles 4, 12, 20 and 28 from
+frame 1 on. In frame cycle ``8 r + 4`` of frame ``F`` its output register
+holds ``V[4 (F - 1) + r]``, so sample ``V[n]`` is at the group's east edge in
+cycle ``52 + 8 n``. No release is made in frame 0, since a group aligns to the
+first ``frame_sync`` only in frame cycle 1.
+
 The group-to-top step is exactly one register-to-register cycle. The group
 drives ``sub_*`` from registers at its east edge, and the top captures them in
 registers placed next to each group's east edge.
 
-Ports
------
+Ports and formats
+-----------------
 
-.. list-table:: Top ports
-   :header-rows: 1
+The top's ports, the symbol stream, the configuration packets, every
+register, the plan entry and the coefficient word are given in the interface
+description, with the outcome wherever two requests meet.
 
-   * - Port
-     - Direction
-     - Side
-     - Clock
-     - Purpose
-   * - ``clk_core``, ``clk_mod``, ``clk_ncr``, ``scan_clk``
-     - in
-     - west
-     -
-     - clocks
-   * - ``rst_core_n``, ``rst_mod_n``, ``rst_ncr_n``
-     - in
-     - west
-     - asynchronous
-     - resets, active low
-   * - ``in_valid``, ``in_type``, ``in_tag[3:0]``, ``in_data[31:0]``
-     - in
-     - west
-     - ``clk_mod``
-     - symbol stream
-   * - ``in_ready``
-     - out
-     - west
-     - ``clk_mod``
-     - symbol stream
-   * - ``out_valid``, ``out_i[13:0]``, ``out_q[13:0]``
-     - out
-     - east
-     - ``clk_core``
-     - composite
-   * - ``test_mode``, ``scan_en``
-     - in
-     - west
-     - static
-     - test controls
-   * - ``scan_in[7:0]``
-     - in
-     - west
-     - ``scan_clk``
-     - chain inputs
-   * - ``scan_out[7:0]``
-     - out
-     - east
-     - ``scan_clk``
-     - chain outputs, 0 while ``scan_en`` is 0
+Group ports
+-----------
 
 .. list-table:: Group ports
    :header-rows: 1
@@ -250,159 +214,8 @@ Every group port is registered inside the group next to its pin. Group
 outputs come straight from registers. ``sub_valid`` is high in one cycle of
 every 8.
 
-Symbol stream
--------------
-
-The west port is a valid/ready stream on ``clk_mod``. A beat is transferred in
-a cycle in which ``in_valid`` and ``in_ready`` are both high. ``in_type``
-selects the meaning of ``in_data``.
-
-.. list-table:: Symbol beat (``in_type`` = 0)
-   :header-rows: 1
-
-   * - Bits
-     - Field
-     - Meaning
-   * - 11:0
-     - ``i``
-     - in-phase value, two's complement
-   * - 23:12
-     - ``q``
-     - quadrature value, two's complement
-   * - 24
-     - ``first``
-     - first symbol of a burst
-   * - 25
-     - ``plan_start``
-     - first symbol of the carrier's first burst after a reset (see below)
-   * - 31:26
-     - reserved
-     - stored and ignored
-
-``in_tag`` addresses the carrier. The symbol is appended to the carrier's
-buffer in group ``in_tag[3:2]``, slot ``in_tag[1:0]``.
-
-Configuration packets
-~~~~~~~~~~~~~~~~~~~~~
-
-Configuration beats have ``in_type`` = 1, and ``in_tag`` is ignored. A packet
-is a header beat followed by ``count`` data beats. Symbol beats may come
-between the beats of a packet and are taken as symbols.
-
-.. list-table:: Header beat
-   :header-rows: 1
-
-   * - Bits
-     - Field
-     - Meaning
-   * - 15:0
-     - ``address``
-     - register address of the first data beat
-   * - 23:16
-     - ``count_minus_1``
-     - number of data beats minus one (1 to 256 beats)
-   * - 31:24
-     - reserved
-     - ignored
-
-Data beat ``k`` of the packet writes ``in_data`` to address ``address + k``
-(modulo 2^16). A write to an unused address is dropped.
-
-Registers
----------
-
-All registers are written through configuration packets only, and none can
-be read back. Reset values apply after ``rst_core_n``.
-
-.. list-table:: Top registers
-   :header-rows: 1
-
-   * - Address
-     - Name
-     - Bits
-     - Reset
-     - Meaning
-   * - 0x0001
-     - ``OUT_SHIFT``
-     - 2:0
-     - 3
-     - composite scaling (output stage)
-   * - 0x0002
-     - ``RANGE_RATE``
-     - 19:0
-     - 0
-     - predicted range rate, two's complement, in units of c x 2^-32
-   * - 0x0010
-     - ``PLAN_LOW``
-     - 31:0
-     - 0
-     - bits 31:0 of the next plan entry
-   * - 0x0011
-     - ``PLAN_HIGH``
-     - 15:0
-     - 0
-     - bits 47:32 of the next plan entry; a write appends the entry
-   * - 0x0020 + c
-     - ``RF_FREQ[c]``
-     - 19:0
-     - 0
-     - RF frequency of carrier ``c``, unsigned, in units of 4.375 MHz / 16
-   * - 0x0030 + c
-     - ``NOMINAL_STEP[c]``
-     - 23:0
-     - 0
-     - nominal resampler step of carrier ``c``: symbol rate / 4.375 MHz x 2^24
-   * - 0x1000 to 0x1FFF
-     - group space
-     - 31:0
-     -
-     - passed to the configuration bus as ``cfg_addr = address[11:0]``
-   * - 0x2000 to 0x23FF
-     - group broadcast
-     - 31:0
-     -
-     - written to local address ``address[9:0]`` of all four groups
-
-In the group space, ``cfg_addr[11:10]`` selects the group (it must equal the
-strap ``group_id``) and ``cfg_addr[9:0]`` is the group's local address.
-
-.. list-table:: Group registers (local address)
-   :header-rows: 1
-
-   * - Local address
-     - Name
-     - Bits
-     - Reset
-     - Meaning
-   * - 0x000 + 2 w
-     - ``COEF_LOW[w]``
-     - 31:0
-     - 0
-     - taps 0 and 1 of coefficient word ``w`` (bits 31:0 of the word)
-   * - 0x001 + 2 w
-     - ``COEF_HIGH[w]``
-     - 31:0
-     - 0
-     - taps 2 and 3 of word ``w``; a write stores the 64-bit word
-   * - 0x200 + 2 s
-     - ``NCO_FREQ[s]``
-     - 23:0
-     - 0
-     - frequency word of slot ``s``, two's complement
-   * - 0x201 + 2 s
-     - ``STEP[s]``
-     - 23:0
-     - 0
-     - resampler step of slot ``s``, unsigned
-
-``COEF_LOW`` is a holding register shared by all words: a ``COEF_HIGH[w]``
-write stores ``{data, holding}`` as word ``w``. The coefficient memory has no
-reset, so it must be loaded after power-up. ``NCO_FREQ`` and ``STEP`` are
-written by the range-rate predictor. A host write to them is also taken, and
-lasts until the predictor's next update.
-
 Configuration bus timing
-~~~~~~~~~~~~~~~~~~~~~~~~
+------------------------
 
 The top drives ``cfg_valid``, ``cfg_addr`` and ``cfg_data`` to all four
 groups, at most one write a cycle and only in slot cycles 4 to 7 of the top's
@@ -411,36 +224,6 @@ coefficient memory in the next cycle, which always falls in slot cycles 5 to
 7 or 0 of a slot, where the resampler does not read. A broadcast write takes
 four bus cycles, one for each group. The predictor and the decoder share the
 bus: while the predictor sends an update, the decoder waits.
-
-Plan entries
-------------
-
-.. list-table:: Plan entry (48 bits)
-   :header-rows: 1
-
-   * - Bits
-     - Field
-     - Meaning
-   * - 23:0
-     - ``start``
-     - start time in NCR ticks (27 MHz), modulo 2^24
-   * - 27:24
-     - ``tag``
-     - carrier
-   * - 39:28
-     - ``length``
-     - number of symbols, 1 to 4095 (0 is taken as 1)
-   * - 47:40
-     - ``gain``
-     - burst gain, unsigned, in units of 1/256
-
-Coefficient word
-----------------
-
-The resampler's coefficient memory holds 256 words of 64 bits, four 16-bit
-two's complement taps a word. Word ``w = 2 p + h`` holds taps ``4 h`` to
-``4 h + 3`` of phase ``p`` (0 to 127), tap ``4 h + k`` in bits
-``16 k + 15 : 16 k``.
 
 Time base and scheduler
 -----------------------
@@ -460,9 +243,12 @@ waits for it), and from edge ``r + 2`` on the counter increments at every edge
 and the valid flag is 1. So the first valid count is 1. The counter and its Gray copy
 are updated on the same ``clk_ncr`` edge. The core side takes the Gray value
 through a two-stage synchronizer and then one register that decodes and
-checks it, so a count becomes visible to the scheduler at the third
-``clk_core`` edge after the ``clk_ncr`` edge that produced it (in simulation,
-where edges never coincide). The core side accepts a new time sample only
+checks it, so a count becomes visible to the scheduler from the third
+``clk_core`` edge strictly after the ``clk_ncr`` edge that produced it. In
+simulation a ``clk_core`` edge at the same instant as the ``clk_ncr`` edge
+samples the old value, so it is not counted. After ``rst_core_n`` no time is
+visible before cycle 3, and a raw ``rst_ncr_n`` is seen by the core side at
+the third ``clk_core`` edge after it falls. The core side accepts a new time sample only
 when it equals the last accepted one or the last plus one. At the first
 sample after the valid flag rises, any value is accepted.
 
@@ -474,7 +260,8 @@ is made in the next cycle.
 
 The scheduler keeps one armed entry per carrier. It reads the entry at the
 head of the ring and arms it as soon as its carrier has no armed entry; the
-head then advances. An entry whose carrier is still armed waits at the head,
+head then advances. Entries are armed, and the late rule applied, only while
+the time is valid. An entry whose carrier is still armed waits at the head,
 and so do the entries behind it.
 
 An armed entry falls *due* in the first cycle in which
@@ -484,7 +271,9 @@ one frame past its start; a late entry is skipped at once. In its due cycle
 ``D`` the entry waits for its carrier's slot: it is released in the first
 cycle ``c > D`` with frame cycle ``8 s``, with the delay ``d = c - D - 1``
 (0 to 31) sent as ``start_delay``. An entry whose carrier is busy in cycle
-``c`` is skipped instead.
+``c`` is skipped instead. A carrier is busy for a release in frame ``f`` when
+its previous burst was released before frame ``f`` and ends in frame ``f`` or
+later, so bursts can follow each other in consecutive frames.
 
 A skip is sent to the group as a start operation (below), so that the
 group drops that burst's symbols.
@@ -528,7 +317,9 @@ A carrier is idle, active or flushing. Each carrier has a count ``stale``
 In its read cycle of every frame (frame cycle ``8 s + 2``) a carrier either
 reads one symbol for its burst, or drops at most one symbol, by these rules:
 
-* **Flushing**: the head symbol is dropped, unless it has both ``first`` and
+* **Flushing**: every symbol that was in the buffer when the flush began is
+  dropped first, whatever its flags, since it belongs to the emptied plan.
+  After those, the head symbol is dropped, unless it has both ``first`` and
   ``plan_start`` set. Such a symbol ends the flush: if ``stale`` is 0 it is
   kept and the carrier becomes idle; otherwise it is dropped, ``stale`` is
   decremented, and the carrier becomes idle.
@@ -548,8 +339,11 @@ accumulator passes a symbol boundary, until ``length`` symbols have been
 taken. If the head is empty or has ``first`` set when a symbol is needed, the
 burst has *underflowed*: it takes zero for that symbol and for every later
 one, and reads nothing more. After its ``length`` symbols, the burst shifts in
-8 more zero symbols at its symbol rate, so that the pulse tails finish, and
-then ends. ``busy[s]`` is high from the release to the end. The symbols that
+8 more zero symbols at its symbol rate, so that the pulse tails finish. It
+ends in the frame whose read cycle shifts in the eighth of them (its sample
+there is 0), and the carrier is idle or flushing from the next frame. The read
+cycles of a burst's first and last frames belong to the burst, so no symbol is
+dropped in them. ``busy[s]`` is high from the release to the end. The symbols that
 an underflowed burst left are dropped by the idle rule after it ends.
 
 Start operations arrive on the start bus with ``start_op``:
@@ -568,8 +362,8 @@ Start operations arrive on the start bus with ``start_op``:
      - ``stale`` is incremented
    * - 2
      - flush
-     - every carrier of the group flushes after its active burst, if any,
-       with ``stale`` set to 0
+     - ``stale`` is set to 0 at once, and every carrier of the group flushes
+       after its active burst, if any
    * - 3
      - reserved
      - ignored
@@ -681,14 +475,42 @@ composite sample ``4 q + r`` is
 Channel map
 -----------
 
-Group ``g`` is centred at ``g x 17.5`` MHz and its slot ``s`` at
-``s x 4.375 + 2.1875`` MHz within the sub-band (frequencies modulo the
-sample rate, taken into -35 to 35 MHz). So tag ``t = 4 g + s`` sits at
+Group ``g`` is centred at ``17.5 g`` MHz. Within its sub-band (17.5 MS/s,
+-8.75 to 8.75 MHz) slot ``s`` sits at ``c_s`` = 2.1875, 6.5625, -6.5625 and
+-2.1875 MHz for ``s`` = 0 to 3. So tag ``t = 4 g + s`` sits at
 
-    ``f(t) = ((17.5 g + 4.375 s + 2.1875 + 35) mod 70) - 35`` MHz,
+    ``f(t) = ((17.5 g + c_s + 35) mod 70) - 35`` MHz,
 
-which is an odd multiple of 2.1875 MHz, from -32.8125 to 32.8125 MHz. The model
-prints the table of all 16 tags.
+which is an odd multiple of 2.1875 MHz, from -32.8125 to 32.8125 MHz.
+
+.. list-table:: Channel of each tag (MHz)
+   :header-rows: 1
+
+   * - Group
+     - Slot 0
+     - Slot 1
+     - Slot 2
+     - Slot 3
+   * - 0
+     - 2.1875
+     - 6.5625
+     - -6.5625
+     - -2.1875
+   * - 1
+     - 19.6875
+     - 24.0625
+     - 10.9375
+     - 15.3125
+   * - 2
+     - -32.8125
+     - -28.4375
+     - 28.4375
+     - 32.8125
+   * - 3
+     - -15.3125
+     - -10.9375
+     - -24.0625
+     - -19.6875
 
 Resets and errors
 -----------------
@@ -705,11 +527,14 @@ reset pulse lasts at least 100 ns, so that each synchronizer sees it.
    * - ``rst_mod_n``
      - Parser, configuration FIFO and all buffers clear on both sides.
        Active bursts run on with zeros (underflow), armed entries are
-       skipped, and every carrier flushes. The plan is kept.
+       disarmed without a skip operation, and every carrier flushes with
+       ``stale`` at 0. The plan is kept.
    * - ``rst_core_n``
      - Scheduler, predictor, configuration FIFO, buffers, the groups' read
        sides, synthesizers and output clear. The plan is empty (the memory
-       keeps its contents), every carrier flushes, ``out_valid`` is low.
+       keeps its contents), every carrier flushes, ``out_valid`` is low. The packet parser is on
+       the mod side and keeps its place in a packet, but the words that
+       reach the configuration FIFO while it clears are lost.
    * - ``rst_ncr_n``
      - The raw reset clears only the time-valid flag, and the counter
        restarts at 0 once the core side has seen the flag drop. The plan is

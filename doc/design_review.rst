@@ -1,0 +1,193 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements before the RTL was
+written. Each reviewer worked concrete cases through the plan, recomputed its
+budgets and reported only faults with a failing case. The tables keep each
+finding, the fix now in the specification, and the bench run or layout run
+that shows it. Bench runs are named as ``design.json`` names them.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Even-stacked channels put slot 2 of every group on the sub-band edge
+       (8.75 MHz at 17.5 MS/s). A 3 MBd carrier there is split in half by the
+       second stage, and the upper half lands on another carrier.
+     - serious
+     - Each group rotates its sub-band by ``e^(j pi n/4)`` before its output
+       register, so the 16 carriers sit at odd multiples of 2.1875 MHz. The
+       edge carriers' image level after the second stage is reported by the
+       model (see S5).
+     - model report (channel of each tag, image levels); bench runs
+       ``workload`` and ``latency``, bit-exact against the model for all 16
+       tags
+   * - R2
+     - Releasing a burst in its carrier's slot delays the buffer read by 0 to
+       31 cycles after the due cycle (up to 0.66 symbol at 3 MBd), varying
+       with the asynchronous NCR phase, so calibration can't remove it.
+     - serious
+     - The scheduler sends the wait ``d`` as ``start_delay``, and the
+       resampler starts its time accumulator at ``d x STEP / 32``.
+     - bench run ``latency``: bursts due at every slot phase, fixed latency
+       from the read and waveform timing from the due cycle
+   * - R3
+     - The full flag returns 3 to 5 ``clk_mod`` cycles after a write, so a
+       block preload of 70 symbols overwrites symbols or wraps the pointer
+       difference to empty. A combinational ``in_tag`` to ``in_ready`` path
+       has only 0.7 ns of budget.
+     - serious
+     - ``in_ready`` is a register behind a one-beat input register, and a
+       carrier reports no space at 56 symbols.
+     - bench run ``preload``; port timing of ``in_ready`` at sign-off
+   * - R4
+     - An underflow sends zeros but leaves the late symbols queued, so every
+       later burst of the carrier is shifted. A skipped entry leaves a whole
+       burst queued and can block the stream.
+     - serious
+     - First-symbol flag, per-carrier stale count and the idle drop rule;
+       skips reach the group as a start operation (see S1).
+     - bench run ``errors``
+   * - R5
+     - ``rst_ncr_n`` alone: the Gray bus and the valid flag clear through
+       separate synchronizers, so a torn time with valid still high releases
+       a burst 25.9 ms early.
+     - serious
+     - The raw reset clears only the valid flag, the counter restarts after
+       the core side acknowledges, the core side accepts only the last time or
+       the last plus one, and the plan is emptied.
+     - bench run ``reset_ncr``
+   * - R6
+     - A reset of one domain alone leaves an asynchronous FIFO's pointers
+       inconsistent, so phantom configuration words are executed.
+     - serious
+     - Every asynchronous FIFO is cleared by either domain's reset through a
+       handshake (see S3), and ``in_ready`` is low until both sides run.
+     - bench runs ``reset_mod``, ``reset_core``, ``reset_ncr``
+   * - R7
+     - In shift mode all trees carry ``scan_clk`` and paths between domains
+       are timed. The small ``clk_ncr`` tree against the ``clk_core`` tree
+       gives about -3.1 ns of hold, and a chain ending on the ncr tree breaks
+       port-register skew.
+     - serious
+     - The functional trees are balanced to one insertion delay, chains start
+       and end on ``clk_core`` registers, and the top's clock share is at most
+       1.7 ns.
+     - not yet run: sign-off of both levels in ``shift`` and the own skew and
+       insertion script come with the clock trees
+   * - R8
+     - The staggered first stage needs 10 multipliers at 10 taps, which puts
+       the group at 22,000 to 24,000 cells against about 18,000.
+     - serious
+     - Linear-phase folding: the two carriers on branches ``b`` and ``3 - b``
+       are pre-added and share a product, five multipliers at 10 taps.
+     - trial synthesis cell count per unit, in the implementation notes
+   * - R9
+     - The plan gave the top's plan memory a Metal5 grid, but top power may
+       use only TopMetal1 and TopMetal2.
+     - serious
+     - TopMetal2 straps cross the memory's Metal4 supply pins with via stacks.
+     - floorplan check script (layers per level); grid and drop at sign-off
+   * - R10
+     - SRAM input hold binds at the slow corner (about 1.0 ns) more than at
+       the fast one; a delay cell sized at the fast corner misses at slow.
+     - minor
+     - Macro input hold is closed at both corners.
+     - not yet run: sign-off hold at slow and fast, hold-buffer breakdown
+   * - R11
+     - Reset synchronizers in the top and in each group can release one
+       cycle apart, so a group can miss the first ``frame_sync`` or a
+       configuration write.
+     - minor
+     - The top sends nothing to the groups until 8 cycles after its own
+       release.
+     - bench run ``reset_core`` (release at several phases)
+   * - R12
+     - After ``rst_core_n`` asserts, the mod side learns of it only through a
+       synchronizer, so transfers are accepted into logic in reset.
+     - minor
+     - ``in_ready`` falls on a ``clk_mod`` edge through the clear handshake,
+       and beats accepted before it are discarded by the clear (see S4).
+     - bench assertion on ``in_ready`` against each reset
+   * - R13
+     - One full carrier blocks the whole input stream.
+     - minor
+     - Documented rule: the modulator keeps each carrier at most 56 symbols
+       ahead.
+     - interface description; bench run ``preload`` shows the stall
+   * - R14
+     - The column left 5 um at each end for the scan routes into the first
+       and out of the last group.
+     - minor
+     - 30 um at each end of the column.
+     - floorplan check script
+   * - R15
+     - A plan entry written after its start time is released at once, late.
+     - minor
+     - An entry found due more than one frame late is skipped.
+     - bench run ``errors``
+
+Second round
+------------
+
+The second round read the reviewed plan and the requirements; nothing was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - After a starved or skipped burst, a carrier sends the previous burst's
+       symbols from then on: the late first symbol is flagged, so the drop
+       rule keeps it, and the group is never told of a skip.
+     - serious
+     - A skip is sent to the group as start operation 1, and each carrier
+       counts stale bursts (skipped or starved) and drops their first
+       symbols and followers.
+     - bench run ``errors`` (starved burst, then the next burst bit-exact)
+   * - S2
+     - Emptying the plan by ``rst_ncr_n`` leaves a carrier's buffer full of
+       the old burst with its first symbol at the head, so nothing drains it;
+       the stream then blocks the new plan behind it.
+     - serious
+     - On an empty plan every carrier flushes: it drops symbols until a first
+       symbol marked ``plan_start``, which the modulator sets on the first
+       burst of each carrier after any reset.
+     - bench run ``plan_reset``
+   * - S3
+     - ``rst_mod_n`` clearing core-side FIFO registers asynchronously lets
+       running core logic capture a torn entry or a phantom valid.
+     - serious
+     - The clear handshake (stop, clear, run): no register of a running
+       domain is cleared by another domain's reset, and no pointer is
+       cleared while the other side can use it.
+     - bench runs ``reset_mod``, ``reset_core``; protocol assertions in the
+       handshake's RTL
+   * - S4
+     - ``in_ready`` cleared asynchronously by ``rst_core_n`` changes between
+       ``clk_mod`` edges, so the modulator and the port can disagree about a
+       transfer.
+     - serious
+     - ``in_ready`` changes only on ``clk_mod`` edges.
+     - bench assertion on ``in_ready``
+   * - S5
+     - With 8 taps per branch the second stage puts images of the edge
+       carriers into neighbouring carriers' channels only about 20 dB down.
+     - serious
+     - Open: see the implementation notes for the image level against the
+       second stage's tap count and its cost in area.
+     - model report
