@@ -1,0 +1,59 @@
+# Synthesis, layout and equivalence tools, and their command lines
+
+SYNTHESIS := gatesyn
+LAYOUT := laypnr
+EQUIVALENCE := eqcheck
+
+# $(1) level, $(2) top module, $(3) RTL files, $(4) black boxes, $(5) macro Liberty
+define run_synthesis
+	$(SYNTHESIS) tools/synth.tcl top $(2) files "$(3)" blackbox "$(4)" \
+	    sdc $(BUILD)/$(1)/synth.sdc out $(BUILD)/$(1) \
+	    tech_lef $(TECH_LEF) cell_lib $(SLOW_CELL_LIB) macro_libs "$(5)" threads $(THREADS) \
+	    > $(BUILD)/$(1)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/synth.log; exit 1; }
+	grep -h "FLOW-040" $(BUILD)/$(1)/logs/synth.log
+endef
+
+# $(1) level, $(2) stage script, $(3) log name, $(4) more settings of the
+# environment; the settings file names the level
+define run_layout
+	$(4) FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_SETTINGS=flow/$(1).tcl FLOW_THREADS=$(THREADS) \
+	    $(LAYOUT) -exit -no_splash -threads $(THREADS) flow/$(2).tcl \
+	    > $(BUILD)/$(1)/logs/$(3).log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
+endef
+
+# Equivalence of a level's placed netlist with its RTL: $(1) level, $(2) RTL
+# files, $(3) Liberty files, $(4) clocks. The checker refuses a path through a
+# link and inputs in its own folder, so it runs in the real folder with its
+# inputs one below. The scan outputs are not compared: the chains are stitched
+# after placement, and shift is tested by simulation.
+define run_equivalence
+	rm -rf $(BUILD)/$(1)/eqcheck && mkdir -p $(BUILD)/$(1)/eqcheck/in
+	$(SYNTHESIS) ref --top $(1) $(foreach lib,$(3),--lib $(lib)) --remove-port scan_out --ignore-assertions \
+	    --findings $(BUILD)/$(1)/eqcheck/in/ref.found -o $(BUILD)/$(1)/eqcheck/in/ref.v $(2) \
+	    > $(BUILD)/$(1)/logs/eqcheck_ref.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/eqcheck_ref.log; exit 1; }
+	sed -e '/^ *scan_out,$$/d' -e 's/^ *output \[7:0\] scan_out;/ wire [7:0] scan_out;/' \
+	    $(BUILD)/$(1)/6_place.v > $(BUILD)/$(1)/eqcheck/in/netlist.v
+	! grep -q "output .*scan_out" $(BUILD)/$(1)/eqcheck/in/netlist.v
+	cp -r $(BUILD)/$(1)/synth_stages $(BUILD)/$(1)/eqcheck/in/stages
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	    "  - ['in/netlist.v', 'in/ref.v.boxes']" \
+	    "verilog_design1_top: '$(1)'" \
+	    "verilog_design2_top: '$(1)'" \
+	    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(3),'$(lib)'))]" \
+	    "mode: replace" \
+	    "golden_x: dont_care" \
+	    "coarse_cells: true" \
+	    "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(4),'$(clock)'))]" \
+	    "control_rule: off" \
+	    "constants: {scan_en: 0}" \
+	    "hints: ['in/stages']" \
+	    "threads: $(THREADS)" \
+	    "budget_wall_s: 1800" \
+	    "report_json: report.json" \
+	    > $(BUILD)/$(1)/eqcheck/job.yaml
+	cd $$(realpath $(BUILD)/$(1)/eqcheck) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1 \
+	    || { tail -20 run.log; exit 1; }
+	grep -h "Verdict" $(BUILD)/$(1)/eqcheck/run.log
+endef
