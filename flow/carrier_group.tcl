@@ -1,0 +1,63 @@
+# Carrier group layout settings
+
+set design_top carrier_group
+set func_sdc {constraints/carrier_group_func.sdc constraints/carrier_group.sdc}
+set macro_cells {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set block_cells {}
+
+# Floorplan: the core holds cells and macros at 54%, counted with the scan
+# flops that replace the plain ones, and the width follows from that area.
+# The height of 225 rows (850.5 um) stacks four groups into a column of
+# 3,602 um at the top and leaves about 570 um between the macros' keep-outs
+# for the resampler.
+set floorplan_style area
+set utilization 0.54
+set utilization_tolerance 0.02
+set core_height [expr {225 * $row_height}]
+set core_margin 4.8
+
+# Pins, by edge and in order along the edge; west runs north to south
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set pins_west {
+    clk_core clk_mod rst_core_n rst_mod_n test_mode scan_en group_id*
+    wr_valid wr_slot* wr_data* wr_full*
+    frame_sync start_* busy*
+    cfg_valid cfg_addr* cfg_data*
+}
+set pins_east {sub_valid sub_i* sub_q*}
+set pins_north {scan_in*}
+set pins_south {scan_out*}
+
+# Share of the free stretch of each edge that the pins use
+set pin_window_west {0.0 1.0}
+set pin_window_east {0.3 0.7}
+set pin_window_north {0.1 0.9}
+set pin_window_south {0.1 0.9}
+
+# Macros: the symbol buffer in the north-west corner with its pins facing
+# south, the coefficient memory mirrored in the south-west corner with its
+# pins facing north, and the resampler in the band between the pin edges
+set macro_places {
+    RM_IHPSG13_2P_256x32_c2_bm_bist north_west R0
+    RM_IHPSG13_1P_256x64_c2_bm_bist south_west MX
+}
+set macro_halo 10.0
+
+# Power grid: Metal1 rails, TopMetal1 straps north-south that are the
+# group's supply pins, Metal5 straps east-west over the macros' Metal4 pins
+set grid_style group
+set rail_width 0.44
+set metal5_width 2.0
+set metal5_pitch 20.0
+set metal5_offset 5.0
+set topmetal1_width 3.0
+set topmetal1_pitch 50.4
+set topmetal1_offset 12.0
+
+# Placement
+set routing_layers Metal1-Metal5
+set routing_adjustment 0.3
+set place_density 0.64
+set place_seed 1
+set timing_driven 1

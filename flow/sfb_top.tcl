@@ -1,0 +1,64 @@
+# Stilt-SFB top layout settings
+
+set design_top sfb_top
+set func_sdc {constraints/sfb_top_func.sdc constraints/sfb_top.sdc}
+set macro_cells {RM_IHPSG13_1P_256x48_c2_bm_bist}
+set block_cells {carrier_group}
+
+# Floorplan: the four groups stand in one column, u_group0 at the north end,
+# with channels of at most 30 um between them and 30 um left at each end for
+# the scan routes. The column sets the height. The west region is as wide as
+# the plan memory with its keep-out and a lane for the clock trunk beside the
+# column. The east region holds the second stage, about 230,000 um2 with
+# its scan flops, in a block of about 360 by 900 um at mid-height.
+set floorplan_style column
+set group_instances {u_group0 u_group1 u_group2 u_group3}
+set column_channel 26.46
+set column_end 30.24
+set west_width 650.4
+set east_width 360.0
+set core_margin 4.8
+
+# Pins, by edge and in order along the edge; west and east run north to south
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set pins_west {
+    clk_core clk_mod clk_ncr scan_clk rst_core_n rst_mod_n rst_ncr_n
+    test_mode scan_en scan_in*
+    in_valid in_type in_tag* in_data* in_ready
+}
+set pins_east {out_valid out_i* out_q* scan_out*}
+set pins_north {}
+set pins_south {}
+set pin_window_west {0.32 0.5}
+set pin_window_east {0.4 0.6}
+set pin_window_north {0.0 1.0}
+set pin_window_south {0.0 1.0}
+
+# Macros: the plan memory at the west edge just above mid-height and the
+# west pins, its pins facing south to the scheduler, with a lane for the
+# clock trunk between it and the column
+set plan_memory_offset 40.0
+set plan_memory_gap 30.0
+set macro_halo 10.0
+
+# Power grid: Metal1 rails, TopMetal1 straps north-south over the cell
+# areas, TopMetal2 straps east-west over everything. TopMetal2 joins the
+# groups' TopMetal1 pins and, through via stacks, the plan memory's Metal4
+# pins, since the top has no Metal5 power.
+set grid_style top
+set rail_width 0.44
+set topmetal1_width 3.0
+set topmetal1_pitch 50.4
+set topmetal1_offset 12.0
+set topmetal2_width 4.0
+set topmetal2_pitch 40.0
+set topmetal2_offset 10.0
+
+# Placement
+set routing_layers Metal1-Metal5
+set routing_adjustment 0.3
+set place_density 0.70
+set place_seed 1
+set timing_driven 1
+set bank_width 60.0
