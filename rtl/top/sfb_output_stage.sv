@@ -1,0 +1,62 @@
+// Output stage: OUT_SHIFT scaling with rounding and saturation to 14 bits.
+// The second stage delivers I and then Q of each composite sample, and both
+// leave together with out_valid.
+module sfb_output_stage #(
+  parameter int SUM_WIDTH = 37
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic signed [SUM_WIDTH-1:0] sum,
+  input  logic                        sum_is_q,
+  input  logic [2:0]                  out_shift,
+  input  logic                        output_on,
+  output logic                        out_valid,
+  output logic [13:0]                 out_i,
+  output logic [13:0]                 out_q
+);
+
+  localparam int SHIFT_MIN = 13;
+  localparam int WIDTH = SUM_WIDTH - SHIFT_MIN + 1;
+
+  logic [2:0]              shift_hold;
+  logic [2:0]              shift;
+  logic signed [WIDTH-1:0] scaled;
+  logic signed [WIDTH-1:0] rounded;
+  logic [13:0]             limited;
+  logic [13:0]             i_hold;
+
+  // (B + 2^(z-1)) >>> z as ((B >>> (z-1)) + 1) >>> 1, with z = 14 + OUT_SHIFT
+  assign shift   = sum_is_q ? shift_hold : out_shift;
+  assign scaled  = WIDTH'(sum >>> (SHIFT_MIN + {28'd0, shift})) + WIDTH'(1);
+  assign rounded = scaled >>> 1;
+
+  always_comb begin
+    if (rounded > WIDTH'(8191)) begin
+      limited = 14'h1fff;
+    end else if (rounded < -WIDTH'(8192)) begin
+      limited = 14'h2000;
+    end else begin
+      limited = rounded[13:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_hold <= 3'd0;
+      i_hold     <= 14'd0;
+      out_valid  <= 1'b0;
+      out_i      <= 14'd0;
+      out_q      <= 14'd0;
+    end else begin
+      out_valid <= output_on & sum_is_q;
+      if (sum_is_q) begin
+        out_i <= i_hold;
+        out_q <= limited;
+      end else begin
+        shift_hold <= out_shift;
+        i_hold     <= limited;
+      end
+    end
+  end
+
+endmodule
