@@ -22,7 +22,7 @@ TOP_MACROS := RM_IHPSG13_1P_256x48_c2_bm_bist
 CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 .PHONY: all synth-group place-group abstract-group synth-top place-top images \
-    ci-flow eqcheck check-floorplan check-floorplan-wrong FORCE
+    ci-flow equivalence check-floorplan check-floorplan-wrong FORCE
 all: place-top images
 
 # A stamp holds the checksums of a step's inputs and is rewritten only when
@@ -132,7 +132,7 @@ images: doc/images/carrier_group.png doc/images/sfb_top.png
 
 ci-flow: $(BUILD)/carrier_group/checks_func.ok $(BUILD)/carrier_group/checks_shift.ok \
     $(BUILD)/carrier_group/check_floorplan.ok
-eqcheck: $(BUILD)/carrier_group/equivalence.ok
+equivalence: $(BUILD)/carrier_group/equivalence.ok
 check-floorplan: $(BUILD)/carrier_group/check_floorplan.ok $(BUILD)/sfb_top/check_floorplan.ok
 
 # The floorplan check on wrong settings, which must fail
@@ -141,3 +141,29 @@ check-floorplan-wrong: $(BUILD)/carrier_group/6_place.odb
 	    echo "check_floorplan passed wrong settings"; exit 1; fi
 
 FORCE:
+
+# Continuous integration: functional sign-off checks, the group's flow
+# through global placement, its equivalence, the early sign-off of both
+# levels and the floorplan checks. Every step runs; the summary line counts
+# them, and any failure fails the target.
+CI_OUT := $(BUILD)/ci
+CI_STEPS := \
+    "signoff run signoff/sfb_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/sfb_top" \
+    "signoff run signoff/carrier_group.toml --only lock,design -j $(THREADS) --out $(CI_OUT)/carrier_group" \
+    "$(MAKE) ci-flow" \
+    "$(MAKE) equivalence" \
+    "signoff run signoff/carrier_group.toml --early $(BUILD)/carrier_group/6_place.def -j $(THREADS) --out $(CI_OUT)/carrier_group_early" \
+    "$(MAKE) place-top" \
+    "signoff run signoff/sfb_top.toml --early $(BUILD)/sfb_top/6_place.def -j $(THREADS) --out $(CI_OUT)/sfb_top_early" \
+    "$(MAKE) check-floorplan" \
+    "$(MAKE) check-floorplan-wrong"
+
+.PHONY: ci
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "== $$step"; \
+	    if sh -c "$$step"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

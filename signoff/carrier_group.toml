@@ -26,3 +26,45 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out to 0"
+
+# Port budgets: every group port is registered next to its pin, and the
+# implementation notes derive the share of the outside register
+[[timing.port]]
+name = ["cfg_*", "start_*", "frame_sync", "group_id*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["busy*"]
+modes = ["func", "shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["wr_valid", "wr_slot*", "wr_data*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 7.0]
+
+[[timing.port]]
+name = ["wr_full*"]
+modes = ["func", "shift"]
+output_ns = [0.0, 7.0]
+
+[[timing.port]]
+name = ["sub_*"]
+modes = ["func", "shift"]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0

@@ -393,6 +393,18 @@ module sfb_top (
   // Second stage and output
   logic signed [SUM_WIDTH-1:0] sum;
   logic                        sum_is_q;
+  logic [2:0]                  stage2_slot_cycle;
+
+  // The second stage sits east of the column and the frame counter west of
+  // it, so it gets a registered copy of the slot cycle (one ahead, to line
+  // up) rather than the counter's net and its decode.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      stage2_slot_cycle <= 3'(sfb_timing_pkg::FRAME_START);
+    end else begin
+      stage2_slot_cycle <= frame_cycle[2:0] + 3'd1;
+    end
+  end
 
   sfb_second_stage #(
     .SUM_WIDTH (SUM_WIDTH)
@@ -400,7 +412,7 @@ module sfb_top (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
     .scan_en     (scan_en),
-    .slot_cycle  (frame_cycle[2:0]),
+    .slot_cycle  (stage2_slot_cycle),
     .sub_valid   (sub_valid),
     .sub_i       (sub_i),
     .sub_q       (sub_q),
