@@ -68,3 +68,28 @@ output_ns = [0.0, 20.0]
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_buffer.read_gray", "u_buffer.u_write_port.write_gray", "u_buffer.u_clear.rd_cleared", "u_buffer.u_clear.rd_stopped", "u_buffer.u_clear.wr_cleared", "u_buffer.u_clear.wr_stopped"]
+reason = "Gray-coded buffer pointers and the flags of the clear handshake, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_core_reset.u_sync.u_stage1", "u_core_reset.u_sync.u_stage2"]
+reason = "raw core reset, asserted asynchronously and released through the group's synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_mod_n"]
+to = ["u_mod_reset.u_sync.u_stage1", "u_mod_reset.u_sync.u_stage2"]
+reason = "raw mod reset, asserted asynchronously and released through the group's synchronizer"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, at each change of clock domain and at each segment's end"

@@ -36,3 +36,52 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out to 0"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_fifo.rd_gray", "u_config_fifo.wr_gray", "u_config_fifo.u_clear.rd_cleared", "u_config_fifo.u_clear.rd_stopped", "u_config_fifo.u_clear.wr_cleared", "u_config_fifo.u_clear.wr_stopped", "u_time_counter.time_gray", "u_time_counter.time_valid", "u_time_receiver.u_sync_valid.u_stage2"]
+reason = "Gray-coded FIFO pointers and time count, the time-valid flag and its acknowledgement, and the clear handshake's flags, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_fifo.g_word[*].word"]
+reason = "configuration FIFO words, read only where the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_clock_reset.u_sync_core.u_sync.u_stage1", "u_clock_reset.u_sync_core.u_sync.u_stage2"]
+reason = "raw core reset, released through the top's synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_mod_n"]
+to = ["u_clock_reset.u_sync_mod.u_sync.u_stage1", "u_clock_reset.u_sync_mod.u_sync.u_stage2"]
+reason = "raw mod reset, released through the top's synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_ncr_n"]
+to = ["u_clock_reset.u_sync_ncr.u_sync.u_stage1", "u_clock_reset.u_sync_ncr.u_sync.u_stage2", "u_time_counter.time_valid"]
+reason = "raw NCR reset: its synchronizer, and the time-valid flag, which it clears at once so that the core side drops the time before the counter restarts"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_core_n", "rst_mod_n"]
+to = ["u_group*.rst_core_n", "u_group*.rst_mod_n"]
+reason = "raw resets to the groups, which release them through their own synchronizers; checked at the group's level"
+
+[[allow]]
+what = "constant_output"
+names = ["scan_out"]
+reason = "scan outputs are tied low in the RTL and driven by the chains once they are stitched"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_in"]
+reason = "scan inputs are read by the chains once they are stitched"
