@@ -652,35 +652,43 @@ def case_plan_reset():
     # two short bursts, fully buffered, that run across the reset
     running = [traffic.add(tag, base + 30 + 7 * n, 24, 255, "qpsk", plan_start=True)
                for n, tag in enumerate((1, 13))]
-    # A flush ends at any symbol with first and plan_start, so the held burst must not be the
-    # carrier's first after the power-up reset: an opening burst takes that mark.
-    opening = traffic.add(10, base, 4, 255, "qpsk", plan_start=True)
-    held = traffic.add(10, base + 1500, 80, 255, "qam16")
+    # Tag 10 has sent nothing since the power-up reset, so its held burst carries plan_start. The flush
+    # must drop it anyway, because it was buffered when the flush began.
+    held = traffic.add(10, base + 1500, 80, 255, "qam16", plan_start=True)
+    # Tag 5 plays an opening burst. Its next burst waits in the stream behind tag 10, so it reaches the
+    # buffer only during the flush and is dropped because its first symbol lacks plan_start.
+    opening = traffic.add(5, base, 4, 255, "qpsk", plan_start=True)
+    queued = traffic.add(5, base + 1510, 12, 255, "qpsk")
     traffic.write_plan(700.0, lead_ns=1e9)
     for burst in running + [opening]:
         for k, (i, q) in enumerate(burst["symbols"]):
             case.symbol(ready_ns, burst["tag"], i, q, first=k == 0, plan_start=k == 0)
     for k, (i, q) in enumerate(held["symbols"]):
-        case.symbol(ready_ns + 100.0, 10, i, q, first=k == 0)
+        case.symbol(ready_ns + 100.0, 10, i, q, first=k == 0, plan_start=k == 0)
+    for k, (i, q) in enumerate(queued["symbols"]):
+        case.symbol(ready_ns + 200.0, 5, i, q, first=k == 0)
     reset_ns = case.tick_ns(base + 30) + 3000.0 + 0.7
     release_ns = reset_ns + 200.0
     case.reset(reset_ns, "ncr", 0)
     case.reset(release_ns, "ncr", 1)
-    case.notes.append("tag 10 holds 56 symbols of an armed 80-symbol burst and its 57th stops the stream")
-    case.notes.append(f"rst_ncr_n low from {reset_ns:.3f} ns to {release_ns:.3f} ns; the flush drains tag 10 "
-                      "one symbol a frame, the stream moves on, and the new plan starts with plan_start bursts")
+    case.notes.append("tag 10 holds the first 56 symbols of an armed 80-symbol burst that starts with plan_start "
+                      "(its first burst since power-up), and its 57th stops the stream")
+    case.notes.append(f"rst_ncr_n low from {reset_ns:.3f} ns to {release_ns:.3f} ns; the flush drops the 56 "
+                      "buffered symbols of tag 10 one a frame, then the rest of its burst and the 12 symbols "
+                      "that tag 5 queued before the reset, and the new plan starts with plan_start bursts")
 
-    # the new plan queues behind the rest of the held burst; tag 10 starts once all 80 symbols are dropped
+    # the new plan queues behind the old symbols; tags 5 and 10 start once all of them are dropped
     case.counter_start(release_ns)
     drained_ns = release_ns + 80 * 32 * 7.142 + 3000.0
     after = Traffic(case, rng)
     start = case.tick_at(release_ns + 9000.0)
     for tag in (2, 7, 13):
         after.add(tag, start + rng.randrange(0, 40), 20, 200, "qpsk", plan_start=True, earliest_ns=reset_ns)
-    after.add(10, case.tick_at(drained_ns), 24, 255, "qpsk", plan_start=True, earliest_ns=reset_ns)
+    for tag in (10, 5):
+        after.add(tag, case.tick_at(drained_ns), 24, 255, "qpsk", plan_start=True, earliest_ns=reset_ns)
     after.write_plan(reset_ns, lead_ns=1e9)
     after.send_symbols()
-    case.expected_outcomes = {"sent": len(running) + 1 + len(after.bursts), "disarmed": 1}
+    case.expected_outcomes = {"sent": len(running) + 1 + len(after.bursts), "disarmed": 2}
     case.end_ns = case.tick_ns(max(after.end_tick(b) for b in after.bursts)) + 1500.0
     return case
 

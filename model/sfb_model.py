@@ -431,6 +431,7 @@ class Carrier:
     def __init__(self):
         self.state = "flushing"
         self.stale = 0
+        self.old_symbols = 0
         self.flush_after = False
         self.back_to_flushing = False
         self.burst = None
@@ -534,6 +535,7 @@ class Model:
         for group in self.carriers:
             for carrier in group:
                 carrier.buffer.clear()
+                carrier.old_symbols = 0
                 carrier.writes = 0
                 carrier.frees.clear()
                 carrier.freed_seen = 0
@@ -726,7 +728,7 @@ class Model:
 
         self._update_time(k)
         self._mod_reset_effects(now, cycle)
-        self._deliver_ops(cycle)
+        self._deliver_ops(cycle, now)
         self._decoder(cycle, now)
         self._bus(cycle)
         self._scheduler(cycle)
@@ -793,7 +795,7 @@ class Model:
                     carrier.state = "flushing"
                     carrier.back_to_flushing = False
 
-    def _deliver_ops(self, cycle):
+    def _deliver_ops(self, cycle, now):
         if not self.ops:
             return
         keep = []
@@ -806,8 +808,11 @@ class Model:
                 carrier = self.carriers[group][slot]
                 carrier.stale = min(carrier.stale + 1, STALE_MAX)
             elif kind == "flush":
+                # The symbols that the read side sees now belong to the emptied plan. An active
+                # burst still reads its own from them, and the rest are dropped after it.
                 for carrier in self.carriers[group]:
                     carrier.stale = 0
+                    carrier.old_symbols = sum(1 for symbol in carrier.buffer if symbol.visible_ps <= now)
                     if carrier.state == "active":
                         carrier.flush_after = True
                     else:
@@ -988,6 +993,8 @@ class Model:
     def _take(self, carrier, now):
         carrier.buffer.popleft()
         carrier.frees.append(now)
+        if carrier.old_symbols > 0:
+            carrier.old_symbols -= 1
 
     def _read_cycle(self, group, slot, frame, cycle, now):
         carrier = self.carriers[group][slot]
@@ -1054,7 +1061,9 @@ class Model:
                     carrier.stale -= 1
         elif carrier.state == "flushing":
             if head is not None:
-                if head.first and head.plan_start:
+                if carrier.old_symbols > 0:
+                    self._take(carrier, now)
+                elif head.first and head.plan_start:
                     if carrier.stale > 0:
                         self._take(carrier, now)
                         carrier.stale -= 1

@@ -153,8 +153,10 @@ module carrier_group (
   // Symbol buffer
   logic        buffer_run;
   logic        head_valid;
+  logic        head_old;
   logic [25:0] head;
   logic        advance;
+  logic        flush_mark;
 
   group_buffer u_buffer (
     .clk_mod     (clk_mod),
@@ -167,8 +169,10 @@ module carrier_group (
     .core_rst_n  (core_rst_n),
     .frame_cycle (frame_cycle),
     .advance     (advance),
+    .flush_mark  (flush_mark),
     .run         (buffer_run),
     .head_valid  (head_valid),
+    .head_old    (head_old),
     .head        (head)
   );
 
@@ -192,9 +196,11 @@ module carrier_group (
     .start_gain   (start_gain_q),
     .buffer_run   (buffer_run),
     .head_valid   (head_valid),
+    .head_old     (head_old),
     .head         (head),
     .symbol_due   (symbol_due),
     .advance      (advance),
+    .flush_mark   (flush_mark),
     .burst_start  (burst_start),
     .frame_active (frame_active),
     .frame_clear  (frame_clear),

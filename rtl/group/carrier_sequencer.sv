@@ -2,7 +2,9 @@
 // flushing and keeps a count of stale bursts. In its decision cycle (frame
 // cycle 8s + 1) a carrier starts a released burst, takes a symbol when its
 // time accumulator carries, or drops at most one head symbol by the idle and
-// flushing rules. Start operations of the same cycle act first.
+// flushing rules. Start operations of the same cycle act first. A flushing
+// carrier drops the symbols that the buffer marked old at the flush
+// operation before it looks at any flags.
 module carrier_sequencer (
   input  logic            clk,
   input  logic            rst_n,
@@ -14,9 +16,11 @@ module carrier_sequencer (
   input  logic [7:0]      start_gain,
   input  logic            buffer_run,
   input  logic            head_valid,
+  input  logic            head_old,
   input  logic [25:0]     head,
   input  logic            symbol_due,
   output logic            advance,
+  output logic            flush_mark,
   output logic            burst_start,
   output logic            frame_active,
   output logic            frame_clear,
@@ -78,6 +82,7 @@ module carrier_sequencer (
   // A clear of the buffer from the write side flushes every carrier once.
   assign buffer_lost = run_seen && !buffer_run;
   assign flush_all   = flush_op || buffer_lost;
+  assign flush_mark  = flush_op;
 
   always_comb begin
     active_next      = active;
@@ -156,7 +161,10 @@ module carrier_sequencer (
         end
       end else if (head_valid) begin
         if (flushing_next[slot]) begin
-          if (head_first && head_plan_start) begin
+          // A flush operation in this cycle marks the head old as well.
+          if (head_old || flush_op) begin
+            drop = 1'b1;
+          end else if (head_first && head_plan_start) begin
             flushing_next[slot] = 1'b0;
             if (stale_next[slot] != '0) begin
               drop = 1'b1;

@@ -101,9 +101,11 @@ module first_stage (
   logic [TAPS-1:0][31:0]     bank3;
   logic [1:0]                phase;
 
+  // The gate also opens in reset. A simulation that starts with the reset
+  // already low sees no reset edge, and the histories are then cleared by a clock.
   sfb_clock_gate u_history_gate (
     .clk     (clk),
-    .enable  (slot_cycle == 3'd3),
+    .enable  (slot_cycle == 3'd3 || !rst_n),
     .scan_en (scan_en),
     .gclk    (history_clk)
   );

@@ -3,6 +3,8 @@
 // per carrier crossing both ways. The read side fetches the head of carrier s
 // in frame cycle 8s - 1 so that the sequencer can judge it in its decision
 // cycle 8s + 1, and advances the pointer when the sequencer takes or drops it.
+// A flush operation marks every symbol that the read side sees at that moment
+// as old, and head_old stays high until the carrier has read past them.
 module group_buffer (
   input  logic        clk_mod,
   input  logic        mod_rst_n,
@@ -14,8 +16,10 @@ module group_buffer (
   input  logic        core_rst_n,
   input  logic [4:0]  frame_cycle,
   input  logic        advance,
+  input  logic        flush_mark,
   output logic        run,
   output logic        head_valid,
+  output logic        head_old,
   output logic [25:0] head
 );
 
@@ -117,6 +121,45 @@ module group_buffer (
       end
     end
   end
+
+  // Old symbols at a flush, up to the write pointer seen then
+  logic [3:0][6:0] flush_end;
+  logic [3:0]      old_left;
+  logic [3:0][6:0] read_gray_now;
+  logic [6:0]      read_next;
+  logic [6:0]      read_next_gray;
+
+  assign read_next      = read_pointer[slot] + 7'd1;
+  assign read_next_gray = read_next ^ (read_next >> 1);
+
+  for (genvar carrier = 0; carrier < 4; carrier++) begin : g_read_gray
+    assign read_gray_now[carrier] = read_pointer[carrier] ^ (read_pointer[carrier] >> 1);
+  end
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      flush_end <= '0;
+      old_left  <= '0;
+    end else if (!run) begin
+      old_left <= '0;
+    end else begin
+      if (flush_mark) begin
+        flush_end <= write_gray_seen;
+        for (int carrier = 0; carrier < 4; carrier++) begin
+          old_left[carrier] <= read_gray_now[carrier] != write_gray_seen[carrier];
+        end
+      end
+      if (advance) begin
+        if (flush_mark) begin
+          old_left[slot] <= read_next_gray != write_gray_seen[slot];
+        end else if (read_next_gray == flush_end[slot]) begin
+          old_left[slot] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign head_old = old_left[slot];
 
   // Head fetch for the next slot's carrier, in slot cycle 6
   always_ff @(posedge clk_core or negedge core_rst_n) begin

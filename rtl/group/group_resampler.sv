@@ -105,9 +105,11 @@ module group_resampler (
   logic                           line_clk;
   logic [3:0][TAPS-1:0][23:0]     line;
 
+  // The gate also opens in reset. A simulation that starts with the reset
+  // already low sees no reset edge, and the bank is then cleared by a clock.
   sfb_clock_gate u_line_gate (
     .clk     (clk),
-    .enable  (slot_cycle == 3'd5),
+    .enable  (slot_cycle == 3'd5 || !rst_n),
     .scan_en (scan_en),
     .gclk    (line_clk)
   );
