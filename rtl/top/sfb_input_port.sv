@@ -38,9 +38,11 @@ module sfb_input_port (
   assign beat_write = port_run;
 
   // Input register
+  // Gates open while in reset: from a random start the reset can be low
+  // with no falling edge, and a closed gate would keep its bank's start value.
   sfb_clock_gate u_load_gate (
     .clk     (clk),
-    .enable  (accept),
+    .enable  (accept | !rst_n),
     .scan_en (scan_en),
     .gclk    (load_clk)
   );

@@ -80,9 +80,11 @@ module sfb_packet_parser (
 
     assign write = beat_move & ~beat_type & beat_write & (beat_tag[3:2] == 2'(g));
 
+    // Gates open while in reset: from a random start the reset can be low
+    // with no falling edge, and a closed gate would keep its bank's start value.
     sfb_clock_gate u_gate (
       .clk     (clk),
-      .enable  (write),
+      .enable  (write | !rst_n),
       .scan_en (scan_en),
       .gclk    (write_clk)
     );

@@ -43,9 +43,11 @@ module sfb_predictor (
   // Registers
   logic range_clk;
 
+  // Gates open while in reset: from a random start the reset can be low
+  // with no falling edge, and a closed gate would keep its bank's start value.
   sfb_clock_gate u_range_gate (
     .clk     (clk),
-    .enable  (set_range),
+    .enable  (set_range | !rst_n),
     .scan_en (scan_en),
     .gclk    (range_clk)
   );
@@ -66,14 +68,14 @@ module sfb_predictor (
 
     sfb_clock_gate u_rf_gate (
       .clk     (clk),
-      .enable  (set_rf & (set_index == 4'(c))),
+      .enable  ((set_rf & (set_index == 4'(c))) | !rst_n),
       .scan_en (scan_en),
       .gclk    (rf_clk)
     );
 
     sfb_clock_gate u_nominal_gate (
       .clk     (clk),
-      .enable  (set_nominal & (set_index == 4'(c))),
+      .enable  ((set_nominal & (set_index == 4'(c))) | !rst_n),
       .scan_en (scan_en),
       .gclk    (nominal_clk)
     );

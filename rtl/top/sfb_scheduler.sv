@@ -123,9 +123,11 @@ module sfb_scheduler (
 
   logic head_clk;
 
+  // Gates open while in reset: from a random start the reset can be low
+  // with no falling edge, and a closed gate would keep its bank's start value.
   sfb_clock_gate u_head_gate (
     .clk     (clk),
-    .enable  (read_returning),
+    .enable  (read_returning | !rst_n),
     .scan_en (scan_en),
     .gclk    (head_clk)
   );
@@ -190,7 +192,7 @@ module sfb_scheduler (
 
     sfb_clock_gate u_gate (
       .clk     (clk),
-      .enable  (load),
+      .enable  (load | !rst_n),
       .scan_en (scan_en),
       .gclk    (load_clk)
     );

@@ -43,9 +43,11 @@ module sfb_second_stage #(
     logic signed [15:0] sample_i;
     logic signed [15:0] sample_q;
 
+    // Gates open while in reset: from a random start the reset can be low
+    // with no falling edge, and a closed gate would keep its bank's start value.
     sfb_clock_gate u_gate (
       .clk     (clk),
-      .enable  (sub_valid[g]),
+      .enable  (sub_valid[g] | !rst_n),
       .scan_en (scan_en),
       .gclk    (load_clk)
     );
@@ -117,7 +119,7 @@ module sfb_second_stage #(
 
     sfb_clock_gate u_gate (
       .clk     (clk),
-      .enable  (select_q & (select_branch == 2'(r))),
+      .enable  ((select_q & (select_branch == 2'(r))) | !rst_n),
       .scan_en (scan_en),
       .gclk    (shift_clk)
     );
