@@ -134,7 +134,7 @@ be read back. Reset values apply after ``rst_core_n``.
    * - 0x0001
      - ``OUT_SHIFT``
      - 2:0
-     - 3
+     - 6
      - composite scaling (output stage)
    * - 0x0002
      - ``RANGE_RATE``

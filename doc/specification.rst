@@ -470,7 +470,12 @@ in the same cycle. With ``P_r[q] = sum_g W(g r) V_g[q]`` (exact, 18 bits),
 composite sample ``4 q + r`` is
 
 * ``B[4 q + r] = sum_k h2[4 k + r] P_r[q - k]``, exact;
-* ``out = sat14((B + 2^(z - 1)) >>> z)`` with ``z = 14 + OUT_SHIFT``.
+* ``out = sat14((B + 2^(z - 1)) >>> z)`` with ``z = 11 + OUT_SHIFT``.
+
+A full load of 16 carriers at full scale suits ``OUT_SHIFT`` = 5 or 6. The
+lower settings give up to 18 dB more gain for a few carriers, and at 0 the
+first composite sample of a lone burst is at least one step even where the
+prototypes' end taps meet.
 
 Channel map
 -----------

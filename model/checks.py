@@ -93,15 +93,15 @@ def check_first_samples(case_path):
     m = model.Model(stim)
     m.run()
     segment = m.segments[0]
-    m.composite(segment)
-    b = np.abs(segment.composite_b[0]) + np.abs(segment.composite_b[1])
+    out_i, out_q = m.composite(segment)
+    b = np.abs(out_i) + np.abs(out_q)
     isolated = [e for e in m.entries if e.length == 1]
     if len(isolated) < 16:
         return "latency case has fewer than 16 isolated bursts"
     for entry in isolated:
         quiet = b[entry.first_sample - 64:entry.first_sample]
         if np.any(quiet) or b[entry.first_sample] == 0:
-            return f"tag {entry.tag}: composite B is not zero before sample {entry.first_sample} and nonzero at it"
+            return f"tag {entry.tag}: the composite at the port is not zero before sample {entry.first_sample} and nonzero at it"
     delays = sorted({e.delay for e in isolated})
     print(f"first samples: {len(isolated)} isolated bursts start on their timeline, "
           f"{len(delays)} different start delays")

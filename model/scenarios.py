@@ -151,7 +151,7 @@ def coefficient_values(words):
     return values
 
 
-def load_registers(case, t_ns, out_shift=3, range_rate=0, rf=None, nominal=None):
+def load_registers(case, t_ns, out_shift=6, range_rate=0, rf=None, nominal=None):
     rf = rf or [0] * 16
     nominal = nominal or [NOMINAL_STEP] * 16
     case.config(t_ns, model.REG_OUT_SHIFT, [out_shift, range_rate & 0xFFFFF])
@@ -325,7 +325,7 @@ class Traffic:
                                             **burst["send"])
 
 
-def setup(case, t_ns=600.0, out_shift=3, range_rate=0, rf=None, nominal=None, words=None):
+def setup(case, t_ns=600.0, out_shift=6, range_rate=0, rf=None, nominal=None, words=None):
     """Registers and the coefficient load; returns the time by which the load has finished.
 
     Everything sent later waits behind the load, because it fills the
@@ -748,9 +748,9 @@ def case_config():
                     plan_start=True, earliest_ns=ready_ns)
     traffic.add(7, second + 30, 14, 255, "qpsk", plan_start=True, earliest_ns=ready_ns, step=two_megabaud)
 
-    # the next update restores the predictor's values while everything is idle, OUT_SHIFT goes to 2
+    # the next update restores the predictor's values while everything is idle, OUT_SHIFT goes to 5
     case.config(base_ns + 38000.0, model.REG_NOMINAL_STEP + 3, [NOMINAL_STEP])
-    case.config(base_ns + 38000.0, model.REG_OUT_SHIFT, [2])
+    case.config(base_ns + 38000.0, model.REG_OUT_SHIFT, [5])
     third = base + int(41000.0 / TICK_NS)
     for tag in (2, 7, 14, 0):
         traffic.add(tag, third + rng.randrange(0, 60), 24, 255, "qpsk", earliest_ns=ready_ns)

@@ -267,7 +267,7 @@ def second_stage(h2, stage2_taps, v_i, v_q):
 
 
 def output_stage(b, shift):
-    z = 14 + shift
+    z = 11 + shift
     return saturate_array((b + (1 << (z - 1))) >> z, 14)
 
 
@@ -448,7 +448,7 @@ class Segment:
         self.edge0 = edge0
         self.start_ps = start_ps
         self.end_cycle = None
-        self.out_shift = [(0, 3)]
+        self.out_shift = [(0, 6)]
         self.frame_samples = [[dict() for _ in range(4)] for _ in range(4)]
 
 
@@ -496,7 +496,7 @@ class Model:
         self.time_valid = False
         self.time_value = 0
         self.time_accepted = False
-        self.out_shift = 3
+        self.out_shift = 6
         self.range_rate = 0
         self.rf_freq = [0] * 16
         self.nominal_step = [0] * 16
@@ -1121,7 +1121,7 @@ class Model:
         b_i = b_i[:count]
         b_q = b_q[:count]
         segment.composite_b = (b_i, b_q)
-        shift = np.full(count, 3, dtype=np.int64)
+        shift = np.full(count, 6, dtype=np.int64)
         changes = segment.out_shift
         for position, (cycle, value) in enumerate(changes):
             first = max(0, (cycle - FRAME_START - 2 - self.latency + 7) // 2)

@@ -83,15 +83,17 @@ module sfb_config_decoder (
   // Top registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_shift <= 3'd3;
+      out_shift <= 3'd6;
     end else if (fifo_pop & is_out_shift) begin
       out_shift <= data[2:0];
     end
   end
 
+  // Gates open while in reset: from a random start the reset can be low
+  // with no falling edge, and a closed gate would keep its bank's start value.
   sfb_clock_gate u_plan_low_gate (
     .clk     (clk),
-    .enable  (fifo_pop & is_plan_low),
+    .enable  ((fifo_pop & is_plan_low) | !rst_n),
     .scan_en (scan_en),
     .gclk    (plan_low_clk)
   );
@@ -120,7 +122,7 @@ module sfb_config_decoder (
 
   sfb_clock_gate u_bus_gate (
     .clk     (clk),
-    .enable  (update_grant | bus_write),
+    .enable  ((update_grant | bus_write) | !rst_n),
     .scan_en (scan_en),
     .gclk    (bus_clk)
   );

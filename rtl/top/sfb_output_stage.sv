@@ -15,7 +15,7 @@ module sfb_output_stage #(
   output logic [13:0]                 out_q
 );
 
-  localparam int SHIFT_MIN = 13;
+  localparam int SHIFT_MIN = 10;
   localparam int WIDTH = SUM_WIDTH - SHIFT_MIN + 1;
 
   logic [2:0]              shift_hold;
@@ -25,7 +25,7 @@ module sfb_output_stage #(
   logic [13:0]             limited;
   logic [13:0]             i_hold;
 
-  // (B + 2^(z-1)) >>> z as ((B >>> (z-1)) + 1) >>> 1, with z = 14 + OUT_SHIFT
+  // (B + 2^(z-1)) >>> z as ((B >>> (z-1)) + 1) >>> 1, with z = 11 + OUT_SHIFT
   assign shift   = sum_is_q ? shift_hold : out_shift;
   assign scaled  = WIDTH'(sum >>> (SHIFT_MIN + {28'd0, shift})) + WIDTH'(1);
   assign rounded = scaled >>> 1;
