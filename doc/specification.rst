@@ -317,9 +317,11 @@ A carrier is idle, active or flushing. Each carrier has a count ``stale``
 In its read cycle of every frame (frame cycle ``8 s + 2``) a carrier either
 reads one symbol for its burst, or drops at most one symbol, by these rules:
 
-* **Flushing**: every symbol that was in the buffer when the flush began is
-  dropped first, whatever its flags, since it belongs to the emptied plan.
-  After those, the head symbol is dropped, unless it has both ``first`` and
+* **Flushing**: every symbol that the read side saw in the buffer when the
+  flush operation arrived is *old* and is dropped first, whatever its flags,
+  since it belongs to the emptied plan. A burst that was active then goes on
+  reading its own symbols among the old ones, and a starved burst leaves them
+  as they are. After the old symbols, the head symbol is dropped, unless it has both ``first`` and
   ``plan_start`` set. Such a symbol ends the flush: if ``stale`` is 0 it is
   kept and the carrier becomes idle; otherwise it is dropped, ``stale`` is
   decremented, and the carrier becomes idle.
@@ -362,13 +364,15 @@ Start operations arrive on the start bus with ``start_op``:
      - ``stale`` is incremented
    * - 2
      - flush
-     - ``stale`` is set to 0 at once, and every carrier of the group flushes
-       after its active burst, if any
+     - ``stale`` is set to 0 and the buffered symbols are marked old at
+       once, and every carrier of the group flushes after its active burst,
+       if any
    * - 3
      - reserved
      - ignored
 
-Resets of the group's core side leave every carrier flushing. A reset of the
+Resets of the group's core side leave every carrier flushing, with no
+symbol old, since the buffers are empty after the clear. A reset of the
 group's write side (``rst_mod_n``), seen on the read side through the buffer
 clear, does the same. The modulator therefore marks with ``plan_start`` the
 first burst that it sends for each carrier after any reset of the bank.
@@ -435,7 +439,7 @@ sample is 0.
 First-stage synthesizer
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The prototype ``h1`` has ``4 T1`` taps (``T1 = TAPS_PER_BRANCH``), is
+The prototype ``h1`` has ``4 T1`` taps (``T1 = TAPS_PER_BRANCH`` = 8), is
 symmetric, and sums to ``4 x 2^14``. Sub-band sample ``n = 4 q + r`` of the
 group is
 
@@ -464,7 +468,7 @@ with ``sub_valid``.
 Second-stage synthesizer and output
 -----------------------------------
 
-The prototype ``h2`` has ``4 T2`` taps (``T2 = STAGE2_TAPS``), is symmetric,
+The prototype ``h2`` has ``4 T2`` taps (``T2 = STAGE2_TAPS`` = 16), is symmetric,
 and sums to ``4 x 2^14``. The four groups' sub-band samples ``V_g[q]`` arrive
 in the same cycle. With ``P_r[q] = sum_g W(g r) V_g[q]`` (exact, 18 bits),
 composite sample ``4 q + r`` is
@@ -476,6 +480,17 @@ A full load of 16 carriers at full scale suits ``OUT_SHIFT`` = 5 or 6. The
 lower settings give up to 18 dB more gain for a few carriers, and at 0 the
 first composite sample of a lone burst is at least one step even where the
 prototypes' end taps meet.
+
+Image limit
+-----------
+
+For a 3 MBd carrier with the resampler's root-raised-cosine pulse (roll-off
+0.25), the images that a carrier puts inside any other carrier's band lie at
+least 30 dB below it, and its own-band error is at least 30 dB down. The
+second stage's 16 taps per branch meet this with the least area (images of an
+edge carrier -30.4 dB, own-band error -31.2 dB); the implementation notes give
+the figures against the tap count. The first stage's images on the group's
+other carriers are -43 dB.
 
 Channel map
 -----------
