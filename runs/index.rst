@@ -1,0 +1,57 @@
+Runs
+====
+
+One row per layout or synthesis run that was kept. Slack is setup at the slow
+corner with 5% OCV and the clock uncertainty, from the flow's own timer with
+ideal clocks before the clock tree. A record in this folder describes each
+run that decided something. The first runs were made from the working tree
+before their inputs were committed; their commit column names the commit that
+first held those inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area or cells
+     - Record
+   * - synth-1
+     - both
+     - d64f015
+     - synthesis
+     - -0.03 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - group 24,361 cells, top 18,387
+     - ``synth-1.rst``
+   * - place-1
+     - carrier_group
+     - d64f015 (RTL), e8539a5 (flow)
+     - global placement
+     - +0.490
+     - 0
+     - not run
+     - 0.099
+     - not run
+     - core 1,530 x 850.5 um, 55.5%
+     - ``place-1.rst``
+   * - place-1
+     - sfb_top
+     - d64f015 (RTL), e8539a5 (flow)
+     - global placement
+     - -0.903
+     - -58.8
+     - not run
+     - 0.094
+     - not run
+     - die 2,560 x 3,617 um, 64.1%
+     - ``place-1.rst``
