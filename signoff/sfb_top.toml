@@ -85,3 +85,9 @@ reason = "scan outputs are tied low in the RTL and driven by the chains once the
 what = "unread_input"
 names = ["scan_in"]
 reason = "scan inputs are read by the chains once they are stitched"
+
+# The project's own four-state check fails when an output loses its reset
+[[fault]]
+patch = "tests/cases/faults/unreset_out_valid.patch"
+command = "make four-state"
+says = "XPROP FAIL"
