@@ -57,7 +57,7 @@
   },
   {
    "port": "scan_clk",
-   "period_ns": null,
+   "period_ns": 40.0,
    "target_ns": 40.0
   }
  ],
@@ -88,7 +88,7 @@
    "tests/cases"
   ],
   "timescale": "1ns/1ps",
-  "seconds": 4,
+  "seconds": 8,
   "plusargs": [
    "+test=workload",
    "+test=latency",
@@ -98,7 +98,8 @@
    "+test=preload",
    "+test=reset_core",
    "+test=reset_mod",
-   "+test=reset_ncr"
+   "+test=reset_ncr",
+   "+test=test_mode"
   ]
  },
  "spec": "doc/specification.rst",

@@ -73,7 +73,7 @@
    "tests/cases"
   ],
   "timescale": "1ns/1ps",
-  "seconds": 4,
+  "seconds": 8,
   "instance": "dut.u_group0",
   "plusargs": [
    "+test=workload",
@@ -84,14 +84,16 @@
    "+test=preload",
    "+test=reset_core",
    "+test=reset_mod",
-   "+test=reset_ncr"
+   "+test=reset_ncr",
+   "+test=test_mode"
   ]
  },
  "spec": "doc/specification.rst",
  "model": "model/sfb_model.py",
  "macros": [
   "RM_IHPSG13_2P_256x32_c2_bm_bist",
-  "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  "RM_IHPSG13_1P_256x64_c2_bm_bist",
+  "RM_IHPSG13_1P_256x48_c2_bm_bist"
  ],
  "platform": "ihp-sg13g2",
  "flow": {

@@ -480,10 +480,52 @@ def case_errors():
     traffic.add(14, v_tick, 16, 255, "qpsk", earliest_ns=z_write_ns, write_ns=z_write_ns + 50.0)
     case.notes.append("tag 14: entry Z is written after its start and skipped as late, burst V is exact")
 
+    # busy skip in group 0
+    w_tick = base + 40
+    w = traffic.add(1, w_tick, 30, 255, "qpsk", plan_start=True, earliest_ns=ready_ns)
+    traffic.add(1, w_tick + burst_ticks(30) // 2, 12, 255, "qpsk", earliest_ns=ready_ns)
+    y_tick = traffic.end_tick(w) + int(12 * 32 * 7.142 / TICK_NS) + 40
+    traffic.add(1, y_tick, 16, 255, "qpsk", earliest_ns=ready_ns)
+    case.notes.append("tag 1: the same busy overlap in group 0")
+
+    # Sixteen late entries saturate the stale count of tag 2 at 15. Their symbols come after all
+    # the skips, and only fifteen of the bursts send any, so exactly those are dropped and F is exact.
+    s_tick = base + 150
+    s_write_ns = case.tick_ns(s_tick + 16 + 200)
+    for k in range(16):
+        burst = traffic.add(2, s_tick + k, 1, 255, "qpsk", plan_start=k == 0, write_ns=s_write_ns,
+                            earliest_ns=s_write_ns + 1500.0)
+        if k == 15:
+            burst["symbols"] = []
+    traffic.add(2, s_tick + 16 + 400, 12, 255, "qam16", earliest_ns=ready_ns)
+    case.notes.append("tag 2: sixteen entries written late are skipped, fifteen single-symbol bursts are dropped "
+                      "and burst F is exact")
+
+    # starved burst on slot 0 of group 2, while tag 9 has no stale burst
+    a_tick = base + 500
+    a_ns = case.tick_ns(a_tick) + 1500.0
+    traffic.add(8, a_tick, 10, 255, "qpsk", plan_start=True, first_ns=a_ns, earliest_ns=a_ns)
+    b_tick = a_tick + burst_ticks(10) + int(10 * 32 * 7.142 / TICK_NS) + 40
+    traffic.add(8, b_tick, 16, 255, "qpsk", earliest_ns=a_ns + 100.0)
+    case.notes.append("tag 8: burst A starves while tag 9 is idle, burst B is exact")
+
+    # every carrier: a one-symbol burst whose entry is written late, then an exact burst N
+    used = {burst["tag"] for burst in traffic.bursts}
+    skip_tick = max(traffic.end_tick(burst) for burst in traffic.bursts) + 20
+    skip_write_ns = case.tick_ns(skip_tick + 16 + 20)
+    for tag in range(16):
+        traffic.add(tag, skip_tick + tag, 1, 255, "qpsk", plan_start=tag not in used, write_ns=skip_write_ns,
+                    earliest_ns=ready_ns)
+    for tag in range(16):
+        traffic.add(tag, skip_tick + 200 + rng.randrange(0, 40), rng.randrange(8, 13), 255, "qpsk",
+                    earliest_ns=ready_ns)
+    case.notes.append("every tag: an entry written 20 ticks after its start is skipped, its symbol is dropped "
+                      "and burst N is exact")
+
     traffic.write_plan(700.0)
     traffic.send_symbols()
-    case.expected_outcomes = {"sent": len(traffic.bursts) - 4, "underflow": 1, "starved": 1,
-                              "skipped_busy": 1, "skipped_late": 1}
+    case.expected_outcomes = {"sent": len(traffic.bursts) - 38, "underflow": 1, "starved": 2,
+                              "skipped_busy": 2, "skipped_late": 33}
     case.end_ns = case.tick_ns(max(traffic.end_tick(b) for b in traffic.bursts)) + 1500.0
     return case
 
@@ -502,11 +544,16 @@ def first_mod_edge_ns(t_ns):
 
 def case_reset_core():
     case = Case("reset_core", "rst_core_n alone in mid-traffic with a configuration packet in flight")
-    case.release_all()
+    # The core leaves its power-up reset long after the counter has started, so it takes its first time
+    # sample near 2^15 and the count passes 2^15 during the set-up.
+    core_ns = 1190000.0
+    case.release_all(core_ns=core_ns)
+    case.notes.append(f"rst_core_n is first released at {core_ns:.3f} ns, and the time passes 2^15 ticks at "
+                      f"{case.tick_ns(1 << 15):.3f} ns")
     rng = random.Random(505)
     rate = range_rate_word(2100.0)
     rf = ka_band_rf()
-    ready_ns = setup(case, range_rate=rate, rf=rf)
+    ready_ns = setup(case, t_ns=core_ns + 400.0, range_rate=rate, rf=rf)
     before = Traffic(case, rng, doppler_step(rate))
     base = case.tick_at(ready_ns + 4000.0)
     for tag in rng.sample(range(16), 8):
@@ -659,15 +706,39 @@ def case_plan_reset():
     # buffer only during the flush and is dropped because its first symbol lacks plan_start.
     opening = traffic.add(5, base, 4, 255, "qpsk", plan_start=True)
     queued = traffic.add(5, base + 1510, 12, 255, "qpsk")
+
+    # The core side loses the time at the third clk_core edge after rst_ncr_n falls, and the reset falls
+    # just after a clk_ncr edge. Entry W falls due before that and its slot comes in the cycles between
+    # the loss and the next clk_ncr edge, so it must be disarmed and its buffered burst dropped.
+    for reset_tick in range(base + 111, base + 150):
+        reset_ns = case.tick_ns(reset_tick) + 0.7
+        reset_ps = int(round(reset_ns * 1000))
+        lost = case.clocks.core_after(reset_ps) + 2 - case.edge0
+        next_ncr_ps = case.clocks.ncr_time(case.clocks.ncr_after(reset_ps))
+        window = range(lost + 1, case.clocks.core_after(next_ncr_ps) + 2 - case.edge0)
+        slots = [c for c in window if (c - model.FRAME_START) % 8 == 0]
+        if slots:
+            release = slots[0]
+            break
+    else:
+        raise ValueError("no slot of any carrier falls between the loss of the time and the next clk_ncr edge")
+    w_tag = (4, 9, 6, 11)[(release - model.FRAME_START) % model.FRAME // 8]
+    w_tick = case.tick_at(reset_ns)
+    while case.tick_due_cycle(w_tick) > lost - 2:
+        w_tick -= 1
+    assert release - 32 <= case.tick_due_cycle(w_tick) < release
+    disarmed = traffic.add(w_tag, w_tick, 6, 255, "qpsk", plan_start=True)
+    case.notes.append(f"entry W (tag {w_tag}) falls due in cycle {case.tick_due_cycle(w_tick)}, the time is lost "
+                      f"in cycle {lost} and its slot comes in cycle {release}, so it is disarmed")
+
     traffic.write_plan(700.0, lead_ns=1e9)
-    for burst in running + [opening]:
+    for burst in running + [opening, disarmed]:
         for k, (i, q) in enumerate(burst["symbols"]):
             case.symbol(ready_ns, burst["tag"], i, q, first=k == 0, plan_start=k == 0)
     for k, (i, q) in enumerate(held["symbols"]):
         case.symbol(ready_ns + 100.0, 10, i, q, first=k == 0, plan_start=k == 0)
     for k, (i, q) in enumerate(queued["symbols"]):
         case.symbol(ready_ns + 200.0, 5, i, q, first=k == 0)
-    reset_ns = case.tick_ns(base + 30) + 3000.0 + 0.7
     release_ns = reset_ns + 200.0
     case.reset(reset_ns, "ncr", 0)
     case.reset(release_ns, "ncr", 1)
@@ -688,7 +759,7 @@ def case_plan_reset():
         after.add(tag, case.tick_at(drained_ns), 24, 255, "qpsk", plan_start=True, earliest_ns=reset_ns)
     after.write_plan(reset_ns, lead_ns=1e9)
     after.send_symbols()
-    case.expected_outcomes = {"sent": len(running) + 1 + len(after.bursts), "disarmed": 2}
+    case.expected_outcomes = {"sent": len(running) + 1 + len(after.bursts), "disarmed": 3}
     case.end_ns = case.tick_ns(max(after.end_tick(b) for b in after.bursts)) + 1500.0
     return case
 

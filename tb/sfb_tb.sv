@@ -42,7 +42,8 @@ module sfb_tb;
   localparam int CHECK_ERRORS = 12;
   localparam int CHECK_WATCHDOG = 13;
   localparam int CHECK_TIME_RESTART = 14;
-  localparam int CHECKS = 15;
+  localparam int CHECK_TEST_MODE = 15;
+  localparam int CHECKS = 16;
 
   // Config write classes
   localparam int WRITE_TOP = 0;
@@ -400,6 +401,7 @@ module sfb_tb;
     check_name[CHECK_ERRORS] = "burst_errors";
     check_name[CHECK_WATCHDOG] = "watchdog";
     check_name[CHECK_TIME_RESTART] = "time_restart";
+    check_name[CHECK_TEST_MODE] = "test_mode";
     for (int check = 0; check < CHECKS; check++) begin
       check_errors[check] = 0;
       check_note[check] = "";
@@ -1090,6 +1092,15 @@ module sfb_tb;
         entries[index].first_sample = 16 * ((entries[index].release_cycle - 16) / 32) + 4 * (entries[index].tag % 4);
       end
 
+      // an ncr reset seen before the release disarms the entry
+      if (entries[index].timed)
+        for (int value = entries[index].due + 1; value <= entries[index].release_cycle; value++)
+          if (visible_at(seg, value) == -1) begin
+            entries[index].timed = 0;
+            entries[index].release_cycle = -1;
+            break;
+          end
+
       // arming bound
       if (done[entries[index].config_index] > arming) arming = done[entries[index].config_index];
       if (previous_of_tag[entries[index].tag] >= 0) begin
@@ -1516,7 +1527,6 @@ module sfb_tb;
   endfunction
 
   function automatic void finish_run();
-    int failed;
     if (finished) return;
     finished = 1;
     running = 0;
@@ -1546,6 +1556,11 @@ module sfb_tb;
     check_note[CHECK_WATCHDOG] = $sformatf("run ended at %s", ns_text(now_ps()));
 
     $display("FIGURE cycles %0d", core_cycles);
+    report_checks();
+  endfunction
+
+  function automatic void report_checks();
+    int failed;
     failed = 0;
     for (int check = 0; check < CHECKS; check++) begin
       if (!check_active[check]) continue;
@@ -1559,6 +1574,263 @@ module sfb_tb;
       $error("%0d checks failed in run %s", failed, test_name);
     end
     $finish;
+  endfunction
+
+  // Test mode
+  //
+  // With test_mode high every domain runs on scan_clk and every reset comes
+  // straight from its pin, in the top and in each group alike. After a load
+  // of marker coefficients the run plays one round for each group: all
+  // resets, a burst on slot 0 of the group, and a pulse of rst_mod_n in the
+  // burst. The rounds must take their beats at the same edges, and the
+  // composite of group g must be that of group 0 turned by j^(g r) on branch r.
+
+  localparam longint SCAN_PERIOD_PS = 40000;
+  localparam int TEST_SYMBOLS = 20;
+  localparam int TEST_SAMPLES = 480;
+  localparam int TEST_START_TICK = 600;
+  localparam int TEST_WAIT_CYCLES = 2000;
+  localparam int TEST_LOSS_READ = 3;
+
+  typedef struct {
+    bit          config_beat;
+    logic [3:0]  tag;
+    logic [31:0] data;
+  } test_beat_t;
+
+  bit         test_mode_run = 0;
+  int         scan_edge = 0;
+  int         round_release = 0;
+  test_beat_t test_beats[$];
+  int         test_accepts[4][$];
+  int         test_first[4];
+  int         test_i[4][TEST_SAMPLES];
+  int         test_q[4][TEST_SAMPLES];
+
+  // The functional clock pins follow scan_clk, so every domain runs on one
+  // clock even where test_mode is held low.
+  task automatic run_scan_clock();
+    forever begin
+      #((SCAN_PERIOD_PS / 2) / 1000.0);
+      {scan_clk, clk_core, clk_mod, clk_ncr} = 4'b1111;
+      scan_edge++;
+      #((SCAN_PERIOD_PS / 2) / 1000.0);
+      {scan_clk, clk_core, clk_mod, clk_ncr} = 4'b0000;
+    end
+  endtask
+
+  function automatic void add_test_config(int address, int values[$]);
+    test_beat_t beat;
+    beat.config_beat = 1;
+    beat.tag = 4'd0;
+    beat.data = {8'd0, 8'(values.size() - 1), 16'(address)};
+    test_beats.push_back(beat);
+    foreach (values[index]) begin
+      beat.data = values[index];
+      test_beats.push_back(beat);
+    end
+  endfunction
+
+  // Beats go out one per scan_clk cycle while in_ready allows, and the edge
+  // that takes each is kept, counted from the release of the resets.
+  task automatic send_test_beats(int round);
+    int index;
+    int limit;
+    bit ready;
+    index = 0;
+    limit = (round < 0) ? 4 * TEST_WAIT_CYCLES : TEST_WAIT_CYCLES;
+    @(posedge scan_clk);
+    #1;
+    while (index < test_beats.size()) begin
+      in_valid = 1'b1;
+      in_type = test_beats[index].config_beat;
+      in_tag = test_beats[index].tag;
+      in_data = test_beats[index].data;
+      @(negedge scan_clk);
+      if ($isunknown(in_ready)) fail(CHECK_IN_READY, $sformatf("in_ready unknown at %s", ns_text(now_ps())));
+      ready = (in_ready === 1'b1);
+      @(posedge scan_clk);
+      if (ready) begin
+        if (round >= 0) test_accepts[round].push_back(scan_edge - round_release);
+        index++;
+      end else if (scan_edge - round_release > limit) begin
+        fail(CHECK_TEST_MODE, $sformatf("round %0d: beat %0d of %0d not taken within %0d cycles",
+                                        round, index, test_beats.size(), limit));
+        break;
+      end
+      #1;
+    end
+    in_valid = 1'b0;
+  endtask
+
+  task automatic reset_all_test();
+    @(negedge scan_clk);
+    {rst_core_n, rst_mod_n, rst_ncr_n} = 3'b000;
+    repeat (4) @(negedge scan_clk);
+    {rst_core_n, rst_mod_n, rst_ncr_n} = 3'b111;
+    round_release = scan_edge;
+  endtask
+
+  // Finds the burst's first nonzero sample and keeps the samples from there.
+  // rst_mod_n falls in the middle of the cycle three edges before a read
+  // cycle of the burst, so the read side sees the write side stopped at the
+  // edge before that read, and the read must not take the symbol.
+  task automatic watch_test_round(int round);
+    int first;
+    int kept;
+    int cycle;
+    int loss_fall;
+    first = -1;
+    kept = 0;
+    loss_fall = -1;
+    while (kept < TEST_SAMPLES) begin
+      @(negedge scan_clk);
+      cycle = scan_edge - round_release;
+      if (scan_out !== 8'h00)
+        fail(CHECK_SCAN_OUT, $sformatf("scan_out = %h at %s with scan_en low", scan_out, ns_text(now_ps())));
+      if (first < 0 && cycle > TEST_WAIT_CYCLES) begin
+        fail(CHECK_TEST_MODE, $sformatf("round %0d: no nonzero composite sample within %0d cycles", round,
+                                        TEST_WAIT_CYCLES));
+        return;
+      end
+      if (first >= 0 && cycle == first - LATENCY + 32 * TEST_LOSS_READ - 3) begin
+        rst_mod_n = 1'b0;
+        loss_fall = cycle;
+      end
+      if (loss_fall >= 0 && cycle == loss_fall + 4) rst_mod_n = 1'b1;
+      if (out_valid !== 1'b1) continue;
+      if (first < 0 && (out_i != 0 || out_q != 0)) first = cycle;
+      if (first < 0) continue;
+      test_i[round][kept] = $signed(out_i);
+      test_q[round][kept] = $signed(out_q);
+      kept++;
+    end
+    test_first[round] = first;
+  endtask
+
+  function automatic void marker_coefficients();
+    int values[$];
+    // tap 0 of every phase at 32767, so the resampler passes the newest symbol
+    for (int address = 0; address < 512; address++) values.push_back((address % 4 == 0) ? 32767 : 0);
+    test_beats.delete();
+    add_test_config(16'h2000, values[0:255]);
+    add_test_config(16'h2100, values[256:511]);
+  endfunction
+
+  function automatic void round_beats(int group);
+    test_beat_t  beat;
+    logic [47:0] entry;
+    int          carrier;
+    carrier = 4 * group;
+    test_beats.delete();
+    for (int k = 0; k < TEST_SYMBOLS; k++) begin
+      logic [11:0] value_i;
+      logic [11:0] value_q;
+      value_i = (k % 3 == 1) ? 12'd2047 : 12'h800;
+      value_q = (k % 4 < 2) ? 12'd2047 : 12'h9a0;
+      beat.config_beat = 0;
+      beat.tag = 4'(carrier);
+      beat.data = {6'd0, (k == 0), (k == 0), value_q, value_i};
+      test_beats.push_back(beat);
+    end
+    add_test_config(16'h0001, '{0, 0});
+    add_test_config(16'h0030 + carrier, '{24'hffffff});
+    entry = {8'd255, 12'(TEST_SYMBOLS), 4'(carrier), 24'(TEST_START_TICK)};
+    add_test_config(16'h0010, '{int'(entry[31:0]), int'(entry[47:32])});
+  endfunction
+
+  function automatic int turn_i(int turns, int value_i, int value_q);
+    case (turns % 4)
+      0: return value_i;
+      1: return -value_q;
+      2: return -value_i;
+      default: return value_q;
+    endcase
+  endfunction
+
+  function automatic int turn_q(int turns, int value_i, int value_q);
+    case (turns % 4)
+      0: return value_q;
+      1: return value_i;
+      2: return -value_q;
+      default: return -value_i;
+    endcase
+  endfunction
+
+  function automatic int magnitude(int value);
+    return (value < 0) ? -value : value;
+  endfunction
+
+  // Turning a rounded sample by j^k can move it by one step, since rounding
+  // is not symmetric about zero.
+  function automatic void compare_test_rounds();
+    int nonzero;
+    nonzero = 0;
+    for (int index = 0; index < TEST_SAMPLES; index++)
+      if (test_i[0][index] != 0 || test_q[0][index] != 0) nonzero++;
+    if (test_first[0] < 0) return;
+    if (nonzero < 8) fail(CHECK_TEST_MODE, $sformatf("round 0 has only %0d nonzero samples", nonzero));
+    for (int round = 1; round < 4; round++) begin
+      if (test_accepts[round] != test_accepts[0])
+        fail(CHECK_TEST_MODE, $sformatf("round %0d takes its beats at other edges than round 0", round));
+      if (test_first[round] != test_first[0]) begin
+        fail(CHECK_TEST_MODE, $sformatf("round %0d: first nonzero sample in cycle %0d, round 0 in cycle %0d",
+                                        round, test_first[round], test_first[0]));
+        continue;
+      end
+      for (int index = 0; index < TEST_SAMPLES; index++) begin
+        int want_i;
+        int want_q;
+        want_i = turn_i(round * (index % 4), test_i[0][index], test_q[0][index]);
+        want_q = turn_q(round * (index % 4), test_i[0][index], test_q[0][index]);
+        if (magnitude(test_i[round][index] - want_i) > 1 || magnitude(test_q[round][index] - want_q) > 1)
+          fail(CHECK_TEST_MODE, $sformatf("round %0d sample %0d: got %0d %0d, group 0 turned gives %0d %0d",
+                                          round, index, test_i[round][index], test_q[round][index], want_i, want_q));
+      end
+    end
+    check_note[CHECK_TEST_MODE] = $sformatf("4 groups alike: %0d beats each, first sample in cycle %0d, %0d samples (%0d nonzero)",
+                                            test_accepts[0].size(), test_first[0], TEST_SAMPLES, nonzero);
+  endfunction
+
+  task automatic run_test_mode();
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    fork
+      run_scan_clock();
+    join_none
+
+    // coefficients, which no reset clears
+    reset_all_test();
+    marker_coefficients();
+    send_test_beats(-1);
+    repeat (400) @(posedge scan_clk);
+
+    for (int round = 0; round < 4; round++) begin
+      test_first[round] = -1;
+      reset_all_test();
+      round_beats(round);
+      fork
+        send_test_beats(round);
+        watch_test_round(round);
+      join
+    end
+    compare_test_rounds();
+    finish_test_mode();
+  endtask
+
+  function automatic void finish_test_mode();
+    if (finished) return;
+    finished = 1;
+    check_active[CHECK_TEST_MODE] = 1;
+    check_active[CHECK_COMPOSITE] = 0;
+    check_active[CHECK_OUT_VALID] = 0;
+    check_active[CHECK_STREAM] = 0;
+    check_active[CHECK_SCHEDULE] = 0;
+    check_note[CHECK_CASE] = "built in: marker coefficients, then one round for each group";
+    check_note[CHECK_IN_READY] = "known at every edge";
+    check_note[CHECK_SCAN_OUT] = "0 throughout";
+    check_note[CHECK_WATCHDOG] = $sformatf("run ended at %s", ns_text(now_ps()));
+    report_checks();
   endfunction
 
   // Main sequence
@@ -1592,6 +1864,15 @@ module sfb_tb;
 
     name_checks();
     read_settings();
+    if (test_name == "test_mode") begin
+      test_mode_run = 1;
+      run_test_mode();
+    end else begin
+      run_case();
+    end
+  end
+
+  task automatic run_case();
     if (test_name != "") begin
       read_stimulus();
       read_expected();
@@ -1603,6 +1884,7 @@ module sfb_tb;
       $display("BENCH FAIL");
       $error("case %s could not be read", test_name);
       $finish;
+      return;
     end
 
     running = 1;
@@ -1615,7 +1897,7 @@ module sfb_tb;
     join_none
     #(end_time_ps / 1000.0);
     finish_run();
-  end
+  endtask
 
   // Watchdog
 
@@ -1625,7 +1907,8 @@ module sfb_tb;
     else #1000000;
     if (!finished) begin
       fail(CHECK_WATCHDOG, $sformatf("run still going at %s", ns_text(now_ps())));
-      finish_run();
+      if (test_mode_run) finish_test_mode();
+      else finish_run();
     end
   end
 
