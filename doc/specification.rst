@@ -278,6 +278,11 @@ later, so bursts can follow each other in consecutive frames.
 A skip is sent to the group as a start operation (below), so that the
 group drops that burst's symbols.
 
+When the core side loses the time (the valid flag seen low), the plan is
+emptied and the armed entries are disarmed in that cycle. A release whose
+slot cycle is that same cycle was decided in the cycle before and is still
+sent.
+
 Range-rate predictor
 --------------------
 
