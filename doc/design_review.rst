@@ -56,7 +56,8 @@ First round
      - serious
      - First-symbol flag, per-carrier stale count and the idle drop rule;
        skips reach the group as a start operation (see S1).
-     - bench run ``errors``
+     - bench run ``errors`` (a late entry skipped on every tag, a busy skip,
+       the stale count saturated)
    * - R5
      - ``rst_ncr_n`` alone: the Gray bus and the valid flag clear through
        separate synchronizers, so a torn time with valid still high releases
@@ -65,7 +66,8 @@ First round
      - The raw reset clears only the valid flag, the counter restarts after
        the core side acknowledges, the core side accepts only the last time or
        the last plus one, and the plan is emptied.
-     - bench run ``reset_ncr``
+     - bench runs ``reset_ncr`` and ``plan_reset`` (an entry due just before
+       the reset is disarmed)
    * - R6
      - A reset of one domain alone leaves an asynchronous FIFO's pointers
        inconsistent, so phantom configuration words are executed.
@@ -175,8 +177,9 @@ The second round read the reviewed plan and the requirements; nothing was run.
      - The clear handshake (stop, clear, run): no register of a running
        domain is cleared by another domain's reset, and no pointer is
        cleared while the other side can use it.
-     - bench runs ``reset_mod``, ``reset_core``; protocol assertions in the
-       handshake's RTL
+     - bench runs ``reset_mod``, ``reset_core`` and ``test_mode`` (one clock
+       on every domain pins the handshake's cycles); protocol assertions in
+       the handshake's RTL
    * - S4
      - ``in_ready`` cleared asynchronously by ``rst_core_n`` changes between
        ``clk_mod`` edges, so the modulator and the port can disagree about a
@@ -188,6 +191,7 @@ The second round read the reviewed plan and the requirements; nothing was run.
      - With 8 taps per branch the second stage puts images of the edge
        carriers into neighbouring carriers' channels only about 20 dB down.
      - serious
-     - Open: see the implementation notes for the image level against the
-       second stage's tap count and its cost in area.
-     - model report
+     - The specification now limits images and own-band error to -30 dB, and
+       the second stage has 16 taps per branch (-30.4 dB and -31.2 dB for the
+       edge carriers); 24 taps would exceed the top's size ceiling.
+     - model report; implementation notes
