@@ -1,0 +1,97 @@
+# The project's own checks on the finished levels, run by the layout tool:
+# flat timing across both levels, clock skew and insertion, and the area of
+# hold repair, each also on limits that it must fail
+
+CHECK_OUT := $(BUILD)/checks
+CHECK_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+CHECK_COMMON := scripts/check_common.tcl scripts/check_limits.tcl
+CHECK_BAD_LIMITS := tests/cases/check_limits_tight.tcl
+
+.PHONY: checks check-flat-timing check-clocks check-hold-buffers \
+    check-flat-timing-bad check-clocks-bad check-hold-buffers-bad
+
+# Parasitics of a finished level: the sign-off run's own where it ran on
+# this layout, otherwise extracted here. A level that is not routed yet has
+# none, and its checks then say so.
+$(CHECK_OUT)/%/parasitics.ok: $(BUILD)/%/final.def scripts/check_extract.tcl
+	@mkdir -p $(@D)
+	@if $(foreach corner,$(CHECK_CORNERS),[ $(BUILD)/signoff/$*/parasitics/$(corner).spef -nt $< ] &&) true; then \
+	    $(foreach corner,$(CHECK_CORNERS),cp $(BUILD)/signoff/$*/parasitics/$(corner).spef $(@D)/$(corner).spef &&) \
+	    echo "$*: parasitics of the sign-off run"; \
+	else \
+	    CHECK_LEVEL=$* CHECK_DEF=$< CHECK_OUT=$(CHECK_OUT) \
+	        $(LAYOUT) -exit -no_splash -threads $(THREADS) scripts/check_extract.tcl \
+	        > $(@D)/extract.log 2>&1 || { tail -20 $(@D)/extract.log; exit 1; }; \
+	    echo "$*: parasitics extracted from $<"; \
+	fi
+	@touch $@
+
+check_parasitics = $(foreach level,$(1),$(if $(wildcard $(BUILD)/$(level)/final.def),$(CHECK_OUT)/$(level)/parasitics.ok))
+
+# $(1) script, $(2) level, $(3) more settings of the environment, $(4) suffix
+# of the report and log. The script writes its items to the report; the log
+# holds the tool's own output.
+define run_check
+mkdir -p $(CHECK_OUT)/$(2); \
+$(3) CHECK_LEVEL=$(2) CHECK_BUILD=$(BUILD) CHECK_OUT=$(CHECK_OUT) CHECK_REPORT=$(CHECK_OUT)/$(2)/$(1)$(4).txt \
+    $(LAYOUT) -exit -no_splash -threads $(THREADS) scripts/$(1).tcl > $(CHECK_OUT)/$(2)/$(1)$(4).log 2>&1; \
+status=$$?; \
+cat $(CHECK_OUT)/$(2)/$(1)$(4).txt 2>/dev/null; \
+grep -q "^$(1): [0-9]* passed, [0-9]* failed$$" $(CHECK_OUT)/$(2)/$(1)$(4).txt 2>/dev/null \
+    || { echo "$(1) on $(2) stopped early:"; tail -5 $(CHECK_OUT)/$(2)/$(1)$(4).log; status=1; }; \
+exit $$status
+endef
+
+# On the tight limits a check must fail, and on each kind of item named in
+# $(3), having run to its summary
+define expect_failure
+if ( $(call run_check,$(1),$(2),CHECK_LIMITS=$(CHECK_BAD_LIMITS),_bad) ); then \
+    echo "$(1) passed on $(CHECK_BAD_LIMITS)"; exit 1; \
+fi; \
+for kind in $(3); do \
+    grep -q "^FAIL $$kind/" $(CHECK_OUT)/$(2)/$(1)_bad.txt \
+        || { echo "$(1) did not fail on $$kind with $(CHECK_BAD_LIMITS)"; exit 1; }; \
+done; \
+grep -q "^$(1): [0-9]* passed, [0-9]* failed$$" $(CHECK_OUT)/$(2)/$(1)_bad.txt \
+    || { echo "$(1) stopped before its summary on $(CHECK_BAD_LIMITS)"; exit 1; }; \
+echo "$(1) fails on $(CHECK_BAD_LIMITS), as it must"
+endef
+
+CHECK_DEPENDS := $(CHECK_COMMON) $(call check_parasitics,carrier_group sfb_top)
+
+check-flat-timing: scripts/check_flat_timing.tcl $(CHECK_DEPENDS)
+	@$(call run_check,check_flat_timing,sfb_top)
+
+check-clocks: scripts/check_clocks.tcl $(CHECK_DEPENDS)
+	@( $(call run_check,check_clocks,carrier_group) ); group=$$?; \
+	( $(call run_check,check_clocks,sfb_top) ); top=$$?; \
+	[ $$group -eq 0 ] && [ $$top -eq 0 ]
+
+check-hold-buffers: scripts/check_hold_buffers.tcl $(CHECK_DEPENDS)
+	@( $(call run_check,check_hold_buffers,carrier_group) ); group=$$?; \
+	( $(call run_check,check_hold_buffers,sfb_top) ); top=$$?; \
+	[ $$group -eq 0 ] && [ $$top -eq 0 ]
+
+# The bad cases run on the group where they can, so that they show the
+# checks failing before the top is routed
+check-flat-timing-bad: scripts/check_flat_timing.tcl $(CHECK_BAD_LIMITS) $(CHECK_DEPENDS)
+	@$(call expect_failure,check_flat_timing,sfb_top,setup hold)
+
+check-clocks-bad: scripts/check_clocks.tcl $(CHECK_BAD_LIMITS) $(CHECK_DEPENDS)
+	@$(call expect_failure,check_clocks,carrier_group,skew insertion)
+
+check-hold-buffers-bad: scripts/check_hold_buffers.tcl $(CHECK_BAD_LIMITS) $(CHECK_DEPENDS)
+	@$(call expect_failure,check_hold_buffers,carrier_group,hold_share)
+
+# Every check and bad case runs; the summary counts them
+CHECK_STEPS := check-flat-timing check-clocks check-hold-buffers \
+    check-flat-timing-bad check-clocks-bad check-hold-buffers-bad
+
+checks:
+	@passed=0; failed=0; \
+	for step in $(CHECK_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
