@@ -1,0 +1,32 @@
+# Setup and hold of the top with the groups' netlists in place of their views
+
+set check_name check_flat_timing
+source scripts/check_common.tcl
+if {$level ne "sfb_top"} {
+    cannot_run inputs "flat timing is run at the top, not at $level"
+}
+
+set corners [list $slow_corner $fast_corner]
+load_level $modes $corners
+
+foreach mode $modes {
+    set_mode $mode
+    foreach corner $corners {
+        set scene ${mode}_$corner
+        foreach {check delay} {setup max hold min} {
+            set worst [sta::worst_slack -$delay -scene $scene]
+            set total [sta::total_negative_slack -$delay -scene $scene]
+            set path [lindex [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack] 0]
+            if {$path eq "" || $worst > 1e6} {
+                judge $check/$mode/$corner 0 "no timed path"
+                continue
+            }
+            set from [get_full_name [get_property $path startpoint]]
+            set to [get_full_name [get_property $path endpoint]]
+            judge $check/$mode/$corner [expr {$worst >= $limit(slack_ns)}] \
+                [format "WNS %.3f ns, TNS %.3f ns (at least %.3f), %s to %s" $worst $total $limit(slack_ns) $from $to]
+        }
+    }
+}
+
+finish
