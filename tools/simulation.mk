@@ -1,7 +1,6 @@
 # Four-state simulation of the top with the simulator: after each reset, no
 # output may be unknown (tb/sfb_xprop_tb.sv). Memories and kit cells use the
 # kit's own models.
-SIMULATOR := poppy
 KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_MODELS := \
     $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \

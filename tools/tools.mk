@@ -3,6 +3,10 @@
 SYNTHESIS := gatesyn
 LAYOUT := laypnr
 EQUIVALENCE := eqcheck
+SIMULATOR := poppy
+
+# Options of the layout tool beyond OpenROAD's, which every stage reads
+LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 # $(1) level, $(2) top module, $(3) RTL files, $(4) black boxes, $(5) macro Liberty
 define run_synthesis
@@ -14,10 +18,10 @@ define run_synthesis
 endef
 
 # $(1) level, $(2) stage script, $(3) log name, $(4) more settings of the
-# environment; the settings file names the level
+# environment, $(5) threads if not THREADS; the settings file names the level
 define run_layout
-	$(4) FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_SETTINGS=flow/$(1).tcl FLOW_THREADS=$(THREADS) \
-	    $(LAYOUT) -exit -no_splash -threads $(THREADS) flow/$(2).tcl \
+	$(4) FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_SETTINGS=flow/$(1).tcl FLOW_THREADS=$(or $(5),$(THREADS)) FLOW_HOOKS=$(LAYOUT_HOOKS) \
+	    $(LAYOUT) -exit -no_splash -threads $(or $(5),$(THREADS)) flow/$(2).tcl \
 	    > $(BUILD)/$(1)/logs/$(3).log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
 endef
 
@@ -56,4 +60,11 @@ define run_equivalence
 	cd $$(realpath $(BUILD)/$(1)/eqcheck) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1 \
 	    || { tail -20 run.log; exit 1; }
 	grep -h "Verdict" $(BUILD)/$(1)/eqcheck/run.log
+endef
+
+# Simulation of a netlist with the kit's cell models and timing checks off:
+# $(1) level, $(2) log name, $(3) file list, $(4) top, $(5) plusargs
+define run_simulation
+	$(SIMULATOR) sim -f $(3) --top $(4) --seed 1 -nospecify --threads $(THREADS) $(5) \
+	    > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 endef

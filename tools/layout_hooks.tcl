@@ -1,0 +1,17 @@
+# Options that the layout tool needs beyond OpenROAD's, by step of the flow
+
+proc step_options {step} {
+    switch $step {
+        clock_tree {
+            # The tree builder spends skew on timing unless -max_skew bounds
+            # it (CTS-0912 and CTS-0928 report what it kept)
+            return [list -max_skew $::cts_max_skew]
+        }
+        repair_design {
+            # Nets of ports under case analysis, scan_en among them, keep all
+            # their loads unless asked (RSZ-9702)
+            return -case_ports
+        }
+    }
+    return {}
+}
