@@ -2,6 +2,7 @@
 
 BUILD := build
 THREADS := 4
+ROUTE_THREADS := 8
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
@@ -21,7 +22,7 @@ GROUP_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 TOP_MACROS := RM_IHPSG13_1P_256x48_c2_bm_bist
 CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-.PHONY: all synth-group place-group abstract-group synth-top place-top images \
+.PHONY: all synth-group place-group route-group abstract-group synth-top place-top images scan-sim-group \
     ci-flow equivalence check-floorplan check-floorplan-wrong FORCE
 all: place-top images
 
@@ -52,12 +53,23 @@ $(BUILD)/sfb_top/synth.v: $(BUILD)/sfb_top/stamps/synth
 	cat constraints/sfb_top_func.sdc constraints/sfb_top.sdc > $(@D)/synth.sdc
 	$(call run_synthesis,sfb_top,sfb_top,$(TOP_RTL),carrier_group,$(foreach m,$(TOP_MACROS),$(SRAM)/lib/$(m)$(SLOW)))
 
-# Layout through global placement, one checkpoint per stage
+# Layout, one checkpoint per stage: both levels through global placement,
+# the group on to its routed and finished database
 STAGES := floorplan:1_floorplan scan_swap:2_scan macros:3_macros pins:4_pins power_grid:5_power_grid global_place:6_place
-FLOW_COMMON := flow/load.tcl flow/kit.tcl
+ROUTE_STAGES := clock_tree:7_cts global_route:8_grt detailed_route:9_route finish:10_final
+level_stages_carrier_group := $(STAGES) $(ROUTE_STAGES)
+level_stages_sfb_top := $(STAGES)
+FLOW_COMMON := flow/load.tcl flow/kit.tcl flow/report_stage.tcl $(LAYOUT_HOOKS)
 
+mode_constraints = $(foreach mode,func shift,constraints/$(1)_$(mode).sdc) constraints/$(1).sdc
+stage_extra_floorplan = $(if $(filter carrier_group,$(1)),flow/sfb_top.tcl)
 stage_extra_power_grid = $(wildcard flow/power_grid_*.tcl)
-stage_extra_global_place = constraints/$(1)_func.sdc constraints/$(1).sdc
+stage_extra_global_place = constraints/$(1)_func.sdc constraints/$(1).sdc flow/scan_stitch.tcl
+stage_extra_clock_tree = $(call mode_constraints,$(1))
+stage_extra_global_route = $(call mode_constraints,$(1))
+stage_extra_detailed_route = $(call mode_constraints,$(1))
+stage_extra_finish = $(call mode_constraints,$(1))
+stage_threads_detailed_route = $(ROUTE_THREADS)
 level_extra_sfb_top = $(BUILD)/carrier_group/carrier_group.lef $(BUILD)/carrier_group/carrier_group_slow_1p08V_125C.lib
 
 # $(1) level, $(2) script, $(3) checkpoint, $(4) previous step's output
@@ -67,22 +79,36 @@ $(BUILD)/$(1)/stamps/$(3): $(4) flow/$(2).tcl flow/$(1).tcl $(FLOW_COMMON) $(cal
 
 $(BUILD)/$(1)/$(3).odb: $(BUILD)/$(1)/stamps/$(3)
 	@mkdir -p $(BUILD)/$(1)/logs
-	$$(call run_layout,$(1),$(2),$(3))
+	$$(call run_layout,$(1),$(2),$(3),,$(stage_threads_$(2)))
 	@echo "$(1): $(3) done"
 endef
 
 define level_rules
 $(eval previous := $(BUILD)/$(1)/synth.v)
-$(foreach stage,$(STAGES),\
+$(foreach stage,$(level_stages_$(1)),\
   $(eval $(call stage_rules,$(1),$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(previous)))\
   $(eval previous := $(BUILD)/$(1)/$(word 2,$(subst :, ,$(stage))).odb))
 endef
 $(foreach level,carrier_group sfb_top,$(eval $(call level_rules,$(level))))
 
-# Abstract and timing views of the placed group, a session per corner
+# The finished group's database, DEF and netlist come with its last stage
+$(BUILD)/carrier_group/final.odb $(BUILD)/carrier_group/final.def $(BUILD)/carrier_group/final.v: $(BUILD)/carrier_group/10_final.odb ;
+
+# GDS of the finished group, its cells' layouts merged in by KLayout
+KIT_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+
+$(BUILD)/carrier_group/final.gds: $(BUILD)/carrier_group/10_final.odb scripts/gds_merge.py
+	$(PYTHON_EXE) scripts/gds_merge.py $(BUILD)/carrier_group/final.def $@ $(KIT_LAYER_MAP) \
+	    --lef $(TECH_LEF) $(PLATFORM)/lef/sg13g2_stdcell.lef $(foreach m,$(GROUP_MACROS),$(SRAM)/lef/$(m).lef) \
+	    --gds $(CELL_GDS) $(foreach m,$(GROUP_MACROS),$(SRAM)/gds/$(m).gds) \
+	    > $(BUILD)/carrier_group/logs/gds.log 2>&1 || { tail -5 $(BUILD)/carrier_group/logs/gds.log; exit 1; }
+	grep "^gds_merge" $(BUILD)/carrier_group/logs/gds.log
+
+# Abstract and timing views of the finished group, a session per corner
 GROUP_VIEWS := $(foreach corner,$(CORNERS),$(BUILD)/carrier_group/carrier_group_$(corner).lib)
 
-$(BUILD)/carrier_group/stamps/abstract: $(BUILD)/carrier_group/6_place.odb flow/abstract.tcl \
+$(BUILD)/carrier_group/stamps/abstract: $(BUILD)/carrier_group/10_final.odb flow/abstract.tcl \
     flow/timing_view.tcl flow/carrier_group.tcl $(FLOW_COMMON) \
     constraints/carrier_group_func.sdc constraints/carrier_group.sdc FORCE
 	$(update_stamp)
@@ -105,15 +131,31 @@ $(BUILD)/carrier_group/equivalence.ok: $(BUILD)/carrier_group/6_place.odb $(GROU
 	$(call run_equivalence,carrier_group,$(GROUP_RTL),$(SLOW_CELL_LIB) $(foreach m,$(GROUP_MACROS),$(SRAM)/lib/$(m)$(SLOW)),clk_core clk_mod)
 	touch $@
 
+# Scan shift through every segment of the group's final netlist, with the
+# kit's cell and memory models
+CELL_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
+SRAM_MODELS := $(addprefix $(SRAM)/verilog/,RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_1P_core_behavioral_bm_bist.v) \
+    $(foreach m,$(GROUP_MACROS),$(SRAM)/verilog/$(m).v)
+SCAN_FLOP := sg13g2_sdfrbp_1
+
+$(BUILD)/carrier_group/scan_shift.ok: $(BUILD)/carrier_group/10_final.odb scripts/scan_shift_tb.sv
+	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(BUILD)/carrier_group/final.v scripts/scan_shift_tb.sv \
+	    > $(BUILD)/carrier_group/scan_shift.f
+	$(call run_simulation,carrier_group,scan_shift,$(BUILD)/carrier_group/scan_shift.f,scan_shift_tb,\
+	    +flops=$$(grep -c "^ $(SCAN_FLOP) " $(BUILD)/carrier_group/final.v))
+	grep -E "^(scan|SCAN)" $(BUILD)/carrier_group/logs/scan_shift.log
+	grep -q "^SCAN PASS" $(BUILD)/carrier_group/logs/scan_shift.log
+	touch $@
+
 # Floorplan and scan targets of a placed level, against its settings
-$(BUILD)/%/check_floorplan.ok: $(BUILD)/%/6_place.odb scripts/check_floorplan.tcl flow/%.tcl
+$(BUILD)/%/check_floorplan.ok: $(BUILD)/%/6_place.odb scripts/check_floorplan.tcl scripts/check_scan.tcl flow/%.tcl
 	$(call check_floorplan,$*,flow/$*.tcl)
 	touch $@
 
 define check_floorplan
 	CHECK_LEVEL=$(1) CHECK_DEF=$(BUILD)/$(1)/6_place.def CHECK_SETTINGS=$(2) \
 	    openroad -exit -no_init -no_splash -threads $(THREADS) scripts/check_floorplan.tcl > $(BUILD)/$(1)/logs/check_floorplan.log 2>&1; \
-	    status=$$?; grep -E "^(FAIL|check_floorplan|utilization|scan|pins|keep-outs|channel)" $(BUILD)/$(1)/logs/check_floorplan.log; exit $$status
+	    status=$$?; grep -E "^(FAIL|check_floorplan|utilization|aspect|scan|pins|keep-outs|channel)" $(BUILD)/$(1)/logs/check_floorplan.log; exit $$status
 endef
 
 # Pictures of the placed levels
@@ -125,6 +167,8 @@ doc/images/%.png: $(BUILD)/%/6_place.odb scripts/picture.py
 
 synth-group: $(BUILD)/carrier_group/synth.v
 place-group: $(BUILD)/carrier_group/6_place.odb
+route-group: $(BUILD)/carrier_group/10_final.odb $(BUILD)/carrier_group/final.gds
+scan-sim-group: $(BUILD)/carrier_group/scan_shift.ok
 abstract-group: $(BUILD)/carrier_group/carrier_group.lef $(GROUP_VIEWS)
 synth-top: $(BUILD)/sfb_top/synth.v
 place-top: $(BUILD)/sfb_top/6_place.odb
@@ -167,3 +211,6 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+include tools/simulation.mk
+include tools/checks.mk

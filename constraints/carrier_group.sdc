@@ -51,12 +51,16 @@ set_output_delay {*}$mod_outside -min 0.0 [get_ports wr_full*]
 set_output_delay {*}$core_outside -max 3.6 [get_ports sub_*]
 set_output_delay {*}$core_outside -min 0.0 [get_ports sub_*]
 
-# Scan chain segments, north in and south out
+# Scan chain segments, north in and south out. Each segment ends on a
+# lockup latch that opens at the falling edge, so a bit crosses to the next
+# segment in the half cycle up to the rising edge: 8 ns for this group after
+# its latch opens, 4 ns of wiring in the top and 8 ns for the next group's
+# first flop. The output budget therefore counts from the falling edge.
 if {$constraint_mode eq "shift"} {
-    set_input_delay {*}$core_outside -max 20.0 [get_ports scan_in*]
+    set_input_delay {*}$core_outside -max 32.0 [get_ports scan_in*]
     set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in*]
-    set_output_delay {*}$core_outside -max 20.0 [get_ports scan_out*]
-    set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
+    set_output_delay {*}$core_outside -clock_fall -max 32.0 [get_ports scan_out*]
+    set_output_delay {*}$core_outside -clock_fall -min 0.0 [get_ports scan_out*]
 }
 
 # The raw resets are asserted at any time and released through a

@@ -118,6 +118,80 @@ bands to -30 dB and its own-band error to -30 dB. Sixteen taps per branch
 meet both with the least area; 24 taps would put the top's own cells at about
 36,000, beyond its locked ceiling of 28,000.
 
+Group outline
+-------------
+
+The top stacks the four groups in one column, with the input logic and the
+plan memory west of it and the second stage east of it, and it must come out
+about 1.6 times as tall as wide. The group's outline is therefore chosen for
+the top. With n = 4 groups of core height h and core width w, the top is
+n h + P tall and w + Q wide, where
+
+* P = 215.46 um is the column's height that is not group core: the groups'
+  own margins (2 x 7.56 um each), three channels of 26.46 um, 30.24 um at
+  each end and the top's margins (2 x 7.56 um);
+* Q = 1,029.6 um is the width beside the group cores: the west region
+  (650.4 um), the east region (360 um) and the side margins of both levels
+  (2 x 4.8 um each).
+
+The group core holds cells and macros at 54%, so w h = A = (cells + macros)
+/ 0.54. Asking for n h + P = 1.6 (w + Q) gives
+
+    n h^2 + (P - 1.6 Q) h - 1.6 A = 0.
+
+With eight taps per branch, synthesis gives 477,405 um2 of cells (the 4,403
+flops counted as their scan twins) and 189,447 um2 of macros, so
+A = 1,234,911 um2. The root is h = 904.3 um, which we round to 239 rows
+(903.42 um), and w = A / h = 1,367.0 um. The group's die is then
+1,376.6 x 918.5 um and the top's 2,396.6 x 3,829.1 um, 1.598 times as tall
+as wide. The first outline, 1,530 x 850.5 um at a fixed height of 225 rows,
+gave 1.41.
+
+The floorplan script solves this equation at every run, from the area that
+synthesis gave and from the top's settings (``die_aspect``, the region
+widths, the channels and the column ends in ``flow/sfb_top.tcl``), so the
+outline follows a change of tap count or of the top's regions. The two
+macros (703 and 784 um wide) leave room beside them for the west pins, and
+about 630 um remain between their keep-outs for the resampler.
+
+Scan
+----
+
+Each group carries eight segments, one for each pair of ``scan_in[k]``
+(north edge) and ``scan_out[k]`` (south edge). The stitch runs after global
+placement. It cuts the core into eight stripes from west to east with equal
+flop counts (550 or 551), so segment k lies under ``scan_in[k]``, and orders
+each stripe's flops as a serpentine from north to south in bands of 20 um.
+A segment starts with its ``clk_core`` flops, then takes the ``clk_mod``
+flops of its stripe behind a lockup latch (``sg13g2_dllrq_1``, reset tied
+high), and ends on a lockup latch of its last flop's clock. A gate holds
+``scan_out`` at 0 outside shift. No domain run ends on a synchronizer's
+first stage, which would then feed a latch besides its second stage. Two
+segments cross between domains, so a group has 10 lockup latches.
+
+The lockup latch at a segment's end opens at the falling edge of
+``scan_clk``, so a bit crosses into the next segment in the half cycle up to
+the next rising edge, 20 ns. We give 8 ns of it to the group after its
+latch opens, 4 ns to the wiring in the top and 8 ns to the next group's
+first flop. ``scan_in`` therefore has an outside share of 32 ns after the
+rising edge, and ``scan_out`` one of 32 ns before the falling edge. In the
+functional mode the scan inputs are held at 0 by case analysis, since the
+scan output that drives each of them is gated by ``scan_en``.
+
+Clock trees of the group
+------------------------
+
+Both trees are built with leaves of at most 8 registers (the kit's fanout
+limit), buffers at most 160 um apart and a skew bound of 0.3 ns. In shift both clock pins carry
+``scan_clk``, and the functional crossings and the port registers are then
+timed on that one clock. The ``clk_mod`` tree (208 sinks) is about 1.1 ns
+shorter than the ``clk_core`` tree (about 4,200 sinks), so the flow pads its
+root with a driver, delay cells and buffers until the two mean register
+arrivals meet at the slow corner (four cells in the last run). On the final
+layout the mean arrivals of ``clk_core`` and ``clk_mod`` are 1.98 and
+1.99 ns at the slow corner and 0.82 and 0.87 ns at the fast one (sign-off's
+figures), so no hold cell is needed on the crossings in shift.
+
 Group port budgets
 ------------------
 
@@ -154,10 +228,14 @@ group keeps the rest, less its 200 ps uncertainty.
      - ``clk_core``
      - 3.6
      - 3.34
-   * - ``scan_in`` (in), ``scan_out`` (out), shift only
+   * - ``scan_in`` (in), shift only
      - ``scan_clk``
-     - 20.0
-     - 18.8
+     - 32.0 after the rising edge
+     - 8 (less 1.2 of uncertainty)
+   * - ``scan_out`` (out), shift only
+     - ``scan_clk``
+     - 32.0 before the falling edge
+     - 8 after the lockup latch opens
 
 The west budgets give the top 70% of the cycle, because the configuration
 and start buses run from the west logic at mid-height to the far ends of the

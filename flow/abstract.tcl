@@ -1,6 +1,6 @@
-# Abstract of the placed block, for the level above
+# Abstract of the finished block, for the level above
 
 source [file dirname [info script]]/load.tcl
-load_design 6_place
+load_design 10_final
 
 write_abstract_lef -bloat_occupied_layers $build_dir/$design_top.lef

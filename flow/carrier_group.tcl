@@ -1,19 +1,20 @@
 # Carrier group layout settings
 
 set design_top carrier_group
+set modes {func shift}
 set func_sdc {constraints/carrier_group_func.sdc constraints/carrier_group.sdc}
+set shift_sdc {constraints/carrier_group_shift.sdc constraints/carrier_group.sdc}
 set macro_cells {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 set block_cells {}
 
 # Floorplan: the core holds cells and macros at 54%, counted with the scan
-# flops that replace the plain ones, and the width follows from that area.
-# The height of 225 rows (850.5 um) stacks four groups into a column of
-# 3,602 um at the top and leaves about 570 um between the macros' keep-outs
-# for the resampler.
+# flops that replace the plain ones. Its height is solved from the top's
+# column and regions so that the top keeps its aspect ratio as the cell area
+# moves, and the width follows from the area.
 set floorplan_style area
 set utilization 0.54
 set utilization_tolerance 0.02
-set core_height [expr {225 * $row_height}]
+set top_settings flow/sfb_top.tcl
 set core_margin 4.8
 
 # Pins, by edge and in order along the edge; west runs north to south
@@ -55,9 +56,38 @@ set topmetal1_width 3.0
 set topmetal1_pitch 50.4
 set topmetal1_offset 12.0
 
+# Scan: eight segments, each from its north pin to its south pin through a
+# stripe of the core, in bands of 20 um. Each starts on clk_core, which
+# times its scan input in both modes.
+set scan_segments 8
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_port scan_en
+set scan_port_clock clk_core
+set scan_band 20.0
+set synchronizer_first_stage {*.u_stage1}
+
 # Placement
 set routing_layers Metal1-Metal5
 set routing_adjustment 0.3
 set place_density 0.64
 set place_seed 1
 set timing_driven 1
+
+# Clock trees: leaves of 8 for the kit's fanout limit, and the two trees
+# brought to one mean arrival, within 50 ps, for shift
+set cts_cluster_size 8
+set cts_buffer_distance 160.0
+set cts_max_skew 0.3
+set balanced_clocks {clk_core clk_mod}
+set balance_tolerance 0.05
+
+# Timing repair, at the slow and fast corners in both modes
+set setup_margin 0.05
+set hold_margin 0.1
+
+# Routing: global capacity cut most on the crowded lower layers, and
+# antenna ratios kept 10% under the rule
+set route_adjustments {Metal1 0.5 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_margin 10
+set antenna_rounds 3

@@ -42,6 +42,31 @@ if {$floorplan_style eq "column"} {
 } else {
     # Core at the target utilization; the width is snapped to sites
     set core_area [expr {($cell_area + $macro_area) / $utilization}]
+    if {[info exists top_settings]} {
+        # The height is chosen so that the top, with four of these blocks
+        # in its column, comes out as tall over wide as the top's settings
+        # ask. With n blocks of core height h and width w = A / h, the top is
+        # n h + P tall and w + Q wide, so n h^2 + (P - k Q) h - k A = 0.
+        set top [interp create -safe]
+        foreach name {row_height site_width} {
+            $top eval [list set $name [set $name]]
+        }
+        set channel [open $top_settings]
+        $top eval [read $channel]
+        close $channel
+        foreach name {die_aspect west_width east_width column_channel column_end core_margin group_instances} {
+            set top_$name [$top eval [list set $name]]
+        }
+        interp delete $top
+        set count [llength $top_group_instances]
+        set top_margin_y [expr {ceil($top_core_margin / $row_height) * $row_height}]
+        set fixed_y [expr {2 * $count * $margin_y + ($count - 1) * $top_column_channel + 2 * $top_column_end + 2 * $top_margin_y}]
+        set fixed_x [expr {$top_west_width + $top_east_width + 2 * $top_core_margin + 2 * $margin_x}]
+        set linear [expr {$fixed_y - $top_die_aspect * $fixed_x}]
+        set height [expr {(-$linear + sqrt($linear * $linear + 4.0 * $count * $top_die_aspect * $core_area)) / (2.0 * $count)}]
+        set core_height [expr {round($height / $row_height) * $row_height}]
+        puts [format "floorplan: core height %.2f um for a top %.2f times as tall as wide" $core_height $top_die_aspect]
+    }
     set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
 }
 set die_width [expr {$core_width + 2 * $margin_x}]

@@ -48,10 +48,25 @@ if {$timing_driven} {
 }
 global_placement {*}$options
 
-# Buffer the nets that break slew, load and fanout limits, the resets above
-# all, then legal sites, so that keep-outs and rows can be checked
+if {[info exists scan_segments]} {
+    source [file dirname [info script]]/scan_stitch.tcl
+}
+
+# The placer's own timing repair leaves strings of buffers, on the reset
+# nets over twenty deep. They are taken out, and the repair below buffers
+# the nets again by load and fanout, timing repair after the clock tree.
+# The chains' own cells are kept, since they are dont_touch.
+remove_buffers
+
+# A buffer at every port that switches. Inputs under case analysis get none,
+# and the scan enable gets its tree from the repair below.
+buffer_ports -inputs -outputs
+
+# Buffer the nets that break slew, load and fanout limits, the resets and
+# the scan enable above all, then legal sites, so that keep-outs and rows
+# can be checked
 estimate_parasitics -placement
-repair_design
+repair_design {*}[step_options repair_design]
 detailed_placement
 check_placement
 

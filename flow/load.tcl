@@ -22,12 +22,25 @@ foreach cell $macro_cells {
 foreach cell $block_cells {
     read_lef [file dirname $build_dir]/$cell/$cell.lef
 }
-read_liberty $platform_dir/lib/sg13g2_stdcell_$corner.lib
-foreach cell $macro_cells {
-    read_liberty $sram_dir/lib/${cell}_[dict get $sram_corner $corner].lib
+
+# Repair stages set repair_scenes and time every mode at the slow and the
+# fast corner; other stages read the one corner
+if {[info exists repair_scenes]} {
+    set scene_corners $repair_corners
+} else {
+    set scene_corners [list $corner]
 }
-foreach cell $block_cells {
-    read_liberty [file dirname $build_dir]/$cell/${cell}_$corner.lib
+foreach scene_corner $scene_corners {
+    set library_files($scene_corner) [list $platform_dir/lib/sg13g2_stdcell_$scene_corner.lib]
+    foreach cell $macro_cells {
+        lappend library_files($scene_corner) $sram_dir/lib/${cell}_[dict get $sram_corner $scene_corner].lib
+    }
+    foreach cell $block_cells {
+        lappend library_files($scene_corner) [file dirname $build_dir]/$cell/${cell}_$scene_corner.lib
+    }
+    foreach file $library_files($scene_corner) {
+        read_liberty $file
+    }
 }
 
 # Stage 1 starts from the netlist, every later one from its predecessor
@@ -50,9 +63,44 @@ proc load_constraints {} {
     source $platform_dir/setRC.tcl
 }
 
+# Every mode at every corner of the session, each mode from its own
+# constraints. The scenes exist before the constraints are read, so that the
+# port budgets find the registers' clock arrival at each of them.
+proc load_scenes {} {
+    global modes scene_corners library_files platform_dir
+    if {![info exists ::scenes_defined]} {
+        foreach mode $modes {
+            set_mode $mode
+            foreach corner $scene_corners {
+                define_scene ${mode}_$corner -mode $mode -liberty $library_files($corner)
+            }
+        }
+        set ::scenes_defined 1
+    }
+    foreach mode $modes {
+        set_mode $mode
+        foreach file [set ::${mode}_sdc] {
+            read_sdc $file
+        }
+    }
+    set_mode [lindex $modes 0]
+    source $platform_dir/setRC.tcl
+}
+
 # Checkpoint and DEF of a finished stage
 proc save_stage {name} {
     global build_dir
     write_db $build_dir/$name.odb
     write_def $build_dir/$name.def
+}
+
+source [file dirname [info script]]/report_stage.tcl
+
+# Options of the layout tool beyond OpenROAD's, from the tool layer if it
+# gives any
+proc step_options {step} {
+    return {}
+}
+if {[info exists ::env(FLOW_HOOKS)]} {
+    source $::env(FLOW_HOOKS)
 }

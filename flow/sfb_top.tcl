@@ -1,7 +1,9 @@
 # Stilt-SFB top layout settings
 
 set design_top sfb_top
+set modes {func shift}
 set func_sdc {constraints/sfb_top_func.sdc constraints/sfb_top.sdc}
+set shift_sdc {constraints/sfb_top_shift.sdc constraints/sfb_top.sdc}
 set macro_cells {RM_IHPSG13_1P_256x48_c2_bm_bist}
 set block_cells {carrier_group}
 
@@ -10,8 +12,12 @@ set block_cells {carrier_group}
 # the scan routes. The column sets the height. The west region is as wide as
 # the plan memory with its keep-out and a lane for the clock trunk beside the
 # column. The east region holds the second stage, about 230,000 um2 with
-# its scan flops, in a block of about 360 by 900 um at mid-height.
+# its scan flops, in a block of about 360 by 900 um at mid-height. The die
+# is to be 1.6 times as tall as wide, and the group's floorplan reads these
+# settings to choose its outline for that.
 set floorplan_style column
+set die_aspect 1.6
+set die_aspect_tolerance 0.05
 set group_instances {u_group0 u_group1 u_group2 u_group3}
 set column_channel 26.46
 set column_end 30.24

@@ -55,3 +55,49 @@ first held those inputs.
      - not run
      - die 2,560 x 3,617 um, 64.1%
      - ``place-1.rst``
+   * - route-1
+     - carrier_group
+     - 031b050 (RTL, ten taps), flow in the working tree
+     - clock tree and first repair
+     - -0.118, then +0.733
+     - -2.691, then 0
+     - -2.081, then +0.194
+     - not run
+     - not run
+     - 24,361 cells from synthesis
+     - ``route-1.rst``
+   * - scan-1
+     - carrier_group
+     - 031b050 (RTL, ten taps), flow in the working tree
+     - detailed route, scan shift simulation
+     - +0.439
+     - 0
+     - +0.062 (fast)
+     - 0
+     - 0 (router)
+     - 4,728 flops in 8 segments
+     - ``scan-1.rst``
+   * - route-2
+     - carrier_group
+     - 0c208df (RTL, eight taps), flow in the working tree
+     - finished database
+     - -0.309, then +0.659
+     - -0.593, then 0
+     - +0.072 (fast)
+     - 0
+     - 0 (router)
+     - 4,403 flops in 8 segments
+     - ``route-2.rst``
+   * - route-3
+     - carrier_group
+     - 0c208df (RTL, eight taps), flow in the working tree
+     - GDS, views; sign-off slack, electrical, clocks, placement, routing,
+       antenna, grid, macros, sdc, constrained, exceptions, structure,
+       crossings
+     - +0.664
+     - 0
+     - +0.213 (slow), +0.064 (fast)
+     - 0
+     - 0 (router); drc not run
+     - 26,642 cells, 57.1%, die 1,376.6 x 918.5 um
+     - ``route-3.rst``, ``scan-2.rst``

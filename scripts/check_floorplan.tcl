@@ -233,6 +233,23 @@ if {$floorplan_style eq "column"} {
     }
 }
 
+# Die aspect of a level whose settings ask for one
+if {[info exists die_aspect]} {
+    set aspect [expr {double([$die dy]) / [$die dx]}]
+    puts [format "aspect: %.3f tall over wide, against %.2f" $aspect $die_aspect]
+    if {abs($aspect - $die_aspect) > $die_aspect_tolerance} {
+        fail [format "die is %.3f times as tall as wide, not %.2f" $aspect $die_aspect]
+    }
+}
+
+# Scan chains, traced from each scan input through buffers to the next scan
+# data pin, lockup latch or scan output
+if {[info exists scan_segments]} {
+    source [file dirname [info script]]/check_scan.tcl
+} else {
+    puts "scan: the settings name no chains, so none are traced"
+}
+
 if {[llength $failures]} {
     foreach failure $failures {
         puts "FAIL $failure"
