@@ -101,3 +101,14 @@ first held those inputs.
      - 0 (router); drc not run
      - 26,642 cells, 57.1%, die 1,376.6 x 918.5 um
      - ``route-3.rst``, ``scan-2.rst``
+   * - signoff-group-1
+     - carrier_group
+     - 084d842
+     - whole sign-off
+     - +0.664
+     - 0
+     - +0.064 (fast)
+     - 0
+     - 0
+     - 26,642 cells, 57.1%, 35.6 mW, IR 0.06%
+     - ``signoff-group-1.rst``
