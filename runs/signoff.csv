@@ -1,0 +1,13 @@
+name,figure,value
+carrier_group,bench_composite_msps,70.008
+carrier_group,bench_cycles,17808
+carrier_group,bench_latency_cycles,42
+carrier_group,cell_area_um2,515805
+carrier_group,core_area_um2,1.23496e+06
+carrier_group,die_area_um2,1.26425e+06
+carrier_group,hold_slack_ns,0.068396
+carrier_group,period_ns,7.142
+carrier_group,power_mw,35.5521
+carrier_group,setup_slack_ns,0.65317
+carrier_group,synth_cells,22673
+carrier_group,wire_length_um,1.23975e+06
