@@ -509,6 +509,18 @@ def case_errors():
     traffic.add(8, b_tick, 16, 255, "qpsk", earliest_ns=a_ns + 100.0)
     case.notes.append("tag 8: burst A starves while tag 9 is idle, burst B is exact")
 
+    # A starved burst must not take what an underflowed one left. The second half of A arrives while A
+    # runs on zeros, so B is released while those symbols still wait to be dropped, one a frame.
+    a_tick = base + 80
+    a_ns = case.tick_ns(a_tick)
+    a = traffic.add(4, a_tick, 24, 255, "qam16", plan_start=True, earliest_ns=ready_ns, late_from=12,
+                    late_ns=a_ns + 7000.0)
+    b = traffic.add(4, traffic.end_tick(a), 10, 255, "qpsk", earliest_ns=a_ns + 7200.0)
+    traffic.add(4, traffic.end_tick(b) + int(24 * 32 * 7.142 / TICK_NS) + 40, 16, 255, "qpsk",
+                earliest_ns=a_ns + 7400.0)
+    case.notes.append("tag 4: burst A underflows at its 13th symbol and the rest of it arrives before A ends, "
+                      "burst B starves on those symbols and sends zeros, burst C is exact")
+
     # every carrier: a one-symbol burst whose entry is written late, then an exact burst N
     used = {burst["tag"] for burst in traffic.bursts}
     skip_tick = max(traffic.end_tick(burst) for burst in traffic.bursts) + 20
@@ -524,7 +536,7 @@ def case_errors():
 
     traffic.write_plan(700.0)
     traffic.send_symbols()
-    case.expected_outcomes = {"sent": len(traffic.bursts) - 38, "underflow": 1, "starved": 2,
+    case.expected_outcomes = {"sent": len(traffic.bursts) - 40, "underflow": 2, "starved": 3,
                               "skipped_busy": 2, "skipped_late": 33}
     case.end_ns = case.tick_ns(max(traffic.end_tick(b) for b in traffic.bursts)) + 1500.0
     return case
@@ -825,6 +837,19 @@ def case_config():
     third = base + int(41000.0 / TICK_NS)
     for tag in (2, 7, 14, 0):
         traffic.add(tag, third + rng.randrange(0, 60), 24, 255, "qpsk", earliest_ns=ready_ns)
+
+    # Group 1 then gets two taps near full scale in every phase. A burst of constant -2048 symbols on tag 5,
+    # whose NCO stands still, holds the resampler output at -32736 for most of its frames, just inside the
+    # 16-bit range.
+    edge = [0] * (8 * 128 + 1)
+    for phase in range(128):
+        edge[phase] = 32767
+        edge[128 + phase] = 32705
+    case.config(base_ns + 58000.0, model.GROUP_SPACE | (1 << 10), coefficient_values(filters.coefficient_words(edge)))
+    full_scale = traffic.add(5, base + int(72000.0 / TICK_NS), 16, 255, earliest_ns=base_ns + 67000.0)
+    full_scale["symbols"] = [(-2048, -2048)] * 16
+    case.notes.append("group 1 is loaded with taps 0 and 1 at 32767 and 32705 in every phase, and tag 5 sends "
+                      "16 symbols of -2048, which drive its resampler output to -32736")
     traffic.write_plan(700.0)
     traffic.send_symbols()
     case.expected_outcomes = {"sent": len(traffic.bursts)}

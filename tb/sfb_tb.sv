@@ -1584,6 +1584,7 @@ module sfb_tb;
   // resets, a burst on slot 0 of the group, and a pulse of rst_mod_n in the
   // burst. The rounds must take their beats at the same edges, and the
   // composite of group g must be that of group 0 turned by j^(g r) on branch r.
+  // Each round on its own must also show the burst cut short by the pulse.
 
   localparam longint SCAN_PERIOD_PS = 40000;
   localparam int TEST_SYMBOLS = 20;
@@ -1591,6 +1592,13 @@ module sfb_tb;
   localparam int TEST_START_TICK = 600;
   localparam int TEST_WAIT_CYCLES = 2000;
   localparam int TEST_LOSS_READ = 3;
+
+  // Spans of the prototypes in core cycles (T1 = 8 frames, T2 = 16 sub-band
+  // samples). The burst runs on zeros after the pulse of rst_mod_n, so with
+  // one read more allowed for the crossing, the composite is zero from sample
+  // TEST_QUIET_FROM after the first on.
+  localparam int FILTER_SPAN_CYCLES = 32 * 8 + 8 * 16;
+  localparam int TEST_QUIET_FROM = 16 * (TEST_LOSS_READ + 1) + FILTER_SPAN_CYCLES / 2;
 
   typedef struct {
     bit          config_beat;
@@ -1761,16 +1769,31 @@ module sfb_tb;
     return (value < 0) ? -value : value;
   endfunction
 
+  // Last nonzero sample of a round, which must come before the quiet part
+  function automatic int check_test_loss(int round);
+    int last;
+    last = -1;
+    for (int index = 0; index < TEST_SAMPLES; index++)
+      if (test_i[round][index] != 0 || test_q[round][index] != 0) last = index;
+    if (last >= TEST_QUIET_FROM)
+      fail(CHECK_TEST_MODE, $sformatf("round %0d: sample %0d is nonzero, the burst must run on zeros from read %0d and the composite be zero from sample %0d",
+                                      round, last, TEST_LOSS_READ + 1, TEST_QUIET_FROM));
+    return last;
+  endfunction
+
   // Turning a rounded sample by j^k can move it by one step, since rounding
   // is not symmetric about zero.
   function automatic void compare_test_rounds();
     int nonzero;
+    int last;
     nonzero = 0;
     for (int index = 0; index < TEST_SAMPLES; index++)
       if (test_i[0][index] != 0 || test_q[0][index] != 0) nonzero++;
     if (test_first[0] < 0) return;
     if (nonzero < 8) fail(CHECK_TEST_MODE, $sformatf("round 0 has only %0d nonzero samples", nonzero));
+    last = check_test_loss(0);
     for (int round = 1; round < 4; round++) begin
+      if (test_first[round] >= 0) void'(check_test_loss(round));
       if (test_accepts[round] != test_accepts[0])
         fail(CHECK_TEST_MODE, $sformatf("round %0d takes its beats at other edges than round 0", round));
       if (test_first[round] != test_first[0]) begin
@@ -1788,8 +1811,9 @@ module sfb_tb;
                                           round, index, test_i[round][index], test_q[round][index], want_i, want_q));
       end
     end
-    check_note[CHECK_TEST_MODE] = $sformatf("4 groups alike: %0d beats each, first sample in cycle %0d, %0d samples (%0d nonzero)",
-                                            test_accepts[0].size(), test_first[0], TEST_SAMPLES, nonzero);
+    check_note[CHECK_TEST_MODE] = $sformatf("4 groups alike: %0d beats each, first sample in cycle %0d, %0d samples (%0d nonzero, the last %0d, zero from %0d)",
+                                            test_accepts[0].size(), test_first[0], TEST_SAMPLES, nonzero, last,
+                                            TEST_QUIET_FROM);
   endfunction
 
   task automatic run_test_mode();
