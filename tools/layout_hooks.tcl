@@ -15,3 +15,11 @@ proc step_options {step} {
     }
     return {}
 }
+
+# Repair of a routed design on extracted wires: the tool extracts, repairs,
+# routes the changed nets again and keeps a round only where it gains
+proc routed_hold_repair {margin} {
+    global platform_dir setup_margin
+    repair_routed_timing -hold_margin $margin -setup_margin $setup_margin \
+        -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+}

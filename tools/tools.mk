@@ -63,8 +63,9 @@ define run_equivalence
 endef
 
 # Simulation of a netlist with the kit's cell models and timing checks off:
-# $(1) level, $(2) log name, $(3) file list, $(4) top, $(5) plusargs
+# $(1) level, $(2) log name, $(3) file list, $(4) top, $(5) plusargs, $(6)
+# macros to define
 define run_simulation
-	$(SIMULATOR) sim -f $(3) --top $(4) --seed 1 -nospecify --threads $(THREADS) $(5) \
+	$(SIMULATOR) sim -f $(3) --top $(4) --seed 1 -nospecify --threads $(THREADS) $(addprefix -D ,$(6)) $(5) \
 	    > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 endef
