@@ -21,8 +21,9 @@ TOP_RTL ?= $(call design_files,design.json)
 GROUP_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 TOP_MACROS := RM_IHPSG13_1P_256x48_c2_bm_bist
 CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+GROUP_VIEWS := $(foreach corner,$(CORNERS),$(BUILD)/carrier_group/carrier_group_$(corner).lib)
 
-.PHONY: all synth-group place-group route-group abstract-group synth-top place-top images scan-sim-group \
+.PHONY: all synth-group place-group route-group abstract-group synth-top place-top route-top images scan-sim-group scan-sim-top \
     ci-flow equivalence check-floorplan check-floorplan-wrong FORCE
 all: place-top images
 
@@ -58,19 +59,20 @@ $(BUILD)/sfb_top/synth.v: $(BUILD)/sfb_top/stamps/synth
 STAGES := floorplan:1_floorplan scan_swap:2_scan macros:3_macros pins:4_pins power_grid:5_power_grid global_place:6_place
 ROUTE_STAGES := clock_tree:7_cts global_route:8_grt detailed_route:9_route finish:10_final
 level_stages_carrier_group := $(STAGES) $(ROUTE_STAGES)
-level_stages_sfb_top := $(STAGES)
+level_stages_sfb_top := $(STAGES) clock_trunk:7_cts $(filter-out clock_tree:%,$(ROUTE_STAGES))
 FLOW_COMMON := flow/load.tcl flow/kit.tcl flow/report_stage.tcl $(LAYOUT_HOOKS)
 
 mode_constraints = $(foreach mode,func shift,constraints/$(1)_$(mode).sdc) constraints/$(1).sdc
 stage_extra_floorplan = $(if $(filter carrier_group,$(1)),flow/sfb_top.tcl)
 stage_extra_power_grid = $(wildcard flow/power_grid_*.tcl)
-stage_extra_global_place = constraints/$(1)_func.sdc constraints/$(1).sdc flow/scan_stitch.tcl
+stage_extra_global_place = constraints/$(1)_func.sdc constraints/$(1).sdc flow/scan_common.tcl flow/scan_stitch.tcl flow/scan_stitch_top.tcl
 stage_extra_clock_tree = $(call mode_constraints,$(1))
+stage_extra_clock_trunk = $(call mode_constraints,$(1))
 stage_extra_global_route = $(call mode_constraints,$(1))
 stage_extra_detailed_route = $(call mode_constraints,$(1))
 stage_extra_finish = $(call mode_constraints,$(1))
 stage_threads_detailed_route = $(ROUTE_THREADS)
-level_extra_sfb_top = $(BUILD)/carrier_group/carrier_group.lef $(BUILD)/carrier_group/carrier_group_slow_1p08V_125C.lib
+level_extra_sfb_top = $(BUILD)/carrier_group/carrier_group.lef $(GROUP_VIEWS)
 
 # $(1) level, $(2) script, $(3) checkpoint, $(4) previous step's output
 define stage_rules
@@ -91,23 +93,29 @@ $(foreach stage,$(level_stages_$(1)),\
 endef
 $(foreach level,carrier_group sfb_top,$(eval $(call level_rules,$(level))))
 
-# The finished group's database, DEF and netlist come with its last stage
-$(BUILD)/carrier_group/final.odb $(BUILD)/carrier_group/final.def $(BUILD)/carrier_group/final.v: $(BUILD)/carrier_group/10_final.odb ;
+# The finished database, DEF and netlist of a level come with its last stage
+$(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v: $(BUILD)/%/10_final.odb ;
 
-# GDS of the finished group, its cells' layouts merged in by KLayout
+# GDS of a finished level, its cells', memories' and groups' layouts merged
+# in by KLayout
 KIT_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+gds_lef_carrier_group := $(foreach m,$(GROUP_MACROS),$(SRAM)/lef/$(m).lef)
+gds_lef_sfb_top := $(foreach m,$(TOP_MACROS),$(SRAM)/lef/$(m).lef) $(BUILD)/carrier_group/carrier_group.lef
+gds_layouts_carrier_group := $(foreach m,$(GROUP_MACROS),$(SRAM)/gds/$(m).gds)
+gds_layouts_sfb_top := $(foreach m,$(TOP_MACROS),$(SRAM)/gds/$(m).gds) $(BUILD)/carrier_group/final.gds
 
-$(BUILD)/carrier_group/final.gds: $(BUILD)/carrier_group/10_final.odb scripts/gds_merge.py
-	$(PYTHON_EXE) scripts/gds_merge.py $(BUILD)/carrier_group/final.def $@ $(KIT_LAYER_MAP) \
-	    --lef $(TECH_LEF) $(PLATFORM)/lef/sg13g2_stdcell.lef $(foreach m,$(GROUP_MACROS),$(SRAM)/lef/$(m).lef) \
-	    --gds $(CELL_GDS) $(foreach m,$(GROUP_MACROS),$(SRAM)/gds/$(m).gds) \
-	    > $(BUILD)/carrier_group/logs/gds.log 2>&1 || { tail -5 $(BUILD)/carrier_group/logs/gds.log; exit 1; }
-	grep "^gds_merge" $(BUILD)/carrier_group/logs/gds.log
+define gds_rule
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/10_final.odb scripts/gds_merge.py $(filter $(BUILD)/%,$(gds_layouts_$(1)))
+	$(PYTHON_EXE) scripts/gds_merge.py $(BUILD)/$(1)/final.def $$@ $(KIT_LAYER_MAP) \
+	    --lef $(TECH_LEF) $(PLATFORM)/lef/sg13g2_stdcell.lef $(gds_lef_$(1)) \
+	    --gds $(CELL_GDS) $(gds_layouts_$(1)) \
+	    > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -5 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+	grep "^gds_merge" $(BUILD)/$(1)/logs/gds.log
+endef
+$(foreach level,carrier_group sfb_top,$(eval $(call gds_rule,$(level))))
 
 # Abstract and timing views of the finished group, a session per corner
-GROUP_VIEWS := $(foreach corner,$(CORNERS),$(BUILD)/carrier_group/carrier_group_$(corner).lib)
-
 $(BUILD)/carrier_group/stamps/abstract: $(BUILD)/carrier_group/10_final.odb flow/abstract.tcl \
     flow/timing_view.tcl flow/carrier_group.tcl $(FLOW_COMMON) \
     constraints/carrier_group_func.sdc constraints/carrier_group.sdc FORCE
@@ -131,21 +139,42 @@ $(BUILD)/carrier_group/equivalence.ok: $(BUILD)/carrier_group/6_place.odb $(GROU
 	$(call run_equivalence,carrier_group,$(GROUP_RTL),$(SLOW_CELL_LIB) $(foreach m,$(GROUP_MACROS),$(SRAM)/lib/$(m)$(SLOW)),clk_core clk_mod)
 	touch $@
 
-# Scan shift through every segment of the group's final netlist, with the
-# kit's cell and memory models
+# Scan shift through every chain of a level's final netlist, with the kit's
+# cell and memory models. Each chain must be as long as the stitch reported:
+# a group segment, or at the top its west and east bands and segment k of
+# every group.
 CELL_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
 SRAM_MODELS := $(addprefix $(SRAM)/verilog/,RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_1P_core_behavioral_bm_bist.v) \
-    $(foreach m,$(GROUP_MACROS),$(SRAM)/verilog/$(m).v)
+    $(foreach m,$(GROUP_MACROS) $(TOP_MACROS),$(SRAM)/verilog/$(m).v)
 SCAN_FLOP := sg13g2_sdfrbp_1
+GROUP_CHAINS := $(BUILD)/carrier_group/scan_chains.txt
+TOP_CHAINS := $(BUILD)/sfb_top/scan_chains.txt
+count_scan_flops = $$(grep -c "^ $(SCAN_FLOP) " $(1))
+count_groups = $$(grep -c "^ carrier_group " $(1))
+
+define check_scan_shift
+	grep -E "^(scan|SCAN)" $(BUILD)/$(1)/logs/scan_shift.log
+	grep -q "^SCAN PASS" $(BUILD)/$(1)/logs/scan_shift.log
+	touch $@
+endef
 
 $(BUILD)/carrier_group/scan_shift.ok: $(BUILD)/carrier_group/10_final.odb scripts/scan_shift_tb.sv
 	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(BUILD)/carrier_group/final.v scripts/scan_shift_tb.sv \
 	    > $(BUILD)/carrier_group/scan_shift.f
 	$(call run_simulation,carrier_group,scan_shift,$(BUILD)/carrier_group/scan_shift.f,scan_shift_tb,\
-	    +flops=$$(grep -c "^ $(SCAN_FLOP) " $(BUILD)/carrier_group/final.v))
-	grep -E "^(scan|SCAN)" $(BUILD)/carrier_group/logs/scan_shift.log
-	grep -q "^SCAN PASS" $(BUILD)/carrier_group/logs/scan_shift.log
-	touch $@
+	    +flops=$(call count_scan_flops,$(BUILD)/carrier_group/final.v) \
+	    $$(awk 'FNR > 1 {printf "+length%d=%d ", $$1, $$2}' $(GROUP_CHAINS)))
+	$(call check_scan_shift,carrier_group)
+
+$(BUILD)/sfb_top/scan_shift.ok: $(BUILD)/sfb_top/10_final.odb $(BUILD)/carrier_group/10_final.odb scripts/scan_shift_tb.sv
+	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(BUILD)/carrier_group/final.v $(BUILD)/sfb_top/final.v \
+	    scripts/scan_shift_tb.sv > $(BUILD)/sfb_top/scan_shift.f
+	groups=$(call count_groups,$(BUILD)/sfb_top/final.v); \
+	$(call run_simulation,sfb_top,scan_shift,$(BUILD)/sfb_top/scan_shift.f,scan_shift_tb,\
+	    +flops=$$(( $(call count_scan_flops,$(BUILD)/sfb_top/final.v) + $$groups * $(call count_scan_flops,$(BUILD)/carrier_group/final.v) )) \
+	    $$(awk -v groups=$$groups 'NR == FNR {if (FNR > 1) segment[$$1] = $$2; next} \
+	        FNR > 1 {printf "+length%d=%d ", $$1, $$2 + $$3 + groups * segment[$$1]}' $(GROUP_CHAINS) $(TOP_CHAINS)),SCAN_TOP)
+	$(call check_scan_shift,sfb_top)
 
 # Floorplan and scan targets of a placed level, against its settings
 $(BUILD)/%/check_floorplan.ok: $(BUILD)/%/6_place.odb scripts/check_floorplan.tcl scripts/check_scan.tcl flow/%.tcl
@@ -161,7 +190,7 @@ endef
 # Pictures of the placed levels
 doc/images/%.png: $(BUILD)/%/6_place.odb scripts/picture.py
 	@mkdir -p $(@D)
-	$(PYTHON_EXE) scripts/picture.py $(BUILD)/$*/6_place.def $@ 700 $(TECH_LEF) $(PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(PYTHON_EXE) scripts/picture.py $(BUILD)/$*/6_place.def $@ 480 $(TECH_LEF) $(PLATFORM)/lef/sg13g2_stdcell.lef \
 	    $(foreach m,$(GROUP_MACROS) $(TOP_MACROS),$(SRAM)/lef/$(m).lef) $(if $(filter sfb_top,$*),$(BUILD)/carrier_group/carrier_group.lef) \
 	    > $(BUILD)/$*/logs/picture.log 2>&1 || { tail -5 $(BUILD)/$*/logs/picture.log; exit 1; }
 
@@ -172,6 +201,8 @@ scan-sim-group: $(BUILD)/carrier_group/scan_shift.ok
 abstract-group: $(BUILD)/carrier_group/carrier_group.lef $(GROUP_VIEWS)
 synth-top: $(BUILD)/sfb_top/synth.v
 place-top: $(BUILD)/sfb_top/6_place.odb
+route-top: $(BUILD)/sfb_top/10_final.odb $(BUILD)/sfb_top/final.gds
+scan-sim-top: $(BUILD)/sfb_top/scan_shift.ok
 images: doc/images/carrier_group.png doc/images/sfb_top.png
 
 ci-flow: $(BUILD)/carrier_group/checks_func.ok $(BUILD)/carrier_group/checks_shift.ok \
@@ -197,7 +228,7 @@ CI_STEPS := \
     "$(MAKE) ci-flow" \
     "$(MAKE) equivalence" \
     "signoff run signoff/carrier_group.toml --early $(BUILD)/carrier_group/6_place.def -j $(THREADS) --out $(CI_OUT)/carrier_group_early" \
-    "$(MAKE) place-top" \
+    "$(MAKE) place-top abstract-group" \
     "signoff run signoff/sfb_top.toml --early $(BUILD)/sfb_top/6_place.def -j $(THREADS) --out $(CI_OUT)/sfb_top_early" \
     "$(MAKE) check-floorplan" \
     "$(MAKE) check-floorplan-wrong"

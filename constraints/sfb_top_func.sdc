@@ -6,3 +6,8 @@ set constraint_mode func
 # takes its functional input
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
+
+# The scan inputs are held at 0 outside test, and each group gates its scan
+# outputs to 0 with scan_en, so no chain link switches
+set_case_analysis 0 [get_ports scan_in*]
+set_case_analysis 0 [get_pins u_group*/scan_out*]

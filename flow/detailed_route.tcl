@@ -23,4 +23,13 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
     detailed_route -output_drc $build_dir/9_route_drc.rpt -verbose 1
 }
 
+# Hold on the routed wires, where a level asks for it. At the top the
+# estimate before routing misses up to 0.1 ns at the fast corner on the
+# sub-band registers, which the long east clock branch captures.
+if {[info exists routed_hold_margin]} {
+    routed_hold_repair $routed_hold_margin
+    set violations [check_antennas -report_file $build_dir/9_route_antennas.rpt]
+    puts "antennas: $violations violations after the routed repair"
+}
+
 save_stage 9_route

@@ -48,7 +48,9 @@ if {$timing_driven} {
 }
 global_placement {*}$options
 
-if {[info exists scan_segments]} {
+if {[info exists scan_chains]} {
+    source [file dirname [info script]]/scan_stitch_top.tcl
+} elseif {[info exists scan_segments]} {
     source [file dirname [info script]]/scan_stitch.tcl
 }
 

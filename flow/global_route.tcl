@@ -26,6 +26,51 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 
+# A hardened block's abstract has no antenna values, so the router cannot
+# judge the gates behind its inputs or the wires that its outputs drive.
+# Every net into a block input gets a diode beside the pin, and every gate
+# that a block output drives gets one beside its input.
+if {[llength $block_cells]} {
+    set block [ord::get_db_block]
+    set diode [[ord::get_db] findMaster $antenna_cell]
+    set diodes 0
+    global_route -start_incremental
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $block_cells} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set places {}
+            if {[$iterm isInputSignal]} {
+                lappend places [$iterm getBBox]
+            } else {
+                foreach load [$net getITerms] {
+                    if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+                        lappend places [$load getBBox]
+                    }
+                }
+            }
+            foreach place $places {
+                set x [$place xMin]
+                set y [$place yMin]
+                set cell [odb::dbInst_create $block $diode edge_antenna_$diodes]
+                [$cell findITerm A] connect $net
+                $cell setLocation $x $y
+                $cell setPlacementStatus PLACED
+                incr diodes
+            }
+        }
+    }
+    global_connect
+    detailed_placement
+    global_route -end_incremental
+    puts "antennas: $diodes diodes at the edges of [join $block_cells]"
+}
+
 # Antenna diodes, then legal sites again for them
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 global_route -start_incremental

@@ -101,6 +101,12 @@ source [file dirname [info script]]/report_stage.tcl
 proc step_options {step} {
     return {}
 }
+
+# Hold repair on the routed wires, with rerouting of what it changes, which
+# only the tool layer provides
+proc routed_hold_repair {margin} {
+    error "routed_hold_repair: the layout tool gives no repair of a routed design"
+}
 if {[info exists ::env(FLOW_HOOKS)]} {
     source $::env(FLOW_HOOKS)
 }

@@ -10,18 +10,19 @@ set block_cells {carrier_group}
 # Floorplan: the four groups stand in one column, u_group0 at the north end,
 # with channels of at most 30 um between them and 30 um left at each end for
 # the scan routes. The column sets the height. The west region is as wide as
-# the plan memory with its keep-out and a lane for the clock trunk beside the
-# column. The east region holds the second stage, about 230,000 um2 with
-# its scan flops, in a block of about 360 by 900 um at mid-height. The die
-# is to be 1.6 times as tall as wide, and the group's floorplan reads these
-# settings to choose its outline for that.
+# the plan memory with its keep-out and a lane of 90 um beside the column,
+# which carries the clock trunks and the 220 or so signals that pass the
+# memory from north to south. The east region holds the second stage, about
+# 230,000 um2 with its scan flops, in a block of about 360 by 900 um at
+# mid-height. The die is to be 1.6 times as tall as wide, and the group's
+# floorplan reads these settings to choose its outline for that.
 set floorplan_style column
 set die_aspect 1.6
 set die_aspect_tolerance 0.05
 set group_instances {u_group0 u_group1 u_group2 u_group3}
 set column_channel 26.46
 set column_end 30.24
-set west_width 650.4
+set west_width 710.4
 set east_width 360.0
 set core_margin 4.8
 
@@ -42,10 +43,10 @@ set pin_window_north {0.0 1.0}
 set pin_window_south {0.0 1.0}
 
 # Macros: the plan memory at the west edge just above mid-height and the
-# west pins, its pins facing south to the scheduler, with a lane for the
-# clock trunk between it and the column
+# west pins, its pins facing south to the scheduler, with the lane between
+# it and the column
 set plan_memory_offset 40.0
-set plan_memory_gap 30.0
+set plan_memory_gap 90.0
 set macro_halo 10.0
 
 # Power grid: Metal1 rails, TopMetal1 straps north-south over the cell
@@ -61,6 +62,20 @@ set topmetal2_width 4.0
 set topmetal2_pitch 40.0
 set topmetal2_offset 10.0
 
+# Scan: eight chains from the west pins to the east pins. Chain k takes a
+# band of the west flops, segment k of each group from north to south, and
+# a band of the east flops; it starts and ends on clk_core. Within a band
+# the domains follow in a fixed order, so the links between domains are
+# always the same three kinds.
+set scan_chains 8
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_port scan_en
+set scan_port_clock clk_core
+set scan_domains {clk_core clk_mod clk_ncr}
+set scan_band 20.0
+set synchronizer_first_stage {*.u_stage1}
+
 # Placement
 set routing_layers Metal1-Metal5
 set routing_adjustment 0.3
@@ -68,3 +83,34 @@ set place_density 0.70
 set place_seed 1
 set timing_driven 1
 set bank_width 60.0
+
+# Clock trees: our own trunks run from beside each mux along the west side
+# of the column to the group clock pins, and through the middle channel to
+# a buffer that takes the east registers. The tool builds the trees of the
+# top's registers behind them, with leaves of 8 for the kit's fanout limit.
+# Every tree is then padded at its root to the latest arrival, the group
+# registers' own insertion counted, within 50 ps.
+set cts_cluster_size 8
+set cts_buffer_distance 160.0
+set cts_max_skew 0.3
+set scan_clock_port scan_clk
+set trunk_clocks {clk_core clk_mod}
+set balanced_clocks {clk_core clk_mod clk_ncr}
+set trunk_cell sg13g2_buf_16
+set trunk_leaf_cell sg13g2_buf_8
+set trunk_lane_offset 15.0
+set trunk_lane_pitch 8.0
+set trunk_span 600.0
+set balance_tolerance 0.05
+
+# Timing repair, at the slow and fast corners in both modes, and once more
+# for hold on the routed wires
+set setup_margin 0.05
+set hold_margin 0.1
+set routed_hold_margin 0.15
+
+# Routing: global capacity cut most on the crowded lower layers, and
+# antenna ratios kept 10% under the rule
+set route_adjustments {Metal1 0.5 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_margin 10
+set antenna_rounds 3

@@ -243,8 +243,8 @@ if {[info exists die_aspect]} {
 }
 
 # Scan chains, traced from each scan input through buffers to the next scan
-# data pin, lockup latch or scan output
-if {[info exists scan_segments]} {
+# data pin, lockup latch, group scan input or scan output
+if {[info exists scan_segments] || [info exists scan_chains]} {
     source [file dirname [info script]]/check_scan.tcl
 } else {
     puts "scan: the settings name no chains, so none are traced"

@@ -17,7 +17,8 @@ proc driver_of {net} {
     return ""
 }
 
-# Clock port behind a clock pin, through clock gates, buffers and inverters
+# Clock port behind a clock pin, through clock gates, buffers, inverters and
+# the functional side of a clock mux
 proc clock_port {net} {
     global clock_port_of
     set start [$net getName]
@@ -36,9 +37,12 @@ proc clock_port {net} {
             break
         }
         set inst [$driver getInst]
-        set next [$inst findITerm CLK]
-        if {$next eq "NULL"} {
-            set next [$inst findITerm A]
+        set next NULL
+        foreach pin {CLK A A0} {
+            set next [$inst findITerm $pin]
+            if {$next ne "NULL"} {
+                break
+            }
         }
         if {$next eq "NULL"} {
             break
@@ -75,10 +79,10 @@ proc first_stage {inst} {
     return 0
 }
 
-# Ends of a chain link: scan data pins, lockup inputs and scan outputs behind
-# the net, with the inversions on the way
+# Ends of a chain link: scan data pins, lockup inputs, a block's scan inputs
+# and scan outputs behind the net, with the inversions on the way
 proc link_ends {net} {
-    global scan_flop lockup_cell scan_out_port
+    global scan_flop lockup_cell scan_in_port scan_out_port
     set ends {}
     set queue [list [list $net 0]]
     set seen {}
@@ -105,6 +109,8 @@ proc link_ends {net} {
                 lappend ends [list flop $inst $inverted]
             } elseif {[$master getName] eq $lockup_cell && $pin eq "D"} {
                 lappend ends [list lockup $inst $inverted]
+            } elseif {[$master isBlock] && [string match "$scan_in_port\\\[*" $pin]} {
+                lappend ends [list group $iterm $inverted]
             } elseif {[passes $master]} {
                 set flip [string match sg13g2_inv* [$master getName]]
                 foreach output [$inst getITerms] {
@@ -118,22 +124,30 @@ proc link_ends {net} {
     return $ends
 }
 
-# One segment for each scan input of the design
+# A group's chain is cut into segments; the top's chains pass segment k of
+# every group in column order, between a west and an east part of its own
+if {[info exists scan_chains]} {
+    set chain_count $scan_chains
+    set groups $group_instances
+} else {
+    set chain_count $scan_segments
+    set groups {}
+}
 set inputs 0
 foreach bterm [$block getBTerms] {
     if {[string match "$scan_in_port\\\[*" [$bterm getName]]} {
         incr inputs
     }
 }
-if {$inputs != $scan_segments} {
-    fail "scan: the design has $inputs scan inputs, the settings $scan_segments segments"
+if {$inputs != $chain_count} {
+    fail "scan: the design has $inputs scan inputs, the settings $chain_count chains"
 }
 
-# Trace each segment
+# Trace each chain
 set flops_in_chains {}
-set lengths {}
+set whole 0
 set lockup_count 0
-for {set k 0} {$k < $scan_segments} {incr k} {
+for {set k 0} {$k < $chain_count} {incr k} {
     set name "$scan_in_port\[$k\]"
     set bterm [$block findBTerm $name]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -142,14 +156,17 @@ for {set k 0} {$k < $scan_segments} {incr k} {
     }
     set net [$bterm getNet]
     set length 0
+    set parts {}
+    set passed {}
     set previous ""
     set previous_kind ""
+    set previous_domain ""
     set inverted 0
     set ended ""
     while {$ended eq ""} {
         set ends [link_ends $net]
         if {[llength $ends] != 1} {
-            fail "scan: segment $k reaches [llength $ends] chain pins after [expr {$previous eq "" ? $name : [$previous getName]}]"
+            fail "scan: chain $k reaches [llength $ends] chain pins after [expr {$previous eq "" ? $name : [$previous getName]}]"
             break
         }
         lassign [lindex $ends 0] kind target flip
@@ -158,28 +175,54 @@ for {set k 0} {$k < $scan_segments} {incr k} {
             set ended $target
             break
         }
+        if {$kind eq "group"} {
+            set group [$target getInst]
+            set next [lindex $groups [llength $passed]]
+            if {[$group getName] ne $next} {
+                fail "scan: chain $k enters [$group getName] where $next is next"
+                break
+            }
+            if {[[$target getMTerm] getName] ne $name} {
+                fail "scan: chain $k enters [$group getName] at [[$target getMTerm] getName]"
+            }
+            if {$previous_kind ni {lockup group}} {
+                fail "scan: chain $k enters [$group getName] without a lockup latch"
+            }
+            lappend passed [$group getName]
+            lappend parts $length
+            set length 0
+            set previous $group
+            set previous_kind group
+            set previous_domain ""
+            set net [[$group findITerm "$scan_out_port\[$k\]"] getNet]
+            if {$net eq "NULL"} {
+                fail "scan: [$group getName] drives nothing from $scan_out_port\[$k\]"
+                break
+            }
+            continue
+        }
         set domain [clock_port [[$target findITerm [expr {$kind eq "flop" ? "CLK" : "GATE_N"}]] getNet]]
         if {$kind eq "flop"} {
             if {[dict exists $flops_in_chains [$target getName]]} {
-                fail "scan: [$target getName] is in segments [dict get $flops_in_chains [$target getName]] and $k"
+                fail "scan: [$target getName] is in chains [dict get $flops_in_chains [$target getName]] and $k"
                 break
             }
             dict set flops_in_chains [$target getName] $k
             if {$previous_kind eq "flop" && $domain ne $previous_domain} {
-                fail "scan: segment $k goes from $previous_domain to $domain at [$target getName] without a lockup latch"
+                fail "scan: chain $k goes from $previous_domain to $domain at [$target getName] without a lockup latch"
             }
-            if {$length == 0 && [info exists scan_port_clock] && $domain ne $scan_port_clock} {
-                fail "scan: segment $k starts on $domain, not $scan_port_clock"
+            if {$previous_kind eq "" && [info exists scan_port_clock] && $domain ne $scan_port_clock} {
+                fail "scan: chain $k starts on $domain, not $scan_port_clock"
             }
             incr length
         } else {
             incr lockup_count
             if {$previous_kind ne "flop"} {
-                fail "scan: lockup [$target getName] in segment $k does not follow a flop"
+                fail "scan: lockup [$target getName] in chain $k does not follow a flop"
             } elseif {$domain ne $previous_domain} {
-                fail "scan: lockup [$target getName] in segment $k is clocked by $domain, not $previous_domain"
+                fail "scan: lockup [$target getName] in chain $k is clocked by $domain, not $previous_domain"
             } elseif {[first_stage $previous]} {
-                fail "scan: segment $k leaves the synchronizer stage [$previous getName] through a lockup latch"
+                fail "scan: chain $k leaves the synchronizer stage [$previous getName] through a lockup latch"
             }
             if {[[$target findITerm RESET_B] getNet] eq "NULL"} {
                 fail "scan: lockup [$target getName] has its reset open"
@@ -190,23 +233,35 @@ for {set k 0} {$k < $scan_segments} {incr k} {
         set previous_domain $domain
         set net [[$target findITerm Q] getNet]
         if {$net eq "NULL"} {
-            fail "scan: [$target getName] in segment $k drives nothing"
+            fail "scan: [$target getName] in chain $k drives nothing"
             break
         }
     }
     if {$ended eq ""} {
         continue
     }
+    lappend parts $length
     if {$ended ne "$scan_out_port\[$k\]"} {
-        fail "scan: segment $k leaves at $ended"
+        fail "scan: chain $k leaves at $ended"
     }
-    if {$previous_kind ne "lockup"} {
+    if {[llength $passed] != [llength $groups]} {
+        fail "scan: chain $k passes [llength $passed] of [llength $groups] groups"
+    }
+    if {![llength $groups] && $previous_kind ne "lockup"} {
         fail "scan: segment $k ends without a lockup latch"
     }
-    if {$inverted} {
-        fail "scan: segment $k inverts"
+    if {[llength $groups] && ($previous_kind ne "flop" || $previous_domain ne $scan_port_clock)} {
+        fail "scan: chain $k does not end on a $scan_port_clock register"
+    } elseif {[llength $groups] && [first_stage $previous]} {
+        fail "scan: chain $k ends on the synchronizer stage [$previous getName]"
     }
-    lappend lengths $length
+    if {$inverted} {
+        fail "scan: chain $k inverts"
+    }
+    for {set part 0} {$part < [llength $parts]} {incr part} {
+        lappend part_lengths($part) [lindex $parts $part]
+    }
+    incr whole
 }
 
 set scan_total 0
@@ -215,21 +270,28 @@ foreach inst [$block getInsts] {
         incr scan_total
         if {![dict exists $flops_in_chains [$inst getName]]} {
             if {[incr unchained] <= 5} {
-                fail "scan: [$inst getName] is in no segment"
+                fail "scan: [$inst getName] is in no chain"
             }
         }
     }
 }
-if {[llength $lengths]} {
-    set shortest [tcl::mathfunc::min {*}$lengths]
-    set longest [tcl::mathfunc::max {*}$lengths]
-    puts "scan: [llength $lengths] segments of $shortest to $longest flops, [dict size $flops_in_chains] of $scan_total flops, $lockup_count lockup latches"
+
+# Each part of the chains, the whole segment in a group and the west and
+# east parts at the top, is balanced to one flop
+set spans {}
+foreach part [lsort -integer [array names part_lengths]] {
+    set shortest [tcl::mathfunc::min {*}$part_lengths($part)]
+    set longest [tcl::mathfunc::max {*}$part_lengths($part)]
+    if {$longest > 0} {
+        lappend spans "$shortest to $longest"
+    }
     if {$longest - $shortest > 1} {
-        fail "scan: segments from $shortest to $longest flops are not balanced"
+        fail "scan: parts $part of the chains hold $shortest to $longest flops, not balanced"
     }
 }
-if {[llength $lengths] != $scan_segments} {
-    fail "scan: [llength $lengths] whole segments, not $scan_segments"
+puts "scan: $whole chains through [llength $groups] groups, [join $spans " and "] flops in their parts, [dict size $flops_in_chains] of $scan_total flops, $lockup_count lockup latches"
+if {$whole != $chain_count} {
+    fail "scan: $whole whole chains, not $chain_count"
 }
 
 # Every scan enable hangs on scan_en through buffers and pairs of inverters

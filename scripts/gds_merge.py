@@ -36,6 +36,26 @@ def main():
     layout = db.Layout()
     layout.read(args.def_file, options)
 
+    # A block's layout brings its own copies of the kit's cells, which the
+    # reader renames NAME$1. Each copy that equals its original is replaced
+    # by it, children first, so every instance names the kit's cell. Copies
+    # that differ stay, such as the memories' own vias of one name.
+    merged = 0
+    for index in list(layout.each_cell_bottom_up()):
+        copy = layout.cell(index)
+        base, mark, number = copy.name.rpartition("$")
+        original = layout.cell(base) if mark and number.isdigit() else None
+        if original is None:
+            continue
+        if not db.LayoutDiff().compare(copy, original, db.LayoutDiff.Silent):
+            continue
+        for parent_index in list(copy.each_parent_cell()):
+            for instance in list(layout.cell(parent_index).each_inst()):
+                if instance.cell_index == copy.cell_index():
+                    instance.cell_index = original.cell_index()
+        copy.delete()
+        merged += 1
+
     top = layout.top_cells()
     if len(top) != 1:
         sys.exit(f"gds_merge: {len(top)} top cells in {args.def_file}")
@@ -47,7 +67,7 @@ def main():
 
     layout.write(args.gds_file)
     print(f"gds_merge: {top.name}, {len(list(top.each_inst()))} instances, "
-          f"{len(list(top.called_cells()))} cells, written to {args.gds_file}")
+          f"{len(list(top.called_cells()))} cells ({merged} copies merged), written to {args.gds_file}")
 
 
 if __name__ == "__main__":

@@ -1,0 +1,181 @@
+# Scan chains of the top, stitched by location after global placement
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set scan_enable [[$block findBTerm $scan_enable_port] getNet]
+
+source [file dirname [info script]]/scan_common.tcl
+
+# The column of groups splits the top's flops into a west and an east side
+set column_west {}
+set column_east {}
+foreach name $group_instances {
+    set box [[$block findInst $name] getBBox]
+    lappend column_west [$box xMin]
+    lappend column_east [$box xMax]
+}
+set column_west [tcl::mathfunc::min {*}$column_west]
+set column_east [tcl::mathfunc::max {*}$column_east]
+
+set sides {west {} east {}}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $scan_flop} {
+        continue
+    }
+    set clock [clock_port [[$inst findITerm CLK] getNet]]
+    if {$clock eq ""} {
+        error "scan stitch: no clock port behind [$inst getName]"
+    }
+    lassign [center $inst] x y
+    if {$x < $column_west} {
+        dict lappend sides west [list $inst $x $y $clock]
+    } elseif {$x > $column_east} {
+        dict lappend sides east [list $inst $x $y $clock]
+    } else {
+        error "scan stitch: [$inst getName] lies in the column of groups"
+    }
+}
+
+# Each side is cut into bands of equal count from north to south, and chain
+# k takes band k of each side; the first (count mod chains) bands take one
+# flop more
+dict for {side members} $sides {
+    set count [llength $members]
+    if {$count < $scan_chains} {
+        error "scan stitch: $count scan flops on the $side side for $scan_chains chains"
+    }
+    set members [lsort -integer -decreasing -index 2 $members]
+    set base [expr {$count / $scan_chains}]
+    set extra [expr {$count % $scan_chains}]
+    set first 0
+    for {set k 0} {$k < $scan_chains} {incr k} {
+        set size [expr {$base + ($k < $extra ? 1 : 0)}]
+        set part($side,$k) [lrange $members $first [expr {$first + $size - 1}]]
+        incr first $size
+    }
+}
+
+set band [expr {round($scan_band * $dbu)}]
+
+# The domain runs of one band in the settings' order of domains, with a
+# lockup latch between runs. Returns the net after the last flop, the last
+# flop and the runs, and counts the latches in the caller's variable.
+proc stitch_band {members data name latches_var} {
+    global scan_domains
+    upvar $latches_var latches
+    set runs {}
+    foreach member $members {
+        dict lappend runs [lindex $member 3] $member
+    }
+    set order {}
+    foreach clock $scan_domains {
+        if {[dict exists $runs $clock]} {
+            lappend order $clock
+        }
+    }
+    foreach clock [dict keys $runs] {
+        if {$clock ni $order} {
+            error "scan stitch: $clock is not among the scan domains $scan_domains"
+        }
+    }
+    set previous ""
+    set domains {}
+    foreach clock $order {
+        if {$previous ne ""} {
+            set data [add_lockup ${name}_$latches $previous $data]
+            incr latches
+        }
+        foreach member [run_order [dict get $runs $clock]] {
+            set flop [lindex $member 0]
+            set input [$flop findITerm SCD]
+            $input disconnect
+            $input connect $data
+            set data [[$flop findITerm Q] getNet]
+            if {$data eq "NULL"} {
+                set data [odb::dbNet_create [ord::get_db_block] "[$flop getName]_scan"]
+                [$flop findITerm Q] connect $data
+            }
+            set previous $flop
+        }
+        lappend domains $clock:[llength [dict get $runs $clock]]
+    }
+    return [list $data $previous $domains]
+}
+
+# A group's scan input is tied low in the RTL; the tie cell goes once none
+# of the inputs reads it
+proc take_input {iterm data} {
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $data
+    if {$old eq "NULL" || [llength [$old getBTerms]]} {
+        return
+    }
+    set users [$old getITerms]
+    if {[llength $users] == 1 && [[lindex $users 0] isOutputSignal]} {
+        odb::dbInst_destroy [[lindex $users 0] getInst]
+        odb::dbNet_destroy $old
+    }
+}
+
+# Stitch each chain: scan_in[k], the west band, a lockup latch, segment k of
+# every group from north to south, the east band, and scan_out[k] behind a
+# gate that holds it at 0 outside shift. The latch after the west band lets
+# the first group take its bit half a cycle later, as each group's own
+# segment ends. The added cells are dont_touch, as in the group.
+set lockups 0
+set report [open $build_dir/scan_chains.txt w]
+puts $report [format "%-6s %6s %6s %8s %s" chain west east lockups domains]
+for {set k 0} {$k < $scan_chains} {incr k} {
+    set input_buffer [odb::dbInst_create $block [$db findMaster $port_buffer_cell] scan_in_buffer_$k]
+    set data [odb::dbNet_create $block scan_in_buffered_$k]
+    [$input_buffer findITerm A] connect [port_net "$scan_in_port\[$k\]"]
+    [$input_buffer findITerm X] connect $data
+    set latches 0
+
+    lassign [stitch_band $part(west,$k) $data scan_lockup_$k latches] data last west_domains
+    set data [add_lockup scan_lockup_${k}_$latches $last $data]
+    incr latches
+
+    foreach name $group_instances {
+        set group [$block findInst $name]
+        take_input [$group findITerm "$scan_in_port\[$k\]"] $data
+        set output [$group findITerm "$scan_out_port\[$k\]"]
+        set data [$output getNet]
+        if {$data eq "NULL"} {
+            set data [odb::dbNet_create $block ${name}_scan_out_$k]
+            $output connect $data
+        }
+    }
+
+    lassign [stitch_band $part(east,$k) $data scan_lockup_$k latches] data last east_domains
+
+    set output [port_net "$scan_out_port\[$k\]"]
+    free_output $output
+    set gate [odb::dbInst_create $block [$db findMaster $scan_out_gate] scan_out_gate_$k]
+    set buffer [odb::dbInst_create $block [$db findMaster $port_buffer_cell] scan_out_buffer_$k]
+    set gated [odb::dbNet_create $block scan_out_gated_$k]
+    [$gate findITerm A] connect $data
+    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm X] connect $gated
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm X] connect $output
+    lassign [$last getLocation] x y
+    foreach inst [list $gate $buffer] {
+        $inst setLocation $x $y
+    }
+    set pin [[lindex [[$block findBTerm "$scan_in_port\[$k\]"] getBPins] 0] getBBox]
+    $input_buffer setLocation [$pin xMin] [$pin yMin]
+    foreach inst [list $input_buffer $gate $buffer] {
+        $inst setPlacementStatus PLACED
+        $inst setDoNotTouch 1
+    }
+
+    incr lockups $latches
+    puts $report [format "%-6d %6d %6d %8d %s" $k [llength $part(west,$k)] [llength $part(east,$k)] $latches \
+        [join [concat $west_domains [list groups] $east_domains] " "]]
+}
+close $report
+global_connect
+puts "scan stitch: [llength [dict get $sides west]] west and [llength [dict get $sides east]] east flops in $scan_chains chains through [llength $group_instances] groups, $lockups lockup latches"
