@@ -112,3 +112,14 @@ first held those inputs.
      - 0
      - 26,642 cells, 57.1%, 35.6 mW, IR 0.06%
      - ``signoff-group-1.rst``
+   * - route-top-1
+     - sfb_top
+     - 9d78d2d
+     - GDS; sign-off layout and timing checks; own flat timing
+     - +0.580 (flat -0.808)
+     - 0 (flat -1.301)
+     - +0.031
+     - 0
+     - 0 (router); drc not run
+     - die 9.47 mm2
+     - ``route-top-1.rst``
