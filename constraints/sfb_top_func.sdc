@@ -7,7 +7,6 @@ set constraint_mode func
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# The scan inputs are held at 0 outside test, and each group gates its scan
-# outputs to 0 with scan_en, so no chain link switches
-set_case_analysis 0 [get_ports scan_in*]
+# Each group gates its scan outputs to 0 with scan_en, which its timing
+# view cannot show; the top gates its own chain links
 set_case_analysis 0 [get_pins u_group*/scan_out*]

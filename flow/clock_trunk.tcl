@@ -238,14 +238,18 @@ proc group_insertion {clock slew} {
     return [expr {$total / 2}]
 }
 
-# Arrival at the group registers: at the pins plus the group's own share
+# Arrival at the group registers: at the pins plus the group's own share.
+# The group brings its trees to one mean arrival for equal arrivals at its
+# clock pins, so every trunk counts the share of the first trunk's clock.
+# The views' extremes of the other trees would set their pins 0.1 ns apart,
+# which the crossings inside the groups lose in shift.
 proc group_arrival {clock} {
-    global group_pins slow_scene
+    global group_pins slow_scene trunk_clocks
     set times {}
     foreach iterm [dict get $group_pins $clock] {
         set pin [pin_of $iterm]
         set slew [get_property $pin slew_max_rise]
-        lappend times [expr {[pin_arrival $pin $slow_scene] + [group_insertion $clock $slew]}]
+        lappend times [expr {[pin_arrival $pin $slow_scene] + [group_insertion [lindex $trunk_clocks 0] $slew]}]
     }
     return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }

@@ -56,6 +56,7 @@ dict for {side members} $sides {
     }
 }
 
+# Serpentine bands of each run
 set band [expr {round($scan_band * $dbu)}]
 
 # The domain runs of one band in the settings' order of domains, with a
@@ -119,11 +120,34 @@ proc take_input {iterm data} {
     }
 }
 
-# Stitch each chain: scan_in[k], the west band, a lockup latch, segment k of
-# every group from north to south, the east band, and scan_out[k] behind a
-# gate that holds it at 0 outside shift. The latch after the west band lets
-# the first group take its bit half a cycle later, as each group's own
-# segment ends. The added cells are dont_touch, as in the group.
+# A cell placed beside an instance, dont_touch, as in the group
+proc place_beside {inst place} {
+    lassign [$place getLocation] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 1
+}
+
+# A gate that holds a chain link at 0 outside shift; returns the gated net
+proc enable_gate {name data place} {
+    global block db scan_out_gate scan_enable
+    set gate [odb::dbInst_create $block [$db findMaster $scan_out_gate] $name]
+    set gated [odb::dbNet_create $block ${name}_out]
+    [$gate findITerm A] connect $data
+    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm X] connect $gated
+    place_beside $gate $place
+    return $gated
+}
+
+# Stitch each chain: scan_in[k] behind a gate, the west band, a lockup latch
+# and a gate, segment k of every group from north to south, the east band,
+# and scan_out[k] behind a gate. The latch after the west band lets the
+# first group take its bit half a cycle later, as each group's own segment
+# ends. The gates hold every link that enters a band or a group at 0
+# outside shift: the group's constraints hold its scan inputs at 0 there,
+# as every group gates its scan outputs, and the top's scan inputs need no
+# value outside test.
 set lockups 0
 set report [open $build_dir/scan_chains.txt w]
 puts $report [format "%-6s %6s %6s %8s %s" chain west east lockups domains]
@@ -132,11 +156,17 @@ for {set k 0} {$k < $scan_chains} {incr k} {
     set data [odb::dbNet_create $block scan_in_buffered_$k]
     [$input_buffer findITerm A] connect [port_net "$scan_in_port\[$k\]"]
     [$input_buffer findITerm X] connect $data
+    set pin [[lindex [[$block findBTerm "$scan_in_port\[$k\]"] getBPins] 0] getBBox]
+    $input_buffer setLocation [$pin xMin] [$pin yMin]
+    $input_buffer setPlacementStatus PLACED
+    $input_buffer setDoNotTouch 1
+    set data [enable_gate scan_in_gate_$k $data $input_buffer]
     set latches 0
 
     lassign [stitch_band $part(west,$k) $data scan_lockup_$k latches] data last west_domains
     set data [add_lockup scan_lockup_${k}_$latches $last $data]
     incr latches
+    set data [enable_gate scan_group_gate_$k $data $last]
 
     foreach name $group_instances {
         set group [$block findInst $name]
@@ -153,24 +183,11 @@ for {set k 0} {$k < $scan_chains} {incr k} {
 
     set output [port_net "$scan_out_port\[$k\]"]
     free_output $output
-    set gate [odb::dbInst_create $block [$db findMaster $scan_out_gate] scan_out_gate_$k]
+    set gated [enable_gate scan_out_gate_$k $data $last]
     set buffer [odb::dbInst_create $block [$db findMaster $port_buffer_cell] scan_out_buffer_$k]
-    set gated [odb::dbNet_create $block scan_out_gated_$k]
-    [$gate findITerm A] connect $data
-    [$gate findITerm B] connect $scan_enable
-    [$gate findITerm X] connect $gated
     [$buffer findITerm A] connect $gated
     [$buffer findITerm X] connect $output
-    lassign [$last getLocation] x y
-    foreach inst [list $gate $buffer] {
-        $inst setLocation $x $y
-    }
-    set pin [[lindex [[$block findBTerm "$scan_in_port\[$k\]"] getBPins] 0] getBBox]
-    $input_buffer setLocation [$pin xMin] [$pin yMin]
-    foreach inst [list $input_buffer $gate $buffer] {
-        $inst setPlacementStatus PLACED
-        $inst setDoNotTouch 1
-    }
+    place_beside $buffer $last
 
     incr lockups $latches
     puts $report [format "%-6d %6d %6d %8d %s" $k [llength $part(west,$k)] [llength $part(east,$k)] $latches \

@@ -79,6 +79,44 @@ proc first_stage {inst} {
     return 0
 }
 
+# Whether a net comes through buffers from a port
+proc from_port {net port} {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return [expr {[[lindex [$net getBTerms] 0] getName] eq $port}]
+        }
+        set driver [driver_of $net]
+        if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
+# Whether a net comes through buffers from a gate that holds it at 0
+# outside shift
+proc gated {net} {
+    global scan_out_gate scan_enable_port
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return 0
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {$master eq $scan_out_gate} {
+            return [expr {[from_port [[$inst findITerm A] getNet] $scan_enable_port]
+                || [from_port [[$inst findITerm B] getNet] $scan_enable_port]}]
+        }
+        if {![regexp {^sg13g2_(buf|dlygate)} $master]} {
+            return 0
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return 0
+}
+
 # Ends of a chain link: scan data pins, lockup inputs, a block's scan inputs
 # and scan outputs behind the net, with the inversions on the way
 proc link_ends {net} {
@@ -188,6 +226,9 @@ for {set k 0} {$k < $chain_count} {incr k} {
             if {$previous_kind ni {lockup group}} {
                 fail "scan: chain $k enters [$group getName] without a lockup latch"
             }
+            if {$previous_kind eq "lockup" && ![gated [$target getNet]]} {
+                fail "scan: chain $k enters [$group getName] without a gate on $scan_enable_port"
+            }
             lappend passed [$group getName]
             lappend parts $length
             set length 0
@@ -213,6 +254,9 @@ for {set k 0} {$k < $chain_count} {incr k} {
             }
             if {$previous_kind eq "" && [info exists scan_port_clock] && $domain ne $scan_port_clock} {
                 fail "scan: chain $k starts on $domain, not $scan_port_clock"
+            }
+            if {$previous_kind eq "" && [llength $groups] && ![gated [[$target findITerm SCD] getNet]]} {
+                fail "scan: chain $k takes $name without a gate on $scan_enable_port"
             }
             incr length
         } else {
