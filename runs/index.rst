@@ -123,3 +123,14 @@ first held those inputs.
      - 0 (router); drc not run
      - die 9.47 mm2
      - ``route-top-1.rst``
+   * - route-top-2
+     - sfb_top
+     - this record's commit
+     - GDS; sign-off layout and timing checks; own flat timing
+     - +0.518 (flat +0.421)
+     - 0
+     - +0.128 (flat +0.040)
+     - 0
+     - 0 (router); drc not run
+     - 35,576 cells, 62.4%
+     - ``route-top-2.rst``
