@@ -154,6 +154,14 @@ outline follows a change of tap count or of the top's regions. The two
 macros (703 and 784 um wide) leave room beside them for the west pins, and
 about 630 um remain between their keep-outs for the resampler.
 
+The west region was later widened from 650.4 to 710.4 um, because about 216
+nets cross the plan memory's rows and a 30 um lane beside it overflowed at
+global route (run ``route-top-2``'s predecessors, see ``runs/``). With
+Q = 1,089.6 um the same solve gives a group core of 1,344.5 x 918.5 um
+(243 rows), a group die of 1,354.1 x 933.7 um and a top of
+2,434.1 x 3,889.6 um, again 1.598 times as tall as wide. The whole sign-off
+run ``signoff-group-1`` was made on the earlier outline.
+
 Scan
 ----
 
