@@ -217,13 +217,13 @@ check-floorplan-wrong: $(BUILD)/carrier_group/6_place.odb
 
 FORCE:
 
-# Continuous integration: functional sign-off checks, the group's flow
-# through global placement, its equivalence, the early sign-off of both
-# levels and the floorplan checks. Every step runs; the summary line counts
+# Continuous integration: functional sign-off checks (coverage among them),
+# the group's flow through global placement, its equivalence, the early
+# sign-off of both levels and the floorplan checks. Every step runs; the summary line counts
 # them, and any failure fails the target.
 CI_OUT := $(BUILD)/ci
 CI_STEPS := \
-    "signoff run signoff/sfb_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/sfb_top" \
+    "signoff run signoff/sfb_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/sfb_top" \
     "signoff run signoff/carrier_group.toml --only lock,design -j $(THREADS) --out $(CI_OUT)/carrier_group" \
     "$(MAKE) ci-flow" \
     "$(MAKE) equivalence" \
@@ -232,6 +232,34 @@ CI_STEPS := \
     "signoff run signoff/sfb_top.toml --early $(BUILD)/sfb_top/6_place.def -j $(THREADS) --out $(CI_OUT)/sfb_top_early" \
     "$(MAKE) check-floorplan" \
     "$(MAKE) check-floorplan-wrong"
+
+# Sign-off: both levels rebuilt to GDS from the committed sources, the
+# whole sign-off run on the group and then on the top (the top's levels check
+# reads the group's run), and the project's own checks: flat timing, clocks
+# and hold cells, the scan flush of both levels, the four-state reset
+# simulation and the floorplan checks. Without the layouts nothing else can
+# run, so their failure ends the target; every later step runs and is counted.
+SIGNOFF_JOBS := 8
+SIGNOFF_STEPS := \
+    "signoff run signoff/carrier_group.toml -j $(SIGNOFF_JOBS)" \
+    "signoff run signoff/sfb_top.toml -j $(SIGNOFF_JOBS)" \
+    "$(MAKE) checks" \
+    "$(MAKE) scan-sim-group" \
+    "$(MAKE) scan-sim-top" \
+    "$(MAKE) four-state" \
+    "$(MAKE) check-floorplan" \
+    "$(MAKE) check-floorplan-wrong"
+
+.PHONY: signoff
+signoff:
+	$(MAKE) route-group abstract-group route-top
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "== $$step"; \
+	    if sh -c "$$step"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 .PHONY: ci
 ci:
