@@ -5,9 +5,13 @@ carrier_group,bench_latency_cycles,42
 carrier_group,cell_area_um2,515805
 carrier_group,core_area_um2,1.23496e+06
 carrier_group,die_area_um2,1.26425e+06
+carrier_group,excepted_endpoints,8722
+carrier_group,exceptions,11
 carrier_group,hold_slack_ns,0.068396
+carrier_group,max_delays_ns,7.142
 carrier_group,period_ns,7.142
 carrier_group,power_mw,35.5521
 carrier_group,setup_slack_ns,0.65317
 carrier_group,synth_cells,22673
+carrier_group,timed_endpoints,26550
 carrier_group,wire_length_um,1.23975e+06
