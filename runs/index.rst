@@ -134,3 +134,14 @@ first held those inputs.
      - 0 (router); drc not run
      - 35,576 cells, 62.4%
      - ``route-top-2.rst``
+   * - signoff-group-2
+     - carrier_group
+     - c9ae8e2 (layout inputs d2ad2ee)
+     - whole sign-off
+     - +0.653
+     - 0
+     - +0.068 (fast)
+     - 0
+     - 0
+     - 26,549 cells, 57.1%, 35.6 mW, IR 0.05%
+     - ``signoff-group-2.rst``
