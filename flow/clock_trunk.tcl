@@ -72,7 +72,9 @@ foreach clock $balanced_clocks {
     if {![llength $loads]} {
         continue
     }
-    set east [odb::dbInst_create $block [$db findMaster $trunk_cell] ${clock}_east]
+    # A net and a cell of one module share the netlist's name space, so the
+    # buffer and its net are named apart
+    set east [odb::dbInst_create $block [$db findMaster $trunk_cell] ${clock}_east_buffer]
     set east_net [odb::dbNet_create $block ${clock}_east]
     [$east findITerm A] connect $root($clock)
     [$east findITerm X] connect $east_net
@@ -82,7 +84,7 @@ foreach clock $balanced_clocks {
     }
     $east setLocation [expr {round(($column_east + $trunk_lane_offset) * $dbu)}] [expr {round($channel_y * $dbu)}]
     $east setPlacementStatus PLACED
-    set entry [insert_buffer -buffer_cell $trunk_cell -load_pins [get_pins ${clock}_east/A] \
+    set entry [insert_buffer -buffer_cell $trunk_cell -load_pins [get_pins ${clock}_east_buffer/A] \
         -location [list [expr {$column_x - $trunk_lane_offset}] $channel_y] \
         -buffer_name ${clock}_channel -net_name ${clock}_channel]
     set head [insert_buffer -buffer_cell $trunk_cell -load_pins [get_pins [get_name $entry]/A] \
@@ -175,7 +177,7 @@ proc branch {clock pins lane level from} {
 
 set lane [expr {$column_x - $trunk_lane_offset}]
 foreach clock $trunk_clocks {
-    set driver [odb::dbInst_create $block [$db findMaster $trunk_cell] ${clock}_trunk]
+    set driver [odb::dbInst_create $block [$db findMaster $trunk_cell] ${clock}_trunk_driver]
     set net [odb::dbNet_create $block ${clock}_trunk]
     [$driver findITerm A] connect $root($clock)
     [$driver findITerm X] connect $net
@@ -323,7 +325,7 @@ foreach clock $balanced_clocks {
         if {![$iterm isInputSignal]} {
             continue
         }
-        if {[[$iterm getInst] getName] eq "${clock}_trunk"} {
+        if {[[$iterm getInst] getName] eq "${clock}_trunk_driver"} {
             set trunk [pin_of $iterm]
         } else {
             lappend loads [pin_of $iterm]
