@@ -104,20 +104,30 @@ proc stitch_band {members data name latches_var} {
     return [list $data $previous $domains]
 }
 
-# A group's scan input is tied low in the RTL; the tie cell goes once none
-# of the inputs reads it
+# The first group's scan input is tied low in the RTL, and the others follow
+# the group above. A tie cell, which has no input, goes once nothing reads it.
 proc take_input {iterm data} {
     set old [$iterm getNet]
+    if {$old ne "NULL" && [$old getName] eq [$data getName]} {
+        return
+    }
     $iterm disconnect
     $iterm connect $data
     if {$old eq "NULL" || [llength [$old getBTerms]]} {
         return
     }
     set users [$old getITerms]
-    if {[llength $users] == 1 && [[lindex $users 0] isOutputSignal]} {
-        odb::dbInst_destroy [[lindex $users 0] getInst]
-        odb::dbNet_destroy $old
+    if {[llength $users] != 1} {
+        return
     }
+    set driver [[lindex $users 0] getInst]
+    foreach pin [$driver getITerms] {
+        if {[$pin isInputSignal]} {
+            return
+        }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old
 }
 
 # A cell placed beside an instance, dont_touch, as in the group

@@ -77,14 +77,9 @@ to = ["u_group*.rst_core_n", "u_group*.rst_mod_n"]
 reason = "raw resets to the groups, which release them through their own synchronizers; checked at the group's level"
 
 [[allow]]
-what = "constant_output"
-names = ["scan_out"]
-reason = "scan outputs are tied low in the RTL and driven by the chains once they are stitched"
-
-[[allow]]
-what = "unread_input"
-names = ["scan_in"]
-reason = "scan inputs are read by the chains once they are stitched"
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, at each change of clock domain and after the west band"
 
 # The project's own four-state check fails when an output loses its reset
 [[fault]]

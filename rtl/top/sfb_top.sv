@@ -326,7 +326,7 @@ module sfb_top (
     .sub_valid    (sub_valid[1]),
     .sub_i        (sub_i[31:16]),
     .sub_q        (sub_q[31:16]),
-    .scan_in      (8'd0),
+    .scan_in      (group_scan_out[0]),
     .scan_out     (group_scan_out[1])
   );
 
@@ -356,7 +356,7 @@ module sfb_top (
     .sub_valid    (sub_valid[2]),
     .sub_i        (sub_i[47:32]),
     .sub_q        (sub_q[47:32]),
-    .scan_in      (8'd0),
+    .scan_in      (group_scan_out[1]),
     .scan_out     (group_scan_out[2])
   );
 
@@ -386,7 +386,7 @@ module sfb_top (
     .sub_valid    (sub_valid[3]),
     .sub_i        (sub_i[63:48]),
     .sub_q        (sub_q[63:48]),
-    .scan_in      (8'd0),
+    .scan_in      (group_scan_out[2]),
     .scan_out     (group_scan_out[3])
   );
 
@@ -434,7 +434,8 @@ module sfb_top (
     .out_q     (out_q)
   );
 
-  // Scan chains are stitched after placement.
+  // The groups' segments are chained here, north to south. The top's own
+  // flops join the chains after placement.
   assign scan_out = 8'd0;
 
 endmodule
