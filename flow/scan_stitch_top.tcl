@@ -56,6 +56,59 @@ dict for {side members} $sides {
     }
 }
 
+# A domain run that would hold only synchronizer first stages, which must
+# not end a run, joins the nearest band where that domain has other flops
+proc first_stages_alone {members clock} {
+    global synchronizer_first_stage
+    set alone {}
+    foreach member $members {
+        if {[lindex $member 3] ne $clock} {
+            continue
+        }
+        if {![string match $synchronizer_first_stage [[lindex $member 0] getName]]} {
+            return {}
+        }
+        lappend alone $member
+    }
+    return $alone
+}
+
+foreach side {west east} {
+    for {set k 0} {$k < $scan_chains} {incr k} {
+        foreach clock [lsort -unique [lmap member $part($side,$k) {lindex $member 3}]] {
+            set alone [first_stages_alone $part($side,$k) $clock]
+            if {![llength $alone]} {
+                continue
+            }
+            set target -1
+            for {set step 1} {$step < $scan_chains && $target < 0} {incr step} {
+                foreach other [list [expr {$k + $step}] [expr {$k - $step}]] {
+                    if {$other < 0 || $other >= $scan_chains} {
+                        continue
+                    }
+                    if {[lsearch -index 3 $part($side,$other) $clock] >= 0 &&
+                        ![llength [first_stages_alone $part($side,$other) $clock]]} {
+                        set target $other
+                        break
+                    }
+                }
+            }
+            if {$target < 0} {
+                error "scan stitch: the $side side has only synchronizer first stages on $clock"
+            }
+            set kept {}
+            foreach member $part($side,$k) {
+                if {$member ni $alone} {
+                    lappend kept $member
+                }
+            }
+            set part($side,$k) $kept
+            lappend part($side,$target) {*}$alone
+            puts "scan stitch: [llength $alone] $clock first stages of the $side band $k join band $target"
+        }
+    }
+}
+
 # Serpentine bands of each run
 set band [expr {round($scan_band * $dbu)}]
 
