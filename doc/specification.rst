@@ -612,3 +612,12 @@ Floorplan and clocking
 
 The floorplan and clock plan are derived in the implementation notes
 (``doc/implementation.rst``) from the sizes found at synthesis.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 8310713, the last commit that changed a file
+under ``rtl/``. At freeze the testbench covers 99.2% of the RTL's lines and
+98.9% of its branches (both levels, through the top), and CI checks coverage
+from then on. Any later change to the RTL must give its reason in its commit
+message: a sign-off or timing report, a review finding, or a failing test.

@@ -145,3 +145,25 @@ first held those inputs.
      - 0
      - 26,549 cells, 57.1%, 35.6 mW, IR 0.05%
      - ``signoff-group-2.rst``
+   * - signoff-top-1
+     - sfb_top
+     - 4682ea1 (layout of route-top-2)
+     - whole sign-off
+     - +0.518
+     - 0
+     - +0.128 (fast)
+     - 0
+     - 0 (drc), lvs clean
+     - 9 checks failed on net and cell names and scan inputs
+     - ``signoff-top-1.rst``
+   * - route-top-3
+     - sfb_top
+     - 30aa42c
+     - GDS; 14 sign-off checks; own checks
+     - +0.608 (flat +0.527)
+     - 0
+     - +0.093 (flat +0.030)
+     - 0
+     - 0 (router); drc not rerun
+     - 34,406 cells, 62.3%, 42.1 mW, IR 0.09%
+     - ``route-top-3.rst``
