@@ -86,3 +86,8 @@ reason = "lockup latches of the scan chains, at each change of clock domain and 
 patch = "tests/cases/faults/unreset_out_valid.patch"
 command = "make four-state"
 says = "XPROP FAIL"
+
+# The bench's latency run fails when the composite leaves late
+[[fault]]
+patch = "tests/cases/faults/late_output.patch"
+fails = "bench:run/test=latency"
