@@ -200,6 +200,51 @@ layout the mean arrivals of ``clk_core`` and ``clk_mod`` are 1.98 and
 1.99 ns at the slow corner and 0.82 and 0.87 ns at the fast one (sign-off's
 figures), so no hold cell is needed on the crossings in shift.
 
+Scan at the top
+---------------
+
+Chain k enters at ``scan_in[k]`` on the west edge behind a buffer and a gate
+that ``scan_en`` holds at 0 outside shift. It takes band k of the top's west
+flops, a lockup latch of the last flop's clock and a second gate, then
+segment k of ``u_group0`` to ``u_group3`` from north to south, then band k
+of the east flops (the second stage), and leaves through a gate and a buffer
+at ``scan_out[k]``. The RTL already chains the groups' segments, since each
+group gates its own ``scan_out``; the stitch, after global placement, adds
+only the top's flops. The west and east flops are cut into eight bands of
+equal count from north to south. Inside a band the runs of ``clk_core``,
+``clk_mod`` and ``clk_ncr`` follow each other behind lockup latches, each as
+a serpentine in 20 um rows. A run must not end on a synchronizer's first
+stage, so a band whose run of one domain would hold only first stages hands
+them to the nearest band where that domain has other flops. In
+``route-top-3`` that moved two ``clk_ncr`` first stages, and the top has 14
+lockup latches. A chain holds 346 to 350 west flops, 463 east flops and the
+four group segments.
+
+Clock trunk of the top
+----------------------
+
+Each functional clock passes its scan mux next to its pin on the west edge.
+From a ``sg13g2_buf_16`` beside the ``clk_core`` and ``clk_mod`` muxes
+(``clk_core_trunk_driver``, ``clk_mod_trunk_driver``) a trunk runs along the
+west side of the column, 15 um from it, in lanes 8 um apart. It splits in
+halves towards the group clock pins, with a repeater on any stretch longer
+than 600 um and a ``sg13g2_buf_8`` in front of each pin. The second stage's
+registers east of the column hang on ``clk_core_east_buffer`` at the east
+end of the middle channel, which two trunk buffers feed through that channel
+from beside the mux. The top's own registers and the plan memory get trees
+from the tree builder (leaves of 8, buffers at most 160 um apart).
+
+All trees are then brought to one target at the slow corner: the mean
+arrival at the top's registers in each domain, and the mean arrival at the
+group registers behind each trunk, where the group's timing view gives the
+insertion inside the group. A tree that arrives early is padded at its root
+with a driver, delay cells and buffers until it is within 0.05 ns of the
+latest. In shift every tree carries ``scan_clk``, so the crossings between
+domains and levels hold without hold cells. In ``route-top-3`` the group
+clock pins are reached 1.60 ns (``clk_core``) and 1.56 ns (``clk_mod``)
+after the top's pins, against the plan's share of 1.7 ns, and the latest
+register is reached at 3.34 ns (3.45 ns in shift) against 4.6 ns.
+
 Group port budgets
 ------------------
 
