@@ -239,8 +239,8 @@ arrival at the top's registers in each domain, and the mean arrival at the
 group registers behind each trunk, where the group's timing view gives the
 insertion inside the group. A tree that arrives early is padded at its root
 with a driver, delay cells and buffers until it is within 0.05 ns of the
-latest. In shift every tree carries ``scan_clk``, so the crossings between
-domains and levels hold without hold cells. In ``route-top-3`` the group
+latest. In shift every tree carries ``scan_clk``, so both sides of a
+crossing between domains or levels are clocked at about the same time. In ``route-top-3`` the group
 clock pins are reached 1.60 ns (``clk_core``) and 1.56 ns (``clk_mod``)
 after the top's pins, against the plan's share of 1.7 ns, and the latest
 register is reached at 3.34 ns (3.45 ns in shift) against 4.6 ns.
