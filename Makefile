@@ -273,3 +273,21 @@ ci:
 
 include tools/simulation.mk
 include tools/checks.mk
+
+# Hand-off views of both levels: GDS, netlist, SPEF at the slow and fast
+# corners and the SDC of both modes, and for the group its abstract and
+# timing views
+HANDOFF := $(BUILD)/handoff
+HANDOFF_FILES_carrier_group = $(BUILD)/carrier_group/carrier_group.lef $(GROUP_VIEWS)
+
+.PHONY: handoff
+handoff: route-group abstract-group route-top $(call check_parasitics,carrier_group sfb_top)
+	rm -rf $(HANDOFF)
+	$(foreach level,carrier_group sfb_top,\
+	    mkdir -p $(HANDOFF)/$(level) && \
+	    cp $(BUILD)/$(level)/final.gds $(HANDOFF)/$(level)/$(level).gds && \
+	    cp $(BUILD)/$(level)/final.v $(HANDOFF)/$(level)/$(level).v && \
+	    $(foreach corner,$(CHECK_CORNERS),cp $(CHECK_OUT)/$(level)/$(corner).spef $(HANDOFF)/$(level)/$(level)_$(corner).spef &&) \
+	    $(foreach mode,func shift,cat constraints/$(level)_$(mode).sdc constraints/$(level).sdc > $(HANDOFF)/$(level)/$(level)_$(mode).sdc &&) \
+	    $(if $(HANDOFF_FILES_$(level)),cp $(HANDOFF_FILES_$(level)) $(HANDOFF)/$(level)/ &&) true;)
+	ls $(HANDOFF)/*
