@@ -102,9 +102,32 @@ foreach side {west east} {
                     lappend kept $member
                 }
             }
-            set part($side,$k) $kept
             lappend part($side,$target) {*}$alone
-            puts "scan stitch: [llength $alone] $clock first stages of the $side band $k join band $target"
+
+            # As many flops go back, the ones of the target nearest to band k
+            # in a domain that band k keeps, so the chains stay balanced
+            set domains [lsort -unique [lmap member $kept {lindex $member 3}]]
+            set centre [expr {[tcl::mathop::+ {*}[lmap member $kept {lindex $member 2}]] / double([llength $kept])}]
+            set candidates {}
+            foreach member $part($side,$target) {
+                if {[lindex $member 3] in $domains && $member ni $alone
+                    && ![string match $synchronizer_first_stage [[lindex $member 0] getName]]} {
+                    lappend candidates [list $member [expr {abs([lindex $member 2] - $centre)}]]
+                }
+            }
+            set back [lmap entry [lrange [lsort -real -index 1 $candidates] 0 [llength $alone]-1] {lindex $entry 0}]
+            if {[llength $back] != [llength $alone]} {
+                error "scan stitch: band $target of the $side side has no [llength $alone] flops to give back to band $k"
+            }
+            set rest {}
+            foreach member $part($side,$target) {
+                if {$member ni $back} {
+                    lappend rest $member
+                }
+            }
+            set part($side,$target) $rest
+            set part($side,$k) [concat $kept $back]
+            puts "scan stitch: [llength $alone] $clock first stages of the $side band $k join band $target, which gives back [llength $back] flops"
         }
     }
 }

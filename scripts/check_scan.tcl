@@ -341,20 +341,27 @@ if {$whole != $chain_count} {
 # Every scan enable hangs on scan_en through buffers and pairs of inverters
 set enables 0
 set bare 0
+set deepest_enable 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $scan_flop} {
         continue
     }
     set net [[$inst findITerm SCE] getNet]
     set inverted 0
-    for {set depth 0} {$depth < 32 && $net ne "NULL" && ![llength [$net getBTerms]]} {incr depth} {
+    set seen {}
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
         set driver [driver_of $net]
-        if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)} [[[$driver getInst] getMaster] getName] -> kind]} {
+        if {$driver eq "" || [dict exists $seen [$net getName]]
+            || ![regexp {^sg13g2_(buf|inv)} [[[$driver getInst] getMaster] getName] -> kind]} {
             set net NULL
             break
         }
+        dict set seen [$net getName] 1
         set inverted [expr {$inverted ^ ($kind eq "inv")}]
         set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {[dict size $seen] > $deepest_enable} {
+        set deepest_enable [dict size $seen]
     }
     if {$net eq "NULL" || $inverted || [[lindex [$net getBTerms] 0] getName] ne $scan_enable_port} {
         if {[incr bare] <= 5} {
@@ -365,7 +372,7 @@ foreach inst [$block getInsts] {
     incr enables
 }
 set port_loads [llength [[[$block findBTerm $scan_enable_port] getNet] getITerms]]
-puts "scan: $enables scan enables behind $scan_enable_port, which drives $port_loads pins"
+puts "scan: $enables scan enables behind $scan_enable_port, which drives $port_loads pins, through at most $deepest_enable cells"
 if {$port_loads > 8} {
     fail "scan: $scan_enable_port drives $port_loads pins without a buffer tree"
 }
