@@ -215,10 +215,11 @@ equal count from north to south. Inside a band the runs of ``clk_core``,
 ``clk_mod`` and ``clk_ncr`` follow each other behind lockup latches, each as
 a serpentine in 20 um rows. A run must not end on a synchronizer's first
 stage, so a band whose run of one domain would hold only first stages hands
-them to the nearest band where that domain has other flops. In
-``route-top-3`` that moved two ``clk_ncr`` first stages, and the top has 14
-lockup latches. A chain holds 346 to 350 west flops, 463 east flops and the
-four group segments.
+them to the nearest band where that domain has other flops, and takes back
+as many of that band's flops nearest to it, so the chains stay balanced.
+That moves two ``clk_ncr`` first stages from west band 1 to band 0, and the
+top has 14 lockup latches. A chain holds 347 or 348 west flops, 463 east
+flops and the four group segments.
 
 Clock trunk of the top
 ----------------------
