@@ -167,3 +167,14 @@ first held those inputs.
      - 0 (router); drc not rerun
      - 34,406 cells, 62.3%, 42.1 mW, IR 0.09%
      - ``route-top-3.rst``
+   * - release-1
+     - both
+     - 6d1d2a8
+     - make signoff from a clean clone
+     - group +0.653, top +0.585 (flat +0.585)
+     - 0
+     - group +0.068, top +0.078 (flat -0.007)
+     - 0
+     - 0 at both levels, lvs clean
+     - group SIGNOFF PASS; top FAIL on the record of power only
+     - ``release-1.rst``

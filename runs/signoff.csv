@@ -26,7 +26,7 @@ sfb_top,exceptions,14
 sfb_top,hold_slack_ns,0.092997
 sfb_top,max_delays_ns,23.142
 sfb_top,period_ns,7.142
-sfb_top,power_mw,42.0973
+sfb_top,power_mw,184.854
 sfb_top,setup_slack_ns,0.608158
 sfb_top,synth_cells,26647
 sfb_top,timed_endpoints,39299
