@@ -176,5 +176,5 @@ first held those inputs.
      - group +0.068, top +0.078 (flat -0.007)
      - 0
      - 0 at both levels, lvs clean
-     - group SIGNOFF PASS; top FAIL on the record of power only
+     - group SIGNOFF PASS; top FAIL on the record of power, then SIGNOFF PASS on a rerun
      - ``release-1.rst``

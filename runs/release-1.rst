@@ -67,3 +67,21 @@ keep theirs, would mend it. It stands in ``signoff/pending``.
    * - hold cells at the top
      - 1.83%
      - 1.39%
+
+Top rerun
+---------
+
+With the renewed record committed (56e8790), the whole ``signoff run
+signoff/sfb_top.toml -j 12`` was run again in the same clone, on the same
+layout and the group's passing run above. It took 68 minutes, 61 of them
+in the DRC deck.
+
+::
+
+    PASS  levels   1 of 1 items passed
+    PASS  faults   2 of 2 items passed
+    PASS  record   18 of 18 items passed
+    SIGNOFF PASS sfb_top: 31 passed; not applicable: lock, frozen, rebuilt
+
+Both levels thus have SIGNOFF PASS on this layout. The design is not
+signed off, because the project's flat timing still misses hold by 7 ps.
