@@ -30,3 +30,9 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# Outline at RTL freeze: the core holds cells and macros at 54%, its height
+# set by the top's 1.6:1 column (group die 1,354.1 x 933.7 um).
+[[goal]]
+figure = "die_area_um2"
+max = 1265000

@@ -71,3 +71,9 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_composite_msps"
 min = 70.0
+
+# Outline at RTL freeze: four groups at 54% in one column with channels of at
+# most 30 um, about 1.6 times as tall as wide (die 2,434.1 x 3,889.6 um).
+[[goal]]
+figure = "die_area_um2"
+max = 9470000
