@@ -8,15 +8,29 @@ if {$constraint_mode eq "func"} {
     set_clock_uncertainty -setup 0.3 [get_clocks clk_mod]
     set core_clock clk_core
     set mod_clock clk_mod
-} else {
+} elseif {![info exists ::layout_clock_pin_budget]} {
     # In shift the top's muxes put scan_clk on both clock pins, so one clock
     # is created on the two pins.
     create_clock -name scan_clk -period 40.0 [get_ports {clk_core clk_mod}]
     set_clock_uncertainty -setup 1.2 [get_clocks scan_clk]
     set core_clock scan_clk
     set mod_clock scan_clk
+} else {
+    # Layout only: the trunk delivers scan_clk to the two pins up to the
+    # budget apart, at any of the four instances. The pins get a clock each,
+    # so that hold repair on paths between them carries the budget both ways.
+    create_clock -name scan_clk -period 40.0 [get_ports clk_core]
+    create_clock -name scan_clk_mod -period 40.0 [get_ports clk_mod]
+    set_clock_uncertainty -setup 1.2 [all_clocks]
+    set core_clock scan_clk
+    set mod_clock scan_clk_mod
 }
 set_clock_uncertainty -hold 0.05 [all_clocks]
+if {$core_clock ne $mod_clock && $constraint_mode eq "shift"} {
+    set pin_hold [expr {0.05 + $::layout_clock_pin_budget}]
+    set_clock_uncertainty -hold $pin_hold -from $core_clock -to $mod_clock
+    set_clock_uncertainty -hold $pin_hold -from $mod_clock -to $core_clock
+}
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -52,6 +52,9 @@ set rail_width 0.44
 set metal5_width 2.0
 set metal5_pitch 20.0
 set metal5_offset 5.0
+set metal5_core_width 2.0
+set metal5_core_pitch 75.6
+set metal5_core_first 5
 set topmetal1_width 3.0
 set topmetal1_pitch 50.4
 set topmetal1_offset 12.0
@@ -63,6 +66,8 @@ set scan_segments 8
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_enable_port scan_en
+set enable_ports {scan_en test_mode}
+set reset_tree_drivers {u_core_reset.u_bypass u_mod_reset.u_bypass}
 set scan_port_clock clk_core
 set scan_band 20.0
 set synchronizer_first_stage {*.u_stage1}
@@ -85,6 +90,11 @@ set balance_tolerance 0.05
 # Timing repair, at the slow and fast corners in both modes
 set setup_margin 0.05
 set hold_margin 0.1
+
+# The top's trunk may deliver the clk_core and clk_mod pins of any instance
+# this far apart. Hold repair carries it on the paths between the two pins,
+# which only shift times, and the top's clock check holds the trunk to it.
+set clock_pin_budget 0.06
 
 # Routing: global capacity cut most on the crowded lower layers, and
 # antenna ratios kept 10% under the rule

@@ -12,8 +12,8 @@ set_global_routing_layer_adjustment $routing_layers $routing_adjustment
 
 # The registers that capture each group's sub-band stay in a strip along
 # that group's east edge, which keeps the group-to-top step to one short cycle
+set block [ord::get_db_block]
 if {$floorplan_style eq "column"} {
-    set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     foreach name $group_instances {
         set group [$block findInst $name]
@@ -46,7 +46,25 @@ set options [list -density $place_density -random_seed $place_seed]
 if {$timing_driven} {
     lappend options -timing_driven
 }
+# The placer's timing repair would string buffers and inverter pairs on the
+# test enables and the synchronized resets, which get trees of their own
+# below
+set tree_nets {}
+if {[info exists enable_ports]} {
+    foreach port $enable_ports {
+        lappend tree_nets [[$block findBTerm $port] getNet]
+    }
+    foreach driver $reset_tree_drivers {
+        lappend tree_nets [[[$block findInst $driver] findITerm X] getNet]
+    }
+}
+foreach net $tree_nets {
+    $net setDoNotTouch 1
+}
 global_placement {*}$options
+foreach net $tree_nets {
+    $net setDoNotTouch 0
+}
 
 if {[info exists scan_chains]} {
     source [file dirname [info script]]/scan_stitch_top.tcl
@@ -54,19 +72,22 @@ if {[info exists scan_chains]} {
     source [file dirname [info script]]/scan_stitch.tcl
 }
 
-# The placer's own timing repair leaves strings of buffers, on the reset
-# nets over twenty deep. They are taken out, and the repair below buffers
-# the nets again by load and fanout, timing repair after the clock tree.
-# The chains' own cells are kept, since they are dont_touch.
+# The placer's own timing repair leaves strings of buffers. They are taken
+# out, and the repair below buffers the nets again by load and fanout,
+# timing repair after the clock tree. The chains' own cells are kept, since
+# they are dont_touch.
 remove_buffers
 
-# A buffer at every port that switches. Inputs under case analysis get none,
-# and the scan enable gets its tree from the repair below.
+# A buffer at every port that switches. Inputs under case analysis get none.
 buffer_ports -inputs -outputs
 
-# Buffer the nets that break slew, load and fanout limits, the resets and
-# the scan enable above all, then legal sites, so that keep-outs and rows
-# can be checked
+# Trees for the test enables and resets, which repair then leaves alone
+if {[info exists enable_ports]} {
+    source [file dirname [info script]]/fanout_trees.tcl
+}
+
+# Buffer the nets that break slew, load and fanout limits, then legal
+# sites, so that keep-outs and rows can be checked
 estimate_parasitics -placement
 repair_design {*}[step_options repair_design]
 detailed_placement

@@ -28,6 +28,11 @@ set tie_high_cell sg13g2_tiehi
 set scan_out_gate sg13g2_and2_1
 set port_buffer_cell sg13g2_buf_2
 
+# Test enable trees: leaves of at most the fanout limit
+set enable_fanout 8
+set enable_leaf_cell sg13g2_buf_2
+set enable_cell sg13g2_buf_4
+
 # Cells that pad a clock tree's root: a driver for the tree, a delay cell of
 # about 0.55 ns at the slow corner and a buffer of about 0.1 ns
 set balance_driver_cell sg13g2_buf_8

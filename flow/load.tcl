@@ -27,6 +27,9 @@ foreach cell $block_cells {
 # fast corner; other stages read the one corner
 if {[info exists repair_scenes]} {
     set scene_corners $repair_corners
+    if {[info exists clock_pin_budget]} {
+        set layout_clock_pin_budget $clock_pin_budget
+    }
 } else {
     set scene_corners [list $corner]
 }

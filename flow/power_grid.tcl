@@ -15,6 +15,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 source [file dirname [info script]]/power_grid_$grid_style.tcl
 
 pdngen
+if {[info exists metal5_core_pitch]} {
+    source [file dirname [info script]]/power_grid_straps.tcl
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 save_stage 5_power_grid

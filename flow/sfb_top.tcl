@@ -71,6 +71,8 @@ set scan_chains 8
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_enable_port scan_en
+set enable_ports {scan_en test_mode}
+set reset_tree_drivers {u_clock_reset.u_sync_core.u_bypass u_clock_reset.u_sync_mod.u_bypass u_clock_reset.u_sync_ncr.u_bypass}
 set scan_port_clock clk_core
 set scan_domains {clk_core clk_mod clk_ncr}
 set scan_band 20.0
