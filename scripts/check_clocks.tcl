@@ -5,22 +5,6 @@ source scripts/check_common.tcl
 set corners [list $slow_corner $fast_corner]
 load_level $modes $corners
 
-# Late arrival of a clock's rising edge at a pin, with the constraints'
-# derates, or nothing where the clock does not reach the pin
-proc arrival {pin clock scene} {
-    with_output_to_variable text {report_arrival -scene $scene -digits 6 $pin}
-    foreach line [split $text \n] {
-        if {[regexp {^\((\S+) \^\) r (\S+):(\S+) f (\S+):(\S+)$} [string trim $line] -> name rise_early rise_late fall_early fall_late]
-            && $name eq $clock} {
-            set late [lsearch -all -inline -not -exact [list $rise_late $fall_late] ---]
-            if {[llength $late]} {
-                return [tcl::mathfunc::max {*}$late]
-            }
-        }
-    }
-    return ""
-}
-
 proc clock_names {pin} {
     return [lmap clock [get_property $pin clocks] {get_name $clock}]
 }
@@ -178,6 +162,51 @@ foreach mode $modes {
             note balance/$mode/$corner [format "%.3f ns between the trees' mean arrivals, %s" \
                 [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}] \
                 [join [dict values [dict map {tree time} $means {format "%s %.3f" $tree $time}]] ", "]]
+        }
+    }
+}
+
+# Gap between the clk_core and clk_mod pins of each group. The group's hold
+# repair allows for the budget on the paths between the pins, which shift
+# times, so the trunk must keep to it at every instance, mode and corner.
+# A pin's arrival is read at the first cells of its net inside the group.
+set pin_budget $clock_pin_budget
+if {[info exists limit(clock_pin_gap_ns)]} {
+    set pin_budget $limit(clock_pin_gap_ns)
+}
+if {$level eq "sfb_top"} {
+    foreach mode $modes {
+        set_mode $mode
+        foreach corner $corners {
+            set scene ${mode}_$corner
+            foreach instance $group_instances {
+                set times {}
+                foreach port {clk_core clk_mod} {
+                    set loads [get_pins -quiet -of_objects [get_nets -quiet $instance/$port] -filter "direction == input"]
+                    set pin_times {}
+                    foreach pin $loads {
+                        if {[get_property $pin is_hierarchical]} {
+                            continue
+                        }
+                        set clocks [clock_names $pin]
+                        if {[llength $clocks] == 1} {
+                            set time [arrival $pin [lindex $clocks 0] $scene]
+                            if {$time ne ""} {
+                                lappend pin_times $time
+                            }
+                        }
+                    }
+                    if {![llength $pin_times]} {
+                        cannot_run pins "no clock arrival at the cells on $instance/$port in $scene"
+                    }
+                    lappend times [tcl::mathfunc::min {*}$pin_times]
+                }
+                lassign $times core mod
+                set gap [expr {$mod - $core}]
+                judge pins/$mode/$instance/$corner [expr {abs($gap) <= $pin_budget}] \
+                    [format "clk_core %.3f, clk_mod %.3f, clk_mod later by %.3f ns (budget %.3f either way)" \
+                    $core $mod $gap $pin_budget]
+            }
         }
     }
 }

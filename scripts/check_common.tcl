@@ -152,6 +152,22 @@ proc load_level {modes corners} {
     check_annotation
 }
 
+# Late arrival of a clock's rising edge at a pin, with the constraints'
+# derates, or nothing where the clock does not reach the pin
+proc arrival {pin clock scene} {
+    with_output_to_variable text {report_arrival -scene $scene -digits 6 $pin}
+    foreach line [split $text \n] {
+        if {[regexp {^\((\S+) \^\) r (\S+):(\S+) f (\S+):(\S+)$} [string trim $line] -> name rise_early rise_late fall_early fall_late]
+            && $name eq $clock} {
+            set late [lsearch -all -inline -not -exact [list $rise_late $fall_late] ---]
+            if {[llength $late]} {
+                return [tcl::mathfunc::max {*}$late]
+            }
+        }
+    }
+    return ""
+}
+
 # Every driver with loads must carry parasitics. A wrong instance path or a
 # file of another layout would otherwise time part of the design on bare
 # pins, so this is judged before any figure.

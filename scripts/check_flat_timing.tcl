@@ -7,6 +7,7 @@ if {$level ne "sfb_top"} {
 }
 
 set corners [list $slow_corner $fast_corner]
+set part_paths 20000
 load_level $modes $corners
 
 foreach mode $modes {
@@ -25,6 +26,36 @@ foreach mode $modes {
             set to [get_full_name [get_property $path endpoint]]
             judge $check/$mode/$corner [expr {$worst >= $limit(slack_ns)}] \
                 [format "WNS %.3f ns, TNS %.3f ns (at least %.3f), %s to %s" $worst $total $limit(slack_ns) $from $to]
+
+            # The worst path into each group instance and into the top's
+            # own logic, from the worst path of every endpoint
+            set paths [find_timing_paths -path_delay $delay -scenes $scene -group_path_count $part_paths \
+                -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
+            set seen {}
+            foreach path $paths {
+                set to [get_full_name [get_property $path endpoint]]
+                set part top
+                foreach instance $group_instances {
+                    if {[string match $instance/* $to]} {
+                        set part $instance
+                    }
+                }
+                if {[dict exists $seen $part]} {
+                    continue
+                }
+                dict set seen $part 1
+                set slack [get_property $path slack]
+                set from [get_full_name [get_property $path startpoint]]
+                judge $check/$mode/$corner/$part [expr {$slack >= $limit(slack_ns)}] \
+                    [format "worst %.3f ns, %s to %s" $slack $from $to]
+            }
+            set last [get_property [lindex $paths end] slack]
+            foreach part [concat $group_instances top] {
+                if {![dict exists $seen $part]} {
+                    judge $check/$mode/$corner/$part [expr {$last >= $limit(slack_ns)}] \
+                        [format "no endpoint among the %d worst, so at least %.3f ns" [llength $paths] $last]
+                }
+            }
         }
     }
 }

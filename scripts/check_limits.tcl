@@ -13,3 +13,7 @@ set limit(top_insertion_ns) 4.6
 
 # Hold repair cells as a share of the standard-cell area of each level (%)
 set limit(hold_share_pct) 8.0
+
+# Trees of the test enables and resets: levels beyond one a factor of the fanout limit and the
+# root, for clusters that come out uneven
+set limit(enable_extra_levels) 1
