@@ -1,14 +1,15 @@
 # The project's own checks on the finished levels, run by the layout tool:
-# flat timing across both levels, clock skew and insertion, and the area of
-# hold repair, each also on limits that it must fail
+# flat timing across both levels, clock skew, insertion and pin gaps, the
+# trees of the test enables and resets, and the area of hold repair, each
+# also on limits that it must fail
 
 CHECK_OUT := $(BUILD)/checks
 CHECK_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 CHECK_COMMON := scripts/check_common.tcl scripts/check_limits.tcl
 CHECK_BAD_LIMITS := tests/cases/check_limits_tight.tcl
 
-.PHONY: checks check-flat-timing check-clocks check-hold-buffers \
-    check-flat-timing-bad check-clocks-bad check-hold-buffers-bad
+.PHONY: checks check-flat-timing check-clocks check-fanout-trees check-hold-buffers \
+    check-flat-timing-bad check-clocks-bad check-clocks-bad-top check-fanout-trees-bad check-hold-buffers-bad
 
 # Parasitics of a finished level: the sign-off run's own where it ran on
 # this layout, otherwise extracted here. A level that is not routed yet has
@@ -67,6 +68,11 @@ check-clocks: scripts/check_clocks.tcl $(CHECK_DEPENDS)
 	( $(call run_check,check_clocks,sfb_top) ); top=$$?; \
 	[ $$group -eq 0 ] && [ $$top -eq 0 ]
 
+check-fanout-trees: scripts/check_fanout_trees.tcl $(CHECK_DEPENDS)
+	@( $(call run_check,check_fanout_trees,carrier_group) ); group=$$?; \
+	( $(call run_check,check_fanout_trees,sfb_top) ); top=$$?; \
+	[ $$group -eq 0 ] && [ $$top -eq 0 ]
+
 check-hold-buffers: scripts/check_hold_buffers.tcl $(CHECK_DEPENDS)
 	@( $(call run_check,check_hold_buffers,carrier_group) ); group=$$?; \
 	( $(call run_check,check_hold_buffers,sfb_top) ); top=$$?; \
@@ -80,12 +86,19 @@ check-flat-timing-bad: scripts/check_flat_timing.tcl $(CHECK_BAD_LIMITS) $(CHECK
 check-clocks-bad: scripts/check_clocks.tcl $(CHECK_BAD_LIMITS) $(CHECK_DEPENDS)
 	@$(call expect_failure,check_clocks,carrier_group,skew insertion)
 
+# The pin gap is judged only at the top
+check-clocks-bad-top: scripts/check_clocks.tcl $(CHECK_BAD_LIMITS) $(CHECK_DEPENDS)
+	@$(call expect_failure,check_clocks,sfb_top,pins)
+
+check-fanout-trees-bad: scripts/check_fanout_trees.tcl $(CHECK_BAD_LIMITS) $(CHECK_DEPENDS)
+	@$(call expect_failure,check_fanout_trees,carrier_group,depth)
+
 check-hold-buffers-bad: scripts/check_hold_buffers.tcl $(CHECK_BAD_LIMITS) $(CHECK_DEPENDS)
 	@$(call expect_failure,check_hold_buffers,carrier_group,hold_share)
 
 # Every check and bad case runs; the summary counts them
-CHECK_STEPS := check-flat-timing check-clocks check-hold-buffers \
-    check-flat-timing-bad check-clocks-bad check-hold-buffers-bad
+CHECK_STEPS := check-flat-timing check-clocks check-fanout-trees check-hold-buffers \
+    check-flat-timing-bad check-clocks-bad check-clocks-bad-top check-fanout-trees-bad check-hold-buffers-bad
 
 checks:
 	@passed=0; failed=0; \
