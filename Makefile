@@ -274,6 +274,14 @@ ci:
 include tools/simulation.mk
 include tools/checks.mk
 
+# Cells and area that each layout stage adds to a level, read from the stage
+# DEFs already built; a missing stage fails the target
+.PHONY: area-account
+area-account: scripts/area_account.py
+	@$(foreach level,carrier_group sfb_top,mkdir -p $(CHECK_OUT)/$(level) && \
+	    python3 scripts/area_account.py $(level) --build $(BUILD) --liberty $(SLOW_CELL_LIB) \
+	    --rst $(CHECK_OUT)/$(level)/area_account.rst &&) true
+
 # Hand-off views of both levels: GDS, netlist, SPEF at the slow and fast
 # corners and the SDC of both modes, and for the group its abstract and
 # timing views
