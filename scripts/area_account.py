@@ -99,6 +99,21 @@ def repair_roots(def_path, cells, repair):
                 return instance, pin
         return None, None
 
+    def reaches_block(name):
+        stack, seen = [name], set()
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for pin in ("X", "Y"):
+                for instance, _ in nets.get(net_of.get((current, pin)), []):
+                    if instance in repair:
+                        stack.append(instance)
+                    elif instance != "PIN" and cells.get(instance, "").startswith("carrier_group"):
+                        return True
+        return False
+
     roots = {}
     for name in repair:
         current = name
@@ -108,7 +123,8 @@ def repair_roots(def_path, cells, repair):
             if instance in repair:
                 current = instance
                 continue
-            roots[name] = (net, "port" if instance == "PIN" else f"{instance}/{pin}" if instance else "unknown")
+            roots[name] = (net, "port" if instance == "PIN" else f"{instance}/{pin}" if instance else "unknown",
+                           reaches_block(name))
             break
     return roots
 
@@ -209,14 +225,22 @@ def main():
               + ", ".join(f"{name} ({final[name]})" for name in others[:options.others]))
 
     repair = {name for name in final if origin[name][1] == "repair of slew, load, fanout and long wires"}
-    roots = repair_roots(stages[-1], final, repair)
+    roots = repair_roots(stages[-1], components(stages[-1]), repair)
     split = {}
-    for name, (net, source) in roots.items():
+    units = {}
+    for name, (net, source, to_groups) in roots.items():
         count, area = split.get((net, source), (0, 0.0))
         split[(net, source)] = (count + 1, area + areas[final[name]])
+        unit = re.split(r"[./]", source)[0] + (" to the groups" if to_groups else "")
+        count, area = units.get(unit, (0, 0.0))
+        units[unit] = (count + 1, area + areas[final[name]])
     print(f"repair buffers of slew, load, fanout and long wires by the net they split, first {options.nets} of {len(split)}:")
     for (net, source), (count, area) in sorted(split.items(), key=lambda item: -item[1][1])[:options.nets]:
         print(f"  {net:<36} from {source:<44} {count:>6} cells {area:>9.1f} um2 {100.0 * area / final_area:>6.2f} %")
+
+    print("the same by the unit that drives the net, and whether the net reaches a group:")
+    for unit, (count, area) in sorted(units.items(), key=lambda item: -item[1][1])[:options.nets]:
+        print(f"  {unit:<36} {count:>6} cells {area:>9.1f} um2 {100.0 * area / final_area:>6.2f} %")
 
     if options.rst:
         with open(options.rst, "w") as out:
