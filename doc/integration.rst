@@ -1,0 +1,316 @@
+Stilt-SFB integration notes
+===========================
+
+``sfb_top`` is delivered as a hard block of 2,434.08 x 3,889.62 um in IHP
+SG13G2. It holds the four carrier groups, so the chip sees one block with
+one set of pins. ``make handoff`` collects its views (GDS, netlist, SPEF at
+the slow and fast corners, the SDC of both modes). These notes give what
+the chip's integration needs beyond those views. Unless a figure names
+another run, it comes from the release-1 layouts (commit 6d1d2a8), read by
+the project's own scripts on those layouts.
+
+Outline and pins
+----------------
+
+Every signal pin is a 0.72 x 0.20 um shape on Metal3 at the die edge. The
+block has no pins on its north and south edges. Inside, signals use Metal1
+to Metal5 and the supplies use TopMetal1 and TopMetal2, so the chip must not
+route over the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Span (y, um)
+     - Pitch (um)
+   * - west
+     - 56
+     - 1,938.72 down to 1,253.70
+     - 12.45
+   * - east
+     - 37
+     - 2,321.76 down to 1,567.86
+     - 20.94
+
+The pins follow each other from north to south in this order, each bus from
+bit 0 down:
+
+* west: ``clk_core``, ``clk_mod``, ``clk_ncr``, ``scan_clk``,
+  ``rst_core_n``, ``rst_mod_n``, ``rst_ncr_n``, ``test_mode``, ``scan_en``,
+  ``scan_in[7:0]``, ``in_valid``, ``in_type``, ``in_tag[3:0]``,
+  ``in_data[31:0]``, ``in_ready``;
+* east: ``out_valid``, ``out_i[13:0]``, ``out_q[13:0]``, ``scan_out[7:0]``.
+
+The order and the windows come from the pin settings of the top's layout
+(``flow/sfb_top.tcl``). The west pins take the part from 32% to 50% of the
+longest stretch of that edge that no macro keep-out closes, which puts the
+clock pins at mid-height, next to the clock muxes and the west logic. The modulator therefore sits west of the
+block and the front end east of it, as the interface description assumes.
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are the top's TopMetal2 straps. They are 4 um wide and
+run east to west from x = 4.8 um to 2,429.28 um, 4.8 um short of each edge.
+Each net has 97 of them, every 40 um, ``VSS`` centred at y = 17.56 um +
+40 k and ``VDD`` at 37.56 um + 40 k. ``VDD`` has one more, shorter shape
+near the south edge. TopMetal2 also joins the
+groups' TopMetal1 supply pins and the plan memory's Metal4 pins inside the
+block, so the straps are the block's only supply connection. The chip's grid
+must join the straps at their west and east ends on TopMetal2, for example
+through a ring that meets every end.
+
+The specification gives the block a static drop of 2.5% of the supply, of
+which 1.0% is spent inside a group and 1.5% at the top. Sign-off of
+release-1 measured 0.09% at the top and 0.05% in a group, with 184.9 mW for
+the top and its groups. The specification sets no share for the chip's own
+grid, so the chip's drop up to the strap ends must be agreed with the chip
+team.
+
+Clocks
+------
+
+The block has three functional clocks and one shift clock, all on the west
+edge. Each functional clock passes a mux next to its pin that selects
+``scan_clk`` when ``test_mode`` is 1. The constraints put the clocks at the
+pins as ideal edges with no source latency. The chip's jitter and skew at
+the pins must therefore fit in the uncertainty that the constraints already
+hold (setup 0.2 ns on ``clk_core``, 0.3 ns on ``clk_mod``, 1.111 ns on
+``clk_ncr`` and 1.2 ns on ``scan_clk``, hold 0.05 ns on each).
+
+The block's own insertion from the pin to its registers and memories is
+given below at the slow corner, with the fast corner in parentheses. It is
+read by the project's clock check (``scripts/check_clocks.tcl``) on the
+release-1 layout with parasitics extracted by ``scripts/check_extract.tcl``.
+The release-1 record gives 3.34 ns (3.46 ns in shift) for the latest
+register from the sign-off run's own parasitics. The small difference comes
+from the extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Latest register (ns)
+     - Mean (ns)
+     - Skew across the groups (ns)
+   * - ``clk_core``, 140 MHz
+     - func
+     - 3.318 (1.484)
+     - 3.138 (1.361)
+     - 0.369 (0.175)
+   * - ``clk_mod``, 100 MHz
+     - func
+     - 3.243 (1.418)
+     - 3.172 (1.378)
+     - 0.275 (0.128)
+   * - ``clk_ncr``, 27 MHz
+     - func
+     - 3.356 (1.463)
+     - 3.350 (1.460)
+     -
+   * - ``scan_clk``, 25 MHz
+     - shift
+     - 3.470 (1.534)
+     - 3.253 (1.412)
+     - 0.440 (0.207)
+
+The port budgets below count from the mean arrival at the registers next to
+the ports, not from the pin. A neighbour that registers the block's signals
+must therefore see its clock about as late as the block's registers do. For
+``clk_core`` at the slow corner that is about 3.1 ns after the edge reaches
+the ``clk_core`` pin. The chip's clock tree should give the block's clock
+pins an insertion that is earlier than the neighbours' registers by the mean
+figure of the table, or the neighbours' budgets must absorb the difference.
+
+Resets
+------
+
+Each domain has its own active-low reset (``rst_core_n``, ``rst_mod_n``,
+``rst_ncr_n``). Each is asserted asynchronously and released through a
+synchronizer in every level that uses it. A pulse must last at least 100 ns,
+with the clocks running, so that every synchronizer and both sides of each
+FIFO's clear handshake see it. The
+resets may be applied in any order, and one reset alone is legal at any
+time, because the FIFOs clear through their handshake and no running domain
+is cleared by another domain's reset. ``test_mode`` at 1 bypasses the
+synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it clears
+     - First access after it
+   * - ``rst_core_n``
+     - scheduler, predictor, the plan, configuration FIFO, buffers, the
+       groups' read sides, synthesizers and output
+     - Wait for ``in_ready``. Write the registers and the plan again, and
+       load the coefficients after power-up, since the coefficient memory
+       has no reset. ``out_valid`` rises in cycle 18 + 42 = 60 after the
+       release (edge 0 is the second ``clk_core`` edge after the rise).
+   * - ``rst_mod_n``
+     - parser, configuration FIFO and all buffers on both sides
+     - Wait for ``in_ready``. The plan is kept. Send each carrier's next
+       burst with ``plan_start``.
+   * - ``rst_ncr_n``
+     - the time's valid flag, then the plan and the armed entries
+     - Write the plan again. The counter restarts at 0 once the core side
+       has seen the flag drop, and the first valid count is 1.
+
+After any reset every carrier drops its symbols until a burst marked
+``plan_start`` arrives, so the modulator must mark the first burst of each
+carrier. At power-up we suggest releasing ``rst_ncr_n`` and ``rst_mod_n``
+together with ``rst_core_n``, then loading the coefficients and registers,
+then the plan.
+
+Scan
+----
+
+The block has eight scan chains, from ``scan_in[k]`` on the west edge to
+``scan_out[k]`` on the east edge. Chain k takes band k of the top's west
+registers, segment k of ``u_group0`` to ``u_group3`` from north to south,
+and band k of the east registers (the second stage). Within the west band
+the domains follow as ``clk_core``, ``clk_mod``, ``clk_ncr``, and within a
+group segment as ``clk_core``, ``clk_mod``. A lockup latch
+(``sg13g2_dllrq_1``) follows every change of domain, the end of the west
+band and the end of every group segment. The lengths and latch counts below come from the scan
+stitch reports of the release-1 layouts (``scan_chains.txt`` of each level).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - West band
+     - Group segments
+     - East band
+     - Flops
+     - Lockup latches
+   * - 0, 1
+     - 348
+     - 4 x 551
+     - 463
+     - 3,015
+     - 11 (chain 0), 9 (chain 1)
+   * - 2
+     - 348
+     - 4 x 551
+     - 463
+     - 3,015
+     - 5
+   * - 3
+     - 347
+     - 4 x 550
+     - 463
+     - 3,010
+     - 5
+   * - 4 to 7
+     - 347
+     - 4 x 550
+     - 463
+     - 3,010
+     - 6
+
+The chains shift on ``scan_clk`` at up to 25 MHz. During shift
+``test_mode`` and ``scan_en`` must both be held at 1 from before the first
+shift edge to after the last. They are static signals, so the constraints
+do not time them against a clock. ``scan_en`` reaches every scan flop of
+the top and, through the group pins, of the groups. ``scan_out`` is held at
+0 while ``scan_en`` is 0. In the functional mode both controls must be 0.
+The constraints leave the tester 12 ns after a rising edge of ``scan_clk``
+to drive ``scan_in``, and 12 ns before the next rising edge to take
+``scan_out``, both counted at the block's registers. ``make scan-sim-top`` shifts through every chain of the final
+netlist in simulation.
+
+Only the functional and shift modes are constrained. A capture cycle with
+``test_mode`` at 1 and ``scan_en`` at 0 is not a mode of the constraints, so
+its timing is unchecked.
+
+Latency
+-------
+
+The fixed latency from the read of a burst's first symbol to the first
+composite sample that carries it is 42 ``clk_core`` cycles (299.96 ns), the
+same for every carrier and burst, against the specification's limit of 56.
+This is the figure for calibrating the transmit timing. A burst released by
+carrier (g, s) in frame f is read in cycle 16 + 32 f + 8 s + 2 and first
+leaves the east port in that cycle plus 42. The testbench's ``latency`` case
+sends isolated bursts on all 16 tags, measures the cycles from each read to
+the first nonzero composite sample, fails unless every tag gives 42, and
+prints the figure as ``FIGURE latency_cycles 42``.
+
+Constraints
+-----------
+
+Each mode has its own file (``constraints/sfb_top_func.sdc``,
+``constraints/sfb_top_shift.sdc``), read before the common one
+(``constraints/sfb_top.sdc``). ``make handoff`` joins each pair into one SDC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Mode
+     - Constraint
+     - Purpose
+   * - both
+     - 5% early and late derate on cells and nets
+     - on-chip variation
+   * - both
+     - inputs driven by ``sg13g2_buf_4``, 20 fF on outputs
+     - the neighbours' drive and load
+   * - both
+     - maximum delay of 7.142 ns from the three reset pins, no hold check
+     - a reset release reaches every synchronizer, and in shift the
+       bypass reaches every flop, within one core cycle. Hold has no
+       meaning for an asynchronous input.
+   * - func
+     - ``test_mode`` and ``scan_en`` at 0, the groups' ``scan_out`` at 0
+     - scan off. The groups gate their scan outputs with ``scan_en``,
+       which their timing view cannot show.
+   * - func
+     - ``clk_core`` 7.142 ns, ``clk_mod`` 10.0 ns, ``clk_ncr`` 37.037 ns
+     - the functional clocks, asynchronous to each other
+   * - func
+     - stream inputs and ``in_ready`` 4.5 ns outside, on ``clk_mod``
+     - the modulator's share of the cycle
+   * - func
+     - ``out_*`` 3.6 ns outside, on ``clk_core``
+     - the front end's share of the cycle
+   * - func
+     - maximum delay of 7.142 ns, no hold check, between ``clk_mod`` and
+       ``clk_core`` and between ``clk_ncr`` and ``clk_core``, both ways
+     - the Gray-coded FIFOs and time count. The skew between the bits of a
+       word stays below one cycle of either side, and hold is left to the
+       synchronizers.
+   * - func
+     - the same from ``clk_mod`` to ``clk_ncr``
+     - the scan links between those domains, which carry nothing in func
+   * - shift
+     - ``test_mode`` and ``scan_en`` at 1, ``scan_clk`` 40 ns
+     - every register shifts on ``scan_clk`` through the clock muxes
+   * - shift
+     - ``scan_in`` and ``scan_out`` 12 ns outside
+     - the tester's share of the cycle
+   * - shift
+     - maximum delay of 4 ns between the groups' scan pins, 12 ns into
+       ``u_group0`` and out of ``u_group3``
+     - the links between the groups, which the group's timing view does
+       not show. Each segment ends on a latch that opens at the falling
+       edge, so hold is half a cycle away.
+
+Open items
+----------
+
+* The project's flat timing of both levels misses hold in shift at the fast
+  corner by 7 ps on ``u_group3``'s read pointer into its ``clk_mod``
+  synchronizer. Each level passes alone.
+* The routed top strings up to 19 buffers on ``scan_en`` where a buffer
+  tree would do, which slows the settling of ``scan_en`` before shift.
+* The configuration bus is driven to the four groups from one register
+  bank in the west logic rather than a bank next to each group.
+* No capture mode is constrained (see Scan).
+* The chip's share of the static drop is not set (see Supplies).
+* The top's SIGNOFF PASS came from a second sign-off run after its record
+  of power was renewed, not from the single ``make signoff`` run.
