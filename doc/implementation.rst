@@ -198,7 +198,9 @@ root with a driver, delay cells and buffers until the two mean register
 arrivals meet at the slow corner (four cells in the last run). On the final
 layout the mean arrivals of ``clk_core`` and ``clk_mod`` are 1.98 and
 1.99 ns at the slow corner and 0.82 and 0.87 ns at the fast one (sign-off's
-figures), so no hold cell is needed on the crossings in shift.
+figures), so the crossings in shift start from balanced clocks. The hold
+cells that the repair still puts on them are counted under Hold cells by
+domain and path.
 
 Scan at the top
 ---------------
@@ -245,6 +247,505 @@ crossing between domains or levels are clocked at about the same time. In ``rout
 clock pins are reached 1.60 ns (``clk_core``) and 1.56 ns (``clk_mod``)
 after the top's pins, against the plan's share of 1.7 ns, and the latest
 register is reached at 3.34 ns (3.45 ns in shift) against 4.6 ns.
+
+Hold cells by domain and path
+-----------------------------
+
+The specification limits hold cells to 8% of a level's standard-cell area
+and asks for the figure by level and domain. The hold cell check (``make
+check-hold-buffers``, ``scripts/check_hold_buffers.tcl``) counts as a hold
+cell every cell that the repair inserted, which it names ``hold<N>``, and
+every delay cell (``sg13g2_dlygate*``) off the clock trees. The delay cells
+off the trees are port buffers that the repair resized, since no other step
+puts a delay cell on a data path. At the top the cells inside the groups
+are left out, because the group's own check counts them.
+
+For each cell the check finds the worst hold paths through its output to
+eight endpoints in each mode, at the slow and the fast corner, and keeps the
+path of least slack. The capture clock of that path gives the domain, and
+its ends give the kind, by the first rule that matches:
+
+* scan links and lockup latches: the path ends on a scan input (``SCD``) or
+  on a lockup latch, starts at ``scan_in`` or ends at ``scan_out``;
+* macro inputs: the path ends on a memory pin;
+* port registers: the path starts at an input port, ends at an output port,
+  or at the top crosses a group's boundary;
+* crossings timed in shift: the path is timed in shift, and the setup path
+  between the same pins in func starts and ends on different clocks;
+* other.
+
+A path that is timed in both modes between the same pins counts in func,
+under its capture clock. A scan link counts in shift even where func also
+times it, because only shift uses it. A crossing counts in shift where its
+slack is below that of every functional path through the cell, since func
+does not time its hold. Each cell is counted once, under its worst path. In
+the group 3 of the 377 cells also lead to endpoints of another kind among
+their worst eight, and at the top 19 of 936. The check writes the table
+beside its report (``check_hold_buffers_cells.rst``) and lists every cell
+with the path that decided it (``check_hold_buffers_cells.txt``).
+
+The tables below are made by the check on the release-1 layouts (commit
+6d1d2a8), with parasitics extracted by ``scripts/check_extract.tcl``. The
+totals equal the release-1 record (0.98% and 1.39%).
+
+.. list-table:: Hold cells of the carrier group
+   :header-rows: 1
+
+   * - Kind of path
+     - clk_core
+     - clk_mod
+     - scan_clk (shift)
+     - Cells
+     - Area (um2)
+     - Share (%)
+   * - macro inputs
+     - 140
+     - 60
+     - 0
+     - 200
+     - 2852.2
+     - 0.55
+   * - port registers
+     - 77
+     - 39
+     - 0
+     - 116
+     - 1730.9
+     - 0.34
+   * - crossings timed in shift
+     - 0
+     - 0
+     - 48
+     - 48
+     - 348.4
+     - 0.07
+   * - scan links and lockup latches
+     - 0
+     - 0
+     - 13
+     - 13
+     - 123.4
+     - 0.02
+   * - other
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0.0
+     - 0.00
+   * - **total**
+     - 217
+     - 99
+     - 61
+     - 377
+     - 5054.9
+     - 0.98
+   * - share of the domain (%)
+     - 0.61
+     - 0.28
+     - 0.09
+     -
+     -
+     -
+
+.. list-table:: Hold cells of the top (its own cells)
+   :header-rows: 1
+
+   * - Kind of path
+     - clk_core
+     - clk_mod
+     - clk_ncr
+     - scan_clk (shift)
+     - Cells
+     - Area (um2)
+     - Share (%)
+   * - macro inputs
+     - 120
+     - 0
+     - 0
+     - 0
+     - 120
+     - 1652.9
+     - 0.23
+   * - port registers
+     - 331
+     - 119
+     - 0
+     - 0
+     - 450
+     - 5577.5
+     - 0.77
+   * - crossings timed in shift
+     - 0
+     - 0
+     - 0
+     - 93
+     - 93
+     - 751.2
+     - 0.10
+   * - scan links and lockup latches
+     - 0
+     - 0
+     - 0
+     - 174
+     - 174
+     - 1339.0
+     - 0.19
+   * - other
+     - 99
+     - 0
+     - 0
+     - 0
+     - 99
+     - 754.8
+     - 0.10
+   * - **total**
+     - 550
+     - 119
+     - 0
+     - 267
+     - 936
+     - 10075.4
+     - 1.39
+   * - share of the domain (%)
+     - 0.87
+     - 0.23
+     - 0.00
+     - 0.29
+     -
+     -
+     -
+
+In the group, most hold cells sit in front of the two memories (200 cells)
+and on the port registers (116). The 48 cells on crossings in shift are on
+the buffer's Gray pointers and clear flags into their first synchronizer
+stages. The balance of the two trees brings their mean arrivals within
+7 ps of each other, but the repair works to a margin of 0.1 ns, so it still
+pads those paths.
+
+At the top the port registers take 450 cells, 0.77% of the area. Of these,
+272 are on the sub-band paths from the groups' output registers to the
+second stage's input registers, which the long east branch of ``clk_core``
+captures late. About 70 are on the symbol writes into the groups and the
+``wr_full`` flags back, 45 on the configuration and start buses, 42 on the
+stream inputs and 14 on ``busy``. The scan links take 174 cells, most of
+them between neighbouring flops of the second stage's delay lines. Of the
+93 crossings, 65 are on the time count's Gray synchronizer from ``clk_ncr``
+to ``clk_core``, whose tree arrives about 0.2 ns after the others in shift.
+No hold cell serves ``clk_ncr`` in func. The repair on the routed wires
+added no cell in release-1, because it undid both of its rounds, so the
+top's 572 cells of global route come from the repair on the global routes.
+
+Area added by the flow
+----------------------
+
+The top grows from 26,647 cells out of synthesis to 34,561 placed, and the
+group from 22,673 to 26,549. ``make area-account``
+(``scripts/area_account.py``) reads every stage DEF of a level and gives
+each standard cell the stage where it first appears and a kind, from the
+instance names that the stages and the repair give (``hold``, ``clkbuf_``,
+``load_slew``, ``fanout``, ``max_cap``, ``rebuffer``, ``scan_lockup_``, the
+trunk and padding names of the clock stages). New tie cells are found by
+their cell. Memories, groups and fill are left out. A row's area is that of
+its cells in the finished layout at the size they first had. The growth of
+the flops into their scan twins and every later resizing have rows of their
+own, so the rows add up to the finished layout's cell count and area, or
+the script fails. The areas are the cells' Liberty areas, as the hold check
+counts them. The tables are made by the script on the release-1 layouts
+(commit 6d1d2a8).
+
+.. list-table:: Carrier group
+   :header-rows: 1
+
+   * - Stage
+     - Kind
+     - Added
+     - Removed
+     - In final
+     - Area (um2)
+     - Share (%)
+   * - synthesis
+     - cells from synthesis
+     - 22,673
+     - 825
+     - 21,848
+     - 399,074
+     - 77.39
+   * - 2_scan
+     - scan flop swap (area only)
+     -
+     -
+     -
+     - 71,899
+     - 13.94
+   * - 6_place
+     - repair of slew, load, fanout and long wires
+     - 2,141
+     - 177
+     - 1,964
+     - 16,654
+     - 3.23
+   * - 6_place
+     - setup repair
+     - 631
+     - 63
+     - 568
+     - 3,360
+     - 0.65
+   * - 6_place
+     - tie cells
+     - 460
+     -
+     - 460
+     - 3,338
+     - 0.65
+   * - 6_place
+     - port buffers
+     - 156
+     -
+     - 156
+     - 1,134
+     - 0.22
+   * - 6_place
+     - scan lockup latches
+     - 20
+     -
+     - 20
+     - 363
+     - 0.07
+   * - 6_place
+     - scan port buffers and gates
+     - 24
+     -
+     - 24
+     - 218
+     - 0.04
+   * - 7_cts
+     - clock trees
+     - 836
+     -
+     - 836
+     - 11,790
+     - 2.29
+   * - 7_cts
+     - hold cells
+     - 223
+     -
+     - 223
+     - 3,048
+     - 0.59
+   * - 7_cts
+     - setup repair
+     - 247
+     -
+     - 247
+     - 2,016
+     - 0.39
+   * - 7_cts
+     - clock balance padding
+     - 6
+     -
+     - 6
+     - 76
+     - 0.01
+   * - 8_grt
+     - repair of slew, load, fanout and long wires
+     - 149
+     -
+     - 149
+     - 1,217
+     - 0.24
+   * - 8_grt
+     - hold cells
+     - 47
+     -
+     - 47
+     - 341
+     - 0.07
+   * - 8_grt
+     - antenna diodes
+     - 1
+     -
+     - 1
+     - 5
+     - 0.00
+   * - all
+     - resizing after the first placement (area only)
+     -
+     -
+     -
+     - 1,163
+     - 0.23
+   * - **total**
+     - standard cells in the finished layout
+     -
+     -
+     - **26,549**
+     - **515,698**
+     - 100.00
+
+.. list-table:: Top, its own cells
+   :header-rows: 1
+
+   * - Stage
+     - Kind
+     - Added
+     - Removed
+     - In final
+     - Area (um2)
+     - Share (%)
+   * - synthesis
+     - cells from synthesis
+     - 26,647
+     - 931
+     - 25,716
+     - 533,479
+     - 73.71
+   * - 2_scan
+     - scan flop swap (area only)
+     -
+     -
+     -
+     - 105,865
+     - 14.63
+   * - 6_place
+     - repair of slew, load, fanout and long wires
+     - 4,021
+     - 889
+     - 3,132
+     - 24,003
+     - 3.32
+   * - 6_place
+     - tie cells
+     - 223
+     -
+     - 223
+     - 1,618
+     - 0.22
+   * - 6_place
+     - port buffers
+     - 72
+     - 1
+     - 71
+     - 517
+     - 0.07
+   * - 6_place
+     - scan lockup latches
+     - 28
+     -
+     - 28
+     - 508
+     - 0.07
+   * - 6_place
+     - scan port buffers and gates
+     - 40
+     -
+     - 40
+     - 363
+     - 0.05
+   * - 7_cts
+     - clock trees
+     - 1,740
+     -
+     - 1,740
+     - 25,703
+     - 3.55
+   * - 7_cts
+     - setup repair
+     - 1,564
+     -
+     - 1,564
+     - 10,699
+     - 1.48
+   * - 7_cts
+     - hold cells
+     - 340
+     -
+     - 340
+     - 4,157
+     - 0.57
+   * - 7_cts
+     - clock trunks
+     - 26
+     -
+     - 26
+     - 983
+     - 0.14
+   * - 7_cts
+     - clock balance padding
+     - 15
+     -
+     - 15
+     - 216
+     - 0.03
+   * - 8_grt
+     - hold cells
+     - 572
+     -
+     - 572
+     - 5,458
+     - 0.75
+   * - 8_grt
+     - antenna diodes
+     - 680
+     -
+     - 680
+     - 3,701
+     - 0.51
+   * - 8_grt
+     - repair of slew, load, fanout and long wires
+     - 414
+     -
+     - 414
+     - 3,331
+     - 0.46
+   * - all
+     - resizing after the first placement (area only)
+     -
+     -
+     -
+     - 3,186
+     - 0.44
+   * - **total**
+     - standard cells in the finished layout
+     -
+     -
+     - **34,561**
+     - **723,788**
+     - 100.00
+
+The large shares follow from these choices:
+
+* Full scan. Swapping every flop for its scan twin adds 14% of each level's
+  area. This follows from the test plan, not from the floorplan.
+* The core reset. The repair of slew, load and fanout at global placement
+  takes 3.2% in the group and 3.3% at the top. Most of it is one net, the
+  synchronized core reset, from the synchronizer's bypass mux to every
+  ``clk_core`` register of the level: 758 buffers (1.12%) in the group and
+  1,109 (1.23%) at the top. At the top the synchronizer stands beside the
+  west pins and the net reaches the second stage east of the column, across
+  the whole die. The script lists the nets that take most buffers.
+* The clock trees. They take 2.3% in the group and 3.6% at the top, where
+  1,424 ``clk_core`` pins of the second stage hang on the east branch and
+  the tree builder's leaves hold at most 8 sinks.
+* The groups' abstract. The abstract carries no antenna figures, so the
+  global route stage puts a diode at every net into a group pin and at
+  every gate that a group output drives: 680 diodes, 0.51% of the top.
+* The configuration bus. Driving it from one register bank in the west
+  logic to the four groups over the whole column costs 75 repair buffers on
+  the decoder's nets and 41 on the scheduler's start bus (0.14% of the top
+  together), and 45 hold cells on their port registers (about 0.1%). This
+  is small next to the reset net.
+
+Findings for later work follow from these figures, without a change to the
+frozen design. A planned reset trunk across the middle channel, built like
+the clock's east branch, or a reset synchronizer in the east region (an RTL
+change) would take most of the 1,109 buffers of the top's reset net. The
+group's reset net is of the same kind (758 buffers). Antenna figures in the
+group's abstract would let the router judge the group's pins and save most
+of the 680 diodes. A register bank next to each group for the configuration
+bus would save little area. The setup repair at the clock tree stage adds
+1,564 cells (1.5%) to the top, which this account does not trace to nets.
 
 Group port budgets
 ------------------
