@@ -263,11 +263,14 @@ signoff:
 
 .PHONY: ci
 ci:
-	@passed=0; failed=0; \
+	@passed=0; failed=0; summary=; \
 	for step in $(CI_STEPS); do \
 	    echo "== $$step"; \
-	    if sh -c "$$step"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	    start=$$(date +%s); \
+	    if sh -c "$$step"; then result=pass; passed=$$((passed + 1)); else result=FAIL; failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	    summary="$$summary$$(printf '%-4s %5ds  %s' $$result $$(( $$(date +%s) - start )) "$$step")\n"; \
 	done; \
+	printf "%b" "$$summary"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
