@@ -217,21 +217,56 @@ check-floorplan-wrong: $(BUILD)/carrier_group/6_place.odb
 
 FORCE:
 
-# Continuous integration: functional sign-off checks (coverage among them),
-# the group's flow through global placement, its equivalence, the early
-# sign-off of both levels and the floorplan checks. Every step runs; the summary line counts
-# them, and any failure fails the target.
+# Continuous integration: the functional sign-off checks of both levels
+# (coverage among them), the group's flow through global placement with its
+# checks, its equivalence, the early sign-off of both levels, the top's
+# placement with the group's abstract and views, and the floorplan checks.
+# Every step runs, the summary counts them, and any failure fails the target.
 CI_OUT := $(BUILD)/ci
-CI_STEPS := \
-    "signoff run signoff/sfb_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/sfb_top" \
-    "signoff run signoff/carrier_group.toml --only lock,design -j $(THREADS) --out $(CI_OUT)/carrier_group" \
-    "$(MAKE) ci-flow" \
-    "$(MAKE) equivalence" \
-    "signoff run signoff/carrier_group.toml --early $(BUILD)/carrier_group/6_place.def -j $(THREADS) --out $(CI_OUT)/carrier_group_early" \
-    "$(MAKE) place-top abstract-group" \
-    "signoff run signoff/sfb_top.toml --early $(BUILD)/sfb_top/6_place.def -j $(THREADS) --out $(CI_OUT)/sfb_top_early" \
-    "$(MAKE) check-floorplan" \
-    "$(MAKE) check-floorplan-wrong"
+CI_STEPS := top-function group-function group-flow group-equivalence group-early \
+    top-place top-early floorplan floorplan-wrong
+
+# Builds that several steps read, each made once before them
+CI_BUILDS := group-placed top-synth
+
+# Lanes run side by side, each step after the one before it in its lane. The
+# functional checks take longest and have a lane to themselves. With every
+# tool on THREADS threads the three lanes take about 12, and four more for the
+# half minute of the group's detailed route on ROUTE_THREADS.
+CI_LANES := \
+    top-function \
+    group-placed,top-place,top-early \
+    top-synth,group-function,group-flow,floorplan-wrong,group-equivalence,group-early,floorplan
+
+# What a step needs to have passed, in another lane or its own
+CI_NEEDS_top-place := group-placed top-synth
+CI_NEEDS_top-early := top-place
+CI_NEEDS_group-flow := group-placed
+CI_NEEDS_floorplan-wrong := group-placed
+CI_NEEDS_group-equivalence := group-placed
+CI_NEEDS_group-early := group-placed
+CI_NEEDS_floorplan := group-placed top-place
+
+# A make that only reads a layout built earlier in the run takes the stamps
+# through placement as old. Every make call rewrites the stamps on its way,
+# and two makes must never do that at once. The layouts themselves are still
+# compared by date.
+CI_STAMPS = $(foreach level,carrier_group sfb_top,$(BUILD)/$(level)/stamps/synth \
+    $(foreach stage,$(STAGES),$(BUILD)/$(level)/stamps/$(word 2,$(subst :, ,$(stage)))))
+ci_make = $(MAKE) --no-print-directory -j1
+ci_check = $(ci_make) $(addprefix -o ,$(CI_STAMPS))
+
+CI_RUN_top-function = signoff run signoff/sfb_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/sfb_top
+CI_RUN_group-function = signoff run signoff/carrier_group.toml --only lock,design -j $(THREADS) --out $(CI_OUT)/carrier_group
+CI_RUN_group-placed = $(ci_make) place-group
+CI_RUN_top-synth = $(ci_make) synth-top
+CI_RUN_group-flow = $(ci_check) ci-flow
+CI_RUN_group-equivalence = $(ci_check) equivalence
+CI_RUN_group-early = signoff run signoff/carrier_group.toml --early $(BUILD)/carrier_group/6_place.def -j $(THREADS) --out $(CI_OUT)/carrier_group_early
+CI_RUN_top-place = $(ci_make) place-top abstract-group
+CI_RUN_top-early = signoff run signoff/sfb_top.toml --early $(BUILD)/sfb_top/6_place.def -j $(THREADS) --out $(CI_OUT)/sfb_top_early
+CI_RUN_floorplan = $(ci_check) check-floorplan
+CI_RUN_floorplan-wrong = $(ci_check) check-floorplan-wrong
 
 # Sign-off: both levels rebuilt to GDS from the committed sources, the
 # whole sign-off run on the group and then on the top (the top's levels check
@@ -261,16 +296,53 @@ signoff:
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: ci
+CI_TARGETS := $(addprefix ci-step-,$(CI_BUILDS) $(CI_STEPS))
+.PHONY: ci ci-steps $(CI_TARGETS)
+
+define ci_chain
+$(if $(word 2,$(1)),$(eval ci-step-$(word 2,$(1)): ci-step-$(word 1,$(1)))$(call ci_chain,$(wordlist 2,$(words $(1)),$(1))))
+endef
+$(foreach lane,$(CI_LANES),$(call ci_chain,$(subst $(comma), ,$(lane))))
+$(foreach step,$(CI_STEPS),$(eval ci-step-$(step): $(addprefix ci-step-,$(CI_NEEDS_$(step)))))
+
+# A step whose needs failed is not run and counts as failed. Its output goes
+# to its own log, its result and seconds to a file beside it.
+$(CI_TARGETS): ci-step-%:
+	@log=$(CI_OUT)/steps/$*.log; start=$$(date +%s); \
+	echo "== $* started"; \
+	unmet=$$(for need in $(CI_NEEDS_$*); do grep -qs "^pass" $(CI_OUT)/steps/$$need.result || echo $$need; done); \
+	if [ -n "$$unmet" ]; then \
+	    echo "not run: it needs" $$unmet > $$log; result=FAIL; \
+	else \
+	    echo '$(CI_RUN_$*)' > $$log; \
+	    if ( $(CI_RUN_$*) ) >> $$log 2>&1; then result=pass; else result=FAIL; fi; \
+	fi; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$$result $$seconds" > $(CI_OUT)/steps/$*.result; \
+	echo "== $* $$result, $$seconds s"
+
+ci-steps: $(CI_TARGETS)
+
+# Logs first, then the summary; a step without a result counts as failed
 ci:
-	@passed=0; failed=0; summary=; \
-	for step in $(CI_STEPS); do \
-	    echo "== $$step"; \
-	    start=$$(date +%s); \
-	    if sh -c "$$step"; then result=pass; passed=$$((passed + 1)); else result=FAIL; failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
-	    summary="$$summary$$(printf '%-4s %5ds  %s' $$result $$(( $$(date +%s) - start )) "$$step")\n"; \
+	@rm -rf $(CI_OUT)/steps && mkdir -p $(CI_OUT)/steps
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(words $(CI_LANES)) ci-steps; \
+	total=$$(( $$(date +%s) - start )); \
+	for name in $(CI_BUILDS) $(CI_STEPS); do \
+	    echo "==== $$name"; cat $(CI_OUT)/steps/$$name.log 2>/dev/null || echo "no log"; \
 	done; \
-	printf "%b" "$$summary"; \
+	echo "===="; \
+	printf '%-6s %-18s %-4s %8s\n' kind name result seconds; \
+	passed=0; failed=0; \
+	for name in $(CI_BUILDS) $(CI_STEPS); do \
+	    read result seconds < $(CI_OUT)/steps/$$name.result 2>/dev/null || { result=FAIL; seconds=-; }; \
+	    case " $(CI_BUILDS) " in *" $$name "*) kind=build ;; *) kind=step ;; esac; \
+	    printf '%-6s %-18s %-4s %8s\n' $$kind $$name $$result $$seconds; \
+	    [ $$kind = build ] && continue; \
+	    if [ $$result = pass ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "ci: $$total s"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
