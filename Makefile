@@ -247,13 +247,16 @@ CI_NEEDS_group-equivalence := group-placed
 CI_NEEDS_group-early := group-placed
 CI_NEEDS_floorplan := group-placed top-place
 
+# Each step's make is kept serial with -j1, so that it takes no job slots
+# from the lanes. Its warning about resetting the jobserver is expected.
+ci_make = $(MAKE) --no-print-directory -j1
+
 # A make that only reads a layout built earlier in the run takes the stamps
 # through placement as old. Every make call rewrites the stamps on its way,
 # and two makes must never do that at once. The layouts themselves are still
 # compared by date.
 CI_STAMPS = $(foreach level,carrier_group sfb_top,$(BUILD)/$(level)/stamps/synth \
     $(foreach stage,$(STAGES),$(BUILD)/$(level)/stamps/$(word 2,$(subst :, ,$(stage)))))
-ci_make = $(MAKE) --no-print-directory -j1
 ci_check = $(ci_make) $(addprefix -o ,$(CI_STAMPS))
 
 CI_RUN_top-function = signoff run signoff/sfb_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/sfb_top
