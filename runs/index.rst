@@ -178,3 +178,15 @@ first held those inputs.
      - 0 at both levels, lvs clean
      - group SIGNOFF PASS; top FAIL on the record of power, then SIGNOFF PASS on a rerun
      - ``release-1.rst``
+   * - ci-1
+     - both
+     - 6cca693 (before: 7bc9270)
+     - make ci from a clean clone: placement of both levels, the group routed
+       with its views
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - 12 min 37 s, was 19 min 35 s sequential; 9 passed, 0 failed
+     - ``ci-1.rst``
