@@ -302,6 +302,7 @@ signoff:
 CI_TARGETS := $(addprefix ci-step-,$(CI_BUILDS) $(CI_STEPS))
 .PHONY: ci ci-steps $(CI_TARGETS)
 
+# Order within each lane, then the needs across lanes
 define ci_chain
 $(if $(word 2,$(1)),$(eval ci-step-$(word 2,$(1)): ci-step-$(word 1,$(1)))$(call ci_chain,$(wordlist 2,$(words $(1)),$(1))))
 endef

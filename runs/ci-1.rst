@@ -7,8 +7,8 @@ layout steps, which need none of their results, waited. We now run the steps
 in three lanes side by side and build every netlist and layout stage once.
 Both versions were timed with ``.ci/run`` from a clean clone, with an empty
 HOME and the build folder outside the clone: before at 7bc9270, which only
-adds each step's seconds to the summary, and after at 6cca693. The next
-commit changes comments only.
+adds each step's seconds to the summary, and after at 6cca693. Later
+commits to the Makefile change comments only.
 
 Steps and what they need
 ------------------------
