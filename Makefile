@@ -115,17 +115,47 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/10_final.odb scripts/gds_merge.py $(filte
 endef
 $(foreach level,carrier_group sfb_top,$(eval $(call gds_rule,$(level))))
 
-# Abstract and timing views of the finished group, a session per corner
-$(BUILD)/carrier_group/stamps/abstract: $(BUILD)/carrier_group/10_final.odb flow/abstract.tcl \
-    flow/timing_view.tcl flow/carrier_group.tcl $(FLOW_COMMON) \
-    constraints/carrier_group_func.sdc constraints/carrier_group.sdc FORCE
-	$(update_stamp)
+# Abstract, parasitics and timing views of a finished level. One session
+# writes the LEF and the SPEF of every corner; each timing view has a
+# session of its own, one corner and one mode. The functional views keep
+# their old names, which the top's layout and sign-off read, and the others
+# carry their mode. The top's views read the groups' views of their mode.
+VIEW_MODES := func shift
+view_mode_suffix = $(if $(filter func,$(1)),,_$(1))
+mode_views = $(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(1)$(call view_mode_suffix,$(2))_$(corner).lib)
+level_views = $(foreach mode,$(VIEW_MODES),$(call mode_views,$(1),$(mode)))
+level_parasitics = $(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(1)_$(corner).spef)
+view_blocks_sfb_top = $(call mode_views,carrier_group,$(1))
 
-$(BUILD)/carrier_group/carrier_group.lef: $(BUILD)/carrier_group/stamps/abstract
-	$(call run_layout,carrier_group,abstract,abstract)
+# $(1) level
+define abstract_rules
+$(BUILD)/$(1)/stamps/abstract: $(BUILD)/$(1)/10_final.odb flow/abstract.tcl flow/$(1).tcl $(FLOW_COMMON) FORCE \
+    | $(level_extra_$(1))
+	$$(update_stamp)
 
-$(BUILD)/carrier_group/carrier_group_%.lib: $(BUILD)/carrier_group/stamps/abstract
-	$(call run_layout,carrier_group,timing_view,view_$*,FLOW_CORNER=$*)
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/stamps/abstract
+	$$(call run_layout,$(1),abstract,abstract)
+
+$(call level_parasitics,$(1)): $(BUILD)/$(1)/$(1).lef ;
+endef
+
+# $(1) level, $(2) mode, $(3) corner
+define view_rule
+$(BUILD)/$(1)/$(1)$(call view_mode_suffix,$(2))_$(3).lib: $(BUILD)/$(1)/stamps/views_$(2)
+	$$(call run_layout,$(1),timing_view,view_$(2)_$(3),FLOW_CORNER=$(3) FLOW_MODE=$(2))
+endef
+
+# $(1) level, $(2) mode
+define mode_view_rules
+$(BUILD)/$(1)/stamps/views_$(2): $(call level_parasitics,$(1)) flow/timing_view.tcl flow/kit.tcl flow/$(1).tcl \
+    constraints/$(1)_$(2).sdc constraints/$(1).sdc $(call view_blocks_$(1),$(2)) FORCE
+	$$(update_stamp)
+
+$(foreach corner,$(CORNERS),$(eval $(call view_rule,$(1),$(2),$(corner))))
+endef
+
+$(foreach level,carrier_group sfb_top,$(eval $(call abstract_rules,$(level)))\
+    $(foreach mode,$(VIEW_MODES),$(eval $(call mode_view_rules,$(level),$(mode)))))
 
 # Checks on the placed group in each mode: constraints that name nothing,
 # unconstrained endpoints, illegal macros and unconnected supplies
