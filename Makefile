@@ -304,20 +304,23 @@ ci:
 include tools/simulation.mk
 include tools/checks.mk
 
-# Hand-off views of both levels: GDS, netlist, SPEF at the slow and fast
-# corners and the SDC of both modes, and for the group its abstract and
-# timing views
+# Hand-off views of both levels for chip integration: merged GDS, routed
+# netlist, SPEF at every corner, the SDC of each mode, the abstract and the
+# timing views of each mode at every corner
 HANDOFF := $(BUILD)/handoff
-HANDOFF_FILES_carrier_group = $(BUILD)/carrier_group/carrier_group.lef $(GROUP_VIEWS)
+handoff_sources = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v $(BUILD)/$(1)/$(1).lef \
+    $(call level_parasitics,$(1)) $(call level_views,$(1))
 
-.PHONY: handoff
-handoff: route-group abstract-group route-top $(call check_parasitics,carrier_group sfb_top)
+.PHONY: handoff views-group views-top
+views-group: $(BUILD)/carrier_group/carrier_group.lef $(call level_views,carrier_group)
+views-top: $(BUILD)/sfb_top/sfb_top.lef $(call level_views,sfb_top)
+
+handoff: $(foreach level,carrier_group sfb_top,$(call handoff_sources,$(level)))
 	rm -rf $(HANDOFF)
 	$(foreach level,carrier_group sfb_top,\
 	    mkdir -p $(HANDOFF)/$(level) && \
 	    cp $(BUILD)/$(level)/final.gds $(HANDOFF)/$(level)/$(level).gds && \
 	    cp $(BUILD)/$(level)/final.v $(HANDOFF)/$(level)/$(level).v && \
-	    $(foreach corner,$(CHECK_CORNERS),cp $(CHECK_OUT)/$(level)/$(corner).spef $(HANDOFF)/$(level)/$(level)_$(corner).spef &&) \
-	    $(foreach mode,func shift,cat constraints/$(level)_$(mode).sdc constraints/$(level).sdc > $(HANDOFF)/$(level)/$(level)_$(mode).sdc &&) \
-	    $(if $(HANDOFF_FILES_$(level)),cp $(HANDOFF_FILES_$(level)) $(HANDOFF)/$(level)/ &&) true;)
+	    cp $(BUILD)/$(level)/$(level).lef $(call level_parasitics,$(level)) $(call level_views,$(level)) $(HANDOFF)/$(level)/ && \
+	    $(foreach mode,$(VIEW_MODES),cat constraints/$(level)_$(mode).sdc constraints/$(level).sdc > $(HANDOFF)/$(level)/$(level)_$(mode).sdc &&) true;)
 	ls $(HANDOFF)/*
