@@ -7,8 +7,8 @@ CHECK_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 CHECK_COMMON := scripts/check_common.tcl scripts/check_limits.tcl
 CHECK_BAD_LIMITS := tests/cases/check_limits_tight.tcl
 
-.PHONY: checks check-flat-timing check-clocks check-hold-buffers \
-    check-flat-timing-bad check-clocks-bad check-hold-buffers-bad
+.PHONY: checks check-flat-timing check-clocks check-hold-buffers check-views \
+    check-flat-timing-bad check-clocks-bad check-hold-buffers-bad check-views-bad
 
 # Parasitics of a finished level: the sign-off run's own where it ran on
 # this layout, otherwise extracted here. A level that is not routed yet has
@@ -83,9 +83,32 @@ check-clocks-bad: scripts/check_clocks.tcl $(CHECK_BAD_LIMITS) $(CHECK_DEPENDS)
 check-hold-buffers-bad: scripts/check_hold_buffers.tcl $(CHECK_BAD_LIMITS) $(CHECK_DEPENDS)
 	@$(call expect_failure,check_hold_buffers,carrier_group,hold_share)
 
+# The timing views of both levels against their flat timing, and the group's
+# against the slow views copied under every corner's name, which must fail
+# at the typical and fast corners in both modes
+VIEWS_WRONG := $(CHECK_OUT)/carrier_group/views_wrong_corner
+
+check-views: scripts/check_views.tcl $(CHECK_COMMON) $(foreach level,carrier_group sfb_top,$(call level_views,$(level)))
+	@( $(call run_check,check_views,carrier_group) ); group=$$?; \
+	( $(call run_check,check_views,sfb_top) ); top=$$?; \
+	[ $$group -eq 0 ] && [ $$top -eq 0 ]
+
+check-views-bad: scripts/check_views.tcl $(CHECK_COMMON) $(call level_views,carrier_group)
+	@rm -rf $(VIEWS_WRONG) && mkdir -p $(VIEWS_WRONG)
+	@$(foreach mode,$(VIEW_MODES),$(foreach view,$(call mode_views,carrier_group,$(mode)),\
+	    cp $(firstword $(call mode_views,carrier_group,$(mode))) $(VIEWS_WRONG)/$(notdir $(view)) &&)) true
+	@if ( $(call run_check,check_views,carrier_group,CHECK_VIEWS=$(VIEWS_WRONG),_bad) ); then \
+	    echo "check_views passed views of the wrong corner"; exit 1; \
+	fi; \
+	for item in $(foreach mode,$(VIEW_MODES),$(foreach corner,$(filter-out slow%,$(CORNERS)),paths/$(mode)/$(corner))); do \
+	    grep -q "^FAIL $$item:" $(CHECK_OUT)/carrier_group/check_views_bad.txt \
+	        || { echo "check_views did not fail $$item on views of the wrong corner"; exit 1; }; \
+	done; \
+	echo "check_views fails on views of the wrong corner, as it must"
+
 # Every check and bad case runs; the summary counts them
-CHECK_STEPS := check-flat-timing check-clocks check-hold-buffers \
-    check-flat-timing-bad check-clocks-bad check-hold-buffers-bad
+CHECK_STEPS := check-flat-timing check-clocks check-hold-buffers check-views \
+    check-flat-timing-bad check-clocks-bad check-hold-buffers-bad check-views-bad
 
 checks:
 	@passed=0; failed=0; \
