@@ -313,3 +313,146 @@ top has Metal1 rails, TopMetal1 straps over its own cell areas and TopMetal2
 straps east to west over everything. TopMetal2 joins the groups' TopMetal1
 pins and, through via stacks, the plan memory's Metal4 pins, since the top
 may not use Metal5 for power.
+
+Hand-off views
+--------------
+
+``make handoff`` gives chip integration one folder for each level in
+``build/handoff/``, with the same kinds of file for the group and the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - merged layout with the kit's cells, the memories and, at the top, the
+       groups
+   * - ``LEVEL.v``
+     - routed netlist, without fill cells
+   * - ``LEVEL_CORNER.spef``
+     - parasitics at the slow, typical and fast corners
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of each mode, the mode's file and the common one joined
+   * - ``LEVEL.lef``
+     - abstract
+   * - ``LEVEL_CORNER.lib``, ``LEVEL_shift_CORNER.lib``
+     - timing views of the functional and the shift mode at each corner
+
+The finished level is extracted once. The kit's rules are nominal, so the
+slow SPEF gets 12% more wire capacitance and the fast one 12% less, which is
+what sign-off assumes too. Each timing view is written in a session of its
+own, with one corner's libraries and one mode's constraints, because with
+several corners loaded the fast view gets the slow clock-to-output. The
+constraints lose their ``set_driving_cell`` lines, since the level above
+times its own drivers. The top's views read the groups' views of the same
+mode.
+
+Two faults of the earlier group views are mended. They were written from
+nominal wires at every corner, so at the slow corner a group output came
+out up to 92 ps faster than its layout, and at the fast corner up to 37 ps
+slower. In shift, the group's constraints create ``scan_clk`` on both clock
+pins, and the model then relates every arc to ``clk_core``. That put the
+``wr_full`` outputs of the ``clk_mod`` tree 0.52 ns late at the slow corner.
+The view script therefore gives every further source pin of a clock a clock
+of its own with the same waveform, and each arc then names the pin whose
+tree it follows.
+
+Checking the views
+~~~~~~~~~~~~~~~~~~
+
+Sign-off takes a block's Liberty as given, so ``make check-views`` times
+each view against the level it stands for. For each mode and corner, in a
+session of its own, it times the level's netlist with the handed-off SPEF
+(the top with its groups by their views), and then the view alone in a
+wrapper with the same ports, both with the same SDC. Port budgets count from
+the clock edge on both sides, because a view has no registers from which to
+take a mean arrival. For each input and output the worst setup and hold
+slack must agree within 10 ps, and a port timed on one side must be timed
+on the other. The 10 ps are a tenth of the 0.1 ns hold margin and a fifth
+of the 0.05 ns setup margin that both levels are repaired to, so an error
+of the view alone cannot use up the margin at a group pin.
+
+The largest differences, as the view's slack less the flat one, are all
+small and on the safe side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Group (ps)
+     - Top (ps)
+   * - func
+     - slow
+     - -3.2 (``sub_q[2]``, setup)
+     - -3.9 (``out_valid``, setup)
+   * - func
+     - typical
+     - -2.1 (``sub_q[3]``, setup)
+     - -1.7 (``in_ready``, hold)
+   * - func
+     - fast
+     - -1.6 (``sub_i[0]``, setup)
+     - -1.2 (``in_valid``, setup)
+   * - shift
+     - slow
+     - -3.8 (``scan_out[4]``, setup)
+     - -2.8 (``out_valid``, setup)
+   * - shift
+     - typical
+     - -2.5 (``scan_out[4]``, setup)
+     - -1.7 (``scan_out[6]``, setup)
+   * - shift
+     - fast
+     - -2.2 (``scan_out[6]``, setup)
+     - -1.5 (``scan_out[4]``, hold)
+
+The earlier views fail this check by +92 ps at the slow corner, a shift view
+without the clock split by -0.52 ns, and the slow views standing in for the
+other corners by 1.0 to 1.7 ns, which ``make check-views-bad`` shows.
+
+The raw resets are not judged. They are bounded by ``set_max_delay
+-ignore_clock_latency``, which a view can only give as a setup check against
+a clock pin, and that check counts the block's own clock insertion in its
+favour. Through the group's view the resets look 1.6 ns better than flat at
+the slow corner (0.7 ns at the fast one), and through the top's view about
+3 ns better. Only flat timing of the level above times them right, so the
+check only notes them.
+
+Shift timing at the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top is timed with the groups' functional views in both modes. Their
+scan pins have no arcs, so the top's common constraints bound the links
+between the groups by hand in shift: 4 ns from a group's ``scan_out`` to
+the next group's ``scan_in``, and 12 ns into ``u_group0`` and out of
+``u_group3``. The shift views have those arcs: setup and hold against
+``clk_core`` at ``scan_in``, and a falling-edge arc from the segment's
+lockup latch at ``scan_out``. With them the top times the links like any
+other half-cycle path.
+
+Sign-off gives a macro one Liberty for each corner, chosen by the corner's
+name and else by its role, and a mode's variables reach only its SDC. A mode
+can, however, name corners of its own. The shift mode therefore gets three
+corners with the kit's cell libraries under new names, and the group's
+``lib`` names its shift view for each of them. The three link bounds must
+then go, since a bound from a pin that has an arc cuts the arc there and
+times the link from that pin alone. A trial run of the top's timing checks
+with that configuration and without the bounds passed slack, corners,
+constrained and exceptions. Its worst slacks are those of today's
+configuration (setup 0.585 ns, hold 0.078 ns), but the records of the
+exceptions (13 for 14) and of the longest max delay (7.142 ns for
+23.142 ns) change, so the run's record must be renewed. In our own timing of the same trial the links
+have at least 13.2 ns of setup slack (into ``u_group0``) and 20 ns of hold
+slack at the slow and fast corners.
+
+Three things stay outside the views in any case:
+
+* the case analysis on the groups' ``scan_out`` pins in the functional mode,
+  since the functional view cannot show that ``scan_en`` gates them;
+* the bounds on the raw resets into the groups, which a view gives too
+  optimistically (see above), so that flat timing alone judges them;
+* the paths in shift inside a group between its ``clk_core`` and ``clk_mod``
+  trees, which the top's trunks reach 18 ps apart. No view holds them, and
+  the open hold miss of the flat timing lies there.
