@@ -115,17 +115,47 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/10_final.odb scripts/gds_merge.py $(filte
 endef
 $(foreach level,carrier_group sfb_top,$(eval $(call gds_rule,$(level))))
 
-# Abstract and timing views of the finished group, a session per corner
-$(BUILD)/carrier_group/stamps/abstract: $(BUILD)/carrier_group/10_final.odb flow/abstract.tcl \
-    flow/timing_view.tcl flow/carrier_group.tcl $(FLOW_COMMON) \
-    constraints/carrier_group_func.sdc constraints/carrier_group.sdc FORCE
-	$(update_stamp)
+# Abstract, parasitics and timing views of a finished level. One session
+# writes the LEF and the SPEF of every corner; each timing view has a
+# session of its own, one corner and one mode. The functional views keep
+# their old names, which the top's layout and sign-off read, and the others
+# carry their mode. The top's views read the groups' views of their mode.
+VIEW_MODES := func shift
+view_mode_suffix = $(if $(filter func,$(1)),,_$(1))
+mode_views = $(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(1)$(call view_mode_suffix,$(2))_$(corner).lib)
+level_views = $(foreach mode,$(VIEW_MODES),$(call mode_views,$(1),$(mode)))
+level_parasitics = $(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(1)_$(corner).spef)
+view_blocks_sfb_top = $(call mode_views,carrier_group,$(1))
 
-$(BUILD)/carrier_group/carrier_group.lef: $(BUILD)/carrier_group/stamps/abstract
-	$(call run_layout,carrier_group,abstract,abstract)
+# $(1) level
+define abstract_rules
+$(BUILD)/$(1)/stamps/abstract: $(BUILD)/$(1)/10_final.odb flow/abstract.tcl flow/$(1).tcl $(FLOW_COMMON) FORCE \
+    | $(level_extra_$(1))
+	$$(update_stamp)
 
-$(BUILD)/carrier_group/carrier_group_%.lib: $(BUILD)/carrier_group/stamps/abstract
-	$(call run_layout,carrier_group,timing_view,view_$*,FLOW_CORNER=$*)
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/stamps/abstract
+	$$(call run_layout,$(1),abstract,abstract)
+
+$(call level_parasitics,$(1)): $(BUILD)/$(1)/$(1).lef ;
+endef
+
+# $(1) level, $(2) mode, $(3) corner
+define view_rule
+$(BUILD)/$(1)/$(1)$(call view_mode_suffix,$(2))_$(3).lib: $(BUILD)/$(1)/stamps/views_$(2)
+	$$(call run_layout,$(1),timing_view,view_$(2)_$(3),FLOW_CORNER=$(3) FLOW_MODE=$(2))
+endef
+
+# $(1) level, $(2) mode
+define mode_view_rules
+$(BUILD)/$(1)/stamps/views_$(2): $(call level_parasitics,$(1)) flow/timing_view.tcl flow/kit.tcl flow/$(1).tcl \
+    constraints/$(1)_$(2).sdc constraints/$(1).sdc $(call view_blocks_$(1),$(2)) FORCE
+	$$(update_stamp)
+
+$(foreach corner,$(CORNERS),$(eval $(call view_rule,$(1),$(2),$(corner))))
+endef
+
+$(foreach level,carrier_group sfb_top,$(eval $(call abstract_rules,$(level)))\
+    $(foreach mode,$(VIEW_MODES),$(eval $(call mode_view_rules,$(level),$(mode)))))
 
 # Checks on the placed group in each mode: constraints that name nothing,
 # unconstrained endpoints, illegal macros and unconnected supplies
@@ -361,20 +391,23 @@ area-account: scripts/area_account.py
 	    python3 scripts/area_account.py $(level) --build $(BUILD) --liberty $(SLOW_CELL_LIB) \
 	    --rst $(CHECK_OUT)/$(level)/area_account.rst &&) true
 
-# Hand-off views of both levels: GDS, netlist, SPEF at the slow and fast
-# corners and the SDC of both modes, and for the group its abstract and
-# timing views
+# Hand-off views of both levels for chip integration: merged GDS, routed
+# netlist, SPEF at every corner, the SDC of each mode, the abstract and the
+# timing views of each mode at every corner
 HANDOFF := $(BUILD)/handoff
-HANDOFF_FILES_carrier_group = $(BUILD)/carrier_group/carrier_group.lef $(GROUP_VIEWS)
+handoff_sources = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v $(BUILD)/$(1)/$(1).lef \
+    $(call level_parasitics,$(1)) $(call level_views,$(1))
 
-.PHONY: handoff
-handoff: route-group abstract-group route-top $(call check_parasitics,carrier_group sfb_top)
+.PHONY: handoff views-group views-top
+views-group: $(BUILD)/carrier_group/carrier_group.lef $(call level_views,carrier_group)
+views-top: $(BUILD)/sfb_top/sfb_top.lef $(call level_views,sfb_top)
+
+handoff: $(foreach level,carrier_group sfb_top,$(call handoff_sources,$(level)))
 	rm -rf $(HANDOFF)
 	$(foreach level,carrier_group sfb_top,\
 	    mkdir -p $(HANDOFF)/$(level) && \
 	    cp $(BUILD)/$(level)/final.gds $(HANDOFF)/$(level)/$(level).gds && \
 	    cp $(BUILD)/$(level)/final.v $(HANDOFF)/$(level)/$(level).v && \
-	    $(foreach corner,$(CHECK_CORNERS),cp $(CHECK_OUT)/$(level)/$(corner).spef $(HANDOFF)/$(level)/$(level)_$(corner).spef &&) \
-	    $(foreach mode,func shift,cat constraints/$(level)_$(mode).sdc constraints/$(level).sdc > $(HANDOFF)/$(level)/$(level)_$(mode).sdc &&) \
-	    $(if $(HANDOFF_FILES_$(level)),cp $(HANDOFF_FILES_$(level)) $(HANDOFF)/$(level)/ &&) true;)
+	    cp $(BUILD)/$(level)/$(level).lef $(call level_parasitics,$(level)) $(call level_views,$(level)) $(HANDOFF)/$(level)/ && \
+	    $(foreach mode,$(VIEW_MODES),cat constraints/$(level)_$(mode).sdc constraints/$(level).sdc > $(HANDOFF)/$(level)/$(level)_$(mode).sdc &&) true;)
 	ls $(HANDOFF)/*
