@@ -5,7 +5,8 @@
 # reset). Each of these nets instead gets a tree built by location: loads in
 # clusters of at most the kit's fanout limit, a buffer at each cluster's
 # centre, clusters of those buffers in turn, and a root buffer beside the
-# driver. The trees are kept from later repair.
+# driver. Repair may then buffer the tree's long wires for slew and load,
+# but keeps its buffers.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -14,20 +15,22 @@ proc item_location {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Halves along the longer side until no cluster holds more than the limit
-proc cluster_items {items limit} {
-    if {[llength $items] <= $limit} {
-        return [list $items]
-    }
+# Halves along the longer side until no cluster holds more than the limit,
+# nor spans more than the given width and height together
+proc cluster_items {items limit span} {
     set xs [lmap item $items {lindex $item 0}]
     set ys [lmap item $items {lindex $item 1}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] <= $limit && ([llength $items] == 1 || $width + $height <= $span)} {
+        return [list $items]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
     set sorted [lsort -integer -index $axis $items]
-    set clusters [expr {([llength $items] + $limit - 1) / $limit}]
+    set clusters [expr {max(2, ([llength $items] + $limit - 1) / $limit)}]
     set cut [expr {(($clusters + 1) / 2) * [llength $items] / $clusters}]
-    return [concat [cluster_items [lrange $sorted 0 $cut-1] $limit] \
-        [cluster_items [lrange $sorted $cut end] $limit]]
+    return [concat [cluster_items [lrange $sorted 0 $cut-1] $limit $span] \
+        [cluster_items [lrange $sorted $cut end] $limit $span]]
 }
 
 proc new_buffer {master name x y} {
@@ -40,10 +43,8 @@ proc new_buffer {master name x y} {
 }
 
 proc new_net {name} {
-    global block kept
-    set net [odb::dbNet_create $block $name]
-    lappend kept $net
-    return $net
+    global block
+    return [odb::dbNet_create $block $name]
 }
 
 # Loads on cells that the scan stitch keeps are moved with their guard off
@@ -58,7 +59,7 @@ proc move_load {iterm net} {
 
 # One tree: $net keeps only the root buffer, placed at $x $y
 proc build_tree {label net x y} {
-    global enable_fanout enable_leaf_cell enable_cell kept
+    global enable_fanout enable_leaf_cell enable_cell enable_leaf_span dbu kept
     set items {}
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
@@ -74,7 +75,8 @@ proc build_tree {label net x y} {
     while {[llength $items] > $enable_fanout} {
         incr level
         set next {}
-        foreach cluster [cluster_items $items $enable_fanout] {
+        set span [expr {$level == 1 ? round($enable_leaf_span * $dbu) : 1 << 40}]
+        foreach cluster [cluster_items $items $enable_fanout $span] {
             set cx [expr {round([tcl::mathop::+ {*}[lmap item $cluster {lindex $item 0}]] / double([llength $cluster]))}]
             set cy [expr {round([tcl::mathop::+ {*}[lmap item $cluster {lindex $item 1}]] / double([llength $cluster]))}]
             set name ${label}_tree_${level}_$buffers
@@ -99,7 +101,6 @@ proc build_tree {label net x y} {
         move_load [lindex $item 2] $trunk
     }
     incr buffers
-    lappend kept $net
     puts "fanout tree: $label drives $loads loads through [expr {$level + 1}] levels of $buffers buffers"
 }
 

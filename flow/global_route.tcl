@@ -54,6 +54,9 @@ if {[llength $block_cells]} {
                     }
                 }
             }
+            # The fanout trees' nets are kept from repair, not from diodes
+            set guarded [$net isDoNotTouch]
+            $net setDoNotTouch 0
             foreach place $places {
                 set x [$place xMin]
                 set y [$place yMin]
@@ -63,6 +66,7 @@ if {[llength $block_cells]} {
                 $cell setPlacementStatus PLACED
                 incr diodes
             }
+            $net setDoNotTouch $guarded
         }
     }
     global_connect

@@ -28,8 +28,10 @@ set tie_high_cell sg13g2_tiehi
 set scan_out_gate sg13g2_and2_1
 set port_buffer_cell sg13g2_buf_2
 
-# Test enable trees: leaves of at most the fanout limit
+# Test enable and reset trees: leaves of at most the fanout limit within
+# 200 um (width and height together)
 set enable_fanout 8
+set enable_leaf_span 200.0
 set enable_leaf_cell sg13g2_buf_2
 set enable_cell sg13g2_buf_4
 
