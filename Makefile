@@ -21,7 +21,7 @@ TOP_RTL ?= $(call design_files,design.json)
 GROUP_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 TOP_MACROS := RM_IHPSG13_1P_256x48_c2_bm_bist
 CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-GROUP_VIEWS := $(foreach corner,$(CORNERS),$(BUILD)/carrier_group/carrier_group_$(corner).lib)
+GROUP_VIEWS := $(foreach corner,$(CORNERS),$(foreach mode,_ _shift_,$(BUILD)/carrier_group/carrier_group$(mode)$(corner).lib))
 
 .PHONY: all synth-group place-group route-group abstract-group synth-top place-top route-top images scan-sim-group scan-sim-top \
     ci-flow equivalence check-floorplan check-floorplan-wrong FORCE

@@ -53,18 +53,9 @@ if {$constraint_mode eq "shift"} {
     set_output_delay {*}$core_outside -max 12.0 [get_ports scan_out*]
     set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
 
-    # The groups' scan pins have no arcs in their timing view, which is
-    # written in func, so the links between the groups are bounded here. A
-    # segment ends on a lockup latch that opens at the falling edge, and
-    # each group keeps 8 ns after it for its scan output and 8 ns before the
-    # next rising edge for its first flop. The top gets 4 ns of wiring
-    # between groups, and 12 ns from the west lockup latch, which also opens
-    # at the falling edge, to the first group and from the last group to
-    # the first east register. Hold is half a cycle away on every link.
-    set_max_delay 4.0 -from [get_pins {u_group0/scan_out* u_group1/scan_out* u_group2/scan_out*}] \
-        -to [get_pins {u_group1/scan_in* u_group2/scan_in* u_group3/scan_in*}]
-    set_max_delay 12.0 -ignore_clock_latency -to [get_pins u_group0/scan_in*]
-    set_max_delay 12.0 -from [get_pins u_group3/scan_out*]
+    # The links between the groups, into u_group0 and out of u_group3 are
+    # timed through the scan arcs of the groups' shift views, which the
+    # layout and sign-off read in this mode
 }
 
 # The raw resets are asserted at any time and released through a

@@ -33,15 +33,19 @@ if {[info exists repair_scenes]} {
 } else {
     set scene_corners [list $corner]
 }
+# A hardened block is timed in shift by its shift view, whose scan pins
+# have arcs
 foreach scene_corner $scene_corners {
     set library_files($scene_corner) [list $platform_dir/lib/sg13g2_stdcell_$scene_corner.lib]
     foreach cell $macro_cells {
         lappend library_files($scene_corner) $sram_dir/lib/${cell}_[dict get $sram_corner $scene_corner].lib
     }
+    set shift_files($scene_corner) $library_files($scene_corner)
     foreach cell $block_cells {
         lappend library_files($scene_corner) [file dirname $build_dir]/$cell/${cell}_$scene_corner.lib
+        lappend shift_files($scene_corner) [file dirname $build_dir]/$cell/${cell}_shift_$scene_corner.lib
     }
-    foreach file $library_files($scene_corner) {
+    foreach file [lsort -unique [concat $library_files($scene_corner) $shift_files($scene_corner)]] {
         read_liberty $file
     }
 }
@@ -70,12 +74,13 @@ proc load_constraints {} {
 # constraints. The scenes exist before the constraints are read, so that the
 # port budgets find the registers' clock arrival at each of them.
 proc load_scenes {} {
-    global modes scene_corners library_files platform_dir
+    global modes scene_corners library_files shift_files platform_dir
     if {![info exists ::scenes_defined]} {
         foreach mode $modes {
             set_mode $mode
             foreach corner $scene_corners {
-                define_scene ${mode}_$corner -mode $mode -liberty $library_files($corner)
+                set files [expr {$mode eq "shift" ? $shift_files($corner) : $library_files($corner)}]
+                define_scene ${mode}_$corner -mode $mode -liberty $files
             }
         }
         set ::scenes_defined 1

@@ -8,13 +8,42 @@ synth = "build/sfb_top/synth.v"
 def = "build/sfb_top/final.def"
 gds = "build/sfb_top/final.gds"
 
+# The kit's corners time the functional mode. The shift mode has the same
+# cell libraries under corners of its own, so that the groups are timed
+# there by their shift views, whose scan pins have arcs.
+[[corner]]
+name = "slow_1p08V_125C"
+
+[[corner]]
+name = "typ_1p20V_25C"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+
+[[corner]]
+name = "shift_slow_1p08V_125C"
+role = "slow"
+lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
+
+[[corner]]
+name = "shift_typ_1p20V_25C"
+role = "typical"
+lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
+
+[[corner]]
+name = "shift_fast_1p32V_m40C"
+role = "fast"
+lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sfb_top_func.sdc", "constraints/sfb_top.sdc"]
+corners = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/sfb_top_shift.sdc", "constraints/sfb_top.sdc"]
+corners = ["shift_slow_1p08V_125C", "shift_typ_1p20V_25C", "shift_fast_1p32V_m40C"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
@@ -29,7 +58,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = "carrier_group"
 lef = "build/carrier_group/carrier_group.lef"
 gds = "build/carrier_group/final.gds"
-lib = { slow = "build/carrier_group/carrier_group_slow_1p08V_125C.lib", typical = "build/carrier_group/carrier_group_typ_1p20V_25C.lib", fast = "build/carrier_group/carrier_group_fast_1p32V_m40C.lib" }
+lib = { slow = "build/carrier_group/carrier_group_slow_1p08V_125C.lib", typical = "build/carrier_group/carrier_group_typ_1p20V_25C.lib", fast = "build/carrier_group/carrier_group_fast_1p32V_m40C.lib", shift_slow_1p08V_125C = "build/carrier_group/carrier_group_shift_slow_1p08V_125C.lib", shift_typ_1p20V_25C = "build/carrier_group/carrier_group_shift_typ_1p20V_25C.lib", shift_fast_1p32V_m40C = "build/carrier_group/carrier_group_shift_fast_1p32V_m40C.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
