@@ -202,6 +202,20 @@ figures), so the crossings in shift start from balanced clocks. The hold
 cells that the repair still puts on them are counted under Hold cells by
 domain and path.
 
+One netlist serves all four instances, but the top's trunk reaches the
+``clk_core`` and ``clk_mod`` pins of each instance at slightly different
+times, and differently on each layout. We have seen ``clk_mod`` arrive
+18 ps later and 40 ps earlier than ``clk_core``. The hold repair of the
+group therefore allows a budget of 60 ps for this gap, either way round.
+Only shift times paths between the two pins, because the functional
+crossings are synchronized and have no hold check. In the layout's
+constraints for shift, ``scan_clk`` is split into one clock per pin
+(``scan_clk`` on ``clk_core``, ``scan_clk_mod`` on ``clk_mod``), and the
+paths between them get 60 ps of hold uncertainty on top of the 50 ps that
+every path has. The constraints that sign-off reads keep the single clock.
+The top's clock check holds the trunk to the budget at every instance, in
+both modes and at the slow and fast corners.
+
 Scan at the top
 ---------------
 
@@ -222,6 +236,30 @@ as many of that band's flops nearest to it, so the chains stay balanced.
 That moves two ``clk_ncr`` first stages from west band 1 to band 0, and the
 top has 14 lockup latches. A chain holds 347 or 348 west flops, 463 east
 flops and the four group segments.
+
+Test enables and resets
+-----------------------
+
+``scan_en`` reaches every scan flop of its level, ``test_mode`` every reset
+bypass, and each synchronized reset every register of its domain. Repair
+buffers such nets by fanout, and across a whole level that gives strings of
+buffers: up to 33 deep on the top's ``scan_en`` and 28 on the group's core
+reset, where the string took 5 ns of the 7.1 ns recovery path. These nets
+therefore get trees of their own during global placement
+(``flow/fanout_trees.tcl``). The loads are cut in halves along the longer
+side until each cluster holds at most 8 (the kit's fanout limit), a
+``sg13g2_buf_2`` goes to the centre of each cluster, and the buffers are
+clustered in turn on ``sg13g2_buf_4`` until at most 8 remain, which a root
+buffer next to the pin or the synchronizer drives. The nets are kept from
+the placer's own repair while it runs and from every later repair, which
+sees the enables as constants in both modes.
+
+At the top the four groups' ``scan_en`` and ``test_mode`` pins are loads of
+the top's trees like any flop, and each group's own tree starts at its pin.
+The fanout tree check (``scripts/check_fanout_trees.tcl``) walks each tree
+from its pin, judges its depth and fanout, and gives the arrival of a
+change on ``scan_en`` and ``test_mode`` at every load and at each group pin,
+in both modes at the slow and fast corners.
 
 Clock trunk of the top
 ----------------------
