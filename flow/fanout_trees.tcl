@@ -5,8 +5,10 @@
 # reset). Each of these nets instead gets a tree built by location: loads in
 # clusters of at most the kit's fanout limit, a buffer at each cluster's
 # centre, clusters of those buffers in turn, and a root buffer beside the
-# driver. Repair may then buffer the tree's long wires for slew and load,
-# but keeps its buffers.
+# driver. Leaf clusters are kept small enough for the leaf buffer's slew,
+# and the inner levels drive their long wires from a larger buffer, so
+# that the trees can be kept from later repair, which would string buffers
+# on them again.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -43,8 +45,10 @@ proc new_buffer {master name x y} {
 }
 
 proc new_net {name} {
-    global block
-    return [odb::dbNet_create $block $name]
+    global block kept
+    set net [odb::dbNet_create $block $name]
+    lappend kept $net
+    return $net
 }
 
 # Loads on cells that the scan stitch keeps are moved with their guard off
@@ -101,6 +105,7 @@ proc build_tree {label net x y} {
         move_load [lindex $item 2] $trunk
     }
     incr buffers
+    lappend kept $net
     puts "fanout tree: $label drives $loads loads through [expr {$level + 1}] levels of $buffers buffers"
 }
 

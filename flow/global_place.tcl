@@ -81,7 +81,7 @@ remove_buffers
 # A buffer at every port that switches. Inputs under case analysis get none.
 buffer_ports -inputs -outputs
 
-# Trees for the test enables and resets, whose buffers repair keeps
+# Trees for the test enables and resets, which repair then leaves alone
 if {[info exists enable_ports]} {
     source [file dirname [info script]]/fanout_trees.tcl
 }

@@ -33,7 +33,7 @@ set port_buffer_cell sg13g2_buf_2
 set enable_fanout 8
 set enable_leaf_span 200.0
 set enable_leaf_cell sg13g2_buf_2
-set enable_cell sg13g2_buf_4
+set enable_cell sg13g2_buf_8
 
 # Cells that pad a clock tree's root: a driver for the tree, a delay cell of
 # about 0.55 ns at the slow corner and a buffer of about 0.1 ns
