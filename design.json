@@ -99,6 +99,7 @@
    "+test=reset_core",
    "+test=reset_mod",
    "+test=reset_ncr",
+   "+test=time_loss",
    "+test=test_mode"
   ]
  },

@@ -66,8 +66,9 @@ First round
      - The raw reset clears only the valid flag, the counter restarts after
        the core side acknowledges, the core side accepts only the last time or
        the last plus one, and the plan is emptied.
-     - bench runs ``reset_ncr`` and ``plan_reset`` (an entry due just before
-       the reset is disarmed)
+     - bench runs ``reset_ncr``, ``plan_reset`` (an entry due just before
+       the reset is disarmed) and ``time_loss`` (a release in the cycle of
+       the loss is still sent)
    * - R6
      - A reset of one domain alone leaves an asynchronous FIFO's pointers
        inconsistent, so phantom configuration words are executed.

@@ -776,6 +776,63 @@ def case_plan_reset():
     return case
 
 
+def case_time_loss():
+    case = Case("time_loss", "rst_ncr_n seen by the core side in the very cycle of a release")
+    case.release_all()
+    rng = random.Random(1010)
+    ready_ns = setup(case)
+    traffic = Traffic(case, rng)
+    base = case.tick_at(ready_ns + 4000.0)
+
+    # The core side loses the time at the third clk_core edge after rst_ncr_n falls. Search for a fall
+    # whose loss lands on a slot's first cycle, so that the release decided in the cycle before goes out.
+    for reset_tick in range(base + 40, base + 120):
+        reset_ns = case.tick_ns(reset_tick) + 0.7
+        lost = case.clocks.core_after(int(round(reset_ns * 1000))) + 2 - case.edge0
+        if (lost - model.FRAME_START) % 8 == 0:
+            break
+    else:
+        raise ValueError("no loss of the time falls on a slot's first cycle")
+    slot = (lost - model.FRAME_START) % model.FRAME // 8
+    sent_tag = 4 + slot
+    sent_tick = case.tick_at(reset_ns)
+    while case.tick_due_cycle(sent_tick) > lost - 2:
+        sent_tick -= 1
+    assert lost - 32 <= case.tick_due_cycle(sent_tick) < lost
+    sent = traffic.add(sent_tag, sent_tick, 12, 255, "qam16", plan_start=True)
+    case.notes.append(f"entry L (tag {sent_tag}) falls due in cycle {case.tick_due_cycle(sent_tick)} and the time "
+                      f"is lost in cycle {lost}, its slot's first cycle, so L is released and plays in full")
+
+    # armed but not yet due at the loss, and the entry behind L, still in the plan
+    armed_tag = (sent_tag + 5) % 16
+    armed = traffic.add(armed_tag, sent_tick + 60, 10, 200, "qpsk", plan_start=True)
+    planned = traffic.add(sent_tag, traffic.end_tick(sent) + 20, 8, 200, "qpsk")
+    case.notes.append(f"entry M (tag {armed_tag}) is armed and not due, and L's next entry waits in the plan; "
+                      "both are dropped and their buffered symbols flushed")
+
+    traffic.write_plan(700.0, lead_ns=1e9)
+    for burst in (sent, armed, planned):
+        for k, (i, q) in enumerate(burst["symbols"]):
+            case.symbol(ready_ns, burst["tag"], i, q, first=k == 0, plan_start=burst["plan_start"] and k == 0)
+    release_ns = reset_ns + 200.0
+    case.reset(reset_ns, "ncr", 0)
+    case.reset(release_ns, "ncr", 1)
+    case.notes.append(f"rst_ncr_n low from {reset_ns:.3f} ns to {release_ns:.3f} ns")
+
+    # the new plan opens both carriers again once L has ended and the flush has dropped the old symbols
+    case.counter_start(release_ns)
+    after = Traffic(case, rng)
+    start = case.tick_at(release_ns + 12000.0)
+    for tag in (sent_tag, armed_tag):
+        after.add(tag, start + rng.randrange(0, 30), 16, 255, "qpsk", plan_start=True,
+                  earliest_ns=release_ns + 1000.0)
+    after.write_plan(release_ns + 1000.0, lead_ns=1e9)
+    after.send_symbols()
+    case.expected_outcomes = {"sent": 1 + len(after.bursts), "disarmed": 1, "emptied": 1}
+    case.end_ns = case.tick_ns(max(after.end_tick(b) for b in after.bursts)) + 1500.0
+    return case
+
+
 def case_config():
     case = Case("config", "Configuration during traffic: plan appends, a range-rate update, coefficient, "
                           "broadcast and host register writes")
@@ -858,7 +915,7 @@ def case_config():
 
 
 CASES_IN_ORDER = (case_workload, case_latency, case_reset_mod, case_reset_core, case_reset_ncr, case_preload,
-                  case_errors, case_plan_reset, case_config)
+                  case_errors, case_plan_reset, case_time_loss, case_config)
 
 
 def main():

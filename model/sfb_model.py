@@ -766,10 +766,15 @@ class Model:
         self.plan.clear()
         for tag in range(16):
             entry = self.armed[tag]
-            if entry is not None:
-                entry.outcome = "disarmed"
-                self.armed[tag] = None
-                self.free_cycle[tag] = cycle
+            if entry is None:
+                continue
+            # A release in this very cycle was decided in the cycle before, with the time still valid.
+            if self._release_cycle(entry, cycle):
+                self._release(entry, cycle)
+                continue
+            entry.outcome = "disarmed"
+            self.armed[tag] = None
+            self.free_cycle[tag] = cycle
         for group in range(4):
             self.ops.append((cycle + self.corner.op_cycles, group, 0, "flush"))
 
@@ -813,7 +818,8 @@ class Model:
                 for carrier in self.carriers[group]:
                     carrier.stale = 0
                     carrier.old_symbols = sum(1 for symbol in carrier.buffer if symbol.visible_ps <= now)
-                    if carrier.state == "active":
+                    # A release sent before the flush starts its burst first, whatever the latency.
+                    if carrier.state == "active" or carrier.release is not None:
                         carrier.flush_after = True
                     else:
                         carrier.state = "flushing"
@@ -968,20 +974,28 @@ class Model:
                     if cycle - entry.armed < 16:
                         self.hazards.append(f"cycle {cycle}: entry {entry.order} due soon after arming")
                 continue
-            slot = tag & 3
-            if cycle > entry.due and cycle >= FRAME_START and (cycle - FRAME_START) % FRAME == 8 * slot:
-                self.armed[tag] = None
-                self.free_cycle[tag] = cycle
-                entry.release = cycle
-                if self._busy(tag):
-                    entry.outcome = "skipped_busy"
-                    self.ops.append((cycle + corner.op_cycles, tag >> 2, slot, "skip"))
-                else:
-                    entry.delay = cycle - entry.due - 1
-                    frame = (cycle - FRAME_START) // FRAME
-                    entry.first_sample = 16 * frame + 4 * slot
-                    entry.outcome = "sent"
-                    self.carriers[tag >> 2][slot].release = (entry, cycle + 2)
+            if self._release_cycle(entry, cycle):
+                self._release(entry, cycle)
+
+    def _release_cycle(self, entry, cycle):
+        slot = entry.tag & 3
+        return 0 <= entry.due < cycle and cycle >= FRAME_START and (cycle - FRAME_START) % FRAME == 8 * slot
+
+    def _release(self, entry, cycle):
+        tag = entry.tag
+        slot = tag & 3
+        self.armed[tag] = None
+        self.free_cycle[tag] = cycle
+        entry.release = cycle
+        if self._busy(tag):
+            entry.outcome = "skipped_busy"
+            self.ops.append((cycle + self.corner.op_cycles, tag >> 2, slot, "skip"))
+        else:
+            entry.delay = cycle - entry.due - 1
+            frame = (cycle - FRAME_START) // FRAME
+            entry.first_sample = 16 * frame + 4 * slot
+            entry.outcome = "sent"
+            self.carriers[tag >> 2][slot].release = (entry, cycle + 2)
 
     # group read side
 

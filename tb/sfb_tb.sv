@@ -1094,7 +1094,7 @@ module sfb_tb;
 
       // an ncr reset seen before the release disarms the entry
       if (entries[index].timed)
-        for (int value = entries[index].due + 1; value <= entries[index].release_cycle; value++)
+        for (int value = entries[index].due + 1; value < entries[index].release_cycle; value++)
           if (visible_at(seg, value) == -1) begin
             entries[index].timed = 0;
             entries[index].release_cycle = -1;
