@@ -203,6 +203,12 @@ def send_burst(case, tag, start_tick, symbols, first_ns=None, lead_ns=6000.0, ea
     return earliest_ns
 
 
+def release_after(due, slot):
+    """Release cycle of an entry due in cycle `due`: its slot's next first cycle."""
+    cycle = max(due + 1, model.FRAME_START)
+    return cycle + (8 * slot - (cycle - model.FRAME_START)) % model.FRAME
+
+
 def symbol_ns(step):
     return 32 * 7.142 * (1 << 24) / step
 
@@ -826,9 +832,28 @@ def case_time_loss():
     for tag in (sent_tag, armed_tag):
         after.add(tag, start + rng.randrange(0, 30), 16, 255, "qpsk", plan_start=True,
                   earliest_ns=release_ns + 1000.0)
+
+    # Arming bound: entry E1 waits at the head until E0 of its carrier A is released in cycle c, and
+    # E2 of carrier B, behind it, must be armed by c + 4. E2's start is seen in cycle c + 5, so it
+    # falls due then, and a later arming would move its due cycle and start delay.
+    a_tag, b_tag = 14, 3
+    for e0_tick in range(start + 250, start + 450):
+        c = release_after(case.tick_due_cycle(e0_tick), a_tag & 3)
+        e2_tick = next((t for t in range(e0_tick, e0_tick + 40) if case.tick_due_cycle(t) == c + 5), None)
+        if e2_tick is not None:
+            break
+    else:
+        raise ValueError("no start is seen five cycles after a release of carrier A")
+    e0 = after.add(a_tag, e0_tick, 6, 255, "qpsk", plan_start=True, earliest_ns=release_ns + 1000.0)
+    after.add(a_tag, e2_tick, 6, 255, "qpsk", earliest_ns=release_ns + 1000.0)
+    after.add(b_tag, e2_tick, 12, 255, "qam16", plan_start=True, earliest_ns=release_ns + 1000.0)
+    case.notes.append(f"E0 (tag {a_tag}) is released in cycle {c}; E1 (tag {a_tag}) waits at "
+                      f"the head for it and is skipped as busy, E2 (tag {b_tag}) behind it is armed by cycle "
+                      f"{c + 4} and falls due in cycle {c + 5}")
+
     after.write_plan(release_ns + 1000.0, lead_ns=1e9)
     after.send_symbols()
-    case.expected_outcomes = {"sent": 1 + len(after.bursts), "disarmed": 1, "emptied": 1}
+    case.expected_outcomes = {"sent": len(after.bursts), "skipped_busy": 1, "disarmed": 1, "emptied": 1}
     case.end_ns = case.tick_ns(max(after.end_tick(b) for b in after.bursts)) + 1500.0
     return case
 

@@ -368,6 +368,7 @@ class Corner:
     config_cross_ps: int = 60000
     decoder_cycles: int = 1
     arm_cycles: int = 3
+    next_arm_cycles: int = 4
     op_cycles: int = 3
     reset_seen_ps: int = 30000
     resume_ps: int = 150000
@@ -376,11 +377,11 @@ class Corner:
 
 CORNERS = {
     "fast": Corner(name="fast", symbol_visible_ps=15000, space_visible_ps=15000, ready_extra=0, config_depth=64,
-                   config_cross_ps=15000, decoder_cycles=1, arm_cycles=1, op_cycles=1, reset_seen_ps=10000,
+                   config_cross_ps=15000, decoder_cycles=1, arm_cycles=1, next_arm_cycles=1, op_cycles=1, reset_seen_ps=10000,
                    resume_ps=30000, ready_fall_cycles=0),
     "nominal": Corner(),
     "slow": Corner(name="slow", symbol_visible_ps=150000, space_visible_ps=150000, ready_extra=1, config_depth=8,
-                   config_cross_ps=100000, decoder_cycles=2, arm_cycles=6, op_cycles=8, reset_seen_ps=60000,
+                   config_cross_ps=100000, decoder_cycles=2, arm_cycles=6, next_arm_cycles=5, op_cycles=8, reset_seen_ps=60000,
                    resume_ps=400000, ready_fall_cycles=4),
 }
 
@@ -411,6 +412,7 @@ class Entry:
     delay: int = -1
     outcome: str = ""
     first_sample: int = -1
+    bounded: bool = False
 
 
 @dataclasses.dataclass
@@ -941,27 +943,6 @@ class Model:
         return carrier.burst is not None or carrier.release is not None
 
     def _scheduler(self, cycle):
-        corner = self.corner
-        if self.time_valid and self.plan:
-            entry = self.plan[0]
-            tag = entry.tag
-            ready = max(entry.written, self.free_cycle[tag], self.last_arm) + corner.arm_cycles
-            if self.armed[tag] is None and cycle >= ready and cycle >= FRAME_START:
-                self.plan.popleft()
-                self.last_arm = cycle
-                entry.armed = cycle
-                late = (self.time_value - entry.start) % TIME_MODULO
-                if LATE_TICKS <= late < TIME_HALF:
-                    entry.outcome = "skipped_late"
-                    entry.release = cycle
-                    self.free_cycle[tag] = cycle
-                    self.ops.append((cycle + corner.op_cycles, tag >> 2, tag & 3, "skip"))
-                    if late < LATE_TICKS + 8:
-                        self.hazards.append(f"cycle {cycle}: entry {entry.order} armed close to the late limit")
-                else:
-                    self.armed[tag] = entry
-                    if late < TIME_HALF:
-                        self.hazards.append(f"cycle {cycle}: entry {entry.order} armed after its start")
         if not self.time_valid:
             return
         for tag in range(16):
@@ -971,11 +952,44 @@ class Model:
             if entry.due < 0:
                 if (self.time_value - entry.start) % TIME_MODULO < TIME_HALF:
                     entry.due = cycle
-                    if cycle - entry.armed < 16:
+                    if cycle - entry.armed < 16 and not entry.bounded:
                         self.hazards.append(f"cycle {cycle}: entry {entry.order} due soon after arming")
                 continue
             if self._release_cycle(entry, cycle):
                 self._release(entry, cycle)
+        if self.plan:
+            self._arm(cycle)
+
+    def _arm(self, cycle):
+        # The specification bounds the arming of an entry behind another (at most 4 cycles, 5 when an
+        # append meets the read) and of an entry that waited for its carrier (its release cycle). The
+        # time from a plan write to the arming is left open.
+        corner = self.corner
+        entry = self.plan[0]
+        tag = entry.tag
+        next_arm = corner.next_arm_cycles
+        if next_arm > 4 and not any(self.last_arm - 1 <= other.written <= self.last_arm + 2 for other in self.plan):
+            next_arm = 4
+        bounded = max(self.free_cycle[tag], self.last_arm + next_arm)
+        ready = max(entry.written + corner.arm_cycles, bounded)
+        if self.armed[tag] is not None or cycle < ready or cycle < FRAME_START:
+            return
+        self.plan.popleft()
+        self.last_arm = cycle
+        entry.armed = cycle
+        entry.bounded = bounded >= entry.written + corner.arm_cycles
+        late = (self.time_value - entry.start) % TIME_MODULO
+        if LATE_TICKS <= late < TIME_HALF:
+            entry.outcome = "skipped_late"
+            entry.release = cycle
+            self.free_cycle[tag] = cycle
+            self.ops.append((cycle + corner.op_cycles, tag >> 2, tag & 3, "skip"))
+            if late < LATE_TICKS + 8:
+                self.hazards.append(f"cycle {cycle}: entry {entry.order} armed close to the late limit")
+        else:
+            self.armed[tag] = entry
+            if late < TIME_HALF:
+                self.hazards.append(f"cycle {cycle}: entry {entry.order} armed after its start")
 
     def _release_cycle(self, entry, cycle):
         slot = entry.tag & 3

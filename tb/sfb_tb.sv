@@ -23,6 +23,11 @@ module sfb_tb;
   localparam int PREDICTOR_UPDATE_CYCLES = 160;
   localparam int ARMING_MARGIN_CYCLES = 32;
 
+  // The specification's arming bound: the entry behind an armed entry is
+  // armed at most 4 cycles after it (5 when an append meets its read), and an
+  // entry that waits for its carrier in that carrier's release cycle.
+  localparam int NEXT_ARM_CYCLES = 4;
+
   localparam int TIME_HALF = 1 << 23;
   localparam int TIME_MASK = (1 << 24) - 1;
 
@@ -43,7 +48,8 @@ module sfb_tb;
   localparam int CHECK_WATCHDOG = 13;
   localparam int CHECK_TIME_RESTART = 14;
   localparam int CHECK_TEST_MODE = 15;
-  localparam int CHECKS = 16;
+  localparam int CHECK_ARMING = 16;
+  localparam int CHECKS = 17;
 
   // Config write classes
   localparam int WRITE_TOP = 0;
@@ -170,6 +176,8 @@ module sfb_tb;
     int     first_sample;
     longint arming_bound;
     longint release_bound;
+    longint spec_arming;
+    bit     by_bound;
   } entry_t;
 
   beat_t         beats[$];
@@ -234,6 +242,8 @@ module sfb_tb;
   int     expect_next = 0;
   int     compared = 0;
   int     mismatches = 0;
+  int     mismatch_segment[$];
+  int     mismatch_index[$];
   int     cut_samples = 0;
   int     valid_count[$];
   longint valid_first_ps[$];
@@ -402,6 +412,7 @@ module sfb_tb;
     check_name[CHECK_WATCHDOG] = "watchdog";
     check_name[CHECK_TIME_RESTART] = "time_restart";
     check_name[CHECK_TEST_MODE] = "test_mode";
+    check_name[CHECK_ARMING] = "arming";
     for (int check = 0; check < CHECKS; check++) begin
       check_errors[check] = 0;
       check_note[check] = "";
@@ -980,6 +991,8 @@ module sfb_tb;
         compared++;
         if ($isunknown({out_i, out_q}) || got_i != expected[expect_next].value_i || got_q != expected[expect_next].value_q) begin
           mismatches++;
+          mismatch_segment.push_back(segment);
+          mismatch_index.push_back(index);
           fail(CHECK_COMPOSITE, $sformatf("segment %0d sample %0d (cycle %0d, %s): got %0d %0d, expected %0d %0d",
                                           segment, index, cycle, ns_text(now_ps()), $signed(out_i), $signed(out_q),
                                           expected[expect_next].value_i, expected[expect_next].value_q));
@@ -1037,11 +1050,25 @@ module sfb_tb;
     end
   endfunction
 
+  // A plan append may meet the read of the next head entry after an arming
+  // in cycle `armed`, which then takes a cycle longer.
+  function automatic bit append_near(int seg, longint armed, ref longint done[$]);
+    foreach (entries[index]) begin
+      int write;
+      write = entries[index].config_index;
+      if (entries[index].segment == seg && config_writes[write].cycle <= armed + 2 &&
+          done[write] + 2 >= armed - ARMING_MARGIN_CYCLES)
+        return 1;
+    end
+    return 0;
+  endfunction
+
   function automatic void derive_schedule();
     longint done[$];
     longint arming;
     int     last_generation;
     int     previous_of_tag[16];
+    longint spec;
 
     bound_decoder(done);
     last_generation = -1;
@@ -1110,6 +1137,24 @@ module sfb_tb;
       entries[index].arming_bound = arming;
       entries[index].clean = entries[index].timed && !entries[index].uncertain &&
                              (arming + ARMING_MARGIN_CYCLES <= entries[index].due);
+
+      // the same, by the specification's arming bound
+      spec = done[entries[index].config_index] + ARMING_MARGIN_CYCLES;
+      if (index > 0 && entries[index - 1].generation == entries[index].generation) begin
+        longint ahead;
+        ahead = entries[index - 1].spec_arming;
+        ahead += append_near(seg, ahead, done) ? NEXT_ARM_CYCLES + 1 : NEXT_ARM_CYCLES;
+        if (ahead > spec) spec = ahead;
+      end
+      if (previous_of_tag[entries[index].tag] >= 0) begin
+        dependency = entries[previous_of_tag[entries[index].tag]].release_bound;
+        if (dependency > spec) spec = dependency;
+      end
+      entries[index].spec_arming = spec;
+      entries[index].by_bound = !entries[index].clean && entries[index].timed && !entries[index].uncertain &&
+                                (spec < entries[index].due);
+      if (entries[index].by_bound) entries[index].clean = 1;
+
       if (entries[index].late) entries[index].release_bound = arming + ARMING_MARGIN_CYCLES;
       else if (entries[index].clean) entries[index].release_bound = entries[index].release_cycle;
       else if (entries[index].due >= 0)
@@ -1408,6 +1453,33 @@ module sfb_tb;
                                                timed, written, pulses);
   endfunction
 
+  // Entries that only the specification's arming bound times: the model's
+  // schedule must agree, and so must the composite over their bursts.
+  function automatic void check_arming();
+    int bounded;
+    int bad;
+    bounded = 0;
+    bad = 0;
+    foreach (entries[index]) begin
+      if (!entries[index].by_bound) continue;
+      bounded++;
+      foreach (mismatch_index[position])
+        if (mismatch_segment[position] == entries[index].segment &&
+            mismatch_index[position] >= entries[index].first_sample &&
+            mismatch_index[position] < entries[index].first_sample + 400) begin
+          bad++;
+          fail(CHECK_ARMING, $sformatf("tag %0d due %0d: composite sample %0d differs, so the entry was not armed within the bound (by cycle %0d)",
+                                       entries[index].tag, entries[index].due, mismatch_index[position],
+                                       entries[index].spec_arming));
+          break;
+        end
+    end
+    if (bounded == 0 && test_name == "time_loss") fail(CHECK_ARMING, "no entry is timed by the arming bound alone");
+    check_active[CHECK_ARMING] = (bounded > 0) || (test_name == "time_loss");
+    check_note[CHECK_ARMING] = $sformatf("%0d entries timed by the arming bound alone, %0d of them with composite differences",
+                                         bounded, bad);
+  endfunction
+
   // Preload of one carrier beyond its buffer
 
   function automatic void check_preload();
@@ -1542,6 +1614,7 @@ module sfb_tb;
     if (has_prefix(test_name, "latency")) check_latency();
     if (has_prefix(test_name, "reset_")) check_first_access();
     check_time_restart();
+    check_arming();
     if (test_name == "preload") check_preload();
     if (test_name == "errors") check_burst_errors();
 
