@@ -617,6 +617,14 @@ FIFOs is in reset or not yet resumed. After ``rst_core_n`` falls, ``in_ready``
 falls on a ``clk_mod`` edge, at most 4 ``clk_mod`` cycles later. A beat that
 was accepted in those cycles is discarded by the clear, as the reset requires.
 
+After a pulse of ``rst_mod_n`` or ``rst_core_n`` alone, with both clocks
+running, ``in_ready`` is high again at the latest at the 16th ``clk_mod`` edge
+after the reset rises, unless a full carrier or a full configuration FIFO
+holds it low. The handshake takes about 13 of these cycles after
+``rst_mod_n`` and 11 after ``rst_core_n``: two synchronizer stages each way,
+two cycles from clear to ``cleared``, a second sample of ``cleared``, and the
+``in_ready`` register.
+
 Floorplan and clocking
 ----------------------
 

@@ -28,6 +28,9 @@ module sfb_tb;
   // entry that waits for its carrier in that carrier's release cycle.
   localparam int NEXT_ARM_CYCLES = 4;
 
+  // in_ready is back at the latest at this clk_mod edge after a reset pulse
+  localparam int RESUME_CYCLES = 16;
+
   localparam int TIME_HALF = 1 << 23;
   localparam int TIME_MASK = (1 << 24) - 1;
 
@@ -1395,14 +1398,14 @@ module sfb_tb;
       domain = (resets[index].domain == 0) ? "core" : (resets[index].domain == 1) ? "mod" : "ncr";
       first_edge = mod_edge_of(resets[index].time_ps) + 1;
       ready_edge = -1;
-      for (int edge_index = first_edge; edge_index < ready_log.size() && edge_index < first_edge + 64; edge_index++)
+      for (int edge_index = first_edge; edge_index < ready_log.size() && edge_index < first_edge + RESUME_CYCLES; edge_index++)
         if (ready_log[edge_index]) begin
           ready_edge = edge_index;
           break;
         end
       if (ready_edge < 0) begin
-        fail(CHECK_ACCESS, $sformatf("rst_%s_n released at %s: in_ready not back within 64 clk_mod cycles",
-                                     domain, ns_text(resets[index].time_ps)));
+        fail(CHECK_ACCESS, $sformatf("rst_%s_n released at %s: in_ready not back within %0d clk_mod cycles",
+                                     domain, ns_text(resets[index].time_ps), RESUME_CYCLES));
         continue;
       end
       if (!valid_log[ready_edge]) begin
@@ -1414,7 +1417,7 @@ module sfb_tb;
                domain, ns_text(resets[fall].time_ps), ns_text(resets[index].time_ps), ready_edge, ready_edge - first_edge + 1);
     end
     if (pulses == 0) fail(CHECK_ACCESS, "the case has no reset pulse in mid-run");
-    check_note[CHECK_ACCESS] = $sformatf("%0d reset pulses, a waiting beat taken at the first ready edge after each", pulses);
+    check_note[CHECK_ACCESS] = $sformatf("%0d reset pulses, in_ready back within %0d clk_mod cycles and a waiting beat taken at the first ready edge after each", pulses, RESUME_CYCLES);
   endfunction
 
   // Entries written after an ncr reset must be timed from the restarted
