@@ -196,3 +196,98 @@ The second round read the reviewed plan and the requirements; nothing was run.
        the second stage has 16 taps per branch (-30.4 dB and -31.2 dB for the
        edge carriers); 24 taps would exceed the top's size ceiling.
      - model report; implementation notes
+
+Mutants that reach no port
+--------------------------
+
+The mutants check leaves some changes of the RTL uncaught. Each row below
+gives our analysis of why no input sequence at the top's ports shows the
+change, so the row stands as a finding on the design. Mutants are numbered as
+the check lists them at each level, and the RTL stays as it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Change and analysis
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - M1
+     - The group's frame counter with ``aligned`` stuck at 1, or with
+       ``running`` set without waiting for frame cycle 31. The top sends the
+       first ``frame_sync`` 16 cycles after its reset releases, so a group's
+       counter never reaches 31 before it, and ``running`` then only lets the
+       top capture the group's output in frame 0, which is still the reset's
+       zero.
+     - minor
+     - None. The flag guards a stand-alone group whose reset releases long
+       before its first ``frame_sync``, which the top never does.
+     - group mutants 15 and 91 survive
+   * - M2
+     - The sequencer starts a burst on a release whose ``start_slot`` is not
+       the deciding slot. The top sends a release only in its carrier's own
+       slot cycle, so the case never arises.
+     - minor
+     - None. The assertion ``a_release_in_slot`` states the rule.
+     - group mutant 104 survives
+   * - M3
+     - Two changes that hide each other: the sequencer produces a sample in
+       every decision cycle, also for an idle carrier, and the resampler's
+       delay line loses its reset. An idle carrier's delay line is all zero
+       after reset or after the eight tail symbols of its last burst, so its
+       extra samples are 0. A carrier whose line was never cleared has never
+       been produced, and a release clears the line first.
+     - minor
+     - None. Either one alone would keep the output right; both together
+       would not.
+     - group mutants 25 and 26 survive
+   * - M4
+     - The core side of the time crossing keeps any new sample rather than
+       only the last time or the last plus one. The Gray count changes one
+       bit per ``clk_ncr`` edge, more than five ``clk_core`` cycles apart,
+       and its one jump of many bits (the restart at 0) is made while the
+       core side's valid flag is low. So every sample taken with valid high
+       is the old or the new count, even with a synchronizer that takes a bit
+       one cycle late, and the filter never acts.
+     - minor
+     - None. The filter would matter only for a skew longer than a
+       ``clk_ncr`` period.
+     - top mutant 95 survives
+   * - M5
+     - The write side of a clear handshake keeps ``cleared`` high on its way
+       from run to stop. That path is taken only when the read side resets,
+       and the write side then waits in clear for the read side's
+       ``cleared``, which rises from its reset value only after the read
+       side has left reset. By then the write side's own flag is set again,
+       as it would be without the change. Legal and shorter core resets
+       (15.5, 30.5, 50.5 and 100.5 ns in ``reset_core``) show nothing.
+     - minor
+     - None. The reset of the flag on the way to stop is a margin, not a
+       need.
+     - top mutant 93 (configuration FIFO) and group mutant 90 (buffer)
+       survive
+   * - M6
+     - The group buffer's write side resumes up to a cycle early: its read
+       side's ``cleared`` rises one cycle after entering clear, or its write
+       side runs without waiting to see the read side's ``stopped`` fall.
+       The top's configuration FIFO runs the same handshake on the same
+       clocks and resets, and its ``port_run`` gates ``in_ready`` and every
+       write into the buffers, so an earlier group resume never shows.
+     - minor
+     - None. With a skewed crossing the two handshakes can resume a cycle
+       apart, but the resume time is bounded only from above.
+     - group mutants 7 and 103 survive
+   * - M7
+     - The write side's ``cleared`` falls one cycle after it enters run, so
+       its pulse lasts two ``clk_mod`` cycles after a modulator reset. The
+       read side samples it at least twice in 20 ns, so it always runs. Only
+       a synchronizer that takes the rising bit a cycle late and the falling
+       one on time could shorten the pulse below two samples and leave the
+       read side in clear.
+     - minor
+     - None. The zero-delay simulation makes no such skew, and the
+       project's sign-off refuses a testbench bind into the kit's
+       flip-flops, which would make it.
+     - group mutant 100 survives
