@@ -269,8 +269,8 @@ bounded as follows. An entry at the head is armed in the first cycle in which
 the time is valid and its carrier has no armed entry. So an entry that waits
 for its carrier is armed in the cycle in which that carrier's entry is released
 or skipped (its slot's first cycle), and the entry behind an armed entry is
-armed 4 cycles after it if its carrier is free, or 5 when a plan append meets
-its read in the cycle after the arming. An entry armed in cycle ``a`` is due at
+armed at most 4 cycles after it if its carrier is free, or 5 when a plan
+append meets its read in the cycle after the arming. An entry armed in cycle ``a`` is due at
 the earliest in cycle ``a + 1``. The time from a ``PLAN_HIGH`` write to the
 arming is left to the RTL.
 
