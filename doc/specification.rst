@@ -264,6 +264,16 @@ head then advances. Entries are armed, and the late rule applied, only while
 the time is valid. An entry whose carrier is still armed waits at the head,
 and so do the entries behind it.
 
+Reading an entry from the plan memory takes four cycles, and arming is
+bounded as follows. An entry at the head is armed in the first cycle in which
+the time is valid and its carrier has no armed entry. So an entry that waits
+for its carrier is armed in the cycle in which that carrier's entry is released
+or skipped (its slot's first cycle), and the entry behind an armed entry is
+armed at most 4 cycles after it if its carrier is free, or 5 when a plan
+append meets its read in the cycle after the arming. An entry armed in cycle ``a`` is due at
+the earliest in cycle ``a + 1``. The time from a ``PLAN_HIGH`` write to the
+arming is left to the RTL.
+
 An armed entry falls *due* in the first cycle in which
 ``(time - start) mod 2^24 < 2^23``. It is *late* if at arming
 ``(time - start) mod 2^24`` lies in 6 to 2^23 - 1, which is more than about
@@ -606,6 +616,14 @@ configuration FIFO is full), and while either the mod or the core side of the
 FIFOs is in reset or not yet resumed. After ``rst_core_n`` falls, ``in_ready``
 falls on a ``clk_mod`` edge, at most 4 ``clk_mod`` cycles later. A beat that
 was accepted in those cycles is discarded by the clear, as the reset requires.
+
+After a pulse of ``rst_mod_n`` or ``rst_core_n`` alone, with both clocks
+running, ``in_ready`` is high again at the latest at the 16th ``clk_mod`` edge
+after the reset rises, unless a full carrier or a full configuration FIFO
+holds it low. The handshake takes about 13 of these cycles after
+``rst_mod_n`` and 11 after ``rst_core_n``: two synchronizer stages each way,
+two cycles from clear to ``cleared``, a second sample of ``cleared``, and the
+``in_ready`` register.
 
 Floorplan and clocking
 ----------------------
