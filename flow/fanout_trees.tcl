@@ -6,9 +6,9 @@
 # clusters of at most the kit's fanout limit, a buffer at each cluster's
 # centre, clusters of those buffers in turn, and a root buffer beside the
 # driver. Leaf clusters are kept small enough for the leaf buffer's slew,
-# and the inner levels drive their long wires from a larger buffer, so
-# that the trees can be kept from later repair, which would string buffers
-# on them again.
+# the inner levels use a larger buffer, and a wire longer than the repeater
+# spacing gets repeaters along it. The trees are then kept from later
+# repair, which would string buffers on them again.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -61,6 +61,25 @@ proc move_load {iterm net} {
     $inst setDoNotTouch $guarded
 }
 
+# Connects a load to a driver's net, through repeaters spaced evenly on
+# the straight line between them where the two lie far apart
+proc attach_load {iterm net from_x from_y to_x to_y name} {
+    global enable_repeat dbu enable_cell
+    set distance [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    set repeaters [expr {max(0, int(ceil(double($distance) / ($enable_repeat * $dbu))) - 1)}]
+    set master [[ord::get_db] findMaster $enable_cell]
+    for {set index 1} {$index <= $repeaters} {incr index} {
+        set share [expr {double($index) / ($repeaters + 1)}]
+        set repeater [new_buffer $master ${name}_repeater_${index}_buffer \
+            [expr {round($from_x + $share * ($to_x - $from_x))}] [expr {round($from_y + $share * ($to_y - $from_y))}]]
+        [$repeater findITerm A] connect $net
+        set net [new_net ${name}_repeater_$index]
+        [$repeater findITerm X] connect $net
+    }
+    move_load $iterm $net
+    return $repeaters
+}
+
 # One tree: $net keeps only the root buffer, placed at $x $y
 proc build_tree {label net x y} {
     global enable_fanout enable_leaf_cell enable_cell enable_leaf_span dbu kept
@@ -76,6 +95,8 @@ proc build_tree {label net x y} {
     set master [[ord::get_db] findMaster $enable_leaf_cell]
     set level 0
     set buffers 0
+    set repeaters 0
+    set links 0
     while {[llength $items] > $enable_fanout} {
         incr level
         set next {}
@@ -88,7 +109,8 @@ proc build_tree {label net x y} {
             set output [new_net $name]
             [$buffer findITerm X] connect $output
             foreach item $cluster {
-                move_load [lindex $item 2] $output
+                lassign $item load_x load_y iterm
+                incr repeaters [attach_load $iterm $output $cx $cy $load_x $load_y ${name}_[incr links]]
             }
             lappend next [list $cx $cy [$buffer findITerm A]]
             incr buffers
@@ -102,11 +124,12 @@ proc build_tree {label net x y} {
     set trunk [new_net ${label}_tree_root]
     [$root findITerm X] connect $trunk
     foreach item $items {
-        move_load [lindex $item 2] $trunk
+        lassign $item load_x load_y iterm
+        incr repeaters [attach_load $iterm $trunk $x $y $load_x $load_y ${label}_tree_root_[incr links]]
     }
     incr buffers
     lappend kept $net
-    puts "fanout tree: $label drives $loads loads through [expr {$level + 1}] levels of $buffers buffers"
+    puts "fanout tree: $label drives $loads loads through [expr {$level + 1}] levels of $buffers buffers, with $repeaters repeaters"
 }
 
 set kept {}

@@ -29,9 +29,10 @@ set scan_out_gate sg13g2_and2_1
 set port_buffer_cell sg13g2_buf_2
 
 # Test enable and reset trees: leaves of at most the fanout limit within
-# 200 um (width and height together)
+# 200 um (width and height together), and a repeater every 500 um of wire
 set enable_fanout 8
 set enable_leaf_span 200.0
+set enable_repeat 500.0
 set enable_leaf_cell sg13g2_buf_2
 set enable_cell sg13g2_buf_8
 
