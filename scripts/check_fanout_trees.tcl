@@ -20,21 +20,24 @@ proc net_loads {net} {
     return [list $leaves $blocks]
 }
 
-# Walks the tree from the port: each load with the number of buffers before
-# it, and the largest fanout of any driver on the way
-proc walk {net depth} {
+# Walks the tree from the port: each load with the number of tree buffers
+# and of repeaters before it, and the largest fanout of any driver
+proc walk {net depth repeats} {
     global loads group_pins widest
     lassign [net_loads $net] leaves blocks
     set widest [expr {max($widest, [llength $leaves])}]
     foreach pin $blocks {
-        lappend group_pins [list [get_full_name $pin] $depth]
+        lappend group_pins [list [get_full_name $pin] $depth $repeats]
     }
     foreach pin $leaves {
         set cell [get_cells -of_objects $pin]
-        if {[string match sg13g2_buf_* [get_property $cell ref_name]]} {
-            walk [get_nets -of_objects [get_pins [get_full_name $cell]/X]] [expr {$depth + 1}]
+        set output [get_nets -of_objects [get_pins [get_full_name $cell]/X]]
+        if {![string match sg13g2_buf_* [get_property $cell ref_name]]} {
+            lappend loads [list [get_full_name $pin] $depth $repeats]
+        } elseif {[string match *_repeater_* [get_full_name $cell]]} {
+            walk $output $depth [expr {$repeats + 1}]
         } else {
-            lappend loads [list [get_full_name $pin] $depth]
+            walk $output [expr {$depth + 1}] $repeats
         }
     }
 }
@@ -68,16 +71,17 @@ foreach {port net} $sources {
     set loads {}
     set group_pins {}
     set widest 0
-    walk $net 0
+    walk $net 0 0
     if {![llength $loads]} {
         judge tree/$port 0 "no loads on $port"
         continue
     }
     set deepest [tcl::mathfunc::max {*}[lmap load $loads {lindex $load 1}]]
+    set repeated [tcl::mathfunc::max {*}[lmap load $loads {lindex $load 2}]]
     set allowed [depth_limit [expr {[llength $loads] + [llength $group_pins]}]]
     judge depth/$port [expr {$deepest <= $allowed}] \
-        [format "%d loads and %d group pins, at most %d buffers deep (at most %d)" \
-        [llength $loads] [llength $group_pins] $deepest $allowed]
+        [format "%d loads and %d group pins, at most %d buffers deep (at most %d) and %d repeaters on the longest way" \
+        [llength $loads] [llength $group_pins] $deepest $allowed $repeated]
     judge fanout/$port [expr {$widest <= $enable_fanout}] \
         [format "largest fanout %d (at most %d)" $widest $enable_fanout]
 
@@ -103,7 +107,7 @@ foreach {port net} $sources {
             }
             note arrival/$port/$mode/$corner [format "latest load at %.3f ns after the pin" [tcl::mathfunc::max {*}$times]]
             foreach entry $group_pins {
-                lassign $entry name depth
+                lassign $entry name depth repeats
                 set inner_times {}
                 foreach pin [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction == input"] {
                     if {![get_property $pin is_hierarchical]} {
@@ -116,8 +120,8 @@ foreach {port net} $sources {
                 if {![llength $inner_times]} {
                     cannot_run arrival "no arrival at the cells on $name in $scene"
                 }
-                note arrival/$port/$mode/$corner/[file dirname $name] [format "pin at %.3f ns after the top pin, %d buffers deep" \
-                    [tcl::mathfunc::min {*}$inner_times] $depth]
+                note arrival/$port/$mode/$corner/[file dirname $name] [format "pin at %.3f ns after the top pin, %d buffers and %d repeaters deep" \
+                    [tcl::mathfunc::min {*}$inner_times] $depth $repeats]
             }
         }
     }
