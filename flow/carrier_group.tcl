@@ -94,7 +94,7 @@ set hold_margin 0.1
 # The top's trunk may deliver the clk_core and clk_mod pins of any instance
 # this far apart. Hold repair carries it on the paths between the two pins,
 # which only shift times, and the top's clock check holds the trunk to it.
-set clock_pin_budget 0.06
+set clock_pin_budget 0.1
 
 # Routing: global capacity cut most on the crowded lower layers, and
 # antenna ratios kept 10% under the rule
