@@ -307,10 +307,13 @@ CI_RUN_floorplan-wrong = $(ci_check) check-floorplan-wrong
 # and hold cells, the scan flush of both levels, the four-state reset
 # simulation and the floorplan checks. Without the layouts nothing else can
 # run, so their failure ends the target; every later step runs and is counted.
+# SIGNOFF_FLAGS=--release holds both runs to the release bars, under which
+# nothing may be pending.
 SIGNOFF_JOBS := 8
+SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := \
-    "signoff run signoff/carrier_group.toml -j $(SIGNOFF_JOBS)" \
-    "signoff run signoff/sfb_top.toml -j $(SIGNOFF_JOBS)" \
+    "signoff run signoff/carrier_group.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
+    "signoff run signoff/sfb_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
     "$(MAKE) checks" \
     "$(MAKE) scan-sim-group" \
     "$(MAKE) scan-sim-top" \

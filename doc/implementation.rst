@@ -204,14 +204,18 @@ domain and path.
 
 One netlist serves all four instances, but the top's trunk reaches the
 ``clk_core`` and ``clk_mod`` pins of each instance at slightly different
-times, and differently on each layout. We have seen ``clk_mod`` arrive
-18 ps later and 40 ps earlier than ``clk_core``. The hold repair of the
-group therefore allows a budget of 60 ps for this gap, either way round.
+times, and differently on each layout. ``clk_mod`` arrived 18 ps after
+``clk_core`` in ``release-1``, 40 ps before it in ``route-top-3`` and up to
+82 ps after it on one layout of ``closure-1``. The trunk is balanced in
+steps of a buffer (about 0.1 ns at the slow corner) to within 50 ps, and the
+estimate it is balanced on moves by a few tens of ps once the top is routed.
+The hold repair of the group therefore allows a budget of 100 ps for this
+gap, either way round.
 Only shift times paths between the two pins, because the functional
 crossings are synchronized and have no hold check. In the layout's
 constraints for shift, ``scan_clk`` is split into one clock per pin
 (``scan_clk`` on ``clk_core``, ``scan_clk_mod`` on ``clk_mod``), and the
-paths between them get 60 ps of hold uncertainty on top of the 50 ps that
+paths between them get 100 ps of hold uncertainty on top of the 50 ps that
 every path has. The constraints that sign-off reads keep the single clock.
 The top's clock check holds the trunk to the budget at every instance, in
 both modes and at the slow and fast corners.
@@ -247,12 +251,69 @@ buffers: up to 33 deep on the top's ``scan_en`` and 28 on the group's core
 reset, where the string took 5 ns of the 7.1 ns recovery path. These nets
 therefore get trees of their own during global placement
 (``flow/fanout_trees.tcl``). The loads are cut in halves along the longer
-side until each cluster holds at most 8 (the kit's fanout limit), a
-``sg13g2_buf_2`` goes to the centre of each cluster, and the buffers are
-clustered in turn on ``sg13g2_buf_4`` until at most 8 remain, which a root
-buffer next to the pin or the synchronizer drives. The nets are kept from
-the placer's own repair while it runs and from every later repair, which
-sees the enables as constants in both modes.
+side until each cluster holds at most 8 (the kit's fanout limit) within
+200 um, width and height together, and a ``sg13g2_buf_2`` goes to the centre
+of each cluster. The buffers are clustered in turn, on ``sg13g2_buf_8``,
+until at most 8 remain, which a root buffer next to the pin or the
+synchronizer drives. Where a tree wire between two of its buffers would be
+longer than 500 um, repeaters are spaced evenly along it, since at the top
+the upper levels span the whole column. The nets are kept from the
+placer's own repair while it runs and from every later repair, which
+otherwise strings buffers on them again (21 deep on the top's core reset
+in ``closure-1``).
+
+.. list-table:: Fanout trees (``closure-1``, 21527f8)
+   :header-rows: 1
+
+   * - Net
+     - Level
+     - Loads
+     - Buffers deep
+     - Repeaters on the longest way
+   * - ``scan_en``
+     - group
+     - 4,413
+     - 5
+     - 2
+   * - ``test_mode``
+     - group
+     - 2
+     - 1
+     - 3
+   * - core reset
+     - group
+     - 4,142
+     - 5
+     - 1
+   * - mod reset
+     - group
+     - 147
+     - 3
+     - 0
+   * - ``scan_en``
+     - top
+     - 6,584 and 4 group pins
+     - 5
+     - 6
+   * - ``test_mode``
+     - top
+     - 10 and 4 group pins
+     - 3
+     - 4
+   * - core reset
+     - top
+     - 5,845
+     - 5
+     - 6
+   * - mod reset
+     - top
+     - 245
+     - 3
+     - 2
+
+A change on the top's ``scan_en`` pin reaches the group pins 1.99 to
+2.87 ns later at the slow corner (0.78 to 1.22 ns at the fast one), and the
+latest load 2.98 ns later (1.34 ns), in both modes.
 
 At the top the four groups' ``scan_en`` and ``test_mode`` pins are loads of
 the top's trees like any flop, and each group's own tree starts at its pin.
@@ -842,13 +903,18 @@ Power
 -----
 
 The static drop limit of 2.5% is shared as 1.0% inside a group and 1.5% at
-the top, since the drops add. A group has Metal1 rails, TopMetal1 straps
-north to south that are its supply pins, and Metal5 straps east to west over
-its memories, which cross their Metal4 supply pins. The plan had Metal5
-straps across the whole group, but the grid generator refuses Metal5 straps
-that run parallel to the Metal1 rails across the rows, so Metal5 is used only
-over the memories, where it joins their pins to the TopMetal1 straps. The
-top has Metal1 rails, TopMetal1 straps over its own cell areas and TopMetal2
+the top, since the drops add. A group has Metal1 rails, Metal5 straps east
+to west across the whole core, TopMetal1 straps north to south that are its
+supply pins, and Metal5 straps over its memories that cross their Metal4
+supply pins. The Metal5 straps across the core are 2 um wide, and a pair of
+them (``VDD`` and ``VSS``) lies every 75.6 um, ten row pairs, each strap
+centred over a rail of its own net. The via stacks from those rails to the
+TopMetal1 straps of the same net pass through the strap and join it at every
+crossing, so the straps need no vias of their own. The grid generator
+refuses Metal5 straps parallel to the rails in the core grid, on every
+pitch and width tried (PDN-0178 and PDN-0179), so the layout draws them
+after the grid is built (``flow/power_grid_straps.tcl``) and stops them
+10 um short of the memories' own Metal5 straps. The top has Metal1 rails, TopMetal1 straps over its own cell areas and TopMetal2
 straps east to west over everything. TopMetal2 joins the groups' TopMetal1
 pins and, through via stacks, the plan memory's Metal4 pins, since the top
 may not use Metal5 for power.

@@ -146,3 +146,4 @@ foreach driver $reset_tree_drivers {
 foreach object $kept {
     $object setDoNotTouch 1
 }
+global_connect
