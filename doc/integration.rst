@@ -216,7 +216,10 @@ The chains shift on ``scan_clk`` at up to 25 MHz. During shift
 ``test_mode`` and ``scan_en`` must both be held at 1 from before the first
 shift edge to after the last. They are static signals, so the constraints
 do not time them against a clock. ``scan_en`` reaches every scan flop of
-the top and, through the group pins, of the groups. ``scan_out`` is held at
+the top and, through the group pins, of the groups, by a buffer tree of at
+most five levels and a repeater every 500 um of wire, so a change on the
+pin settles at every flop within about 3 ns at the slow corner (see the
+implementation notes, Test enables and resets). ``scan_out`` is held at
 0 while ``scan_en`` is 0. In the functional mode both controls must be 0.
 The constraints leave the tester 12 ns after a rising edge of ``scan_clk``
 to drive ``scan_in``, and 12 ns before the next rising edge to take
@@ -294,23 +297,18 @@ Each mode has its own file (``constraints/sfb_top_func.sdc``,
      - ``scan_in`` and ``scan_out`` 12 ns outside
      - the tester's share of the cycle
    * - shift
-     - maximum delay of 4 ns between the groups' scan pins, 12 ns into
-       ``u_group0`` and out of ``u_group3``
-     - the links between the groups, which the group's timing view does
-       not show. Each segment ends on a latch that opens at the falling
-       edge, so hold is half a cycle away.
+     - none on the links between the groups' scan pins
+     - the links are timed through the scan arcs of the group's shift
+       view. Each segment ends on a latch that opens at the falling edge,
+       so hold is half a cycle away.
 
 Open items
 ----------
 
-* The project's flat timing of both levels misses hold in shift at the fast
-  corner by 7 ps on ``u_group3``'s read pointer into its ``clk_mod``
-  synchronizer. Each level passes alone.
-* The routed top strings up to 19 buffers on ``scan_en`` where a buffer
-  tree would do, which slows the settling of ``scan_en`` before shift.
 * The configuration bus is driven to the four groups from one register
   bank in the west logic rather than a bank next to each group.
 * No capture mode is constrained (see Scan).
 * The chip's share of the static drop is not set (see Supplies).
-* The top's SIGNOFF PASS came from a second sign-off run after its record
-  of power was renewed, not from the single ``make signoff`` run.
+* The SDC files take their port budgets from a helper of the sign-off
+  command (``source /opt/signoff/sdc.tcl``, ``at_mean_arrival``), so a chip
+  flow that reads them needs that helper or the port delays written out.

@@ -5,8 +5,9 @@ Both levels laid out again from synthesis after three changes, each at the
 cause of a class that ``release-1`` left open. The layouts were built in a
 build folder of their own, first at 1e2c3e1 and then at each fix below; the
 figures here are from the last, at 21527f8. The layout tool's own figures
-and the project's checks were read on it; the whole sign-off run is
-``release-2``.
+and the project's checks were read on it, and the group's whole sign-off
+run with ``--release`` passed on it (30 checks, 15 minutes). The whole
+sign-off of both levels from a clean clone is ``release-2``.
 
 Hold between a group's clock pins
 ---------------------------------
@@ -131,9 +132,12 @@ nets connected, and sign-off's grid, lvs, drc and ir checks read them.
    * - wire length at global route
      - 1,767,509 um
      - 1,711,237 um
-   * - static drop, VDD and VSS (sign-off, over the TopMetal1 pins)
-     - 0.65 and 0.47 mV (0.05%)
-     - see ``release-2``
+   * - Metal5 signal wire (sign-off)
+     - 127,641 um
+     - 121,255 um
+   * - worst static drop (sign-off, over the TopMetal1 pins)
+     - 0.652 mV (0.054%)
+     - 0.549 mV (0.046%)
 
 Before and after
 ----------------

@@ -190,3 +190,14 @@ first held those inputs.
      - not run
      - 12 min 37 s, was 19 min 35 s sequential; 9 passed, 0 failed
      - ``ci-1.rst``
+   * - closure-1
+     - both
+     - 21527f8
+     - routed, both levels
+     - group +0.518, top +0.651 (layout tool); flat +0.366
+     - 0
+     - flat +0.093 (every instance, both modes)
+     - 0
+     - 0 (router), antennas 0
+     - group 26,877 cells, top 35,999; pin gap 4 ps; scan_en 5 levels
+     - ``closure-1.rst``
