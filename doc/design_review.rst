@@ -289,5 +289,8 @@ the check lists them at each level, and the RTL stays as it is.
      - minor
      - None. The zero-delay simulation makes no such skew, and the
        project's sign-off refuses a testbench bind into the kit's
-       flip-flops, which would make it.
+       flip-flops, which would make it. The project's ``make skew-sim``
+       makes it on the unmutated design, which stays bit-exact in every case
+       but ``test_mode``, whose rounds must repeat edge for edge; it cannot
+       run the mutants.
      - group mutant 100 survives
