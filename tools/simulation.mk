@@ -19,3 +19,36 @@ four-state:
 	    > $(BUILD)/four_state/run.log 2>&1 || { tail -20 $(BUILD)/four_state/run.log; exit 1; }
 	grep -E "samples checked|XPROP" $(BUILD)/four_state/run.log
 	grep -q "^XPROP PASS" $(BUILD)/four_state/run.log
+
+# The bench with crossing skew (tests/skew/sfb_skew.sv): every case at two
+# seeds with a random extra cycle on each crossing synchronizer's first
+# stage, which must stay bit-exact, and one case with the extra cycle on
+# every first stage, which must fail. The test_mode case is left out: it
+# runs every domain on one clock and requires each round to take its beats
+# at the same edges as the first, which a random skew changes by design.
+SKEW_CASES = $(filter-out test_mode,$(shell python3 -c 'import json; print(" ".join(p[6:] for p in json.load(open("design.json"))["bench"]["plusargs"] if p.startswith("+test=")))'))
+SKEW_SEEDS := 1 2
+skew_run = $(SIMULATOR) sim -f $(BUILD)/skew/files.f --top sfb_tb --seed $(2) --threads $(THREADS) -nospecify \
+    +test=$(1) +period_ns=7.142 $(3) > $(BUILD)/skew/$(1)_$(2)$(4).log 2>&1
+
+.PHONY: skew-sim skew-sim-bad
+$(BUILD)/skew/files.f: $(TOP_RTL) tests/skew/sfb_skew.sv tb/sfb_tb.sv
+	@mkdir -p $(@D)
+	printf '%s\n' $(TOP_RTL) $(KIT_MODELS) tests/skew/sfb_skew.sv tb/sfb_tb.sv > $@
+
+skew-sim: $(BUILD)/skew/files.f
+	@failed=0; \
+	for test in $(SKEW_CASES); do for seed in $(SKEW_SEEDS); do \
+	    $(call skew_run,$${test},$${seed},+skew,); \
+	    if grep -q "^BENCH PASS" $(BUILD)/skew/$${test}_$$seed.log \
+	        && grep -q "^SKEW [1-9][0-9]* late" $(BUILD)/skew/$${test}_$$seed.log; then result=pass; \
+	    else result=FAIL; failed=$$((failed + 1)); fi; \
+	    echo "skew $$test seed $$seed: $$result, $$(grep -h '^SKEW' $(BUILD)/skew/$${test}_$$seed.log)"; \
+	done; done; \
+	test $$failed -eq 0
+
+skew-sim-bad: $(BUILD)/skew/files.f
+	@if $(call skew_run,reset_mod,1,+skew_all,_bad) && grep -q "^BENCH PASS" $(BUILD)/skew/reset_mod_1_bad.log; then \
+	    echo "the bench passed with skew on every first stage"; exit 1; fi; \
+	grep -q "^SKEW [1-9]" $(BUILD)/skew/reset_mod_1_bad.log || { echo "no skew was applied"; exit 1; }; \
+	echo "the bench fails with skew on every first stage, as it must"
