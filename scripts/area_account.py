@@ -11,6 +11,7 @@ NAME_KINDS = [
     (r"^scan_lockup_", "scan lockup latches"),
     (r"^scan_(in|out|group)_(buffer|gate)_", "scan port buffers and gates"),
     (r"^hold\d+$", "hold cells"),
+    (r"_tree_(\d+_\d+|root)(_\d+_repeater_\d+)?_buffer$", "fanout trees of the test enables and resets"),
     (r"^clkbuf_", "clock trees"),
     (r"_(trunk_driver|trunk_\d+(_repeater\d*)?|east_buffer|channel\d*)$|^scan_clk_buffer\d*$", "clock trunks"),
     (r"_balance\d*$|_pad\d*$", "clock balance padding"),
