@@ -342,10 +342,12 @@ group registers behind each trunk, where the group's timing view gives the
 insertion inside the group. A tree that arrives early is padded at its root
 with a driver, delay cells and buffers until it is within 0.05 ns of the
 latest. In shift every tree carries ``scan_clk``, so both sides of a
-crossing between domains or levels are clocked at about the same time. In ``route-top-3`` the group
-clock pins are reached 1.60 ns (``clk_core``) and 1.56 ns (``clk_mod``)
-after the top's pins, against the plan's share of 1.7 ns, and the latest
-register is reached at 3.34 ns (3.45 ns in shift) against 4.6 ns.
+crossing between domains or levels are clocked at about the same time. In
+``release-2`` the first cells behind the group clock pins are reached 1.45
+to 1.47 ns after the top's pins at the slow corner, ``clk_mod`` at most
+6 ps after ``clk_core`` at any instance, mode and corner, against the
+group's budget of 100 ps either way. The latest register is reached at
+3.39 ns (3.51 ns in shift) against 4.6 ns.
 
 Hold cells by domain and path
 -----------------------------
@@ -383,9 +385,11 @@ their worst eight, and at the top 19 of 936. The check writes the table
 beside its report (``check_hold_buffers_cells.rst``) and lists every cell
 with the path that decided it (``check_hold_buffers_cells.txt``).
 
-The tables below are made by the check on the release-1 layouts (commit
-6d1d2a8), with parasitics extracted by ``scripts/check_extract.tcl``. The
-totals equal the release-1 record (0.98% and 1.39%).
+The tables below are made by the check on the layouts of run ``release-2``
+(commit 20cab87), with the parasitics of that run's sign-off. The totals
+are the check's figures there (1.10% and 3.53%). In the group no hold cell
+also leads to endpoints of another kind among its worst eight, and at the
+top 25 of 2,825 do.
 
 .. list-table:: Hold cells of the carrier group
    :header-rows: 1
@@ -398,32 +402,32 @@ totals equal the release-1 record (0.98% and 1.39%).
      - Area (um2)
      - Share (%)
    * - macro inputs
-     - 140
-     - 60
+     - 155
+     - 70
      - 0
-     - 200
-     - 2852.2
-     - 0.55
+     - 225
+     - 3126.2
+     - 0.60
    * - port registers
-     - 77
-     - 39
+     - 86
+     - 35
      - 0
-     - 116
-     - 1730.9
-     - 0.34
+     - 121
+     - 1623.9
+     - 0.31
    * - crossings timed in shift
      - 0
      - 0
-     - 48
-     - 48
-     - 348.4
-     - 0.07
+     - 60
+     - 60
+     - 914.5
+     - 0.17
    * - scan links and lockup latches
      - 0
      - 0
-     - 13
-     - 13
-     - 123.4
+     - 10
+     - 10
+     - 103.4
      - 0.02
    * - other
      - 0
@@ -433,16 +437,16 @@ totals equal the release-1 record (0.98% and 1.39%).
      - 0.0
      - 0.00
    * - **total**
-     - 217
-     - 99
-     - 61
-     - 377
-     - 5054.9
-     - 0.98
+     - 241
+     - 105
+     - 70
+     - 416
+     - 5768.0
+     - 1.10
    * - share of the domain (%)
-     - 0.61
-     - 0.28
-     - 0.09
+     - 0.62
+     - 0.29
+     - 0.19
      -
      -
      -
@@ -459,87 +463,88 @@ totals equal the release-1 record (0.98% and 1.39%).
      - Area (um2)
      - Share (%)
    * - macro inputs
-     - 120
+     - 132
      - 0
      - 0
      - 0
-     - 120
-     - 1652.9
-     - 0.23
+     - 132
+     - 1972.3
+     - 0.26
    * - port registers
-     - 331
-     - 119
+     - 273
+     - 126
      - 0
      - 0
-     - 450
-     - 5577.5
-     - 0.77
+     - 399
+     - 5330.7
+     - 0.71
    * - crossings timed in shift
      - 0
      - 0
      - 0
-     - 93
-     - 93
-     - 751.2
+     - 87
+     - 87
+     - 736.6
      - 0.10
    * - scan links and lockup latches
      - 0
      - 0
      - 0
-     - 174
-     - 174
-     - 1339.0
-     - 0.19
+     - 2142
+     - 2142
+     - 17788.4
+     - 2.38
    * - other
-     - 99
+     - 63
+     - 2
      - 0
      - 0
-     - 0
-     - 99
-     - 754.8
-     - 0.10
+     - 65
+     - 486.3
+     - 0.07
    * - **total**
-     - 550
-     - 119
+     - 468
+     - 128
      - 0
-     - 267
-     - 936
-     - 10075.4
-     - 1.39
+     - 2229
+     - 2825
+     - 26314.2
+     - 3.53
    * - share of the domain (%)
-     - 0.87
-     - 0.23
+     - 0.80
+     - 0.24
      - 0.00
-     - 0.29
+     - 2.48
      -
      -
      -
 
-In the group, most hold cells sit in front of the two memories (200 cells)
-and on the port registers (116). The 48 cells on crossings in shift are on
+In the group, most hold cells sit in front of the two memories (225 cells)
+and on the port registers (121). The 60 cells on crossings in shift are on
 the buffer's Gray pointers and clear flags into their first synchronizer
-stages. The balance of the two trees brings their mean arrivals within
-7 ps of each other, but the repair works to a margin of 0.1 ns, so it still
-pads those paths.
+stages, where the layout's hold repair carries the 100 ps budget for the
+gap between the group's clock pins (Clock trees of the group).
 
-At the top the port registers take 450 cells, 0.77% of the area. Of these,
-272 are on the sub-band paths from the groups' output registers to the
-second stage's input registers, which the long east branch of ``clk_core``
-captures late. About 70 are on the symbol writes into the groups and the
-``wr_full`` flags back, 45 on the configuration and start buses, 42 on the
-stream inputs and 14 on ``busy``. The scan links take 174 cells, most of
-them between neighbouring flops of the second stage's delay lines. Of the
-93 crossings, 65 are on the time count's Gray synchronizer from ``clk_ncr``
-to ``clk_core``, whose tree arrives about 0.2 ns after the others in shift.
-No hold cell serves ``clk_ncr`` in func. The repair on the routed wires
-added no cell in release-1, because it undid both of its rounds, so the
-top's 572 cells of global route come from the repair on the global routes.
+At the top the port registers take 399 cells, most of them on the sub-band
+paths from the groups' output registers to the second stage's input
+registers, which the long east branch of ``clk_core`` captures late. The
+scan links take 2,142 cells (2.38%), almost all between neighbouring flops
+of the scheduler's plan entries, the second stage's delay lines, the
+configuration FIFO and the predictor. They come from the repair on the
+routed wires, which brings every endpoint to its margin of 0.15 ns at the
+fast corner: it found 1,719 endpoints below the margin and kept all its
+rounds (hold from 0.068 to 0.150 ns), where in ``release-1`` it undid both
+of its rounds and added no cell. The scan links are the shortest paths of
+the top, one flop's output to the next flop's scan input, so most of them
+lie under the margin though none misses hold. The margin is kept because it
+covers the estimate of the sub-band paths before routing. The share stays
+far below the limit of 8%.
 
 Area added by the flow
 ----------------------
 
-The top grows from 26,647 cells out of synthesis to 34,561 placed, and the
-group from 22,673 to 26,549. ``make area-account``
+The top grows from 26,647 cells out of synthesis to 35,994 placed, and the
+group from 22,673 to 26,875. ``make area-account``
 (``scripts/area_account.py``) reads every stage DEF of a level and gives
 each standard cell the stage where it first appears and a kind, from the
 instance names that the stages and the repair give (``hold``, ``clkbuf_``,
@@ -550,8 +555,8 @@ its cells in the finished layout at the size they first had. The growth of
 the flops into their scan twins and every later resizing have rows of their
 own, so the rows add up to the finished layout's cell count and area, or
 the script fails. The areas are the cells' Liberty areas, as the hold check
-counts them. The tables are made by the script on the release-1 layouts
-(commit 6d1d2a8).
+counts them. The tables are made by the script (commit 1560343) on the
+layouts of run ``release-2`` (commit 20cab87).
 
 .. list-table:: Carrier group
    :header-rows: 1
@@ -566,52 +571,59 @@ counts them. The tables are made by the script on the release-1 layouts
    * - synthesis
      - cells from synthesis
      - 22,673
-     - 825
-     - 21,848
-     - 399,074
-     - 77.39
+     - 1,030
+     - 21,643
+     - 397,000
+     - 75.86
    * - 2_scan
      - scan flop swap (area only)
      -
      -
      -
      - 71,899
-     - 13.94
+     - 13.74
+   * - 6_place
+     - fanout trees of the test enables and resets
+     - 1,259
+     -
+     - 1,259
+     - 13,875
+     - 2.65
    * - 6_place
      - repair of slew, load, fanout and long wires
-     - 2,141
-     - 177
-     - 1,964
-     - 16,654
-     - 3.23
-   * - 6_place
-     - setup repair
-     - 631
-     - 63
-     - 568
-     - 3,360
-     - 0.65
+     - 862
+     - 163
+     - 699
+     - 5,639
+     - 1.08
    * - 6_place
      - tie cells
      - 460
      -
      - 460
      - 3,338
-     - 0.65
+     - 0.64
+   * - 6_place
+     - setup repair
+     - 492
+     - 90
+     - 402
+     - 2,393
+     - 0.46
    * - 6_place
      - port buffers
      - 156
      -
      - 156
-     - 1,134
+     - 1,132
      - 0.22
    * - 6_place
      - scan lockup latches
-     - 20
+     - 22
      -
-     - 20
-     - 363
-     - 0.07
+     - 22
+     - 399
+     - 0.08
    * - 6_place
      - scan port buffers and gates
      - 24
@@ -621,66 +633,66 @@ counts them. The tables are made by the script on the release-1 layouts
      - 0.04
    * - 7_cts
      - clock trees
-     - 836
+     - 816
      -
-     - 836
-     - 11,790
-     - 2.29
-   * - 7_cts
-     - hold cells
-     - 223
-     -
-     - 223
-     - 3,048
-     - 0.59
+     - 816
+     - 12,483
+     - 2.39
    * - 7_cts
      - setup repair
-     - 247
+     - 936
      -
-     - 247
-     - 2,016
-     - 0.39
+     - 936
+     - 7,728
+     - 1.48
+   * - 7_cts
+     - hold cells
+     - 296
+     -
+     - 296
+     - 4,101
+     - 0.78
+   * - 7_cts
+     - repair of slew, load, fanout and long wires
+     - 21
+     -
+     - 21
+     - 216
+     - 0.04
    * - 7_cts
      - clock balance padding
-     - 6
+     - 5
      -
-     - 6
-     - 76
+     - 5
+     - 67
      - 0.01
    * - 8_grt
      - repair of slew, load, fanout and long wires
-     - 149
+     - 111
      -
-     - 149
-     - 1,217
-     - 0.24
+     - 111
+     - 827
+     - 0.16
    * - 8_grt
      - hold cells
-     - 47
+     - 25
      -
-     - 47
-     - 341
-     - 0.07
-   * - 8_grt
-     - antenna diodes
-     - 1
-     -
-     - 1
-     - 5
-     - 0.00
+     - 25
+     - 183
+     - 0.04
    * - all
      - resizing after the first placement (area only)
      -
      -
      -
-     - 1,163
-     - 0.23
+     - 1,825
+     - 0.35
    * - **total**
      - standard cells in the finished layout
      -
      -
-     - **26,549**
-     - **515,698**
+     - **26,875**
+     - **523,324**
      - 100.00
 
 .. list-table:: Top, its own cells
@@ -696,44 +708,51 @@ counts them. The tables are made by the script on the release-1 layouts
    * - synthesis
      - cells from synthesis
      - 26,647
-     - 931
-     - 25,716
-     - 533,479
-     - 73.71
+     - 1,045
+     - 25,602
+     - 531,811
+     - 71.29
    * - 2_scan
      - scan flop swap (area only)
      -
      -
      -
      - 105,865
-     - 14.63
+     - 14.19
+   * - 6_place
+     - fanout trees of the test enables and resets
+     - 2,016
+     -
+     - 2,016
+     - 23,529
+     - 3.15
    * - 6_place
      - repair of slew, load, fanout and long wires
-     - 4,021
-     - 889
-     - 3,132
-     - 24,003
-     - 3.32
+     - 1,633
+     - 56
+     - 1,577
+     - 12,004
+     - 1.61
    * - 6_place
      - tie cells
-     - 223
+     - 222
      -
-     - 223
-     - 1,618
+     - 222
+     - 1,611
      - 0.22
+   * - 6_place
+     - scan lockup latches
+     - 30
+     -
+     - 30
+     - 544
+     - 0.07
    * - 6_place
      - port buffers
      - 72
      - 1
      - 71
-     - 517
-     - 0.07
-   * - 6_place
-     - scan lockup latches
-     - 28
-     -
-     - 28
-     - 508
+     - 519
      - 0.07
    * - 6_place
      - scan port buffers and gates
@@ -744,107 +763,131 @@ counts them. The tables are made by the script on the release-1 layouts
      - 0.05
    * - 7_cts
      - clock trees
-     - 1,740
+     - 1,865
      -
-     - 1,740
-     - 25,703
-     - 3.55
+     - 1,865
+     - 26,913
+     - 3.61
    * - 7_cts
      - setup repair
-     - 1,564
+     - 892
      -
-     - 1,564
-     - 10,699
-     - 1.48
+     - 892
+     - 8,132
+     - 1.09
    * - 7_cts
      - hold cells
-     - 340
+     - 585
      -
-     - 340
-     - 4,157
-     - 0.57
+     - 585
+     - 6,561
+     - 0.88
    * - 7_cts
      - clock trunks
      - 26
      -
      - 26
      - 983
-     - 0.14
+     - 0.13
+   * - 7_cts
+     - repair of slew, load, fanout and long wires
+     - 65
+     -
+     - 65
+     - 646
+     - 0.09
    * - 7_cts
      - clock balance padding
-     - 15
+     - 19
      -
-     - 15
-     - 216
-     - 0.03
+     - 19
+     - 267
+     - 0.04
    * - 8_grt
      - hold cells
-     - 572
+     - 530
      -
-     - 572
-     - 5,458
-     - 0.75
+     - 530
+     - 5,127
+     - 0.69
    * - 8_grt
      - antenna diodes
      - 680
      -
      - 680
      - 3,701
-     - 0.51
+     - 0.50
    * - 8_grt
      - repair of slew, load, fanout and long wires
-     - 414
+     - 76
      -
-     - 414
-     - 3,331
-     - 0.46
+     - 76
+     - 561
+     - 0.08
+   * - 9_route
+     - hold cells
+     - 1,690
+     -
+     - 1,690
+     - 14,034
+     - 1.88
+   * - 9_route
+     - tie cells
+     - 8
+     -
+     - 8
+     - 58
+     - 0.01
    * - all
      - resizing after the first placement (area only)
      -
      -
      -
-     - 3,186
-     - 0.44
+     - 2,769
+     - 0.37
    * - **total**
      - standard cells in the finished layout
      -
      -
-     - **34,561**
-     - **723,788**
+     - **35,994**
+     - **745,998**
      - 100.00
 
 The large shares follow from these choices:
 
 * Full scan. Swapping every flop for its scan twin adds 14% of each level's
   area. This follows from the test plan, not from the floorplan.
-* The core reset. The repair of slew, load and fanout at global placement
-  takes 3.2% in the group and 3.3% at the top. Most of it is one net, the
-  synchronized core reset, from the synchronizer's bypass mux to every
-  ``clk_core`` register of the level: 758 buffers (1.12%) in the group and
-  1,109 (1.23%) at the top. At the top the synchronizer stands beside the
-  west pins and the net reaches the second stage east of the column, across
-  the whole die. The script lists the nets that take most buffers.
-* The clock trees. They take 2.3% in the group and 3.6% at the top, where
+* The fanout trees of the test enables and resets (Test enables and
+  resets). They take 2.7% of the group and 3.2% of the top: 1,259 and 2,016
+  cells, the top's with 119 repeaters on the wires across the column. They
+  replace the strings that repair had built on the same nets, which took
+  about 1,260 buffers in the group and 1,550 at the top in ``release-1``
+  (the repair at global placement there took 3.2% and 3.3%, against 1.1%
+  and 1.6% now). At the top the trees cost about 460 cells more than the
+  strings, for five levels in place of up to 33 buffers in a row.
+* The clock trees. They take 2.4% in the group and 3.6% at the top, where
   1,424 ``clk_core`` pins of the second stage hang on the east branch and
   the tree builder's leaves hold at most 8 sinks.
+* The hold repair on the top's routed wires. It brings every endpoint to
+  0.15 ns at the fast corner and adds 1,690 cells (1.9%), most of them on
+  scan links (Hold cells by domain and path).
 * The groups' abstract. The abstract carries no antenna figures, so the
   global route stage puts a diode at every net into a group pin and at
-  every gate that a group output drives: 680 diodes, 0.51% of the top.
+  every gate that a group output drives: 680 diodes, 0.50% of the top.
 * The configuration bus. Driving it from one register bank in the west
-  logic to the four groups over the whole column costs 75 repair buffers on
-  the decoder's nets and 41 on the scheduler's start bus (0.14% of the top
-  together), and 45 hold cells on their port registers (about 0.1%). This
-  is small next to the reset net.
+  logic to the four groups over the whole column costs 95 repair buffers on
+  the decoder's nets and 44 on the scheduler's start bus (0.16% of the top
+  together). This is small next to the trees and the clock.
 
 Findings for later work follow from these figures, without a change to the
-frozen design. A planned reset trunk across the middle channel, built like
-the clock's east branch, or a reset synchronizer in the east region (an RTL
-change) would take most of the 1,109 buffers of the top's reset net. The
-group's reset net is of the same kind (758 buffers). Antenna figures in the
-group's abstract would let the router judge the group's pins and save most
-of the 680 diodes. A register bank next to each group for the configuration
-bus would save little area. The setup repair at the clock tree stage adds
-1,564 cells (1.5%) to the top, which this account does not trace to nets.
+frozen design. A reset synchronizer in the east region (an RTL change)
+would shorten the top's core reset tree, whose longest way now crosses the
+die through six repeaters. Antenna figures in the group's abstract would
+let the router judge the group's pins and save most of the 680 diodes. A
+routed hold margin set by path kind, smaller on the scan links than on the
+sub-band paths it was set for, would save most of the 1,690 routed hold
+cells. A register bank next to each group for the configuration bus would
+save little area.
 
 Group port budgets
 ------------------
@@ -978,8 +1021,8 @@ on the other. The 10 ps are a tenth of the 0.1 ns hold margin and a fifth
 of the 0.05 ns setup margin that both levels are repaired to, so an error
 of the view alone cannot use up the margin at a group pin.
 
-The largest differences, as the view's slack less the flat one, are all
-small and on the safe side:
+The largest differences in run ``release-2`` (commit 20cab87), as the
+view's slack less the flat one, are all small and on the safe side:
 
 .. list-table::
    :header-rows: 1
@@ -990,28 +1033,28 @@ small and on the safe side:
      - Top (ps)
    * - func
      - slow
-     - -3.2 (``sub_q[2]``, setup)
-     - -3.9 (``out_valid``, setup)
+     - -2.9 (``sub_i[2]``, setup)
+     - -5.7 (``in_ready``, setup)
    * - func
      - typical
-     - -2.1 (``sub_q[3]``, setup)
-     - -1.7 (``in_ready``, hold)
+     - -2.0 (``busy[0]``, setup)
+     - -2.0 (``in_ready``, setup)
    * - func
      - fast
-     - -1.6 (``sub_i[0]``, setup)
-     - -1.2 (``in_valid``, setup)
+     - -1.5 (``sub_i[9]``, setup)
+     - -1.5 (``out_valid``, hold)
    * - shift
      - slow
-     - -3.8 (``scan_out[4]``, setup)
-     - -2.8 (``out_valid``, setup)
+     - -3.8 (``scan_out[3]``, setup)
+     - -3.7 (``in_ready``, setup)
    * - shift
      - typical
-     - -2.5 (``scan_out[4]``, setup)
-     - -1.7 (``scan_out[6]``, setup)
+     - -2.4 (``scan_out[5]``, setup)
+     - -2.2 (``in_ready``, setup)
    * - shift
      - fast
-     - -2.2 (``scan_out[6]``, setup)
-     - -1.5 (``scan_out[4]``, hold)
+     - -1.9 (``scan_out[5]``, setup)
+     - -1.6 (``in_ready``, setup)
 
 The earlier views fail this check by +92 ps at the slow corner, a shift view
 without the clock split by -0.52 ns, and the slow views standing in for the
@@ -1028,36 +1071,33 @@ check only notes them.
 Shift timing at the top
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The top is timed with the groups' functional views in both modes. Their
-scan pins have no arcs, so the top's common constraints bound the links
-between the groups by hand in shift: 4 ns from a group's ``scan_out`` to
-the next group's ``scan_in``, and 12 ns into ``u_group0`` and out of
-``u_group3``. The shift views have those arcs: setup and hold against
-``clk_core`` at ``scan_in``, and a falling-edge arc from the segment's
-lockup latch at ``scan_out``. With them the top times the links like any
-other half-cycle path.
+The groups' functional views have no arcs on the scan pins, so the top's
+constraints used to bound the links between the groups by hand in shift:
+4 ns from a group's ``scan_out`` to the next group's ``scan_in``, and 12 ns
+into ``u_group0`` and out of ``u_group3``. The shift views have those arcs:
+setup and hold against ``clk_core`` at ``scan_in``, and a falling-edge arc
+from the segment's lockup latch at ``scan_out``. The top's shift mode is
+now timed with them, both in the layout's shift scenes (``flow/load.tcl``)
+and in sign-off, and the three bounds are gone, since a bound from a pin
+that has an arc would cut the arc there and time the link from that pin
+alone.
 
 Sign-off gives a macro one Liberty for each corner, chosen by the corner's
 name and else by its role, and a mode's variables reach only its SDC. A mode
-can, however, name corners of its own. The shift mode therefore gets three
-corners with the kit's cell libraries under new names, and the group's
-``lib`` names its shift view for each of them. The three link bounds must
-then go, since a bound from a pin that has an arc cuts the arc there and
-times the link from that pin alone. A trial run of the top's timing checks
-with that configuration and without the bounds passed slack, corners,
-constrained and exceptions. Its worst slacks are those of today's
-configuration (setup 0.585 ns, hold 0.078 ns), but the records of the
-exceptions (13 for 14) and of the longest max delay (7.142 ns for
-23.142 ns) change, so the run's record must be renewed. In our own timing of the same trial the links
-have at least 13.2 ns of setup slack (into ``u_group0``) and 20 ns of hold
-slack at the slow and fast corners.
+can, however, name corners of its own. The shift mode therefore has three
+corners with the kit's cell libraries under their own names, and the
+group's ``lib`` names its shift view for each of them
+(``signoff/sfb_top.toml``). The links then have at least 13 ns of setup
+slack (into ``u_group0``) and 20 ns of hold slack at the slow and fast
+corners in our own timing.
 
-Three things stay outside the views in any case:
+Three things stay outside the views:
 
 * the case analysis on the groups' ``scan_out`` pins in the functional mode,
   since the functional view cannot show that ``scan_en`` gates them;
 * the bounds on the raw resets into the groups, which a view gives too
   optimistically (see above), so that flat timing alone judges them;
 * the paths in shift inside a group between its ``clk_core`` and ``clk_mod``
-  trees, which the top's trunks reach 18 ps apart. No view holds them, and
-  the open hold miss of the flat timing lies there.
+  trees. No view holds them. The group's hold repair carries the budget for
+  the gap between its clock pins on them (Clock trees of the group), and
+  the project's clock and flat timing checks hold the top to it.

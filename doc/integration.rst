@@ -6,8 +6,8 @@ SG13G2. It holds the four carrier groups, so the chip sees one block with
 one set of pins. ``make handoff`` collects its views (GDS, netlist, SPEF at
 the slow and fast corners, the SDC of both modes). These notes give what
 the chip's integration needs beyond those views. Unless a figure names
-another run, it comes from the release-1 layouts (commit 6d1d2a8), read by
-the project's own scripts on those layouts.
+another run, it comes from the layouts of run ``release-2`` (commit
+20cab87), read by the project's own scripts on those layouts.
 
 Outline and pins
 ----------------
@@ -62,9 +62,9 @@ must join the straps at their west and east ends on TopMetal2, for example
 through a ring that meets every end.
 
 The specification gives the block a static drop of 2.5% of the supply, of
-which 1.0% is spent inside a group and 1.5% at the top. Sign-off of
-release-1 measured 0.09% at the top and 0.05% in a group, with 184.9 mW for
-the top and its groups. The specification sets no share for the chip's own
+which 1.0% is spent inside a group and 1.5% at the top. Sign-off in run
+``release-2`` measured 0.11% at the top and 0.05% in a group, with 186.4 mW
+for the top and its groups. The specification sets no share for the chip's own
 grid, so the chip's drop up to the strap ends must be agreed with the chip
 team.
 
@@ -82,10 +82,8 @@ hold (setup 0.2 ns on ``clk_core``, 0.3 ns on ``clk_mod``, 1.111 ns on
 The block's own insertion from the pin to its registers and memories is
 given below at the slow corner, with the fast corner in parentheses. It is
 read by the project's clock check (``scripts/check_clocks.tcl``) on the
-release-1 layout with parasitics extracted by ``scripts/check_extract.tcl``.
-The release-1 record gives 3.34 ns (3.46 ns in shift) for the latest
-register from the sign-off run's own parasitics. The small difference comes
-from the extraction.
+layouts of run ``release-2`` (commit 20cab87), with that run's sign-off
+parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -97,24 +95,24 @@ from the extraction.
      - Skew across the groups (ns)
    * - ``clk_core``, 140 MHz
      - func
-     - 3.318 (1.484)
-     - 3.138 (1.361)
-     - 0.369 (0.175)
+     - 3.391 (1.515)
+     - 3.236 (1.399)
+     - 0.356 (0.163)
    * - ``clk_mod``, 100 MHz
      - func
-     - 3.243 (1.418)
-     - 3.172 (1.378)
-     - 0.275 (0.128)
+     - 3.346 (1.429)
+     - 3.295 (1.412)
+     - 0.311 (0.123)
    * - ``clk_ncr``, 27 MHz
      - func
-     - 3.356 (1.463)
-     - 3.350 (1.460)
+     - 3.327 (1.439)
+     - 3.319 (1.433)
      -
    * - ``scan_clk``, 25 MHz
      - shift
-     - 3.470 (1.534)
-     - 3.253 (1.412)
-     - 0.440 (0.207)
+     - 3.507 (1.566)
+     - 3.356 (1.451)
+     - 0.400 (0.182)
 
 The port budgets below count from the mean arrival at the registers next to
 the ports, not from the pin. A neighbour that registers the block's signals
@@ -175,8 +173,9 @@ and band k of the east registers (the second stage). Within the west band
 the domains follow as ``clk_core``, ``clk_mod``, ``clk_ncr``, and within a
 group segment as ``clk_core``, ``clk_mod``. A lockup latch
 (``sg13g2_dllrq_1``) follows every change of domain, the end of the west
-band and the end of every group segment. The lengths and latch counts below come from the scan
-stitch reports of the release-1 layouts (``scan_chains.txt`` of each level).
+band and the end of every group segment. The lengths and latch counts
+below come from the scan stitch reports (``scan_chains.txt`` of each level)
+of the layouts of run ``release-2``.
 
 .. list-table::
    :header-rows: 1
@@ -188,24 +187,24 @@ stitch reports of the release-1 layouts (``scan_chains.txt`` of each level).
      - Flops
      - Lockup latches
    * - 0, 1
-     - 348
+     - 347
      - 4 x 551
-     - 463
+     - 464
      - 3,015
-     - 11 (chain 0), 9 (chain 1)
+     - 11
    * - 2
-     - 348
+     - 347
      - 4 x 551
-     - 463
+     - 464
      - 3,015
-     - 5
-   * - 3
+     - 9
+   * - 3, 4
      - 347
      - 4 x 550
      - 463
      - 3,010
      - 5
-   * - 4 to 7
+   * - 5 to 7
      - 347
      - 4 x 550
      - 463

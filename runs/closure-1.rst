@@ -153,7 +153,7 @@ Before and after
      - +0.093 ns
    * - flat setup, func, slow
      - +0.585 ns
-     - see ``release-2``
+     - +0.468 ns (``release-2``)
    * - layout setup, func slow: group, top
      - +0.653, +0.585 ns (sign-off)
      - +0.518, +0.651 ns (layout tool)
@@ -165,7 +165,12 @@ Before and after
      - 5 buffers and 6 repeaters
    * - cells, group and top
      - 26,549 and 34,561
-     - 26,877 and 35,999
+     - 26,875 and 35,994 (``release-2``)
+   * - hold cells, group and top
+     - 0.98% and 1.39%
+     - 1.10% and 3.53% (``release-2``); at the top the repair on the
+       routed wires now keeps its rounds and brings every endpoint to
+       0.15 ns
 
 Not run here: the whole sign-off of either level, the scan flush, the
 four-state simulation and the floorplan checks, which ``release-2`` runs.

@@ -201,3 +201,25 @@ first held those inputs.
      - 0 (router), antennas 0
      - group 26,877 cells, top 35,999; pin gap 4 ps; scan_en 5 levels
      - ``closure-1.rst``
+   * - release-2
+     - both
+     - 20cab87
+     - make signoff SIGNOFF_FLAGS=--release from a clean clone
+     - group +0.469, top +0.630 (flat +0.468)
+     - 0
+     - group +0.069, top +0.120 (flat +0.093)
+     - 0
+     - 0 at both levels, lvs clean
+     - SIGNOFF PASS at both levels with --release; 8 of 8 steps, 67 min
+     - ``release-2.rst``
+   * - ci-2
+     - both
+     - 20cab87 (failed step at 21527f8)
+     - make ci from a clean clone
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - 10 min 0 s; 9 passed, 0 failed
+     - ``ci-2.rst``
