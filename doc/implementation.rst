@@ -957,10 +957,20 @@ crossing, so the straps need no vias of their own. The grid generator
 refuses Metal5 straps parallel to the rails in the core grid, on every
 pitch and width tried (PDN-0178 and PDN-0179), so the layout draws them
 after the grid is built (``flow/power_grid_straps.tcl``) and stops them
-10 um short of the memories' own Metal5 straps. The top has Metal1 rails, TopMetal1 straps over its own cell areas and TopMetal2
-straps east to west over everything. TopMetal2 joins the groups' TopMetal1
-pins and, through via stacks, the plan memory's Metal4 pins, since the top
-may not use Metal5 for power.
+10 um short of the memories' own Metal5 straps. They take 6.3% of the
+group's Metal5 routing resource at global route, and the signal wire on
+Metal5 went from 127,641 to 121,255 um (``closure-1``).
+
+The top has Metal1 rails, TopMetal1 straps over its own cell areas and
+TopMetal2 straps east to west over everything. TopMetal2 joins the groups'
+TopMetal1 pins and, through via stacks, the plan memory's Metal4 pins,
+since the top may not use Metal5 for power.
+
+In run ``release-2`` the worst static drop is 0.55 mV (0.046%) in the group
+with its Metal5 straps, against 0.65 mV (0.054%) in ``release-1`` without
+them, and 1.28 mV (0.106%) at the top, all far inside their shares. The
+top and its groups draw 186.4 mW on the workload. Sign-off feeds each level over its
+own supply pins, so the chip's grid up to those pins is not counted.
 
 Hand-off views
 --------------

@@ -63,10 +63,10 @@ through a ring that meets every end.
 
 The specification gives the block a static drop of 2.5% of the supply, of
 which 1.0% is spent inside a group and 1.5% at the top. Sign-off in run
-``release-2`` measured 0.11% at the top and 0.05% in a group, with 186.4 mW
-for the top and its groups. The specification sets no share for the chip's own
-grid, so the chip's drop up to the strap ends must be agreed with the chip
-team.
+``release-2`` measured 0.11% at the top and 0.05% in a group, and the top
+with its groups draws 186.4 mW on the workload. The specification sets no
+share for the chip's own grid, so the chip's drop up to the strap ends must
+be agreed with the chip team.
 
 Clocks
 ------
@@ -308,6 +308,7 @@ Open items
   bank in the west logic rather than a bank next to each group.
 * No capture mode is constrained (see Scan).
 * The chip's share of the static drop is not set (see Supplies).
-* The SDC files take their port budgets from a helper of the sign-off
-  command (``source /opt/signoff/sdc.tcl``, ``at_mean_arrival``), so a chip
-  flow that reads them needs that helper or the port delays written out.
+* The SDC files take their port budgets from a Tcl procedure that the
+  sign-off command installs (``source /opt/signoff/sdc.tcl``,
+  ``at_mean_arrival``), so a chip flow that reads them needs that file or
+  the port delays written out.
