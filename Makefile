@@ -214,7 +214,7 @@ $(BUILD)/%/check_floorplan.ok: $(BUILD)/%/6_place.odb scripts/check_floorplan.tc
 define check_floorplan
 	CHECK_LEVEL=$(1) CHECK_DEF=$(BUILD)/$(1)/6_place.def CHECK_SETTINGS=$(2) \
 	    openroad -exit -no_init -no_splash -threads $(THREADS) scripts/check_floorplan.tcl > $(BUILD)/$(1)/logs/check_floorplan.log 2>&1; \
-	    status=$$?; grep -E "^(FAIL|check_floorplan|utilization|aspect|scan|pins|keep-outs|channel)" $(BUILD)/$(1)/logs/check_floorplan.log; exit $$status
+	    status=$$?; grep -E "^(FAIL|check_floorplan|utilization|die|aspect|scan|pins|keep-outs|channel)" $(BUILD)/$(1)/logs/check_floorplan.log; exit $$status
 endef
 
 # Pictures of the placed levels

@@ -15,7 +15,10 @@ set floorplan_style area
 set utilization 0.54
 set utilization_tolerance 0.02
 set top_settings flow/sfb_top.tcl
-set core_margin 4.8
+set die_area_max 1265000
+
+# One row of margin holds the pins; the top's channels give the routes room
+set core_margin 3.78
 
 # Pins, by edge and in order along the edge; west runs north to south
 set pin_layer_horizontal Metal3

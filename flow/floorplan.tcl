@@ -27,8 +27,8 @@ foreach inst [$block getInsts] {
 }
 set cell_area [expr {$cell_area + $flops * $scan_growth}]
 
-set margin_x $core_margin
-set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
+set margin_x [expr {ceil($core_margin / $site_width - 1e-6) * $site_width}]
+set margin_y [expr {ceil($core_margin / $row_height - 1e-6) * $row_height}]
 
 if {$floorplan_style eq "column"} {
     # Column of groups: its height sets the core, the regions its width
@@ -59,9 +59,10 @@ if {$floorplan_style eq "column"} {
         }
         interp delete $top
         set count [llength $top_group_instances]
-        set top_margin_y [expr {ceil($top_core_margin / $row_height) * $row_height}]
+        set top_margin_x [expr {ceil($top_core_margin / $site_width - 1e-6) * $site_width}]
+        set top_margin_y [expr {ceil($top_core_margin / $row_height - 1e-6) * $row_height}]
         set fixed_y [expr {2 * $count * $margin_y + ($count - 1) * $top_column_channel + 2 * $top_column_end + 2 * $top_margin_y}]
-        set fixed_x [expr {$top_west_width + $top_east_width + 2 * $top_core_margin + 2 * $margin_x}]
+        set fixed_x [expr {$top_west_width + $top_east_width + 2 * $top_margin_x + 2 * $margin_x}]
         set linear [expr {$fixed_y - $top_die_aspect * $fixed_x}]
         set height [expr {(-$linear + sqrt($linear * $linear + 4.0 * $count * $top_die_aspect * $core_area)) / (2.0 * $count)}]
         set core_height [expr {round($height / $row_height) * $row_height}]

@@ -63,9 +63,12 @@ if {$floorplan_style eq "column"} {
 
     set memory [instance_of [lindex $macro_cells 0]]
     set width [expr {[[$memory getMaster] getWidth] / double($dbu)}]
-    set x [expr {$column_x - $plan_memory_gap - $width}]
-    set y [expr {($core_ly + $core_uy) / 2 + $plan_memory_offset}]
-    place_on_grid $memory $x $y R0 $macro_halo
+    set height [expr {[[$memory getMaster] getHeight] / double($dbu)}]
+    if {$plan_memory_orientation in {R90 R270 MXR90 MYR90}} {
+        lassign [list $height $width] width height
+    }
+    set y [expr {($core_ly + $core_uy - $height) / 2 + $plan_memory_offset}]
+    place_on_grid $memory $core_lx $y $plan_memory_orientation $macro_halo
 } else {
     # Each entry names a macro cell, its corner of the core and its orientation
     foreach {cell corner orientation} $macro_places {

@@ -12,6 +12,7 @@ add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 define_pdn_grid -name group_grid -macro -cells [join $block_cells |] -grid_over_boundary
 add_pdn_connect -grid group_grid -layers {TopMetal1 TopMetal2}
 
-# The plan memory's Metal4 pins take via stacks from TopMetal2
+# The plan memory's Metal4 pins take via stacks from the straps that cross
+# them
 define_pdn_grid -name memory_grid -macro -cells {RM_IHPSG13_.*} -grid_over_boundary
-add_pdn_connect -grid memory_grid -layers {Metal4 TopMetal2}
+add_pdn_connect -grid memory_grid -layers [list Metal4 $plan_memory_supply]

@@ -9,21 +9,21 @@ set block_cells {carrier_group}
 
 # Floorplan: the four groups stand in one column, u_group0 at the north end,
 # with channels of at most 30 um between them and 30 um left at each end for
-# the scan routes. The column sets the height. The west region is as wide as
-# the plan memory with its keep-out and a lane of 90 um beside the column,
-# which carries the clock trunks and the 220 or so signals that pass the
-# memory from north to south. The east region holds the second stage, about
-# 230,000 um2 with its scan flops, in a block of about 360 by 900 um at
-# mid-height. The die is to be 1.6 times as tall as wide, and the group's
-# floorplan reads these settings to choose its outline for that.
+# the scan routes. The column sets the height. The plan memory stands turned
+# along the west edge at mid-height, with the scheduler's logic between it
+# and the column; the second stage fills the east region along the groups'
+# sub-band pins. The region widths are derived in the implementation notes.
+# The die is to be 1.6 times as tall as wide, and the group's floorplan reads
+# these settings to choose its outline for that.
 set floorplan_style column
 set die_aspect 1.6
 set die_aspect_tolerance 0.05
+set die_area_max 7574000
 set group_instances {u_group0 u_group1 u_group2 u_group3}
 set column_channel 26.46
 set column_end 30.24
-set west_width 710.4
-set east_width 360.0
+set west_width 350.0
+set east_width 250.0
 set core_margin 4.8
 
 # Pins, by edge and in order along the edge; west and east run north to south
@@ -37,22 +37,24 @@ set pins_west {
 set pins_east {out_valid out_i* out_q* scan_out*}
 set pins_north {}
 set pins_south {}
-set pin_window_west {0.32 0.5}
+set pin_window_west {0.5 1.0}
 set pin_window_east {0.4 0.6}
 set pin_window_north {0.0 1.0}
 set pin_window_south {0.0 1.0}
 
-# Macros: the plan memory at the west edge just above mid-height and the
-# west pins, its pins facing south to the scheduler, with the lane between
-# it and the column
-set plan_memory_offset 40.0
-set plan_memory_gap 90.0
+# Macros: the plan memory turned R90 against the west edge of the core, its
+# pins facing east to the scheduler, centred at mid-height. Its Metal4
+# supply pins then run east-west and take via stacks from the TopMetal1
+# straps that cross them.
+set plan_memory_orientation R90
+set plan_memory_offset 0.0
+set plan_memory_supply TopMetal1
 set macro_halo 10.0
 
 # Power grid: Metal1 rails, TopMetal1 straps north-south over the cell
 # areas, TopMetal2 straps east-west over everything. TopMetal2 joins the
-# groups' TopMetal1 pins and, through via stacks, the plan memory's Metal4
-# pins, since the top has no Metal5 power.
+# groups' TopMetal1 pins, and the plan memory's Metal4 pins take via stacks
+# from the straps named above, since the top has no Metal5 power.
 set grid_style top
 set rail_width 0.44
 set topmetal1_width 3.0

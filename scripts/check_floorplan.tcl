@@ -141,7 +141,7 @@ if {$floorplan_style eq "column"} {
         dict set expected $name R0
     }
     foreach cell $macro_cells {
-        dict set expected $cell R0
+        dict set expected $cell $plan_memory_orientation
     }
 } else {
     set expected {}
@@ -230,6 +230,15 @@ if {$floorplan_style eq "column"} {
         if {abs([lindex $column $index 0] - [lindex $column 0 0]) > 0.001} {
             fail "groups do not stand in one column"
         }
+    }
+}
+
+# Die area of a level whose settings bound it
+if {[info exists die_area_max]} {
+    set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+    puts [format "die: %.1f x %.1f um, %.0f um2, at most %.0f" [um [$die dx]] [um [$die dy]] $die_area $die_area_max]
+    if {$die_area > $die_area_max} {
+        fail [format "die of %.0f um2 over %.0f" $die_area $die_area_max]
     }
 }
 
