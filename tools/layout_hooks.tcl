@@ -16,10 +16,24 @@ proc step_options {step} {
     return {}
 }
 
+# Extraction for the repair of a routed design. The repair adds -selective,
+# which prices exactly only the nets near the worst slack, a limit or a
+# propagated clock, and a sample; the others are about 2% off and their
+# couplings count as ground.
+proc routed_extract_args {} {
+    global platform_dir
+    return [list -ext_model_file $platform_dir/rcx_patterns.rules]
+}
+
+# The same extraction, handed to the timer as the repair hands it
+proc routed_extraction {} {
+    extract_parasitics {*}[routed_extract_args] -selective -for_timing
+}
+
 # Repair of a routed design on extracted wires: the tool extracts, repairs,
 # routes the changed nets again and keeps a round only where it gains
 proc routed_hold_repair {margin} {
-    global platform_dir setup_margin
+    global setup_margin
     repair_routed_timing -hold_margin $margin -setup_margin $setup_margin \
-        -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+        -extract_args [routed_extract_args]
 }
