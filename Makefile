@@ -24,7 +24,7 @@ CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 GROUP_VIEWS := $(foreach corner,$(CORNERS),$(foreach mode,_ _shift_,$(BUILD)/carrier_group/carrier_group$(mode)$(corner).lib))
 
 .PHONY: all synth-group place-group route-group abstract-group synth-top place-top route-top images scan-sim-group scan-sim-top \
-    ci-flow equivalence check-floorplan check-floorplan-wrong FORCE
+    ci-flow equivalence check-floorplan check-floorplan-wrong hold-kinds FORCE
 all: place-top images
 
 # A stamp holds the checksums of a step's inputs and is rewritten only when
@@ -205,6 +205,20 @@ $(BUILD)/sfb_top/scan_shift.ok: $(BUILD)/sfb_top/10_final.odb $(BUILD)/carrier_g
 	    $$(awk -v groups=$$groups 'NR == FNR {if (FNR > 1) segment[$$1] = $$2; next} \
 	        FNR > 1 {printf "+length%d=%d ", $$1, $$2 + $$3 + groups * segment[$$1]}' $(GROUP_CHAINS) $(TOP_CHAINS)),SCAN_TOP)
 	$(call check_scan_shift,sfb_top)
+
+# Hold slack of the routed top at the fast corner as the routed repair sees
+# it, against a sign-off run's on the same layout, by kind of path
+HOLD_SIGNOFF ?= $(BUILD)/signoff/sfb_top
+HOLD_KINDS := $(BUILD)/sfb_top/hold_kinds
+hold-kinds: scripts/routed_hold_slacks.tcl scripts/hold_margin_kinds.py
+	@mkdir -p $(HOLD_KINDS)
+	FLOW_LEVEL=sfb_top FLOW_BUILD=$(BUILD)/sfb_top FLOW_SETTINGS=flow/sfb_top.tcl FLOW_THREADS=$(THREADS) \
+	    FLOW_HOOKS=$(LAYOUT_HOOKS) HOLD_SLACKS=$(HOLD_KINDS)/layout.tsv \
+	    $(LAYOUT) -exit -no_splash -threads $(THREADS) scripts/routed_hold_slacks.tcl \
+	    > $(HOLD_KINDS)/layout.log 2>&1 || { tail -20 $(HOLD_KINDS)/layout.log; exit 1; }
+	python3 scripts/hold_margin_kinds.py $(HOLD_KINDS)/layout.tsv \
+	    $(HOLD_SIGNOFF)/timing/func/fast_1p32V_m40C/sta.tsv $(HOLD_SIGNOFF)/timing/shift/shift_fast_1p32V_m40C/sta.tsv \
+	    --joined $(HOLD_KINDS)/endpoints.tsv --table $(HOLD_KINDS)/kinds.tsv
 
 # Floorplan and scan targets of a placed level, against its settings
 $(BUILD)/%/check_floorplan.ok: $(BUILD)/%/6_place.odb scripts/check_floorplan.tcl scripts/check_scan.tcl flow/%.tcl

@@ -115,6 +115,15 @@ proc step_options {step} {
 proc routed_hold_repair {margin} {
     error "routed_hold_repair: the layout tool gives no repair of a routed design"
 }
+
+# Parasitics of the routed wires as the routed hold repair sees them, for
+# the timer; the tool layer may give a quicker way
+proc routed_extraction {} {
+    global platform_dir build_dir
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build_dir/routed_extraction.spef
+    read_spef $build_dir/routed_extraction.spef
+}
 if {[info exists ::env(FLOW_HOOKS)]} {
     source $::env(FLOW_HOOKS)
 }
