@@ -17,7 +17,22 @@ if {$constraint_mode eq "func"} {
     set core_clock scan_clk
     set mod_clock scan_clk
 }
-set_clock_uncertainty -hold 0.05 [all_clocks]
+set hold_uncertainty 0.05
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
+
+# Layout only: the routed hold repair keeps one margin, and the kinds of
+# path whose hold the layout's extraction judges kinder than sign-off's get
+# the rest as hold uncertainty at their capture clock pins. The sub-band
+# captures are the registers and clock gates that the groups' sub_* outputs
+# reach; the group inputs are captured at the groups' clock pins.
+if {[info exists ::layout_hold_extra]} {
+    set sub_band_ends [get_pins [get_fanout -from [get_pins u_group*/sub_*] -endpoints_only] -filter "direction == input"]
+    set capture_pins(sub_band) [get_pins -of_objects [get_cells -of_objects $sub_band_ends] -filter is_clock]
+    set capture_pins(group_inputs) [get_pins {u_group*/clk_core u_group*/clk_mod}]
+    foreach {kind extra} $::layout_hold_extra {
+        set_clock_uncertainty -hold [expr {$hold_uncertainty + $extra}] $capture_pins($kind)
+    }
+}
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -4,6 +4,9 @@ set repair_scenes 1
 source [file dirname [info script]]/load.tcl
 load_design 8_grt
 set ::clock_tree_built 1
+if {[info exists routed_hold_extra]} {
+    set layout_hold_extra $routed_hold_extra
+}
 load_scenes
 set_routing_layers -signal $routing_layers
 estimate_parasitics -global_routing

@@ -105,11 +105,25 @@ set trunk_lane_pitch 8.0
 set trunk_span 600.0
 set balance_tolerance 0.05
 
-# Timing repair, at the slow and fast corners in both modes, and once more
-# for hold on the routed wires
+# Timing repair, at the slow and fast corners in both modes
 set setup_margin 0.05
 set hold_margin 0.1
-set routed_hold_margin 0.15
+
+# Hold on the routed wires, by kind of path. A kind's margin is the most
+# that the layout's hold slack exceeded sign-off's on release 1.0 at its
+# endpoints near the margin (layout slack under 0.25 ns), or at all of them
+# where fewer than 30 were near, rounded up to 5 ps. The repair keeps the
+# shared margin, which is all that the other kinds need: the top's scan
+# links (50 ps), its other register endpoints (45 ps), the plan memory pins
+# (30 ps) and the output and scan ports (none).
+set routed_hold_margin 0.05
+
+# The rest as hold uncertainty at the capture clock pins, which only the
+# layout sees: sub-band captures 70 ps, group inputs 95 ps
+set routed_hold_extra {
+    sub_band 0.02
+    group_inputs 0.045
+}
 
 # Routing: global capacity cut most on the crowded lower layers, and
 # antenna ratios kept 10% under the rule
