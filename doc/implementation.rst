@@ -536,9 +536,162 @@ fast corner: it found 1,719 endpoints below the margin and kept all its
 rounds (hold from 0.068 to 0.150 ns), where in ``release-1`` it undid both
 of its rounds and added no cell. The scan links are the shortest paths of
 the top, one flop's output to the next flop's scan input, so most of them
-lie under the margin though none misses hold. The margin is kept because it
-covers the estimate of the sub-band paths before routing. The share stays
-far below the limit of 8%.
+lie under the margin though none misses hold. That margin was set for the
+estimate of the sub-band paths before routing, and is now set by kind of
+path (next section). The share stays far below the limit of 8%.
+
+Routed hold margin by kind of path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The repair on the routed wires times hold on an extraction of its own,
+which prices exactly only the nets near the worst slack, and its timing
+differs from sign-off's in other small ways. Its margin covers that
+difference, on top of the specification's hold uncertainty of 50 ps, which
+the layout and sign-off both keep. We set the margin for each kind of path
+from how closely the two agreed on release 1.0 (run ``release-2``, commit
+20cab87). For every hold endpoint of the top at the fast corner, in both
+modes, we took the layout's slack on the repair's extraction of that
+run's finished layout and sign-off's slack on the same layout, and their
+difference d (layout less sign-off). Where d is positive the layout is
+optimistic, and that is what a margin must cover. ``make hold-kinds`` makes
+the comparison (``scripts/routed_hold_slacks.tcl`` and
+``scripts/hold_margin_kinds.py``). Every one of the 27,147 hold endpoints
+is in both reports. For 687 of them the worst path starts at another point
+in the two, and d then compares two different paths.
+
+An endpoint's kind is decided by its pin:
+
+* scan links in the top: the scan input (``SCD``) of a top flop, or a
+  lockup latch;
+* scan links into groups: ``u_groupN/scan_in*``;
+* scan ports: ``scan_out*``;
+* group inputs: any other pin of a group;
+* plan memory pins;
+* sub-band captures: the second stage's sample registers and the four
+  clock gates behind the groups' ``sub_*`` outputs;
+* other top endpoints: every other pin of the top's own cells;
+* output ports: ``out_*`` and ``in_ready``.
+
+Note that the scan inputs of the top's flops are timed in func as well,
+with the functional clocks, so the scan links appear in both modes. The
+rule is this. A kind's margin is the largest d among its endpoints near
+the margin, where the layout's slack was under 0.25 ns, rounded up to
+5 ps. Where fewer than 30 endpoints of a kind were near, the largest d of
+the whole kind is taken, and a kind on which the layout is pessimistic gets
+none. Far from the margin d grows with the path's delay (the largest, 110
+ps, is on a path with 0.57 ns of slack), and such paths get no hold cells.
+
+.. list-table:: Layout against sign-off hold slack at the fast corner, release 1.0
+   :header-rows: 1
+
+   * - Kind of path
+     - Mode
+     - Endpoints
+     - d min / median / p99 / max (ps)
+     - Near (d max, ps)
+     - Worst sign-off (ns)
+     - Margin (ps)
+   * - scan links in the top
+     - func
+     - 6,475
+     - -23 / 4 / 40 / 66
+     - 6,009 (46.3)
+     - 0.120
+     - 50
+   * - scan links in the top
+     - shift
+     - 6,498
+     - -23 / 4 / 40 / 92
+     - 6,016 (46.3)
+     - 0.120
+     - 50
+   * - scan links into groups
+     - shift
+     - 32
+     - -1 / 5 / 74 / 74
+     - 0
+     - 20.332
+     - 75
+   * - scan ports
+     - shift
+     - 8
+     - -116 / -101 / -87 / -87
+     - 8 (-86.7)
+     - 0.246
+     - 0
+   * - sub-band captures
+     - both
+     - 132
+     - 50 / 59 / 69 / 69
+     - 1 (54.9)
+     - 0.183
+     - 70
+   * - group inputs
+     - both
+     - 444
+     - 15 / 45 / 82 / 91
+     - 0
+     - 0.342
+     - 95
+   * - plan memory pins
+     - both
+     - 59
+     - 5 / 14 / 29 / 29
+     - 54 (28.6)
+     - 0.143
+     - 30
+   * - other top endpoints
+     - func
+     - 6,383
+     - -33 / 14 / 80 / 110
+     - 2,606 (40.1)
+     - 0.129
+     - 45
+   * - other top endpoints
+     - shift
+     - 6,421
+     - -19 / 14 / 63 / 110
+     - 2,636 (40.1)
+     - 0.129
+     - 45
+   * - output ports
+     - func
+     - 30
+     - -93 / -88 / -9 / -9
+     - 28 (-82.1)
+     - 0.258
+     - 0
+   * - output ports
+     - shift
+     - 30
+     - -110 / -100 / -87 / -87
+     - 28 (-87.0)
+     - 0.262
+     - 0
+
+The kinds that appear in both modes with the same figures are given once.
+The repair takes one margin, so it keeps 50 ps, which covers the scan
+links, the other top endpoints, the plan memory pins and the ports. The
+sub-band captures and the group inputs get the rest, 20 and 45 ps, as more
+hold uncertainty at their capture clock pins: the clock pins of the sample
+registers and of their clock gates, and the groups' ``clk_core`` and
+``clk_mod`` pins. The top's settings give the margin and the two additions
+(``routed_hold_margin`` and ``routed_hold_extra``), and only the detailed
+route stage passes the additions to the constraints, which sign-off reads
+without them. An uncertainty at a clock pin moves every hold check of that
+register, so the scan links into the 128 sample registers are also held to
+70 ps, and those into the groups to 95 ps. On the finished layout the
+additions moved the hold slack of the sample registers (at both pins) and
+their clock gates by exactly 20 ps, and of the group inputs by 45 ps, while
+a register fed by a group output, the plan memory's inputs, a scan link
+elsewhere and the output ports kept theirs.
+
+Laid out again from release 1.0's global route with these margins (run
+``hold-kinds-1``), the top's routed wires already held every kind's margin
+(worst layout hold 0.068 ns), so the repair added no cell where it had
+added 1,690. Sign-off's worst hold at the fast corner fell from 0.120 to
+0.073 ns in func and 0.072 ns in shift, and the top's hold cells from
+3.53% to 1.67% of its cell area.
 
 Area added by the flow
 ----------------------
@@ -883,11 +1036,11 @@ Findings for later work follow from these figures, without a change to the
 frozen design. A reset synchronizer in the east region (an RTL change)
 would shorten the top's core reset tree, whose longest way now crosses the
 die through six repeaters. Antenna figures in the group's abstract would
-let the router judge the group's pins and save most of the 680 diodes. A
-routed hold margin set by path kind, smaller on the scan links than on the
-sub-band paths it was set for, would save most of the 1,690 routed hold
-cells. A register bank next to each group for the configuration bus would
-save little area.
+let the router judge the group's pins and save most of the 680 diodes. The
+routed hold margin is now set by kind of path, and on the same global
+route the repair adds none of the 1,690 routed hold cells (Routed hold
+margin by kind of path). A register bank next to each group for the
+configuration bus would save little area.
 
 Group port budgets
 ------------------

@@ -223,3 +223,14 @@ first held those inputs.
      - not run
      - 10 min 0 s; 9 passed, 0 failed
      - ``ci-2.rst``
+   * - hold-kinds-1
+     - sfb_top
+     - 582ec35 (flow), layout of release-2 from global route
+     - finish; sign-off --only slack, electrical, sdc, constrained, exceptions
+     - +0.636
+     - 0
+     - +0.072 (flat +0.011)
+     - not recorded
+     - router 0, sign-off not run
+     - 0 routed hold cells (1,690 in release-2); top hold cells 1.67%
+     - ``hold-kinds-1.rst``
