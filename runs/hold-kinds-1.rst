@@ -4,7 +4,9 @@ hold-kinds-1: routed hold margin by kind of path
 The top's detailed route and finish stages were run again from the global
 route of ``release-2`` (commit 20cab87), with the routed hold margin set by
 kind of path at 582ec35 (the implementation notes' section on the routed
-hold margin). The group's layout and views are those of ``release-2``.
+hold margin). The group's layout and views are those of ``release-2``. The
+detailed router ran on 4 threads, not on ``ROUTE_THREADS`` (8), so its
+wires need not match what the flow builds.
 Sign-off was run on the result with ``--only slack``, ``--only electrical``
 and ``--only sdc,constrained,exceptions``, and the project's flat timing
 and hold cell checks were read on it with the sign-off run's parasitics of
