@@ -130,6 +130,23 @@ proc load_level {modes corners} {
             define_scene ${mode}_$corner -mode $mode -liberty $libraries($corner)
         }
     }
+    # Parasitics ahead of the constraints as well as after them, as sign-off
+    # reads them: the port budgets choose their reference register by its
+    # clock arrival, which needs the wires
+    proc read_parasitics {} {
+        upvar modes modes corners corners check_root check_root level level
+        foreach mode $modes {
+            foreach corner $corners {
+                read_spef -corner ${mode}_$corner $check_root/$level/$corner.spef
+                if {$level eq "sfb_top"} {
+                    foreach instance $::group_instances {
+                        read_spef -corner ${mode}_$corner -path $instance $check_root/carrier_group/$corner.spef
+                    }
+                }
+            }
+        }
+    }
+    read_parasitics
     foreach mode $modes {
         set_mode $mode
         foreach file [set ::${mode}_sdc] {
@@ -137,17 +154,8 @@ proc load_level {modes corners} {
         }
         set_propagated_clock [all_clocks]
     }
+    read_parasitics
 
-    foreach mode $modes {
-        foreach corner $corners {
-            read_spef -corner ${mode}_$corner $check_root/$level/$corner.spef
-            if {$level eq "sfb_top"} {
-                foreach instance $group_instances {
-                    read_spef -corner ${mode}_$corner -path $instance $check_root/carrier_group/$corner.spef
-                }
-            }
-        }
-    }
     set_mode [lindex $modes 0]
     check_annotation
 }

@@ -10,6 +10,17 @@ set corners [list $slow_corner $fast_corner]
 set part_paths 20000
 load_level $modes $corners
 
+# Port paths are left to sign-off. Their budgets refer to the register
+# nearest the mean clock arrival, which with the groups' netlists in place
+# is a group register, where sign-off, with the groups' views, takes a
+# register of the top.
+foreach mode $modes {
+    set_mode $mode
+    set_false_path -from [all_inputs -no_clocks]
+    set_false_path -to [all_outputs]
+}
+puts $report "ports: paths from the inputs and to the outputs are judged by sign-off, not here"
+
 foreach mode $modes {
     set_mode $mode
     foreach corner $corners {
