@@ -22,8 +22,8 @@ set die_area_max 7574000
 set group_instances {u_group0 u_group1 u_group2 u_group3}
 set column_channel 26.46
 set column_end 30.24
-set west_width 350.0
-set east_width 250.0
+set west_width 300.0
+set east_width 300.0
 set core_margin 4.8
 
 # Pins, by edge and in order along the edge; west and east run north to south
