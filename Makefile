@@ -245,6 +245,19 @@ check-floorplan-wrong: $(BUILD)/carrier_group/6_place.odb
 	if ( $(call check_floorplan,carrier_group,tests/cases/floorplan_wrong_settings.tcl) ); then \
 	    echo "check_floorplan passed wrong settings"; exit 1; fi
 
+# Kit DRC of the top's memory placed at R0 and at R90, compared rule by rule
+MEMORY_DRC_OUT := $(BUILD)/memory_orientation
+MEMORY_DRC_JOBS := 3
+.PHONY: memory-orientation-drc memory-orientation-drc-wrong
+memory-orientation-drc: scripts/memory_orientation_drc.py
+	$(PYTHON_EXE) scripts/memory_orientation_drc.py --out $(MEMORY_DRC_OUT)/normal --mp $(MEMORY_DRC_JOBS)
+
+# An undersized TopMetal2 square in the R90 copy, which must fail with a
+# finding (exit 1), not with a broken run (exit 2)
+memory-orientation-drc-wrong: scripts/memory_orientation_drc.py
+	$(PYTHON_EXE) scripts/memory_orientation_drc.py --out $(MEMORY_DRC_OUT)/wrong --mp 1 --table topmetal2 --broken; \
+	status=$$?; if [ $$status -ne 1 ]; then echo "memory orientation check gave $$status on a broken R90 copy"; exit 1; fi
+
 FORCE:
 
 # Continuous integration: the functional sign-off checks of both levels
