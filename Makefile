@@ -248,9 +248,13 @@ check-floorplan-wrong: $(BUILD)/carrier_group/6_place.odb
 # Kit DRC of the top's memory placed at R0 and at R90, compared rule by rule
 MEMORY_DRC_OUT := $(BUILD)/memory_orientation
 MEMORY_DRC_JOBS := 3
-.PHONY: memory-orientation-drc memory-orientation-drc-wrong
+.PHONY: memory-orientation-drc memory-orientation-drc-extra memory-orientation-drc-wrong
 memory-orientation-drc: scripts/memory_orientation_drc.py
 	$(PYTHON_EXE) scripts/memory_orientation_drc.py --out $(MEMORY_DRC_OUT)/normal --mp $(MEMORY_DRC_JOBS)
+
+# The extra rule set runs as one process, in deep mode to keep it near six minutes
+memory-orientation-drc-extra: scripts/memory_orientation_drc.py
+	$(PYTHON_EXE) scripts/memory_orientation_drc.py --out $(MEMORY_DRC_OUT)/extra --mp $(MEMORY_DRC_JOBS) --extra-only --run-mode deep
 
 # An undersized TopMetal2 square in the R90 copy, which must fail with a
 # finding (exit 1), not with a broken run (exit 2)

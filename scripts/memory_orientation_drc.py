@@ -63,13 +63,15 @@ def build_layout(gds_in, gds_out, broken):
     return {name: region.to_dtype(layout.dbu) for name, region in regions.items()}
 
 
-def run_deck(gds, run_dir, mp, extra, tables, log_path):
+def run_deck(gds, run_dir, args, log_path):
     deck = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py")
     command = [os.environ.get("PYTHON_EXE", sys.executable), deck, f"--path={gds}", f"--topcell={TOP}",
-               f"--run_dir={run_dir}", f"--mp={mp}", "--density_thr=1", "--run_mode=flat", "--no_density"]
-    if not extra:
+               f"--run_dir={run_dir}", f"--mp={args.mp}", "--density_thr=1", f"--run_mode={args.run_mode}", "--no_density"]
+    if args.extra_only:
+        command += ["--no_feol", "--no_beol", "--no_offgrid", "--no_angle"]
+    elif not args.extra:
         command.append("--disable_extra_rules")
-    command += [f"--table={table}" for table in tables]
+    command += [f"--table={table}" for table in args.table]
     print(" ".join(command), flush=True)
     with open(log_path, "w") as log:
         result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
@@ -123,6 +125,9 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--mp", type=int, default=3)
     parser.add_argument("--extra", action="store_true", help="also run the deck's extra rule set")
+    parser.add_argument("--extra-only", action="store_true",
+                        help="run the extra rule set with only the pin and forbidden tables")
+    parser.add_argument("--run-mode", choices=["flat", "deep"], default="flat")
     parser.add_argument("--table", action="append", default=[], help="run only this table of the deck")
     parser.add_argument("--broken", action="store_true", help="add an undersized shape to the R90 copy")
     args = parser.parse_args()
@@ -135,7 +140,7 @@ def main():
 
     regions = build_layout(gds_in, gds_out, args.broken)
     start = time.time()
-    report = run_deck(gds_out, run_dir, args.mp, args.extra, args.table, os.path.join(args.out, "drc.log"))
+    report = run_deck(gds_out, run_dir, args, os.path.join(args.out, "drc.log"))
     seconds = time.time() - start
     rules, counts = count_markers(report, regions)
 
