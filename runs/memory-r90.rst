@@ -38,6 +38,11 @@ The only markers come from the memory itself. 192 of its Metal1 pin shapes
 (layer 8/2) have an x edge 1 nm off the 5 nm grid, and the deck marks them
 in both orientations alike. They will appear wherever this memory is placed.
 
+``make memory-orientation-drc-extra`` then ran the deck's extra rule set
+(272 rules, with the pin and forbidden tables again, 292 in all) in the
+deck's deep mode, as one process for the extra rules. It took 382 s and
+gave no marker at either instance.
+
 Verdict: the R90 placement raises no rule that the R0 placement does not.
 The memory is accepted turned R90 as far as the deck checks it.
 
@@ -76,8 +81,8 @@ Not covered
 - Density was not run. Its windows span the whole test layout, so markers
   could not be given to one instance, and in the chip the memory's windows
   also hold the top's own fill.
-- The extra rule set was not run. Its rules use the same projection and
-  orthogonal edge checks, but their counts at R90 are unchecked.
+- The extra rule set was run in deep mode only. Deep and flat mode gave the
+  same markers on the offgrid table, but the extra rules were not tried flat.
 - Antenna rules were not run, since they need the top's routing.
 - Only the memory was checked. The top's wiring to the turned pins and the
   placement halo are left to the top's own layout and sign-off.
