@@ -252,7 +252,7 @@ MEMORY_DRC_JOBS := 3
 memory-orientation-drc: scripts/memory_orientation_drc.py
 	$(PYTHON_EXE) scripts/memory_orientation_drc.py --out $(MEMORY_DRC_OUT)/normal --mp $(MEMORY_DRC_JOBS)
 
-# The extra rule set, which runs as one process, in the deck's deep mode
+# The extra rule set in the deck's deep mode, where it runs as one process
 memory-orientation-drc-extra: scripts/memory_orientation_drc.py
 	$(PYTHON_EXE) scripts/memory_orientation_drc.py --out $(MEMORY_DRC_OUT)/extra --mp $(MEMORY_DRC_JOBS) --extra-only --run-mode deep
 

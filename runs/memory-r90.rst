@@ -17,7 +17,8 @@ the extra rule set (``--mp=3 --run_mode=flat --no_density
 --disable_extra_rules``). Flat mode was chosen so that each instance's
 shapes are checked as plain top-level geometry, with no cell shared between
 the two. All 37 tables ran (590 rules) in 612 s, the slowest table taking
-86 s and the largest process 0.85 GB. The offgrid table alone was run once
+86 s and the largest process 0.85 GB. A second run through make, on the
+final script and a busier machine, took 816 s and gave the same counts. The offgrid table alone was run once
 more in the deck's default deep mode (21 s) and gave the same 768 markers at
 each instance.
 
@@ -35,7 +36,7 @@ each instance.
      - 0
 
 The only markers come from the memory itself. 192 of its Metal1 pin shapes
-(layer 8/2) have an x edge 1 nm off the 5 nm grid, and the deck marks them
+(layer 8/2) have their x edges 1 nm off the 5 nm grid, and the deck marks them
 in both orientations alike. They will appear wherever this memory is placed.
 
 ``make memory-orientation-drc-extra`` then ran the deck's extra rule set
@@ -56,9 +57,10 @@ can fire on a turned copy alone.
   contacts, after the non-square ones have been split off as ContBar.
 - Gat.g selects GatPoly edges at 45 degrees. Every GatPoly edge of the
   memory is horizontal or vertical, so it cannot fire at either orientation.
-- Cnt.b1, V1.b1 and Vn.b1 use projection spacing, which the SG13G2 Layout
-  Rules (sections 5.14, 5.19 and 5.20) require in either one direction, not
-  along a fixed axis.
+- Cnt.b1, V1.b1 and Vn.b1 hold in only one direction of a large cut array,
+  but either one may be chosen (the SG13G2 Layout Rules, sections 5.14, 5.19
+  and 5.20). The extra rule set finds them by sizing the cuts equally in x
+  and y. Cntb.b1 uses projection spacing, which has no fixed axis either.
 - The grid rules hold after a quarter turn when the instance origin is on
   the 5 nm grid.
 
