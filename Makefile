@@ -24,7 +24,7 @@ CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 GROUP_VIEWS := $(foreach corner,$(CORNERS),$(foreach mode,_ _shift_,$(BUILD)/carrier_group/carrier_group$(mode)$(corner).lib))
 
 .PHONY: all synth-group place-group route-group abstract-group synth-top place-top route-top images scan-sim-group scan-sim-top \
-    ci-flow equivalence check-floorplan check-floorplan-wrong FORCE
+    ci-flow equivalence check-floorplan check-floorplan-wrong check-abstract-wrong FORCE
 all: place-top images
 
 # A stamp holds the checksums of a step's inputs and is rewritten only when
@@ -129,12 +129,14 @@ view_blocks_sfb_top = $(call mode_views,carrier_group,$(1))
 
 # $(1) level
 define abstract_rules
-$(BUILD)/$(1)/stamps/abstract: $(BUILD)/$(1)/10_final.odb flow/abstract.tcl flow/$(1).tcl $(FLOW_COMMON) FORCE \
+$(BUILD)/$(1)/stamps/abstract: $(BUILD)/$(1)/10_final.odb flow/abstract.tcl scripts/check_abstract_antennas.tcl \
+    flow/$(1).tcl $(FLOW_COMMON) FORCE \
     | $(level_extra_$(1))
 	$$(update_stamp)
 
 $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/stamps/abstract
 	$$(call run_layout,$(1),abstract,abstract)
+	grep "^check_abstract_antennas" $(BUILD)/$(1)/logs/abstract.log
 
 $(call level_parasitics,$(1)): $(BUILD)/$(1)/$(1).lef ;
 endef
@@ -244,6 +246,18 @@ check-floorplan: $(BUILD)/carrier_group/check_floorplan.ok $(BUILD)/sfb_top/chec
 check-floorplan-wrong: $(BUILD)/carrier_group/6_place.odb
 	if ( $(call check_floorplan,carrier_group,tests/cases/floorplan_wrong_settings.tcl) ); then \
 	    echo "check_floorplan passed wrong settings"; exit 1; fi
+
+# The abstract's antenna check on the group's abstract with one gate area
+# doubled, which must fail
+ABSTRACT_WRONG := $(BUILD)/abstract_wrong
+check-abstract-wrong: $(BUILD)/carrier_group/carrier_group.lef scripts/check_abstract_antennas.tcl
+	mkdir -p $(ABSTRACT_WRONG)
+	awk '/ANTENNAGATEAREA/ && !done { $$2 = 2 * $$2; done = 1 } { print }' $< > $(ABSTRACT_WRONG)/carrier_group.lef
+	! cmp -s $< $(ABSTRACT_WRONG)/carrier_group.lef
+	if ( $(call run_layout,carrier_group,../scripts/check_abstract_antennas,abstract_wrong,\
+	    CHECK_ABSTRACT_LEF=$(ABSTRACT_WRONG)/carrier_group.lef CHECK_ABSTRACT_TABLE=$(ABSTRACT_WRONG)/antennas.txt) ); then \
+	    echo "check_abstract_antennas passed a wrong gate area"; exit 1; fi
+	grep "^FAIL" $(BUILD)/carrier_group/logs/abstract_wrong.log
 
 FORCE:
 

@@ -4,7 +4,7 @@
 source [file dirname [info script]]/load.tcl
 load_design 10_final
 
-write_abstract_lef -bloat_occupied_layers $build_dir/$design_top.lef
+write_abstract_lef -bloat_occupied_layers $build_dir/$design_top.lef.new
 
 # The kit's rules hold one nominal set. As in the project's flat timing, the
 # slow corner gets 12% more wire capacitance and the fast one 12% less, by
@@ -23,3 +23,10 @@ foreach {scene_corner scale} {slow_1p08V_125C 1.12 typ_1p20V_25C 1 fast_1p32V_m4
     close $channel
 }
 file delete $build_dir/${design_top}_nominal.spef
+
+# The abstract's antenna figures must follow this layout, because the level
+# above repairs its antennas by them. The abstract keeps its name only once
+# they do.
+source [file dirname [info script]]/../scripts/check_abstract_antennas.tcl
+check_abstract_antennas $build_dir/$design_top.lef.new $build_dir/${design_top}_antennas.txt
+file rename -force $build_dir/$design_top.lef.new $build_dir/$design_top.lef
