@@ -26,14 +26,25 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 
-# A hardened block's abstract has no antenna values, so the router cannot
-# judge the gates behind its inputs or the wires that its outputs drive.
-# Every net into a block input gets a diode beside the pin, and every gate
-# that a block output drives gets one beside its input.
+# Block pins whose abstract gives their antenna figures (gate area behind an
+# input, diffusion behind an output) are judged by the antenna repair below
+# like any cell pin. A pin without them hides its gates or its driver from
+# the router, so its net gets a diode beside the pin (input) or beside every
+# gate it drives (output).
+proc carries_antenna_figures {iterm} {
+    set mterm [$iterm getMTerm]
+    if {[$iterm isInputSignal]} {
+        set model [$mterm getDefaultAntennaModel]
+        return [expr {$model ne "NULL" && [llength [$model getGateArea]] > 0}]
+    }
+    return [expr {[llength [$mterm getDiffArea]] > 0}]
+}
+
 if {[llength $block_cells]} {
     set block [ord::get_db_block]
     set diode [[ord::get_db] findMaster $antenna_cell]
     set diodes 0
+    set judged 0
     global_route -start_incremental
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ni $block_cells} {
@@ -42,6 +53,10 @@ if {[llength $block_cells]} {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {[carries_antenna_figures $iterm]} {
+                incr judged
                 continue
             }
             set places {}
@@ -72,7 +87,7 @@ if {[llength $block_cells]} {
     global_connect
     detailed_placement
     global_route -end_incremental
-    puts "antennas: $diodes diodes at the edges of [join $block_cells]"
+    puts "antennas: $diodes diodes at the edges of [join $block_cells], $judged block pins judged by their figures"
 }
 
 # Antenna diodes, then legal sites again for them
