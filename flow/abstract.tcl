@@ -25,8 +25,11 @@ foreach {scene_corner scale} {slow_1p08V_125C 1.12 typ_1p20V_25C 1 fast_1p32V_m4
 file delete $build_dir/${design_top}_nominal.spef
 
 # The abstract's antenna figures must follow this layout, because the level
-# above repairs its antennas by them. The abstract keeps its name only once
-# they do.
+# above repairs its antennas by them. Pins that the abstract leaves without
+# get them here, and the abstract keeps its name only once all agree.
+source [file dirname [info script]]/abstract_antennas.tcl
+set added [add_antenna_figures $build_dir/$design_top.lef.new]
+puts "abstract: antenna figures of $added pins added from the layout"
 source [file dirname [info script]]/../scripts/check_abstract_antennas.tcl
 check_abstract_antennas $build_dir/$design_top.lef.new $build_dir/${design_top}_antennas.txt
 file rename -force $build_dir/$design_top.lef.new $build_dir/$design_top.lef

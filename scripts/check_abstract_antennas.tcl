@@ -1,59 +1,6 @@
 # Antenna figures of a level's abstract against its finished database
 
-# Gate and diffusion area on a net, from the cells', memories' and blocks'
-# own figures
-proc net_device_areas {net} {
-    set gate 0.0
-    set diffusion 0.0
-    foreach iterm [$net getITerms] {
-        set mterm [$iterm getMTerm]
-        set model [$mterm getDefaultAntennaModel]
-        if {$model ne "NULL"} {
-            foreach entry [$model getGateArea] {
-                set gate [expr {$gate + [lindex $entry 0]}]
-            }
-        }
-        foreach entry [$mterm getDiffArea] {
-            set diffusion [expr {$diffusion + [lindex $entry 0]}]
-        }
-    }
-    return [list $gate $diffusion]
-}
-
-# Area of a net's routed wires by layer, in um2, with the vias' enclosures
-# on the metal layers and their cuts on the cut layers. The highest routing
-# level that holds a wire segment, not only a via, goes to the key "top".
-proc net_wire_areas {net} {
-    set areas [dict create top 0]
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return $areas
-    }
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set shapes [odb::dbWireShapeItr]
-    set shape [odb::dbShape]
-    $shapes begin $wire
-    while {[$shapes next $shape]} {
-        if {[$shape isVia]} {
-            set boxes [[$shape getTechVia] getBoxes]
-        } else {
-            set boxes [list $shape]
-            set level [[$shape getTechLayer] getRoutingLevel]
-            if {$level > [dict get $areas top]} {
-                dict set areas top $level
-            }
-        }
-        foreach box $boxes {
-            set layer [[$box getTechLayer] getName]
-            set area [expr {double([$box getDX]) * [$box getDY] / $dbu / $dbu}]
-            if {[dict exists $areas $layer]} {
-                set area [expr {$area + [dict get $areas $layer]}]
-            }
-            dict set areas $layer $area
-        }
-    }
-    return $areas
-}
+source [file dirname [info script]]/../flow/abstract_antennas.tcl
 
 proc sum_entries {entries} {
     set total 0.0
@@ -126,8 +73,7 @@ proc check_abstract_antennas {lef table_file} {
             lappend faults "diffusion area $written_diffusion, the net has $diffusion"
         }
         # Wires only below the pin's layer belong to the level's own check
-        set pin_level [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getRoutingLevel]
-        if {[dict get $wires top] >= $pin_level && [dict size $metal] == 0} {
+        if {[dict get $wires top] >= [pin_level $bterm] && [dict size $metal] == 0} {
             lappend faults "no partial metal area, with wires on or above the pin's layer"
         }
         foreach {layer area} [dict merge $metal $cut] {
