@@ -129,7 +129,7 @@ view_blocks_sfb_top = $(call mode_views,carrier_group,$(1))
 
 # $(1) level
 define abstract_rules
-$(BUILD)/$(1)/stamps/abstract: $(BUILD)/$(1)/10_final.odb flow/abstract.tcl scripts/check_abstract_antennas.tcl \
+$(BUILD)/$(1)/stamps/abstract: $(BUILD)/$(1)/10_final.odb flow/abstract.tcl flow/abstract_antennas.tcl scripts/check_abstract_antennas.tcl \
     flow/$(1).tcl $(FLOW_COMMON) FORCE \
     | $(level_extra_$(1))
 	$$(update_stamp)
@@ -250,7 +250,7 @@ check-floorplan-wrong: $(BUILD)/carrier_group/6_place.odb
 # The abstract's antenna check on the group's abstract with one gate area
 # doubled, which must fail
 ABSTRACT_WRONG := $(BUILD)/abstract_wrong
-check-abstract-wrong: $(BUILD)/carrier_group/carrier_group.lef scripts/check_abstract_antennas.tcl
+check-abstract-wrong: $(BUILD)/carrier_group/carrier_group.lef scripts/check_abstract_antennas.tcl flow/abstract_antennas.tcl
 	mkdir -p $(ABSTRACT_WRONG)
 	awk '/ANTENNAGATEAREA/ && !done { $$2 = 2 * $$2; done = 1 } { print }' $< > $(ABSTRACT_WRONG)/carrier_group.lef
 	! cmp -s $< $(ABSTRACT_WRONG)/carrier_group.lef
