@@ -65,19 +65,28 @@ proc pin_level {bterm} {
 }
 
 # Antenna lines of one pin. The level above meets the pin no lower than the
-# pin's layer, so only the net's wires on that layer and above count, each
-# metal and cut layer with the whole net's area there. Wires below are
-# judged by the level's own antenna check.
+# pin's layer, so the partial areas count the net's wires on that layer and
+# above, each metal and cut layer with the whole net's area there. The
+# wires up to the pin's layer go into the cumulative ratio that the gates
+# inside already carry when the level above joins them.
 proc pin_antenna_lines {bterm} {
     set net [$bterm getNet]
     lassign [net_device_areas $net] gate diffusion
     set wires [net_wire_areas $net]
     set level [pin_level $bterm]
     set lines {}
+    set inside 0.0
+    set highest [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]
     foreach layer [[[ord::get_db] getTech] getLayers] {
         set name [$layer getName]
         if {![dict exists $wires $name]} {
             continue
+        }
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > [$highest getRoutingLevel]} {
+            set highest $layer
+        }
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= $level} {
+            set inside [expr {$inside + [dict get $wires $name]}]
         }
         if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= $level} {
             lappend lines [format "ANTENNAPARTIALMETALAREA %.4f LAYER %s ;" [dict get $wires $name] $name]
@@ -89,11 +98,16 @@ proc pin_antenna_lines {bterm} {
             }
         }
     }
+    # Where a net climbs above the pin and comes down again, the drivers
+    # join the pin only on its highest layer, so their diffusion is given
+    # there.
     if {$diffusion > 0} {
-        lappend lines [format "ANTENNADIFFAREA %.4f ;" $diffusion]
+        lappend lines [format "ANTENNADIFFAREA %.4f LAYER %s ;" $diffusion [$highest getName]]
     }
     if {$gate > 0} {
-        lappend lines "ANTENNAMODEL OXIDE1 ;" [format "ANTENNAGATEAREA %.4f ;" $gate]
+        set pin_layer [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]
+        lappend lines "ANTENNAMODEL OXIDE1 ;" [format "ANTENNAGATEAREA %.4f ;" $gate] \
+            [format "ANTENNAMAXAREACAR %.4f LAYER %s ;" [expr {$inside / $gate}] [$pin_layer getName]]
     }
     return $lines
 }
