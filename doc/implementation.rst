@@ -871,9 +871,13 @@ The large shares follow from these choices:
 * The hold repair on the top's routed wires. It brings every endpoint to
   0.15 ns at the fast corner and adds 1,690 cells (1.9%), most of them on
   scan links (Hold cells by domain and path).
-* The groups' abstract. The abstract carries no antenna figures, so the
-  global route stage puts a diode at every net into a group pin and at
-  every gate that a group output drives: 680 diodes, 0.50% of the top.
+* The diodes at the groups' edges. In ``release-2`` the global route stage
+  put a diode at every net into a group pin and at every gate that a group
+  output drives: 680 diodes, 0.50% of the top. The stage now does this
+  only for a block pin whose abstract gives no antenna figures, and the
+  groups' pins all carry them (Antenna figures of the abstracts). On the
+  same outline the top then needed 5 diodes from the antenna repair
+  (27 um2), and its antenna check stayed at 0.
 * The configuration bus. Driving it from one register bank in the west
   logic to the four groups over the whole column costs 95 repair buffers on
   the decoder's nets and 44 on the scheduler's start bus (0.16% of the top
@@ -882,12 +886,90 @@ The large shares follow from these choices:
 Findings for later work follow from these figures, without a change to the
 frozen design. A reset synchronizer in the east region (an RTL change)
 would shorten the top's core reset tree, whose longest way now crosses the
-die through six repeaters. Antenna figures in the group's abstract would
-let the router judge the group's pins and save most of the 680 diodes. A
+die through six repeaters. A
 routed hold margin set by path kind, smaller on the scan links than on the
 sub-band paths it was set for, would save most of the 1,690 routed hold
 cells. A register bank next to each group for the configuration bus would
 save little area.
+
+Antenna figures of the abstracts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each level's abstract gives every signal pin the antenna figures of the
+LEF model, so that the level above (the top for the group, the chip for
+the top) can judge the nets that cross the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Meaning
+   * - ``ANTENNAGATEAREA``
+     - gate area on the pin's net inside the level, with the layer on which
+       the gates join the pin
+   * - ``ANTENNADIFFAREA``
+     - diffusion on the net inside: the drivers' outputs and any diodes
+   * - ``ANTENNAMAXAREACAR``
+     - the cumulative ratio that the gates inside already carry
+   * - ``ANTENNAPARTIALMETALAREA``, ``ANTENNAPARTIALCUTAREA``
+     - metal and cut area of the wires inside that the pin reaches on each
+       layer, from the pin's layer up
+
+The abstract writer takes the areas of the gates and of the diffusion from
+the kit's cell LEF (and from the group's abstract, at the top), and those
+of the wires from the routed database, so any change of the layout changes
+them. Wires below the pin's layer are left out, because the level above
+joins the pin no lower than that, and the level's own antenna check covers
+them. The abstract step then checks every signal pin against the
+database: the gate and diffusion areas must equal the sums on the net
+within rounding, and no partial area may exceed what the net's wires hold
+on that layer. The LEF keeps its name only if every pin agrees
+(``scripts/check_abstract_antennas.tcl``), and ``make check-abstract-wrong``
+must see the check fail on a group abstract with one gate area doubled.
+
+An abstract writer that leaves the figures out is allowed for. Each pin
+without them gets them in the same step from the database
+(``flow/abstract_antennas.tcl``). There the metal and cut area of a layer
+is that of the whole net, and the drivers join on the highest layer the
+net uses, both on the safe side. The gates' layer is left open. We
+compared the two sets on the top's routing of ``release-2`` with its edge
+diodes taken out: ``check_antennas`` flags the same 132 nets with either.
+A block pin with no figures at all still gets the old diodes at global
+route.
+
+The largest figures of the layouts built with this step, after
+``release-2`` and in no recorded run yet, are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Pin
+     - Figure
+     - Value (um2)
+   * - group
+     - ``clk_core``
+     - gate area, joined on Metal5
+     - 0.967
+   * - group
+     - ``scan_out[2]``
+     - partial metal, Metal2 to Metal5
+     - 269.2 (144.0 on Metal4, 112.8 on Metal5)
+   * - group
+     - ``busy[0]`` to ``busy[3]``
+     - diffusion
+     - 0.709
+   * - top
+     - ``rst_core_n``
+     - gate area
+     - 1.451
+   * - top
+     - ``scan_out[7]``
+     - partial metal, Metal3 to Metal5
+     - 199.1 (153.2 on Metal4)
+
+A typical group input such as ``cfg_addr[0]`` gives a gate area of
+0.109 um2 and 1.053 um2 of Metal3.
 
 Group port budgets
 ------------------
@@ -993,7 +1075,7 @@ Hand-off views
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - constraints of each mode, the mode's file and the common one joined
    * - ``LEVEL.lef``
-     - abstract
+     - abstract, with the antenna figures of every signal pin
    * - ``LEVEL_CORNER.lib``, ``LEVEL_shift_CORNER.lib``
      - timing views of the functional and the shift mode at each corner
 
