@@ -223,3 +223,14 @@ first held those inputs.
      - not run
      - 10 min 0 s; 9 passed, 0 failed
      - ``ci-2.rst``
+   * - antenna-1
+     - both
+     - 03fe1a1 (flow), 679a18d (abstract)
+     - routed, both levels; sign-off antenna at both
+     - group +0.518, top +0.661 (layout tool)
+     - 0
+     - group +0.084, top +0.150 (layout tool)
+     - 0
+     - 0 (router), antennas 0 at both levels
+     - top 35,305 cells; 5 diodes, against 680 at ce25bdc
+     - ``antenna-1.rst``
