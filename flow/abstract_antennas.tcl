@@ -59,9 +59,12 @@ proc net_wire_areas {net} {
     return $areas
 }
 
+proc pin_layer {bterm} {
+    return [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]
+}
+
 proc pin_level {bterm} {
-    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-    return [[$box getTechLayer] getRoutingLevel]
+    return [[pin_layer $bterm] getRoutingLevel]
 }
 
 # Antenna lines of one pin. The level above meets the pin no lower than the
@@ -73,10 +76,11 @@ proc pin_antenna_lines {bterm} {
     set net [$bterm getNet]
     lassign [net_device_areas $net] gate diffusion
     set wires [net_wire_areas $net]
-    set level [pin_level $bterm]
+    set pin_layer [pin_layer $bterm]
+    set level [$pin_layer getRoutingLevel]
     set lines {}
     set inside 0.0
-    set highest [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]
+    set highest $pin_layer
     foreach layer [[[ord::get_db] getTech] getLayers] {
         set name [$layer getName]
         if {![dict exists $wires $name]} {
@@ -105,7 +109,6 @@ proc pin_antenna_lines {bterm} {
         lappend lines [format "ANTENNADIFFAREA %.4f LAYER %s ;" $diffusion [$highest getName]]
     }
     if {$gate > 0} {
-        set pin_layer [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]
         lappend lines "ANTENNAMODEL OXIDE1 ;" [format "ANTENNAGATEAREA %.4f ;" $gate] \
             [format "ANTENNAMAXAREACAR %.4f LAYER %s ;" [expr {$inside / $gate}] [$pin_layer getName]]
     }
