@@ -234,3 +234,14 @@ first held those inputs.
      - router 0, sign-off not run
      - 0 routed hold cells (1,690 in release-2); top hold cells 1.67%
      - ``hold-kinds-1.rst``
+   * - antenna-1
+     - both
+     - 03fe1a1 (flow), 679a18d (abstract)
+     - routed, both levels; sign-off antenna at both
+     - group +0.518, top +0.661 (layout tool)
+     - 0
+     - group +0.084, top +0.150 (layout tool)
+     - 0
+     - 0 (router), antennas 0 at both levels
+     - top 35,305 cells; 5 diodes, against 680 at ce25bdc
+     - ``antenna-1.rst``
