@@ -15,11 +15,9 @@ the top.
 Before the repair the routed wires held hold at 0.068 ns at the fast
 corner, the same as in ``release-2``. That is above the repair's new margin
 of 50 ps, and the sub-band captures and group inputs held their larger ones
-too, so the repair found no endpoint to mend:
-
-::
-
-    [INFO RCX-0910] Routed: setup slack 0.651, total 0.000, hold slack 0.068, pins at or over limits 0.
+too, so the repair found no endpoint to mend. The repair's log gave setup
+slack 0.651 ns, hold slack 0.068 ns and no pin at or over a limit on the
+routed wires.
 
 In ``release-2`` the same repair at 0.15 ns found 1,719 endpoints below the
 margin and added 1,690 cells in five rounds.
