@@ -59,5 +59,14 @@ Sign-off ran with ``--only antenna`` at each level (``build/so_ant_LEVEL``):
     PASS  antenna      1 of 1 items passed, 38 s
     PASS  antenna      1 of 1 items passed, 75 s
 
+The kit's KLayout antenna deck was also run on both top GDS files, in a
+stricter copy that counts a diode only where it joins the gate's net on
+the same layer, so that a driver joined only from a higher metal does not
+protect the gate. It found nothing in either file (0 items, about 40
+minutes each). That copy was not run on a layout known to break the rule,
+so its silence is weak evidence.
+
 Only the antenna check of sign-off was run on these layouts, and the other
-checks were not. The kit's antenna deck was not run on either GDS.
+checks were not. The group's layout is the same in both builds. Its DRC,
+LVS, timing views and the top's sign-off beyond antennas are unchecked for
+this change.
