@@ -60,9 +60,9 @@ Sign-off ran with ``--only antenna`` at each level (``build/so_ant_LEVEL``):
     PASS  antenna      1 of 1 items passed, 75 s
 
 The kit's KLayout antenna deck was also run on both top GDS files, in a
-stricter copy that counts a diode only where it joins the gate's net on
-the same layer, so that a driver joined only from a higher metal does not
-protect the gate. It found nothing in either file (0 items, about 40
+stricter copy that counts a diode or driver on a layer only once the
+metal up to that layer joins it to the gate, so that a driver joined only
+from a higher metal does not protect the gate. It found nothing in either file (0 items, about 40
 minutes each). That copy was not run on a layout known to break the rule,
 so its silence is weak evidence.
 
