@@ -118,49 +118,149 @@ bands to -30 dB and its own-band error to -30 dB. Sixteen taps per branch
 meet both with the least area; 24 taps would put the top's own cells at about
 36,000, beyond its locked ceiling of 28,000.
 
-Group outline
--------------
+Floorplan and group outline
+---------------------------
 
-The top stacks the four groups in one column, with the input logic and the
-plan memory west of it and the second stage east of it, and it must come out
-about 1.6 times as tall as wide. The group's outline is therefore chosen for
-the top. With n = 4 groups of core height h and core width w, the top is
-n h + P tall and w + Q wide, where
+The top stacks the four groups in one column. The input logic, the
+scheduler and its plan memory lie west of it, and the second stage east of
+it, and the die must come out about 1.6 times as tall as wide. The group's
+outline is therefore chosen for the top. With n = 4 groups of core height h
+and core width w, the top is n h + P tall and w + Q wide, where
 
-* P = 215.46 um is the column's height that is not group core: the groups'
-  own margins (2 x 7.56 um each), three channels of 26.46 um, 30.24 um at
-  each end and the top's margins (2 x 7.56 um);
-* Q = 1,029.6 um is the width beside the group cores: the west region
-  (650.4 um), the east region (360 um) and the side margins of both levels
-  (2 x 4.8 um each).
+* P is the column's height that is not group core: the groups' own margins
+  (one row, 3.78 um, at each end), three channels of 26.46 um, 30.24 um at
+  each end of the column and the top's margins (2 x 7.56 um), 185.22 um in
+  all;
+* Q is the width beside the group cores: the west and east regions and the
+  side margins of both levels (2 x 4.8 um at the top, 2 x 3.84 um in the
+  group).
 
 The group core holds cells and macros at 54%, so w h = A = (cells + macros)
 / 0.54. Asking for n h + P = 1.6 (w + Q) gives
 
     n h^2 + (P - 1.6 Q) h - 1.6 A = 0.
 
-With eight taps per branch, synthesis gives 477,405 um2 of cells (the 4,403
-flops counted as their scan twins) and 189,447 um2 of macros, so
-A = 1,234,911 um2. The root is h = 904.3 um, which we round to 239 rows
-(903.42 um), and w = A / h = 1,367.0 um. The group's die is then
-1,376.6 x 918.5 um and the top's 2,396.6 x 3,829.1 um, 1.598 times as tall
-as wide. The first outline, 1,530 x 850.5 um at a fixed height of 225 rows,
-gave 1.41.
-
-The floorplan script solves this equation at every run, from the area that
+Synthesis gives 477,405 um2 of group cells (the 4,403 flops counted as
+their scan twins) and 189,447 um2 of macros, so A = 1,234,911 um2. The
+floorplan script solves the equation at every run, from the area that
 synthesis gave and from the top's settings (``die_aspect``, the region
 widths, the channels and the column ends in ``flow/sfb_top.tcl``), so the
-outline follows a change of tap count or of the top's regions. The two
-macros (703 and 784 um wide) leave room beside them for the west pins, and
-about 630 um remain between their keep-outs for the resampler.
+outline follows a change of the logic or of the top's regions. Both
+floorplan checks also hold the die to its area goal.
 
-The west region was later widened from 650.4 to 710.4 um, because about 216
-nets cross the plan memory's rows and a 30 um lane beside it overflowed at
-global route (run ``route-top-2``'s predecessors, see ``runs/``). With
-Q = 1,089.6 um the same solve gives a group core of 1,344.5 x 918.5 um
-(243 rows), a group die of 1,354.1 x 933.7 um and a top of
-2,434.1 x 3,889.6 um, again 1.598 times as tall as wide. The whole sign-off
-run ``signoff-group-1`` was made on the earlier outline.
+Release 1.0
+~~~~~~~~~~~
+
+Release 1.0 laid the plan memory (596.5 x 118.8 um) across the west region
+at mid-height, with a 90 um lane between it and the column, because about
+216 nets cross its rows and a 30 um lane had overflowed at global route. The
+west region was 710.4 um wide, the east region 360 um, and the group had
+two rows and ten sites of margin, so Q = 1,089.6 um and P = 215.46 um. The
+solve gave a group die of 1,354.1 x 933.7 um and a top of 2,434.1 x
+3,889.6 um (9,467,646 um2). The layout picture of that release shows why
+this is too large: the top's own cells fill about a fifth of the area beside
+the column, and most of the west and east regions stay empty. Each 100 um
+taken off Q takes about 4% off the top's area.
+
+Release 1.1
+~~~~~~~~~~~
+
+The regions are now sized from the logic they hold, with the cells'
+footprints in the finished layout of ``release-2`` (fill aside):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Logic
+     - Cell area (um2)
+   * - west
+     - scheduler, predictor, configuration FIFO and decoder, packet parser,
+       input port, time counter and receiver, frame timer, clocks and
+       resets, and the flow's cells there
+     - 246,542
+   * - east
+     - second stage, output stage and the flow's cells there
+     - 421,186
+
+In ``release-2`` the cells in 50 um bins were at most 74% dense in nine
+bins of ten, the east region's logic had a median bin density of 62%, and
+global route left no edge over its real capacity (1,402 edges over the
+adjusted capacity, all with free tracks). Its crowded spots lay in the lane
+beside the memory, not in the logic. We therefore size both regions to
+hold their logic at about 60%, a little under what routed.
+
+The plan memory is turned R90 and stands against the west edge of the core
+at mid-height. Its pins then face east, to the scheduler, and it takes
+128.8 um of the region's width (with its 10 um keep-out) over 616.5 um of
+height, where it used to close 606.5 um of width. The kit's rules accept it
+turned (run ``memory-r90``: the kit's DRC deck fires no rule more often at
+R90 than at R0). Its Metal4 supply pins then run east-west, so they take
+via stacks from the top's TopMetal1 straps, which cross them, in place of
+TopMetal2.
+
+The lane beside the memory is sized from the nets that must pass it. On the
+placed top, 45 nets have pins both north and south of the memory's rows and
+west of the column (35 with a 350 um west region), against about 216 that
+crossed the memory's rows in release 1.0. With the global route's
+adjustments, Metal2 and Metal4 give about 2.5 north-south tracks per um, so
+these nets need about 18 um. The west region beside the memory is 171 um
+wide, which also holds the scheduler's cells and the two clock trunks 15
+and 23 um from the column.
+
+At 60%, the west logic needs 411,000 um2, which a 300 um wide region gives
+over about 1,370 um of height, the span of the memory and the west pins
+(705 to 2,010 um). The east logic needs 702,000 um2, which a 300 um wide
+region gives over about 2,340 um of height. It lies along the groups'
+sub-band pins, which span about 2,850 um from group 3's to group 0's, so the
+step from each group into the second stage stays short (the sub-band
+registers are kept in a 60 um strip at each group's east edge).
+
+Run ``floorplan-1`` judged two floorplans at placement and global route,
+and routed both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - West and east region (um)
+     - Setup at global route (ns)
+     - Edges over the adjusted capacity, tracks
+     - Global route wire (um)
+     - Routed setup (ns)
+   * - 710.4, 360 (release 1.0)
+     - +0.729
+     - 1,402, 2,290
+     - 3,397,673
+     - +0.651
+   * - 350, 250
+     - +0.378
+     - 2,013, 2,726
+     - 3,622,402
+     - +0.365
+   * - 300, 300
+     - +0.609
+     - 2,089, 2,504
+     - 3,421,199
+     - +0.624
+
+Setup is from the layout tool's timer at the slow corner. With an east
+region of 250 um the second stage filled the whole height of the column
+and was crowded beside groups 1 and 2, where its delay lines and group sums
+meet. At 300 um it lies along the sub-band pins and keeps release 1.0's
+wire length and nearly its setup slack. Every edge over the adjusted
+capacity still has free tracks, as in release 1.0, and both routed with no
+violation. We keep 300 and 300 um.
+
+With Q = 300 + 300 + 9.6 + 7.68 = 617.28 um the solve gives h = 808.92 um
+(214 rows) and w = 1,526.9 um, so the group die is 1,534.56 x 816.48 um
+(1,252,938 um2, against a goal of 1,265,000) and the top's
+2,144.16 x 3,420.90 um (7,334,929 um2), 1.595 times as tall as wide and
+22.5% smaller than release 1.0's. The group's margins shrank from two rows
+and ten sites to one row and eight sites: at the wider outline the old
+margins alone would have put the group die about 1,000 um2 over its goal,
+and one row holds the pins. The group's two macros, in its north-west and
+south-west corners, leave about 530 um of height between their keep-outs
+for the resampler, and the group's 127 west pins lie 4.18 um apart there.
 
 Scan
 ----

@@ -40,6 +40,45 @@ if {$floorplan_style eq "column"} {
         }
         puts "banks: [llength [lsort -unique $banks]] registers beside $name"
     }
+
+    # The registers that drive the east pins stay in a strip along those
+    # pins, so that the outside's share of the cycle is not spent crossing
+    # the die from where their inputs come
+    set registers {}
+    set pins_lo {}
+    set pins_hi {}
+    foreach pattern $pins_east {
+        foreach port [get_ports -quiet $pattern] {
+            set bterm [$block findBTerm [get_full_name $port]]
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    lappend pins_lo [$box yMin]
+                    lappend pins_hi [$box yMax]
+                }
+            }
+            set net [$bterm getNet]
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+                    lappend registers [$iterm getInst]
+                }
+            }
+        }
+    }
+    set core [$block getCoreArea]
+    set region [odb::dbRegion_create $block port_registers_east]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {[$core xMax] - round($port_register_width * $dbu)}] \
+        [expr {max([$core yMin], [tcl::mathfunc::min {*}$pins_lo] - round($port_register_width * $dbu))}] \
+        [$core xMax] \
+        [expr {min([$core yMax], [tcl::mathfunc::max {*}$pins_hi] + round($port_register_width * $dbu))}]
+    set members [odb::dbGroup_create $region port_registers_east]
+    foreach inst [lsort -unique $registers] {
+        $members addInst $inst
+    }
+    puts "ports: [llength [lsort -unique $registers]] registers beside the east pins"
 }
 
 set options [list -density $place_density -random_seed $place_seed]

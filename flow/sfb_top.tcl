@@ -87,6 +87,7 @@ set place_density 0.70
 set place_seed 1
 set timing_driven 1
 set bank_width 60.0
+set port_register_width 60.0
 
 # Clock trees: our own trunks run from beside each mux along the west side
 # of the column to the group clock pins, and through the middle channel to
