@@ -245,3 +245,16 @@ first held those inputs.
      - 0 (router), antennas 0 at both levels
      - top 35,305 cells; 5 diodes, against 680 at ce25bdc
      - ``antenna-1.rst``
+   * - floorplan-1
+     - sfb_top
+     - 7d58766 (west 350, east 250); 7d58766 with 300 and 300, kept as
+       329ef43
+     - routed; sign-off --only slack
+     - +0.365 and +0.624 (layout tool); sign-off +0.357 and +0.604
+     - 0
+     - sign-off +0.113 and +0.046
+     - 0 (2,013 and 2,089 edges over the adjusted capacity, all with free
+       tracks)
+     - 0 (router)
+     - die 7.33 mm2 for both; top hold cells 1.28% at 300, 300
+     - ``floorplan-1.rst``
