@@ -796,159 +796,145 @@ added 1,690. Sign-off's worst hold at the fast corner fell from 0.120 to
 Area added by the flow
 ----------------------
 
-The top grows from 26,647 cells out of synthesis to 35,994 placed, and the
-group from 22,673 to 26,875. ``make area-account``
-(``scripts/area_account.py``) reads every stage DEF of a level and gives
-each standard cell the stage where it first appears and a kind, from the
-instance names that the stages and the repair give (``hold``, ``clkbuf_``,
-``load_slew``, ``fanout``, ``max_cap``, ``rebuffer``, ``scan_lockup_``, the
-trunk and padding names of the clock stages). New tie cells are found by
-their cell. Memories, groups and fill are left out. A row's area is that of
-its cells in the finished layout at the size they first had. The growth of
-the flops into their scan twins and every later resizing have rows of their
-own, so the rows add up to the finished layout's cell count and area, or
-the script fails. The areas are the cells' Liberty areas, as the hold check
-counts them. The tables are made by the script (commit 1560343) on the
-layouts of run ``release-2`` (commit 20cab87).
+The top grows from 26,647 cells out of synthesis to 33,673 in the finished
+layout of release 1.1 (35,994 in release 1.0), and the group from 22,673
+to 26,595 (26,875). ``make area-account`` (``scripts/area_account.py``)
+reads every stage DEF of a level and gives each standard cell the stage
+where it first appears and a kind, from the instance names that the stages
+and the repair give (``hold``, ``clkbuf_``, ``load_slew``, ``fanout``,
+``max_cap``, ``rebuffer``, ``scan_lockup_``, the trunk and padding names of
+the clock stages). New tie cells are found by their cell. Memories, groups
+and fill are left out. A row's area is that of its cells in the finished
+layout at the size they first had. The growth of the flops into their scan
+twins and every later resizing have rows of their own, so the rows add up
+to the finished layout's cell count and area, or the script fails. The
+areas are the cells' Liberty areas, as the hold check counts them.
 
-.. list-table:: Carrier group
+The tables are made by the script (commit 1560343) on the layouts of run
+``release-2`` (release 1.0, commit 20cab87) and run ``closure-2`` (release
+1.1, commit b250791). ``make area-account BUILD=DIR CHECK_OUT=DIR`` runs it
+on another build. The group's table puts the two runs' rows side by side
+and gives the cells in the finished layout and their share.
+
+.. list-table:: Carrier group, release 1.0 and 1.1
    :header-rows: 1
 
    * - Stage
      - Kind
-     - Added
-     - Removed
-     - In final
-     - Area (um2)
-     - Share (%)
+     - Cells, 1.0
+     - Share 1.0 (%)
+     - Cells, 1.1
+     - Share 1.1 (%)
    * - synthesis
      - cells from synthesis
-     - 22,673
-     - 1,030
      - 21,643
-     - 397,000
      - 75.86
+     - 21,533
+     - 75.91
    * - 2_scan
      - scan flop swap (area only)
      -
-     -
-     -
-     - 71,899
      - 13.74
+     -
+     - 13.78
    * - 6_place
      - fanout trees of the test enables and resets
      - 1,259
-     -
-     - 1,259
-     - 13,875
      - 2.65
+     - 1,262
+     - 2.67
    * - 6_place
      - repair of slew, load, fanout and long wires
-     - 862
-     - 163
      - 699
-     - 5,639
      - 1.08
+     - 602
+     - 0.92
    * - 6_place
      - tie cells
      - 460
-     -
+     - 0.64
      - 460
-     - 3,338
      - 0.64
    * - 6_place
      - setup repair
-     - 492
-     - 90
      - 402
-     - 2,393
      - 0.46
+     - 393
+     - 0.45
    * - 6_place
      - port buffers
      - 156
-     -
+     - 0.22
      - 156
-     - 1,132
      - 0.22
    * - 6_place
      - scan lockup latches
      - 22
-     -
-     - 22
-     - 399
      - 0.08
+     - 20
+     - 0.07
    * - 6_place
      - scan port buffers and gates
      - 24
-     -
+     - 0.04
      - 24
-     - 218
      - 0.04
    * - 7_cts
      - clock trees
      - 816
-     -
-     - 816
-     - 12,483
      - 2.39
+     - 809
+     - 2.47
    * - 7_cts
      - setup repair
      - 936
-     -
-     - 936
-     - 7,728
      - 1.48
+     - 855
+     - 1.44
    * - 7_cts
      - hold cells
      - 296
-     -
-     - 296
-     - 4,101
      - 0.78
-   * - 7_cts
-     - repair of slew, load, fanout and long wires
-     - 21
-     -
-     - 21
-     - 216
-     - 0.04
+     - 308
+     - 0.79
    * - 7_cts
      - clock balance padding
      - 5
-     -
-     - 5
-     - 67
+     - 0.01
+     - 4
+     - 0.01
+   * - 7_cts
+     - repair of slew, load, fanout and long wires
+     - 21
+     - 0.04
+     - 3
      - 0.01
    * - 8_grt
      - repair of slew, load, fanout and long wires
      - 111
-     -
-     - 111
-     - 827
      - 0.16
+     - 130
+     - 0.18
    * - 8_grt
      - hold cells
      - 25
-     -
-     - 25
-     - 183
      - 0.04
+     - 36
+     - 0.05
    * - all
      - resizing after the first placement (area only)
      -
-     -
-     -
-     - 1,825
      - 0.35
+     -
+     - 0.36
    * - **total**
      - standard cells in the finished layout
-     -
-     -
-     - **26,875**
-     - **523,324**
+     - **26,875** (523,324 um2)
+     - 100.00
+     - **26,595** (521,858 um2)
      - 100.00
 
-.. list-table:: Top, its own cells
+.. list-table:: Top, its own cells, release 1.0 (``release-2``)
    :header-rows: 1
 
    * - Stage
@@ -1106,45 +1092,191 @@ layouts of run ``release-2`` (commit 20cab87).
      - **745,998**
      - 100.00
 
-The large shares follow from these choices:
+.. list-table:: Top, its own cells, release 1.1 (``closure-2``)
+   :header-rows: 1
 
-* Full scan. Swapping every flop for its scan twin adds 14% of each level's
-  area. This follows from the test plan, not from the floorplan.
+   * - Stage
+     - Kind
+     - Added
+     - Removed
+     - In final
+     - Area (um2)
+     - Share (%)
+   * - synthesis
+     - cells from synthesis
+     - 26,647
+     - 826
+     - 25,821
+     - 534,334
+     - 73.45
+   * - 2_scan
+     - scan flop swap (area only)
+     -
+     -
+     -
+     - 105,865
+     - 14.55
+   * - 6_place
+     - fanout trees of the test enables and resets
+     - 2,043
+     -
+     - 2,043
+     - 24,064
+     - 3.31
+   * - 6_place
+     - repair of slew, load, fanout and long wires
+     - 1,836
+     - 366
+     - 1,470
+     - 12,024
+     - 1.65
+   * - 6_place
+     - tie cells
+     - 223
+     -
+     - 223
+     - 1,618
+     - 0.22
+   * - 6_place
+     - port buffers
+     - 72
+     - 1
+     - 71
+     - 521
+     - 0.07
+   * - 6_place
+     - scan lockup latches
+     - 28
+     -
+     - 28
+     - 508
+     - 0.07
+   * - 6_place
+     - scan port buffers and gates
+     - 40
+     -
+     - 40
+     - 363
+     - 0.05
+   * - 7_cts
+     - clock trees
+     - 1,770
+     -
+     - 1,770
+     - 25,875
+     - 3.56
+   * - 7_cts
+     - hold cells
+     - 579
+     -
+     - 579
+     - 6,085
+     - 0.84
+   * - 7_cts
+     - setup repair
+     - 759
+     -
+     - 759
+     - 5,327
+     - 0.73
+   * - 7_cts
+     - clock trunks
+     - 26
+     -
+     - 26
+     - 983
+     - 0.14
+   * - 7_cts
+     - clock balance padding
+     - 23
+     -
+     - 23
+     - 325
+     - 0.04
+   * - 8_grt
+     - hold cells
+     - 731
+     -
+     - 731
+     - 7,410
+     - 1.02
+   * - 8_grt
+     - repair of slew, load, fanout and long wires
+     - 85
+     -
+     - 85
+     - 675
+     - 0.09
+   * - 9_route
+     - antenna diodes
+     - 4
+     -
+     - 4
+     - 22
+     - 0.00
+   * - all
+     - resizing after the first placement (area only)
+     -
+     -
+     -
+     - 1,513
+     - 0.21
+   * - **total**
+     - standard cells in the finished layout
+     -
+     -
+     - **33,673**
+     - **727,513**
+     - 100.00
+
+The top lost 18,485 um2 of cells (2.5%) against release 1.0, most of it in
+hold cells (12,227 um2), edge diodes (3,679 um2) and setup repair after the
+clock tree (2,805 um2). The large shares of release 1.1 have these causes:
+
+* Full scan. Swapping every flop for its scan twin adds 14.6% of the top's
+  area and 13.8% of the group's, the same 105,865 and 71,899 um2 as before.
+  This follows from the test plan, not from the floorplan.
+* The clock trees. They take 3.6% of the top (1,770 cells) and 2.5% of the
+  group (809). At the top 1,424 ``clk_core`` pins of the second stage hang
+  on the east branch, and the tree builder's leaves hold at most 8 sinks.
+  The smaller top needs 95 tree cells fewer than release 1.0. The group's
+  trees are as large as before at the wider and lower outline.
 * The fanout trees of the test enables and resets (Test enables and
-  resets). They take 2.7% of the group and 3.2% of the top: 1,259 and 2,016
-  cells, the top's with 119 repeaters on the wires across the column. They
-  replace the strings that repair had built on the same nets, which took
-  about 1,260 buffers in the group and 1,550 at the top in ``release-1``
-  (the repair at global placement there took 3.2% and 3.3%, against 1.1%
-  and 1.6% now). At the top the trees cost about 460 cells more than the
-  strings, for five levels in place of up to 33 buffers in a row.
-* The clock trees. They take 2.4% in the group and 3.6% at the top, where
-  1,424 ``clk_core`` pins of the second stage hang on the east branch and
-  the tree builder's leaves hold at most 8 sinks.
-* The hold repair on the top's routed wires. It brings every endpoint to
-  0.15 ns at the fast corner and adds 1,690 cells (1.9%), most of them on
-  scan links (Hold cells by domain and path).
-* The diodes at the groups' edges. In ``release-2`` the global route stage
-  put a diode at every net into a group pin and at every gate that a group
-  output drives: 680 diodes, 0.50% of the top. The stage now does this
-  only for a block pin whose abstract gives no antenna figures, and the
-  groups' pins all carry them (Antenna figures of the abstracts). On the
-  same outline the top then needed 5 diodes from the antenna repair
-  (27 um2), and its antenna check stayed at 0.
+  resets). They take 3.3% of the top and 2.7% of the group, 2,043 and
+  1,262 cells. They replace the strings that repair had built on the same
+  nets, which took about 1,260 buffers in the group and 1,550 at the top in
+  ``release-1``, for five levels in place of up to 33 buffers in a row. At
+  the new outline the top's trees carry 139 repeaters, 20 more than in
+  release 1.0, and all 20 are on the core reset. Its loads in the narrower
+  west and east regions spread over more of the die's height, and its 57
+  repeaters lie about half in each region.
+* Hold cells, set by the routed hold margin by kind of path. The repair on
+  the routed wires added no cell, where it had added 1,690 (1.9%) at a
+  margin of 0.15 ns in release 1.0. What remains is the repair after the
+  clock tree and at global route, both on estimated wires with a margin of
+  0.1 ns: 579 and 731 cells, 1.9% of the top together (Hold cells by
+  domain and path). The global route stage adds 201 cells more than in
+  release 1.0.
+* Antenna diodes. The groups' abstracts carry the antenna figures of every
+  pin, so the top's router judges the nets into the groups itself, and the
+  global route stage puts no diode at the groups' edges (680 in release
+  1.0, 0.50% of the top). The antenna repair of the detailed route added 4
+  diodes (22 um2), and the finish stage's antenna check found no fault.
 * The configuration bus. Driving it from one register bank in the west
-  logic to the four groups over the whole column costs 95 repair buffers on
-  the decoder's nets and 44 on the scheduler's start bus (0.16% of the top
-  together). This is small next to the trees and the clock.
+  logic to the four groups over the whole column costs 93 repair buffers
+  on the decoder's nets and 28 on the scheduler's start bus (0.15% of the
+  top together, against 95 and 44 in release 1.0). This is small next to
+  the trees and the clock.
+
+In the group the outline changed and little else. Repair at placement and
+setup repair after the clock tree take 97 and 81 cells fewer, and the
+group's total is 1,466 um2 smaller.
 
 Findings for later work follow from these figures, without a change to the
 frozen design. A reset synchronizer in the east region (an RTL change)
-would shorten the top's core reset tree, whose longest way now crosses the
-die through six repeaters. The
-routed hold margin is now set by kind of path, and on the same global
-route the repair adds none of the 1,690 routed hold cells (Routed hold
-margin by kind of path). A register bank next to each group for the
+would shorten the top's core reset tree, which now carries 57 repeaters,
+and up to 8 on its longest way. A register bank next to each group for the
 configuration bus would save little area.
-
 Antenna figures of the abstracts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
