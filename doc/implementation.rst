@@ -362,7 +362,7 @@ placer's own repair while it runs and from every later repair, which
 otherwise strings buffers on them again (21 deep on the top's core reset
 in ``closure-1``).
 
-.. list-table:: Fanout trees (``closure-1``, 21527f8)
+.. list-table:: Fanout trees (``closure-2``, b250791)
    :header-rows: 1
 
    * - Net
@@ -370,50 +370,78 @@ in ``closure-1``).
      - Loads
      - Buffers deep
      - Repeaters on the longest way
+     - The same in release 1.0
    * - ``scan_en``
      - group
      - 4,413
      - 5
      - 2
+     - 2
    * - ``test_mode``
      - group
      - 2
+     - 1
      - 1
      - 3
    * - core reset
      - group
      - 4,142
      - 5
+     - 2
      - 1
    * - mod reset
      - group
      - 147
      - 3
      - 0
+     - 0
    * - ``scan_en``
      - top
-     - 6,584 and 4 group pins
+     - 6,580 and 4 group pins
      - 5
+     - 10
      - 6
    * - ``test_mode``
      - top
-     - 10 and 4 group pins
-     - 3
+     - 6 and 4 group pins
+     - 2
+     - 2
      - 4
    * - core reset
      - top
      - 5,845
      - 5
+     - 8
      - 6
    * - mod reset
      - top
      - 245
      - 3
      - 2
+     - 2
 
-A change on the top's ``scan_en`` pin reaches the group pins 1.99 to
-2.87 ns later at the slow corner (0.78 to 1.22 ns at the fast one), and the
-latest load 2.98 ns later (1.34 ns), in both modes.
+In release 1.0 the top's ``test_mode`` tree had 10 loads besides the group
+pins and was 3 buffers deep. The figures are from the fanout tree check on
+the layouts of run ``closure-2`` (commit b250791), with the check's own
+extraction, and for release 1.0 on those of run ``release-2`` (commit
+20cab87).
+
+A change on the top's ``scan_en`` pin reaches the group pins 2.50 to
+3.20 ns later at the slow corner (1.07 to 1.42 ns at the fast one), and the
+latest of the top's own loads 3.47 ns later (1.54 ns), in both modes. In
+release 1.0 the group pins were reached after 1.99 to 2.87 ns (0.78 to
+1.22 ns) and the latest load after 2.98 ns (1.34 ns). The west pins now lie
+south of the plan memory, so the way from ``scan_en`` north to ``u_group0``
+takes 9 repeaters and that to ``u_group1`` 7, against 4 to each of the two
+southern groups. Inside a group the latest load follows its pin by 1.60 ns
+(0.65 ns). A change on ``test_mode`` reaches the group pins 0.57 to
+1.11 ns later (0.24 to 0.47 ns), against 0.86 to 1.18 ns (0.35 to 0.49 ns)
+in release 1.0.
+
+The top's core reset tree now has 8 repeaters on its longest way, against
+6, and 57 in all, against 37. Its loads in the narrower west and east
+regions are spread over more of the die's height. Its recovery paths keep
+2.80 ns of slack or more at the slow corner in the layout's final timing.
 
 At the top the four groups' ``scan_en`` and ``test_mode`` pins are loads of
 the top's trees like any flop, and each group's own tree starts at its pin.
@@ -442,12 +470,62 @@ group registers behind each trunk, where the group's timing view gives the
 insertion inside the group. A tree that arrives early is padded at its root
 with a driver, delay cells and buffers until it is within 0.05 ns of the
 latest. In shift every tree carries ``scan_clk``, so both sides of a
-crossing between domains or levels are clocked at about the same time. In
-``release-2`` the first cells behind the group clock pins are reached 1.45
-to 1.47 ns after the top's pins at the slow corner, ``clk_mod`` at most
-6 ps after ``clk_core`` at any instance, mode and corner, against the
-group's budget of 100 ps either way. The latest register is reached at
-3.39 ns (3.51 ns in shift) against 4.6 ns.
+crossing between domains or levels are clocked at about the same time.
+
+The figures below are from the clock check on the layouts of run
+``closure-2`` (commit b250791), with the check's own extraction. In func at
+the slow corner the first cells behind the group clock pins are reached
+2.07 to 2.09 ns after the top's ``clk_core`` pin and 2.17 to 2.19 ns after
+its ``clk_mod`` pin (0.90 to 0.91 and 0.94 to 0.95 ns at the fast corner).
+In release 1.0 (run ``release-2``) both were reached after 1.45 to 1.47 ns.
+The latest register is reached at 3.87 ns in func (``clk_mod``, 3.80 ns on
+``clk_core``) and 3.99 ns in shift, against 4.6 ns, where release 1.0 had
+3.39 and 3.51 ns.
+
+.. list-table:: ``clk_mod`` later than ``clk_core`` at the group pins (ps)
+   :header-rows: 1
+
+   * - Group
+     - func, slow
+     - shift, slow
+     - func, fast
+     - shift, fast
+   * - ``u_group0``
+     - 77
+     - 79
+     - 31
+     - 31
+   * - ``u_group1``
+     - 84
+     - 86
+     - 36
+     - 36
+   * - ``u_group2``
+     - 105
+     - 108
+     - 49
+     - 49
+   * - ``u_group3``
+     - 114
+     - 116
+     - 54
+     - 54
+
+At the slow corner the gap at ``u_group2`` and ``u_group3`` exceeds the
+group's budget of 100 ps, and ``make check-clocks`` fails on these four
+items. In release 1.0 the gap was at most 6 ps at any instance, mode and
+corner. The groups' own trees are now shorter (mean register arrival
+1.71 ns at the slow corner, against 1.82 ns), and the top's own
+``clk_core`` registers are reached later, so the trunks to the groups were
+padded by 3 cells on ``clk_core`` and 5 on ``clk_mod`` (2 and 3 in
+release 1.0). On the estimate that the trunk was balanced on, the two pins
+were 28 ps apart. The flat timing check still finds no hold failure in
+shift, where the paths between the two pins are timed. Its worst hold there
+is +0.069 ns at the fast corner, inside ``u_group3`` on the read pointer
+into its synchronizer, from ``clk_core`` to ``clk_mod``, and at the slow
+corner, where the gap is largest, no path has less than +0.210 ns. Until
+the trunk is balanced again this gap stays a listed miss of the clock
+check.
 
 Hold cells by domain and path
 -----------------------------
@@ -479,17 +557,16 @@ A path that is timed in both modes between the same pins counts in func,
 under its capture clock. A scan link counts in shift even where func also
 times it, because only shift uses it. A crossing counts in shift where its
 slack is below that of every functional path through the cell, since func
-does not time its hold. Each cell is counted once, under its worst path. In
-the group 3 of the 377 cells also lead to endpoints of another kind among
-their worst eight, and at the top 19 of 936. The check writes the table
-beside its report (``check_hold_buffers_cells.rst``) and lists every cell
+does not time its hold. Each cell is counted once, under its worst path.
+The check writes the table beside its report (``check_hold_buffers_cells.rst``) and lists every cell
 with the path that decided it (``check_hold_buffers_cells.txt``).
 
-The tables below are made by the check on the layouts of run ``release-2``
-(commit 20cab87), with the parasitics of that run's sign-off. The totals
-are the check's figures there (1.10% and 3.53%). In the group no hold cell
-also leads to endpoints of another kind among its worst eight, and at the
-top 25 of 2,825 do.
+The tables below are made by the check on the layouts of run ``closure-2``
+(commit b250791), with the check's own extraction. The totals are the
+check's figures there, 1.07% in the group and 1.91% at the top, against
+1.10% and 3.53% in release 1.0 (run ``release-2``, with that run's sign-off
+parasitics). No hold cell of the group also leads to endpoints of another
+kind among its worst eight, and at the top 33 of 1,333 do.
 
 .. list-table:: Hold cells of the carrier group
    :header-rows: 1
@@ -502,33 +579,33 @@ top 25 of 2,825 do.
      - Area (um2)
      - Share (%)
    * - macro inputs
-     - 155
-     - 70
+     - 154
+     - 58
      - 0
-     - 225
-     - 3126.2
-     - 0.60
+     - 212
+     - 2957.5
+     - 0.57
    * - port registers
-     - 86
+     - 99
      - 35
      - 0
-     - 121
-     - 1623.9
+     - 134
+     - 1598.5
      - 0.31
    * - crossings timed in shift
      - 0
      - 0
-     - 60
-     - 60
+     - 63
+     - 63
      - 914.5
-     - 0.17
+     - 0.18
    * - scan links and lockup latches
      - 0
      - 0
-     - 10
-     - 10
-     - 103.4
-     - 0.02
+     - 13
+     - 13
+     - 130.6
+     - 0.03
    * - other
      - 0
      - 0
@@ -537,16 +614,16 @@ top 25 of 2,825 do.
      - 0.0
      - 0.00
    * - **total**
-     - 241
-     - 105
-     - 70
-     - 416
-     - 5768.0
-     - 1.10
+     - 253
+     - 93
+     - 76
+     - 422
+     - 5601.1
+     - 1.07
    * - share of the domain (%)
-     - 0.62
-     - 0.29
-     - 0.19
+     - 0.61
+     - 0.27
+     - 0.20
      -
      -
      -
@@ -563,82 +640,90 @@ top 25 of 2,825 do.
      - Area (um2)
      - Share (%)
    * - macro inputs
-     - 132
+     - 109
      - 0
      - 0
      - 0
-     - 132
-     - 1972.3
-     - 0.26
+     - 109
+     - 1614.8
+     - 0.22
    * - port registers
-     - 273
-     - 126
+     - 302
+     - 179
      - 0
      - 0
-     - 399
-     - 5330.7
-     - 0.71
+     - 481
+     - 6544.5
+     - 0.90
    * - crossings timed in shift
      - 0
      - 0
      - 0
-     - 87
-     - 87
-     - 736.6
-     - 0.10
+     - 50
+     - 50
+     - 448.2
+     - 0.06
    * - scan links and lockup latches
      - 0
      - 0
      - 0
-     - 2142
-     - 2142
-     - 17788.4
-     - 2.38
+     - 651
+     - 651
+     - 4971.5
+     - 0.68
    * - other
-     - 63
+     - 40
      - 2
      - 0
      - 0
-     - 65
-     - 486.3
-     - 0.07
+     - 42
+     - 348.4
+     - 0.05
    * - **total**
-     - 468
-     - 128
+     - 451
+     - 181
      - 0
-     - 2229
-     - 2825
-     - 26314.2
-     - 3.53
+     - 701
+     - 1333
+     - 13927.3
+     - 1.91
    * - share of the domain (%)
-     - 0.80
-     - 0.24
+     - 0.82
+     - 0.35
      - 0.00
-     - 2.48
+     - 0.74
      -
      -
      -
 
-In the group, most hold cells sit in front of the two memories (225 cells)
-and on the port registers (121). The 60 cells on crossings in shift are on
-the buffer's Gray pointers and clear flags into their first synchronizer
-stages, where the layout's hold repair carries the 100 ps budget for the
-gap between the group's clock pins (Clock trees of the group).
+In the group, most hold cells sit in front of the two memories (212 cells)
+and on the port registers (134), much as in release 1.0 (225 and 121). The
+63 cells on crossings in shift are on the buffer's Gray pointers and clear
+flags into their first synchronizer stages, where the layout's hold repair
+carries the 100 ps budget for the gap between the group's clock pins
+(Clock trees of the group).
 
-At the top the port registers take 399 cells, most of them on the sub-band
-paths from the groups' output registers to the second stage's input
-registers, which the long east branch of ``clk_core`` captures late. The
-scan links take 2,142 cells (2.38%), almost all between neighbouring flops
-of the scheduler's plan entries, the second stage's delay lines, the
-configuration FIFO and the predictor. They come from the repair on the
-routed wires, which brings every endpoint to its margin of 0.15 ns at the
-fast corner: it found 1,719 endpoints below the margin and kept all its
-rounds (hold from 0.068 to 0.150 ns), where in ``release-1`` it undid both
-of its rounds and added no cell. The scan links are the shortest paths of
-the top, one flop's output to the next flop's scan input, so most of them
-lie under the margin though none misses hold. That margin was set for the
-estimate of the sub-band paths before routing, and is now set by kind of
-path (next section). The share stays far below the limit of 8%.
+At the top the repair on the routed wires added no cell, where it had
+added 1,690 in release 1.0, most of them on scan links. Its margin is now
+set by kind of path (next section), and the routed wires already held
+every kind's margin. All the top's hold cells now come from the repair
+after the clock tree and at global route, on estimated wires with a margin
+of 0.1 ns (579 and 731 cells, and 23 port buffers resized into delay
+cells). The scan links take 651 cells (0.68%, against 2,142), most of them
+between neighbouring flops of the second stage (427), the scheduler (102)
+and the configuration FIFO (55). The port registers take 481 cells
+(0.90%, against 399), most of them on the sub-band paths from the groups'
+output registers to the second stage's input registers, which the long
+east branch of ``clk_core`` captures late.
+
+The global route stage adds 201 hold cells more than in release 1.0. At
+that stage the scan links inside the second stage took 252 cells (53 in
+release 1.0), the sub-band paths 230 (175) and the paths from ``in_data``
+to the input port's registers 50 (none), while the scan links of the
+scheduler took 40 (154). The second stage now lies in a 300 um region
+along the groups' sub-band pins, which likely shortens both its own scan
+links and the sub-band paths, but this was not traced path by path. The
+share stays far below the limit of 8%.
 
 Routed hold margin by kind of path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1430,8 +1515,9 @@ Metal5 went from 127,641 to 121,255 um (``closure-1``).
 
 The top has Metal1 rails, TopMetal1 straps over its own cell areas and
 TopMetal2 straps east to west over everything. TopMetal2 joins the groups'
-TopMetal1 pins and, through via stacks, the plan memory's Metal4 pins,
-since the top may not use Metal5 for power.
+TopMetal1 pins. The plan memory, turned R90, has its Metal4 supply pins
+east to west, so they take via stacks from the TopMetal1 straps that cross
+them, since the top may not use Metal5 for power.
 
 In run ``release-2`` the worst static drop is 0.55 mV (0.046%) in the group
 with its Metal5 straps, against 0.65 mV (0.054%) in ``release-1`` without
