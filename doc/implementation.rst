@@ -1407,8 +1407,8 @@ diodes taken out: ``check_antennas`` flags the same 132 nets with either.
 A block pin with no figures at all still gets the old diodes at global
 route.
 
-The largest figures of the layouts built with this step, after
-``release-2`` and in no recorded run yet, are these:
+The largest figures in the abstracts of run ``closure-2`` (commit
+b250791) are these:
 
 .. list-table::
    :header-rows: 1
@@ -1422,24 +1422,24 @@ The largest figures of the layouts built with this step, after
      - gate area, joined on Metal5
      - 0.967
    * - group
-     - ``scan_out[2]``
+     - ``scan_out[0]``
      - partial metal, Metal2 to Metal5
-     - 269.2 (144.0 on Metal4, 112.8 on Metal5)
+     - 213.5 (32.1 on Metal4, 180.7 on Metal5)
    * - group
      - ``busy[0]`` to ``busy[3]``
      - diffusion
      - 0.709
    * - top
-     - ``rst_core_n``
+     - ``rst_core_n``, ``rst_ncr_n``
      - gate area
      - 1.451
    * - top
-     - ``scan_out[7]``
+     - ``scan_out[0]``
      - partial metal, Metal3 to Metal5
-     - 199.1 (153.2 on Metal4)
+     - 299.6 (253.0 on Metal4)
 
-A typical group input such as ``cfg_addr[0]`` gives a gate area of
-0.109 um2 and 1.053 um2 of Metal3.
+A typical group input such as ``cfg_addr[10]`` gives a gate area of
+0.109 um2 and 0.861 um2 of Metal3.
 
 Group port budgets
 ------------------
@@ -1584,7 +1584,7 @@ on the other. The 10 ps are a tenth of the 0.1 ns hold margin and a fifth
 of the 0.05 ns setup margin that both levels are repaired to, so an error
 of the view alone cannot use up the margin at a group pin.
 
-The largest differences in run ``release-2`` (commit 20cab87), as the
+The largest differences in run ``closure-2`` (commit b250791), as the
 view's slack less the flat one, are all small and on the safe side:
 
 .. list-table::
@@ -1596,28 +1596,31 @@ view's slack less the flat one, are all small and on the safe side:
      - Top (ps)
    * - func
      - slow
-     - -2.9 (``sub_i[2]``, setup)
-     - -5.7 (``in_ready``, setup)
+     - -2.8 (``sub_i[0]``, setup)
+     - -4.3 (``out_i[3]``, hold)
    * - func
      - typical
-     - -2.0 (``busy[0]``, setup)
-     - -2.0 (``in_ready``, setup)
+     - -1.8 (``sub_i[0]``, setup)
+     - -1.9 (``out_i[11]``, hold)
    * - func
      - fast
-     - -1.5 (``sub_i[9]``, setup)
-     - -1.5 (``out_valid``, hold)
+     - -1.3 (``sub_i[7]``, setup)
+     - -1.2 (``out_q[1]``, hold)
    * - shift
      - slow
-     - -3.8 (``scan_out[3]``, setup)
-     - -3.7 (``in_ready``, setup)
+     - -2.9 (``scan_out[6]``, setup)
+     - -6.7 (``scan_out[6]``, setup)
    * - shift
      - typical
-     - -2.4 (``scan_out[5]``, setup)
-     - -2.2 (``in_ready``, setup)
+     - -2.1 (``scan_out[6]``, setup)
+     - -1.9 (``out_i[7]``, hold)
    * - shift
      - fast
-     - -1.9 (``scan_out[5]``, setup)
-     - -1.6 (``in_ready``, setup)
+     - -2.0 (``scan_out[5]``, setup)
+     - -1.4 (``scan_out[3]``, hold)
+
+In release 1.0 (run ``release-2``) the largest was -5.7 ps, on the top's
+``in_ready`` at the slow corner.
 
 The earlier views fail this check by +92 ps at the slow corner, a shift view
 without the clock split by -0.52 ns, and the slow views standing in for the
@@ -1626,9 +1629,9 @@ other corners by 1.0 to 1.7 ns, which ``make check-views-bad`` shows.
 The raw resets are not judged. They are bounded by ``set_max_delay
 -ignore_clock_latency``, which a view can only give as a setup check against
 a clock pin, and that check counts the block's own clock insertion in its
-favour. Through the group's view the resets look 1.6 ns better than flat at
-the slow corner (0.7 ns at the fast one), and through the top's view about
-3 ns better. Only flat timing of the level above times them right, so the
+favour. Through the group's view the resets look 1.5 ns better than flat at
+the slow corner (0.6 ns at the fast one), and through the top's view about
+3.4 ns better (``closure-2``). Only flat timing of the level above times them right, so the
 check only notes them.
 
 Shift timing at the top

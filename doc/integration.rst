@@ -1,13 +1,24 @@
 Stilt-SFB integration notes
 ===========================
 
-``sfb_top`` is delivered as a hard block of 2,434.08 x 3,889.62 um in IHP
+``sfb_top`` is delivered as a hard block of 2,144.16 x 3,420.90 um in IHP
 SG13G2. It holds the four carrier groups, so the chip sees one block with
-one set of pins. ``make handoff`` collects its views (GDS, netlist, SPEF at
-the slow and fast corners, the SDC of both modes). These notes give what
-the chip's integration needs beyond those views. Unless a figure names
-another run, it comes from the layouts of run ``release-2`` (commit
-20cab87), read by the project's own scripts on those layouts.
+one set of pins. ``make handoff`` collects in ``build/handoff/`` the views
+of the top and of the group, the same kinds for each:
+
+* the merged GDS;
+* the routed netlist;
+* the LEF abstract, with the antenna figures of every signal pin;
+* SPEF at the slow, typical and fast corners;
+* Liberty timing views of the functional and the shift mode at each of the
+  three corners;
+* the SDC of each mode (func and shift).
+
+These notes give what the chip's integration needs beyond those views.
+Unless a figure names another run, it comes from the layouts of run
+``closure-2`` (commit b250791), read from the layout files or by the
+project's own checks on those layouts, with parasitics that the checks
+extracted themselves.
 
 Outline and pins
 ----------------
@@ -26,12 +37,12 @@ route over the block.
      - Pitch (um)
    * - west
      - 56
-     - 1,938.72 down to 1,253.70
-     - 12.45
+     - 1,397.34 down to 711.90
+     - 12.46 (12.18 or 12.60)
    * - east
      - 37
-     - 2,321.76 down to 1,567.86
-     - 20.94
+     - 2,041.62 down to 1,379.28
+     - 18.40 (18.06 or 18.48)
 
 The pins follow each other from north to south in this order, each bus from
 bit 0 down:
@@ -43,34 +54,42 @@ bit 0 down:
 * east: ``out_valid``, ``out_i[13:0]``, ``out_q[13:0]``, ``scan_out[7:0]``.
 
 The order and the windows come from the pin settings of the top's layout
-(``flow/sfb_top.tcl``). The west pins take the part from 32% to 50% of the
-longest stretch of that edge that no macro keep-out closes, which puts the
-clock pins at mid-height, next to the clock muxes and the west logic. The modulator therefore sits west of the
-block and the front end east of it, as the interface description assumes.
+(``flow/sfb_top.tcl``). The plan memory stands against the west edge at
+mid-height, so the longest stretch of that edge that no macro keep-out
+closes lies south of it. The west pins take the northern half of that
+stretch, which puts the clock pins just below the memory, next to the
+clock muxes and the west logic. The east pins take the middle fifth of the
+east edge, beside the second stage. The modulator therefore sits west of
+the block and the front end east of it, as the interface description
+assumes. The spans give the centres of the first and last pin. The pins
+sit on routing tracks, so the pitch alternates between the two figures in
+parentheses.
 
 The abstract (``sfb_top.lef``) gives every signal pin its antenna figures:
 the gate area behind an input, the diffusion of the driver behind an
 output, the cumulative ratio that the gates inside already carry, and the
 metal and cut area of the pin's net inside by layer. The chip's router can
 therefore judge the nets that cross the edge itself, and needs no diode at
-the block's pins. In the layouts built with the figures, which no recorded
-run holds yet, every output is driven by a cell with at least 0.632 um2
-of diffusion, and every input leads to at least 0.109 um2 of gate. The
-largest figures are 1.451 um2 of gate on ``rst_core_n`` and 199.1 um2 of
-metal on ``scan_out[7]``, 153.2 um2 of it on Metal4.
+the block's pins. Every output is driven by a cell with at least
+0.707 um2 of diffusion, and every input leads to at least 0.109 um2 of
+gate. The largest figures are 1.451 um2 of gate on ``rst_core_n`` and
+``rst_ncr_n``, and 299.6 um2 of metal on ``scan_out[0]``, 253.0 um2 of it
+on Metal4.
 
 Supplies
 --------
 
 ``VDD`` and ``VSS`` are the top's TopMetal2 straps. They are 4 um wide and
-run east to west from x = 4.8 um to 2,429.28 um, 4.8 um short of each edge.
-Each net has 97 of them, every 40 um, ``VSS`` centred at y = 17.56 um +
-40 k and ``VDD`` at 37.56 um + 40 k. ``VDD`` has one more, shorter shape
-near the south edge. TopMetal2 also joins the
-groups' TopMetal1 supply pins and the plan memory's Metal4 pins inside the
-block, so the straps are the block's only supply connection. The chip's grid
-must join the straps at their west and east ends on TopMetal2, for example
-through a ring that meets every end.
+run east to west from x = 4.8 um to 2,139.36 um, 4.8 um short of each edge.
+Each net has 85 of them, every 40 um, ``VSS`` centred at y = 17.56 um +
+40 k and ``VDD`` at 37.56 um + 40 k (k = 0 to 84). Each net also has one
+shorter shape, ``VDD`` at y = 26.0 um near the south edge (x = 292.5 to
+1,857.9 um) and ``VSS`` at y = 3,406.0 um near the north edge (x = 267.3
+to 1,883.1 um). TopMetal2 also joins the groups' TopMetal1 supply pins,
+and the plan memory's Metal4 pins take via stacks from the top's TopMetal1
+straps, so the TopMetal2 straps are the block's only supply connection.
+The chip's grid must join the straps at their west and east ends on
+TopMetal2, for example through a ring that meets every end.
 
 The specification gives the block a static drop of 2.5% of the supply, of
 which 1.0% is spent inside a group and 1.5% at the top. Sign-off in run
@@ -93,8 +112,8 @@ hold (setup 0.2 ns on ``clk_core``, 0.3 ns on ``clk_mod``, 1.111 ns on
 The block's own insertion from the pin to its registers and memories is
 given below at the slow corner, with the fast corner in parentheses. It is
 read by the project's clock check (``scripts/check_clocks.tcl``) on the
-layouts of run ``release-2`` (commit 20cab87), with that run's sign-off
-parasitics.
+layouts of run ``closure-2`` (commit b250791), with the check's own
+extraction.
 
 .. list-table::
    :header-rows: 1
@@ -106,30 +125,30 @@ parasitics.
      - Skew across the groups (ns)
    * - ``clk_core``, 140 MHz
      - func
-     - 3.391 (1.515)
-     - 3.236 (1.399)
-     - 0.356 (0.163)
+     - 3.796 (1.674)
+     - 3.729 (1.623)
+     - 0.357 (0.170)
    * - ``clk_mod``, 100 MHz
      - func
-     - 3.346 (1.429)
-     - 3.295 (1.412)
-     - 0.311 (0.123)
+     - 3.873 (1.678)
+     - 3.836 (1.644)
+     - 0.324 (0.147)
    * - ``clk_ncr``, 27 MHz
      - func
-     - 3.327 (1.439)
-     - 3.319 (1.433)
+     - 3.847 (1.713)
+     - 3.844 (1.711)
      -
    * - ``scan_clk``, 25 MHz
      - shift
-     - 3.507 (1.566)
-     - 3.356 (1.451)
-     - 0.400 (0.182)
+     - 3.990 (1.764)
+     - 3.851 (1.676)
+     - 0.425 (0.174)
 
 The port budgets below count from the mean arrival at the registers next to
 the ports, not from the pin. A neighbour that registers the block's signals
 must therefore see its clock about as late as the block's registers do. For
-``clk_core`` at the slow corner that is about 3.1 ns after the edge reaches
-the ``clk_core`` pin. The chip's clock tree should give the block's clock
+``clk_core`` at the slow corner the top's own registers are reached 3.48 to
+3.80 ns after the edge reaches the ``clk_core`` pin. The chip's clock tree should give the block's clock
 pins an insertion that is earlier than the neighbours' registers by the mean
 figure of the table, or the neighbours' budgets must absorb the difference.
 
@@ -186,7 +205,7 @@ group segment as ``clk_core``, ``clk_mod``. A lockup latch
 (``sg13g2_dllrq_1``) follows every change of domain, the end of the west
 band and the end of every group segment. The lengths and latch counts
 below come from the scan stitch reports (``scan_chains.txt`` of each level)
-of the layouts of run ``release-2``.
+of the layouts of run ``closure-2``.
 
 .. list-table::
    :header-rows: 1
@@ -197,39 +216,46 @@ of the layouts of run ``release-2``.
      - East band
      - Flops
      - Lockup latches
-   * - 0, 1
-     - 347
+   * - 0
+     - 348
      - 4 x 551
      - 464
+     - 3,016
+     - 10
+   * - 1
+     - 348
+     - 4 x 551
+     - 463
      - 3,015
-     - 11
+     - 10
    * - 2
      - 347
      - 4 x 551
-     - 464
-     - 3,015
-     - 9
-   * - 3, 4
-     - 347
-     - 4 x 550
      - 463
-     - 3,010
-     - 5
-   * - 5 to 7
+     - 3,014
+     - 6
+   * - 3 to 5
      - 347
      - 4 x 550
      - 463
      - 3,010
      - 6
+   * - 6, 7
+     - 347
+     - 4 x 550
+     - 463
+     - 3,010
+     - 5
 
 The chains shift on ``scan_clk`` at up to 25 MHz. During shift
 ``test_mode`` and ``scan_en`` must both be held at 1 from before the first
 shift edge to after the last. They are static signals, so the constraints
 do not time them against a clock. ``scan_en`` reaches every scan flop of
 the top and, through the group pins, of the groups, by a buffer tree of at
-most five levels and a repeater every 500 um of wire, so a change on the
-pin settles at every flop within about 3 ns at the slow corner (see the
-implementation notes, Test enables and resets). ``scan_out`` is held at
+most five levels and a repeater every 500 um of wire. At the slow corner a
+change on the pin reaches every flop of the top within 3.5 ns and the
+group pins within 3.2 ns, and inside a group it takes up to 1.6 ns more
+(see the implementation notes, Test enables and resets). ``scan_out`` is held at
 0 while ``scan_en`` is 0. In the functional mode both controls must be 0.
 The constraints leave the tester 12 ns after a rising edge of ``scan_clk``
 to drive ``scan_in``, and 12 ns before the next rising edge to take
