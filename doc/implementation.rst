@@ -295,10 +295,11 @@ limit), buffers at most 160 um apart and a skew bound of 0.3 ns. In shift both c
 timed on that one clock. The ``clk_mod`` tree (208 sinks) is about 1.1 ns
 shorter than the ``clk_core`` tree (about 4,200 sinks), so the flow pads its
 root with a driver, delay cells and buffers until the two mean register
-arrivals meet at the slow corner (four cells in the last run). On the final
-layout the mean arrivals of ``clk_core`` and ``clk_mod`` are 1.98 and
-1.99 ns at the slow corner and 0.82 and 0.87 ns at the fast one (sign-off's
-figures), so the crossings in shift start from balanced clocks. The hold
+arrivals meet at the slow corner (four cells in ``closure-2``). On that
+layout the clock check gives mean arrivals of 1.71 ns for ``clk_core`` and
+1.67 ns for ``clk_mod`` at the slow corner and 0.75 and 0.72 ns at the fast
+one, with its own extraction, so the crossings in shift start from balanced
+clocks. The hold
 cells that the repair still puts on them are counted under Hold cells by
 domain and path.
 
@@ -338,8 +339,8 @@ stage, so a band whose run of one domain would hold only first stages hands
 them to the nearest band where that domain has other flops, and takes back
 as many of that band's flops nearest to it, so the chains stay balanced.
 That moves two ``clk_ncr`` first stages from west band 1 to band 0, and the
-top has 14 lockup latches. A chain holds 347 or 348 west flops, 463 east
-flops and the four group segments.
+top has 14 lockup latches. A chain holds 347 or 348 west flops, 463 or 464
+east flops and the four group segments.
 
 Test enables and resets
 -----------------------
