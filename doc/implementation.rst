@@ -254,7 +254,7 @@ violation. We keep 300 and 300 um.
 With Q = 300 + 300 + 9.6 + 7.68 = 617.28 um the solve gives h = 808.92 um
 (214 rows) and w = 1,526.9 um, so the group die is 1,534.56 x 816.48 um
 (1,252,938 um2, against a goal of 1,265,000) and the top's
-2,144.16 x 3,420.90 um (7,334,929 um2), 1.595 times as tall as wide and
+2,144.16 x 3,420.90 um (7,334,957 um2), 1.595 times as tall as wide and
 22.5% smaller than release 1.0's. The group's margins shrank from two rows
 and ten sites to one row and eight sites: at the wider outline the old
 margins alone would have put the group die about 1,000 um2 over its goal,
