@@ -1363,6 +1363,7 @@ frozen design. A reset synchronizer in the east region (an RTL change)
 would shorten the top's core reset tree, which now carries 57 repeaters,
 and up to 8 on its longest way. A register bank next to each group for the
 configuration bus would save little area.
+
 Antenna figures of the abstracts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
