@@ -4,16 +4,17 @@ floorplan-1: the top's region widths for release 1.1
 With the plan memory turned R90 against the west edge, the top's west and
 east regions no longer had to be 710.4 and 360 um wide. Two pairs of widths
 were laid out through detailed route. The first (west 350 um, east 250 um)
-is commit 7d58766. The second (300 and 300 um) was built from a worktree of
-the same commit with only the two widths changed, and was committed as
-329ef43. Both used the group of 7d58766, and both already had the routed
+is commit 7d58766. The second (300 and 300 um) was built from a working
+tree of the same commit with only the two widths changed, and was committed
+as 329ef43. Both used the group of 7d58766, and both already had the routed
 hold margin by kind of path. The two regions add up to 600 um in each, so
 the outline solve gives the same group and top dies for both (top
 2,144.16 x 3,420.90 um). Release 1.0 (run ``release-2``, commit 20cab87)
 is the reference.
 
-All slacks in the table are setup in func at the slow corner from the
-layout tool's timer, at the top level. An edge over the adjusted capacity
+The slacks in the table are the top's, in func, setup at the slow corner
+and hold at the fast one. All come from the layout tool's timer but the
+last row, which is sign-off's slack check. An edge over the adjusted capacity
 is a global route gcell edge that needs more tracks than the router's
 adjustments leave. Every such edge in all three layouts still had free
 tracks, so none was over its real capacity.
