@@ -12,9 +12,9 @@ the outline solve gives the same group and top dies for both (top
 2,144.16 x 3,420.90 um). Release 1.0 (run ``release-2``, commit 20cab87)
 is the reference.
 
-The slacks in the table are the top's, in func, setup at the slow corner
-and hold at the fast one. All come from the layout tool's timer but the
-last row, which is sign-off's slack check. An edge over the adjusted capacity
+The slacks in the table are the top's. Setup is in func at the slow corner
+from the layout tool's timer, but for the last row, which gives sign-off's
+slack check, setup and its worst hold. An edge over the adjusted capacity
 is a global route gcell edge that needs more tracks than the router's
 adjustments leave. Every such edge in all three layouts still had free
 tracks, so none was over its real capacity.
