@@ -97,7 +97,9 @@ set hold_margin 0.1
 # The top's trunk may deliver the clk_core and clk_mod pins of any instance
 # this far apart. Hold repair carries it on the paths between the two pins,
 # which only shift times, and the top's clock check holds the trunk to it.
-set clock_pin_budget 0.1
+# The trunks land within 50 ps of each other on their estimate and have
+# come out up to 86 ps further apart once routed.
+set clock_pin_budget 0.15
 
 # Routing: global capacity cut most on the crowded lower layers, and
 # antenna ratios kept 10% under the rule
