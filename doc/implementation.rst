@@ -882,9 +882,9 @@ added 1,690. Sign-off's worst hold at the fast corner fell from 0.120 to
 Area added by the flow
 ----------------------
 
-The top grows from 26,647 cells out of synthesis to 33,673 in the finished
+The top grows from 26,647 cells out of synthesis to 32,989 in the finished
 layout of release 1.1 (35,994 in release 1.0), and the group from 22,673
-to 26,595 (26,875). ``make area-account`` (``scripts/area_account.py``)
+to 27,558 (26,875). ``make area-account`` (``scripts/area_account.py``)
 reads every stage DEF of a level and gives each standard cell the stage
 where it first appears and a kind, from the instance names that the stages
 and the repair give (``hold``, ``clkbuf_``, ``load_slew``, ``fanout``,
@@ -897,8 +897,8 @@ to the finished layout's cell count and area, or the script fails. The
 areas are the cells' Liberty areas, as the hold check counts them.
 
 The tables are made by the script (commit 1560343) on the layouts of run
-``release-2`` (release 1.0, commit 20cab87) and run ``closure-2`` (release
-1.1, commit b250791). ``make area-account BUILD=DIR CHECK_OUT=DIR`` runs it
+``release-2`` (release 1.0, commit 20cab87) and run ``closure-3`` (release
+1.1, commit 579bbe3). ``make area-account BUILD=DIR CHECK_OUT=DIR`` runs it
 on another build. The group's table puts the two runs' rows side by side
 and gives the cells in the finished layout and their share.
 
@@ -915,44 +915,44 @@ and gives the cells in the finished layout and their share.
      - cells from synthesis
      - 21,643
      - 75.86
-     - 21,533
-     - 75.91
+     - 20,945
+     - 73.52
    * - 2_scan
      - scan flop swap (area only)
      -
      - 13.74
      -
-     - 13.78
+     - 13.56
    * - 6_place
      - fanout trees of the test enables and resets
      - 1,259
      - 2.65
      - 1,262
-     - 2.67
+     - 2.62
    * - 6_place
      - repair of slew, load, fanout and long wires
      - 699
      - 1.08
-     - 602
-     - 0.92
+     - 668
+     - 1.01
    * - 6_place
      - tie cells
      - 460
      - 0.64
      - 460
-     - 0.64
+     - 0.63
    * - 6_place
      - setup repair
      - 402
      - 0.46
-     - 393
-     - 0.45
+     - 413
+     - 0.47
    * - 6_place
      - port buffers
      - 156
      - 0.22
      - 156
-     - 0.22
+     - 0.21
    * - 6_place
      - scan lockup latches
      - 22
@@ -966,58 +966,64 @@ and gives the cells in the finished layout and their share.
      - 24
      - 0.04
    * - 7_cts
-     - clock trees
-     - 816
-     - 2.39
-     - 809
-     - 2.47
-   * - 7_cts
      - setup repair
      - 936
      - 1.48
-     - 855
-     - 1.44
+     - 2,344
+     - 4.07
+   * - 7_cts
+     - clock trees
+     - 816
+     - 2.39
+     - 810
+     - 2.42
    * - 7_cts
      - hold cells
      - 296
      - 0.78
-     - 308
-     - 0.79
+     - 302
+     - 0.78
+   * - 7_cts
+     - repair of slew, load, fanout and long wires
+     - 21
+     - 0.04
+     - 9
+     - 0.01
    * - 7_cts
      - clock balance padding
      - 5
      - 0.01
      - 4
      - 0.01
-   * - 7_cts
-     - repair of slew, load, fanout and long wires
-     - 21
-     - 0.04
-     - 3
-     - 0.01
    * - 8_grt
      - repair of slew, load, fanout and long wires
      - 111
      - 0.16
-     - 130
-     - 0.18
+     - 114
+     - 0.16
    * - 8_grt
      - hold cells
      - 25
      - 0.04
-     - 36
-     - 0.05
+     - 27
+     - 0.04
    * - all
      - resizing after the first placement (area only)
      -
      - 0.35
      -
-     - 0.36
+     - 0.38
+   * - **total**
+     - standard cells in the finished layout
+     - **26,875**
+     - 100.00
+     - **27,558**
+     - 100.00
    * - **total**
      - standard cells in the finished layout
      - **26,875** (523,324 um2)
      - 100.00
-     - **26,595** (521,858 um2)
+     - **27,558** (530,419 um2)
      - 100.00
 
 .. list-table:: Top, its own cells, release 1.0 (``release-2``)
@@ -1178,7 +1184,7 @@ and gives the cells in the finished layout and their share.
      - **745,998**
      - 100.00
 
-.. list-table:: Top, its own cells, release 1.1 (``closure-2``)
+.. list-table:: Top, its own cells, release 1.1 (``closure-3``)
    :header-rows: 1
 
    * - Stage
@@ -1191,31 +1197,31 @@ and gives the cells in the finished layout and their share.
    * - synthesis
      - cells from synthesis
      - 26,647
-     - 826
-     - 25,821
-     - 534,334
-     - 73.45
+     - 1,002
+     - 25,645
+     - 532,799
+     - 73.95
    * - 2_scan
      - scan flop swap (area only)
      -
      -
      -
      - 105,865
-     - 14.55
+     - 14.69
    * - 6_place
      - fanout trees of the test enables and resets
-     - 2,043
+     - 2,035
      -
-     - 2,043
-     - 24,064
-     - 3.31
+     - 2,035
+     - 24,021
+     - 3.33
    * - 6_place
      - repair of slew, load, fanout and long wires
-     - 1,836
-     - 366
-     - 1,470
-     - 12,024
-     - 1.65
+     - 1,819
+     - 474
+     - 1,345
+     - 10,890
+     - 1.51
    * - 6_place
      - tie cells
      - 223
@@ -1246,25 +1252,25 @@ and gives the cells in the finished layout and their share.
      - 0.05
    * - 7_cts
      - clock trees
-     - 1,770
+     - 1,712
      -
-     - 1,770
-     - 25,875
-     - 3.56
-   * - 7_cts
-     - hold cells
-     - 579
-     -
-     - 579
-     - 6,085
-     - 0.84
+     - 1,712
+     - 24,164
+     - 3.35
    * - 7_cts
      - setup repair
-     - 759
+     - 977
      -
-     - 759
-     - 5,327
-     - 0.73
+     - 977
+     - 7,455
+     - 1.03
+   * - 7_cts
+     - hold cells
+     - 322
+     -
+     - 322
+     - 3,660
+     - 0.51
    * - 7_cts
      - clock trunks
      - 26
@@ -1274,61 +1280,68 @@ and gives the cells in the finished layout and their share.
      - 0.14
    * - 7_cts
      - clock balance padding
-     - 23
+     - 25
      -
-     - 23
-     - 325
-     - 0.04
+     - 25
+     - 336
+     - 0.05
    * - 8_grt
      - hold cells
-     - 731
+     - 445
      -
-     - 731
-     - 7,410
-     - 1.02
+     - 445
+     - 5,441
+     - 0.76
    * - 8_grt
      - repair of slew, load, fanout and long wires
-     - 85
+     - 88
      -
-     - 85
-     - 675
+     - 88
+     - 668
      - 0.09
    * - 9_route
      - antenna diodes
-     - 4
+     - 6
      -
-     - 4
-     - 22
+     - 6
+     - 33
+     - 0.00
+   * - 9_route
+     - hold cells
+     - 1
+     -
+     - 1
+     - 15
      - 0.00
    * - all
      - resizing after the first placement (area only)
      -
      -
      -
-     - 1,513
-     - 0.21
+     - 1,187
+     - 0.16
    * - **total**
      - standard cells in the finished layout
      -
      -
-     - **33,673**
-     - **727,513**
+     - **32,989**
+     - **720,526**
      - 100.00
 
-The top lost 18,485 um2 of cells (2.5%) against release 1.0, most of it in
-hold cells (12,227 um2), edge diodes (3,679 um2) and setup repair after the
-clock tree (2,805 um2). The large shares of release 1.1 have these causes:
+The top lost 25,473 um2 of cells (3.4%) against release 1.0, most of it in
+hold cells (16,607 um2), edge diodes (3,669 um2) and clock trees
+(2,749 um2). The large shares of release 1.1 have these causes:
 
-* Full scan. Swapping every flop for its scan twin adds 14.6% of the top's
-  area and 13.8% of the group's, the same 105,865 and 71,899 um2 as before.
+* Full scan. Swapping every flop for its scan twin adds 14.7% of the top's
+  area and 13.6% of the group's, the same 105,865 and 71,899 um2 as before.
   This follows from the test plan, not from the floorplan.
-* The clock trees. They take 3.6% of the top (1,770 cells) and 2.5% of the
-  group (809). At the top 1,424 ``clk_core`` pins of the second stage hang
+* The clock trees. They take 3.4% of the top (1,712 cells) and 2.4% of the
+  group (810). At the top 1,424 ``clk_core`` pins of the second stage hang
   on the east branch, and the tree builder's leaves hold at most 8 sinks.
-  The smaller top needs 95 tree cells fewer than release 1.0. The group's
+  The smaller top needs 153 tree cells fewer than release 1.0. The group's
   trees are as large as before at the wider and lower outline.
 * The fanout trees of the test enables and resets (Test enables and
-  resets). They take 3.3% of the top and 2.7% of the group, 2,043 and
+  resets). They take 3.3% of the top and 2.6% of the group, 2,035 and
   1,262 cells. They replace the strings that repair had built on the same
   nets, which took about 1,260 buffers in the group and 1,550 at the top in
   ``release-1``, for five levels in place of up to 33 buffers in a row. At
@@ -1337,26 +1350,33 @@ clock tree (2,805 um2). The large shares of release 1.1 have these causes:
   west and east regions spread over more of the die's height, and its 57
   repeaters lie about half in each region.
 * Hold cells, set by the routed hold margin by kind of path. The repair on
-  the routed wires added no cell, where it had added 1,690 (1.9%) at a
+  the routed wires added one cell, where it had added 1,690 (1.9%) at a
   margin of 0.15 ns in release 1.0. What remains is the repair after the
   clock tree and at global route, both on estimated wires with a margin of
-  0.1 ns: 579 and 731 cells, 1.9% of the top together (Hold cells by
-  domain and path). The global route stage adds 201 cells more than in
+  0.1 ns: 322 and 445 cells, 1.3% of the top together (Hold cells by
+  domain and path). The global route stage adds 85 cells fewer than in
   release 1.0.
 * Antenna diodes. The groups' abstracts carry the antenna figures of every
   pin, so the top's router judges the nets into the groups itself, and the
   global route stage puts no diode at the groups' edges (680 in release
-  1.0, 0.50% of the top). The antenna repair of the detailed route added 4
-  diodes (22 um2), and the finish stage's antenna check found no fault.
+  1.0, 0.50% of the top). The antenna repair of the detailed route added 6
+  diodes (33 um2), and the finish stage's antenna check found no fault.
 * The configuration bus. Driving it from one register bank in the west
-  logic to the four groups over the whole column costs 93 repair buffers
-  on the decoder's nets and 28 on the scheduler's start bus (0.15% of the
+  logic to the four groups over the whole column costs 92 repair buffers
+  on the decoder's nets and 29 on the scheduler's start bus (0.16% of the
   top together, against 95 and 44 in release 1.0). This is small next to
   the trees and the clock.
 
-In the group the outline changed and little else. Repair at placement and
-setup repair after the clock tree take 97 and 81 cells fewer, and the
-group's total is 1,466 um2 smaller.
+In the group the outline changed, and the setup repair after the clock tree
+grew. It adds 2,344 cells (4.07%), against 936 (1.48%) in release 1.0, and
+the group's total is 7,095 um2 larger. The repair starts from much the same
+failure in both (126 endpoints and -0.964 ns, against 105 and -0.908 ns)
+and meets it after two steps. In all it rebuilt 898 cones of logic,
+against 192, most of them after that point and with no further gain in
+slack. The synthesis cells
+gone from the finished layout rise to 1,728 (1,030 in release 1.0), which
+fits those rebuilds, though it was not traced cell by cell. Repair at
+placement takes 31 cells fewer.
 
 Findings for later work follow from these figures, without a change to the
 frozen design. A reset synchronizer in the east region (an RTL change)
