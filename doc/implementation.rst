@@ -338,9 +338,10 @@ a serpentine in 20 um rows. A run must not end on a synchronizer's first
 stage, so a band whose run of one domain would hold only first stages hands
 them to the nearest band where that domain has other flops, and takes back
 as many of that band's flops nearest to it, so the chains stay balanced.
-In ``closure-2`` that moves one ``clk_mod`` first stage from west band 4 to
-band 5, and the top has 14 lockup latches. A chain holds 347 or 348 west flops, 463 or 464
-east flops and the four group segments.
+In ``closure-2`` that moved one ``clk_mod`` first stage from west band 4 to
+band 5. In ``closure-3`` no band needed it, and the stitch reports no move.
+The top has 14 lockup latches. A chain holds 347 or 348 west flops, 463 or
+464 east flops and the four group segments.
 
 Test enables and resets
 -----------------------
