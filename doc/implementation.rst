@@ -295,9 +295,9 @@ limit), buffers at most 160 um apart and a skew bound of 0.3 ns. In shift both c
 timed on that one clock. The ``clk_mod`` tree (208 sinks) is about 1.1 ns
 shorter than the ``clk_core`` tree (about 4,200 sinks), so the flow pads its
 root with a driver, delay cells and buffers until the two mean register
-arrivals meet at the slow corner (four cells in ``closure-2``). On that
-layout the clock check gives mean arrivals of 1.71 ns for ``clk_core`` and
-1.67 ns for ``clk_mod`` at the slow corner and 0.75 and 0.72 ns at the fast
+arrivals meet at the slow corner (four cells in ``closure-3``). On that
+layout the clock check gives mean arrivals of 1.72 ns for ``clk_core`` and
+1.71 ns for ``clk_mod`` at the slow corner and 0.75 and 0.73 ns at the fast
 one, with its own extraction, so the crossings in shift start from balanced
 clocks. The hold
 cells that the repair still puts on them are counted under Hold cells by
@@ -308,16 +308,27 @@ One netlist serves all four instances, but the top's trunk reaches the
 times, and differently on each layout. ``clk_mod`` arrived 18 ps after
 ``clk_core`` in ``release-1``, 40 ps before it in ``route-top-3`` and up to
 82 ps after it on one layout of ``closure-1``. The trunk is balanced in
-steps of a buffer (about 0.1 ns at the slow corner) to within 50 ps, and the
-estimate it is balanced on moves by a few tens of ps once the top is routed.
-The hold repair of the group therefore allows a budget of 100 ps for this
-gap, either way round.
+steps of a buffer (about 0.1 ns at the slow corner) to within 50 ps of its
+estimate, and the estimate moves once the top is routed. The hold repair of
+the group therefore allows a budget for this gap, either way round, set in
+the group's layout settings (``clock_pin_budget`` in
+``flow/carrier_group.tcl``).
+
+The budget was 100 ps until ``closure-2``. On that layout the trunk stage
+put the ``clk_core`` pins at 2.176 ns and the ``clk_mod`` pins at 2.204 ns
+on its estimate, 28 ps apart, but once routed ``clk_mod`` trailed by up to
+114 ps (``u_group3``, slow corner), so the routed gap came out up to 86 ps
+wider than the estimate. The budget is now 150 ps, the 50 ps of the
+trunk's balance and about 100 ps for the move once routed. On
+``closure-3`` the largest gap at the slow corner is 13 ps, with
+``clk_mod`` ahead of ``clk_core`` (Clock trunk of the top).
+
 Only shift times paths between the two pins, because the functional
 crossings are synchronized and have no hold check. In the layout's
 constraints for shift, ``scan_clk`` is split into one clock per pin
 (``scan_clk`` on ``clk_core``, ``scan_clk_mod`` on ``clk_mod``), and the
-paths between them get 100 ps of hold uncertainty on top of the 50 ps that
-every path has. The constraints that sign-off reads keep the single clock.
+paths between them get the budget as hold uncertainty, 150 ps on top of
+the 50 ps that every path has. The constraints that sign-off reads keep the single clock.
 The top's clock check holds the trunk to the budget at every instance, in
 both modes and at the slow and fast corners.
 
@@ -475,14 +486,14 @@ latest. In shift every tree carries ``scan_clk``, so both sides of a
 crossing between domains or levels are clocked at about the same time.
 
 The figures below are from the clock check on the layouts of run
-``closure-2`` (commit b250791), with the check's own extraction. In func at
+``closure-3`` (commit 579bbe3), with the check's own extraction. In func at
 the slow corner the first cells behind the group clock pins are reached
-2.07 to 2.09 ns after the top's ``clk_core`` pin and 2.17 to 2.19 ns after
-its ``clk_mod`` pin (0.90 to 0.91 and 0.94 to 0.95 ns at the fast corner).
+1.86 to 1.89 ns after the top's ``clk_core`` pin and 1.86 to 1.88 ns after
+its ``clk_mod`` pin (0.81 to 0.83 and 0.81 to 0.82 ns at the fast corner).
 In release 1.0 (run ``release-2``) both were reached after 1.45 to 1.47 ns.
-The latest register is reached at 3.87 ns in func (``clk_mod``, 3.80 ns on
-``clk_core``) and 3.99 ns in shift, against 4.6 ns, where release 1.0 had
-3.39 and 3.51 ns.
+The latest register is reached at 3.64 ns in func (``clk_core``, 3.61 ns on
+``clk_mod`` and ``clk_ncr``) and 3.76 ns in shift, against 4.6 ns, where
+release 1.0 had 3.39 and 3.51 ns.
 
 .. list-table:: ``clk_mod`` later than ``clk_core`` at the group pins (ps)
    :header-rows: 1
@@ -493,41 +504,49 @@ The latest register is reached at 3.87 ns in func (``clk_mod``, 3.80 ns on
      - func, fast
      - shift, fast
    * - ``u_group0``
-     - 77
-     - 79
-     - 31
-     - 31
+     - 4
+     - 8
+     - 8
+     - 9
    * - ``u_group1``
-     - 84
-     - 86
-     - 36
-     - 36
+     - 6
+     - 11
+     - 10
+     - 11
    * - ``u_group2``
-     - 105
-     - 108
-     - 49
-     - 49
+     - -6
+     - -2
+     - -7
+     - -6
    * - ``u_group3``
-     - 114
-     - 116
-     - 54
-     - 54
+     - -13
+     - -9
+     - -12
+     - -11
 
-At the slow corner the gap at ``u_group2`` and ``u_group3`` exceeds the
-group's budget of 100 ps, and ``make check-clocks`` fails on these four
-items. In release 1.0 the gap was at most 6 ps at any instance, mode and
-corner. The groups' own trees are now shorter (mean register arrival
-1.71 ns at the slow corner, against 1.82 ns), and the top's own
-``clk_core`` registers are reached later, so the trunks to the groups were
-padded by 3 cells on ``clk_core`` and 5 on ``clk_mod`` (2 and 3 in
-release 1.0). On the estimate that the trunk was balanced on, the two pins
-were 28 ps apart. The flat timing check still finds no hold failure in
-shift, where the paths between the two pins are timed. Its worst hold there
-is +0.069 ns at the fast corner, inside ``u_group3`` on the read pointer
-into its synchronizer, from ``clk_core`` to ``clk_mod``, and at the slow
-corner, where the gap is largest, no path has less than +0.210 ns. Until
-the trunk is balanced again this gap stays a listed miss of the clock
-check.
+Every gap is inside the group's budget of 150 ps, and ``make check-clocks``
+passes at both levels (9 items in the group, 38 at the top). In release 1.0
+the gap was at most 6 ps at any instance, mode and corner. On the trunk's
+own estimate the ``clk_core`` pins lay at 1.937 ns and the ``clk_mod`` pins
+at 1.954 ns, 17 ps apart, so routing moved the gap by up to 30 ps here. The
+groups' own trees are shorter than in release 1.0 (mean register arrival
+1.72 ns at the slow corner, against 1.82 ns), and the trunks to the groups
+were padded by 6 cells on ``clk_core`` and 2 on ``clk_mod`` (2 and 3 in
+release 1.0).
+
+The layouts of run ``closure-2`` (commit b250791) failed this check. There
+``clk_mod`` trailed ``clk_core`` by 77, 84, 105 and 114 ps at ``u_group0``
+to ``u_group3`` in func at the slow corner (79 to 116 ps in shift), over
+the budget of 100 ps that the group then had at ``u_group2`` and
+``u_group3``. The trunk stage had put the pins 28 ps apart on its estimate
+(2.176 and 2.204 ns). That led to the budget of 150 ps (Clock trees of the
+group), and the group and the top were laid out again with it.
+
+The flat timing check finds no hold failure in shift, where the paths
+between the two pins are timed. Its worst hold there is +0.078 ns at the
+fast corner, on a scan link inside the second stage, and +0.082 ns inside
+the groups, on the scan input of ``u_resampler.line[627]``. At the slow
+corner no path has less than +0.197 ns.
 
 Hold cells by domain and path
 -----------------------------
