@@ -721,7 +721,7 @@ In the group, most hold cells sit in front of the two memories (212 cells)
 and on the port registers (134), much as in release 1.0 (225 and 121). The
 63 cells on crossings in shift are on the buffer's Gray pointers and clear
 flags into their first synchronizer stages, where the layout's hold repair
-carries the 100 ps budget for the gap between the group's clock pins
+carries the 150 ps budget for the gap between the group's clock pins
 (Clock trees of the group).
 
 At the top the repair on the routed wires added no cell, where it had
