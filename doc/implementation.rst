@@ -375,7 +375,7 @@ placer's own repair while it runs and from every later repair, which
 otherwise strings buffers on them again (21 deep on the top's core reset
 in ``closure-1``).
 
-.. list-table:: Fanout trees (``closure-2``, b250791)
+.. list-table:: Fanout trees (``closure-3``, 579bbe3)
    :header-rows: 1
 
    * - Net
@@ -412,7 +412,7 @@ in ``closure-1``).
      - top
      - 6,580 and 4 group pins
      - 5
-     - 10
+     - 9
      - 6
    * - ``test_mode``
      - top
@@ -424,7 +424,7 @@ in ``closure-1``).
      - top
      - 5,845
      - 5
-     - 8
+     - 7
      - 6
    * - mod reset
      - top
@@ -435,26 +435,26 @@ in ``closure-1``).
 
 In release 1.0 the top's ``test_mode`` tree had 10 loads besides the group
 pins and was 3 buffers deep. The figures are from the fanout tree check on
-the layouts of run ``closure-2`` (commit b250791), with the check's own
+the layouts of run ``closure-3`` (commit 579bbe3), with the check's own
 extraction, and for release 1.0 on those of run ``release-2`` (commit
 20cab87).
 
-A change on the top's ``scan_en`` pin reaches the group pins 2.50 to
-3.20 ns later at the slow corner (1.07 to 1.42 ns at the fast one), and the
-latest of the top's own loads 3.47 ns later (1.54 ns), in both modes. In
+A change on the top's ``scan_en`` pin reaches the group pins 2.74 to
+3.20 ns later at the slow corner (1.21 to 1.43 ns at the fast one), and the
+latest of the top's own loads 3.39 ns later (1.52 ns), in both modes. In
 release 1.0 the group pins were reached after 1.99 to 2.87 ns (0.78 to
 1.22 ns) and the latest load after 2.98 ns (1.34 ns). The west pins now lie
 south of the plan memory, so the way from ``scan_en`` north to ``u_group0``
-takes 9 repeaters and that to ``u_group1`` 7, against 4 to each of the two
+takes 9 repeaters and that to ``u_group1`` 8, against 5 to each of the two
 southern groups. Inside a group the latest load follows its pin by 1.60 ns
-(0.65 ns). A change on ``test_mode`` reaches the group pins 0.57 to
-1.11 ns later (0.24 to 0.47 ns), against 0.86 to 1.18 ns (0.35 to 0.49 ns)
+(0.65 ns). A change on ``test_mode`` reaches the group pins 0.56 to
+1.16 ns later (0.24 to 0.51 ns), against 0.86 to 1.18 ns (0.35 to 0.49 ns)
 in release 1.0.
 
-The top's core reset tree now has 8 repeaters on its longest way, against
-6, and 57 in all, against 37. Its loads in the narrower west and east
+The top's core reset tree now has 7 repeaters on its longest way, against
+6, and 63 in all, against 37. Its loads in the narrower west and east
 regions are spread over more of the die's height. Its recovery paths keep
-2.80 ns of slack or more at the slow corner in the layout's final timing.
+2.87 ns of slack or more at the slow corner in the layout's final timing.
 
 At the top the four groups' ``scan_en`` and ``test_mode`` pins are loads of
 the top's trees like any flop, and each group's own tree starts at its pin.
@@ -1365,10 +1365,10 @@ hold cells (16,607 um2), edge diodes (3,669 um2) and clock trees
   1,262 cells. They replace the strings that repair had built on the same
   nets, which took about 1,260 buffers in the group and 1,550 at the top in
   ``release-1``, for five levels in place of up to 33 buffers in a row. At
-  the new outline the top's trees carry 139 repeaters, 20 more than in
-  release 1.0, and all 20 are on the core reset. Its loads in the narrower
-  west and east regions spread over more of the die's height, and its 57
-  repeaters lie about half in each region.
+  the new outline the top's trees carry 142 repeaters, 23 more than in
+  release 1.0. The core reset has 26 more (63, against 37), and the
+  enables 3 fewer. Its loads in the narrower west and east regions spread
+  over more of the die's height.
 * Hold cells, set by the routed hold margin by kind of path. The repair on
   the routed wires added one cell, where it had added 1,690 (1.9%) at a
   margin of 0.15 ns in release 1.0. What remains is the repair after the
@@ -1400,8 +1400,8 @@ placement takes 31 cells fewer.
 
 Findings for later work follow from these figures, without a change to the
 frozen design. A reset synchronizer in the east region (an RTL change)
-would shorten the top's core reset tree, which now carries 57 repeaters,
-and up to 8 on its longest way. A register bank next to each group for the
+would shorten the top's core reset tree, which now carries 63 repeaters,
+and up to 7 on its longest way. A register bank next to each group for the
 configuration bus would save little area.
 
 Antenna figures of the abstracts
