@@ -582,12 +582,12 @@ does not time its hold. Each cell is counted once, under its worst path.
 The check writes the table beside its report (``check_hold_buffers_cells.rst``) and lists every cell
 with the path that decided it (``check_hold_buffers_cells.txt``).
 
-The tables below are made by the check on the layouts of run ``closure-2``
-(commit b250791), with the check's own extraction. The totals are the
-check's figures there, 1.07% in the group and 1.91% at the top, against
+The tables below are made by the check on the layouts of run ``closure-3``
+(commit 579bbe3), with the check's own extraction. The totals are the
+check's figures there, 1.07% in the group and 1.32% at the top, against
 1.10% and 3.53% in release 1.0 (run ``release-2``, with that run's sign-off
 parasitics). No hold cell of the group also leads to endpoints of another
-kind among its worst eight, and at the top 33 of 1,333 do.
+kind among its worst eight, and at the top 15 of 790 do.
 
 .. list-table:: Hold cells of the carrier group
    :header-rows: 1
@@ -600,25 +600,25 @@ kind among its worst eight, and at the top 33 of 1,333 do.
      - Area (um2)
      - Share (%)
    * - macro inputs
-     - 154
+     - 153
      - 58
      - 0
-     - 212
-     - 2957.5
-     - 0.57
+     - 211
+     - 2932.1
+     - 0.55
    * - port registers
-     - 99
+     - 97
      - 35
      - 0
-     - 134
-     - 1598.5
+     - 132
+     - 1642.0
      - 0.31
    * - crossings timed in shift
      - 0
      - 0
-     - 63
-     - 63
-     - 914.5
+     - 60
+     - 60
+     - 979.8
      - 0.18
    * - scan links and lockup latches
      - 0
@@ -626,7 +626,7 @@ kind among its worst eight, and at the top 33 of 1,333 do.
      - 13
      - 13
      - 130.6
-     - 0.03
+     - 0.02
    * - other
      - 0
      - 0
@@ -635,16 +635,16 @@ kind among its worst eight, and at the top 33 of 1,333 do.
      - 0.0
      - 0.00
    * - **total**
-     - 253
+     - 250
      - 93
-     - 76
-     - 422
-     - 5601.1
+     - 73
+     - 416
+     - 5684.5
      - 1.07
    * - share of the domain (%)
-     - 0.61
-     - 0.27
-     - 0.20
+     - 0.60
+     - 0.26
+     - 0.21
      -
      -
      -
@@ -661,90 +661,90 @@ kind among its worst eight, and at the top 33 of 1,333 do.
      - Area (um2)
      - Share (%)
    * - macro inputs
-     - 109
+     - 113
      - 0
      - 0
      - 0
-     - 109
-     - 1614.8
-     - 0.22
+     - 113
+     - 1709.2
+     - 0.24
    * - port registers
      - 302
-     - 179
+     - 108
      - 0
      - 0
-     - 481
-     - 6544.5
-     - 0.90
+     - 410
+     - 5731.7
+     - 0.80
    * - crossings timed in shift
      - 0
      - 0
      - 0
-     - 50
-     - 50
-     - 448.2
-     - 0.06
+     - 61
+     - 61
+     - 537.1
+     - 0.07
    * - scan links and lockup latches
      - 0
      - 0
      - 0
-     - 651
-     - 651
-     - 4971.5
-     - 0.68
+     - 177
+     - 177
+     - 1320.9
+     - 0.18
    * - other
-     - 40
-     - 2
+     - 29
      - 0
      - 0
-     - 42
-     - 348.4
-     - 0.05
+     - 0
+     - 29
+     - 237.7
+     - 0.03
    * - **total**
-     - 451
-     - 181
+     - 444
+     - 108
      - 0
-     - 701
-     - 1333
-     - 13927.3
-     - 1.91
+     - 238
+     - 790
+     - 9536.5
+     - 1.32
    * - share of the domain (%)
-     - 0.82
-     - 0.35
+     - 0.91
+     - 0.16
      - 0.00
-     - 0.74
+     - 0.26
      -
      -
      -
 
-In the group, most hold cells sit in front of the two memories (212 cells)
-and on the port registers (134), much as in release 1.0 (225 and 121). The
-63 cells on crossings in shift are on the buffer's Gray pointers and clear
+In the group, most hold cells sit in front of the two memories (211 cells)
+and on the port registers (132), much as in release 1.0 (225 and 121). The
+60 cells on crossings in shift are on the buffer's Gray pointers and clear
 flags into their first synchronizer stages, where the layout's hold repair
 carries the 150 ps budget for the gap between the group's clock pins
-(Clock trees of the group).
+(Clock trees of the group). The budget grew from 100 to 150 ps between
+``closure-2`` and ``closure-3``, and these cells went from 63 to 60, so the
+larger budget cost no hold cells here.
 
-At the top the repair on the routed wires added no cell, where it had
+At the top the repair on the routed wires added one cell, where it had
 added 1,690 in release 1.0, most of them on scan links. Its margin is now
 set by kind of path (next section), and the routed wires already held
-every kind's margin. All the top's hold cells now come from the repair
-after the clock tree and at global route, on estimated wires with a margin
-of 0.1 ns (579 and 731 cells, and 23 port buffers resized into delay
-cells). The scan links take 651 cells (0.68%, against 2,142), most of them
-between neighbouring flops of the second stage (427), the scheduler (102)
-and the configuration FIFO (55). The port registers take 481 cells
-(0.90%, against 399), most of them on the sub-band paths from the groups'
-output registers to the second stage's input registers, which the long
-east branch of ``clk_core`` captures late.
+nearly every kind's margin. The top's other hold cells come from the
+repair after the clock tree and at global route, on estimated wires with a
+margin of 0.1 ns (322 and 445 cells, and 22 port buffers resized into
+delay cells). The port registers take 410 cells (0.80%, against 399),
+most of them on the sub-band paths from the groups' output registers to
+the second stage's input registers (260), which the long east branch of
+``clk_core`` captures late, and on paths into the group pins (94). The
+scan links take 177 cells (0.18%, against 2,142), most of them between
+neighbouring flops of the second stage (125) and in the scheduler (37).
 
-The global route stage adds 201 hold cells more than in release 1.0. At
-that stage the scan links inside the second stage took 252 cells (53 in
-release 1.0), the sub-band paths 230 (175) and the paths from ``in_data``
-to the input port's registers 50 (none), while the scan links of the
-scheduler took 40 (154). The second stage now lies in a 300 um region
-along the groups' sub-band pins, which likely shortens both its own scan
-links and the sub-band paths, but this was not traced path by path. The
-share stays far below the limit of 8%.
+On ``closure-2`` the top had 1,333 hold cells (1.91%), 651 of them on scan
+links, and the repair after the clock tree and at global route had put in
+579 and 731. The two layouts differ in the group, its views and the
+trunk's padding (Clock trunk of the top), and which of these removed most
+of the scan link cells was not traced. The share stays far below the limit
+of 8%.
 
 Routed hold margin by kind of path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
