@@ -724,7 +724,7 @@ flags into their first synchronizer stages, where the layout's hold repair
 carries the 150 ps budget for the gap between the group's clock pins
 (Clock trees of the group). The budget grew from 100 to 150 ps between
 ``closure-2`` and ``closure-3``, and these cells went from 63 to 60, so the
-larger budget cost no hold cells here.
+larger budget added no hold cells here.
 
 At the top the repair on the routed wires added one cell, where it had
 added 1,690 in release 1.0, most of them on scan links. Its margin is now
@@ -1449,8 +1449,8 @@ diodes taken out: ``check_antennas`` flags the same 132 nets with either.
 A block pin with no figures at all still gets the old diodes at global
 route.
 
-The largest figures in the abstracts of run ``closure-2`` (commit
-b250791) are these:
+The largest figures in the abstracts of run ``closure-3`` (commit
+579bbe3) are these:
 
 .. list-table::
    :header-rows: 1
@@ -1464,9 +1464,9 @@ b250791) are these:
      - gate area, joined on Metal5
      - 0.967
    * - group
-     - ``scan_out[0]``
+     - ``scan_out[1]``
      - partial metal, Metal2 to Metal5
-     - 213.5 (32.1 on Metal4, 180.7 on Metal5)
+     - 190.0 (53.7 on Metal4, 135.4 on Metal5)
    * - group
      - ``busy[0]`` to ``busy[3]``
      - diffusion
@@ -1478,7 +1478,7 @@ b250791) are these:
    * - top
      - ``scan_out[0]``
      - partial metal, Metal3 to Metal5
-     - 299.6 (253.0 on Metal4)
+     - 304.5 (255.9 on Metal4)
 
 A typical group input such as ``cfg_addr[10]`` gives a gate area of
 0.109 um2 and 0.861 um2 of Metal3.
