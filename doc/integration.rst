@@ -16,7 +16,7 @@ of the top and of the group, the same kinds for each:
 
 These notes give what the chip's integration needs beyond those views.
 Unless a figure names another run, it comes from the layouts of run
-``closure-2`` (commit b250791), read from the layout files or by the
+``closure-3`` (commit 579bbe3), read from the layout files or by the
 project's own checks on those layouts, with parasitics that the checks
 extracted themselves.
 
@@ -71,10 +71,10 @@ output, the cumulative ratio that the gates inside already carry, and the
 metal and cut area of the pin's net inside by layer. The chip's router can
 therefore judge the nets that cross the edge itself, and needs no diode at
 the block's pins. Every output is driven by a cell with at least
-0.707 um2 of diffusion, and every input leads to at least 0.109 um2 of
-gate. The largest figures are 1.451 um2 of gate on ``rst_core_n`` and
-``rst_ncr_n``, and 299.6 um2 of metal on ``scan_out[0]``, 253.0 um2 of it
-on Metal4.
+0.677 um2 of diffusion (``in_ready``, and at least 0.707 um2 on the
+others), and every input leads to at least 0.109 um2 of gate. The largest figures are
+1.451 um2 of gate on ``rst_core_n`` and ``rst_ncr_n``, and 304.5 um2 of
+metal on ``scan_out[0]``, 255.9 um2 of it on Metal4.
 
 Supplies
 --------
@@ -112,7 +112,7 @@ hold (setup 0.2 ns on ``clk_core``, 0.3 ns on ``clk_mod``, 1.111 ns on
 The block's own insertion from the pin to its registers and memories is
 given below at the slow corner, with the fast corner in parentheses. It is
 read by the project's clock check (``scripts/check_clocks.tcl``) on the
-layouts of run ``closure-2`` (commit b250791), with the check's own
+layouts of run ``closure-3`` (commit 579bbe3), with the check's own
 extraction.
 
 .. list-table::
@@ -125,30 +125,30 @@ extraction.
      - Skew across the groups (ns)
    * - ``clk_core``, 140 MHz
      - func
-     - 3.796 (1.674)
-     - 3.729 (1.623)
-     - 0.357 (0.170)
+     - 3.644 (1.591)
+     - 3.523 (1.538)
+     - 0.366 (0.177)
    * - ``clk_mod``, 100 MHz
      - func
-     - 3.873 (1.678)
-     - 3.836 (1.644)
-     - 0.324 (0.147)
+     - 3.606 (1.556)
+     - 3.571 (1.540)
+     - 0.300 (0.136)
    * - ``clk_ncr``, 27 MHz
      - func
-     - 3.847 (1.713)
-     - 3.844 (1.711)
+     - 3.611 (1.571)
+     - 3.606 (1.566)
      -
    * - ``scan_clk``, 25 MHz
      - shift
-     - 3.990 (1.764)
-     - 3.851 (1.676)
-     - 0.425 (0.174)
+     - 3.757 (1.641)
+     - 3.639 (1.588)
+     - 0.368 (0.177)
 
 The port budgets below count from the mean arrival at the registers next to
 the ports, not from the pin. A neighbour that registers the block's signals
 must therefore see its clock about as late as the block's registers do. For
-``clk_core`` at the slow corner the top's own registers are reached 3.48 to
-3.80 ns after the edge reaches the ``clk_core`` pin. The chip's clock tree should give the block's clock
+``clk_core`` at the slow corner the top's own registers and the plan memory
+are reached 3.34 to 3.64 ns after the edge reaches the ``clk_core`` pin. The chip's clock tree should give the block's clock
 pins an insertion that is earlier than the neighbours' registers by the mean
 figure of the table, or the neighbours' budgets must absorb the difference.
 
@@ -205,7 +205,7 @@ group segment as ``clk_core``, ``clk_mod``. A lockup latch
 (``sg13g2_dllrq_1``) follows every change of domain, the end of the west
 band and the end of every group segment. The lengths and latch counts
 below come from the scan stitch reports (``scan_chains.txt`` of each level)
-of the layouts of run ``closure-2``.
+of the layouts of run ``closure-3``.
 
 .. list-table::
    :header-rows: 1
@@ -253,7 +253,7 @@ shift edge to after the last. They are static signals, so the constraints
 do not time them against a clock. ``scan_en`` reaches every scan flop of
 the top and, through the group pins, of the groups, by a buffer tree of at
 most five levels and a repeater every 500 um of wire. At the slow corner a
-change on the pin reaches every flop of the top within 3.5 ns and the
+change on the pin reaches every flop of the top within 3.4 ns and the
 group pins within 3.2 ns, and inside a group it takes up to 1.6 ns more
 (see the implementation notes, Test enables and resets). ``scan_out`` is held at
 0 while ``scan_en`` is 0. In the functional mode both controls must be 0.
