@@ -1626,7 +1626,7 @@ on the other. The 10 ps are a tenth of the 0.1 ns hold margin and a fifth
 of the 0.05 ns setup margin that both levels are repaired to, so an error
 of the view alone cannot use up the margin at a group pin.
 
-The largest differences in run ``closure-2`` (commit b250791), as the
+The largest differences in run ``closure-3`` (commit 579bbe3), as the
 view's slack less the flat one, are all small and on the safe side:
 
 .. list-table::
@@ -1638,28 +1638,28 @@ view's slack less the flat one, are all small and on the safe side:
      - Top (ps)
    * - func
      - slow
-     - -2.8 (``sub_i[0]``, setup)
-     - -4.3 (``out_i[3]``, hold)
+     - -3.0 (``sub_valid``, setup)
+     - -4.8 (``in_ready``, setup)
    * - func
      - typical
-     - -1.8 (``sub_i[0]``, setup)
-     - -1.9 (``out_i[11]``, hold)
+     - -1.9 (``busy[0]``, setup)
+     - -2.0 (``in_ready``, setup)
    * - func
      - fast
-     - -1.3 (``sub_i[7]``, setup)
-     - -1.2 (``out_q[1]``, hold)
+     - -1.4 (``sub_i[12]``, setup)
+     - -1.4 (``in_ready``, setup)
    * - shift
      - slow
-     - -2.9 (``scan_out[6]``, setup)
-     - -6.7 (``scan_out[6]``, setup)
+     - -3.0 (``scan_out[6]``, setup)
+     - -3.7 (``in_ready``, setup)
    * - shift
      - typical
-     - -2.1 (``scan_out[6]``, setup)
-     - -1.9 (``out_i[7]``, hold)
+     - -2.2 (``scan_out[6]``, setup)
+     - -2.2 (``in_ready``, setup)
    * - shift
      - fast
-     - -2.0 (``scan_out[5]``, setup)
-     - -1.4 (``scan_out[3]``, hold)
+     - -2.1 (``scan_out[5]``, setup)
+     - -1.5 (``in_ready``, setup)
 
 In release 1.0 (run ``release-2``) the largest was -5.7 ps, on the top's
 ``in_ready`` at the slow corner.
@@ -1673,8 +1673,8 @@ The raw resets are not judged. They are bounded by ``set_max_delay
 a clock pin, and that check counts the block's own clock insertion in its
 favour. Through the group's view the resets look 1.5 ns better than flat at
 the slow corner (0.6 ns at the fast one), and through the top's view about
-3.4 ns better (``closure-2``). Only flat timing of the level above times them right, so the
-check only notes them.
+3.2 ns better (``closure-3``, 3.3 ns in shift). Only flat timing of the
+level above times them right, so the check only notes them.
 
 Shift timing at the top
 ~~~~~~~~~~~~~~~~~~~~~~~
