@@ -258,3 +258,27 @@ first held those inputs.
      - 0 (router)
      - die 7.33 mm2 for both; top hold cells 1.28% at 300, 300
      - ``floorplan-1.rst``
+   * - closure-2
+     - both
+     - b250791
+     - routed, both levels; the project's checks
+     - not recorded
+     - not recorded
+     - flat +0.069 (shift, fast)
+     - not recorded
+     - not recorded
+     - group 26,595 cells, top 33,673; clock pin gap up to 114 ps, over the
+       100 ps budget (4 items failed)
+     - ``closure-2.rst``
+   * - closure-3
+     - both
+     - 579bbe3
+     - routed, both levels; the project's checks; sign-off to be added
+     - group +0.765, top +0.399 (layout tool); flat +0.316
+     - 0
+     - group +0.086, top +0.060 (layout tool); flat +0.078
+     - 0 (top: 94 edges over the adjusted capacity, all with free tracks)
+     - 0 (router), antennas 0 at both levels
+     - group 27,558 cells, top 32,989; pin gap 13 ps at most; top hold cells
+       1.32%
+     - ``closure-3.rst``
