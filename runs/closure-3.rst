@@ -131,9 +131,13 @@ Changes against closure-2
 Not checked here
 ----------------
 
-The bad cases of the project's checks, the scan flush and four-state
-simulations, the floorplan checks and the power and static drop figures
-were not run on this layout as part of this record. Power, static drop,
+Of the checks' bad cases, only two were run on this layout. The top's
+clock check on the tight limits failed (3 passed, 35 failed), among them
+every pin gap, and the views check failed the group's slow views copied
+under the other corners' names (14 passed, 4 failed), both as they must.
+The other bad cases, the scan flush and four-state simulations, the
+floorplan checks and the power and static drop figures were not run on
+this layout as part of this record. Power, static drop,
 sign-off slack, mutants and coverage in the notes are still those of
 release 1.0 (``release-2``).
 
