@@ -1,5 +1,5 @@
 closure-2: release 1.1 outline, clock pin gap over budget
-========================================================
+=========================================================
 
 Both levels laid out from synthesis at commit b250791, the first layouts
 with the release 1.1 floorplan (top 2,144.16 x 3,420.90 um, the west
