@@ -41,7 +41,7 @@ What the checks found
 
 The clock check failed on four items, the pin gap at ``u_group2`` and
 ``u_group3`` in both modes at the slow corner. No other check is recorded
-as failing on these layouts. Sign-off was not run on them.
+as failing on these layouts, and no sign-off run on them is recorded.
 
 .. list-table:: ``clk_mod`` later than ``clk_core`` at the group pins (ps)
    :header-rows: 1
