@@ -295,9 +295,9 @@ limit), buffers at most 160 um apart and a skew bound of 0.3 ns. In shift both c
 timed on that one clock. The ``clk_mod`` tree (208 sinks) is about 1.1 ns
 shorter than the ``clk_core`` tree (about 4,200 sinks), so the flow pads its
 root with a driver, delay cells and buffers until the two mean register
-arrivals meet at the slow corner (four cells in ``closure-2``). On that
-layout the clock check gives mean arrivals of 1.71 ns for ``clk_core`` and
-1.67 ns for ``clk_mod`` at the slow corner and 0.75 and 0.72 ns at the fast
+arrivals meet at the slow corner (four cells in ``closure-3``). On that
+layout the clock check gives mean arrivals of 1.72 ns for ``clk_core`` and
+1.71 ns for ``clk_mod`` at the slow corner and 0.75 and 0.73 ns at the fast
 one, with its own extraction, so the crossings in shift start from balanced
 clocks. The hold
 cells that the repair still puts on them are counted under Hold cells by
@@ -308,16 +308,27 @@ One netlist serves all four instances, but the top's trunk reaches the
 times, and differently on each layout. ``clk_mod`` arrived 18 ps after
 ``clk_core`` in ``release-1``, 40 ps before it in ``route-top-3`` and up to
 82 ps after it on one layout of ``closure-1``. The trunk is balanced in
-steps of a buffer (about 0.1 ns at the slow corner) to within 50 ps, and the
-estimate it is balanced on moves by a few tens of ps once the top is routed.
-The hold repair of the group therefore allows a budget of 100 ps for this
-gap, either way round.
+steps of a buffer (about 0.1 ns at the slow corner) to within 50 ps of its
+estimate, and the estimate moves once the top is routed. The hold repair of
+the group therefore allows a budget for this gap, either way round, set in
+the group's layout settings (``clock_pin_budget`` in
+``flow/carrier_group.tcl``).
+
+The budget was 100 ps until ``closure-2``. On that layout the trunk stage
+put the ``clk_core`` pins at 2.176 ns and the ``clk_mod`` pins at 2.204 ns
+on its estimate, 28 ps apart, but once routed ``clk_mod`` trailed by up to
+114 ps (``u_group3``, slow corner), so the routed gap came out up to 86 ps
+wider than the estimate. The budget is now 150 ps, the 50 ps of the
+trunk's balance and about 100 ps for the move once routed. On
+``closure-3`` the largest gap at the slow corner is 13 ps, with
+``clk_mod`` ahead of ``clk_core`` (Clock trunk of the top).
+
 Only shift times paths between the two pins, because the functional
 crossings are synchronized and have no hold check. In the layout's
 constraints for shift, ``scan_clk`` is split into one clock per pin
 (``scan_clk`` on ``clk_core``, ``scan_clk_mod`` on ``clk_mod``), and the
-paths between them get 100 ps of hold uncertainty on top of the 50 ps that
-every path has. The constraints that sign-off reads keep the single clock.
+paths between them get the budget as hold uncertainty, 150 ps on top of
+the 50 ps that every path has. The constraints that sign-off reads keep the single clock.
 The top's clock check holds the trunk to the budget at every instance, in
 both modes and at the slow and fast corners.
 
@@ -338,9 +349,10 @@ a serpentine in 20 um rows. A run must not end on a synchronizer's first
 stage, so a band whose run of one domain would hold only first stages hands
 them to the nearest band where that domain has other flops, and takes back
 as many of that band's flops nearest to it, so the chains stay balanced.
-In ``closure-2`` that moves one ``clk_mod`` first stage from west band 4 to
-band 5, and the top has 14 lockup latches. A chain holds 347 or 348 west flops, 463 or 464
-east flops and the four group segments.
+In ``closure-2`` that moved one ``clk_mod`` first stage from west band 4 to
+band 5. In ``closure-3`` no band needed it, and the stitch reports no move.
+The top has 14 lockup latches. A chain holds 347 or 348 west flops, 463 or
+464 east flops and the four group segments.
 
 Test enables and resets
 -----------------------
@@ -363,7 +375,7 @@ placer's own repair while it runs and from every later repair, which
 otherwise strings buffers on them again (21 deep on the top's core reset
 in ``closure-1``).
 
-.. list-table:: Fanout trees (``closure-2``, b250791)
+.. list-table:: Fanout trees (``closure-3``, 579bbe3)
    :header-rows: 1
 
    * - Net
@@ -400,7 +412,7 @@ in ``closure-1``).
      - top
      - 6,580 and 4 group pins
      - 5
-     - 10
+     - 9
      - 6
    * - ``test_mode``
      - top
@@ -412,7 +424,7 @@ in ``closure-1``).
      - top
      - 5,845
      - 5
-     - 8
+     - 7
      - 6
    * - mod reset
      - top
@@ -423,26 +435,26 @@ in ``closure-1``).
 
 In release 1.0 the top's ``test_mode`` tree had 10 loads besides the group
 pins and was 3 buffers deep. The figures are from the fanout tree check on
-the layouts of run ``closure-2`` (commit b250791), with the check's own
+the layouts of run ``closure-3`` (commit 579bbe3), with the check's own
 extraction, and for release 1.0 on those of run ``release-2`` (commit
 20cab87).
 
-A change on the top's ``scan_en`` pin reaches the group pins 2.50 to
-3.20 ns later at the slow corner (1.07 to 1.42 ns at the fast one), and the
-latest of the top's own loads 3.47 ns later (1.54 ns), in both modes. In
+A change on the top's ``scan_en`` pin reaches the group pins 2.74 to
+3.20 ns later at the slow corner (1.21 to 1.43 ns at the fast one), and the
+latest of the top's own loads 3.39 ns later (1.52 ns), in both modes. In
 release 1.0 the group pins were reached after 1.99 to 2.87 ns (0.78 to
 1.22 ns) and the latest load after 2.98 ns (1.34 ns). The west pins now lie
 south of the plan memory, so the way from ``scan_en`` north to ``u_group0``
-takes 9 repeaters and that to ``u_group1`` 7, against 4 to each of the two
+takes 9 repeaters and that to ``u_group1`` 8, against 5 to each of the two
 southern groups. Inside a group the latest load follows its pin by 1.60 ns
-(0.65 ns). A change on ``test_mode`` reaches the group pins 0.57 to
-1.11 ns later (0.24 to 0.47 ns), against 0.86 to 1.18 ns (0.35 to 0.49 ns)
+(0.65 ns). A change on ``test_mode`` reaches the group pins 0.56 to
+1.16 ns later (0.24 to 0.51 ns), against 0.86 to 1.18 ns (0.35 to 0.49 ns)
 in release 1.0.
 
-The top's core reset tree now has 8 repeaters on its longest way, against
-6, and 57 in all, against 37. Its loads in the narrower west and east
+The top's core reset tree now has 7 repeaters on its longest way, against
+6, and 63 in all, against 37. Its loads in the narrower west and east
 regions are spread over more of the die's height. Its recovery paths keep
-2.80 ns of slack or more at the slow corner in the layout's final timing.
+2.87 ns of slack or more at the slow corner in the layout's final timing.
 
 At the top the four groups' ``scan_en`` and ``test_mode`` pins are loads of
 the top's trees like any flop, and each group's own tree starts at its pin.
@@ -474,14 +486,14 @@ latest. In shift every tree carries ``scan_clk``, so both sides of a
 crossing between domains or levels are clocked at about the same time.
 
 The figures below are from the clock check on the layouts of run
-``closure-2`` (commit b250791), with the check's own extraction. In func at
+``closure-3`` (commit 579bbe3), with the check's own extraction. In func at
 the slow corner the first cells behind the group clock pins are reached
-2.07 to 2.09 ns after the top's ``clk_core`` pin and 2.17 to 2.19 ns after
-its ``clk_mod`` pin (0.90 to 0.91 and 0.94 to 0.95 ns at the fast corner).
+1.86 to 1.89 ns after the top's ``clk_core`` pin and 1.86 to 1.88 ns after
+its ``clk_mod`` pin (0.81 to 0.83 and 0.81 to 0.82 ns at the fast corner).
 In release 1.0 (run ``release-2``) both were reached after 1.45 to 1.47 ns.
-The latest register is reached at 3.87 ns in func (``clk_mod``, 3.80 ns on
-``clk_core``) and 3.99 ns in shift, against 4.6 ns, where release 1.0 had
-3.39 and 3.51 ns.
+The latest register is reached at 3.64 ns in func (``clk_core``, 3.61 ns on
+``clk_mod`` and ``clk_ncr``) and 3.76 ns in shift, against 4.6 ns, where
+release 1.0 had 3.39 and 3.51 ns.
 
 .. list-table:: ``clk_mod`` later than ``clk_core`` at the group pins (ps)
    :header-rows: 1
@@ -492,41 +504,49 @@ The latest register is reached at 3.87 ns in func (``clk_mod``, 3.80 ns on
      - func, fast
      - shift, fast
    * - ``u_group0``
-     - 77
-     - 79
-     - 31
-     - 31
+     - 4
+     - 8
+     - 8
+     - 9
    * - ``u_group1``
-     - 84
-     - 86
-     - 36
-     - 36
+     - 6
+     - 11
+     - 10
+     - 11
    * - ``u_group2``
-     - 105
-     - 108
-     - 49
-     - 49
+     - -6
+     - -2
+     - -7
+     - -6
    * - ``u_group3``
-     - 114
-     - 116
-     - 54
-     - 54
+     - -13
+     - -9
+     - -12
+     - -11
 
-At the slow corner the gap at ``u_group2`` and ``u_group3`` exceeds the
-group's budget of 100 ps, and ``make check-clocks`` fails on these four
-items. In release 1.0 the gap was at most 6 ps at any instance, mode and
-corner. The groups' own trees are now shorter (mean register arrival
-1.71 ns at the slow corner, against 1.82 ns), and the top's own
-``clk_core`` registers are reached later, so the trunks to the groups were
-padded by 3 cells on ``clk_core`` and 5 on ``clk_mod`` (2 and 3 in
-release 1.0). On the estimate that the trunk was balanced on, the two pins
-were 28 ps apart. The flat timing check still finds no hold failure in
-shift, where the paths between the two pins are timed. Its worst hold there
-is +0.069 ns at the fast corner, inside ``u_group3`` on the read pointer
-into its synchronizer, from ``clk_core`` to ``clk_mod``, and at the slow
-corner, where the gap is largest, no path has less than +0.210 ns. Until
-the trunk is balanced again this gap stays a listed miss of the clock
-check.
+Every gap is inside the group's budget of 150 ps, and ``make check-clocks``
+passes at both levels (9 items in the group, 38 at the top). In release 1.0
+the gap was at most 6 ps at any instance, mode and corner. On the trunk's
+own estimate the ``clk_core`` pins lay at 1.937 ns and the ``clk_mod`` pins
+at 1.954 ns, 17 ps apart, so routing moved the gap by up to 30 ps here. The
+groups' own trees are shorter than in release 1.0 (mean register arrival
+1.72 ns at the slow corner, against 1.82 ns), and the trunks to the groups
+were padded by 6 cells on ``clk_core`` and 2 on ``clk_mod`` (2 and 3 in
+release 1.0).
+
+The layouts of run ``closure-2`` (commit b250791) failed this check. There
+``clk_mod`` trailed ``clk_core`` by 77, 84, 105 and 114 ps at ``u_group0``
+to ``u_group3`` in func at the slow corner (79 to 116 ps in shift), over
+the budget of 100 ps that the group then had at ``u_group2`` and
+``u_group3``. The trunk stage had put the pins 28 ps apart on its estimate
+(2.176 and 2.204 ns). That led to the budget of 150 ps (Clock trees of the
+group), and the group and the top were laid out again with it.
+
+The flat timing check finds no hold failure in shift, where the paths
+between the two pins are timed. Its worst hold there is +0.078 ns at the
+fast corner, on a scan link inside the second stage, and +0.082 ns inside
+the groups, on the scan input of ``u_resampler.line[627]``. At the slow
+corner no path has less than +0.197 ns.
 
 Hold cells by domain and path
 -----------------------------
@@ -562,12 +582,12 @@ does not time its hold. Each cell is counted once, under its worst path.
 The check writes the table beside its report (``check_hold_buffers_cells.rst``) and lists every cell
 with the path that decided it (``check_hold_buffers_cells.txt``).
 
-The tables below are made by the check on the layouts of run ``closure-2``
-(commit b250791), with the check's own extraction. The totals are the
-check's figures there, 1.07% in the group and 1.91% at the top, against
+The tables below are made by the check on the layouts of run ``closure-3``
+(commit 579bbe3), with the check's own extraction. The totals are the
+check's figures there, 1.07% in the group and 1.32% at the top, against
 1.10% and 3.53% in release 1.0 (run ``release-2``, with that run's sign-off
 parasitics). No hold cell of the group also leads to endpoints of another
-kind among its worst eight, and at the top 33 of 1,333 do.
+kind among its worst eight, and at the top 15 of 790 do.
 
 .. list-table:: Hold cells of the carrier group
    :header-rows: 1
@@ -580,25 +600,25 @@ kind among its worst eight, and at the top 33 of 1,333 do.
      - Area (um2)
      - Share (%)
    * - macro inputs
-     - 154
+     - 153
      - 58
      - 0
-     - 212
-     - 2957.5
-     - 0.57
+     - 211
+     - 2932.1
+     - 0.55
    * - port registers
-     - 99
+     - 97
      - 35
      - 0
-     - 134
-     - 1598.5
+     - 132
+     - 1642.0
      - 0.31
    * - crossings timed in shift
      - 0
      - 0
-     - 63
-     - 63
-     - 914.5
+     - 60
+     - 60
+     - 979.8
      - 0.18
    * - scan links and lockup latches
      - 0
@@ -606,7 +626,7 @@ kind among its worst eight, and at the top 33 of 1,333 do.
      - 13
      - 13
      - 130.6
-     - 0.03
+     - 0.02
    * - other
      - 0
      - 0
@@ -615,16 +635,16 @@ kind among its worst eight, and at the top 33 of 1,333 do.
      - 0.0
      - 0.00
    * - **total**
-     - 253
+     - 250
      - 93
-     - 76
-     - 422
-     - 5601.1
+     - 73
+     - 416
+     - 5684.5
      - 1.07
    * - share of the domain (%)
-     - 0.61
-     - 0.27
-     - 0.20
+     - 0.60
+     - 0.26
+     - 0.21
      -
      -
      -
@@ -641,90 +661,90 @@ kind among its worst eight, and at the top 33 of 1,333 do.
      - Area (um2)
      - Share (%)
    * - macro inputs
-     - 109
+     - 113
      - 0
      - 0
      - 0
-     - 109
-     - 1614.8
-     - 0.22
+     - 113
+     - 1709.2
+     - 0.24
    * - port registers
      - 302
-     - 179
+     - 108
      - 0
      - 0
-     - 481
-     - 6544.5
-     - 0.90
+     - 410
+     - 5731.7
+     - 0.80
    * - crossings timed in shift
      - 0
      - 0
      - 0
-     - 50
-     - 50
-     - 448.2
-     - 0.06
+     - 61
+     - 61
+     - 537.1
+     - 0.07
    * - scan links and lockup latches
      - 0
      - 0
      - 0
-     - 651
-     - 651
-     - 4971.5
-     - 0.68
+     - 177
+     - 177
+     - 1320.9
+     - 0.18
    * - other
-     - 40
-     - 2
+     - 29
      - 0
      - 0
-     - 42
-     - 348.4
-     - 0.05
+     - 0
+     - 29
+     - 237.7
+     - 0.03
    * - **total**
-     - 451
-     - 181
+     - 444
+     - 108
      - 0
-     - 701
-     - 1333
-     - 13927.3
-     - 1.91
+     - 238
+     - 790
+     - 9536.5
+     - 1.32
    * - share of the domain (%)
-     - 0.82
-     - 0.35
+     - 0.91
+     - 0.16
      - 0.00
-     - 0.74
+     - 0.26
      -
      -
      -
 
-In the group, most hold cells sit in front of the two memories (212 cells)
-and on the port registers (134), much as in release 1.0 (225 and 121). The
-63 cells on crossings in shift are on the buffer's Gray pointers and clear
+In the group, most hold cells sit in front of the two memories (211 cells)
+and on the port registers (132), much as in release 1.0 (225 and 121). The
+60 cells on crossings in shift are on the buffer's Gray pointers and clear
 flags into their first synchronizer stages, where the layout's hold repair
-carries the 100 ps budget for the gap between the group's clock pins
-(Clock trees of the group).
+carries the 150 ps budget for the gap between the group's clock pins
+(Clock trees of the group). The budget grew from 100 to 150 ps between
+``closure-2`` and ``closure-3``, and these cells went from 63 to 60, so the
+larger budget added no hold cells here.
 
-At the top the repair on the routed wires added no cell, where it had
+At the top the repair on the routed wires added one cell, where it had
 added 1,690 in release 1.0, most of them on scan links. Its margin is now
 set by kind of path (next section), and the routed wires already held
-every kind's margin. All the top's hold cells now come from the repair
-after the clock tree and at global route, on estimated wires with a margin
-of 0.1 ns (579 and 731 cells, and 23 port buffers resized into delay
-cells). The scan links take 651 cells (0.68%, against 2,142), most of them
-between neighbouring flops of the second stage (427), the scheduler (102)
-and the configuration FIFO (55). The port registers take 481 cells
-(0.90%, against 399), most of them on the sub-band paths from the groups'
-output registers to the second stage's input registers, which the long
-east branch of ``clk_core`` captures late.
+nearly every kind's margin. The top's other hold cells come from the
+repair after the clock tree and at global route, on estimated wires with a
+margin of 0.1 ns (322 and 445 cells, and 22 port buffers resized into
+delay cells). The port registers take 410 cells (0.80%, against 399),
+most of them on the sub-band paths from the groups' output registers to
+the second stage's input registers (260), which the long east branch of
+``clk_core`` captures late, and on paths into the group pins (94). The
+scan links take 177 cells (0.18%, against 2,142), most of them between
+neighbouring flops of the second stage (125) and in the scheduler (37).
 
-The global route stage adds 201 hold cells more than in release 1.0. At
-that stage the scan links inside the second stage took 252 cells (53 in
-release 1.0), the sub-band paths 230 (175) and the paths from ``in_data``
-to the input port's registers 50 (none), while the scan links of the
-scheduler took 40 (154). The second stage now lies in a 300 um region
-along the groups' sub-band pins, which likely shortens both its own scan
-links and the sub-band paths, but this was not traced path by path. The
-share stays far below the limit of 8%.
+On ``closure-2`` the top had 1,333 hold cells (1.91%), 651 of them on scan
+links, and the repair after the clock tree and at global route had put in
+579 and 731. The two layouts differ in the group, its views and the
+trunk's padding (Clock trunk of the top), and which of these removed most
+of the scan link cells was not traced. The share stays far below the limit
+of 8%.
 
 Routed hold margin by kind of path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -882,9 +902,9 @@ added 1,690. Sign-off's worst hold at the fast corner fell from 0.120 to
 Area added by the flow
 ----------------------
 
-The top grows from 26,647 cells out of synthesis to 33,673 in the finished
+The top grows from 26,647 cells out of synthesis to 32,989 in the finished
 layout of release 1.1 (35,994 in release 1.0), and the group from 22,673
-to 26,595 (26,875). ``make area-account`` (``scripts/area_account.py``)
+to 27,558 (26,875). ``make area-account`` (``scripts/area_account.py``)
 reads every stage DEF of a level and gives each standard cell the stage
 where it first appears and a kind, from the instance names that the stages
 and the repair give (``hold``, ``clkbuf_``, ``load_slew``, ``fanout``,
@@ -897,8 +917,8 @@ to the finished layout's cell count and area, or the script fails. The
 areas are the cells' Liberty areas, as the hold check counts them.
 
 The tables are made by the script (commit 1560343) on the layouts of run
-``release-2`` (release 1.0, commit 20cab87) and run ``closure-2`` (release
-1.1, commit b250791). ``make area-account BUILD=DIR CHECK_OUT=DIR`` runs it
+``release-2`` (release 1.0, commit 20cab87) and run ``closure-3`` (release
+1.1, commit 579bbe3). ``make area-account BUILD=DIR CHECK_OUT=DIR`` runs it
 on another build. The group's table puts the two runs' rows side by side
 and gives the cells in the finished layout and their share.
 
@@ -915,44 +935,44 @@ and gives the cells in the finished layout and their share.
      - cells from synthesis
      - 21,643
      - 75.86
-     - 21,533
-     - 75.91
+     - 20,945
+     - 73.52
    * - 2_scan
      - scan flop swap (area only)
      -
      - 13.74
      -
-     - 13.78
+     - 13.56
    * - 6_place
      - fanout trees of the test enables and resets
      - 1,259
      - 2.65
      - 1,262
-     - 2.67
+     - 2.62
    * - 6_place
      - repair of slew, load, fanout and long wires
      - 699
      - 1.08
-     - 602
-     - 0.92
+     - 668
+     - 1.01
    * - 6_place
      - tie cells
      - 460
      - 0.64
      - 460
-     - 0.64
+     - 0.63
    * - 6_place
      - setup repair
      - 402
      - 0.46
-     - 393
-     - 0.45
+     - 413
+     - 0.47
    * - 6_place
      - port buffers
      - 156
      - 0.22
      - 156
-     - 0.22
+     - 0.21
    * - 6_place
      - scan lockup latches
      - 22
@@ -966,58 +986,64 @@ and gives the cells in the finished layout and their share.
      - 24
      - 0.04
    * - 7_cts
-     - clock trees
-     - 816
-     - 2.39
-     - 809
-     - 2.47
-   * - 7_cts
      - setup repair
      - 936
      - 1.48
-     - 855
-     - 1.44
+     - 2,344
+     - 4.07
+   * - 7_cts
+     - clock trees
+     - 816
+     - 2.39
+     - 810
+     - 2.42
    * - 7_cts
      - hold cells
      - 296
      - 0.78
-     - 308
-     - 0.79
+     - 302
+     - 0.78
+   * - 7_cts
+     - repair of slew, load, fanout and long wires
+     - 21
+     - 0.04
+     - 9
+     - 0.01
    * - 7_cts
      - clock balance padding
      - 5
      - 0.01
      - 4
      - 0.01
-   * - 7_cts
-     - repair of slew, load, fanout and long wires
-     - 21
-     - 0.04
-     - 3
-     - 0.01
    * - 8_grt
      - repair of slew, load, fanout and long wires
      - 111
      - 0.16
-     - 130
-     - 0.18
+     - 114
+     - 0.16
    * - 8_grt
      - hold cells
      - 25
      - 0.04
-     - 36
-     - 0.05
+     - 27
+     - 0.04
    * - all
      - resizing after the first placement (area only)
      -
      - 0.35
      -
-     - 0.36
+     - 0.38
+   * - **total**
+     - standard cells in the finished layout
+     - **26,875**
+     - 100.00
+     - **27,558**
+     - 100.00
    * - **total**
      - standard cells in the finished layout
      - **26,875** (523,324 um2)
      - 100.00
-     - **26,595** (521,858 um2)
+     - **27,558** (530,419 um2)
      - 100.00
 
 .. list-table:: Top, its own cells, release 1.0 (``release-2``)
@@ -1178,7 +1204,7 @@ and gives the cells in the finished layout and their share.
      - **745,998**
      - 100.00
 
-.. list-table:: Top, its own cells, release 1.1 (``closure-2``)
+.. list-table:: Top, its own cells, release 1.1 (``closure-3``)
    :header-rows: 1
 
    * - Stage
@@ -1191,31 +1217,31 @@ and gives the cells in the finished layout and their share.
    * - synthesis
      - cells from synthesis
      - 26,647
-     - 826
-     - 25,821
-     - 534,334
-     - 73.45
+     - 1,002
+     - 25,645
+     - 532,799
+     - 73.95
    * - 2_scan
      - scan flop swap (area only)
      -
      -
      -
      - 105,865
-     - 14.55
+     - 14.69
    * - 6_place
      - fanout trees of the test enables and resets
-     - 2,043
+     - 2,035
      -
-     - 2,043
-     - 24,064
-     - 3.31
+     - 2,035
+     - 24,021
+     - 3.33
    * - 6_place
      - repair of slew, load, fanout and long wires
-     - 1,836
-     - 366
-     - 1,470
-     - 12,024
-     - 1.65
+     - 1,819
+     - 474
+     - 1,345
+     - 10,890
+     - 1.51
    * - 6_place
      - tie cells
      - 223
@@ -1246,25 +1272,25 @@ and gives the cells in the finished layout and their share.
      - 0.05
    * - 7_cts
      - clock trees
-     - 1,770
+     - 1,712
      -
-     - 1,770
-     - 25,875
-     - 3.56
-   * - 7_cts
-     - hold cells
-     - 579
-     -
-     - 579
-     - 6,085
-     - 0.84
+     - 1,712
+     - 24,164
+     - 3.35
    * - 7_cts
      - setup repair
-     - 759
+     - 977
      -
-     - 759
-     - 5,327
-     - 0.73
+     - 977
+     - 7,455
+     - 1.03
+   * - 7_cts
+     - hold cells
+     - 322
+     -
+     - 322
+     - 3,660
+     - 0.51
    * - 7_cts
      - clock trunks
      - 26
@@ -1274,94 +1300,108 @@ and gives the cells in the finished layout and their share.
      - 0.14
    * - 7_cts
      - clock balance padding
-     - 23
+     - 25
      -
-     - 23
-     - 325
-     - 0.04
+     - 25
+     - 336
+     - 0.05
    * - 8_grt
      - hold cells
-     - 731
+     - 445
      -
-     - 731
-     - 7,410
-     - 1.02
+     - 445
+     - 5,441
+     - 0.76
    * - 8_grt
      - repair of slew, load, fanout and long wires
-     - 85
+     - 88
      -
-     - 85
-     - 675
+     - 88
+     - 668
      - 0.09
    * - 9_route
      - antenna diodes
-     - 4
+     - 6
      -
-     - 4
-     - 22
+     - 6
+     - 33
+     - 0.00
+   * - 9_route
+     - hold cells
+     - 1
+     -
+     - 1
+     - 15
      - 0.00
    * - all
      - resizing after the first placement (area only)
      -
      -
      -
-     - 1,513
-     - 0.21
+     - 1,187
+     - 0.16
    * - **total**
      - standard cells in the finished layout
      -
      -
-     - **33,673**
-     - **727,513**
+     - **32,989**
+     - **720,526**
      - 100.00
 
-The top lost 18,485 um2 of cells (2.5%) against release 1.0, most of it in
-hold cells (12,227 um2), edge diodes (3,679 um2) and setup repair after the
-clock tree (2,805 um2). The large shares of release 1.1 have these causes:
+The top lost 25,473 um2 of cells (3.4%) against release 1.0, most of it in
+hold cells (16,607 um2), edge diodes (3,669 um2) and clock trees
+(2,749 um2). The large shares of release 1.1 have these causes:
 
-* Full scan. Swapping every flop for its scan twin adds 14.6% of the top's
-  area and 13.8% of the group's, the same 105,865 and 71,899 um2 as before.
+* Full scan. Swapping every flop for its scan twin adds 14.7% of the top's
+  area and 13.6% of the group's, the same 105,865 and 71,899 um2 as before.
   This follows from the test plan, not from the floorplan.
-* The clock trees. They take 3.6% of the top (1,770 cells) and 2.5% of the
-  group (809). At the top 1,424 ``clk_core`` pins of the second stage hang
+* The clock trees. They take 3.4% of the top (1,712 cells) and 2.4% of the
+  group (810). At the top 1,424 ``clk_core`` pins of the second stage hang
   on the east branch, and the tree builder's leaves hold at most 8 sinks.
-  The smaller top needs 95 tree cells fewer than release 1.0. The group's
+  The smaller top needs 153 tree cells fewer than release 1.0. The group's
   trees are as large as before at the wider and lower outline.
 * The fanout trees of the test enables and resets (Test enables and
-  resets). They take 3.3% of the top and 2.7% of the group, 2,043 and
+  resets). They take 3.3% of the top and 2.6% of the group, 2,035 and
   1,262 cells. They replace the strings that repair had built on the same
   nets, which took about 1,260 buffers in the group and 1,550 at the top in
   ``release-1``, for five levels in place of up to 33 buffers in a row. At
-  the new outline the top's trees carry 139 repeaters, 20 more than in
-  release 1.0, and all 20 are on the core reset. Its loads in the narrower
-  west and east regions spread over more of the die's height, and its 57
-  repeaters lie about half in each region.
+  the new outline the top's trees carry 142 repeaters, 23 more than in
+  release 1.0. The core reset has 26 more (63, against 37), and the
+  enables 3 fewer. Its loads in the narrower west and east regions spread
+  over more of the die's height.
 * Hold cells, set by the routed hold margin by kind of path. The repair on
-  the routed wires added no cell, where it had added 1,690 (1.9%) at a
+  the routed wires added one cell, where it had added 1,690 (1.9%) at a
   margin of 0.15 ns in release 1.0. What remains is the repair after the
   clock tree and at global route, both on estimated wires with a margin of
-  0.1 ns: 579 and 731 cells, 1.9% of the top together (Hold cells by
-  domain and path). The global route stage adds 201 cells more than in
+  0.1 ns: 322 and 445 cells, 1.3% of the top together (Hold cells by
+  domain and path). The global route stage adds 85 cells fewer than in
   release 1.0.
 * Antenna diodes. The groups' abstracts carry the antenna figures of every
   pin, so the top's router judges the nets into the groups itself, and the
   global route stage puts no diode at the groups' edges (680 in release
-  1.0, 0.50% of the top). The antenna repair of the detailed route added 4
-  diodes (22 um2), and the finish stage's antenna check found no fault.
+  1.0, 0.50% of the top). The antenna repair of the detailed route added 6
+  diodes (33 um2), and the finish stage's antenna check found no fault.
 * The configuration bus. Driving it from one register bank in the west
-  logic to the four groups over the whole column costs 93 repair buffers
-  on the decoder's nets and 28 on the scheduler's start bus (0.15% of the
+  logic to the four groups over the whole column costs 92 repair buffers
+  on the decoder's nets and 29 on the scheduler's start bus (0.16% of the
   top together, against 95 and 44 in release 1.0). This is small next to
   the trees and the clock.
 
-In the group the outline changed and little else. Repair at placement and
-setup repair after the clock tree take 97 and 81 cells fewer, and the
-group's total is 1,466 um2 smaller.
+In the group the outline changed, and the setup repair after the clock tree
+grew. It adds 2,344 cells (4.07%), against 936 (1.48%) in release 1.0, and
+the group's total is 7,095 um2 larger. The repair starts from much the same
+failure in both (126 endpoints and -0.964 ns, against 105 and -0.908 ns)
+and meets it after two steps. In all it rebuilt 898 cones of logic,
+against 192, most of them after that point and with no further gain in
+slack. The synthesis cells
+gone from the finished layout rise to 1,728 (1,030 in release 1.0), which
+fits those rebuilds, though it was not traced cell by cell. Repair at
+placement takes 31 cells fewer.
 
 Findings for later work follow from these figures, without a change to the
 frozen design. A reset synchronizer in the east region (an RTL change)
-would shorten the top's core reset tree, which now carries 57 repeaters,
-and up to 8 on its longest way. A register bank next to each group for the
+would shorten the top's core reset tree, which now carries 63 repeaters,
+and up to 7 on its longest way. A register bank next to each group for the
 configuration bus would save little area.
 
 Antenna figures of the abstracts
@@ -1409,8 +1449,8 @@ diodes taken out: ``check_antennas`` flags the same 132 nets with either.
 A block pin with no figures at all still gets the old diodes at global
 route.
 
-The largest figures in the abstracts of run ``closure-2`` (commit
-b250791) are these:
+The largest figures in the abstracts of run ``closure-3`` (commit
+579bbe3) are these:
 
 .. list-table::
    :header-rows: 1
@@ -1424,9 +1464,9 @@ b250791) are these:
      - gate area, joined on Metal5
      - 0.967
    * - group
-     - ``scan_out[0]``
+     - ``scan_out[1]``
      - partial metal, Metal2 to Metal5
-     - 213.5 (32.1 on Metal4, 180.7 on Metal5)
+     - 190.0 (53.7 on Metal4, 135.4 on Metal5)
    * - group
      - ``busy[0]`` to ``busy[3]``
      - diffusion
@@ -1438,7 +1478,7 @@ b250791) are these:
    * - top
      - ``scan_out[0]``
      - partial metal, Metal3 to Metal5
-     - 299.6 (253.0 on Metal4)
+     - 304.5 (255.9 on Metal4)
 
 A typical group input such as ``cfg_addr[10]`` gives a gate area of
 0.109 um2 and 0.861 um2 of Metal3.
@@ -1586,7 +1626,7 @@ on the other. The 10 ps are a tenth of the 0.1 ns hold margin and a fifth
 of the 0.05 ns setup margin that both levels are repaired to, so an error
 of the view alone cannot use up the margin at a group pin.
 
-The largest differences in run ``closure-2`` (commit b250791), as the
+The largest differences in run ``closure-3`` (commit 579bbe3), as the
 view's slack less the flat one, are all small and on the safe side:
 
 .. list-table::
@@ -1598,28 +1638,28 @@ view's slack less the flat one, are all small and on the safe side:
      - Top (ps)
    * - func
      - slow
-     - -2.8 (``sub_i[0]``, setup)
-     - -4.3 (``out_i[3]``, hold)
+     - -3.0 (``sub_valid``, setup)
+     - -4.8 (``in_ready``, setup)
    * - func
      - typical
-     - -1.8 (``sub_i[0]``, setup)
-     - -1.9 (``out_i[11]``, hold)
+     - -1.9 (``busy[0]``, setup)
+     - -2.0 (``in_ready``, setup)
    * - func
      - fast
-     - -1.3 (``sub_i[7]``, setup)
-     - -1.2 (``out_q[1]``, hold)
+     - -1.4 (``sub_i[12]``, setup)
+     - -1.4 (``in_ready``, setup)
    * - shift
      - slow
-     - -2.9 (``scan_out[6]``, setup)
-     - -6.7 (``scan_out[6]``, setup)
+     - -3.0 (``scan_out[6]``, setup)
+     - -3.7 (``in_ready``, setup)
    * - shift
      - typical
-     - -2.1 (``scan_out[6]``, setup)
-     - -1.9 (``out_i[7]``, hold)
+     - -2.2 (``scan_out[6]``, setup)
+     - -2.2 (``in_ready``, setup)
    * - shift
      - fast
-     - -2.0 (``scan_out[5]``, setup)
-     - -1.4 (``scan_out[3]``, hold)
+     - -2.1 (``scan_out[5]``, setup)
+     - -1.5 (``in_ready``, setup)
 
 In release 1.0 (run ``release-2``) the largest was -5.7 ps, on the top's
 ``in_ready`` at the slow corner.
@@ -1633,8 +1673,8 @@ The raw resets are not judged. They are bounded by ``set_max_delay
 a clock pin, and that check counts the block's own clock insertion in its
 favour. Through the group's view the resets look 1.5 ns better than flat at
 the slow corner (0.6 ns at the fast one), and through the top's view about
-3.4 ns better (``closure-2``). Only flat timing of the level above times them right, so the
-check only notes them.
+3.2 ns better (``closure-3``, 3.3 ns in shift). Only flat timing of the
+level above times them right, so the check only notes them.
 
 Shift timing at the top
 ~~~~~~~~~~~~~~~~~~~~~~~
