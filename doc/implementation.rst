@@ -1561,11 +1561,13 @@ TopMetal1 pins. The plan memory, turned R90, has its Metal4 supply pins
 east to west, so they take via stacks from the TopMetal1 straps that cross
 them, since the top may not use Metal5 for power.
 
-In run ``release-2`` the worst static drop is 0.55 mV (0.046%) in the group
+In run ``release-3`` the worst static drop is 0.55 mV (0.046%) in the group
 with its Metal5 straps, against 0.65 mV (0.054%) in ``release-1`` without
-them, and 1.28 mV (0.106%) at the top, all far inside their shares. The
-top and its groups draw 186.4 mW on the workload. Sign-off feeds each level over its
-own supply pins, so the chip's grid up to those pins is not counted.
+them, and 0.87 mV (0.073%) at the top, all far inside their shares (at the
+top 1.28 mV, 0.106%, in release 1.0). The top and its groups draw
+188.0 mW on the workload (186.4 mW in release 1.0). Sign-off feeds each
+level over its own supply pins, so the chip's grid up to those pins is not
+counted.
 
 Hand-off views
 --------------

@@ -93,8 +93,8 @@ TopMetal2, for example through a ring that meets every end.
 
 The specification gives the block a static drop of 2.5% of the supply, of
 which 1.0% is spent inside a group and 1.5% at the top. Sign-off in run
-``release-2`` measured 0.11% at the top and 0.05% in a group, and the top
-with its groups draws 186.4 mW on the workload. The specification sets no
+``release-3`` measured 0.073% at the top and 0.046% in a group, and the
+top with its groups draws 188.0 mW on the workload. The specification sets no
 share for the chip's own grid, so the chip's drop up to the strap ends must
 be agreed with the chip team.
 

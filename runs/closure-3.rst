@@ -137,11 +137,46 @@ every pin gap, and the views check failed the group's slow views copied
 under the other corners' names (14 passed, 4 failed), both as they must.
 The other bad cases, the scan flush and four-state simulations, the
 floorplan checks and the power and static drop figures were not run on
-this layout as part of this record. Power, static drop,
-sign-off slack, mutants and coverage in the notes are still those of
-release 1.0 (``release-2``).
+this layout as part of this record; the release run ``release-3`` ran them
+on the same layouts.
 
 Sign-off
 --------
 
-to be added
+The group's whole sign-off ran on this layout with ``--record`` (without
+``--release``, so its drc ran the kit's extra rules too, 862 rules) and
+passed, in 39 minutes:
+
+::
+
+    SIGNOFF PASS carrier_group: 29 passed; not applicable: frozen, rebuilt,
+        levels, faults, record
+    figures: ... setup_slack_ns=0.69178 hold_slack_ns=0.069513
+        power_mw=36.218 die_area_um2=1.2529e+06 wire_length_um=1.2031e+06
+
+The top's checks that give the recorded figures ran with ``--record``, and
+its whole sign-off with ``--release`` in a folder of its own, both on the
+constraints of this commit. The whole run took 32 minutes and passed 30
+checks, among them drc, lvs (the plan memory turned R90 included), grid,
+ir, mutants and rtl, and failed two:
+
+::
+
+    FAIL  exceptions   2 of 3 items passed
+        fail paths: 2 of 11 exceptions match no path in any mode:
+        set_max_delay at constraints/sfb_top.sdc:101, set_false_path at
+        constraints/sfb_top.sdc:102
+    FAIL  record       17 of 18 items passed
+        fail exceptions: 11, recorded as 9 (within 0.02)
+    figures: ... setup_slack_ns=0.41284 hold_slack_ns=0.05019 power_mw=188
+        die_area_um2=7.335e+06 wire_length_um=2.6621e+06
+
+The two lines bounded the scan links from ``clk_mod`` to ``clk_ncr``, which
+the stitch of this layout does not make: chain 0 passes from ``clk_core``
+to ``clk_ncr``, which the crossings' own bounds cover. Commit 34942d9 took
+them out, and the recorded checks ran again with ``--record`` (exceptions
+9, passed). The top laid out again from that commit, from synthesis in a
+folder of its own, gave the same final DEF and netlist (md5 eed47984 and
+a79e50ab), and so did the group (0e05aa3c), so the figures above hold for
+the layouts of the release run. The record failed only because the
+recorded run had renewed the figure meanwhile.

@@ -273,8 +273,10 @@ first held those inputs.
    * - closure-3
      - both
      - 579bbe3
-     - routed, both levels; the project's checks; sign-off to be added
-     - group +0.765, top +0.399 (layout tool); flat +0.316
+     - routed, both levels; the project's checks; group's whole sign-off,
+       top's whole sign-off with --release
+     - group +0.765, top +0.399 (layout tool); flat +0.316; sign-off group
+       +0.692, top +0.413
      - 0
      - group +0.086, top +0.060 (layout tool); flat +0.078
      - 0 (top: 94 edges over the adjusted capacity, all with free tracks)
@@ -282,3 +284,15 @@ first held those inputs.
      - group 27,558 cells, top 32,989; pin gap 13 ps at most; top hold cells
        1.32%
      - ``closure-3.rst``
+   * - memory-r90
+     - plan memory alone
+     - a123494 to cf25d28
+     - the kit's DRC deck on the memory at R0 and at R90
+     - not run
+     - not run
+     - not run
+     - not run
+     - no rule fires more often at R90 (590 rules; the extra rules, 292,
+       give no marker)
+     - 768 off-grid markers at each orientation, from the memory's own pins
+     - ``memory-r90.rst``
