@@ -18,7 +18,8 @@ These notes give what the chip's integration needs beyond those views.
 Unless a figure names another run, it comes from the layouts of run
 ``closure-3`` (commit 579bbe3), read from the layout files or by the
 project's own checks on those layouts, with parasitics that the checks
-extracted themselves.
+extracted themselves. The release run ``release-3`` rebuilt the same
+layouts, with the same final DEF and netlist at both levels.
 
 Outline and pins
 ----------------

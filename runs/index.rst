@@ -296,3 +296,26 @@ first held those inputs.
        give no marker)
      - 768 off-grid markers at each orientation, from the memory's own pins
      - ``memory-r90.rst``
+   * - release-3
+     - both
+     - 8a06692
+     - make signoff SIGNOFF_FLAGS=--release from a clean clone
+     - group +0.692, top +0.413 (flat +0.412)
+     - 0
+     - group +0.070, top +0.050 (flat +0.077)
+     - 0
+     - 0 at both levels, lvs clean
+     - SIGNOFF PASS at both levels with --release; 8 of 8 steps, 61 min;
+       top die 7,334,957 um2
+     - ``release-3.rst``
+   * - ci-3
+     - both
+     - 8a06692
+     - make ci from a clean clone
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - 9 min 36 s; 9 passed, 0 failed
+     - ``ci-3.rst``
