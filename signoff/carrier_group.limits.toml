@@ -25,9 +25,10 @@ modes = ["func"]
 period_ns = 10.0
 uncertainty_ns = [0.05, 0.3]
 
+# scan_clk runs every register in scan shift and in capture
 [[timing.clock]]
 name = ["scan_clk"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 

@@ -31,23 +31,24 @@ modes = ["func"]
 period_ns = 37.037
 uncertainty_ns = [0.05, 1.111]
 
+# scan_clk runs every register in scan shift and in capture
 [[timing.clock]]
 name = ["scan_clk"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
 # West symbol stream, also the output budget of in_ready
 [[timing.port]]
 name = ["in_*"]
-modes = ["func", "shift"]
+modes = ["func", "shift", "capture"]
 input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 
 # East composite
 [[timing.port]]
 name = ["out_*"]
-modes = ["func", "shift"]
+modes = ["func", "shift", "capture"]
 output_ns = [0.0, 3.6]
 
 # Scan ports, timed in shift only
