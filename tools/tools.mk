@@ -69,3 +69,12 @@ define run_simulation
 	$(SIMULATOR) sim -f $(3) --top $(4) --seed 1 -nospecify --threads $(THREADS) $(addprefix -D ,$(6)) $(5) \
 	    > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 endef
+
+# The same for a level whose build folder and settings are given: $(1)
+# level, $(2) script, $(3) log name, $(4) more settings of the environment,
+# $(5) threads if not THREADS, $(6) build folder, $(7) settings file
+define run_layout_at
+	$(4) FLOW_LEVEL=$(1) FLOW_BUILD=$(6) FLOW_SETTINGS=$(7) FLOW_THREADS=$(or $(5),$(THREADS)) FLOW_HOOKS=$(LAYOUT_HOOKS) \
+	    $(LAYOUT) -exit -no_splash -threads $(or $(5),$(THREADS)) $(2) \
+	    > $(6)/logs/$(3).log 2>&1 || { tail -20 $(6)/logs/$(3).log; exit 1; }
+endef
