@@ -428,6 +428,108 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# ECO eco1: power recovery on release 1.1's routed databases. Its build
+# folders stand apart and nothing of release 1.1 reads them, so make never
+# rebuilds release 1.1 against the ECO. Each level is chosen on sign-off's
+# parasitics of its start, then routed and checked in rounds until no
+# change lies on a failing path. The top is chosen and checked with the
+# group's ECO views.
+ECO := $(BUILD)/eco1
+ECO_MODES := func shift capture
+ECO_ROUNDS := 3
+eco_settings = flow/$(1)_eco1.tcl flow/$(1).tcl flow/kit.tcl
+eco_constraints = $(foreach mode,$(ECO_MODES),constraints/$(1)_$(mode).sdc) constraints/$(1).sdc constraints/$(1)_capture_scan.sdc
+eco_mode_views = $(foreach corner,$(CORNERS),$(ECO)/$(1)/$(1)$(call view_mode_suffix,$(2))_$(corner).lib)
+eco_views = $(foreach mode,$(ECO_MODES),$(call eco_mode_views,$(1),$(mode)))
+eco_parasitics = $(foreach corner,$(CORNERS),$(ECO)/$(1)/$(1)_$(corner).spef)
+eco_block_lefs_sfb_top := $(ECO)/carrier_group/carrier_group.lef
+eco_blocks_sfb_top := $(ECO)/carrier_group/carrier_group.lef $(call eco_views,carrier_group)
+eco_mode_blocks_sfb_top = $(call eco_mode_views,carrier_group,$(1))
+
+# Sign-off's extraction in OpenROAD, which the ECO times by: $(1) level,
+# $(2) DEF, $(3) stem of the SPEF files
+define extract_signoff
+	FLOW_SETTINGS=flow/$(1)_eco1.tcl EXTRACT_DEF=$(2) EXTRACT_STEM=$(3) EXTRACT_BLOCK_LEFS="$(eco_block_lefs_$(1))" \
+	    openroad -exit -no_init -no_splash -threads 1 flow/eco1_extract.tcl > $(ECO)/$(1)/logs/extract_$(notdir $(3)).log 2>&1 \
+	    || { tail -20 $(ECO)/$(1)/logs/extract_$(notdir $(3)).log; exit 1; }
+endef
+
+# $(1) level
+define eco_rules
+$(ECO)/$(1)/stamps/start: $(BUILD)/$(1)/10_final.odb flow/eco1_extract.tcl $(call eco_settings,$(1)) $(eco_block_lefs_$(1)) FORCE
+	$$(update_stamp)
+
+$(ECO)/$(1)/start_slow_1p08V_125C.spef: $(ECO)/$(1)/stamps/start
+	@mkdir -p $(ECO)/$(1)/logs
+	$$(call extract_signoff,$(1),$(BUILD)/$(1)/final.def,$(ECO)/$(1)/start)
+
+$(ECO)/$(1)/stamps/choose: $(ECO)/$(1)/start_slow_1p08V_125C.spef $(BUILD)/$(1)/10_final.odb flow/eco1_load.tcl flow/eco1_choose.tcl \
+    $(call eco_settings,$(1)) $(call eco_constraints,$(1)) $(eco_blocks_$(1)) FORCE
+	$$(update_stamp)
+
+$(ECO)/$(1)/changes.tcl: $(ECO)/$(1)/stamps/choose
+	$$(call run_layout_at,$(1),flow/eco1_choose.tcl,choose,ECO_BASE=$(BUILD)/$(1),,$(ECO)/$(1),flow/$(1)_eco1.tcl)
+	grep "^eco: [a-z]* [a-z_]*: [0-9]*$$$$" $(ECO)/$(1)/logs/choose.log
+
+$(ECO)/$(1)/stamps/route: $(ECO)/$(1)/changes.tcl flow/eco1_load.tcl flow/eco1_route.tcl flow/eco1_check.tcl flow/eco1_extract.tcl FORCE
+	$$(update_stamp)
+
+$(ECO)/$(1)/10_final.odb: $(ECO)/$(1)/stamps/route
+	rm -f $(ECO)/$(1)/restored.txt
+	for round in $$(shell seq $(ECO_ROUNDS)); do \
+	    $$(call run_layout_at,$(1),flow/eco1_route.tcl,route_$$$$round,ECO_BASE=$(BUILD)/$(1),$(ROUTE_THREADS),$(ECO)/$(1),flow/$(1)_eco1.tcl); \
+	    $$(call extract_signoff,$(1),$(ECO)/$(1)/10_final.def,$(ECO)/$(1)/routed); \
+	    $$(call run_layout_at,$(1),flow/eco1_check.tcl,check_$$$$round,,,$(ECO)/$(1),flow/$(1)_eco1.tcl); \
+	    grep -h "^eco: \(applied\|antennas: [0-9]* violations at the end\|check\|routed\)" \
+	        $(ECO)/$(1)/logs/route_$$$$round.log $(ECO)/$(1)/logs/check_$$$$round.log; \
+	    if [ "$$$$(cat $(ECO)/$(1)/check_result.txt)" = 0 ]; then exit 0; fi; \
+	done; \
+	echo "eco: $(1) still has changes on failing paths after $(ECO_ROUNDS) rounds"; exit 1
+
+$(ECO)/$(1)/final.def $(ECO)/$(1)/final.v: $(ECO)/$(1)/10_final.odb ;
+
+$(ECO)/$(1)/final.gds: $(ECO)/$(1)/10_final.odb scripts/gds_merge.py $(filter $(ECO)/%,$(subst $(BUILD)/carrier_group,$(ECO)/carrier_group,$(gds_layouts_$(1))))
+	$(PYTHON_EXE) scripts/gds_merge.py $(ECO)/$(1)/final.def $$@ $(KIT_LAYER_MAP) \
+	    --lef $(TECH_LEF) $(PLATFORM)/lef/sg13g2_stdcell.lef $(subst $(BUILD)/carrier_group,$(ECO)/carrier_group,$(gds_lef_$(1))) \
+	    --gds $(CELL_GDS) $(subst $(BUILD)/carrier_group,$(ECO)/carrier_group,$(gds_layouts_$(1))) \
+	    > $(ECO)/$(1)/logs/gds.log 2>&1 || { tail -5 $(ECO)/$(1)/logs/gds.log; exit 1; }
+	grep "^gds_merge" $(ECO)/$(1)/logs/gds.log
+
+$(ECO)/$(1)/stamps/abstract: $(ECO)/$(1)/10_final.odb flow/abstract.tcl flow/abstract_antennas.tcl scripts/check_abstract_antennas.tcl \
+    $(call eco_settings,$(1)) $(FLOW_COMMON) FORCE | $(eco_blocks_$(1))
+	$$(update_stamp)
+
+$(ECO)/$(1)/$(1).lef: $(ECO)/$(1)/stamps/abstract
+	$$(call run_layout_at,$(1),flow/abstract.tcl,abstract,,,$(ECO)/$(1),flow/$(1)_eco1.tcl)
+	grep "^check_abstract_antennas" $(ECO)/$(1)/logs/abstract.log
+
+$(call eco_parasitics,$(1)): $(ECO)/$(1)/$(1).lef ;
+endef
+
+# $(1) level, $(2) mode, $(3) corner
+define eco_view_rule
+$(ECO)/$(1)/$(1)$(call view_mode_suffix,$(2))_$(3).lib: $(ECO)/$(1)/stamps/views_$(2)
+	$$(call run_layout_at,$(1),flow/timing_view.tcl,view_$(2)_$(3),FLOW_CORNER=$(3) FLOW_MODE=$(2),,$(ECO)/$(1),flow/$(1)_eco1.tcl)
+endef
+
+# $(1) level, $(2) mode
+define eco_mode_view_rules
+$(ECO)/$(1)/stamps/views_$(2): $(call eco_parasitics,$(1)) flow/timing_view.tcl $(call eco_settings,$(1)) \
+    $(call eco_constraints,$(1)) $(call eco_mode_blocks_$(1),$(2)) FORCE
+	$$(update_stamp)
+
+$(foreach corner,$(CORNERS),$(eval $(call eco_view_rule,$(1),$(2),$(corner))))
+endef
+
+$(foreach level,carrier_group sfb_top,$(eval $(call eco_rules,$(level)))\
+    $(foreach mode,$(ECO_MODES),$(eval $(call eco_mode_view_rules,$(level),$(mode)))))
+
+.PHONY: eco-group eco-top views-eco-group views-eco-top
+eco-group: $(ECO)/carrier_group/10_final.odb $(ECO)/carrier_group/final.gds
+views-eco-group: $(ECO)/carrier_group/carrier_group.lef $(call eco_views,carrier_group)
+eco-top: $(ECO)/sfb_top/10_final.odb $(ECO)/sfb_top/final.gds
+views-eco-top: $(ECO)/sfb_top/sfb_top.lef $(call eco_views,sfb_top)
+
 include tools/simulation.mk
 include tools/checks.mk
 
