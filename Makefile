@@ -346,29 +346,35 @@ CI_RUN_top-early = signoff run signoff/sfb_top.toml --early $(BUILD)/sfb_top/6_p
 CI_RUN_floorplan = $(ci_check) check-floorplan
 CI_RUN_floorplan-wrong = $(ci_check) check-floorplan-wrong
 
-# Sign-off: both levels rebuilt to GDS from the committed sources, the
-# whole sign-off run on the group and then on the top (the top's levels check
-# reads the group's run), and the project's own checks: flat timing, clocks
-# and hold cells, the scan flush of both levels, the four-state reset
-# simulation and the floorplan checks. Without the layouts nothing else can
-# run, so their failure ends the target; every later step runs and is counted.
-# SIGNOFF_FLAGS=--release holds both runs to the release bars, under which
-# nothing may be pending.
+# Sign-off of release 1.2: release 1.1's layouts rebuilt from the committed
+# sources and compared with the checksums of its release run, the ECO of
+# both levels with its views, the whole sign-off run on the group's ECO and
+# then on the top's (the top's levels check reads the group's run), and the
+# project's own checks on the ECO databases. Without the layouts nothing
+# else can run, so their failure ends the target; every later step runs and
+# is counted. SIGNOFF_FLAGS=--release holds both runs to the release bars,
+# under which nothing may be pending. A last make of the ECO must find
+# nothing to do.
 SIGNOFF_JOBS := 8
 SIGNOFF_FLAGS ?=
+ECO_TARGETS := eco-group views-eco-group eco-top views-eco-top
 SIGNOFF_STEPS := \
-    "signoff run signoff/carrier_group.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
-    "signoff run signoff/sfb_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
-    "$(MAKE) checks" \
-    "$(MAKE) scan-sim-group" \
-    "$(MAKE) scan-sim-top" \
+    "$(MAKE) release-1.1-check" \
+    "$(MAKE) release-1.1-check-wrong" \
+    "signoff run signoff/carrier_group_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
+    "signoff run signoff/sfb_top_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
+    "$(MAKE) checks-eco" \
+    "$(MAKE) scan-sim-eco-group" \
+    "$(MAKE) scan-sim-eco-top" \
     "$(MAKE) four-state" \
     "$(MAKE) check-floorplan" \
-    "$(MAKE) check-floorplan-wrong"
+    "$(MAKE) check-floorplan-wrong" \
+    "$(MAKE) eco-rebuilds-nothing"
 
-.PHONY: signoff
+.PHONY: signoff release-1.1-check release-1.1-check-wrong eco-rebuilds-nothing
 signoff:
 	$(MAKE) route-group abstract-group route-top
+	$(MAKE) $(ECO_TARGETS)
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "== $$step"; \
@@ -376,6 +382,23 @@ signoff:
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Release 1.1's final DEF and netlist of both levels against the checksums
+# of its release run, and against a copy with one checksum wrong, which
+# must fail
+RELEASE_1_1_SUMS := runs/release-3.md5
+release-1.1-check: $(RELEASE_1_1_SUMS)
+	grep -v "^#" $(RELEASE_1_1_SUMS) | (cd $(BUILD) && md5sum -c -)
+
+release-1.1-check-wrong: $(RELEASE_1_1_SUMS)
+	if grep -v "^#" $(RELEASE_1_1_SUMS) | awk 'NR == 1 { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2) } { print }' | (cd $(BUILD) && md5sum -c -); then \
+	    echo "release 1.1's checksums passed a wrong sum"; exit 1; fi
+
+# A second make of the ECO and its views, which must run no tool
+eco-rebuilds-nothing:
+	$(MAKE) --no-print-directory $(ECO_TARGETS) > $(ECO)/rebuild.log 2>&1 || { tail -20 $(ECO)/rebuild.log; exit 1; }
+	if grep -E "$(LAYOUT)|openroad|gds_merge.py" $(ECO)/rebuild.log; then echo "the ECO was built again"; exit 1; fi
+	echo "eco: a second make of $(ECO_TARGETS) ran no tool"
 
 CI_TARGETS := $(addprefix ci-step-,$(CI_BUILDS) $(CI_STEPS))
 .PHONY: ci ci-steps $(CI_TARGETS)

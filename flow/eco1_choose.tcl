@@ -122,8 +122,17 @@ proc judged_pins {cell} {
 }
 
 # A change stands if no judged pin falls under the margins, or, where it
-# was under them already, gets no worse, and no electrical limit breaks
-proc judge {before} {
+# was under them already, gets no worse, if no output of the changed cell
+# gets slower edges than the ECO allows, and if no electrical limit breaks.
+# The bound on edges keeps a smaller driver from a long wire, whose route
+# the ECO draws anew.
+proc judge {before {outputs {}}} {
+    foreach pin $outputs {
+        set slew [get_property $pin slew_max]
+        if {[string is double -strict $slew] && $slew > $::eco_max_slew} {
+            return [format "edge at %s %.3f" [get_full_name $pin] $slew]
+        }
+    }
     foreach {pin slacks} $before {
         lassign $slacks setup hold
         lassign [pin_slacks $pin] new_setup new_hold
@@ -230,7 +239,7 @@ proc size_down {} {
                 break
             }
             replace_cell $cell $target
-            set reason [judge $before]
+            set reason [judge $before [get_pins -of_objects $cell -filter "direction==output"]]
             if {$reason eq ""} {
                 set result kept
                 break
