@@ -18,11 +18,12 @@ define run_synthesis
 endef
 
 # $(1) level, $(2) stage script, $(3) log name, $(4) more settings of the
-# environment, $(5) threads if not THREADS; the settings file names the level
+# environment, $(5) threads if not THREADS, $(6) the level's build folder if
+# not $(BUILD)/$(1), $(7) settings if not flow/$(1).tcl
 define run_layout
-	$(4) FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_SETTINGS=flow/$(1).tcl FLOW_THREADS=$(or $(5),$(THREADS)) FLOW_HOOKS=$(LAYOUT_HOOKS) \
+	$(4) FLOW_LEVEL=$(1) FLOW_BUILD=$(or $(6),$(BUILD)/$(1)) FLOW_SETTINGS=$(or $(7),flow/$(1).tcl) FLOW_THREADS=$(or $(5),$(THREADS)) FLOW_HOOKS=$(LAYOUT_HOOKS) \
 	    $(LAYOUT) -exit -no_splash -threads $(or $(5),$(THREADS)) flow/$(2).tcl \
-	    > $(BUILD)/$(1)/logs/$(3).log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
+	    > $(or $(6),$(BUILD)/$(1))/logs/$(3).log 2>&1 || { tail -20 $(or $(6),$(BUILD)/$(1))/logs/$(3).log; exit 1; }
 endef
 
 # Equivalence of a level's placed netlist with its RTL: $(1) level, $(2) RTL
