@@ -159,6 +159,38 @@ endef
 $(foreach level,carrier_group sfb_top,$(eval $(call abstract_rules,$(level)))\
     $(foreach mode,$(VIEW_MODES),$(eval $(call mode_view_rules,$(level),$(mode)))))
 
+# Capture views of a level, from the eco1 settings, which add that mode.
+# CAPTURE_BUILD holds the levels' build folders: $(BUILD) for the base
+# layouts, or $(BUILD)/eco1 for the ECO's. The top's views read the group's
+# capture views beside them. No layout stage reads these views.
+CAPTURE_BUILD ?= $(BUILD)
+capture_views = $(foreach corner,$(CORNERS),$(CAPTURE_BUILD)/$(1)/$(1)_capture_$(corner).lib)
+capture_view_blocks_sfb_top = $(call capture_views,carrier_group)
+
+# $(1) level, $(2) corner
+define capture_view_rule
+$(CAPTURE_BUILD)/$(1)/$(1)_capture_$(2).lib: $(CAPTURE_BUILD)/$(1)/stamps/views_capture
+	@mkdir -p $(CAPTURE_BUILD)/$(1)/logs
+	$$(call run_layout,$(1),timing_view,view_capture_$(2),FLOW_CORNER=$(2) FLOW_MODE=capture,,$(CAPTURE_BUILD)/$(1),flow/$(1)_eco1.tcl)
+endef
+
+# $(1) level
+define capture_view_rules
+$(CAPTURE_BUILD)/$(1)/stamps/views_capture: $(CAPTURE_BUILD)/$(1)/10_final.odb \
+    $(foreach corner,$(CORNERS),$(CAPTURE_BUILD)/$(1)/$(1)_$(corner).spef) flow/timing_view.tcl flow/kit.tcl \
+    flow/$(1).tcl flow/$(1)_eco1.tcl constraints/$(1)_capture.sdc constraints/$(1).sdc constraints/$(1)_capture_scan.sdc \
+    $(capture_view_blocks_$(1)) FORCE
+	$$(update_stamp)
+
+$(foreach corner,$(CORNERS),$(eval $(call capture_view_rule,$(1),$(corner))))
+endef
+
+$(foreach level,carrier_group sfb_top,$(eval $(call capture_view_rules,$(level))))
+
+.PHONY: views-capture-group views-capture-top
+views-capture-group: $(call capture_views,carrier_group)
+views-capture-top: $(call capture_views,sfb_top)
+
 # Checks on the placed group in each mode: constraints that name nothing,
 # unconstrained endpoints, illegal macros and unconnected supplies
 $(BUILD)/carrier_group/checks_%.ok: $(BUILD)/carrier_group/6_place.odb flow/checks.tcl \
