@@ -198,6 +198,37 @@ $(BUILD)/carrier_group/checks_%.ok: $(BUILD)/carrier_group/6_place.odb flow/chec
 	$(call run_layout,carrier_group,checks,checks_$*,FLOW_MODE=$*)
 	touch $@
 
+# The same checks in capture, at both levels, from the eco1 settings, which
+# add that mode. The top is timed with the groups' capture views.
+capture_check_views_sfb_top = $(level_extra_sfb_top) $(BUILD)/carrier_group/carrier_group_capture_slow_1p08V_125C.lib
+
+define capture_checks_rule
+$(BUILD)/$(1)/checks_capture.ok: $(BUILD)/$(1)/6_place.odb flow/checks.tcl flow/$(1).tcl flow/$(1)_eco1.tcl \
+    constraints/$(1)_capture.sdc constraints/$(1).sdc constraints/$(1)_capture_scan.sdc $(capture_check_views_$(1))
+	@mkdir -p $(BUILD)/$(1)/logs
+	$$(call run_layout,$(1),checks,checks_capture,FLOW_MODE=capture,,,flow/$(1)_eco1.tcl)
+	touch $$@
+endef
+$(foreach level,carrier_group sfb_top,$(eval $(call capture_checks_rule,$(level))))
+
+.PHONY: check-capture check-capture-wrong
+check-capture: $(BUILD)/carrier_group/checks_capture.ok $(BUILD)/sfb_top/checks_capture.ok
+
+# The group's capture checks on a copy of its capture constraints that names
+# a port the group lacks, which must fail on that name
+CAPTURE_WRONG := $(BUILD)/capture_wrong
+capture_wrong_environment = FLOW_MODE=capture CAPTURE_WRONG_SDC=$(CAPTURE_WRONG)/carrier_group_capture_scan.sdc \
+    FLOW_REPORT=$(CAPTURE_WRONG)/checks.rpt
+check-capture-wrong: $(BUILD)/carrier_group/6_place.odb flow/checks.tcl flow/carrier_group_eco1.tcl \
+    tests/cases/capture_wrong_settings.tcl $(wildcard constraints/carrier_group*.sdc)
+	mkdir -p $(CAPTURE_WRONG)
+	sed 's/get_ports scan_en]/get_ports scan_enable]/' constraints/carrier_group_capture_scan.sdc \
+	    > $(CAPTURE_WRONG)/carrier_group_capture_scan.sdc
+	! cmp -s constraints/carrier_group_capture_scan.sdc $(CAPTURE_WRONG)/carrier_group_capture_scan.sdc
+	if ( $(call run_layout,carrier_group,checks,checks_capture_wrong,$(capture_wrong_environment),,,tests/cases/capture_wrong_settings.tcl) ); then \
+	    echo "the capture checks passed a port that matches nothing"; exit 1; fi
+	grep "^FAIL .*get_ports scan_enable matches nothing" $(BUILD)/carrier_group/logs/checks_capture_wrong.log
+
 # Equivalence of the group's last netlist with its RTL
 $(BUILD)/carrier_group/equivalence.ok: $(BUILD)/carrier_group/6_place.odb $(GROUP_RTL)
 	$(call run_equivalence,carrier_group,$(GROUP_RTL),$(SLOW_CELL_LIB) $(foreach m,$(GROUP_MACROS),$(SRAM)/lib/$(m)$(SLOW)),clk_core clk_mod)
@@ -284,7 +315,7 @@ scan-sim-top: $(BUILD)/sfb_top/scan_shift.ok
 images: doc/images/carrier_group.png doc/images/sfb_top.png
 
 ci-flow: $(BUILD)/carrier_group/checks_func.ok $(BUILD)/carrier_group/checks_shift.ok \
-    $(BUILD)/carrier_group/check_floorplan.ok
+    $(BUILD)/carrier_group/checks_capture.ok check-capture-wrong $(BUILD)/carrier_group/check_floorplan.ok
 equivalence: $(BUILD)/carrier_group/equivalence.ok
 check-floorplan: $(BUILD)/carrier_group/check_floorplan.ok $(BUILD)/sfb_top/check_floorplan.ok
 

@@ -17,7 +17,25 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks} {
         return $found
     }]
 }
-foreach file [list constraints/${level}_$mode.sdc constraints/$level.sdc] {
+
+# A hardened block is timed by its view of the mode, as the layout's scenes
+# and sign-off time it
+if {[llength $block_cells]} {
+    set files [list $platform_dir/lib/sg13g2_stdcell_$corner.lib]
+    foreach cell $macro_cells {
+        lappend files $sram_dir/lib/${cell}_[dict get $sram_corner $corner].lib
+    }
+    set suffix [expr {$mode eq "func" ? "" : "_$mode"}]
+    foreach cell $block_cells {
+        set view [file dirname $build_dir]/$cell/$cell${suffix}_$corner.lib
+        read_liberty $view
+        lappend files $view
+    }
+    set_mode $mode
+    define_scene ${mode}_$corner -mode $mode -liberty $files
+}
+
+foreach file [set ${mode}_sdc] {
     if {[catch {read_sdc $file} message]} {
         lappend failures "$file: $message"
     }
@@ -27,6 +45,9 @@ estimate_parasitics -placement
 
 # Endpoints without a timing check
 set report $build_dir/checks_$mode.rpt
+if {[info exists ::env(FLOW_REPORT)]} {
+    set report $::env(FLOW_REPORT)
+}
 check_setup -verbose -unconstrained_endpoints -generated_clocks -loops > $report
 set channel [open $report]
 set text [string trim [read $channel]]
