@@ -1,9 +1,25 @@
 # Checks on the placed design: constraints that name nothing, unconstrained
 # endpoints, illegal macros and unconnected supplies
 
+set mode $::env(FLOW_MODE)
+
+# A hardened block is linked to its view of the mode, which is read first
+# for that. The arcs of a scene's own library count only where the linked
+# cell has them, and the layout's libraries link the shift view, which has
+# no arcs on scan_en.
+source [file dirname [info script]]/kit.tcl
+source $::env(FLOW_SETTINGS)
+set view_corner slow_1p08V_125C
+if {[info exists ::env(FLOW_CORNER)]} {
+    set view_corner $::env(FLOW_CORNER)
+}
+foreach cell $block_cells {
+    set suffix [expr {$mode eq "func" ? "" : "_$mode"}]
+    read_liberty [file dirname $::env(FLOW_BUILD)]/$cell/$cell${suffix}_$view_corner.lib
+}
+
 source [file dirname [info script]]/load.tcl
 load_design 6_place
-set mode $::env(FLOW_MODE)
 set failures {}
 
 # A query in the constraints that finds nothing is an error here
@@ -18,22 +34,6 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks} {
     }]
 }
 
-# A hardened block is timed by its view of the mode, as the layout's scenes
-# and sign-off time it
-if {[llength $block_cells]} {
-    set files [list $platform_dir/lib/sg13g2_stdcell_$corner.lib]
-    foreach cell $macro_cells {
-        lappend files $sram_dir/lib/${cell}_[dict get $sram_corner $corner].lib
-    }
-    set suffix [expr {$mode eq "func" ? "" : "_$mode"}]
-    foreach cell $block_cells {
-        set view [file dirname $build_dir]/$cell/$cell${suffix}_$corner.lib
-        read_liberty $view
-        lappend files $view
-    }
-    set_mode $mode
-    define_scene ${mode}_$corner -mode $mode -liberty $files
-}
 
 foreach file [set ${mode}_sdc] {
     if {[catch {read_sdc $file} message]} {
@@ -43,7 +43,22 @@ foreach file [set ${mode}_sdc] {
 source $platform_dir/setRC.tcl
 estimate_parasitics -placement
 
-# Endpoints without a timing check
+# Endpoints without a timing check. The timer also lists a block's pins
+# that only a maximum delay reaches, such as the raw resets into the
+# groups, whose views have a setup arc and no hold arc. Those with a timed
+# path are noted, and every other line fails.
+proc bounded_block_pin {name} {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+        return 0
+    }
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        return 0
+    }
+    set paths [find_timing_paths -to $pin -path_delay max]
+    return [expr {[llength $paths] && [get_property [lindex $paths 0] slack] < 1e20}]
+}
+
 set report $build_dir/checks_$mode.rpt
 if {[info exists ::env(FLOW_REPORT)]} {
     set report $::env(FLOW_REPORT)
@@ -52,8 +67,28 @@ check_setup -verbose -unconstrained_endpoints -generated_clocks -loops > $report
 set channel [open $report]
 set text [string trim [read $channel]]
 close $channel
-if {$text ne ""} {
-    lappend failures "timing: [lindex [split $text \n] 0] (see $report)"
+set unexplained {}
+set bounded {}
+set endpoints 0
+foreach line [split $text \n] {
+    if {$line eq ""} {
+        continue
+    } elseif {[string match "Warning: There are * unconstrained endpoints." $line]} {
+        set endpoints 1
+    } elseif {[string match "Warning:*" $line]} {
+        set endpoints 0
+        lappend unexplained $line
+    } elseif {$endpoints && [bounded_block_pin [string trim $line]]} {
+        lappend bounded [string trim $line]
+    } else {
+        lappend unexplained $line
+    }
+}
+if {[llength $bounded]} {
+    puts "note: [llength $bounded] block pins timed by a maximum delay alone: $bounded"
+}
+if {[llength $unexplained]} {
+    lappend failures "timing: [lindex [split $text \n] 0], [llength $unexplained] lines unexplained (see $report)"
 }
 
 if {$mode eq "func"} {
