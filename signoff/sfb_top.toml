@@ -8,9 +8,10 @@ synth = "build/sfb_top/synth.v"
 def = "build/sfb_top/final.def"
 gds = "build/sfb_top/final.gds"
 
-# The kit's corners time the functional mode. The shift mode has the same
-# cell libraries under corners of its own, so that the groups are timed
-# there by their shift views, whose scan pins have arcs.
+# The kit's corners time the functional mode. The shift and capture modes
+# have the same cell libraries under corners of their own, so that the groups
+# are timed there by their views of that mode: the shift views' scan pins
+# have arcs, and the capture views' scan_en too.
 [[corner]]
 name = "slow_1p08V_125C"
 
@@ -35,6 +36,21 @@ name = "shift_fast_1p32V_m40C"
 role = "fast"
 lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
 
+[[corner]]
+name = "capture_slow_1p08V_125C"
+role = "slow"
+lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
+
+[[corner]]
+name = "capture_typ_1p20V_25C"
+role = "typical"
+lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
+
+[[corner]]
+name = "capture_fast_1p32V_m40C"
+role = "fast"
+lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sfb_top_func.sdc", "constraints/sfb_top.sdc"]
@@ -44,6 +60,11 @@ corners = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 name = "shift"
 sdc = ["constraints/sfb_top_shift.sdc", "constraints/sfb_top.sdc"]
 corners = ["shift_slow_1p08V_125C", "shift_typ_1p20V_25C", "shift_fast_1p32V_m40C"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/sfb_top_capture.sdc", "constraints/sfb_top.sdc", "constraints/sfb_top_capture_scan.sdc"]
+corners = ["capture_slow_1p08V_125C", "capture_typ_1p20V_25C", "capture_fast_1p32V_m40C"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
@@ -58,7 +79,24 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = "carrier_group"
 lef = "build/carrier_group/carrier_group.lef"
 gds = "build/carrier_group/final.gds"
-lib = { slow = "build/carrier_group/carrier_group_slow_1p08V_125C.lib", typical = "build/carrier_group/carrier_group_typ_1p20V_25C.lib", fast = "build/carrier_group/carrier_group_fast_1p32V_m40C.lib", shift_slow_1p08V_125C = "build/carrier_group/carrier_group_shift_slow_1p08V_125C.lib", shift_typ_1p20V_25C = "build/carrier_group/carrier_group_shift_typ_1p20V_25C.lib", shift_fast_1p32V_m40C = "build/carrier_group/carrier_group_shift_fast_1p32V_m40C.lib" }
+lib = { slow = "build/carrier_group/carrier_group_slow_1p08V_125C.lib", typical = "build/carrier_group/carrier_group_typ_1p20V_25C.lib", fast = "build/carrier_group/carrier_group_fast_1p32V_m40C.lib", shift_slow_1p08V_125C = "build/carrier_group/carrier_group_shift_slow_1p08V_125C.lib", shift_typ_1p20V_25C = "build/carrier_group/carrier_group_shift_typ_1p20V_25C.lib", shift_fast_1p32V_m40C = "build/carrier_group/carrier_group_shift_fast_1p32V_m40C.lib", capture_slow_1p08V_125C = "build/carrier_group/carrier_group_capture_slow_1p08V_125C.lib", capture_typ_1p20V_25C = "build/carrier_group/carrier_group_capture_typ_1p20V_25C.lib", capture_fast_1p32V_m40C = "build/carrier_group/carrier_group_capture_fast_1p32V_m40C.lib" }
+
+# Capture keeps the scan ports' budgets of shift, and the tester changes
+# scan_en half a period from the capture edge
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["capture"]
+input_ns = [0.0, 12.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["capture"]
+output_ns = [0.0, 12.0]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["capture"]
+input_ns = [20.0, 20.0]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
