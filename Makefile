@@ -358,7 +358,8 @@ FORCE:
 # Continuous integration: the functional sign-off checks of both levels
 # (coverage among them), the group's flow through global placement with its
 # checks, its equivalence, the early sign-off of both levels, the top's
-# placement with the group's abstract and views, and the floorplan checks.
+# placement with the group's abstract and views (capture views too, which the
+# top's early sign-off reads), and the floorplan checks.
 # Every step runs, the summary counts them, and any failure fails the target.
 CI_OUT := $(BUILD)/ci
 CI_STEPS := top-function group-function group-flow group-equivalence group-early \
@@ -404,7 +405,7 @@ CI_RUN_top-synth = $(ci_make) synth-top
 CI_RUN_group-flow = $(ci_check) ci-flow
 CI_RUN_group-equivalence = $(ci_check) equivalence
 CI_RUN_group-early = signoff run signoff/carrier_group.toml --early $(BUILD)/carrier_group/6_place.def -j $(THREADS) --out $(CI_OUT)/carrier_group_early
-CI_RUN_top-place = $(ci_make) place-top abstract-group
+CI_RUN_top-place = $(ci_make) place-top abstract-group views-capture-group
 CI_RUN_top-early = signoff run signoff/sfb_top.toml --early $(BUILD)/sfb_top/6_place.def -j $(THREADS) --out $(CI_OUT)/sfb_top_early
 CI_RUN_floorplan = $(ci_check) check-floorplan
 CI_RUN_floorplan-wrong = $(ci_check) check-floorplan-wrong
