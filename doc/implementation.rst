@@ -463,6 +463,80 @@ from its pin, judges its depth and fanout, and gives the arrival of a
 change on ``scan_en`` and ``test_mode`` at every load and at each group pin,
 in both modes at the slow and fast corners.
 
+Capture mode
+------------
+
+A capture cycle loads the functional result into every flop between two
+stretches of shift. ``test_mode`` stays at 1, so the clock muxes still pass
+``scan_clk`` to all three trees of the top and the reset bypass stays on,
+and ``scan_en`` is 0, so every scan flop takes its functional input. The
+kit's scan flops check their data input whatever the scan enable, so the
+paths from register to register that capture uses are already timed in
+shift, on the same clock. What capture adds is the logic that ``scan_en``
+itself steers: the test enables of the clock gates (``sg13g2_slgcp_1``),
+the gates that hold ``scan_out`` and the top's chain links at 0 outside
+shift, and the select of every scan flop. Both other modes hold ``scan_en``
+by case analysis, so neither times any of it.
+
+Each level has two capture files. ``constraints/LEVEL_capture.sdc`` is read
+before the common file and sets ``test_mode`` to 1. The common file then
+takes the same branch as in shift: ``scan_clk`` on both clock pins of the
+group or on the top's ``scan_clk`` pin, the other ports' budgets against
+``scan_clk`` and the bound of one core period on the raw resets, which the
+tester drives in capture as in shift. ``constraints/LEVEL_capture_scan.sdc``
+is read after it. It times ``scan_en`` and gives the scan ports their
+budgets, which the common file sets in shift alone. The common files
+are those of release 1.1, unchanged, so that its layouts still rebuild.
+
+``scan_en`` has no case value in capture. The tester changes it half a
+period away from the capture edge on either side: it falls 20 ns before
+the capture edge and rises 20 ns after it. We give it an input delay of
+20 ns after the rising edge of ``scan_clk``, as both the latest and the
+earliest change, counted from the mean clock arrival like every port
+budget. The change between shift and capture is then timed at every load
+of the ``scan_en`` trees, with 20 ns less the 1.2 ns setup uncertainty
+before the capture edge, and hold is judged against the edge 20 ns before
+the change. For example, at the slow corner the top's tree reaches its own
+flops within 3.4 ns and the group pins within 3.2 ns, and a group's own
+tree adds up to 1.6 ns (Test enables and resets), all well inside the
+18.8 ns. No capture path needs a false path or a multicycle path.
+
+The change also reaches ``scan_out`` through its gate, which shift does not
+time. The group's ``scan_out`` budget of shift counts from the falling
+edge, at which the segment's lockup latch opens (Scan), and a path that
+starts at a rising edge would then be held to the falling edge 20 ns after
+it. In capture the budget therefore counts from the rising edge: 12 ns
+outside before the edge leave the group 8 ns after the latch opens, as in
+shift, and the same 8 ns after the change of ``scan_en``.
+
+At the top the groups are timed by their capture views, which have setup
+and hold arcs at ``scan_en`` and an arc from ``scan_en`` to each
+``scan_out``. The functional mode's case value on the groups' ``scan_out``
+pins has no counterpart in capture, so the links between the groups are
+timed through those arcs. Sign-off times the top's capture mode at three
+corners of its own, each with the group's capture view, as it does for
+shift (Shift timing at the top). ``make views-capture-group`` and ``make
+views-capture-top`` write the views from the eco1 settings, in the base
+build folders or, with ``CAPTURE_BUILD=build/eco1``, in the ECO's. No
+layout stage of release 1.1 reads them.
+
+The placement checks (``flow/checks.tcl``) read each mode's files from the
+settings, so capture is checked from ``flow/LEVEL_eco1.tcl`` like the other
+modes: no query may match nothing, and no endpoint may be left without a
+check. At the top the groups are linked to their view of the checked mode,
+because the timer takes a scene's arcs only where the linked cell has them,
+and the shift view, which the layout's libraries link first, has no arcs at
+``scan_en``. The timer also lists the groups' reset pins as unconstrained
+in every mode, since the bound on the raw resets gives them a setup check
+and no hold check. The check notes such block pins where a bounded path
+reaches them and fails on every other one.
+
+In the layout's constraints of the common file, ``scan_clk`` is split into
+one clock per group pin in every mode but func, and only shift adds the
+clock pin budget as hold uncertainty between them (Clock trees of the
+group). Capture needs no budget of its own there, since its paths between
+the two pins are those of shift.
+
 Clock trunk of the top
 ----------------------
 

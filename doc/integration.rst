@@ -250,8 +250,8 @@ of the layouts of run ``closure-3``.
 
 The chains shift on ``scan_clk`` at up to 25 MHz. During shift
 ``test_mode`` and ``scan_en`` must both be held at 1 from before the first
-shift edge to after the last. They are static signals, so the constraints
-do not time them against a clock. ``scan_en`` reaches every scan flop of
+shift edge to after the last. In the functional and shift modes the
+constraints hold both by case analysis. ``scan_en`` reaches every scan flop of
 the top and, through the group pins, of the groups, by a buffer tree of at
 most five levels and a repeater every 500 um of wire. At the slow corner a
 change on the pin reaches every flop of the top within 3.4 ns and the
@@ -263,9 +263,18 @@ to drive ``scan_in``, and 12 ns before the next rising edge to take
 ``scan_out``, both counted at the block's registers. ``make scan-sim-top`` shifts through every chain of the final
 netlist in simulation.
 
-Only the functional and shift modes are constrained. A capture cycle with
-``test_mode`` at 1 and ``scan_en`` at 0 is not a mode of the constraints, so
-its timing is unchecked.
+A capture cycle runs with ``test_mode`` at 1 and ``scan_en`` at 0, on
+``scan_clk``. The tester must change ``scan_en`` half a period from the
+capture edge on either side: it falls 20 ns before the capture edge and
+rises 20 ns after it. The capture mode of the constraints times that change
+at every flop, clock gate and scan output gate of both levels, and keeps
+the other ports' budgets against ``scan_clk`` (see Constraints). Sign-off
+times the capture mode of both levels at the slow, typical and fast
+corners, the top with the groups' capture views, and the placement checks
+of both levels cover it too. The worst capture slacks at the top are
+(figures: release-4 run) for setup and (figures: release-4 run) for hold,
+and on ``scan_en``'s own paths (figures: release-4 run) and
+(figures: release-4 run).
 
 Latency
 -------
@@ -284,8 +293,11 @@ Constraints
 -----------
 
 Each mode has its own file (``constraints/sfb_top_func.sdc``,
-``constraints/sfb_top_shift.sdc``), read before the common one
-(``constraints/sfb_top.sdc``). ``make handoff`` joins each pair into one SDC.
+``constraints/sfb_top_shift.sdc``, ``constraints/sfb_top_capture.sdc``),
+read before the common one (``constraints/sfb_top.sdc``). The capture mode
+reads a third file after the common one
+(``constraints/sfb_top_capture_scan.sdc``). ``make handoff`` joins the pair
+of the functional and of the shift mode into one SDC each.
 
 .. list-table::
    :header-rows: 1
@@ -294,13 +306,13 @@ Each mode has its own file (``constraints/sfb_top_func.sdc``,
    * - Mode
      - Constraint
      - Purpose
-   * - both
+   * - all
      - 5% early and late derate on cells and nets
      - on-chip variation
-   * - both
+   * - all
      - inputs driven by ``sg13g2_buf_4``, 20 fF on outputs
      - the neighbours' drive and load
-   * - both
+   * - all
      - maximum delay of 7.142 ns from the three reset pins, no hold check
      - a reset release reaches every synchronizer, and in shift the
        bypass reaches every flop, within one core cycle. Hold has no
@@ -338,13 +350,28 @@ Each mode has its own file (``constraints/sfb_top_func.sdc``,
      - the links are timed through the scan arcs of the group's shift
        view. Each segment ends on a latch that opens at the falling edge,
        so hold is half a cycle away.
+   * - capture
+     - ``test_mode`` at 1, ``scan_clk`` 40 ns
+     - every register takes its functional input on ``scan_clk`` through
+       the clock muxes
+   * - capture
+     - ``scan_en`` 20 ns outside, as the earliest and the latest change
+     - the tester's timing, half a cycle from each capture edge. The change
+       between shift and capture and all that ``scan_en`` steers are timed.
+   * - capture
+     - stream inputs, ``in_ready``, ``out_*``, ``scan_in`` and
+       ``scan_out`` with their budgets of shift
+     - the ports keep the budgets of the other modes against ``scan_clk``
+   * - capture
+     - none on the links between the groups' scan pins
+     - the links are timed through the group's capture view, which also
+       has the arcs from ``scan_en`` to ``scan_out``
 
 Open items
 ----------
 
 * The configuration bus is driven to the four groups from one register
   bank in the west logic rather than a bank next to each group.
-* No capture mode is constrained (see Scan).
 * The chip's share of the static drop is not set (see Supplies).
 * The SDC files take their port budgets from a Tcl procedure that the
   sign-off command installs (``source /opt/signoff/sdc.tcl``,
