@@ -159,12 +159,75 @@ endef
 $(foreach level,carrier_group sfb_top,$(eval $(call abstract_rules,$(level)))\
     $(foreach mode,$(VIEW_MODES),$(eval $(call mode_view_rules,$(level),$(mode)))))
 
+# Capture views of a level, from the eco1 settings, which add that mode.
+# CAPTURE_BUILD holds the levels' build folders: $(BUILD) for the base
+# layouts, or $(BUILD)/eco1 for the ECO's. The top's views read the group's
+# capture views beside them. No layout stage reads these views.
+CAPTURE_BUILD ?= $(BUILD)
+capture_views = $(foreach corner,$(CORNERS),$(CAPTURE_BUILD)/$(1)/$(1)_capture_$(corner).lib)
+capture_view_blocks_sfb_top = $(call capture_views,carrier_group)
+
+# $(1) level, $(2) corner
+define capture_view_rule
+$(CAPTURE_BUILD)/$(1)/$(1)_capture_$(2).lib: $(CAPTURE_BUILD)/$(1)/stamps/views_capture
+	@mkdir -p $(CAPTURE_BUILD)/$(1)/logs
+	$$(call run_layout,$(1),timing_view,view_capture_$(2),FLOW_CORNER=$(2) FLOW_MODE=capture,,$(CAPTURE_BUILD)/$(1),flow/$(1)_eco1.tcl)
+endef
+
+# $(1) level
+define capture_view_rules
+$(CAPTURE_BUILD)/$(1)/stamps/views_capture: $(CAPTURE_BUILD)/$(1)/10_final.odb \
+    $(foreach corner,$(CORNERS),$(CAPTURE_BUILD)/$(1)/$(1)_$(corner).spef) flow/timing_view.tcl flow/kit.tcl \
+    flow/$(1).tcl flow/$(1)_eco1.tcl constraints/$(1)_capture.sdc constraints/$(1).sdc constraints/$(1)_capture_scan.sdc \
+    $(capture_view_blocks_$(1)) FORCE
+	$$(update_stamp)
+
+$(foreach corner,$(CORNERS),$(eval $(call capture_view_rule,$(1),$(corner))))
+endef
+
+$(foreach level,carrier_group sfb_top,$(eval $(call capture_view_rules,$(level))))
+
+.PHONY: views-capture-group views-capture-top
+views-capture-group: $(call capture_views,carrier_group)
+views-capture-top: $(call capture_views,sfb_top)
+
 # Checks on the placed group in each mode: constraints that name nothing,
 # unconstrained endpoints, illegal macros and unconnected supplies
 $(BUILD)/carrier_group/checks_%.ok: $(BUILD)/carrier_group/6_place.odb flow/checks.tcl \
     constraints/carrier_group_%.sdc constraints/carrier_group.sdc
 	$(call run_layout,carrier_group,checks,checks_$*,FLOW_MODE=$*)
 	touch $@
+
+# The same checks in capture, at both levels, from the eco1 settings, which
+# add that mode. The top is timed with the groups' capture views.
+capture_check_views_sfb_top = $(level_extra_sfb_top) $(BUILD)/carrier_group/carrier_group_capture_slow_1p08V_125C.lib
+
+define capture_checks_rule
+$(BUILD)/$(1)/checks_capture.ok: $(BUILD)/$(1)/6_place.odb flow/checks.tcl flow/$(1).tcl flow/$(1)_eco1.tcl \
+    constraints/$(1)_capture.sdc constraints/$(1).sdc constraints/$(1)_capture_scan.sdc $(capture_check_views_$(1))
+	@mkdir -p $(BUILD)/$(1)/logs
+	$$(call run_layout,$(1),checks,checks_capture,FLOW_MODE=capture,,,flow/$(1)_eco1.tcl)
+	touch $$@
+endef
+$(foreach level,carrier_group sfb_top,$(eval $(call capture_checks_rule,$(level))))
+
+.PHONY: check-capture check-capture-wrong
+check-capture: $(BUILD)/carrier_group/checks_capture.ok $(BUILD)/sfb_top/checks_capture.ok
+
+# The group's capture checks on a copy of its capture constraints that names
+# a port the group lacks, which must fail on that name
+CAPTURE_WRONG := $(BUILD)/capture_wrong
+capture_wrong_environment = FLOW_MODE=capture CAPTURE_WRONG_SDC=$(CAPTURE_WRONG)/carrier_group_capture_scan.sdc \
+    FLOW_REPORT=$(CAPTURE_WRONG)/checks.rpt
+check-capture-wrong: $(BUILD)/carrier_group/6_place.odb flow/checks.tcl flow/carrier_group_eco1.tcl \
+    tests/cases/capture_wrong_settings.tcl $(wildcard constraints/carrier_group*.sdc)
+	mkdir -p $(CAPTURE_WRONG)
+	sed 's/get_ports scan_en]/get_ports scan_enable]/' constraints/carrier_group_capture_scan.sdc \
+	    > $(CAPTURE_WRONG)/carrier_group_capture_scan.sdc
+	! cmp -s constraints/carrier_group_capture_scan.sdc $(CAPTURE_WRONG)/carrier_group_capture_scan.sdc
+	if ( $(call run_layout,carrier_group,checks,checks_capture_wrong,$(capture_wrong_environment),,,tests/cases/capture_wrong_settings.tcl) ); then \
+	    echo "the capture checks passed a port that matches nothing"; exit 1; fi
+	grep "^FAIL .*get_ports scan_enable matches nothing" $(BUILD)/carrier_group/logs/checks_capture_wrong.log
 
 # Equivalence of the group's last netlist with its RTL
 $(BUILD)/carrier_group/equivalence.ok: $(BUILD)/carrier_group/6_place.odb $(GROUP_RTL)
@@ -252,7 +315,7 @@ scan-sim-top: $(BUILD)/sfb_top/scan_shift.ok
 images: doc/images/carrier_group.png doc/images/sfb_top.png
 
 ci-flow: $(BUILD)/carrier_group/checks_func.ok $(BUILD)/carrier_group/checks_shift.ok \
-    $(BUILD)/carrier_group/check_floorplan.ok
+    $(BUILD)/carrier_group/checks_capture.ok check-capture-wrong $(BUILD)/carrier_group/check_floorplan.ok
 equivalence: $(BUILD)/carrier_group/equivalence.ok
 check-floorplan: $(BUILD)/carrier_group/check_floorplan.ok $(BUILD)/sfb_top/check_floorplan.ok
 
@@ -295,7 +358,8 @@ FORCE:
 # Continuous integration: the functional sign-off checks of both levels
 # (coverage among them), the group's flow through global placement with its
 # checks, its equivalence, the early sign-off of both levels, the top's
-# placement with the group's abstract and views, and the floorplan checks.
+# placement with the group's abstract and views (capture views too, which the
+# top's early sign-off reads), and the floorplan checks.
 # Every step runs, the summary counts them, and any failure fails the target.
 CI_OUT := $(BUILD)/ci
 CI_STEPS := top-function group-function group-flow group-equivalence group-early \
@@ -341,7 +405,7 @@ CI_RUN_top-synth = $(ci_make) synth-top
 CI_RUN_group-flow = $(ci_check) ci-flow
 CI_RUN_group-equivalence = $(ci_check) equivalence
 CI_RUN_group-early = signoff run signoff/carrier_group.toml --early $(BUILD)/carrier_group/6_place.def -j $(THREADS) --out $(CI_OUT)/carrier_group_early
-CI_RUN_top-place = $(ci_make) place-top abstract-group
+CI_RUN_top-place = $(ci_make) place-top abstract-group views-capture-group
 CI_RUN_top-early = signoff run signoff/sfb_top.toml --early $(BUILD)/sfb_top/6_place.def -j $(THREADS) --out $(CI_OUT)/sfb_top_early
 CI_RUN_floorplan = $(ci_check) check-floorplan
 CI_RUN_floorplan-wrong = $(ci_check) check-floorplan-wrong
