@@ -46,38 +46,51 @@ reason = "scan chains are stitched after global placement; the RTL ties scan_out
 # implementation notes derive the share of the outside register
 [[timing.port]]
 name = ["cfg_*", "start_*", "frame_sync", "group_id*"]
-modes = ["func", "shift"]
+modes = ["func", "shift", "capture"]
 input_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = ["busy*"]
-modes = ["func", "shift"]
+modes = ["func", "shift", "capture"]
 output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = ["wr_valid", "wr_slot*", "wr_data*"]
-modes = ["func", "shift"]
+modes = ["func", "shift", "capture"]
 input_ns = [0.0, 7.0]
 
 [[timing.port]]
 name = ["wr_full*"]
-modes = ["func", "shift"]
+modes = ["func", "shift", "capture"]
 output_ns = [0.0, 7.0]
 
 [[timing.port]]
 name = ["sub_*"]
-modes = ["func", "shift"]
+modes = ["func", "shift", "capture"]
 output_ns = [0.0, 3.6]
 
 [[timing.port]]
 name = ["scan_in*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 20.0]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 20.0]
+
+# In capture scan_out also follows scan_en through its gate, so its budget
+# counts from the rising edge, and the tester changes scan_en half a period
+# from the capture edge
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["capture"]
+output_ns = [0.0, 12.0]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["capture"]
+input_ns = [20.0, 20.0]
 
 [[timing.port]]
 name = ["*"]

@@ -15,9 +15,10 @@ start = "build/sfb_top/final.def"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "power recovery by ECO on release 1.1's signed-off layout, whose views chip integration holds"
 
-# The kit's corners time the functional mode. The shift mode has the same
-# cell libraries under corners of its own, so that the groups are timed
-# there by their shift views, whose scan pins have arcs.
+# The kit's corners time the functional mode. The shift and capture modes
+# have the same cell libraries under corners of their own, so that the groups
+# are timed there by their views of that mode: the shift views' scan pins
+# have arcs, and the capture views' scan_en too.
 [[corner]]
 name = "slow_1p08V_125C"
 
@@ -87,6 +88,23 @@ lef = "build/eco1/carrier_group/carrier_group.lef"
 gds = "build/eco1/carrier_group/final.gds"
 report = "build/signoff/carrier_group_eco1/report.json"
 lib = { slow = "build/eco1/carrier_group/carrier_group_slow_1p08V_125C.lib", typical = "build/eco1/carrier_group/carrier_group_typ_1p20V_25C.lib", fast = "build/eco1/carrier_group/carrier_group_fast_1p32V_m40C.lib", shift_slow_1p08V_125C = "build/eco1/carrier_group/carrier_group_shift_slow_1p08V_125C.lib", shift_typ_1p20V_25C = "build/eco1/carrier_group/carrier_group_shift_typ_1p20V_25C.lib", shift_fast_1p32V_m40C = "build/eco1/carrier_group/carrier_group_shift_fast_1p32V_m40C.lib", capture_slow_1p08V_125C = "build/eco1/carrier_group/carrier_group_capture_slow_1p08V_125C.lib", capture_typ_1p20V_25C = "build/eco1/carrier_group/carrier_group_capture_typ_1p20V_25C.lib", capture_fast_1p32V_m40C = "build/eco1/carrier_group/carrier_group_capture_fast_1p32V_m40C.lib" }
+
+# Capture keeps the scan ports' budgets of shift, and the tester changes
+# scan_en half a period from the capture edge
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["capture"]
+input_ns = [0.0, 12.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["capture"]
+output_ns = [0.0, 12.0]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["capture"]
+input_ns = [20.0, 20.0]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
