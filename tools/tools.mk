@@ -25,20 +25,24 @@ define run_layout
 	    > $(BUILD)/$(1)/logs/$(3).log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
 endef
 
-# Equivalence of a level's placed netlist with its RTL: $(1) level, $(2) RTL
-# files, $(3) Liberty files, $(4) clocks. The checker refuses a path through a
-# link and inputs in its own folder, so it runs in the real folder with its
-# inputs one below. The scan outputs are not compared: the chains are stitched
-# after placement, and shift is tested by simulation.
+# Equivalence of a level's netlist with its RTL: $(1) level, $(2) RTL files,
+# $(3) Liberty files, $(4) clocks, $(5) netlist, $(6) output folder, $(7)
+# modules kept as black boxes on both sides, $(8) wall budget in seconds. The
+# checker refuses a path through a link and inputs in its own folder, so it
+# runs in the real folder with its inputs one below. The scan outputs are not
+# compared: the chains are stitched after placement, and shift is tested by
+# simulation. The stages of the level's own synthesis are the hints, also for
+# a netlist that the layout or an ECO changed since.
 define run_equivalence
-	rm -rf $(BUILD)/$(1)/eqcheck && mkdir -p $(BUILD)/$(1)/eqcheck/in
-	$(SYNTHESIS) ref --top $(1) $(foreach lib,$(3),--lib $(lib)) --remove-port scan_out --ignore-assertions \
-	    --findings $(BUILD)/$(1)/eqcheck/in/ref.found -o $(BUILD)/$(1)/eqcheck/in/ref.v $(2) \
-	    > $(BUILD)/$(1)/logs/eqcheck_ref.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/eqcheck_ref.log; exit 1; }
-	sed -e '/^ *scan_out,$$/d' -e 's/^ *output \[7:0\] scan_out;/ wire [7:0] scan_out;/' \
-	    $(BUILD)/$(1)/6_place.v > $(BUILD)/$(1)/eqcheck/in/netlist.v
-	! grep -q "output .*scan_out" $(BUILD)/$(1)/eqcheck/in/netlist.v
-	cp -r $(BUILD)/$(1)/synth_stages $(BUILD)/$(1)/eqcheck/in/stages
+	rm -rf $(6) && mkdir -p $(6)/in
+	$(SYNTHESIS) ref --top $(1) $(foreach lib,$(3),--lib $(lib)) $(foreach box,$(7),--blackbox $(box)) \
+	    --remove-port scan_out --ignore-assertions \
+	    --findings $(6)/in/ref.found -o $(6)/in/ref.v $(2) \
+	    > $(6)/ref.log 2>&1 || { tail -20 $(6)/ref.log; exit 1; }
+	perl -0777 -pe 's/\A(module \S+ \([^;]*?)(?:,\s*(?<![\w\\])scan_out(?=\))|\s+scan_out,)/$$1/;' \
+	    -e 's/^ *output \[7:0\] scan_out;/ wire [7:0] scan_out;/m' $(5) > $(6)/in/netlist.v
+	! grep -q "output .*scan_out" $(6)/in/netlist.v
+	cp -r $(BUILD)/$(1)/synth_stages $(6)/in/stages
 	printf '%s\n' \
 	    "input_paths:" \
 	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -54,13 +58,18 @@ define run_equivalence
 	    "constants: {scan_en: 0}" \
 	    "hints: ['in/stages']" \
 	    "threads: $(THREADS)" \
-	    "budget_wall_s: 1800" \
+	    "budget_wall_s: $(8)" \
 	    "report_json: report.json" \
-	    > $(BUILD)/$(1)/eqcheck/job.yaml
-	cd $$(realpath $(BUILD)/$(1)/eqcheck) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1 \
-	    || { tail -20 run.log; exit 1; }
-	grep -h "Verdict" $(BUILD)/$(1)/eqcheck/run.log
+	    > $(6)/job.yaml
+	cd $$(realpath $(6)) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1 \
+	    || { tail -20 run.log; python3 $(CURDIR)/tools/equivalence_points.py report.json in/ref.v points.txt; \
+	    cat points.txt; exit 1; }
+	grep -h "Verdict" $(6)/run.log
 endef
+
+# Succeeds only where the run in folder $(1) found a difference, not where it
+# gave no answer or refused its inputs
+equivalence_unequal = grep -h "Verdict: NOT-EQUIVALENT (exit 1)" $(1)/run.log
 
 # Simulation of a netlist with the kit's cell models and timing checks off:
 # $(1) level, $(2) log name, $(3) file list, $(4) top, $(5) plusargs, $(6)
