@@ -167,9 +167,49 @@ $(BUILD)/carrier_group/checks_%.ok: $(BUILD)/carrier_group/6_place.odb flow/chec
 	touch $@
 
 # Equivalence of the group's last netlist with its RTL
+GROUP_LIBS := $(SLOW_CELL_LIB) $(foreach m,$(GROUP_MACROS),$(SRAM)/lib/$(m)$(SLOW))
+GROUP_CLOCKS := clk_core clk_mod
 $(BUILD)/carrier_group/equivalence.ok: $(BUILD)/carrier_group/6_place.odb $(GROUP_RTL)
-	$(call run_equivalence,carrier_group,$(GROUP_RTL),$(SLOW_CELL_LIB) $(foreach m,$(GROUP_MACROS),$(SRAM)/lib/$(m)$(SLOW)),clk_core clk_mod)
+	$(call run_equivalence,carrier_group,$(GROUP_RTL),$(GROUP_LIBS),$(GROUP_CLOCKS),$(BUILD)/carrier_group/6_place.v,$(BUILD)/carrier_group/equivalence,,1800)
 	touch $@
+
+# Equivalence of each level's final netlist with its RTL. The top's groups
+# are black boxes on both sides, since each group is proved at its own level,
+# and the memories are compared at their pins. Each level's run may take
+# FINAL_EQUIVALENCE_BUDGET seconds, so the pair adds at most 20 minutes to
+# make signoff (about 3 on release 1.1's netlists). A point left undecided
+# fails the target like a difference, and the points named by the run are
+# listed in points.txt of the output folder. The targets always run, since
+# the netlist can be pointed elsewhere (an ECO's) between calls.
+FINAL_EQUIVALENCE_BUDGET := 600
+GROUP_FINAL_NETLIST ?= $(BUILD)/carrier_group/final.v
+TOP_FINAL_NETLIST ?= $(BUILD)/sfb_top/final.v
+GROUP_FINAL_EQUIVALENCE ?= $(BUILD)/carrier_group/equivalence_final
+TOP_FINAL_EQUIVALENCE ?= $(BUILD)/sfb_top/equivalence_final
+TOP_LIBS := $(SLOW_CELL_LIB) $(foreach m,$(TOP_MACROS),$(SRAM)/lib/$(m)$(SLOW))
+TOP_CLOCKS := clk_core clk_mod clk_ncr scan_clk
+
+.PHONY: equivalence-final equivalence-final-group equivalence-final-top equivalence-final-wrong
+equivalence-final: equivalence-final-group equivalence-final-top
+
+equivalence-final-group: $(GROUP_FINAL_NETLIST) $(GROUP_RTL)
+	$(call run_equivalence,carrier_group,$(GROUP_RTL),$(GROUP_LIBS),$(GROUP_CLOCKS),$(GROUP_FINAL_NETLIST),$(GROUP_FINAL_EQUIVALENCE),,$(FINAL_EQUIVALENCE_BUDGET))
+
+equivalence-final-top: $(TOP_FINAL_NETLIST) $(TOP_RTL)
+	$(call run_equivalence,sfb_top,$(TOP_RTL),$(TOP_LIBS),$(TOP_CLOCKS),$(TOP_FINAL_NETLIST),$(TOP_FINAL_EQUIVALENCE),carrier_group,$(FINAL_EQUIVALENCE_BUDGET))
+
+# The top's final netlist with the second stage's first AND gate made an OR,
+# which the check must find unequal, not leave undecided
+EQUIVALENCE_WRONG := $(BUILD)/equivalence_wrong
+equivalence-final-wrong: $(TOP_FINAL_NETLIST) $(TOP_RTL)
+	mkdir -p $(EQUIVALENCE_WRONG)
+	awk '!done && /^ sg13g2_and2_[0-9]+ \\u_second_stage\./ { sub(/sg13g2_and2_/, "sg13g2_or2_"); print > "/dev/stderr"; done = 1 } { print }' \
+	    $(TOP_FINAL_NETLIST) > $(EQUIVALENCE_WRONG)/final.v
+	! cmp -s $(TOP_FINAL_NETLIST) $(EQUIVALENCE_WRONG)/final.v
+	if $(MAKE) --no-print-directory equivalence-final-top TOP_FINAL_NETLIST=$(EQUIVALENCE_WRONG)/final.v \
+	    TOP_FINAL_EQUIVALENCE=$(EQUIVALENCE_WRONG)/check; then \
+	    echo "the equivalence check passed a wrong netlist"; exit 1; fi
+	$(call equivalence_unequal,$(EQUIVALENCE_WRONG)/check)
 
 # Scan shift through every chain of a level's final netlist, with the kit's
 # cell and memory models. Each chain must be as long as the stitch reported:
@@ -350,8 +390,10 @@ CI_RUN_floorplan-wrong = $(ci_check) check-floorplan-wrong
 # whole sign-off run on the group and then on the top (the top's levels check
 # reads the group's run), and the project's own checks: flat timing, clocks
 # and hold cells, the scan flush of both levels, the four-state reset
-# simulation and the floorplan checks. Without the layouts nothing else can
-# run, so their failure ends the target; every later step runs and is counted.
+# simulation, the floorplan checks and the equivalence of both levels' final
+# netlists, the last two also on a wrong input. Without the layouts nothing
+# else can run, so their failure ends the target; every later step runs and
+# is counted.
 # SIGNOFF_FLAGS=--release holds both runs to the release bars, under which
 # nothing may be pending.
 SIGNOFF_JOBS := 8
@@ -364,7 +406,9 @@ SIGNOFF_STEPS := \
     "$(MAKE) scan-sim-top" \
     "$(MAKE) four-state" \
     "$(MAKE) check-floorplan" \
-    "$(MAKE) check-floorplan-wrong"
+    "$(MAKE) check-floorplan-wrong" \
+    "$(MAKE) equivalence-final" \
+    "$(MAKE) equivalence-final-wrong"
 
 .PHONY: signoff
 signoff:
