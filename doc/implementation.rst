@@ -1569,6 +1569,67 @@ top 1.28 mV, 0.106%, in release 1.0). The top and its groups draw
 level over its own supply pins, so the chip's grid up to those pins is not
 counted.
 
+Equivalence of the final netlists
+---------------------------------
+
+Sign-off's RTL check compares each level's netlist with its RTL, but at the
+top it leaves 227 compare points, the second stage's products among them,
+to 20,000 random cycles. We therefore also prove both levels' final
+netlists equal to their RTL with the equivalence checker
+(``make equivalence-final``), and ``make signoff`` runs it after the
+floorplan checks. CI keeps its proof of the group's placed netlist
+(``make equivalence``).
+
+The group is proved whole, with its two memories compared at their pins.
+The top is proved with its four ``carrier_group`` instances as black boxes
+on both sides, since each group is proved at its own level, and with the
+plan memory compared at its pins. Every input pin of a box is a compare
+point, so the top must drive each group and the memory exactly as its RTL
+does.
+
+Both proofs hold ``scan_en`` at 0 and take the scan outputs off both sides,
+so the chains themselves are not compared, and the scan flush simulation
+covers shift. With ``scan_en`` at 0 the stitch's gate holds ``u_group0``'s
+scan input at 0, as the RTL ties it, and each later group takes its
+neighbour's ``scan_out`` as in the RTL, so these box pins compare as well.
+``test_mode`` is left free. All four clocks are listed, and glitches and
+crossings are not judged there, since sign-off checks the crossings. An
+undefined value of the RTL (the tap tables' out-of-range entries) may take
+any value. Registers are matched by behaviour, not by name.
+
+The top's final netlist holds six antenna diodes and one decap cell. The
+checker leaves them out because they drive nothing, and its verdict counts
+them. A stricter run that refuses anything dropped without a reason passes
+too. The group's final netlist has neither kind.
+
+On release 1.1's final netlists (run ``equivalence-1``) both levels are
+proved, the second stage's products included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Compare points (outputs, register inputs, box pins)
+     - Register bits, RTL and netlist
+     - Time
+   * - carrier_group
+     - 1,009 (41, 378, 590)
+     - 4,433 and 4,415
+     - 46 s
+   * - sfb_top
+     - 1,221 (30, 465, 726)
+     - 6,577 and 6,570
+     - 110 s
+
+Each level's run may take 600 s, so the pair adds at most 20 minutes to
+sign-off. A point that the checker leaves undecided fails the target, as a
+difference does, and the points it names are listed with their cause in
+``points.txt`` of the output folder. The ECO's netlists are proved by
+pointing the targets at them, for example ``make equivalence-final
+GROUP_FINAL_NETLIST=build/eco1/carrier_group/final.v
+TOP_FINAL_NETLIST=build/eco1/sfb_top/final.v``. The same variables can be
+given to ``make signoff``.
+
 Hand-off views
 --------------
 

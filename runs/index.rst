@@ -319,3 +319,15 @@ first held those inputs.
      - not run
      - 9 min 36 s; 9 passed, 0 failed
      - ``ci-3.rst``
+   * - equivalence-1
+     - both
+     - e3dcae3 (targets), release 1.1's routed netlists
+     - equivalence of the final netlists with the RTL
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - group 1,009 and top 1,221 compare points proved in 46 s and 110 s;
+       a wrong top netlist found unequal
+     - ``equivalence-1.rst``
