@@ -15,4 +15,4 @@ set repair_buffer_names rebuffer*
 set eco_max_slew 0.3
 
 # After routing, a change on a path under this slack is restored
-set eco_check_margin 0.01
+set eco_check_margin 0.02
