@@ -440,22 +440,75 @@ area-account: scripts/area_account.py
 	    --rst $(CHECK_OUT)/$(level)/area_account.rst &&) true
 
 # Hand-off views of both levels for chip integration: merged GDS, routed
-# netlist, SPEF at every corner, the SDC of each mode, the abstract and the
-# timing views of each mode at every corner
-HANDOFF := $(BUILD)/handoff
-handoff_sources = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v $(BUILD)/$(1)/$(1).lef \
-    $(call level_parasitics,$(1)) $(call level_views,$(1))
+# netlist, SPEF at every corner, the flat SDC of each mode, the abstract and
+# the timing views of each mode at every corner. They come from the ECO's
+# build folders and settings by default; handoff-1.1 gives release 1.1's
+# from the base build folders and settings.
+HANDOFF_FROM ?= $(BUILD)/eco1
+HANDOFF_SETTINGS ?= _eco1
+HANDOFF_MODES ?= func shift capture
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_WORK = $(HANDOFF)-work
+HANDOFF_THREADS := 2
+HANDOFF_LEVELS := carrier_group sfb_top
 
-.PHONY: handoff views-group views-top
+handoff_settings = flow/$(1)$(HANDOFF_SETTINGS).tcl
+handoff_parasitics = $(foreach corner,$(CORNERS),$(HANDOFF_FROM)/$(1)/$(1)_$(corner).spef)
+handoff_views = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(HANDOFF_FROM)/$(1)/$(1)$(call view_mode_suffix,$(mode))_$(corner).lib))
+handoff_sdc_lists = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(1)/$(mode).sdc_list)
+handoff_sources = $(HANDOFF_FROM)/$(1)/final.gds $(HANDOFF_FROM)/$(1)/final.v $(HANDOFF_FROM)/$(1)/$(1).lef \
+    $(call handoff_parasitics,$(1)) $(call handoff_views,$(1))
+
+# Port budgets: the reference register that the sign-off's helper picks
+# for each clock, with the arrival of both edges at it, and the port slacks
+# of the project's constraints, in one session a mode and corner. The
+# layout tool takes another branch of the helper, which picks other
+# registers than sign-off's OpenROAD sessions, so OpenROAD measures them
+# on the routed DEF. $(1) level, $(2) mode, $(3) corner
+handoff_blocks_sfb_top = $(HANDOFF_FROM)/carrier_group/carrier_group.lef \
+    $(HANDOFF_FROM)/carrier_group/carrier_group$(call view_mode_suffix,$(2))_$(3).lib
+
+define handoff_arrivals_rule
+$(HANDOFF_WORK)/$(1)/$(2)_$(3).arrivals $(HANDOFF_WORK)/$(1)/$(2)_$(3).slacks &: $(HANDOFF_FROM)/$(1)/final.def \
+    $(HANDOFF_FROM)/$(1)/$(1)_$(3).spef $(call handoff_blocks_$(1),$(1),$(2),$(3)) $(call handoff_settings,$(1)) \
+    flow/$(1).tcl flow/kit.tcl $(wildcard constraints/$(1)*.sdc) scripts/handoff_arrivals.tcl scripts/port_slacks.tcl
+	@mkdir -p $(HANDOFF_WORK)/$(1)
+	HANDOFF_LEVEL=$(1) HANDOFF_BUILD=$(HANDOFF_FROM)/$(1) HANDOFF_SETTINGS=$(call handoff_settings,$(1)) \
+	    HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_OUTPUT=$(HANDOFF_WORK)/$(1)/$(2)_$(3) HANDOFF_THREADS=$(HANDOFF_THREADS) \
+	    openroad -exit -no_splash -threads $(HANDOFF_THREADS) scripts/handoff_arrivals.tcl \
+	    > $(HANDOFF_WORK)/$(1)/$(2)_$(3).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1)/$(2)_$(3).log; exit 1; }
+	grep "^reference" $(HANDOFF_WORK)/$(1)/$(2)_$(3).log
+endef
+
+# The flat SDC of a mode, one file if every corner gives the same text and
+# one a corner otherwise, listed in the mode's list. $(1) level, $(2) mode
+define handoff_sdc_rule
+$(HANDOFF_WORK)/$(1)/$(2).sdc_list: $(foreach corner,$(CORNERS),$(HANDOFF_WORK)/$(1)/$(2)_$(corner).arrivals) \
+    scripts/handoff_sdc.tcl $(call handoff_settings,$(1)) flow/$(1).tcl $(wildcard constraints/$(1)*.sdc)
+	rm -f $(HANDOFF_WORK)/$(1)/sdc/$(1)_$(2).sdc $(foreach corner,$(CORNERS),$(HANDOFF_WORK)/$(1)/sdc/$(1)_$(2)_$(corner).sdc)
+	tclsh scripts/handoff_sdc.tcl $(call handoff_settings,$(1)) $(2) $(HANDOFF_WORK)/$(1)/sdc \
+	    $(foreach corner,$(CORNERS),$(corner) $(HANDOFF_WORK)/$(1)/$(2)_$(corner).arrivals) > $$@.new
+	mv $$@.new $$@
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(level),$(mode)))\
+    $(foreach corner,$(CORNERS),$(eval $(call handoff_arrivals_rule,$(level),$(mode),$(corner))))))
+
+.PHONY: handoff handoff-1.1 views-group views-top
 views-group: $(BUILD)/carrier_group/carrier_group.lef $(call level_views,carrier_group)
 views-top: $(BUILD)/sfb_top/sfb_top.lef $(call level_views,sfb_top)
 
-handoff: $(foreach level,carrier_group sfb_top,$(call handoff_sources,$(level)))
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_sources,$(level)) $(call handoff_sdc_lists,$(level)))
 	rm -rf $(HANDOFF)
-	$(foreach level,carrier_group sfb_top,\
+	$(foreach level,$(HANDOFF_LEVELS),\
 	    mkdir -p $(HANDOFF)/$(level) && \
-	    cp $(BUILD)/$(level)/final.gds $(HANDOFF)/$(level)/$(level).gds && \
-	    cp $(BUILD)/$(level)/final.v $(HANDOFF)/$(level)/$(level).v && \
-	    cp $(BUILD)/$(level)/$(level).lef $(call level_parasitics,$(level)) $(call level_views,$(level)) $(HANDOFF)/$(level)/ && \
-	    $(foreach mode,$(VIEW_MODES),cat constraints/$(level)_$(mode).sdc constraints/$(level).sdc > $(HANDOFF)/$(level)/$(level)_$(mode).sdc &&) true;)
+	    cp $(HANDOFF_FROM)/$(level)/final.gds $(HANDOFF)/$(level)/$(level).gds && \
+	    cp $(HANDOFF_FROM)/$(level)/final.v $(HANDOFF)/$(level)/$(level).v && \
+	    cp $(HANDOFF_FROM)/$(level)/$(level).lef $(call handoff_parasitics,$(level)) $(call handoff_views,$(level)) \
+	        $$(cat $(call handoff_sdc_lists,$(level))) $(HANDOFF)/$(level)/ &&) true
 	ls $(HANDOFF)/*
+
+# Release 1.1's views, from the layouts that make builds here, 
+HANDOFF_1_1 := HANDOFF_FROM=$(BUILD) HANDOFF_SETTINGS= HANDOFF_MODES="func shift" HANDOFF=$(BUILD)/handoff-1.1
+handoff-1.1: %-1.1:
+	$(MAKE) $* $(HANDOFF_1_1)
