@@ -494,7 +494,7 @@ endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(level),$(mode)))\
     $(foreach corner,$(CORNERS),$(eval $(call handoff_arrivals_rule,$(level),$(mode),$(corner))))))
 
-.PHONY: handoff handoff-1.1 views-group views-top
+.PHONY: handoff handoff-1.1 check-handoff-1.1 check-handoff-wrong-1.1 views-group views-top
 views-group: $(BUILD)/carrier_group/carrier_group.lef $(call level_views,carrier_group)
 views-top: $(BUILD)/sfb_top/sfb_top.lef $(call level_views,sfb_top)
 
@@ -508,7 +508,84 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_sources,$(level)) $(ca
 	        $$(cat $(call handoff_sdc_lists,$(level))) $(HANDOFF)/$(level)/ &&) true
 	ls $(HANDOFF)/*
 
-# Release 1.1's views, from the layouts that make builds here, 
+# Release 1.1's views, from the layouts that make builds here, and their checks
 HANDOFF_1_1 := HANDOFF_FROM=$(BUILD) HANDOFF_SETTINGS= HANDOFF_MODES="func shift" HANDOFF=$(BUILD)/handoff-1.1
-handoff-1.1: %-1.1:
+handoff-1.1 check-handoff-1.1 check-handoff-wrong-1.1: %-1.1:
 	$(MAKE) $* $(HANDOFF_1_1)
+
+# Each hand-off SDC read by OpenSTA alone, with the hand-off netlist, Liberty
+# and parasitics of its level, in an environment and a folder that name no
+# sign-off file and with the sign-off's folder hidden. Every port's worst
+# setup and hold slack must agree within 1 ps with those of the project's
+# constraints read with the sign-off's helper on the same layout.
+SIGNOFF_HELPER := /opt/signoff
+HANDOFF_ISOLATE ?= scripts/without_folder.sh $(SIGNOFF_HELPER)
+HANDOFF_TOLERANCE := 0.001
+HANDOFF_CHECK = $(HANDOFF_WORK)/check
+sram_corner = $(subst fast_1p32V_m40C,fast_1p32V_m55C,$(1))
+handoff_macros_carrier_group := $(GROUP_MACROS)
+handoff_macros_sfb_top := $(TOP_MACROS)
+handoff_block_views_sfb_top = $(HANDOFF)/carrier_group/carrier_group$(call view_mode_suffix,$(1))_$(2).lib
+handoff_liberty = $(PLATFORM)/lib/sg13g2_stdcell_$(3).lib $(foreach macro,$(handoff_macros_$(1)),$(SRAM)/lib/$(macro)_$(call sram_corner,$(3)).lib) \
+    $(call handoff_block_views_$(1),$(2),$(3))
+without_helper_path = $$(echo "$$PATH" | tr : '\n' | grep -v '^$(SIGNOFF_HELPER)' | paste -sd: -)
+
+# $(1) level, $(2) mode, $(3) corner, $(4) hand-off SDC, $(5) folder of the session
+define check_handoff_sdc
+	sdc=$(4); test -f "$$sdc" || { echo "FAIL $(1)/$(2)/$(3): no hand-off SDC $$sdc"; exit 1; }; \
+	sdc=$$(realpath $$sdc); \
+	if grep -nE '$(SIGNOFF_HELPER)|^[[:space:]]*source([[:space:]]|$$)' $$sdc; then \
+	    echo "FAIL $(1)/$(2)/$(3): $$sdc names the sign-off's folder or sources a file"; exit 1; \
+	fi; \
+	rm -rf $(5) && mkdir -p $(5) && cd $(5) && \
+	env -i PATH="$(without_helper_path)" HOME=$(abspath $(5)) \
+	    HANDOFF_LIBERTY="$(abspath $(call handoff_liberty,$(1),$(2),$(3)))" HANDOFF_TOP=$(1) \
+	    HANDOFF_NETLIST=$(abspath $(HANDOFF)/$(1)/$(1).v) HANDOFF_SPEF=$(abspath $(HANDOFF)/$(1)/$(1)_$(3).spef) \
+	    HANDOFF_SDC=$$sdc HANDOFF_SLACKS=$(abspath $(5))/slacks.tsv \
+	    $(if $(HANDOFF_ISOLATE),$(abspath $(firstword $(HANDOFF_ISOLATE))) $(wordlist 2,$(words $(HANDOFF_ISOLATE)),$(HANDOFF_ISOLATE))) \
+	    sta -no_splash -exit $(abspath scripts/handoff_sdc_slacks.tcl) > sta.log 2>&1 \
+	    || { tail -20 sta.log; echo "FAIL $(1)/$(2)/$(3): the timer stopped"; exit 1; }; \
+	cd $(CURDIR) && python3 scripts/compare_port_slacks.py $(5)/slacks.tsv $(HANDOFF_WORK)/$(1)/$(2)_$(3).slacks \
+	    --name $(1)/$(2)/$(3) --tolerance $(HANDOFF_TOLERANCE)
+endef
+
+handoff_sdc_of = $$(if [ -f $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc ]; then echo $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc; else echo $(HANDOFF)/$(1)/$(1)_$(2).sdc; fi)
+HANDOFF_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),check-handoff.$(level).$(mode).$(corner))))
+handoff_item = $(word $(1),$(subst ., ,$*))
+
+.PHONY: check-handoff check-handoff-wrong $(HANDOFF_CHECKS)
+handoff_item_sdc = $(call handoff_sdc_of,$(call handoff_item,1),$(call handoff_item,2),$(call handoff_item,3))
+
+$(HANDOFF_CHECKS): check-handoff.%:
+	@$(call check_handoff_sdc,$(call handoff_item,1),$(call handoff_item,2),$(call handoff_item,3),$(handoff_item_sdc),$(HANDOFF_CHECK)/$*)
+
+check-handoff: handoff
+	@passed=0; failed=0; \
+	for step in $(HANDOFF_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "check-handoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Two broken copies of the group's functional SDC at the slow corner, each of
+# which the check must fail: the first input budget 10 ps later, and the
+# helper sourced again
+HANDOFF_WRONG = $(HANDOFF_WORK)/wrong
+HANDOFF_WRONG_CORNER := slow_1p08V_125C
+check-handoff-wrong: handoff
+	@rm -rf $(HANDOFF_WRONG) && mkdir -p $(HANDOFF_WRONG)
+	@sdc=$(call handoff_sdc_of,carrier_group,func,$(HANDOFF_WRONG_CORNER)); \
+	awk '/^set_input_delay / && !done { for (i = 1; i < NF; i++) if ($$i == "-max") { $$(i + 1) = sprintf("%.4f", $$(i + 1) + 0.010); done = 1; break } } { print }' \
+	    $$sdc > $(HANDOFF_WRONG)/later.sdc; \
+	{ echo "source $(SIGNOFF_HELPER)/sdc.tcl"; cat $$sdc; } > $(HANDOFF_WRONG)/helper.sdc; \
+	! cmp -s $$sdc $(HANDOFF_WRONG)/later.sdc || { echo "no input budget changed in $$sdc"; exit 1; }; \
+	diff $$sdc $(HANDOFF_WRONG)/later.sdc; \
+	if ( $(call check_handoff_sdc,carrier_group,func,$(HANDOFF_WRONG_CORNER),$(HANDOFF_WRONG)/later.sdc,$(HANDOFF_WRONG)/later) ) \
+	    > $(HANDOFF_WRONG)/later.log 2>&1; then cat $(HANDOFF_WRONG)/later.log; echo "check-handoff passed a budget 10 ps late"; exit 1; fi; \
+	grep "^FAIL .* setup slack" $(HANDOFF_WRONG)/later.log | head -3; \
+	grep -q "^FAIL .* setup slack" $(HANDOFF_WRONG)/later.log || { cat $(HANDOFF_WRONG)/later.log; echo "check-handoff failed on the late budget for another reason"; exit 1; }; \
+	if ( $(call check_handoff_sdc,carrier_group,func,$(HANDOFF_WRONG_CORNER),$(HANDOFF_WRONG)/helper.sdc,$(HANDOFF_WRONG)/helper) ) \
+	    > $(HANDOFF_WRONG)/helper.log 2>&1; then cat $(HANDOFF_WRONG)/helper.log; echo "check-handoff passed an SDC that sources the helper"; exit 1; fi; \
+	grep "^FAIL" $(HANDOFF_WRONG)/helper.log; \
+	grep -q "^FAIL .* sources a file" $(HANDOFF_WRONG)/helper.log || { cat $(HANDOFF_WRONG)/helper.log; echo "check-handoff failed on the helper for another reason"; exit 1; }; \
+	echo "check-handoff fails on both broken copies, as it must"
