@@ -4,15 +4,39 @@ Stilt-SFB integration notes
 ``sfb_top`` is delivered as a hard block of 2,144.16 x 3,420.90 um in IHP
 SG13G2. It holds the four carrier groups, so the chip sees one block with
 one set of pins. ``make handoff`` collects in ``build/handoff/`` the views
-of the top and of the group, the same kinds for each:
+of the top and of the group, the same kinds for each, in a folder named
+after the level (``sfb_top`` or ``carrier_group``):
 
-* the merged GDS;
-* the routed netlist;
-* the LEF abstract, with the antenna figures of every signal pin;
-* SPEF at the slow, typical and fast corners;
-* Liberty timing views of the functional and the shift mode at each of the
-  three corners;
-* the SDC of each mode (func and shift).
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - merged GDS, with the kit's cells, the memories and, in the top's,
+       the groups
+   * - ``LEVEL.v``
+     - routed netlist
+   * - ``LEVEL.lef``
+     - abstract, with the antenna figures of every signal pin
+   * - ``LEVEL_CORNER.spef``
+     - parasitics
+   * - ``LEVEL_CORNER.lib``, ``LEVEL_shift_CORNER.lib``,
+       ``LEVEL_capture_CORNER.lib``
+     - timing views of the functional, shift and capture modes
+   * - ``LEVEL_MODE_CORNER.sdc``
+     - flat constraints of each mode (func, shift and capture), with the
+       port budgets written as numbers (see Constraints)
+
+``CORNER`` is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or
+``fast_1p32V_m40C``. Release 1.2's views come from the ECO's layouts in
+``build/eco1/LEVEL`` (``HANDOFF_FROM`` names another folder). A mode whose
+constraints came out the same at every corner would get a single
+``LEVEL_MODE.sdc``, but the port budgets of every mode differ by corner, so
+each mode has three files. ``make handoff-1.1`` writes release 1.1's views,
+of the functional and shift modes only, to ``build/handoff-1.1/`` from the
+layouts in ``build/LEVEL``.
 
 These notes give what the chip's integration needs beyond those views.
 Unless a figure names another run, it comes from the layouts of run
@@ -285,7 +309,12 @@ Constraints
 
 Each mode has its own file (``constraints/sfb_top_func.sdc``,
 ``constraints/sfb_top_shift.sdc``), read before the common one
-(``constraints/sfb_top.sdc``). ``make handoff`` joins each pair into one SDC.
+(``constraints/sfb_top.sdc``). The layout settings list the files of each
+mode (``flow/sfb_top.tcl``, and ``flow/sfb_top_eco1.tcl`` for capture).
+The hand-off SDC of a mode is flat. It holds the commands of the mode's
+files in their order, with variables and loops resolved and the object
+queries as written, and it sources nothing, so any SDC reader takes it
+without the project's sign-off command.
 
 .. list-table::
    :header-rows: 1
@@ -339,6 +368,137 @@ Each mode has its own file (``constraints/sfb_top_func.sdc``,
        view. Each segment ends on a latch that opens at the falling edge,
        so hold is half a cycle away.
 
+Port budgets in the hand-off SDC
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every port budget counts from the clock's mean arrival at the block's
+registers, not from the clock pin (see Clocks). In the project's files the
+sign-off command's helper (``at_mean_arrival``) picks for each clock the
+register whose arrival is nearest that mean and names its clock pin as
+the reference pin of the delay. The timer then adds that register's
+arrival to the budget, the late arrival to a ``-max`` budget and the early
+one to a ``-min`` budget, each of the clock edge that the budget names. An
+output budget counts from the capture edge, so there the arrival is taken
+off. The hand-off SDC writes the result as the delay, so a timer gets the
+same slack from it.
+
+For example, the group's configuration inputs have at most 5.0 ns and at
+least 0 ns of the ``clk_core`` cycle outside the block, and its ``busy``
+outputs 5.0 ns and 0 ns. On release 1.1's layout at the slow corner the
+rising edge of ``clk_core`` reaches the reference register
+``u_first_stage.bank1[46]`` 1.5035 ns (early) to 1.6618 ns (late) after
+the pin, so ``carrier_group_func_slow_1p08V_125C.sdc`` holds::
+
+    set_input_delay -clock clk_core -max 6.6618 [get_ports {cfg_* start_* frame_sync group_id*}]
+    set_input_delay -clock clk_core -min 1.5035 [get_ports {cfg_* start_* frame_sync group_id*}]
+    set_output_delay -clock clk_core -max 3.3382 [get_ports busy*]
+    set_output_delay -clock clk_core -min -1.5035 [get_ports busy*]
+
+A comment above each group of budgets names the clock and its edge, the
+reference register with its early and late arrival, the corner and the
+mean arrival. The clocks are propagated before the first budget, as the
+helper propagates them once the trees are built. The numbers hold for
+that layout and its parasitics, so the block must be timed with the
+netlist and SPEF of the same hand-off.
+
+The arrivals are measured on the finished layout in one OpenROAD session
+for each level, mode and corner (``scripts/handoff_arrivals.tcl``). It
+reads the routed DEF, the hand-off SPEF of that corner and the Liberty of
+the kit's cells, the memories and, at the top, the groups' views of the
+same mode. It then reads the mode's constraint files with the helper, with
+the clock trees marked built, as sign-off does, and records the reference
+register that the helper picked for each clock with the arrival of both
+clock edges at it. A plain Tcl interpreter runs the same files again with
+SDC commands that print themselves, and writes each budget with that
+corner's numbers (``scripts/handoff_sdc.tcl``).
+
+The references of release 1.1 are given below as early to late arrival of
+the rising edge, in ns. Release 1.2's come from the ECO's layouts and are
+left to be filled in from ``build/handoff-work/LEVEL/MODE_CORNER.arrivals``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode
+     - Clock
+     - Release 1.1, slow
+     - Release 1.1, fast
+     - Release 1.2, slow
+     - Release 1.2, fast
+   * - group, func
+     - ``clk_core``
+     - 1.504 to 1.662
+     - 0.632 to 0.698
+     - (ECO, to be filled)
+     - (ECO, to be filled)
+   * - group, func
+     - ``clk_mod``
+     - 1.530 to 1.691
+     - 0.648 to 0.717
+     - (ECO, to be filled)
+     - (ECO, to be filled)
+   * - group, shift
+     - ``scan_clk``
+     - 1.505 to 1.663
+     - 0.633 to 0.699
+     - (ECO, to be filled)
+     - (ECO, to be filled)
+   * - top, func
+     - ``clk_core``
+     - 3.076 to 3.400
+     - 1.291 to 1.427
+     - (ECO, to be filled)
+     - (ECO, to be filled)
+   * - top, func
+     - ``clk_mod``
+     - 3.202 to 3.539
+     - 1.355 to 1.498
+     - (ECO, to be filled)
+     - (ECO, to be filled)
+   * - top, shift
+     - ``scan_clk``
+     - 3.188 to 3.524
+     - 1.343 to 1.485
+     - (ECO, to be filled)
+     - (ECO, to be filled)
+   * - group and top, capture
+     - (capture clocks)
+     -
+     -
+     - (ECO, to be filled)
+     - (ECO, to be filled)
+
+Checking the hand-off SDC
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-handoff`` reads each hand-off SDC in OpenSTA (``sta``) with
+the hand-off netlist, SPEF and Liberty of its level and nothing else. The
+session runs in an empty environment and a folder of its own, with the
+sign-off command's folder hidden, and the check fails if the file names
+that folder or sources a file. Each port's worst setup and hold slack must
+then agree within 1 ps with those of the measuring session, which read
+the project's files with the helper on the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hand-off
+     - Files
+     - Ports
+     - Largest difference
+   * - release 1.1 (``make check-handoff-1.1``)
+     - 12, all passed
+     - 176 group, 93 top
+     - 0.050 ps (group, shift, slow, setup at ``clk_core``)
+   * - release 1.2 (``make check-handoff``)
+     - (ECO, to be filled)
+     - (ECO, to be filled)
+     - (ECO, to be filled)
+
+``make check-handoff-wrong`` must fail the check twice, on a copy of the
+group's functional SDC at the slow corner in which one input budget is
+10 ps later, and on a copy that sources the helper again.
+
 Open items
 ----------
 
@@ -346,7 +506,3 @@ Open items
   bank in the west logic rather than a bank next to each group.
 * No capture mode is constrained (see Scan).
 * The chip's share of the static drop is not set (see Supplies).
-* The SDC files take their port budgets from a Tcl procedure that the
-  sign-off command installs (``source /opt/signoff/sdc.tcl``,
-  ``at_mean_arrival``), so a chip flow that reads them needs that file or
-  the port delays written out.
