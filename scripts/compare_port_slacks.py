@@ -1,5 +1,4 @@
-"""Compare the port slacks of a hand-off SDC with those of the project's
-constraints on the same layout, port by port."""
+"""Port slacks of a hand-off SDC against the project's constraints."""
 
 import argparse
 import math

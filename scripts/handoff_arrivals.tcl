@@ -1,5 +1,4 @@
-# Reference registers of the port budgets of a finished level, at one corner
-# and in one mode, and the port slacks that the project's constraints give
+# Reference registers of a finished level's port budgets, one mode and corner
 
 set level $::env(HANDOFF_LEVEL)
 set build_dir $::env(HANDOFF_BUILD)

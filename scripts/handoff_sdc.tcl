@@ -1,9 +1,4 @@
-# Flat hand-off SDC of a level in one mode, with every port budget written
-# as a number. The project's constraint files run in a plain interpreter in
-# which each SDC command prints itself with its arguments resolved, and the
-# reference register of a port budget becomes the clock arrival that the
-# arrivals file of each corner gives for it.
-#
+# Flat hand-off SDC of a level in one mode, port budgets written as numbers
 # tclsh scripts/handoff_sdc.tcl SETTINGS MODE OUTPUT_FOLDER CORNER ARRIVALS ...
 
 if {[llength $argv] < 5 || [llength $argv] % 2 == 0} {
@@ -75,14 +70,16 @@ proc comment {text} {
     join $lines \n
 }
 
-# Clocks, so that those with sources are propagated where the helper would
-# propagate them, at the first port budget after their creation
+# Each SDC command prints itself with its arguments resolved. Clocks with
+# sources are propagated where the helper would propagate them, at the
+# first port budget after their creation.
 proc sdc_command {command args} {
     if {$command in {create_clock create_generated_clock}} {
-        set name [lindex $args [expr {[lsearch -exact $args -name] + 1}]]
-        if {[lsearch -exact $args -name] < 0} {
+        set index [lsearch -exact $args -name]
+        if {$index < 0} {
             error "$command without -name: [line_text $command $args]"
         }
+        set name [lindex $args $index+1]
         set sources [lindex $args end]
         if {[dict exists $::objects $sources]} {
             lappend ::unpropagated $name

@@ -1,5 +1,4 @@
-# Port slacks of a hand-off SDC, read as a chip's timer reads it: the
-# level's netlist, Liberty and parasitics, and nothing of the sign-off
+# Port slacks of a hand-off SDC, read as a chip's timer reads it
 
 source [file dirname [info script]]/port_slacks.tcl
 
