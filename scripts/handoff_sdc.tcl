@@ -34,10 +34,15 @@ set object_commands {
 }
 
 # Words of a command line. Object queries stay as written, since the
-# timer that reads the file resolves them itself.
+# timer that reads the file resolves them itself. A query taken apart as a
+# list, by foreach or lindex, would leave pieces of its text, so those stop
+# the run.
 proc word_text {word} {
     if {[dict exists $::objects $word] || [regexp {^[-\w.:/+*]+$} $word]} {
         return $word
+    }
+    if {[string index $word 0] eq "\[" || [regexp -all {\[} $word] < [regexp -all {\]} $word]} {
+        error "an object query was used as a list: $word"
     }
     return "{$word}"
 }
