@@ -14,8 +14,8 @@ after the level (``sfb_top`` or ``carrier_group``):
    * - File
      - Contents
    * - ``LEVEL.gds``
-     - merged GDS, with the kit's cells, the memories and, in the top's,
-       the groups
+     - merged GDS, with the kit's cells and the memories, and at the top
+       also the groups
    * - ``LEVEL.v``
      - routed netlist
    * - ``LEVEL.lef``
@@ -33,8 +33,8 @@ after the level (``sfb_top`` or ``carrier_group``):
 ``fast_1p32V_m40C``. Release 1.2's views come from the ECO's layouts in
 ``build/eco1/LEVEL`` (``HANDOFF_FROM`` names another folder). A mode whose
 constraints came out the same at every corner would get a single
-``LEVEL_MODE.sdc``, but the port budgets of every mode differ by corner, so
-each mode has three files. ``make handoff-1.1`` writes release 1.1's views,
+``LEVEL_MODE.sdc``, but port budgets differ by corner, so a mode that has
+them gets three files. ``make handoff-1.1`` writes release 1.1's views,
 of the functional and shift modes only, to ``build/handoff-1.1/`` from the
 layouts in ``build/LEVEL``.
 
