@@ -399,7 +399,11 @@ reference register with its early and late arrival, the corner and the
 mean arrival. The clocks are propagated before the first budget, as the
 helper propagates them once the trees are built. The numbers hold for
 that layout and its parasitics, so the block must be timed with the
-netlist and SPEF of the same hand-off.
+netlist and SPEF of the same hand-off. Sign-off extracts its own
+parasitics and so lands a few picoseconds away. On release 1.1's group at
+the slow corner it counted the ``clk_mod`` budgets from a register that
+the edge reaches 1.699 ns late, where the hand-off SDC counts from
+1.691 ns.
 
 The arrivals are measured on the finished layout in one OpenROAD session
 for each level, mode and corner (``scripts/handoff_arrivals.tcl``). It
