@@ -439,6 +439,42 @@ area-account: scripts/area_account.py
 	    python3 scripts/area_account.py $(level) --build $(BUILD) --liberty $(SLOW_CELL_LIB) \
 	    --rst $(CHECK_OUT)/$(level)/area_account.rst &&) true
 
+# Power of a level by class of cell, from a sign-off run's own power inputs
+# (its database, typical SPEF, workload activity, port loads and memory
+# views). The top's table adds its groups from the group run's table.
+POWER_LEVEL ?= carrier_group
+POWER_RUN ?= $(BUILD)/signoff/$(POWER_LEVEL)
+POWER_GROUP_RUN ?= $(BUILD)/signoff/carrier_group
+POWER_OUT := $(BUILD)/power
+
+define power_instances
+mkdir -p $(POWER_OUT)/$(notdir $(2)); \
+POWER_LEVEL=$(1) POWER_RUN=$(2) POWER_OUT=$(POWER_OUT)/$(notdir $(2)) \
+    openroad -exit -no_init -no_splash -threads 1 scripts/power_breakdown.tcl \
+    > $(POWER_OUT)/$(notdir $(2))/instances.log 2>&1; \
+status=$$?; grep "^power_breakdown" $(POWER_OUT)/$(notdir $(2))/instances.log; exit $$status
+endef
+
+.PHONY: power-breakdown power-breakdown-missing
+power-breakdown: scripts/power_breakdown.tcl scripts/power_table.py
+	$(if $(filter sfb_top,$(POWER_LEVEL)),@( $(call power_instances,carrier_group,$(POWER_GROUP_RUN)) ))
+	@( $(call power_instances,$(POWER_LEVEL),$(POWER_RUN)) )
+	python3 scripts/power_table.py --instances $(POWER_OUT)/$(notdir $(POWER_RUN))/instances.tsv \
+	    --report $(POWER_RUN)/report.json --out $(POWER_OUT)/$(notdir $(POWER_RUN)) \
+	    $(if $(filter sfb_top,$(POWER_LEVEL)),--group-instances $(POWER_OUT)/$(notdir $(POWER_GROUP_RUN))/instances.tsv \
+	    --group-report $(POWER_GROUP_RUN)/report.json)
+
+# The same on a copy of the run without its SPEF, which must stop the script
+POWER_MISSING := $(POWER_OUT)/missing_spef
+power-breakdown-missing: scripts/power_breakdown.tcl
+	@rm -rf $(POWER_MISSING) && mkdir -p $(POWER_MISSING)/parasitics
+	@$(foreach folder,layout activity power,ln -s $(abspath $(POWER_RUN))/$(folder) $(POWER_MISSING)/$(folder) &&) true
+	@if ( $(call power_instances,$(POWER_LEVEL),$(POWER_MISSING)) ); then \
+	    echo "power_breakdown ran without a SPEF"; exit 1; \
+	fi
+	@grep -q "^power_breakdown: missing input .*typ_1p20V_25C.spef" $(POWER_OUT)/missing_spef/instances.log
+	@echo "power_breakdown stops on a missing SPEF, as it must"
+
 # Hand-off views of both levels for chip integration: merged GDS, routed
 # netlist, SPEF at every corner, the SDC of each mode, the abstract and the
 # timing views of each mode at every corner
