@@ -475,6 +475,18 @@ power-breakdown-missing: scripts/power_breakdown.tcl
 	@grep -q "^power_breakdown: missing input .*typ_1p20V_25C.spef" $(POWER_OUT)/missing_spef/instances.log
 	@echo "power_breakdown stops on a missing SPEF, as it must"
 
+# The most that sizing the changeable cells down and taking out the setup
+# repair's buffers could save at the top with its groups, against the aim of
+# release 1.2: 5% under release 1.1's 188.0 mW. Reads the tables that
+# power-breakdown wrote for the top's run (POWER_LEVEL=sfb_top) and the group's.
+POWER_AIM := 178.6
+.PHONY: power-headroom
+power-headroom: scripts/power_headroom.py
+	python3 scripts/power_headroom.py --liberty $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	    --group $(POWER_OUT)/$(notdir $(POWER_GROUP_RUN))/instances.tsv --top $(POWER_OUT)/$(notdir $(POWER_RUN))/instances.tsv \
+	    --aim $(POWER_AIM) > $(POWER_OUT)/$(notdir $(POWER_RUN))/headroom.txt
+	@cat $(POWER_OUT)/$(notdir $(POWER_RUN))/headroom.txt
+
 # Hand-off views of both levels for chip integration: merged GDS, routed
 # netlist, SPEF at every corner, the SDC of each mode, the abstract and the
 # timing views of each mode at every corner
