@@ -1569,6 +1569,429 @@ top 1.28 mV, 0.106%, in release 1.0). The top and its groups draw
 level over its own supply pins, so the chip's grid up to those pins is not
 counted.
 
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``make power-breakdown`` splits a level's power on the workload by class of
+cell. It reads exactly what the sign-off's power check read in a given run
+folder (``POWER_RUN``, by default ``build/signoff/<level>``): the final
+database, the SPEF of the typical corner, the activity of the workload on
+every pin, the loads and drivers of the ports and the memories' Liberty
+views. Each instance then has the power that sign-off gave it, and the sum
+must lie within 0.5% of the run's ``power_mw``, or the target fails. With
+``POWER_LEVEL=sfb_top`` it also reads the group's run (``POWER_GROUP_RUN``)
+and adds four groups at the group's own figure, as sign-off does. A missing
+input stops it (``make power-breakdown-missing`` shows it on a run without
+its SPEF). ``build/power/<run>/`` holds the instance table, the class
+tables and the list of files that were read.
+
+A cell is put in the first class that fits, in the order of the tables. The
+clock network is traced from each clock's port through the cells whose
+output the timer finds clocked, with the run's case analysis. The trace
+stops at memories, because the power check's memory views turn the
+clock-to-read-data arcs into combinational ones, so the timer carries the
+clock on into the read data. Hold cells are the repair's ``hold<N>`` cells
+and every delay cell off the clock network. Port cells drive an output port
+or are driven straight from an input port. The fanout trees are the buffers
+reached through buffers alone from ``scan_en``, ``test_mode`` and the reset
+bypass drivers. Every other combinational cell or buffer is one that an ECO
+may resize or take out.
+
+The figures below are those of release 1.1's layouts (the DEFs of run
+``release-3``, group 0e05aa3c, top eed47984). The group's come from its
+whole sign-off run on the same layout, 36.218 mW as in ``release-3``. The
+copied top run had no power check, so the top's come from the power check
+alone (``signoff run signoff/sfb_top.toml --only power``), which counts the
+groups at nothing: 43.125 mW. With four groups at 36.218 mW each that gives
+187.996 mW, the 188.0 mW of ``release-3``, where the whole run counts each
+group at its own run's figure.
+
+.. list-table:: Carrier group
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Internal (mW)
+     - Switching (mW)
+     - Leakage (mW)
+     - Total (mW)
+     - Share (%)
+   * - Clock tree buffers and inverters
+     - 814
+     - 3.252
+     - 3.774
+     - 0.0003
+     - 7.026
+     - 19.40
+   * - Clock gates
+     - 2
+     - 0.007
+     - 0.001
+     - 0.0000
+     - 0.008
+     - 0.02
+   * - Other cells with a pin on a clock net
+     - 0
+     - 0.000
+     - 0.000
+     - 0.0000
+     - 0.000
+     - 0.00
+   * - Registers
+     - 4,403
+     - 19.798
+     - 1.027
+     - 0.0035
+     - 20.829
+     - 57.51
+   * - Latches (scan lockup)
+     - 10
+     - 0.045
+     - 0.001
+     - 0.0000
+     - 0.046
+     - 0.13
+   * - Memories
+     - 2
+     - 1.943
+     - 0.020
+     - 0.0004
+     - 1.963
+     - 5.42
+   * - (a) Logic and buffers an ECO may change
+     - 20,106
+     - 2.044
+     - 4.267
+     - 0.0025
+     - 6.314
+     - 17.43
+   * - (b) Hold cells
+     - 416
+     - 0.020
+     - 0.009
+     - 0.0001
+     - 0.028
+     - 0.08
+   * - (b) Tie cells
+     - 472
+     - 0.000
+     - 0.000
+     - 0.0000
+     - 0.000
+     - 0.00
+   * - (b) Port cells
+     - 73
+     - 0.001
+     - 0.003
+     - 0.0000
+     - 0.004
+     - 0.01
+   * - (b) Fanout trees of test enables and resets
+     - 1,262
+     - 0.000
+     - 0.000
+     - 0.0003
+     - 0.001
+     - 0.00
+   * - Fill and antenna diodes
+     - 46,584
+     - 0.000
+     - 0.000
+     - 0.0000
+     - 0.000
+     - 0.00
+   * - Total
+     - 74,144
+     - 27.109
+     - 9.101
+     - 0.0072
+     - 36.218
+     - 100.00
+
+.. list-table:: Top alone, with its groups at their own figure
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Internal (mW)
+     - Switching (mW)
+     - Leakage (mW)
+     - Total (mW)
+     - Share (%)
+   * - Clock tree buffers and inverters
+     - 1,762
+     - 4.233
+     - 4.435
+     - 0.0007
+     - 8.669
+     - 4.61
+   * - Clock gates
+     - 73
+     - 0.162
+     - 0.004
+     - 0.0000
+     - 0.166
+     - 0.09
+   * - Other cells with a pin on a clock net
+     - 3
+     - 0.007
+     - 0.006
+     - 0.0000
+     - 0.013
+     - 0.01
+   * - Registers
+     - 6,483
+     - 21.167
+     - 2.112
+     - 0.0052
+     - 23.285
+     - 12.39
+   * - Latches (scan lockup)
+     - 14
+     - 0.024
+     - 0.000
+     - 0.0000
+     - 0.024
+     - 0.01
+   * - Memories
+     - 1
+     - 0.006
+     - 0.000
+     - 0.0001
+     - 0.006
+     - 0.00
+   * - (a) Logic and buffers an ECO may change
+     - 21,518
+     - 2.926
+     - 7.925
+     - 0.0028
+     - 10.854
+     - 5.77
+   * - (b) Hold cells
+     - 790
+     - 0.057
+     - 0.023
+     - 0.0002
+     - 0.081
+     - 0.04
+   * - (b) Tie cells
+     - 239
+     - 0.000
+     - 0.000
+     - 0.0000
+     - 0.000
+     - 0.00
+   * - (b) Port cells
+     - 66
+     - 0.006
+     - 0.021
+     - 0.0000
+     - 0.028
+     - 0.01
+   * - (b) Fanout trees of test enables and resets
+     - 2,035
+     - 0.000
+     - 0.000
+     - 0.0006
+     - 0.001
+     - 0.00
+   * - Fill and antenna diodes
+     - 101,050
+     - 0.000
+     - 0.000
+     - 0.0000
+     - 0.000
+     - 0.00
+   * - Four groups, each at its own run's figure
+     - 296,576
+     - 108.437
+     - 36.405
+     - 0.0289
+     - 144.871
+     - 77.06
+   * - Total
+     - 430,610
+     - 137.024
+     - 50.934
+     - 0.0386
+     - 187.996
+     - 100.00
+
+.. list-table:: Top with its four groups, class by class
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Internal (mW)
+     - Switching (mW)
+     - Leakage (mW)
+     - Total (mW)
+     - Share (%)
+   * - Clock tree buffers and inverters
+     - 5,018
+     - 17.240
+     - 19.530
+     - 0.0021
+     - 36.772
+     - 19.56
+   * - Clock gates
+     - 81
+     - 0.191
+     - 0.008
+     - 0.0000
+     - 0.199
+     - 0.11
+   * - Other cells with a pin on a clock net
+     - 3
+     - 0.007
+     - 0.006
+     - 0.0000
+     - 0.013
+     - 0.01
+   * - Registers
+     - 24,095
+     - 100.360
+     - 6.220
+     - 0.0193
+     - 106.600
+     - 56.70
+   * - Latches (scan lockup)
+     - 54
+     - 0.204
+     - 0.003
+     - 0.0000
+     - 0.207
+     - 0.11
+   * - Memories
+     - 9
+     - 7.776
+     - 0.078
+     - 0.0016
+     - 7.856
+     - 4.18
+   * - (a) Logic and buffers an ECO may change
+     - 101,942
+     - 11.100
+     - 24.995
+     - 0.0129
+     - 36.108
+     - 19.21
+   * - (b) Hold cells
+     - 2,454
+     - 0.135
+     - 0.058
+     - 0.0007
+     - 0.194
+     - 0.10
+   * - (b) Tie cells
+     - 2,127
+     - 0.000
+     - 0.000
+     - 0.0001
+     - 0.000
+     - 0.00
+   * - (b) Port cells
+     - 358
+     - 0.010
+     - 0.033
+     - 0.0001
+     - 0.044
+     - 0.02
+   * - (b) Fanout trees of test enables and resets
+     - 7,083
+     - 0.000
+     - 0.001
+     - 0.0018
+     - 0.003
+     - 0.00
+   * - Fill and antenna diodes
+     - 287,386
+     - 0.000
+     - 0.000
+     - 0.0000
+     - 0.000
+     - 0.00
+   * - Total
+     - 430,610
+     - 137.024
+     - 50.934
+     - 0.0386
+     - 187.996
+     - 100.00
+
+Three quarters of the power is clocked: the registers take 56.7% of the top
+with its groups, nearly all of it internal power, and the clock trees
+19.6%. Leakage is 0.04 mW in all at the typical corner. The
+logic that an ECO may change draws 36.1 mW (19.2%), and two thirds of that
+is the switching of the nets it drives. The hold cells, port cells and
+fanout trees together draw under 0.25 mW, since ``scan_en`` and
+``test_mode`` stand still on the workload and the resets change three
+times.
+
+Room for the power ECO
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 aims at 178.6 mW for the top with its groups, 5% under
+188.0 mW, so an ECO would have to save 9.4 mW. ``make power-headroom
+POWER_LEVEL=sfb_top POWER_RUN=...`` (``scripts/power_headroom.py``)
+estimates the most that the cells an ECO may change could give, on the
+instance tables of both runs, in two moves:
+
+* Every changeable cell goes to the smallest drive of its function (the
+  cell of its family with the lowest drive number and the same output
+  function, leaving out the flow's dont-use cells). Its internal power
+  scales with Liberty's internal energy per output transition, read for both
+  sizes at 0.1 ns input slew and 0.01 pF load. The nets that drive it save
+  the switching power of the input capacitance it sheds, at the workload's
+  activity on each input pin (half of C times V squared per transition, at
+  1.2 V). Leakage scales with Liberty's cell leakage.
+* Every buffer and inverter that the setup repair inserted (``rebuffer<N>``
+  and ``split<N>``) is taken out. It saves its internal power and leakage
+  and the switching power of its own input capacitance. Its output net
+  stays, driven from further up.
+
+Slower edges after a downsizing raise the internal power of the cells
+behind, which this leaves out, and no timing is checked, so the figure is
+an upper bound.
+
+.. list-table:: Most that sizing down and taking out the setup buffers could save
+   :header-rows: 1
+
+   * - Level
+     - Changeable cells
+     - Their power (mW)
+     - Cells resized
+     - Saved by sizing (mW)
+     - Setup buffers out
+     - Saved by removal (mW)
+     - Saved, each copy (mW)
+   * - Carrier group (four copies)
+     - 20,106
+     - 6.314
+     - 1,212
+     - 0.227
+     - 949
+     - 0.183
+     - 0.409
+   * - Top alone
+     - 21,518
+     - 10.854
+     - 777
+     - 0.093
+     - 772
+     - 0.165
+     - 0.258
+
+Four groups and the top save at most 1.9 mW, a fifth of the 9.4 mW needed,
+and 1.0% of the total. Besides the setup buffers, only 1,212 of a group's
+20,106 changeable cells have a smaller size of their function, and their
+power lies in the wires and pins that they drive, which neither move
+removes. Even the whole 36.1 mW of
+the changeable cells would cover the aim only if a quarter of it went. We
+therefore do not expect an ECO of sizing and buffer removal to reach
+178.6 mW. The aim would need the clock network or the registers, which draw
+144 mW between them, and so a change of the clock tree or of the frozen RTL.
+
 Hand-off views
 --------------
 
