@@ -487,6 +487,30 @@ power-headroom: scripts/power_headroom.py
 	    --aim $(POWER_AIM) > $(POWER_OUT)/$(notdir $(POWER_RUN))/headroom.txt
 	@cat $(POWER_OUT)/$(notdir $(POWER_RUN))/headroom.txt
 
+# The group's tree stage again in a folder of its own, from a placement
+# (TREE_PLACEMENT, a folder holding 6_place.odb and .def), with endpoint
+# reports before and after the setup repair, and the cells and paths of that
+# repair against a sign-off run of the finished layout (TREE_SIGNOFF).
+# TREE_BUDGET sets another clock pin budget on top of the level's settings.
+TREE_PLACEMENT ?= $(BUILD)/carrier_group
+TREE_OUT ?= $(BUILD)/tree_repair
+TREE_SIGNOFF ?= $(BUILD)/signoff/carrier_group
+TREE_BUDGET ?=
+.PHONY: tree-repair-report
+tree-repair-report: scripts/tree_repair_compare.py tools/repair_report_hooks.tcl
+	rm -rf $(TREE_OUT) && mkdir -p $(TREE_OUT)/logs
+	cp $(TREE_PLACEMENT)/6_place.odb $(TREE_OUT)/
+	printf 'source flow/carrier_group.tcl\n%s\n' "$(if $(TREE_BUDGET),set clock_pin_budget $(TREE_BUDGET))" > $(TREE_OUT)/settings.tcl
+	FLOW_LEVEL=carrier_group FLOW_BUILD=$(TREE_OUT) FLOW_SETTINGS=$(TREE_OUT)/settings.tcl FLOW_THREADS=$(THREADS) \
+	    FLOW_HOOKS=tools/repair_report_hooks.tcl $(LAYOUT) -exit -no_splash -threads $(THREADS) flow/clock_tree.tcl \
+	    > $(TREE_OUT)/logs/7_cts.log 2>&1 || { tail -20 $(TREE_OUT)/logs/7_cts.log; exit 1; }
+	grep -h "^repair report\|^clock balance" $(TREE_OUT)/logs/7_cts.log
+	python3 scripts/tree_repair_compare.py --placement $(TREE_PLACEMENT)/6_place.def --tree $(TREE_OUT)/7_cts.def \
+	    --before $(TREE_OUT)/before_setup_repair_func_ends.rpt --after $(TREE_OUT)/after_setup_repair_func_ends.rpt \
+	    --signoff $(TREE_SIGNOFF)/timing/func/slow_1p08V_125C/sta.tsv --liberty $(SLOW_CELL_LIB) \
+	    > $(TREE_OUT)/repair.txt
+	cat $(TREE_OUT)/repair.txt
+
 # Hand-off views of both levels for chip integration: merged GDS, routed
 # netlist, SPEF at every corner, the SDC of each mode, the abstract and the
 # timing views of each mode at every corner
