@@ -1391,12 +1391,78 @@ In the group the outline changed, and the setup repair after the clock tree
 grew. It adds 2,344 cells (4.07%), against 936 (1.48%) in release 1.0, and
 the group's total is 7,095 um2 larger. The repair starts from much the same
 failure in both (126 endpoints and -0.964 ns, against 105 and -0.908 ns)
-and meets it after two steps. In all it rebuilt 898 cones of logic,
+and brings its worst end to +0.157 ns of its own reckoning after two steps.
+In all it rebuilt 898 cones of logic,
 against 192, most of them after that point and with no further gain in
 slack. The synthesis cells
 gone from the finished layout rise to 1,728 (1,030 in release 1.0), which
 fits those rebuilds, though it was not traced cell by cell. Repair at
 placement takes 31 cells fewer.
+
+The growth comes from the clock pin budget, not from the outline. We ran
+the group's tree stage again from the placements of both releases, with
+each budget, in folders of their own (``make tree-repair-report``, run
+``power-1``), and each run with its release's own settings gave that
+release's DEF exactly. On release 1.1's
+placement with the old budget the repair adds 855 cells, the count of
+``closure-2``, and on release 1.0's placement the new budget changes
+nothing. The budget reaches this stage because the tree builder and the
+repair also time the shift scenes, where it is the hold uncertainty between
+the two clock pins. On release 1.1's placement it changed the ``clk_mod``
+tree (43 buffers in 6 levels, against 42 in 5) and that tree's mean
+arrival (1.598 against 1.576 ns). The ``clk_core`` tree (to within 10 um
+of its 74 mm of wire) and the failing paths before the repair stayed the
+same. The repair then parted from its
+second step (buffering), where both runs stood at +0.157 ns of its own
+reckoning, against +0.202 ns on release 1.0's placement. From there the
+run with the new budget rebuilt 898 cones and left +0.86 ns of setup slack
+after the stage, while the run with the old budget rebuilt 252 and left
++0.47 ns.
+
+.. list-table:: Setup repair after the group's tree, by placement and clock pin budget
+   :header-rows: 1
+
+   * - Placement
+     - Budget (ps)
+     - ``clk_mod`` tree
+     - Cones rebuilt
+     - Setup cells (share of the stage's cell area)
+     - Setup slack after the stage (ns)
+   * - release 1.0
+     - 100
+     - 48 buffers in 6 levels, 5 of padding
+     - 192
+     - 936 (1.48%)
+     - +0.431
+   * - release 1.0
+     - 150
+     - the same
+     - 192
+     - 936 (1.48%)
+     - +0.431
+   * - release 1.1
+     - 100
+     - 42 buffers in 5 levels, 4 of padding
+     - 252
+     - 855 (1.44%)
+     - +0.474
+   * - release 1.1
+     - 150
+     - 43 buffers in 6 levels, 4 of padding
+     - 898
+     - 2,344 (4.06%)
+     - +0.858
+
+The repair worked on the same paths in both releases: the resampler's tap
+products, the first stage's multipliers and pre-adders, the resampler's
+phase sums and the mixer, all between ``clk_core`` registers. No port path
+was among them, so the port budgets and the trees' shorter latency at the
+new outline (a mean arrival of 1.62 ns, against 1.76 ns) play no part. The
+outline made the start a little worse (114 ends under zero, against 100),
+and the mixer's products failed for the first time (30 ends, down to
+-0.371 ns). The slack that the longer repair bought stays to the end:
+those paths have +0.83 ns or more in sign-off on release 1.1's layout,
+against +0.47 ns or more in release 1.0.
 
 Findings for later work follow from these figures, without a change to the
 frozen design. A reset synchronizer in the east region (an RTL change)

@@ -319,3 +319,17 @@ first held those inputs.
      - not run
      - 9 min 36 s; 9 passed, 0 failed
      - ``ci-3.rst``
+   * - power-1
+     - both (power); carrier_group (tree stage)
+     - this record's commit; layouts of release-3 (8a06692) and release-2
+       (20cab87)
+     - sign-off power check of the top alone; the group's tree stage from
+       both placements with both clock pin budgets
+     - +0.858 (1.1, 150 ps), +0.474 (1.1, 100 ps), +0.431 (1.0, either)
+     - 0
+     - +0.100 to +0.101 (fast)
+     - not run
+     - not run
+     - setup cells 2,344, 855 and 936; top with groups 187.996 mW, of which
+       at most 1.9 mW within an ECO's reach
+     - ``power-1.rst``
