@@ -161,21 +161,12 @@ scratch run with that budget (04651ce5).
      - +0.858 ns
 
 Shares are of the standard-cell area after the stage. The two 1.1 runs
-start from the same failure and agree through the first step (sizing); the
-second (buffering) already differs:
-
-::
-
-    budget 150 ps
-           1s |       0 |    1101 |        0 |      0 |    44 |    +0.4% |   -0.218 |       -2.0 |     17
-           2b |     288 |    1921 |      698 |      0 |    56 |    +0.8% |    0.157 |       -0.0 |      1
-           3r |     288 |    3023 |      698 |      0 |    68 |    +1.3% |    0.157 |       -0.0 |      1
-    [INFO RSZ-9903] Rebuilt 898 cones of logic; ...
-    budget 100 ps
-           1s |       0 |    1101 |        0 |      0 |    44 |    +0.4% |   -0.218 |       -2.0 |     17
-           2b |     288 |    1904 |      703 |      0 |    56 |    +0.7% |    0.157 |        0.0 |      0
-           3r |     288 |    2542 |      703 |      0 |    81 |    +0.6% |    0.157 |        0.0 |      0
-    [INFO RSZ-9903] Rebuilt 252 cones of logic; ...
+start from the same failure and agree through the repair's first step
+(sizing: 1,101 cells resized, -0.218 ns, 17 ends failing). The second
+(buffering) already differs: 1,921 cells resized and 698 buffers inserted
+with one end still counted as failing under the 150 ps budget, against
+1,904 and 703 with none under 100 ps. ``tools/logs/power-1.txt`` holds the
+repair's rows of both runs and the two ``clk_mod`` trees.
 
 The budget enters the stage only as the shift scenes' hold uncertainty
 between the two clock pins. It changed the ``clk_mod`` tree on release
