@@ -63,11 +63,20 @@ foreach pin [get_pins -hierarchical *] {
     }
 }
 
-# Power of every instance before any clock is defined, since clocks would
-# change the activity that sign-off set on the clock nets
+# Power and input activity of every instance before any clock is defined,
+# since clocks would change the activity that sign-off set on the clock nets
 set power {}
+set activities {}
 foreach inst [sta::network_leaf_instances] {
-    dict set power [plain [get_full_name $inst]] [sta::instance_power $inst [sta::cmd_scene]]
+    set name [plain [get_full_name $inst]]
+    dict set power $name [sta::instance_power $inst [sta::cmd_scene]]
+    set inputs {}
+    foreach pin [get_pins -quiet -of_objects $inst -filter {direction == input}] {
+        if {![$pin is_pwr_gnd] && [$pin net] ne "NULL"} {
+            lappend inputs [get_property $pin lib_pin_name]=[lindex [get_property $pin activity] 0]
+        }
+    }
+    dict set activities $name [join $inputs ,]
 }
 
 set masters {}
@@ -115,14 +124,15 @@ while {[llength $nets]} {
         }
     }
 }
+
 # Kinds of cell from Liberty and the timer
 set registers {}
 foreach inst [all_registers -cells -edge_triggered] {
-    dict set registers [string map {\\ {}} [get_full_name $inst]] 1
+    dict set registers [plain [get_full_name $inst]] 1
 }
 set latches {}
 foreach inst [all_registers -cells -level_sensitive] {
-    dict set latches [string map {\\ {}} [get_full_name $inst]] 1
+    dict set latches [plain [get_full_name $inst]] 1
 }
 set channel [open $cell_lib]
 set clock_gate_cells [regexp -all -inline {cell\s*\(\s*"?(\w+)"?\s*\)\s*\{[^\}]*?clock_gating_integrated_cell} [read $channel]]
@@ -188,9 +198,9 @@ foreach bterm [$block getBTerms] {
 
 # Class of each instance; the first rule that fits wins
 set hold_pattern {^hold[0-9]+$}
-set counted 0
 set setup_pattern {^(rebuffer|remap|split|clone)[0-9]+$}
 set delay_cells sg13g2_dlygate*
+set counted 0
 set table [open $out/instances.tsv w]
 puts $table [join {instance cell class origin internal_w switching_w leakage_w total_w input_activity} \t]
 foreach inst [sta::network_leaf_instances] {
@@ -203,7 +213,7 @@ foreach inst [sta::network_leaf_instances] {
     set on_clock 0
     set drives_clock 0
     set outputs 0
-    set inputs {}
+    set inputs 0
     foreach pin [get_pins -quiet -of_objects $inst] {
         if {[$pin is_pwr_gnd]} {
             continue
@@ -223,7 +233,7 @@ foreach inst [sta::network_leaf_instances] {
             }
         }
         if {$direction eq "input"} {
-            lappend inputs [get_property $pin lib_pin_name]=[lindex [get_property $pin activity] 0]
+            incr inputs
         }
     }
     set lib_cell [$inst liberty_cell]
@@ -246,7 +256,7 @@ foreach inst [sta::network_leaf_instances] {
         set class "other cells on clock nets"
     } elseif {[regexp $hold_pattern $name] || [string match $delay_cells $cell]} {
         set class "hold cells"
-    } elseif {[llength $inputs] == 0} {
+    } elseif {$inputs == 0} {
         set class "tie cells"
     } elseif {[dict exists $tree $name]} {
         set class "fanout trees of test enables and resets"
@@ -256,7 +266,7 @@ foreach inst [sta::network_leaf_instances] {
         set class "changeable logic and buffers"
     }
     set origin [expr {[regexp $setup_pattern $name -> kind] ? "setup_$kind" : "-"}]
-    puts $table [join [list $name $cell $class $origin {*}[dict get $power $name] [join $inputs ,]] \t]
+    puts $table [join [list $name $cell $class $origin {*}[dict get $power $name] [dict get $activities $name]] \t]
     incr counted
 }
 close $table
