@@ -2035,10 +2035,10 @@ an upper bound.
      - 20,106
      - 6.314
      - 1,212
-     - 0.227
+     - 0.210
      - 949
-     - 0.183
-     - 0.409
+     - 0.174
+     - 0.385
    * - Top alone
      - 21,518
      - 10.854
@@ -2048,12 +2048,12 @@ an upper bound.
      - 0.165
      - 0.258
 
-Four groups and the top save at most 1.9 mW, a fifth of the 9.4 mW needed,
+Four groups and the top save at most 1.8 mW, a fifth of the 9.4 mW needed,
 and 1.0% of the total. Besides the setup buffers, only 1,212 of a group's
 20,106 changeable cells have a smaller size of their function, and their
 power lies in the wires and pins that they drive, which neither move
-removes. Even the whole 36.1 mW of
-the changeable cells would cover the aim only if a quarter of it went. We
+removes. To meet the aim by them alone, the changeable cells' whole
+36.1 mW would have to fall by a quarter. We
 therefore do not expect an ECO of sizing and buffer removal to reach
 178.6 mW. The aim would need the clock network or the registers, which draw
 144 mW between them, and so a change of the clock tree or of the frozen RTL.

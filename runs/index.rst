@@ -331,5 +331,5 @@ first held those inputs.
      - not run
      - not run
      - setup cells 2,344, 855 and 936; top with groups 187.996 mW, of which
-       at most 1.9 mW within an ECO's reach
+       at most 1.8 mW within an ECO's reach
      - ``power-1.rst``

@@ -100,11 +100,12 @@ changeable cells down and taking out the setup buffers could save:
 
 ::
 
-    carrier_group  4  20106  6.314  1212  0.227  949  0.596  0.183  0.409
-    sfb_top        1  21518 10.854   777  0.093  772  1.270  0.165  0.258
+    level          copies   cells    power resized   sizing removed of power  removal   saving
+    carrier_group       4   20106    6.314    1212    0.210     949    0.596    0.174    0.385
+    sfb_top             1   21518   10.854     777    0.093     772    1.270    0.165    0.258
     top with its groups: changeable cells draw 36.108 mW of 187.996 mW; the
-        aim of 178.6 mW needs 9.396 mW; the estimate saves at most 1.896 mW,
-        short by 7.501 mW
+        aim of 178.6 mW needs 9.396 mW; the estimate saves at most 1.797 mW,
+        short by 7.599 mW
 
 The script failed where it must. ``make power-breakdown-missing`` stopped on
 a copy of the group's run without its SPEF, ``make power-breakdown
