@@ -2052,11 +2052,11 @@ Four groups and the top save at most 1.8 mW, a fifth of the 9.4 mW needed,
 and 1.0% of the total. Besides the setup buffers, only 1,212 of a group's
 20,106 changeable cells have a smaller size of their function, and their
 power lies in the wires and pins that they drive, which neither move
-removes. To meet the aim by them alone, the changeable cells' whole
-36.1 mW would have to fall by a quarter. We
-therefore do not expect an ECO of sizing and buffer removal to reach
-178.6 mW. The aim would need the clock network or the registers, which draw
-144 mW between them, and so a change of the clock tree or of the frozen RTL.
+removes. To meet the aim by them alone, the changeable cells' whole 36.1 mW
+would have to fall by a quarter. We therefore do not expect an ECO of sizing
+and buffer removal to reach 178.6 mW. The aim would need the clock network
+or the registers, which draw 144 mW between them, and so a change of the
+clock tree or of the frozen RTL.
 
 Hand-off views
 --------------
