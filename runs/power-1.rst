@@ -107,6 +107,20 @@ changeable cells down and taking out the setup buffers could save:
         aim of 178.6 mW needs 9.396 mW; the estimate saves at most 1.797 mW,
         short by 7.599 mW
 
+The target was also run on release 1.0's whole sign-off runs of both
+levels (``release-2``), where the top's figure holds its groups:
+
+::
+
+    make power-breakdown POWER_LEVEL=sfb_top POWER_RUN=.../release2/build/signoff/sfb_top \
+        POWER_GROUP_RUN=.../release2/build/signoff/carrier_group POWER_OUT=build/power/release2
+    PASS total/carrier_group: 35.853 mW against sign-off's 35.853 mW (0.000%, at most 0.5%)
+    PASS total/sfb_top with its groups: 186.423 mW against sign-off's 186.435 mW (0.007%, at most 0.5%)
+
+The 12 uW between them are the rounding of the 35.85 mW that sign-off
+counted for each group. The clock classes gave sign-off's 9.412 mW, and
+the hold cells the 2,825 of release 1.0's top.
+
 The script failed where it must. ``make power-breakdown-missing`` stopped on
 a copy of the group's run without its SPEF, ``make power-breakdown
 POWER_LEVEL=sfb_top`` stopped on the copied top run (``missing input
