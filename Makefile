@@ -674,6 +674,78 @@ area-account: scripts/area_account.py
 	    python3 scripts/area_account.py $(level) --build $(BUILD) --liberty $(SLOW_CELL_LIB) \
 	    --rst $(CHECK_OUT)/$(level)/area_account.rst &&) true
 
+# Power of a level by class of cell, from a sign-off run's own power inputs
+# (its database, typical SPEF, workload activity, port loads and memory
+# views). The top's table adds its groups from the group run's table.
+POWER_LEVEL ?= carrier_group
+POWER_RUN ?= $(BUILD)/signoff/$(POWER_LEVEL)
+POWER_GROUP_RUN ?= $(BUILD)/signoff/carrier_group
+POWER_OUT := $(BUILD)/power
+
+define power_instances
+mkdir -p $(POWER_OUT)/$(notdir $(2)); \
+POWER_LEVEL=$(1) POWER_RUN=$(2) POWER_OUT=$(POWER_OUT)/$(notdir $(2)) \
+    openroad -exit -no_init -no_splash -threads 1 scripts/power_breakdown.tcl \
+    > $(POWER_OUT)/$(notdir $(2))/instances.log 2>&1; \
+status=$$?; grep "^power_breakdown" $(POWER_OUT)/$(notdir $(2))/instances.log; exit $$status
+endef
+
+.PHONY: power-breakdown power-breakdown-missing
+power-breakdown: scripts/power_breakdown.tcl scripts/power_table.py
+	$(if $(filter sfb_top,$(POWER_LEVEL)),@( $(call power_instances,carrier_group,$(POWER_GROUP_RUN)) ))
+	@( $(call power_instances,$(POWER_LEVEL),$(POWER_RUN)) )
+	python3 scripts/power_table.py --instances $(POWER_OUT)/$(notdir $(POWER_RUN))/instances.tsv \
+	    --report $(POWER_RUN)/report.json --out $(POWER_OUT)/$(notdir $(POWER_RUN)) \
+	    $(if $(filter sfb_top,$(POWER_LEVEL)),--group-instances $(POWER_OUT)/$(notdir $(POWER_GROUP_RUN))/instances.tsv \
+	    --group-report $(POWER_GROUP_RUN)/report.json)
+
+# The same on a copy of the run without its SPEF, which must stop the script
+POWER_MISSING := $(POWER_OUT)/missing_spef
+power-breakdown-missing: scripts/power_breakdown.tcl
+	@rm -rf $(POWER_MISSING) && mkdir -p $(POWER_MISSING)/parasitics
+	@$(foreach folder,layout activity power,ln -s $(abspath $(POWER_RUN))/$(folder) $(POWER_MISSING)/$(folder) &&) true
+	@if ( $(call power_instances,$(POWER_LEVEL),$(POWER_MISSING)) ); then \
+	    echo "power_breakdown ran without a SPEF"; exit 1; \
+	fi
+	@grep -q "^power_breakdown: missing input .*typ_1p20V_25C.spef" $(POWER_OUT)/missing_spef/instances.log
+	@echo "power_breakdown stops on a missing SPEF, as it must"
+
+# The most that sizing the changeable cells down and taking out the setup
+# repair's buffers could save at the top with its groups, against the aim of
+# release 1.2: 5% under release 1.1's 188.0 mW. Reads the tables that
+# power-breakdown wrote for the top's run (POWER_LEVEL=sfb_top) and the group's.
+POWER_AIM := 178.6
+.PHONY: power-headroom
+power-headroom: scripts/power_headroom.py
+	python3 scripts/power_headroom.py --liberty $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	    --group $(POWER_OUT)/$(notdir $(POWER_GROUP_RUN))/instances.tsv --top $(POWER_OUT)/$(notdir $(POWER_RUN))/instances.tsv \
+	    --aim $(POWER_AIM) > $(POWER_OUT)/$(notdir $(POWER_RUN))/headroom.txt
+	@cat $(POWER_OUT)/$(notdir $(POWER_RUN))/headroom.txt
+
+# The group's tree stage again in a folder of its own, from a placement
+# (TREE_PLACEMENT, a folder holding 6_place.odb and .def), with endpoint
+# reports before and after the setup repair, and the cells and paths of that
+# repair against a sign-off run of the finished layout (TREE_SIGNOFF).
+# TREE_BUDGET sets another clock pin budget on top of the level's settings.
+TREE_PLACEMENT ?= $(BUILD)/carrier_group
+TREE_OUT ?= $(BUILD)/tree_repair
+TREE_SIGNOFF ?= $(BUILD)/signoff/carrier_group
+TREE_BUDGET ?=
+.PHONY: tree-repair-report
+tree-repair-report: scripts/tree_repair_compare.py tools/repair_report_hooks.tcl
+	rm -rf $(TREE_OUT) && mkdir -p $(TREE_OUT)/logs
+	cp $(TREE_PLACEMENT)/6_place.odb $(TREE_OUT)/
+	printf 'source flow/carrier_group.tcl\n%s\n' "$(if $(TREE_BUDGET),set clock_pin_budget $(TREE_BUDGET))" > $(TREE_OUT)/settings.tcl
+	FLOW_LEVEL=carrier_group FLOW_BUILD=$(TREE_OUT) FLOW_SETTINGS=$(TREE_OUT)/settings.tcl FLOW_THREADS=$(THREADS) \
+	    FLOW_HOOKS=tools/repair_report_hooks.tcl $(LAYOUT) -exit -no_splash -threads $(THREADS) flow/clock_tree.tcl \
+	    > $(TREE_OUT)/logs/7_cts.log 2>&1 || { tail -20 $(TREE_OUT)/logs/7_cts.log; exit 1; }
+	grep -h "^repair report\|^clock balance" $(TREE_OUT)/logs/7_cts.log
+	python3 scripts/tree_repair_compare.py --placement $(TREE_PLACEMENT)/6_place.def --tree $(TREE_OUT)/7_cts.def \
+	    --before $(TREE_OUT)/before_setup_repair_func_ends.rpt --after $(TREE_OUT)/after_setup_repair_func_ends.rpt \
+	    --signoff $(TREE_SIGNOFF)/timing/func/slow_1p08V_125C/sta.tsv --liberty $(SLOW_CELL_LIB) \
+	    > $(TREE_OUT)/repair.txt
+	cat $(TREE_OUT)/repair.txt
+
 # Hand-off views of both levels for chip integration: merged GDS, routed
 # netlist, SPEF at every corner, the flat SDC of each mode, the abstract and
 # the timing views of each mode at every corner. They come from the ECO's
