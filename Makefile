@@ -466,32 +466,56 @@ SIGNOFF_FLAGS ?=
 ECO_TARGETS := eco-group views-eco-group eco-top views-eco-top
 ECO_EQUIVALENCE := GROUP_FINAL_NETLIST=$(ECO)/carrier_group/final.v TOP_FINAL_NETLIST=$(ECO)/sfb_top/final.v \
     GROUP_FINAL_EQUIVALENCE=$(ECO)/carrier_group/equivalence_final TOP_FINAL_EQUIVALENCE=$(ECO)/sfb_top/equivalence_final
-SIGNOFF_STEPS := \
-    "$(MAKE) release-1.1-check" \
-    "$(MAKE) release-1.1-check-wrong" \
+ECO_POWER_RUNS := POWER_RUN=$(BUILD)/signoff/sfb_top_eco1 POWER_GROUP_RUN=$(BUILD)/signoff/carrier_group_eco1
+
+# Two lanes side by side: the sign-off runs with what reads them, and the
+# project's checks, which read only the layouts
+SIGNOFF_RUNS := \
     "signoff run signoff/carrier_group_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
     "signoff run signoff/sfb_top_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
+    "$(MAKE) power-breakdown POWER_LEVEL=carrier_group POWER_RUN=$(BUILD)/signoff/carrier_group_eco1" \
+    "$(MAKE) power-breakdown POWER_LEVEL=sfb_top $(ECO_POWER_RUNS)"
+SIGNOFF_CHECKS := \
+    "$(MAKE) release-1.1-check" \
+    "$(MAKE) release-1.1-check-wrong" \
     "$(MAKE) checks-eco" \
     "$(MAKE) scan-sim-eco-group" \
     "$(MAKE) scan-sim-eco-top" \
     "$(MAKE) four-state" \
+    "$(MAKE) four-state-eco" \
     "$(MAKE) check-floorplan" \
     "$(MAKE) check-floorplan-wrong" \
     "$(MAKE) equivalence-final $(ECO_EQUIVALENCE)" \
     "$(MAKE) equivalence-final-wrong $(ECO_EQUIVALENCE)" \
+    "$(MAKE) check-handoff" \
+    "$(MAKE) check-handoff-wrong" \
     "$(MAKE) eco-rebuilds-nothing"
+SIGNOFF_LANES := $(BUILD)/signoff-lanes
 
 .PHONY: signoff release-1.1-check release-1.1-check-wrong eco-rebuilds-nothing
 signoff:
 	$(MAKE) route-group abstract-group route-top
 	$(MAKE) $(ECO_TARGETS)
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	    echo "== $$step"; \
-	    if sh -c "$$step"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
-	done; \
-	echo "signoff: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@rm -rf $(SIGNOFF_LANES) && mkdir -p $(SIGNOFF_LANES)
+	@run_lane() { \
+	    lane=$$1; shift; \
+	    for step in "$$@"; do \
+	        echo "== $$step"; \
+	        if sh -c "$$step"; then echo "pass $$step" >> $(SIGNOFF_LANES)/$$lane.results; \
+	        else echo "FAILED: $$step"; echo "FAILED $$step" >> $(SIGNOFF_LANES)/$$lane.results; fi; \
+	    done; \
+	}; \
+	start=$$(date +%s); \
+	( run_lane runs $(SIGNOFF_RUNS) ) > $(SIGNOFF_LANES)/runs.log 2>&1 & \
+	( run_lane checks $(SIGNOFF_CHECKS) ) > $(SIGNOFF_LANES)/checks.log 2>&1; \
+	wait; \
+	cat $(SIGNOFF_LANES)/runs.log $(SIGNOFF_LANES)/checks.log; \
+	echo "===="; \
+	cat $(SIGNOFF_LANES)/runs.results $(SIGNOFF_LANES)/checks.results; \
+	expected=$$(set -- $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS); echo $$#); \
+	passed=$$(cat $(SIGNOFF_LANES)/*.results | grep -c "^pass "); \
+	echo "signoff: $$passed passed, $$(( expected - passed )) failed, $$(( $$(date +%s) - start )) s"; \
+	test $$passed -eq $$expected
 
 # Release 1.1's final DEF and netlist of both levels against the checksums
 # of its release run, and against a copy with one checksum wrong, which

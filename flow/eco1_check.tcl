@@ -54,8 +54,41 @@ foreach mode $modes {
         }
     }
 }
+# Pins over a slew, capacitance or fanout limit: a change on their net or
+# at their cell is restored like one on a failing path
+with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+set broken 0
+foreach line [split $text \n] {
+    set name [lindex $line 0]
+    if {[llength $line] < 4 || [string first / $name] < 0 || ![string match *VIOLATED* $line]} {
+        continue
+    }
+    set pins [get_pins -quiet $name]
+    if {![llength $pins]} {
+        continue
+    }
+    incr broken
+    set net [get_nets -quiet -of_objects $pins]
+    set cells [list [get_full_name [get_cells -of_objects $pins]]]
+    if {$net ne ""} {
+        foreach pin [get_pins -quiet -of_objects $net] {
+            lappend cells [get_full_name [get_cells -of_objects $pin]]
+        }
+        set net_name [get_full_name $net]
+        if {[info exists merged] && [dict exists $merged $net_name]} {
+            foreach name [dict get $merged $net_name] {
+                dict set failing $name "limit at $net_name"
+            }
+        }
+    }
+    foreach instance $cells {
+        if {[dict exists $changed $instance]} {
+            dict set failing $instance "limit on a net of $instance"
+        }
+    }
+}
 set limits [list [sta::max_slew_check_slack] [sta::max_capacitance_check_slack] [sta::max_fanout_check_slack]]
-eco_log "check: $paths paths under [format %.3f $eco_check_margin] ns, [dict size $failing] changes on them; limit slacks $limits"
+eco_log "check: $paths paths under [format %.3f $eco_check_margin] ns, $broken pins over a limit, [dict size $failing] changes on them; limit slacks $limits"
 
 set channel [open $build_dir/restored.txt a]
 dict for {name reason} $failing {
@@ -66,11 +99,6 @@ close $channel
 set channel [open $build_dir/check_result.txt w]
 puts $channel [dict size $failing]
 close $channel
-if {[dict size $failing] == 0 && $paths > 0} {
-    error "eco: $paths paths under the margin run through no change"
-}
-foreach slack $limits {
-    if {$slack < 0} {
-        error "eco: an electrical limit is broken after the ECO ($limits)"
-    }
+if {[dict size $failing] == 0 && ($paths > 0 || $broken > 0)} {
+    error "eco: $paths paths under the margin and $broken pins over a limit run through no change"
 }

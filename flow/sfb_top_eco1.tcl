@@ -5,8 +5,11 @@ lappend modes capture
 set capture_sdc {constraints/sfb_top_capture.sdc constraints/sfb_top.sdc constraints/sfb_top_capture_scan.sdc}
 
 # Moves in their order, and the slack that a change must leave on every
-# pin that it moves, unless that pin was under it already and gets no worse
-set eco_moves {remove resize}
+# pin that it moves, unless that pin was under it already and gets no worse.
+# The top's setup repair buffered its long wires between the groups, and
+# taking those buffers out broke the slew limit and setup by up to 1.4 ns
+# once routed, so the top is only sized down.
+set eco_moves {resize}
 set eco_setup_margin 0.2
 set eco_hold_margin 0.1
 set repair_buffer_names rebuffer*
