@@ -410,9 +410,10 @@ CI_RUN_top-early = signoff run signoff/sfb_top.toml --early $(BUILD)/sfb_top/6_p
 CI_RUN_floorplan = $(ci_check) check-floorplan
 CI_RUN_floorplan-wrong = $(ci_check) check-floorplan-wrong
 
-# Sign-off: both levels rebuilt to GDS from the committed sources, the
-# whole sign-off run on the group and then on the top (the top's levels check
-# reads the group's run), and the project's own checks: flat timing, clocks
+# Sign-off: both levels rebuilt to GDS from the committed sources (with the
+# group's capture views, which the top's sign-off reads), the whole sign-off
+# run on the group and then on the top (the top's levels check reads the
+# group's run), and the project's own checks: flat timing, clocks
 # and hold cells, the scan flush of both levels, the four-state reset
 # simulation and the floorplan checks. Without the layouts nothing else can
 # run, so their failure ends the target; every later step runs and is counted.
@@ -432,7 +433,7 @@ SIGNOFF_STEPS := \
 
 .PHONY: signoff
 signoff:
-	$(MAKE) route-group abstract-group route-top
+	$(MAKE) route-group abstract-group views-capture-group route-top
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "== $$step"; \
