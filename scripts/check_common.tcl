@@ -18,10 +18,15 @@ if {[info exists ::env(CHECK_OUT)]} {
 set slow_corner slow_1p08V_125C
 set fast_corner fast_1p32V_m40C
 
-# Settings of both levels: the group's memories, then the level's own
+# Settings of both levels: the group's memories, then the level's own, or
+# those that CHECK_SETTINGS names (the eco1 settings add the capture mode)
 source flow/carrier_group.tcl
 set group_macros $macro_cells
-source flow/$level.tcl
+if {[info exists ::env(CHECK_SETTINGS)]} {
+    source $::env(CHECK_SETTINGS)
+} else {
+    source flow/$level.tcl
+}
 set memories [lsort -unique [concat $macro_cells $group_macros]]
 
 # Items go to the screen and to the report file as they are judged

@@ -1,4 +1,4 @@
-# Timing views of a level against its flat timing, at every corner in both modes
+# Timing views of a level against its flat timing, at every corner in each mode
 
 set check_name check_views
 source scripts/check_common.tcl
@@ -182,6 +182,9 @@ if {[info exists ::env(CHECK_VIEWS_PART)]} {
 set part_dir [file rootname $report_file]_parts
 file mkdir $part_dir
 set threads [thread_count]
+if {[info exists ::env(CHECK_MODES)]} {
+    set modes $::env(CHECK_MODES)
+}
 foreach mode $modes {
     foreach corner $corners {
         set part $part_dir/${mode}_$corner
