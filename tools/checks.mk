@@ -10,7 +10,7 @@ CHECK_BAD_LIMITS := tests/cases/check_limits_tight.tcl
 
 .PHONY: checks check-flat-timing check-clocks check-fanout-trees check-hold-buffers check-views \
     check-flat-timing-bad check-clocks-bad check-clocks-bad-top check-fanout-trees-bad check-hold-buffers-bad \
-    check-views-bad
+    check-views-bad check-views-capture check-views-capture-bad
 
 # Parasitics of a finished level: the sign-off run's own where it ran on
 # this layout, otherwise extracted here. A level that is not routed yet has
@@ -107,6 +107,31 @@ check-views: scripts/check_views.tcl $(CHECK_COMMON) $(foreach level,carrier_gro
 	( $(call run_check,check_views,sfb_top) ); top=$$?; \
 	[ $$group -eq 0 ] && [ $$top -eq 0 ]
 
+# The capture views against flat capture timing, from the eco1 settings,
+# which add that mode
+check-views-capture: scripts/check_views.tcl $(CHECK_COMMON) $(foreach level,carrier_group sfb_top,$(call capture_views,$(level)))
+	@( $(call run_check,check_views,carrier_group,CHECK_SETTINGS=flow/carrier_group_eco1.tcl CHECK_MODES=capture,_capture) ); group=$$?; \
+	( $(call run_check,check_views,sfb_top,CHECK_SETTINGS=flow/sfb_top_eco1.tcl CHECK_MODES=capture,_capture) ); top=$$?; \
+	[ $$group -eq 0 ] && [ $$top -eq 0 ]
+
+# The group's shift views copied under the capture names, which have no
+# arcs at scan_en, so the capture check must fail at every corner
+VIEWS_CAPTURE_WRONG := $(CHECK_OUT)/carrier_group/views_capture_wrong
+capture_wrong_views = CHECK_VIEWS=$(VIEWS_CAPTURE_WRONG) CHECK_SETTINGS=flow/carrier_group_eco1.tcl CHECK_MODES=capture
+
+check-views-capture-bad: scripts/check_views.tcl $(CHECK_COMMON) $(call mode_views,carrier_group,shift)
+	@rm -rf $(VIEWS_CAPTURE_WRONG) && mkdir -p $(VIEWS_CAPTURE_WRONG)
+	@$(foreach corner,$(CORNERS),cp $(BUILD)/carrier_group/carrier_group_shift_$(corner).lib \
+	    $(VIEWS_CAPTURE_WRONG)/carrier_group_capture_$(corner).lib &&) true
+	@if ( $(call run_check,check_views,carrier_group,$(capture_wrong_views),_capture_bad) ); then \
+	    echo "check_views passed shift views in place of the capture views"; exit 1; \
+	fi; \
+	for corner in $(CORNERS); do \
+	    grep -q "^FAIL arcs/capture/$$corner:.*scan_en" $(CHECK_OUT)/carrier_group/check_views_capture_bad.txt \
+	        || { echo "check_views did not miss the arcs of scan_en at $$corner"; exit 1; }; \
+	done; \
+	echo "check_views fails on shift views in place of the capture views, as it must"
+
 check-views-bad: scripts/check_views.tcl $(CHECK_COMMON) $(call level_views,carrier_group)
 	@rm -rf $(VIEWS_WRONG) && mkdir -p $(VIEWS_WRONG)
 	@$(foreach mode,$(VIEW_MODES),$(foreach view,$(call mode_views,carrier_group,$(mode)),\
@@ -121,9 +146,9 @@ check-views-bad: scripts/check_views.tcl $(CHECK_COMMON) $(call level_views,carr
 	echo "check_views fails on views of the wrong corner, as it must"
 
 # Every check and bad case runs; the summary counts them
-CHECK_STEPS := check-flat-timing check-clocks check-fanout-trees check-hold-buffers check-views \
+CHECK_STEPS := check-flat-timing check-clocks check-fanout-trees check-hold-buffers check-views check-views-capture \
     check-flat-timing-bad check-clocks-bad check-clocks-bad-top check-fanout-trees-bad check-hold-buffers-bad \
-    check-views-bad
+    check-views-bad check-views-capture-bad
 
 checks:
 	@passed=0; failed=0; \
