@@ -518,7 +518,17 @@ corners of its own, each with the group's capture view, as it does for
 shift (Shift timing at the top). ``make views-capture-group`` and ``make
 views-capture-top`` write the views from the eco1 settings, in the base
 build folders or, with ``CAPTURE_BUILD=build/eco1``, in the ECO's. No
-layout stage of release 1.1 reads them.
+layout stage of release 1.1 reads them. ``make check-views-capture`` judges
+them against flat timing like the other views (Checking the views), and
+``make check-views-capture-bad`` must fail with the group's shift views in
+their place, since those have no arcs at ``scan_en``. On the layouts of
+release 1.1 the largest difference is -3.7 ps, at the top's ``in_ready``
+(run ``capture-1``).
+
+The reset bypass takes the raw resets to every register in capture, as in
+shift, but sign-off searches capture for crossings and skips shift. Both
+levels therefore list the raw resets for capture as crossings of their own
+(scheme ``other``), with the bound of the constraints as the reason.
 
 The placement checks (``flow/checks.tcl``) read each mode's files from the
 settings, so capture is checked from ``flow/LEVEL_eco1.tcl`` like the other

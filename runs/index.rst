@@ -319,3 +319,16 @@ first held those inputs.
      - not run
      - 9 min 36 s; 9 passed, 0 failed
      - ``ci-3.rst``
+   * - capture-1
+     - both
+     - 3413ad3 (timing), 42ef181 (crossings), layouts of release-3
+     - sign-off --only sdc, constrained, exceptions, slack, electrical,
+       clocks, then crossings, in capture besides func and shift
+     - capture: group +4.316, top +2.296
+     - 0
+     - capture: group +0.070, top +0.050
+     - not run
+     - not run
+     - every group passed at both levels; capture views within 3.7 ps of
+       flat timing
+     - ``capture-1.rst``
