@@ -13,8 +13,8 @@ set view_corner slow_1p08V_125C
 if {[info exists ::env(FLOW_CORNER)]} {
     set view_corner $::env(FLOW_CORNER)
 }
+set suffix [expr {$mode eq "func" ? "" : "_$mode"}]
 foreach cell $block_cells {
-    set suffix [expr {$mode eq "func" ? "" : "_$mode"}]
     read_liberty [file dirname $::env(FLOW_BUILD)]/$cell/$cell${suffix}_$view_corner.lib
 }
 
@@ -33,8 +33,6 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks} {
         return $found
     }]
 }
-
-
 foreach file [set ${mode}_sdc] {
     if {[catch {read_sdc $file} message]} {
         lappend failures "$file: $message"
@@ -88,7 +86,7 @@ if {[llength $bounded]} {
     puts "note: [llength $bounded] block pins timed by a maximum delay alone: $bounded"
 }
 if {[llength $unexplained]} {
-    lappend failures "timing: [lindex [split $text \n] 0], [llength $unexplained] lines unexplained (see $report)"
+    lappend failures "timing: [llength $unexplained] findings, the first [string trim [lindex $unexplained 0]] (see $report)"
 }
 
 if {$mode eq "func"} {
