@@ -345,3 +345,16 @@ first held those inputs.
      - setup cells 2,344, 855 and 936; top with groups 187.996 mW, of which
        at most 1.8 mW within an ECO's reach
      - ``power-1.rst``
+   * - capture-1
+     - both
+     - 3413ad3 (timing), 42ef181 (crossings), layouts of release-3
+     - sign-off --only sdc, constrained, exceptions, slack, electrical,
+       clocks, then crossings, in capture besides func and shift
+     - capture: group +4.316, top +2.296
+     - 0
+     - capture: group +0.070, top +0.050
+     - not run
+     - not run
+     - every group passed at both levels; capture views within 3.7 ps of
+       flat timing
+     - ``capture-1.rst``
