@@ -18,10 +18,15 @@ if {[info exists ::env(CHECK_OUT)]} {
 set slow_corner slow_1p08V_125C
 set fast_corner fast_1p32V_m40C
 
-# Settings of both levels: the group's memories, then the level's own
-source flow/carrier_group.tcl
+# Settings of both levels: the group's memories, then the level's own. An
+# ECO's settings (flow/LEVEL_eco1.tcl) may add modes to the base settings.
+set settings_suffix ""
+if {[info exists ::env(CHECK_SUFFIX)]} {
+    set settings_suffix $::env(CHECK_SUFFIX)
+}
+source flow/carrier_group$settings_suffix.tcl
 set group_macros $macro_cells
-source flow/$level.tcl
+source flow/$level$settings_suffix.tcl
 set memories [lsort -unique [concat $macro_cells $group_macros]]
 
 # Items go to the screen and to the report file as they are judged
