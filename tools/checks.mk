@@ -3,7 +3,17 @@
 # trees of the test enables and resets, and the area of hold repair, each
 # also on limits that it must fail
 
-CHECK_OUT := $(BUILD)/checks
+# The levels checked lie in CHECK_LAYOUT, with the settings files and
+# sign-off configurations named by CHECK_SUFFIX (flow/LEVEL$(CHECK_SUFFIX).tcl).
+# Make builds the layouts of $(BUILD) before it checks them. A layout in any
+# other folder, such as the ECO's, is only read: the rules there would
+# rebuild a whole flow, so its files are never named as prerequisites.
+CHECK_LAYOUT := $(BUILD)
+CHECK_SUFFIX :=
+CHECK_MODES := $(VIEW_MODES)
+CHECK_OUT := $(CHECK_LAYOUT)/checks
+check_built = $(if $(filter $(BUILD),$(CHECK_LAYOUT)),$(1))
+check_read_only = $(if $(filter $(BUILD),$(CHECK_LAYOUT)),,$(1))
 CHECK_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 CHECK_COMMON := scripts/check_common.tcl scripts/check_limits.tcl
 CHECK_BAD_LIMITS := tests/cases/check_limits_tight.tcl
@@ -12,30 +22,45 @@ CHECK_BAD_LIMITS := tests/cases/check_limits_tight.tcl
     check-flat-timing-bad check-clocks-bad check-clocks-bad-top check-fanout-trees-bad check-hold-buffers-bad \
     check-views-bad
 
-# Parasitics of a finished level: the sign-off run's own where it ran on
-# this layout, otherwise extracted here. A level that is not routed yet has
-# none, and its checks then say so.
-$(CHECK_OUT)/%/parasitics.ok: $(BUILD)/%/final.def scripts/check_extract.tcl
+# Parasitics of a finished level, the first of these that is newer than its
+# DEF: the layout's own extraction as sign-off makes it (routed_CORNER.spef,
+# which the ECO writes), the sign-off run's, or else extracted here. A level
+# that is not routed yet has none, and its checks then say so. A layout that
+# is only read is compared by date here, since make must not reach it.
+check_spefs = $(foreach corner,$(CHECK_CORNERS),$(1)$(corner).spef)
+newer_spefs = $(foreach spef,$(call check_spefs,$(1)),[ $(spef) -nt $(2) ] &&) true
+
+$(CHECK_OUT)/%/parasitics.ok: $(call check_built,$(BUILD)/%/final.def) scripts/check_extract.tcl $(call check_read_only,FORCE)
 	@mkdir -p $(@D)
-	@if $(foreach corner,$(CHECK_CORNERS),[ $(BUILD)/signoff/$*/parasitics/$(corner).spef -nt $< ] &&) true; then \
-	    $(foreach corner,$(CHECK_CORNERS),cp $(BUILD)/signoff/$*/parasitics/$(corner).spef $(@D)/$(corner).spef &&) \
+	@def=$(CHECK_LAYOUT)/$*/final.def; \
+	routed=$(CHECK_LAYOUT)/$*/routed_; \
+	signoff=$(BUILD)/signoff/$*$(CHECK_SUFFIX)/parasitics/; \
+	if [ -f $@ ] && [ -z "$$(find $$def scripts/check_extract.tcl $(call check_spefs,$${routed}) $(call check_spefs,$${signoff}) \
+	    -newer $@ 2>/dev/null)" ]; then \
+	    echo "$*: parasitics up to date"; \
+	elif $(call newer_spefs,$${routed},$$def); then \
+	    $(foreach corner,$(CHECK_CORNERS),cp $${routed}$(corner).spef $(@D)/$(corner).spef &&) \
+	    echo "$*: parasitics of the layout's sign-off extraction"; \
+	elif $(call newer_spefs,$${signoff},$$def); then \
+	    $(foreach corner,$(CHECK_CORNERS),cp $${signoff}$(corner).spef $(@D)/$(corner).spef &&) \
 	    echo "$*: parasitics of the sign-off run"; \
 	else \
-	    CHECK_LEVEL=$* CHECK_DEF=$< CHECK_OUT=$(CHECK_OUT) \
+	    CHECK_LEVEL=$* CHECK_DEF=$$def CHECK_OUT=$(CHECK_OUT) \
 	        $(LAYOUT) -exit -no_splash -threads $(THREADS) scripts/check_extract.tcl \
 	        > $(@D)/extract.log 2>&1 || { tail -20 $(@D)/extract.log; exit 1; }; \
-	    echo "$*: parasitics extracted from $<"; \
+	    echo "$*: parasitics extracted from $$def"; \
 	fi
 	@touch $@
 
-check_parasitics = $(foreach level,$(1),$(if $(wildcard $(BUILD)/$(level)/final.def),$(CHECK_OUT)/$(level)/parasitics.ok))
+check_parasitics = $(foreach level,$(1),$(if $(wildcard $(CHECK_LAYOUT)/$(level)/final.def),$(CHECK_OUT)/$(level)/parasitics.ok))
 
 # $(1) script, $(2) level, $(3) more settings of the environment, $(4) suffix
 # of the report and log. The script writes its items to the report; the log
 # holds the tool's own output.
 define run_check
 mkdir -p $(CHECK_OUT)/$(2); \
-$(3) CHECK_LEVEL=$(2) CHECK_BUILD=$(BUILD) CHECK_OUT=$(CHECK_OUT) CHECK_REPORT=$(CHECK_OUT)/$(2)/$(1)$(4).txt \
+$(3) CHECK_LEVEL=$(2) CHECK_BUILD=$(CHECK_LAYOUT) CHECK_SUFFIX=$(CHECK_SUFFIX) CHECK_OUT=$(CHECK_OUT) \
+    CHECK_REPORT=$(CHECK_OUT)/$(2)/$(1)$(4).txt \
     $(LAYOUT) -exit -no_splash -threads $(THREADS) scripts/$(1).tcl > $(CHECK_OUT)/$(2)/$(1)$(4).log 2>&1; \
 status=$$?; \
 cat $(CHECK_OUT)/$(2)/$(1)$(4).txt 2>/dev/null; \
@@ -99,22 +124,24 @@ check-hold-buffers-bad: scripts/check_hold_buffers.tcl $(CHECK_BAD_LIMITS) $(CHE
 
 # The timing views of both levels against their flat timing, and the group's
 # against the slow views copied under every corner's name, which must fail
-# at the typical and fast corners in both modes
+# at the typical and fast corners in every mode
 VIEWS_WRONG := $(CHECK_OUT)/carrier_group/views_wrong_corner
 
-check-views: scripts/check_views.tcl $(CHECK_COMMON) $(foreach level,carrier_group sfb_top,$(call level_views,$(level)))
+check_mode_views = $(foreach corner,$(CORNERS),$(CHECK_LAYOUT)/$(1)/$(1)$(call view_mode_suffix,$(2))_$(corner).lib)
+
+check-views: scripts/check_views.tcl $(CHECK_COMMON) $(call check_built,$(foreach level,carrier_group sfb_top,$(call level_views,$(level))))
 	@( $(call run_check,check_views,carrier_group) ); group=$$?; \
 	( $(call run_check,check_views,sfb_top) ); top=$$?; \
 	[ $$group -eq 0 ] && [ $$top -eq 0 ]
 
-check-views-bad: scripts/check_views.tcl $(CHECK_COMMON) $(call level_views,carrier_group)
+check-views-bad: scripts/check_views.tcl $(CHECK_COMMON) $(call check_built,$(call level_views,carrier_group))
 	@rm -rf $(VIEWS_WRONG) && mkdir -p $(VIEWS_WRONG)
-	@$(foreach mode,$(VIEW_MODES),$(foreach view,$(call mode_views,carrier_group,$(mode)),\
-	    cp $(firstword $(call mode_views,carrier_group,$(mode))) $(VIEWS_WRONG)/$(notdir $(view)) &&)) true
+	@$(foreach mode,$(CHECK_MODES),$(foreach view,$(call check_mode_views,carrier_group,$(mode)),\
+	    cp $(firstword $(call check_mode_views,carrier_group,$(mode))) $(VIEWS_WRONG)/$(notdir $(view)) &&)) true
 	@if ( $(call run_check,check_views,carrier_group,CHECK_VIEWS=$(VIEWS_WRONG),_bad) ); then \
 	    echo "check_views passed views of the wrong corner"; exit 1; \
 	fi; \
-	for item in $(foreach mode,$(VIEW_MODES),$(foreach corner,$(filter-out slow%,$(CORNERS)),paths/$(mode)/$(corner))); do \
+	for item in $(foreach mode,$(CHECK_MODES),$(foreach corner,$(filter-out slow%,$(CORNERS)),paths/$(mode)/$(corner))); do \
 	    grep -q "^FAIL $$item:" $(CHECK_OUT)/carrier_group/check_views_bad.txt \
 	        || { echo "check_views did not fail $$item on views of the wrong corner"; exit 1; }; \
 	done; \
@@ -133,3 +160,9 @@ checks:
 	done; \
 	echo "checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# The same checks and bad cases on the ECO's layouts, which are only read,
+# in every mode of its settings. The top is timed with the group's ECO views.
+.PHONY: checks-eco
+checks-eco:
+	@$(MAKE) --no-print-directory checks CHECK_LAYOUT=$(ECO) CHECK_SUFFIX=_eco1 CHECK_MODES="$(ECO_MODES)"
