@@ -190,23 +190,32 @@ define check_scan_shift
 	touch $@
 endef
 
-$(BUILD)/carrier_group/scan_shift.ok: $(BUILD)/carrier_group/10_final.odb scripts/scan_shift_tb.sv
-	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(BUILD)/carrier_group/final.v scripts/scan_shift_tb.sv \
-	    > $(BUILD)/carrier_group/scan_shift.f
-	$(call run_simulation,carrier_group,scan_shift,$(BUILD)/carrier_group/scan_shift.f,scan_shift_tb,\
-	    +flops=$(call count_scan_flops,$(BUILD)/carrier_group/final.v) \
+# $(1) folder of the levels' netlists below $(BUILD), empty or ending in /
+define scan_shift_group
+	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(BUILD)/$(1)carrier_group/final.v scripts/scan_shift_tb.sv \
+	    > $(BUILD)/$(1)carrier_group/scan_shift.f
+	$(call run_simulation,$(1)carrier_group,scan_shift,$(BUILD)/$(1)carrier_group/scan_shift.f,scan_shift_tb,\
+	    +flops=$(call count_scan_flops,$(BUILD)/$(1)carrier_group/final.v) \
 	    $$(awk 'FNR > 1 {printf "+length%d=%d ", $$1, $$2}' $(GROUP_CHAINS)))
-	$(call check_scan_shift,carrier_group)
+	$(call check_scan_shift,$(1)carrier_group)
+endef
 
-$(BUILD)/sfb_top/scan_shift.ok: $(BUILD)/sfb_top/10_final.odb $(BUILD)/carrier_group/10_final.odb scripts/scan_shift_tb.sv
-	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(BUILD)/carrier_group/final.v $(BUILD)/sfb_top/final.v \
-	    scripts/scan_shift_tb.sv > $(BUILD)/sfb_top/scan_shift.f
-	groups=$(call count_groups,$(BUILD)/sfb_top/final.v); \
-	$(call run_simulation,sfb_top,scan_shift,$(BUILD)/sfb_top/scan_shift.f,scan_shift_tb,\
-	    +flops=$$(( $(call count_scan_flops,$(BUILD)/sfb_top/final.v) + $$groups * $(call count_scan_flops,$(BUILD)/carrier_group/final.v) )) \
+define scan_shift_top
+	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(BUILD)/$(1)carrier_group/final.v $(BUILD)/$(1)sfb_top/final.v \
+	    scripts/scan_shift_tb.sv > $(BUILD)/$(1)sfb_top/scan_shift.f
+	groups=$(call count_groups,$(BUILD)/$(1)sfb_top/final.v); \
+	$(call run_simulation,$(1)sfb_top,scan_shift,$(BUILD)/$(1)sfb_top/scan_shift.f,scan_shift_tb,\
+	    +flops=$$(( $(call count_scan_flops,$(BUILD)/$(1)sfb_top/final.v) + $$groups * $(call count_scan_flops,$(BUILD)/$(1)carrier_group/final.v) )) \
 	    $$(awk -v groups=$$groups 'NR == FNR {if (FNR > 1) segment[$$1] = $$2; next} \
 	        FNR > 1 {printf "+length%d=%d ", $$1, $$2 + $$3 + groups * segment[$$1]}' $(GROUP_CHAINS) $(TOP_CHAINS)),SCAN_TOP)
-	$(call check_scan_shift,sfb_top)
+	$(call check_scan_shift,$(1)sfb_top)
+endef
+
+$(BUILD)/carrier_group/scan_shift.ok: $(BUILD)/carrier_group/10_final.odb scripts/scan_shift_tb.sv
+	$(call scan_shift_group,)
+
+$(BUILD)/sfb_top/scan_shift.ok: $(BUILD)/sfb_top/10_final.odb $(BUILD)/carrier_group/10_final.odb scripts/scan_shift_tb.sv
+	$(call scan_shift_top,)
 
 # Hold slack of the routed top at the fast corner as the routed repair sees
 # it, against a sign-off run's on the same layout, by kind of path
@@ -529,6 +538,24 @@ eco-group: $(ECO)/carrier_group/10_final.odb $(ECO)/carrier_group/final.gds
 views-eco-group: $(ECO)/carrier_group/carrier_group.lef $(call eco_views,carrier_group)
 eco-top: $(ECO)/sfb_top/10_final.odb $(ECO)/sfb_top/final.gds
 views-eco-top: $(ECO)/sfb_top/sfb_top.lef $(call eco_views,sfb_top)
+
+# Scan shift through the ECO's final netlists, with the chain lengths of
+# release 1.1's stitch, since the ECO changes no flop. The netlists are only
+# read, so make never reaches the ECO's rules from here, and the simulation
+# runs every time.
+.PHONY: scan-sim-eco-group scan-sim-eco-top
+eco_below_build := $(patsubst $(BUILD)/%,%,$(ECO))/
+
+$(ECO)/carrier_group/scan_shift.ok: scripts/scan_shift_tb.sv FORCE
+	test -f $(ECO)/carrier_group/final.v && test -f $(GROUP_CHAINS)
+	$(call scan_shift_group,$(eco_below_build))
+
+$(ECO)/sfb_top/scan_shift.ok: scripts/scan_shift_tb.sv FORCE
+	test -f $(ECO)/carrier_group/final.v && test -f $(ECO)/sfb_top/final.v && test -f $(GROUP_CHAINS) && test -f $(TOP_CHAINS)
+	$(call scan_shift_top,$(eco_below_build))
+
+scan-sim-eco-group: $(ECO)/carrier_group/scan_shift.ok
+scan-sim-eco-top: $(ECO)/sfb_top/scan_shift.ok
 
 include tools/simulation.mk
 include tools/checks.mk
