@@ -20,6 +20,19 @@ four-state:
 	grep -E "samples checked|XPROP" $(BUILD)/four_state/run.log
 	grep -q "^XPROP PASS" $(BUILD)/four_state/run.log
 
+# The same on the ECO's final netlists, the top's with the group's in place
+# of the RTL. They are only read, so make never reaches the ECO's rules from
+# here, and the simulation runs every time.
+.PHONY: four-state-eco
+four-state-eco:
+	@mkdir -p $(ECO)/four_state
+	test -f $(ECO)/carrier_group/final.v && test -f $(ECO)/sfb_top/final.v
+	printf '%s\n' $(KIT_MODELS) $(ECO)/carrier_group/final.v $(ECO)/sfb_top/final.v tb/sfb_xprop_tb.sv > $(ECO)/four_state/files.f
+	$(SIMULATOR) sim -f $(ECO)/four_state/files.f --top sfb_xprop_tb --threads $(THREADS) -nospecify \
+	    > $(ECO)/four_state/run.log 2>&1 || { tail -20 $(ECO)/four_state/run.log; exit 1; }
+	grep -E "samples checked|XPROP" $(ECO)/four_state/run.log
+	grep -q "^XPROP PASS" $(ECO)/four_state/run.log
+
 # The bench with crossing skew (tests/skew/sfb_skew.sv): every case at two
 # seeds with a random extra cycle on each crossing synchronizer's first
 # stage, which must stay bit-exact, and one case with the extra cycle on
