@@ -163,6 +163,14 @@ checks:
 
 # The same checks and bad cases on the ECO's layouts, which are only read,
 # in every mode of its settings. The top is timed with the group's ECO views.
+# Since make does not follow these files, a netlist, abstract, parasitics
+# file or view older than its level's final DEF stops the target before any
+# check runs.
 .PHONY: checks-eco
 checks-eco:
+	@stale=$$(for level in carrier_group sfb_top; do \
+	    find $(ECO)/$$level -maxdepth 1 \( -name final.v -o -name $$level.lef -o -name "$$level*.lib" \
+	        -o -name "$$level*.spef" -o -name "routed_*.spef" \) ! -newer $(ECO)/$$level/final.def; \
+	done); \
+	[ -z "$$stale" ] || { echo "older than the final DEF of their level:" $$stale; exit 1; }
 	@$(MAKE) --no-print-directory checks CHECK_LAYOUT=$(ECO) CHECK_SUFFIX=_eco1 CHECK_MODES="$(ECO_MODES)"
