@@ -1711,3 +1711,33 @@ Three things stay outside the views:
   trees. No view holds them. The group's hold repair carries the budget for
   the gap between its clock pins on them (Clock trees of the group), and
   the project's clock and flat timing checks hold the top to it.
+
+Checks on the ECO's databases
+-----------------------------
+
+``make checks-eco`` runs the checks and bad cases of ``make checks`` on the
+ECO's layouts in ``build/eco1``. Each check reads the ECO's settings
+(``flow/carrier_group_eco1.tcl``, ``flow/sfb_top_eco1.tcl``), so it covers
+every mode that they name, capture included. The views check compares the
+capture views of both levels with their netlists, and in capture it times
+the top with the group's capture views (``carrier_group_capture_CORNER.lib``)
+from the same folder. The parasitics are the ECO's own extraction
+(``routed_CORNER.spef``), which is made as sign-off makes it. Where those are
+missing or older than the level's DEF, the parasitics of a sign-off run of
+the ECO (``build/signoff/LEVEL_eco1``) are used, and failing that the check
+extracts them as it does for release 1.1.
+
+Make only reads the ECO's files here. Their own rules would route the ECO
+again, so no check names them as prerequisites. Instead the target stops
+before any check runs if a netlist, abstract, parasitics file or view is
+older than its level's final DEF, and a missing file fails the check that
+needs it. Note that flat timing leaves the port paths to sign-off, so in
+capture it judges no path from ``scan_en``. Sign-off times them, and the
+views check compares the worst of them in each view with the netlist's.
+
+``make scan-sim-eco-group`` and ``make scan-sim-eco-top`` shift through
+every chain of the ECO's final netlists with the testbench of
+``make scan-sim-group``. The chain lengths are those of release 1.1's
+stitch, because the ECO changes no flop, and a chain that has gained or
+lost a flop fails. ``make four-state-eco`` runs the four-state reset
+simulation with the ECO's netlists in place of the RTL.
