@@ -162,7 +162,8 @@ checks:
 	test $$failed -eq 0
 
 # The same checks and bad cases on the ECO's layouts, which are only read,
-# in every mode of its settings. The top is timed with the group's ECO views.
+# in every mode of its settings. The top's views check times its groups by
+# the group's ECO views.
 # Since make does not follow these files, a netlist, abstract, parasitics
 # file or view older than its level's final DEF stops the target before any
 # check runs.
