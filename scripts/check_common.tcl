@@ -19,13 +19,18 @@ set slow_corner slow_1p08V_125C
 set fast_corner fast_1p32V_m40C
 
 # Settings of both levels: the group's memories, then the level's own, or
-# those that CHECK_SETTINGS names (the eco1 settings add the capture mode)
-source flow/carrier_group.tcl
+# those that CHECK_SETTINGS names. An ECO's settings (flow/LEVEL_eco1.tcl,
+# by CHECK_SUFFIX) add the capture mode to the base settings.
+set settings_suffix ""
+if {[info exists ::env(CHECK_SUFFIX)]} {
+    set settings_suffix $::env(CHECK_SUFFIX)
+}
+source flow/carrier_group$settings_suffix.tcl
 set group_macros $macro_cells
 if {[info exists ::env(CHECK_SETTINGS)]} {
     source $::env(CHECK_SETTINGS)
 } else {
-    source flow/$level.tcl
+    source flow/$level$settings_suffix.tcl
 }
 set memories [lsort -unique [concat $macro_cells $group_macros]]
 
