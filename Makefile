@@ -473,18 +473,19 @@ CI_RUN_floorplan-wrong = $(ci_check) check-floorplan-wrong
 SIGNOFF_JOBS := 8
 SIGNOFF_FLAGS ?=
 ECO_TARGETS := eco-group views-eco-group eco-top views-eco-top
-ECO_EQUIVALENCE := GROUP_FINAL_NETLIST=$(ECO)/carrier_group/final.v TOP_FINAL_NETLIST=$(ECO)/sfb_top/final.v \
+# Expanded when used, since the ECO folder is named further down
+ECO_EQUIVALENCE = GROUP_FINAL_NETLIST=$(ECO)/carrier_group/final.v TOP_FINAL_NETLIST=$(ECO)/sfb_top/final.v \
     GROUP_FINAL_EQUIVALENCE=$(ECO)/carrier_group/equivalence_final TOP_FINAL_EQUIVALENCE=$(ECO)/sfb_top/equivalence_final
-ECO_POWER_RUNS := POWER_RUN=$(BUILD)/signoff/sfb_top_eco1 POWER_GROUP_RUN=$(BUILD)/signoff/carrier_group_eco1
+ECO_POWER_RUNS = POWER_RUN=$(BUILD)/signoff/sfb_top_eco1 POWER_GROUP_RUN=$(BUILD)/signoff/carrier_group_eco1
 
 # Two lanes side by side: the sign-off runs with what reads them, and the
 # project's checks, which read only the layouts
-SIGNOFF_RUNS := \
+SIGNOFF_RUNS = \
     "signoff run signoff/carrier_group_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
     "signoff run signoff/sfb_top_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
     "$(MAKE) power-breakdown POWER_LEVEL=carrier_group POWER_RUN=$(BUILD)/signoff/carrier_group_eco1" \
     "$(MAKE) power-breakdown POWER_LEVEL=sfb_top $(ECO_POWER_RUNS)"
-SIGNOFF_CHECKS := \
+SIGNOFF_CHECKS = \
     "$(MAKE) release-1.1-check" \
     "$(MAKE) release-1.1-check-wrong" \
     "$(MAKE) checks-eco" \
