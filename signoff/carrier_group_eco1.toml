@@ -117,6 +117,12 @@ from = ["rst_mod_n"]
 to = ["u_mod_reset.u_sync.u_stage1", "u_mod_reset.u_sync.u_stage2"]
 reason = "raw mod reset, asserted asynchronously and released through the group's synchronizer"
 
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["rst_core_n", "rst_mod_n"]
+reason = "capture: test_mode bypasses the reset synchronizers, so the raw resets, which the tester drives, reach every register and the clock gates' enables; the SDC bounds them by one core period, as in shift"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]

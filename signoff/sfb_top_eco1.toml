@@ -151,6 +151,12 @@ from = ["rst_core_n", "rst_mod_n"]
 to = ["u_group*.rst_core_n", "u_group*.rst_mod_n"]
 reason = "raw resets to the groups, which release them through their own synchronizers; checked at the group's level"
 
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["rst_core_n", "rst_mod_n", "rst_ncr_n"]
+reason = "capture: test_mode bypasses the reset synchronizers, so the raw resets, which the tester drives, reach every register, the clock gates' enables and the groups' reset pins; the SDC bounds them by one core period, as in shift"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
