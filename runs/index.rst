@@ -358,3 +358,14 @@ first held those inputs.
      - every group passed at both levels; capture views within 3.7 ps of
        flat timing
      - ``capture-1.rst``
+   * - signoff-eco1-1
+     - both (ECO eco1)
+     - 018d14d (clean clone)
+     - whole sign-off with --record
+     - +0.055 (group), +0.100 (top); min period -0.020 at the groups' clock pins
+     - 0
+     - +0.070 (group), +0.050 (top)
+     - 0
+     - 0
+     - group 525,548 um2, top 719,292 um2; top with groups 187.21 mW
+     - ``signoff-eco1-1.rst``
