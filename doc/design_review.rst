@@ -294,3 +294,95 @@ the check lists them at each level, and the RTL stays as it is.
        but ``test_mode``, whose rounds must repeat edge for edge; it cannot
        run the mutants.
      - group mutant 100 survives
+
+Release 1.2 plan review
+-----------------------
+
+The plan of release 1.2 (power recovery by ECO on release 1.1's routed
+databases, the capture mode, a hand-off SDC without the sign-off command)
+was reviewed before the ECO was written. The last column says what shows
+each fix, and how far it has run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - A change judged only on paths through the changed cell: a removed
+       repair buffer hands its loads back to a driver whose other load ends
+       a near-critical path; sizing down loads speeds up their driver and
+       breaks hold on a short path; the smallest drive breaks slew and
+       capacitance limits.
+     - serious
+     - Each trial is timed at the driver and every load of each changed net,
+       in every mode and corner, with slew, capacitance and fanout, and
+       undone if any fails (``flow/eco1_choose.tcl``).
+     - the ECO's log ``build/eco1/LEVEL/changes.tsv`` (run
+       ``eco1-attempts``: 156 trials undone by edge rate, 117 by setup, 54 by
+       fanout, 6 by hold in the group); sign-off's slack and electrical
+       checks of both ECO configurations in every mode and corner passed,
+       but for the top's minimum period at the groups' clock pins (run
+       ``signoff-eco1-1``)
+   * - E2
+     - A buffer removal judged on estimated wire fails only after routing,
+       after the views were written.
+     - serious
+     - After rerouting, antenna repair and fill, each level is extracted as
+       sign-off extracts it and timed in every mode and corner; changes on
+       paths under the check margin, or at pins over a limit, go back to
+       their start cell and route again, before views are written
+       (``flow/eco1_check.tcl``, up to three rounds).
+     - the check rounds' logs (group: 177 changes restored in round 1,
+       nothing in round 2; top: 9 and nothing); flat timing of the ECO
+       databases with all four instances in every mode (``make
+       checks-eco``, passed in the first release-run attempt of
+       ``signoff-eco1-1``). The group view's minimum period still misses by
+       20 ps at the top: the check margin does not yet cover the view's
+       pessimism (open item).
+   * - E3
+     - Sizing a scan flop changes its clock pin and reroutes its leaf net,
+       so hold moves on paths with no changed cell and the clock tree no
+       longer matches the start.
+     - serious
+     - Only combinational cells and buffers with no pin on a clock net may
+       change; registers, latches, clock gates, tree cells, macros, hold
+       cells, tie cells, port buffers and the test enables' and resets'
+       fanout trees keep their size.
+     - sign-off's frozen check with ``clock_tree`` kept: 0 changes at both
+       levels (run ``signoff-eco1-1``); ``make power-breakdown`` splits off
+       what the ECO may change (run ``power-1``)
+   * - E4
+     - The ECO rewrites the group's views, and make rebuilds the top's
+       release 1.1 database on them.
+     - serious
+     - The ECO's views are targets of their own in ``build/eco1``; the top's
+       release 1.1 database reads only release 1.1's group views; the
+       capture SDC is in no file list of the release 1.1 flow.
+     - ``make release-1.1-check`` in a clean clone (final DEF and netlist
+       of both levels equal to run ``release-3``'s) and ``make
+       eco-rebuilds-nothing``, both passed in run ``signoff-eco1-1``; the
+       wrong-checksum case failed as it must
+   * - E5
+     - Fill takes every free site before a rerouted net needs a diode.
+     - minor
+     - Antenna repair (jumpers, then diodes with the other cells locked)
+       comes before fill.
+     - sign-off's antenna and frozen checks on both ECO databases passed
+       (run ``signoff-eco1-1``)
+   * - E6
+     - With ``scan_en`` static in every mode, the clock gates' test enables,
+       the scan-output gating and the change from shift to capture are
+       untimed.
+     - minor
+     - In capture ``scan_en`` has no case value and arrives 20 ns after
+       ``scan_clk`` rises, the tester's timing; ``test_mode`` stays a case
+       value.
+     - sign-off timing in capture at both levels on release 1.1 (run
+       ``capture-1``) and on the ECO (run ``signoff-eco1-1``, capture passed
+       at every corner); the budget and its reason in
+       ``constraints/LEVEL_capture_scan.sdc``
