@@ -295,10 +295,13 @@ at every flop, clock gate and scan output gate of both levels, and keeps
 the other ports' budgets against ``scan_clk`` (see Constraints). Sign-off
 times the capture mode of both levels at the slow, typical and fast
 corners, the top with the groups' capture views, and the placement checks
-of both levels cover it too. The worst capture slacks at the top are
-(figures: release-4 run) for setup and (figures: release-4 run) for hold,
-and on ``scan_en``'s own paths (figures: release-4 run) and
-(figures: release-4 run).
+of both levels cover it too. On the ECO's layouts (run ``signoff-eco1-1``,
+not yet a release) the worst capture slacks at the top are +1.746 ns for
+setup (slow corner, ``rst_core_n`` to a clock gate's enable) and +0.050 ns
+for hold (fast corner, ``in_data[28]``), and ``scan_en``'s worst output
+path, to ``scan_out[0]``, has +3.417 ns at the slow corner. The hold
+slack of ``scan_en``'s own paths was not among the worst paths read from
+that run.
 
 Latency
 -------
@@ -444,8 +447,9 @@ SDC commands that print themselves, and writes each budget with that
 corner's numbers (``scripts/handoff_sdc.tcl``).
 
 The references of release 1.1 are given below as early to late arrival of
-the rising edge, in ns. Release 1.2's come from the ECO's layouts and are
-left to be filled in from ``build/handoff-work/LEVEL/MODE_CORNER.arrivals``.
+the rising edge, in ns, beside those of the ECO's layouts, read from
+``build/handoff-work/LEVEL/MODE_CORNER.arrivals`` of run ``signoff-eco1-1``
+(release 1.2 is not yet signed off).
 
 .. list-table::
    :header-rows: 1
@@ -460,44 +464,50 @@ left to be filled in from ``build/handoff-work/LEVEL/MODE_CORNER.arrivals``.
      - ``clk_core``
      - 1.504 to 1.662
      - 0.632 to 0.698
-     - (ECO, to be filled)
-     - (ECO, to be filled)
+     - 1.506 to 1.665
+     - 0.633 to 0.699
    * - group, func
      - ``clk_mod``
      - 1.530 to 1.691
      - 0.648 to 0.717
-     - (ECO, to be filled)
-     - (ECO, to be filled)
+     - 1.531 to 1.692
+     - 0.649 to 0.717
    * - group, shift
      - ``scan_clk``
      - 1.505 to 1.663
      - 0.633 to 0.699
-     - (ECO, to be filled)
-     - (ECO, to be filled)
+     - 1.508 to 1.666
+     - 0.633 to 0.700
    * - top, func
      - ``clk_core``
      - 3.076 to 3.400
      - 1.291 to 1.427
-     - (ECO, to be filled)
-     - (ECO, to be filled)
+     - 3.076 to 3.400
+     - 1.291 to 1.428
    * - top, func
      - ``clk_mod``
      - 3.202 to 3.539
      - 1.355 to 1.498
-     - (ECO, to be filled)
-     - (ECO, to be filled)
+     - 3.202 to 3.539
+     - 1.355 to 1.498
    * - top, shift
      - ``scan_clk``
      - 3.188 to 3.524
      - 1.343 to 1.485
-     - (ECO, to be filled)
-     - (ECO, to be filled)
-   * - group and top, capture
-     - (capture clocks)
+     - 3.188 to 3.524
+     - 1.343 to 1.485
+   * - group, capture
+     - ``scan_clk``
      -
      -
-     - (ECO, to be filled)
-     - (ECO, to be filled)
+     - 1.508 to 1.666
+     - 0.633 to 0.700
+   * - top, capture
+     - ``scan_clk``
+     -
+     -
+     - 3.188 to 3.524
+     - 1.343 to 1.485
 
 Checking the hand-off SDC
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -521,10 +531,11 @@ the project's files with the helper on the same layout.
      - 12, all passed
      - 176 group, 93 top
      - 0.050 ps (group, shift, slow, setup at ``clk_core``)
-   * - release 1.2 (``make check-handoff``)
-     - (ECO, to be filled)
-     - (ECO, to be filled)
-     - (ECO, to be filled)
+   * - ECO eco1 (``make check-handoff``, run ``signoff-eco1-1``)
+     - 18 (three modes), all passed
+     - 176 group, 93 top
+     - 0.051 ps (top, func, slow, hold at ``in_tag[0]``, and fast at
+       ``out_q[12]``)
 
 ``make check-handoff-wrong`` must fail the check twice, on a copy of the
 group's functional SDC at the slow corner in which one input budget is
