@@ -41,8 +41,8 @@ Causes
 
 * crossings: the capture mode's reset crossing entry, which release 1.1's
   configurations gained with the capture mode, was missing from both ECO
-  configurations, written before it. Commit 787d542 adds it; the group's
-  run is being repeated.
+  configurations, written before it. Commit 787d542 adds it, and the
+  group's whole run was repeated at that commit on the same layout (below).
 * slack: the group's ECO timing view gives ``clk_core`` a minimum period
   of 7.162 ns, 20 ps over the 7.142 ns clock, at each of the four
   instances. The group's own worst setup slack after the ECO is
@@ -72,10 +72,10 @@ Figures (written to ``runs/signoff.csv``)
      - 525,548 um2, 1,202,280 um
      - 719,292 um2, 2,661,460 um
    * - cells resized, removed, moved; nets rerouted
-     - 1,067, 154, 0; 2,624 (earlier partial run on the same layout)
+     - 1,067, 154, 0; 2,624
      - 414, 0, 0; 834
    * - static drop
-     - passed (figure not kept: the repeat run emptied the report)
+     - 0.552 mV (0.046%) on VDD
      - 0.879 mV (0.073%) on VDD
    * - timed endpoints, exceptions
      - 44,237, 12
@@ -84,3 +84,20 @@ Figures (written to ``runs/signoff.csv``)
 Every check other than those named above passed at both levels, drc, lvs,
 rtl, equiv, frozen (0 changes of ports, logic, clock tree, pins, pin order
 and outline), antenna, electrical, ir, power and mutants among them.
+
+The group's run repeated
+------------------------
+
+``signoff run signoff/carrier_group_eco1.toml -j 8`` at commit 787d542, in
+the same clone and on the same layout, without ``--record``, so that its
+record check compared the figures just written (17:21 to 17:41):
+
+::
+
+    PASS  crossings    8 of 8 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS carrier_group_eco1: 30 passed; not applicable: lock,
+        rebuilt, levels, faults
+
+The top has not been run again since: its minimum period failure stands,
+and its levels check should now find the group's passed run.
