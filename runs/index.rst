@@ -369,3 +369,14 @@ first held those inputs.
      - 0
      - group 525,548 um2, top 719,292 um2; top with groups 187.21 mW
      - ``signoff-eco1-1.rst``
+   * - ci-4
+     - both
+     - 76cd59f (clean clone)
+     - make ci: synthesis, placement, early checks of every mode
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 9 of 9 steps passed in 317 s
+     - ``ci-4.rst``
