@@ -603,7 +603,7 @@ ci:
 # group's ECO views.
 ECO := $(BUILD)/eco1
 ECO_MODES := func shift capture
-ECO_ROUNDS := 3
+ECO_ROUNDS := 4
 eco_settings = flow/$(1)_eco1.tcl flow/$(1).tcl flow/kit.tcl
 eco_constraints = $(foreach mode,$(ECO_MODES),constraints/$(1)_$(mode).sdc) constraints/$(1).sdc constraints/$(1)_capture_scan.sdc
 eco_mode_views = $(foreach corner,$(CORNERS),$(ECO)/$(1)/$(1)$(call view_mode_suffix,$(2))_$(corner).lib)

@@ -28,15 +28,20 @@ foreach line [split [string trim [read $channel]] \n] {
 }
 close $channel
 
-# Paths under the check's margin, at most a thousand a scene and kind
+# Paths under the check's margins (setup: eco_check_margin; hold:
+# eco_check_hold_margin, the same where a level sets none), at most a
+# thousand a scene and kind
+if {![info exists eco_check_hold_margin]} {
+    set eco_check_hold_margin $eco_check_margin
+}
 set failing {}
 set paths 0
 foreach mode $modes {
     foreach corner $corners {
         set scene ${mode}_$corner
-        foreach kind {max min} {
+        foreach {kind margin} [list max $eco_check_margin min $eco_check_hold_margin] {
             with_output_to_variable text [list report_checks -path_delay $kind -scenes $scene \
-                -slack_max $eco_check_margin -group_path_count 1000 -endpoint_path_count 1 \
+                -slack_max $margin -group_path_count 1000 -endpoint_path_count 1 \
                 -fields {net} -format full -no_line_splits]
             foreach line [split $text \n] {
                 if {[regexp {^\s*slack \(VIOLATED\)|^\s*[-0-9.]+\s+slack} $line]} {
@@ -88,7 +93,7 @@ foreach line [split $text \n] {
     }
 }
 set limits [list [sta::max_slew_check_slack] [sta::max_capacitance_check_slack] [sta::max_fanout_check_slack]]
-eco_log "check: $paths paths under [format %.3f $eco_check_margin] ns, $broken pins over a limit, [dict size $failing] changes on them; limit slacks $limits"
+eco_log "check: $paths paths under [format %.3f $eco_check_margin] ns setup or [format %.3f $eco_check_hold_margin] ns hold, $broken pins over a limit, [dict size $failing] changes on them; limit slacks $limits"
 
 set channel [open $build_dir/restored.txt a]
 dict for {name reason} $failing {
