@@ -18,19 +18,19 @@ carrier_group,wire_length_um,1.20312e+06
 carrier_group_eco1,bench_composite_msps,70.008
 carrier_group_eco1,bench_cycles,17808
 carrier_group_eco1,bench_latency_cycles,42
-carrier_group_eco1,cell_area_um2,525548
+carrier_group_eco1,cell_area_um2,525875
 carrier_group_eco1,core_area_um2,1.23512e+06
 carrier_group_eco1,die_area_um2,1.25294e+06
 carrier_group_eco1,excepted_endpoints,17308
 carrier_group_eco1,exceptions,12
-carrier_group_eco1,hold_slack_ns,0.069664
+carrier_group_eco1,hold_slack_ns,0.069627
 carrier_group_eco1,max_delays_ns,7.142
 carrier_group_eco1,period_ns,7.142
-carrier_group_eco1,power_mw,36.0259
-carrier_group_eco1,setup_slack_ns,0.055373
+carrier_group_eco1,power_mw,36.0433
+carrier_group_eco1,setup_slack_ns,0.144277
 carrier_group_eco1,synth_cells,22673
 carrier_group_eco1,timed_endpoints,44237
-carrier_group_eco1,wire_length_um,1.20228e+06
+carrier_group_eco1,wire_length_um,1.2023e+06
 sfb_top,bench_composite_msps,70.008
 sfb_top,bench_cycles,17808
 sfb_top,bench_latency_cycles,42
@@ -58,7 +58,7 @@ sfb_top_eco1,exceptions,10
 sfb_top_eco1,hold_slack_ns,0.050415
 sfb_top_eco1,max_delays_ns,7.142
 sfb_top_eco1,period_ns,7.142
-sfb_top_eco1,power_mw,187.207
+sfb_top_eco1,power_mw,187.277
 sfb_top_eco1,setup_slack_ns,0.099965
 sfb_top_eco1,synth_cells,26647
 sfb_top_eco1,timed_endpoints,65502

@@ -128,7 +128,27 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches of the scan chains, at each change of clock domain and at each segment's end"
 
-# ECO targets
+# ECO targets. No cell moves. The group may not draw more than release
+# 1.1's 36.218 mW (run release-3); the top's aim counts the four groups.
+# The ECO stays small, so that its review and its routing stay local: at
+# most 5% of the 27,558 placed cells resized, 1% removed, and a tenth of
+# the 29,489 nets routed again.
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "power_mw"
+max = 36.218
+
+[[goal]]
+figure = "cells_resized"
+max = 1400
+
+[[goal]]
+figure = "cells_removed"
+max = 280
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2950

@@ -182,3 +182,18 @@ max = 178.6
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The ECO stays small: at most 5% of the top's 32,989 placed cells resized,
+# none removed (the top is only sized down, see its ECO settings), and a
+# tenth of its 35,446 nets routed again
+[[goal]]
+figure = "cells_resized"
+max = 1650
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3540
