@@ -380,3 +380,14 @@ first held those inputs.
      - not run
      - 9 of 9 steps passed in 317 s
      - ``ci-4.rst``
+   * - signoff-eco1-2
+     - both (ECO eco1)
+     - e72a250 (ECO), 7b03b36 (record)
+     - whole sign-off with --record
+     - +0.144 (group), +0.100 (top); group view's min period 7.094
+     - 0
+     - +0.070 (group), +0.050 (top)
+     - 0
+     - 0
+     - group 525,875 um2, top 719,292 um2; top with groups 187.28 mW
+     - ``signoff-eco1-2.rst``
