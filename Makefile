@@ -948,3 +948,12 @@ check-handoff-wrong: handoff
 	grep "^FAIL" $(HANDOFF_WRONG)/helper.log; \
 	grep -q "^FAIL .* sources a file" $(HANDOFF_WRONG)/helper.log || { cat $(HANDOFF_WRONG)/helper.log; echo "check-handoff failed on the helper for another reason"; exit 1; }; \
 	echo "check-handoff fails on both broken copies, as it must"
+
+# The scan enable's own paths in capture, at the slow and the fast corner,
+# on the ECO's routed databases of both levels (flow/scan_en_capture.tcl)
+.PHONY: scan-en-capture
+scan-en-capture: eco-group views-eco-group eco-top views-eco-top
+	for level in carrier_group sfb_top; do for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	    $(call run_layout_at,$$level,flow/scan_en_capture.tcl,scan_en_capture_$$corner,FLOW_CORNER=$$corner,4,$(ECO)/$$level,flow/$${level}_eco1.tcl); \
+	    grep -h "^scan_en_capture:" $(ECO)/$$level/logs/scan_en_capture_$$corner.log; \
+	done; done

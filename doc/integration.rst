@@ -300,8 +300,15 @@ not yet a release) the worst capture slacks at the top are +1.746 ns for
 setup (slow corner, ``rst_core_n`` to a clock gate's enable) and +0.050 ns
 for hold (fast corner, ``in_data[28]``), and ``scan_en``'s worst output
 path, to ``scan_out[0]``, has +3.417 ns at the slow corner. The hold
-slack of ``scan_en``'s own paths was not among the worst paths read from
-that run.
+slack of ``scan_en``'s own paths was not among the worst paths of sign-off's
+reports. ``make scan-en-capture`` reads it on the ECO's routed databases
+(those of run ``signoff-eco1-2``), one corner a session, with the project's
+own timing, not sign-off's: from ``scan_en`` the worst hold slack is
++20.570 ns at the top (fast corner, a scan flop's scan enable in the second
+stage) and +20.403 ns in the group, since the tester changes ``scan_en``
+20 ns from the capture edge; the worst setup slack is +3.075 ns at the top
+(slow corner, to ``scan_out[0]``) and +4.445 ns in the group (to
+``scan_out[1]``).
 
 Latency
 -------
