@@ -957,3 +957,13 @@ scan-en-capture: eco-group views-eco-group eco-top views-eco-top
 	    $(call run_layout_at,$$level,flow/scan_en_capture.tcl,scan_en_capture_$$corner,FLOW_CORNER=$$corner,4,$(ECO)/$$level,flow/$${level}_eco1.tcl); \
 	    grep -h "^scan_en_capture:" $(ECO)/$$level/logs/scan_en_capture_$$corner.log; \
 	done; done
+
+# The group's capture views of release 1.1's layout, which only the
+# sign-off configuration signoff/sfb_top.toml reads, to time release 1.1's
+# top in capture beside the ECO's. Release 1.1's flow reads none of them:
+# they are written from the ECO's settings, which add the capture SDC.
+.PHONY: views-capture-1.1
+views-capture-1.1: $(call level_parasitics,carrier_group)
+	for corner in $(CORNERS); do \
+	    $(call run_layout_at,carrier_group,flow/timing_view.tcl,view_capture_$$corner,FLOW_CORNER=$$corner FLOW_MODE=capture,4,$(BUILD)/carrier_group,flow/carrier_group_eco1.tcl); \
+	done
