@@ -391,3 +391,14 @@ first held those inputs.
      - 0
      - group 525,875 um2, top 719,292 um2; top with groups 187.28 mW
      - ``signoff-eco1-2.rst``
+   * - release-4
+     - both (release 1.2, ECO eco1)
+     - 7b03b36 (clean clone)
+     - make signoff SIGNOFF_FLAGS=--release
+     - +0.144 (group), +0.100 (top)
+     - 0
+     - +0.070 (group), +0.050 (top)
+     - 0
+     - 0
+     - group PASS; top FAIL on the power aim alone (187.28 mW, at most 178.6); 17 of 18 steps passed in 2,503 s
+     - ``release-4.rst``
