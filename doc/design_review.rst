@@ -325,9 +325,10 @@ each fix, and how far it has run.
      - the ECO's log ``build/eco1/LEVEL/changes.tsv`` (run
        ``eco1-attempts``: 156 trials undone by edge rate, 117 by setup, 54 by
        fanout, 6 by hold in the group); sign-off's slack and electrical
-       checks of both ECO configurations in every mode and corner passed,
-       but for the top's minimum period at the groups' clock pins (run
-       ``signoff-eco1-1``)
+       checks of both ECO configurations in every mode and corner passed in
+       the release run (``release-4``). In ``signoff-eco1-1`` the top's
+       minimum period at the groups' clock pins failed by 20 ps, until the
+       group's check kept 0.12 ns of setup (``signoff-eco1-2``)
    * - E2
      - A buffer removal judged on estimated wire fails only after routing,
        after the views were written.
@@ -336,14 +337,15 @@ each fix, and how far it has run.
        sign-off extracts it and timed in every mode and corner; changes on
        paths under the check margin, or at pins over a limit, go back to
        their start cell and route again, before views are written
-       (``flow/eco1_check.tcl``, up to three rounds).
-     - the check rounds' logs (group: 177 changes restored in round 1,
-       nothing in round 2; top: 9 and nothing); flat timing of the ECO
-       databases with all four instances in every mode (``make
-       checks-eco``, passed in the first release-run attempt of
-       ``signoff-eco1-1``). The group view's minimum period still misses by
-       20 ps at the top: the check margin does not yet cover the view's
-       pessimism (open item).
+       (``flow/eco1_check.tcl``, up to four rounds; setup margin 0.12 ns in
+       the group, so that its view's minimum period clears the top's
+       clock, and 0.02 ns for hold).
+     - the check rounds' logs (group: 226 changes restored in round 1, 24
+       in round 2, nothing in round 3; top: 9 and nothing; run
+       ``signoff-eco1-2``); flat timing of the ECO databases with all four
+       instances in every mode (``make checks-eco``, 73 passed in run
+       ``release-4``); the group view's minimum period of 7.094 ns against
+       7.142 ns, and the top's slack check passed (``release-4``)
    * - E3
      - Sizing a scan flop changes its clock pin and reroutes its leaf net,
        so hold moves on paths with no changed cell and the clock tree no
@@ -354,7 +356,7 @@ each fix, and how far it has run.
        cells, tie cells, port buffers and the test enables' and resets'
        fanout trees keep their size.
      - sign-off's frozen check with ``clock_tree`` kept: 0 changes at both
-       levels (run ``signoff-eco1-1``); ``make power-breakdown`` splits off
+       levels (runs ``signoff-eco1-1`` and ``release-4``); ``make power-breakdown`` splits off
        what the ECO may change (run ``power-1``)
    * - E4
      - The ECO rewrites the group's views, and make rebuilds the top's
@@ -365,7 +367,7 @@ each fix, and how far it has run.
        capture SDC is in no file list of the release 1.1 flow.
      - ``make release-1.1-check`` in a clean clone (final DEF and netlist
        of both levels equal to run ``release-3``'s) and ``make
-       eco-rebuilds-nothing``, both passed in run ``signoff-eco1-1``; the
+       eco-rebuilds-nothing``, both passed in runs ``signoff-eco1-1`` and ``release-4``; the
        wrong-checksum case failed as it must
    * - E5
      - Fill takes every free site before a rerouted net needs a diode.
@@ -373,7 +375,7 @@ each fix, and how far it has run.
      - Antenna repair (jumpers, then diodes with the other cells locked)
        comes before fill.
      - sign-off's antenna and frozen checks on both ECO databases passed
-       (run ``signoff-eco1-1``)
+       (runs ``signoff-eco1-1`` and ``release-4``)
    * - E6
      - With ``scan_en`` static in every mode, the clock gates' test enables,
        the scan-output gating and the change from shift to capture are
@@ -383,6 +385,8 @@ each fix, and how far it has run.
        ``scan_clk`` rises, the tester's timing; ``test_mode`` stays a case
        value.
      - sign-off timing in capture at both levels on release 1.1 (run
-       ``capture-1``) and on the ECO (run ``signoff-eco1-1``, capture passed
-       at every corner); the budget and its reason in
+       ``capture-1``) and on the ECO (runs ``signoff-eco1-1`` and ``release-4``, capture passed
+       at every corner); ``make scan-en-capture`` reads ``scan_en``'s own
+       paths on the ECO (hold +20.403 ns at least, setup +3.075 ns at
+       least, the project's own timing); the budget and its reason in
        ``constraints/LEVEL_capture_scan.sdc``

@@ -295,8 +295,8 @@ at every flop, clock gate and scan output gate of both levels, and keeps
 the other ports' budgets against ``scan_clk`` (see Constraints). Sign-off
 times the capture mode of both levels at the slow, typical and fast
 corners, the top with the groups' capture views, and the placement checks
-of both levels cover it too. On the ECO's layouts (run ``signoff-eco1-1``,
-not yet a release) the worst capture slacks at the top are +1.746 ns for
+of both levels cover it too. On the ECO's layouts (runs ``signoff-eco1-1``
+and ``release-4``, which gave the same top figures) the worst capture slacks at the top are +1.746 ns for
 setup (slow corner, ``rst_core_n`` to a clock gate's enable) and +0.050 ns
 for hold (fast corner, ``in_data[28]``), and ``scan_en``'s worst output
 path, to ``scan_out[0]``, has +3.417 ns at the slow corner. The hold
@@ -455,8 +455,9 @@ corner's numbers (``scripts/handoff_sdc.tcl``).
 
 The references of release 1.1 are given below as early to late arrival of
 the rising edge, in ns, beside those of the ECO's layouts, read from
-``build/handoff-work/LEVEL/MODE_CORNER.arrivals`` of run ``signoff-eco1-1``
-(release 1.2 is not yet signed off).
+``build/handoff-work/LEVEL/MODE_CORNER.arrivals`` of run ``release-4``
+(release 1.2's release run, which did not sign off: the top missed its power
+aim).
 
 .. list-table::
    :header-rows: 1
@@ -471,19 +472,19 @@ the rising edge, in ns, beside those of the ECO's layouts, read from
      - ``clk_core``
      - 1.504 to 1.662
      - 0.632 to 0.698
-     - 1.506 to 1.665
+     - 1.507 to 1.666
      - 0.633 to 0.699
    * - group, func
      - ``clk_mod``
      - 1.530 to 1.691
      - 0.648 to 0.717
-     - 1.531 to 1.692
+     - 1.530 to 1.692
      - 0.649 to 0.717
    * - group, shift
      - ``scan_clk``
      - 1.505 to 1.663
      - 0.633 to 0.699
-     - 1.508 to 1.666
+     - 1.508 to 1.667
      - 0.633 to 0.700
    * - top, func
      - ``clk_core``
@@ -507,7 +508,7 @@ the rising edge, in ns, beside those of the ECO's layouts, read from
      - ``scan_clk``
      -
      -
-     - 1.508 to 1.666
+     - 1.508 to 1.667
      - 0.633 to 0.700
    * - top, capture
      - ``scan_clk``
@@ -538,11 +539,11 @@ the project's files with the helper on the same layout.
      - 12, all passed
      - 176 group, 93 top
      - 0.050 ps (group, shift, slow, setup at ``clk_core``)
-   * - ECO eco1 (``make check-handoff``, run ``signoff-eco1-1``)
+   * - ECO eco1 (``make check-handoff``, run ``release-4``)
      - 18 (three modes), all passed
      - 176 group, 93 top
-     - 0.051 ps (top, func, slow, hold at ``in_tag[0]``, and fast at
-       ``out_q[12]``)
+     - 0.054 ps (group, shift and capture, typical, setup at
+       ``start_length[8]``)
 
 ``make check-handoff-wrong`` must fail the check twice, on a copy of the
 group's functional SDC at the slow corner in which one input budget is
