@@ -402,3 +402,14 @@ first held those inputs.
      - 0
      - group PASS; top FAIL on the power aim alone (187.28 mW, at most 178.6); 17 of 18 steps passed in 2,503 s
      - ``release-4.rst``
+   * - compare-1
+     - both (release 1.1, rebuilt)
+     - 7b03b36 (working tree), cea769f (capture views)
+     - sign-off slack check and flat timing on release 1.1's databases
+     - +0.692 (group), +0.413 (top), flat +0.412
+     - 0
+     - +0.070 (group), +0.050 (top), flat +0.077
+     - not run
+     - not run
+     - the per-mode figures of release 1.1 for the README's comparison
+     - ``compare-1.rst``
