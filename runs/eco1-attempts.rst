@@ -95,3 +95,14 @@ first round and found nothing in its second:
 The top's log: 423 resize kept, 555 undone by the edge bound and 37 by
 setup; the check restored 9 in its first round and found nothing in its
 second.
+
+Later
+-----
+
+The kept attempt (the second) missed the top's minimum period at the
+groups' clock pins by 20 ps in run ``signoff-eco1-1``. From commit e72a250
+the group's post-route check keeps 0.12 ns of setup (0.02 ns of hold);
+its check then restored 226 changes in the first round, 24 in the second
+and none in the third, leaving 1,012 resized and 141 removed, at
+36.043 mW a group and 187.28 mW for the top with its groups (runs
+``signoff-eco1-2`` and ``release-4``).
