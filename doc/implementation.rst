@@ -2198,10 +2198,57 @@ and 1.0% of the total. Besides the setup buffers, only 1,212 of a group's
 20,106 changeable cells have a smaller size of their function, and their
 power lies in the wires and pins that they drive, which neither move
 removes. To meet the aim by them alone, the changeable cells' whole 36.1 mW
-would have to fall by a quarter. We therefore do not expect an ECO of sizing
-and buffer removal to reach 178.6 mW. The aim would need the clock network
+would have to fall by a quarter. An ECO of sizing and buffer removal
+therefore cannot be expected to reach 178.6 mW. The aim would need the clock network
 or the registers, which draw 144 mW between them, and so a change of the
 clock tree or of the frozen RTL.
+
+The ECO eco1
+~~~~~~~~~~~~
+
+The ECO runs as make targets on release 1.1's routed databases as make
+rebuilds them (``make eco-group views-eco-group eco-top views-eco-top``,
+in ``build/eco1/LEVEL``); the group comes first, and the top is chosen and
+checked with the group's ECO views. Each level runs in three steps:
+
+* Choose (``flow/eco1_choose.tcl``), on sign-off's parasitics of the start
+  (``flow/eco1_extract.tcl``), with every mode at every corner loaded as a
+  scene. In the group, setup repair buffers (``rebuffer<N>``) are taken out
+  first, then changeable cells are sized down, largest area first; the top
+  only sizes down, since taking out its buffers on the long wires between
+  the groups broke the slew limit and setup by up to 1.4 ns once routed.
+  A trial stands only if, on the driver and every load of each changed
+  net, in every scene, no pin falls under 0.2 ns of setup or 0.1 ns of
+  hold unless it was already under and gets no worse, no edge at the slow
+  corner is slower than 0.3 ns, and no slew, capacitance or fanout limit
+  breaks (review finding E1). The log gives every trial kept and undone
+  with its reason.
+* Route (``flow/eco1_route.tcl``): only the nets whose pins changed are
+  routed again, antenna repair (jumpers, then diodes with the other cells
+  locked) comes before fill, and no start cell moves.
+* Check (``flow/eco1_check.tcl``): the routed result is extracted as
+  sign-off extracts it and timed in every mode and corner. Every change on
+  a path under the check's margin, or on a net or cell over a limit, goes
+  back to its start cell, and the route runs again from the start without
+  it, up to four rounds (review finding E2). The group's setup margin is
+  0.12 ns: its timing view gives ``clk_core`` a minimum period some 70 to
+  95 ps longer than the group's own worst path (release 1.1: 6.520 ns in
+  the view against a worst path of 6.450 ns), and the top checks that
+  period against its clock. With 0.02 ns the group kept +0.055 ns and its
+  view missed the clock by 20 ps at the top (run ``signoff-eco1-1``); with
+  0.12 ns it keeps +0.144 ns and the view gives 7.094 ns against 7.142 ns
+  (run ``signoff-eco1-2``). Hold keeps 0.02 ns, since release 1.1 left
+  hold paths under 0.1 ns that no change runs through. The top keeps
+  0.02 ns for both.
+
+In run ``release-4`` the group's check restored 226 changes in its first
+round and 24 in its second and found nothing in its third (1,012 cells
+resized and 141 removed remain, 2,482 nets routed again); the top's
+restored 9 in its first and found nothing in its second (414 resized, 834
+nets). The group draws 36.043 mW against 36.218, and the top with its
+groups 187.277 mW against 187.996: 0.38%, about 40% of the estimate
+above, since the routed check gave back the changes that cost the most
+timing.
 
 Hand-off views
 --------------
