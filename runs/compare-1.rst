@@ -7,7 +7,7 @@ did not time. They were read on release 1.1's databases rebuilt in the
 working tree at commit 7b03b36 (``make route-group abstract-group
 route-top``; ``make release-1.1-check`` found the final DEF and netlist of
 both levels equal to ``runs/release-3.md5`` before and after these reads),
-on 2026-12-22 between 19:35 and 20:40.
+on 2026-12-22 between 19:35 and 20:23.
 
 Sign-off's slack check
 ----------------------

@@ -8,7 +8,9 @@ their views, ran the whole sign-off of both ECO configurations with
 ``--release`` (nothing may be pending), and beside them the project's own
 checks. It took 41 minutes 43 seconds (19:27:40 to 20:09:23 on
 2026-12-22): 13 minutes for the layouts and the ECO, 28 for the two lanes.
-No other run shared the machine beyond short timing reads on 4 threads.
+Beside it, the working tree ran sign-off slack checks, timing views and
+timing reads of 3 or 4 threads each (run ``compare-1``, ``make
+scan-en-capture``) on the machine's 15 cores.
 
 ::
 
