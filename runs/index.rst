@@ -413,3 +413,14 @@ first held those inputs.
      - not run
      - the per-mode figures of release 1.1 for the README's comparison
      - ``compare-1.rst``
+   * - ci-5
+     - both
+     - d830ea0 (clean clone)
+     - make ci: synthesis, placement, early checks of every mode
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 9 of 9 steps passed in 433 s
+     - ``ci-5.rst``
