@@ -408,11 +408,12 @@ FORCE:
 # (coverage among them), the group's flow through global placement with its
 # checks, its equivalence, the early sign-off of both levels, the top's
 # placement with the group's abstract and views (capture views too, which the
-# top's early sign-off reads), and the floorplan checks.
+# top's early sign-off reads), the floorplan checks, and the antenna decks on
+# three small layouts.
 # Every step runs, the summary counts them, and any failure fails the target.
 CI_OUT := $(BUILD)/ci
 CI_STEPS := top-function group-function group-flow group-equivalence group-early \
-    top-place top-early floorplan floorplan-wrong
+    top-place top-early floorplan floorplan-wrong antenna-cases
 
 # Builds that several steps read, each made once before them
 CI_BUILDS := group-placed top-synth
@@ -423,7 +424,7 @@ CI_BUILDS := group-placed top-synth
 # half minute of the group's detailed route on ROUTE_THREADS.
 CI_LANES := \
     top-function \
-    group-placed,top-place,top-early \
+    group-placed,top-place,top-early,antenna-cases \
     top-synth,group-function,group-flow,floorplan-wrong,group-equivalence,group-early,floorplan
 
 # What a step needs to have passed, in another lane or its own
@@ -458,6 +459,7 @@ CI_RUN_top-place = $(ci_make) place-top abstract-group views-capture-group
 CI_RUN_top-early = signoff run signoff/sfb_top.toml --early $(BUILD)/sfb_top/6_place.def -j $(THREADS) --out $(CI_OUT)/sfb_top_early
 CI_RUN_floorplan = $(ci_check) check-floorplan
 CI_RUN_floorplan-wrong = $(ci_check) check-floorplan-wrong
+CI_RUN_antenna-cases = $(ci_make) antenna-strict-cases
 
 # Sign-off of release 1.2: release 1.1's layouts rebuilt from the committed
 # sources and compared with the checksums of its release run, the ECO of
@@ -967,3 +969,42 @@ views-capture-1.1: $(call level_parasitics,carrier_group)
 	for corner in $(CORNERS); do \
 	    $(call run_layout_at,carrier_group,flow/timing_view.tcl,view_capture_$$corner,FLOW_CORNER=$$corner FLOW_MODE=capture,4,$(BUILD)/carrier_group,flow/carrier_group_eco1.tcl); \
 	done
+
+# The kit's antenna deck as it stands, and a stricter copy of it that gives
+# no protection to a diffusion that joins a gate only through a higher
+# metal (scripts/antenna_strict.sh), on the ECO's final GDS of both levels.
+# Sign-off's antenna check reads the layout database; these read the
+# merged GDS, the top's with its four groups. About 40 minutes for the top.
+ANTENNA_OUT := $(BUILD)/antenna
+ANTENNA_THREADS := 4
+ANTENNA_DECK ?= strict
+.PHONY: antenna-strict antenna-strict-cases
+antenna-strict: $(ECO)/carrier_group/final.gds $(ECO)/sfb_top/final.gds scripts/antenna_strict.sh scripts/antenna_report.py
+	@for level in carrier_group sfb_top; do \
+	    sh scripts/antenna_strict.sh $(ECO)/$$level/final.gds $$level $(ANTENNA_OUT)/eco1/$$level $(ANTENNA_DECK) $(ANTENNA_THREADS) \
+	        > $(ANTENNA_OUT)/eco1/$$level.out 2>&1 & \
+	done; wait; \
+	status=0; for level in carrier_group sfb_top; do \
+	    cat $(ANTENNA_OUT)/eco1/$$level.out; \
+	    tail -1 $(ANTENNA_OUT)/eco1/$$level.out | grep -q "^antenna_strict: PASS" || status=1; \
+	done; exit $$status
+
+# Three small layouts (scripts/antenna_cases.py) under both decks: a gate
+# on a long Metal1 strip alone must fail both; with a diffusion joined only
+# through Metal2 the kit's deck passes it and the strict copy must fail it;
+# with the diffusion on Metal1 both must pass
+ANTENNA_CASES := $(ANTENNA_OUT)/cases
+antenna_case_expect = floating:kit:FAIL floating:strict:FAIL high_driver:kit:PASS high_driver:strict:FAIL \
+    low_driver:kit:PASS low_driver:strict:PASS
+antenna-strict-cases: scripts/antenna_cases.py scripts/antenna_strict.sh scripts/antenna_report.py
+	@rm -rf $(ANTENNA_CASES) && mkdir -p $(ANTENNA_CASES)
+	@$(PYTHON_EXE) scripts/antenna_cases.py $(ANTENNA_CASES)
+	@status=0; for expect in $(antenna_case_expect); do \
+	    case=$${expect%%:*}; rest=$${expect#*:}; deck=$${rest%%:*}; want=$${rest#*:}; \
+	    sh scripts/antenna_strict.sh $(ANTENNA_CASES)/$$case.gds $$case $(ANTENNA_CASES)/$$case $$deck 1 \
+	        > $(ANTENNA_CASES)/$$case.$$deck.out 2>&1; \
+	    got=$$(tail -1 $(ANTENNA_CASES)/$$case.$$deck.out | sed -n 's/^antenna_strict: \(PASS\|FAIL\) .*/\1/p'); \
+	    tail -1 $(ANTENNA_CASES)/$$case.$$deck.out; \
+	    if [ "$$got" != "$$want" ]; then echo "antenna case $$case, $$deck deck: $$want expected, got '$$got'"; status=1; fi; \
+	done; \
+	[ $$status -eq 0 ] && echo "antenna cases: both decks judged all three cases as expected"; exit $$status
