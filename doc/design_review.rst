@@ -201,7 +201,7 @@ Mutants that reach no port
 --------------------------
 
 The mutants check leaves some changes of the RTL uncaught. Each row below
-gives our analysis of why no input sequence at the top's ports shows the
+gives the analysis of why no input sequence at the top's ports shows the
 change, so the row stands as a finding on the design. Mutants are numbered as
 the check lists them at each level, and the RTL stays as it is.
 

@@ -187,7 +187,7 @@ In ``release-2`` the cells in 50 um bins were at most 74% dense in nine
 bins of ten, the east region's logic had a median bin density of 62%, and
 global route left no edge over its real capacity (1,402 edges over the
 adjusted capacity, all with free tracks). Its crowded spots lay in the lane
-beside the memory, not in the logic. We therefore size both regions to
+beside the memory, not in the logic. Both regions are therefore sized to
 hold their logic at about 60%, a little under what routed.
 
 The plan memory is turned R90 and stands against the west edge of the core
@@ -249,7 +249,7 @@ and was crowded beside groups 1 and 2, where its delay lines and group sums
 meet. At 300 um it lies along the sub-band pins and keeps release 1.0's
 wire length and nearly its setup slack. Every edge over the adjusted
 capacity still has free tracks, as in release 1.0, and both routed with no
-violation. We keep 300 and 300 um.
+violation. The regions stay at 300 and 300 um.
 
 With Q = 300 + 300 + 9.6 + 7.68 = 617.28 um the solve gives h = 808.92 um
 (214 rows) and w = 1,526.9 um, so the group die is 1,534.56 x 816.48 um
@@ -279,7 +279,7 @@ segments cross between domains, so a group has 10 lockup latches.
 
 The lockup latch at a segment's end opens at the falling edge of
 ``scan_clk``, so a bit crosses into the next segment in the half cycle up to
-the next rising edge, 20 ns. We give 8 ns of it to the group after its
+the next rising edge, 20 ns. Of it, 8 ns go to the group after its
 latch opens, 4 ns to the wiring in the top and 8 ns to the next group's
 first flop. ``scan_in`` therefore has an outside share of 32 ns after the
 rising edge, and ``scan_out`` one of 32 ns before the falling edge. In the
@@ -490,7 +490,7 @@ are those of release 1.1, unchanged, so that its layouts still rebuild.
 
 ``scan_en`` has no case value in capture. The tester changes it half a
 period away from the capture edge on either side: it falls 20 ns before
-the capture edge and rises 20 ns after it. We give it an input delay of
+the capture edge and rises 20 ns after it. It gets an input delay of
 20 ns after the rising edge of ``scan_clk``, as both the latest and the
 earliest change, counted from the mean clock arrival like every port
 budget. The change between shift and capture is then timed at every load
@@ -837,12 +837,12 @@ The repair on the routed wires times hold on an extraction of its own,
 which prices exactly only the nets near the worst slack, and its timing
 differs from sign-off's in other small ways. Its margin covers that
 difference, on top of the specification's hold uncertainty of 50 ps, which
-the layout and sign-off both keep. We set the margin for each kind of path
+the layout and sign-off both keep. The margin for each kind of path is set
 from how closely the two agreed on release 1.0 (run ``release-2``, commit
 20cab87). For every hold endpoint of the top at the fast corner, in both
-modes, we took the layout's slack on the repair's extraction of that
-run's finished layout and sign-off's slack on the same layout, and their
-difference d (layout less sign-off). Where d is positive the layout is
+modes, the comparison takes the layout's slack on the repair's extraction
+of that run's finished layout and sign-off's slack on the same layout, and
+their difference d (layout less sign-off). Where d is positive the layout is
 optimistic, and that is what a margin must cover. ``make hold-kinds`` makes
 the comparison (``scripts/routed_hold_slacks.tcl`` and
 ``scripts/hold_margin_kinds.py``). Every one of the 27,147 hold endpoints
@@ -1483,8 +1483,8 @@ gone from the finished layout rise to 1,728 (1,030 in release 1.0), which
 fits those rebuilds, though it was not traced cell by cell. Repair at
 placement takes 31 cells fewer.
 
-The growth comes from the clock pin budget, not from the outline. We ran
-the group's tree stage again from the placements of both releases, with
+The growth comes from the clock pin budget, not from the outline. The
+group's tree stage was run again from the placements of both releases, with
 each budget, in folders of their own (``make tree-repair-report``, run
 ``power-1``), and each run with its release's own settings gave that
 release's DEF exactly. On release 1.1's
@@ -1593,8 +1593,8 @@ An abstract writer that leaves the figures out is allowed for. Each pin
 without them gets them in the same step from the database
 (``flow/abstract_antennas.tcl``). There the metal and cut area of a layer
 is that of the whole net, and the drivers join on the highest layer the
-net uses, both on the safe side. The gates' layer is left open. We
-compared the two sets on the top's routing of ``release-2`` with its edge
+net uses, both on the safe side. The gates' layer is left open. The
+two sets were compared on the top's routing of ``release-2`` with its edge
 diodes taken out: ``check_antennas`` flags the same 132 nets with either.
 A block pin with no figures at all still gets the old diodes at global
 route.
@@ -1724,8 +1724,8 @@ Equivalence of the final netlists
 
 Sign-off's RTL check compares each level's netlist with its RTL, but at the
 top it leaves 227 compare points, the second stage's products among them,
-to 20,000 random cycles. We therefore also prove both levels' final
-netlists equal to their RTL with the equivalence checker
+to 20,000 random cycles. Both levels' final netlists are therefore also
+proved equal to their RTL with the equivalence checker
 (``make equivalence-final``), and ``make signoff`` runs it after the
 floorplan checks. CI keeps its proof of the group's placed netlist
 (``make equivalence``).
@@ -2380,7 +2380,7 @@ corners with the kit's cell libraries under their own names, and the
 group's ``lib`` names its shift view for each of them
 (``signoff/sfb_top.toml``). The links then have at least 13 ns of setup
 slack (into ``u_group0``) and 20 ns of hold slack at the slow and fast
-corners in our own timing.
+corners in the project's own timing.
 
 Three things stay outside the views:
 

@@ -214,9 +214,9 @@ synchronizers.
 
 After any reset every carrier drops its symbols until a burst marked
 ``plan_start`` arrives, so the modulator must mark the first burst of each
-carrier. At power-up we suggest releasing ``rst_ncr_n`` and ``rst_mod_n``
-together with ``rst_core_n``, then loading the coefficients and registers,
-then the plan.
+carrier. At power-up, release ``rst_ncr_n`` and ``rst_mod_n`` together
+with ``rst_core_n``, then load the coefficients and registers, then the
+plan.
 
 Scan
 ----

@@ -3,7 +3,7 @@ ci-1: make ci in three lanes
 
 ``make ci`` ran its nine steps one after another. The top's functional
 checks alone took ten minutes, nearly all of it the mutants, while the
-layout steps, which need none of their results, waited. We now run the steps
+layout steps, which need none of their results, waited. The steps now run
 in three lanes side by side and build every netlist and layout stage once.
 Both versions were timed with ``.ci/run`` from a clean clone, with an empty
 HOME and the build folder outside the clone: before at 7bc9270, which only

@@ -111,7 +111,7 @@ straps listed and none repaired:
      - Metal1 to TopMetal1 only
      - PDN-0179, the same channels
 
-The channels do not follow the straps' width, so we draw the straps after
+The channels do not follow the straps' width, so the straps are drawn after
 the grid is built instead: 24 pieces, 26,238 um in all, 2 um wide, a pair
 every ten row pairs, each over a rail of its own net, where the rails' via
 stacks to TopMetal1 join them. The grid check finds every shape of both

@@ -3,7 +3,7 @@ equivalence-1: the final netlists of both levels against their RTL
 
 Release 1.2 needs the top's netlist proved equal to its RTL, where
 sign-off's RTL check left 227 of the second stage's product points to
-random cycles. We ran the new targets on release 1.1's routed netlists,
+random cycles. The new targets ran on release 1.1's routed netlists,
 which were not laid out again for this run, with the Makefile of commit
 e3dcae3 and 4 threads:
 
@@ -79,7 +79,7 @@ The job gives each level's synthesis stages as hints, as CI's job does. On
 these netlists they decide nothing. A first pass guided by them gives up on
 410 points at the top and 112 in the group, and the search then decides
 every point by itself. Without the hints the same jobs passed in 24.1 s at
-the top and 14.1 s in the group, a quarter of the time. We kept them, so
+the top and 14.1 s in the group, a quarter of the time. They stay, so
 that the final runs and CI's run make the same claim in the same way, at a
 cost of under two minutes.
 
@@ -97,8 +97,8 @@ ended inside the guided pass. A run without hints that was stopped after
 their registers (the first is bit 0 of ``u_predictor.high`` in the first
 frame).
 
-To see that the ECO's kind of change does not upset the proof, we also ran
-both targets on copies of the final netlists with every ``sg13g2_buf_2``,
+To see that the ECO's kind of change does not upset the proof, both targets
+also ran on copies of the final netlists with every ``sg13g2_buf_2``,
 ``sg13g2_inv_1`` and ``sg13g2_nand2_1`` one size up and 260 buffers (top)
 and 313 (group) taken out with their nets joined. Both passed, in 107.4 s
 and 41.7 s. These copies were made by hand for this run and are not kept.

@@ -72,8 +72,8 @@ wire comes back to within 1% of release 1.0's. Slightly more edges exceed
 the adjusted capacity than with 250 um, but they lack fewer tracks, and
 setup recovers to +0.609 ns at global route and +0.624 ns routed. The wider
 west region of 350 um bought nothing: only 35 nets pass the memory, against
-45 at 300 um, and both are far below what the lane beside it holds. We kept
-300 and 300 um.
+45 at 300 um, and both are far below what the lane beside it holds. The
+regions stay at 300 and 300 um.
 
 On the routed 300/300 layout sign-off's slack check gave +0.604 ns of
 setup and +0.046 ns of hold, the worst hold on the path from ``in_data[31]``

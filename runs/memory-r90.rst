@@ -2,8 +2,8 @@ memory-r90: the top's memory turned R90 under the kit's DRC
 ===========================================================
 
 The top's new floorplan turns its memory (RM_IHPSG13_1P_256x48_c2_bm_bist,
-596.48 x 118.78 um, LEF symmetry X Y R90) by R90 along the west edge. We
-checked whether the kit's design rules accept it in that orientation.
+596.48 x 118.78 um, LEF symmetry X Y R90) by R90 along the west edge. This
+run checks whether the kit's design rules accept it in that orientation.
 ``make memory-orientation-drc`` builds a test layout from the kit's own GDS
 of the memory, with one instance at R0 at the origin and one at R90 placed
 50 um to its right on the 5 nm grid. It runs the kit's KLayout DRC deck on
@@ -50,8 +50,8 @@ The memory is accepted turned R90 as far as the deck checks it.
 Orientation in the rules
 ------------------------
 
-We read the deck for rules that depend on orientation and found none that
-can fire on a turned copy alone.
+The deck was read for rules that depend on orientation, and none was found
+that can fire on a turned copy alone.
 
 - Cnt.a measures only the x extent of a contact, but it is applied to square
   contacts, after the non-square ones have been split off as ContBar.
