@@ -467,8 +467,9 @@ CI_RUN_antenna-cases = $(ci_make) antenna-strict-cases
 # then on the top's (the top's levels check reads the group's run), and the
 # project's own checks on the ECO databases: flat timing, clocks and hold
 # cells, the scan flush of both levels, the four-state reset simulation,
-# the floorplan checks and the equivalence of both levels' final netlists,
-# each also on a wrong input. Without the layouts nothing else can run, so
+# the floorplan checks, the equivalence of both levels' final netlists,
+# and the kit's antenna deck and its stricter copy on both merged GDS
+# files, each also on a wrong input. Without the layouts nothing else can run, so
 # their failure ends the target; every later step runs and is counted.
 # SIGNOFF_FLAGS=--release holds both runs to the release bars, under which
 # nothing may be pending. A last make of the ECO must find nothing to do.
@@ -501,7 +502,9 @@ SIGNOFF_CHECKS = \
     "$(MAKE) equivalence-final-wrong $(ECO_EQUIVALENCE)" \
     "$(MAKE) check-handoff" \
     "$(MAKE) check-handoff-wrong" \
-    "$(MAKE) eco-rebuilds-nothing"
+    "$(MAKE) eco-rebuilds-nothing" \
+    "$(MAKE) antenna-strict-cases" \
+    "$(MAKE) antenna-gds ANTENNA_GDS_THREADS=2"
 SIGNOFF_LANES := $(BUILD)/signoff-lanes
 
 .PHONY: signoff release-1.1-check release-1.1-check-wrong eco-rebuilds-nothing
@@ -974,20 +977,35 @@ views-capture-1.1: $(call level_parasitics,carrier_group)
 # no protection to a diffusion that joins a gate only through a higher
 # metal (scripts/antenna_strict.sh), on the ECO's final GDS of both levels.
 # Sign-off's antenna check reads the layout database; these read the
-# merged GDS, the top's with its four groups. About 40 minutes for the top.
+# merged GDS, the top's with its four groups. About 15 minutes for the top.
 ANTENNA_OUT := $(BUILD)/antenna
 ANTENNA_THREADS := 4
 ANTENNA_DECK ?= strict
-.PHONY: antenna-strict antenna-strict-cases
+.PHONY: antenna-strict antenna-strict-cases antenna-gds
 antenna-strict: $(ECO)/carrier_group/final.gds $(ECO)/sfb_top/final.gds scripts/antenna_strict.sh scripts/antenna_report.py
+	@mkdir -p $(ANTENNA_OUT)/eco1
 	@for level in carrier_group sfb_top; do \
 	    sh scripts/antenna_strict.sh $(ECO)/$$level/final.gds $$level $(ANTENNA_OUT)/eco1/$$level $(ANTENNA_DECK) $(ANTENNA_THREADS) \
-	        > $(ANTENNA_OUT)/eco1/$$level.out 2>&1 & \
+	        > $(ANTENNA_OUT)/eco1/$$level.$(ANTENNA_DECK).out 2>&1 & \
 	done; wait; \
 	status=0; for level in carrier_group sfb_top; do \
-	    cat $(ANTENNA_OUT)/eco1/$$level.out; \
-	    tail -1 $(ANTENNA_OUT)/eco1/$$level.out | grep -q "^antenna_strict: PASS" || status=1; \
+	    cat $(ANTENNA_OUT)/eco1/$$level.$(ANTENNA_DECK).out; \
+	    tail -1 $(ANTENNA_OUT)/eco1/$$level.$(ANTENNA_DECK).out | grep -q "^antenna_strict: PASS" || status=1; \
 	done; exit $$status
+
+# Both decks on both levels, four runs side by side on three threads each
+# (two in make signoff, beside the sign-off runs).
+ANTENNA_GDS_THREADS := 3
+# The strict copy does not replace the kit's deck: it drops the kit's
+# limit for gates with a diode (Ant.e, Ant.f), which the kit's deck applies
+# to every net, supply nets included.
+antenna-gds: $(ECO)/carrier_group/final.gds $(ECO)/sfb_top/final.gds
+	@mkdir -p $(ANTENNA_OUT)
+	@$(MAKE) --no-print-directory antenna-strict ANTENNA_DECK=kit ANTENNA_THREADS=$(ANTENNA_GDS_THREADS) > $(ANTENNA_OUT)/kit.log 2>&1 & kit=$$!; \
+	$(MAKE) --no-print-directory antenna-strict ANTENNA_DECK=strict ANTENNA_THREADS=$(ANTENNA_GDS_THREADS) > $(ANTENNA_OUT)/strict.log 2>&1; strict=$$?; \
+	wait $$kit; kit=$$?; \
+	cat $(ANTENNA_OUT)/kit.log $(ANTENNA_OUT)/strict.log; \
+	[ $$kit -eq 0 ] && [ $$strict -eq 0 ]
 
 # Three small layouts (scripts/antenna_cases.py) under both decks: a gate
 # on a long Metal1 strip alone must fail both; with a diffusion joined only

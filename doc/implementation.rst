@@ -1633,6 +1633,24 @@ The largest figures in the abstracts of run ``closure-3`` (commit
 A typical group input such as ``cfg_addr[10]`` gives a gate area of
 0.109 um2 and 0.861 um2 of Metal3.
 
+Whether the router's judgement of these nets holds in the layout is
+checked on the merged GDS, where the top's wires meet the group's and the
+memories' own shapes. Sign-off's antenna check reads the layout database;
+``make antenna-gds`` runs the kit's KLayout antenna deck and a stricter
+copy of it on the merged GDS of both ECO levels. The kit's deck treats a
+gate as protected once any diffusion joins its net, on whatever layer, and
+then holds it to the limit with a diode; the copy counts each layer's area
+unless a diffusion joins the gate through the layers up to that one, and
+holds every gate to the limit without a diode. ``make
+antenna-strict-cases``, in CI, shows the copy failing a gate that a
+diffusion joins only through Metal2, which the kit's deck passes. Neither
+found anything on the nets that cross the group's edge (run
+``antenna-2``). The kit's deck did flag release 1.1's one decap cell at
+the top, whose gates are the only ones on the supply nets there and so
+stand against the whole supply grid; the ECO's route step turns decap
+cells into fill cells of the same width, after which both decks pass at
+both levels.
+
 Group port budgets
 ------------------
 
@@ -1747,9 +1765,10 @@ crossings are not judged there, since sign-off checks the crossings. An
 undefined value of the RTL (the tap tables' out-of-range entries) may take
 any value. Registers are matched by behaviour, not by name.
 
-The top's final netlist holds six antenna diodes and one decap cell. The
-checker leaves them out because they drive nothing, and its verdict counts
-them. A stricter run that refuses anything dropped without a reason passes
+Release 1.1's top netlist holds six antenna diodes and one decap cell; the
+ECO's holds the diodes alone, since its route step turns the decap cell into
+a fill cell (run ``antenna-2``). The checker leaves them out because they
+drive nothing, and its verdict counts them. A stricter run that refuses anything dropped without a reason passes
 too. The group's final netlist has neither kind.
 
 On release 1.1's final netlists (run ``equivalence-1``) both levels are

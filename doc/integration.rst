@@ -101,6 +101,16 @@ others), and every input leads to at least 0.109 um2 of gate. The largest figure
 1.451 um2 of gate on ``rst_core_n`` and ``rst_ncr_n``, and 304.5 um2 of
 metal on ``scan_out[0]``, 255.9 um2 of it on Metal4.
 
+The kit's KLayout antenna deck and a stricter copy of it, in which a driver
+joined only through a higher metal protects no layer below it, find nothing
+in release 1.2's merged GDS of either level (run ``antenna-2``; ``make
+antenna-gds``). Release 1.1's top GDS holds one decap cell
+(``FILLER_ANT_6``), the only gates on its supply nets, and there the kit's
+deck flags those two gates against the whole supply grid (Ant.e at
+TopMetal1 and TopMetal2, Ant.f at TopVia2, a ratio of about 2,000,000
+against 20,000). The supply nets join diffusion on Metal1, so the gates are
+protected; release 1.2 turns the cell into fill.
+
 Supplies
 --------
 

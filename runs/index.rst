@@ -424,3 +424,26 @@ first held those inputs.
      - not run
      - 9 of 9 steps passed in 433 s
      - ``ci-5.rst``
+   * - antenna-2
+     - both
+     - b4e25b1 (checks); layouts of ``release-4``, then b986d5f (ECO)
+     - the kit's antenna deck and a stricter copy on the merged GDS
+     - not run
+     - not run
+     - not run
+     - not run
+     - strict copy 0 at both levels; kit's deck 6 items on the top's decap
+       cell (release 1.1 and ``release-4``), 0 after b986d5f
+     - top 903 to 1,170 s a deck on 4 threads
+     - ``antenna-2.rst``
+   * - views-corners-1
+     - both
+     - b4e25b1; views of ``release-4``
+     - reading of the timing views' clock-to-output delays
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - fast views 0.817 to 0.877 ns (group), slow 1.939 to 2.168 ns
+     - ``views-corners-1.rst``
