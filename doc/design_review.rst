@@ -375,7 +375,10 @@ each fix, and how far it has run.
      - Antenna repair (jumpers, then diodes with the other cells locked)
        comes before fill.
      - sign-off's antenna and frozen checks on both ECO databases passed
-       (runs ``signoff-eco1-1`` and ``release-4``)
+       (runs ``signoff-eco1-1`` and ``release-4``); on the merged GDS of
+       both ECO levels the kit's KLayout antenna deck and a stricter copy
+       found nothing once the ECO turned the top's one decap cell into
+       fill (run ``antenna-2``, ``make antenna-gds``)
    * - E6
      - With ``scan_en`` static in every mode, the clock gates' test enables,
        the scan-output gating and the change from shift to capture are
