@@ -982,16 +982,22 @@ ANTENNA_OUT := $(BUILD)/antenna
 ANTENNA_THREADS := 4
 ANTENNA_DECK ?= strict
 .PHONY: antenna-strict antenna-strict-cases antenna-gds
+# $(1) decks, $(2) threads a run: every deck on both levels side by side,
+# from one make, which then reads each run's last line
+define antenna_runs
+mkdir -p $(ANTENNA_OUT)/eco1; \
+for deck in $(1); do for level in carrier_group sfb_top; do \
+    sh scripts/antenna_strict.sh $(ECO)/$$level/final.gds $$level $(ANTENNA_OUT)/eco1/$$level $$deck $(2) \
+        > $(ANTENNA_OUT)/eco1/$$level.$$deck.out 2>&1 & \
+done; done; wait; \
+status=0; for deck in $(1); do for level in carrier_group sfb_top; do \
+    cat $(ANTENNA_OUT)/eco1/$$level.$$deck.out; \
+    tail -1 $(ANTENNA_OUT)/eco1/$$level.$$deck.out | grep -q "^antenna_strict: PASS" || status=1; \
+done; done; exit $$status
+endef
+
 antenna-strict: $(ECO)/carrier_group/final.gds $(ECO)/sfb_top/final.gds scripts/antenna_strict.sh scripts/antenna_report.py
-	@mkdir -p $(ANTENNA_OUT)/eco1
-	@for level in carrier_group sfb_top; do \
-	    sh scripts/antenna_strict.sh $(ECO)/$$level/final.gds $$level $(ANTENNA_OUT)/eco1/$$level $(ANTENNA_DECK) $(ANTENNA_THREADS) \
-	        > $(ANTENNA_OUT)/eco1/$$level.$(ANTENNA_DECK).out 2>&1 & \
-	done; wait; \
-	status=0; for level in carrier_group sfb_top; do \
-	    cat $(ANTENNA_OUT)/eco1/$$level.$(ANTENNA_DECK).out; \
-	    tail -1 $(ANTENNA_OUT)/eco1/$$level.$(ANTENNA_DECK).out | grep -q "^antenna_strict: PASS" || status=1; \
-	done; exit $$status
+	@$(call antenna_runs,$(ANTENNA_DECK),$(ANTENNA_THREADS))
 
 # Both decks on both levels, four runs side by side on three threads each
 # (two in make signoff, beside the sign-off runs).
@@ -999,13 +1005,8 @@ ANTENNA_GDS_THREADS := 3
 # The strict copy does not replace the kit's deck: it drops the kit's
 # limit for gates with a diode (Ant.e, Ant.f), which the kit's deck applies
 # to every net, supply nets included.
-antenna-gds: $(ECO)/carrier_group/final.gds $(ECO)/sfb_top/final.gds
-	@mkdir -p $(ANTENNA_OUT)
-	@$(MAKE) --no-print-directory antenna-strict ANTENNA_DECK=kit ANTENNA_THREADS=$(ANTENNA_GDS_THREADS) > $(ANTENNA_OUT)/kit.log 2>&1 & kit=$$!; \
-	$(MAKE) --no-print-directory antenna-strict ANTENNA_DECK=strict ANTENNA_THREADS=$(ANTENNA_GDS_THREADS) > $(ANTENNA_OUT)/strict.log 2>&1; strict=$$?; \
-	wait $$kit; kit=$$?; \
-	cat $(ANTENNA_OUT)/kit.log $(ANTENNA_OUT)/strict.log; \
-	[ $$kit -eq 0 ] && [ $$strict -eq 0 ]
+antenna-gds: $(ECO)/carrier_group/final.gds $(ECO)/sfb_top/final.gds scripts/antenna_strict.sh scripts/antenna_report.py
+	@$(call antenna_runs,kit strict,$(ANTENNA_GDS_THREADS))
 
 # Three small layouts (scripts/antenna_cases.py) under both decks: a gate
 # on a long Metal1 strip alone must fail both; with a diffusion joined only
