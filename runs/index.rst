@@ -447,3 +447,14 @@ first held those inputs.
      - not run
      - fast views 0.817 to 0.877 ns (group), slow 1.939 to 2.168 ns
      - ``views-corners-1.rst``
+   * - release-5
+     - both (release 1.2, ECO eco1)
+     - 0e3a4df (clean clone)
+     - make signoff SIGNOFF_FLAGS=--release
+     - +0.144 (group), +0.100 (top)
+     - 0
+     - +0.070 (group), +0.050 (top)
+     - 0
+     - 0
+     - group PASS; top FAIL on the power aim alone; 18 of 20 steps passed in 2,979 s, antenna-gds failed on a stamp race of its two makes
+     - ``release-5.rst``
