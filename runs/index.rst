@@ -458,3 +458,14 @@ first held those inputs.
      - 0
      - group PASS; top FAIL on the power aim alone; 18 of 20 steps passed in 2,979 s, antenna-gds failed on a stamp race of its two makes
      - ``release-5.rst``
+   * - release-6
+     - both (release 1.2, ECO eco1)
+     - b2c372f (clean clone)
+     - make signoff SIGNOFF_FLAGS=--release
+     - +0.144 (group), +0.100 (top)
+     - 0
+     - +0.070 (group), +0.050 (top)
+     - 0
+     - 0
+     - group PASS; top FAIL on the power aim alone (187.28 mW, at most 178.6); 19 of 20 steps passed in 2,738 s, antenna decks 0 items
+     - ``release-6.rst``

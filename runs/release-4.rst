@@ -52,9 +52,11 @@ Project checks, every one passed:
         PASS total/carrier_group: 36.043 mW against sign-off's 36.043 mW
         PASS total/sfb_top with its groups: 187.263 mW against sign-off's 187.277 mW
 
-``make handoff`` in the same clone afterwards gave both levels' folders, 26
+``make handoff`` in the same clone afterwards gave both levels' folders, 24
 files each (GDS, netlist, LEF, SPEF at three corners, Liberty of each mode
-at each corner, SDC of each mode at each corner), in 4 seconds.
+at each corner, SDC of each mode at each corner), in 4 seconds. An earlier
+version of this record said 26; the folders of this clone, counted again
+during run ``release-6``, hold 24.
 
 The ECO's final DEF and netlist of both levels are in
 ``runs/release-4.md5``; the build in the working tree at e72a250 (the same
