@@ -469,3 +469,14 @@ first held those inputs.
      - 0
      - group PASS; top FAIL on the power aim alone (187.28 mW, at most 178.6); 19 of 20 steps passed in 2,738 s, antenna decks 0 items
      - ``release-6.rst``
+   * - ci-6
+     - both
+     - a89dc39 (clean clone)
+     - make ci: synthesis, placement, early checks of every mode, antenna cases
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 10 of 10 steps passed in 395 s
+     - ``ci-6.rst``
