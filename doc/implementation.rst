@@ -2298,7 +2298,10 @@ The finished level is extracted once. The kit's rules are nominal, so the
 slow SPEF gets 12% more wire capacitance and the fast one 12% less, which is
 what sign-off assumes too. Each timing view is written in a session of its
 own, with one corner's libraries and one mode's constraints, because with
-several corners loaded the fast view gets the slow clock-to-output. The
+several corners loaded the fast view gets the slow clock-to-output. Run
+``views-corners-1`` read the clock-to-output delays of every view of
+release 1.2: the group's fast views give 0.817 to 0.877 ns where its slow
+ones give 1.939 to 2.168 ns (``scripts/view_arc_ranges.py``). The
 constraints lose their ``set_driving_cell`` lines, since the level above
 times its own drivers. The top's views read the groups' views of the same
 mode.
