@@ -44,3 +44,7 @@ folder from FLOW_HOME, which the machine's environment sets and that start
 lacked; the failing steps' logs went with the clone, so this cause is
 inferred, not read. It was stopped, and its clone removed, before this run, which kept
 the machine's environment and emptied only HOME.
+
+The same command from a clean clone of a0b313f (01:06 to 01:12) passed 10
+of 10 steps in 391 s (top-function 390 s, antenna-cases 17 s). The commit
+after it adds only this paragraph, the index row and the README's line.

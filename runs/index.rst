@@ -471,12 +471,12 @@ first held those inputs.
      - ``release-6.rst``
    * - ci-6
      - both
-     - a89dc39 (clean clone)
+     - a89dc39 and a0b313f (clean clones)
      - make ci: synthesis, placement, early checks of every mode, antenna cases
      - not run
      - not run
      - not run
      - not run
      - not run
-     - 10 of 10 steps passed in 395 s
+     - 10 of 10 steps passed in 395 s and 391 s
      - ``ci-6.rst``
