@@ -491,6 +491,8 @@ SIGNOFF_RUNS = \
 SIGNOFF_CHECKS = \
     "$(MAKE) release-1.1-check" \
     "$(MAKE) release-1.1-check-wrong" \
+    "$(MAKE) eco-remove-guard" \
+    "$(MAKE) eco-remove-guard-wrong" \
     "$(MAKE) checks-eco" \
     "$(MAKE) scan-sim-eco-group" \
     "$(MAKE) scan-sim-eco-top" \
@@ -507,7 +509,7 @@ SIGNOFF_CHECKS = \
     "$(MAKE) antenna-gds ANTENNA_GDS_THREADS=2"
 SIGNOFF_LANES := $(BUILD)/signoff-lanes
 
-.PHONY: signoff release-1.1-check release-1.1-check-wrong eco-rebuilds-nothing
+.PHONY: signoff release-1.1-check release-1.1-check-wrong eco-rebuilds-nothing eco-remove-guard eco-remove-guard-wrong
 signoff:
 	$(MAKE) route-group abstract-group route-top
 	$(MAKE) $(ECO_TARGETS)
@@ -542,6 +544,22 @@ release-1.1-check: $(RELEASE_1_1_SUMS)
 release-1.1-check-wrong: $(RELEASE_1_1_SUMS)
 	if grep -v "^#" $(RELEASE_1_1_SUMS) | awk 'NR == 1 { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2) } { print }' | (cd $(BUILD) && md5sum -c -); then \
 	    echo "release 1.1's checksums passed a wrong sum"; exit 1; fi
+
+# The ECO's one-buffer removal on a small netlist: names that match no
+# buffer or more than one instance must stop it (scripts/eco_remove_guard.tcl)
+GUARD_OUT := $(BUILD)/eco_remove_guard
+eco-remove-guard: scripts/eco_remove_guard.tcl flow/eco1_buffers.tcl
+	mkdir -p $(GUARD_OUT)/logs
+	$(call run_layout,carrier_group,../scripts/eco_remove_guard,eco_remove_guard,GUARD_OUT=$(GUARD_OUT),1,$(GUARD_OUT))
+	grep -h "^\(PASS\|FAIL\|remove_buffers\|eco_remove_guard\)" $(GUARD_OUT)/logs/eco_remove_guard.log
+
+# The same test on a copy without the guard, which must fail
+eco-remove-guard-wrong: scripts/eco_remove_guard.tcl
+	mkdir -p $(GUARD_OUT)/wrong/logs
+	printf 'proc remove_one_buffer {name} {\n    remove_buffers [get_cells -quiet $$name]\n}\n' > $(GUARD_OUT)/wrong/eco1_buffers.tcl
+	if ( $(call run_layout,carrier_group,../scripts/eco_remove_guard,eco_remove_guard,GUARD_OUT=$(GUARD_OUT)/wrong GUARD_PROC=$(GUARD_OUT)/wrong/eco1_buffers.tcl,1,$(GUARD_OUT)/wrong) ); then \
+	    echo "the removal test passed a copy without the guard"; exit 1; fi
+	grep -h "^\(PASS\|FAIL\|eco_remove_guard\)" $(GUARD_OUT)/wrong/logs/eco_remove_guard.log
 
 # A second make of the ECO and its views, which must run no tool
 eco-rebuilds-nothing:
@@ -635,7 +653,7 @@ $(ECO)/$(1)/start_slow_1p08V_125C.spef: $(ECO)/$(1)/stamps/start
 	@mkdir -p $(ECO)/$(1)/logs
 	$$(call extract_signoff,$(1),$(BUILD)/$(1)/final.def,$(ECO)/$(1)/start)
 
-$(ECO)/$(1)/stamps/choose: $(ECO)/$(1)/start_slow_1p08V_125C.spef $(BUILD)/$(1)/10_final.odb flow/eco1_load.tcl flow/eco1_choose.tcl \
+$(ECO)/$(1)/stamps/choose: $(ECO)/$(1)/start_slow_1p08V_125C.spef $(BUILD)/$(1)/10_final.odb flow/eco1_load.tcl flow/eco1_buffers.tcl flow/eco1_choose.tcl \
     $(call eco_settings,$(1)) $(call eco_constraints,$(1)) $(eco_blocks_$(1)) FORCE
 	$$(update_stamp)
 
@@ -643,7 +661,7 @@ $(ECO)/$(1)/changes.tcl: $(ECO)/$(1)/stamps/choose
 	$$(call run_layout_at,$(1),flow/eco1_choose.tcl,choose,ECO_BASE=$(BUILD)/$(1),,$(ECO)/$(1),flow/$(1)_eco1.tcl)
 	grep "^eco: [a-z]* [a-z_]*: [0-9]*$$$$" $(ECO)/$(1)/logs/choose.log
 
-$(ECO)/$(1)/stamps/route: $(ECO)/$(1)/changes.tcl flow/eco1_load.tcl flow/eco1_route.tcl flow/eco1_check.tcl flow/eco1_extract.tcl FORCE
+$(ECO)/$(1)/stamps/route: $(ECO)/$(1)/changes.tcl flow/eco1_load.tcl flow/eco1_buffers.tcl flow/eco1_route.tcl flow/eco1_check.tcl flow/eco1_extract.tcl FORCE
 	$$(update_stamp)
 
 $(ECO)/$(1)/10_final.odb: $(ECO)/$(1)/stamps/route

@@ -2245,6 +2245,16 @@ checked with the group's ECO views. Each level runs in three steps:
 * Route (``flow/eco1_route.tcl``): only the nets whose pins changed are
   routed again, antenna repair (jumpers, then diodes with the other cells
   locked) comes before fill, and no start cell moves.
+* Both the choice and the route take a buffer out by its name alone
+  (``flow/eco1_buffers.tcl``), and stop unless the name matches exactly
+  one instance and that instance is a buffer. The layout tool's
+  ``remove_buffers`` strips every buffer of the design, the clock trees
+  included, when it is called with no argument (as a list expanded empty
+  would call it); given an empty match it only warns, in this version.
+  ``make eco-remove-guard`` shows both on a five-cell netlist and the
+  guard stopping on four wrong names, and ``make eco-remove-guard-wrong``
+  must fail with the guard taken out (run ``eco-gds-1``). The ECO built
+  with the guard gave release-6's DEF and netlist of both levels.
 * Check (``flow/eco1_check.tcl``): the routed result is extracted as
   sign-off extracts it and timed in every mode and corner. Every change on
   a path under the check's margin, or on a net or cell over a limit, goes

@@ -191,7 +191,7 @@ proc remove_repair_buffers {} {
         }
         set before [slacks_of [list $driver]]
         begin_trial
-        remove_buffers $cell
+        remove_one_buffer $name
         set reason [judge $before]
         if {$reason eq ""} {
             end_trial -keep

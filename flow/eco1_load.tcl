@@ -39,6 +39,8 @@ proc eco_log {args} {
     puts "eco: [join $args]"
 }
 
+source [file dirname [info script]]/eco1_buffers.tcl
+
 # Parasitics as sign-off extracts them (flow/eco1_extract.tcl). Scenes
 # exist before the constraints, so that the port budgets find the
 # registers' clock arrival at each of them with the parasitics read.

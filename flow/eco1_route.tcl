@@ -52,7 +52,7 @@ foreach line [split [string trim [read $channel]] \n] {
             set input [[$inst findITerm A] getNet]
             set output [[$inst findITerm X] getNet]
             set names [list [$input getName] [$output getName]]
-            remove_buffers [get_cells $name]
+            remove_one_buffer $name
             foreach net_name $names {
                 if {[$block findNet $net_name] ne "NULL"} {
                     dict set touched $net_name 1
