@@ -491,6 +491,10 @@ SIGNOFF_RUNS = \
 SIGNOFF_CHECKS = \
     "$(MAKE) release-1.1-check" \
     "$(MAKE) release-1.1-check-wrong" \
+    "$(MAKE) release-1.2-check" \
+    "$(MAKE) release-1.2-check-wrong" \
+    "$(MAKE) check-gds-times" \
+    "$(MAKE) check-gds-times-wrong" \
     "$(MAKE) eco-remove-guard" \
     "$(MAKE) eco-remove-guard-wrong" \
     "$(MAKE) checks-eco" \
@@ -509,7 +513,8 @@ SIGNOFF_CHECKS = \
     "$(MAKE) antenna-gds ANTENNA_GDS_THREADS=2"
 SIGNOFF_LANES := $(BUILD)/signoff-lanes
 
-.PHONY: signoff release-1.1-check release-1.1-check-wrong eco-rebuilds-nothing eco-remove-guard eco-remove-guard-wrong
+.PHONY: signoff release-1.1-check release-1.1-check-wrong eco-rebuilds-nothing release-1.2-check release-1.2-check-wrong \
+    check-gds-times check-gds-times-wrong eco-remove-guard eco-remove-guard-wrong
 signoff:
 	$(MAKE) route-group abstract-group route-top
 	$(MAKE) $(ECO_TARGETS)
@@ -545,6 +550,18 @@ release-1.1-check-wrong: $(RELEASE_1_1_SUMS)
 	if grep -v "^#" $(RELEASE_1_1_SUMS) | awk 'NR == 1 { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2) } { print }' | (cd $(BUILD) && md5sum -c -); then \
 	    echo "release 1.1's checksums passed a wrong sum"; exit 1; fi
 
+# Release 1.2's final DEF, netlist and merged GDS of both levels against
+# the checksums of the build named in the file's header, and a copy with
+# one checksum wrong, which must fail. The ECO's GDS carries no creation
+# times (scripts/gds_without_times.py), so a rebuild gives the same bytes.
+RELEASE_1_2_SUMS := runs/release-1.2.md5
+release-1.2-check: $(RELEASE_1_2_SUMS)
+	grep -v "^#" $(RELEASE_1_2_SUMS) | (cd $(BUILD) && md5sum -c -)
+
+release-1.2-check-wrong: $(RELEASE_1_2_SUMS)
+	if grep -v "^#" $(RELEASE_1_2_SUMS) | awk 'NR == 1 { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2) } { print }' | (cd $(BUILD) && md5sum -c -); then \
+	    echo "release 1.2's checksums passed a wrong sum"; exit 1; fi
+
 # The ECO's one-buffer removal on a small netlist: names that match no
 # buffer or more than one instance must stop it (scripts/eco_remove_guard.tcl)
 GUARD_OUT := $(BUILD)/eco_remove_guard
@@ -564,7 +581,7 @@ eco-remove-guard-wrong: scripts/eco_remove_guard.tcl
 # A second make of the ECO and its views, which must run no tool
 eco-rebuilds-nothing:
 	$(MAKE) --no-print-directory $(ECO_TARGETS) > $(ECO)/rebuild.log 2>&1 || { tail -20 $(ECO)/rebuild.log; exit 1; }
-	if grep -E "$(LAYOUT)|openroad|gds_merge.py" $(ECO)/rebuild.log; then echo "the ECO was built again"; exit 1; fi
+	if grep -E "$(LAYOUT)|openroad|gds_merge.py|gds_without_times.py" $(ECO)/rebuild.log; then echo "the ECO was built again"; exit 1; fi
 	echo "eco: a second make of $(ECO_TARGETS) ran no tool"
 
 CI_TARGETS := $(addprefix ci-step-,$(CI_BUILDS) $(CI_STEPS))
@@ -678,12 +695,17 @@ $(ECO)/$(1)/10_final.odb: $(ECO)/$(1)/stamps/route
 
 $(ECO)/$(1)/final.def $(ECO)/$(1)/final.v: $(ECO)/$(1)/10_final.odb ;
 
-$(ECO)/$(1)/final.gds: $(ECO)/$(1)/10_final.odb scripts/gds_merge.py $(filter $(ECO)/%,$(subst $(BUILD)/carrier_group,$(ECO)/carrier_group,$(gds_layouts_$(1))))
+$(ECO)/$(1)/final.gds: $(ECO)/$(1)/10_final.odb scripts/gds_merge.py scripts/gds_without_times.py $(filter $(ECO)/%,$(subst $(BUILD)/carrier_group,$(ECO)/carrier_group,$(gds_layouts_$(1))))
 	$(PYTHON_EXE) scripts/gds_merge.py $(ECO)/$(1)/final.def $$@ $(KIT_LAYER_MAP) \
 	    --lef $(TECH_LEF) $(PLATFORM)/lef/sg13g2_stdcell.lef $(subst $(BUILD)/carrier_group,$(ECO)/carrier_group,$(gds_lef_$(1))) \
 	    --gds $(CELL_GDS) $(subst $(BUILD)/carrier_group,$(ECO)/carrier_group,$(gds_layouts_$(1))) \
 	    > $(ECO)/$(1)/logs/gds.log 2>&1 || { tail -5 $(ECO)/$(1)/logs/gds.log; exit 1; }
 	grep "^gds_merge" $(ECO)/$(1)/logs/gds.log
+	mv $$@ $(ECO)/$(1)/merged.gds
+	$(PYTHON_EXE) scripts/gds_without_times.py $(ECO)/$(1)/merged.gds $$@ \
+	    > $(ECO)/$(1)/logs/gds_times.log 2>&1 || { tail -5 $(ECO)/$(1)/logs/gds_times.log; rm -f $$@; exit 1; }
+	rm $(ECO)/$(1)/merged.gds
+	grep "^gds_without_times" $(ECO)/$(1)/logs/gds_times.log
 
 $(ECO)/$(1)/stamps/abstract: $(ECO)/$(1)/10_final.odb flow/abstract.tcl flow/abstract_antennas.tcl scripts/check_abstract_antennas.tcl \
     $(call eco_settings,$(1)) $(FLOW_COMMON) FORCE | $(eco_blocks_$(1))
@@ -820,6 +842,17 @@ tree-repair-report: scripts/tree_repair_compare.py tools/repair_report_hooks.tcl
 	    --signoff $(TREE_SIGNOFF)/timing/func/slow_1p08V_125C/sta.tsv --liberty $(SLOW_CELL_LIB) \
 	    > $(TREE_OUT)/repair.txt
 	cat $(TREE_OUT)/repair.txt
+
+# The ECO's merged GDS of both levels carry no creation times, and release
+# 1.1's group GDS, which the unchanged release 1.1 merge stamps, must fail
+# the same check
+check-gds-times: $(ECO)/carrier_group/final.gds $(ECO)/sfb_top/final.gds scripts/gds_without_times.py
+	$(PYTHON_EXE) scripts/gds_without_times.py --check $(ECO)/carrier_group/final.gds
+	$(PYTHON_EXE) scripts/gds_without_times.py --check $(ECO)/sfb_top/final.gds
+
+check-gds-times-wrong: $(BUILD)/carrier_group/final.gds scripts/gds_without_times.py
+	if $(PYTHON_EXE) scripts/gds_without_times.py --check $<; then \
+	    echo "the GDS check passed a GDS with creation times"; exit 1; fi
 
 # Hand-off views of both levels for chip integration: merged GDS, routed
 # netlist, SPEF at every corner, the flat SDC of each mode, the abstract and

@@ -2292,17 +2292,22 @@ Hand-off views
      - Contents
    * - ``LEVEL.gds``
      - merged layout with the kit's cells, the memories and, at the top, the
-       groups
+       groups; in release 1.2 without creation times
+       (``scripts/gds_without_times.py``), so that a rebuild gives the same
+       bytes
    * - ``LEVEL.v``
      - routed netlist, without fill cells
    * - ``LEVEL_CORNER.spef``
      - parasitics at the slow, typical and fast corners
-   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - constraints of each mode, the mode's file and the common one joined
+   * - ``LEVEL_MODE_CORNER.sdc``
+     - flat constraints of the functional, shift and capture modes at each
+       corner, with the port budgets written as numbers
    * - ``LEVEL.lef``
      - abstract, with the antenna figures of every signal pin
-   * - ``LEVEL_CORNER.lib``, ``LEVEL_shift_CORNER.lib``
-     - timing views of the functional and the shift mode at each corner
+   * - ``LEVEL_CORNER.lib``, ``LEVEL_shift_CORNER.lib``,
+       ``LEVEL_capture_CORNER.lib``
+     - timing views of the functional, shift and capture modes at each
+       corner
 
 The finished level is extracted once. The kit's rules are nominal, so the
 slow SPEF gets 12% more wire capacitance and the fast one 12% less, which is

@@ -15,7 +15,8 @@ after the level (``sfb_top`` or ``carrier_group``):
      - Contents
    * - ``LEVEL.gds``
      - merged GDS, with the kit's cells and the memories, and at the top
-       also the groups
+       also the groups; release 1.2's carries no creation times, so its
+       checksum identifies the layout (``runs/release-1.2.md5``)
    * - ``LEVEL.v``
      - routed netlist
    * - ``LEVEL.lef``

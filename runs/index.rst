@@ -480,3 +480,14 @@ first held those inputs.
      - not run
      - 10 of 10 steps passed in 395 s and 391 s
      - ``ci-6.rst``
+   * - eco-gds-1
+     - both (ECO eco1)
+     - 8be30a9 (guard), its successor (GDS without times); working tree
+     - ECO rebuilt to its merged GDS, twice for the GDS
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - DEF and netlist equal ``release-6``'s; GDS the same bytes in two builds
+     - ``eco-gds-1.rst``
