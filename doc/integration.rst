@@ -110,7 +110,9 @@ antenna-gds``). Release 1.1's top GDS holds one decap cell
 deck flags those two gates against the whole supply grid (Ant.e at
 TopMetal1 and TopMetal2, Ant.f at TopVia2, a ratio of about 2,000,000
 against 20,000). The supply nets join diffusion on Metal1, so the gates are
-protected; release 1.2 turns the cell into fill.
+protected; release 1.2 turns the cell into fill. The strict copy finds
+nothing in release 1.1's merged GDS of either level either (run
+``unrun-1``).
 
 Supplies
 --------

@@ -491,3 +491,14 @@ first held those inputs.
      - not run
      - DEF and netlist equal ``release-6``'s; GDS the same bytes in two builds
      - ``eco-gds-1.rst``
+   * - unrun-1
+     - both (release 1.1's GDS; RTL)
+     - cc865a4 (working tree)
+     - stricter antenna deck on release 1.1's merged GDS; testbench with crossing skew
+     - not run
+     - not run
+     - not run
+     - not run
+     - strict copy 0 items at both levels
+     - skew 20 of 20 runs bit-exact; skew-sim-bad fails as it must
+     - ``unrun-1.rst``
