@@ -2445,6 +2445,19 @@ missing or older than the level's DEF, the parasitics of a sign-off run of
 the ECO (``build/signoff/LEVEL_eco1``) are used, and failing that the check
 extracts them as it does for release 1.1.
 
+The check's own extraction (``scripts/check_extract.tcl``) runs the ECO's
+extraction script in OpenROAD, as the ECO does. Until run ``compare-2`` it
+ran the platform's rules without sign-off's via resistances, in the layout
+tool, and read release 1.1's top 96 ps slower than sign-off's parasitics
+(+0.316 against +0.412 ns, run ``compare-1``). The layout tool's extraction
+gives more wire capacitance than OpenROAD's from the same script and rules
+(1.7% at the top and 4.9% in the group, summed over the nets), so the
+change of rules alone left the 96 ps; in OpenROAD the check's files equal
+the ECO's start extraction apart from their header, and flat timing then
+gives +0.412 and +0.077 ns, release 1.1's sign-off figures. The figures of
+runs ``closure-3`` and earlier that name the check's own extraction came
+from the layout tool's.
+
 Make only reads the ECO's files here. Their own rules would route the ECO
 again, so no check names them as prerequisites. Instead the target stops
 before any check runs if a netlist, abstract, parasitics file or view is

@@ -502,3 +502,14 @@ first held those inputs.
      - strict copy 0 items at both levels
      - skew 20 of 20 runs bit-exact; skew-sim-bad fails as it must
      - ``unrun-1.rst``
+   * - compare-2
+     - both (release 1.1, rebuilt)
+     - 771ae83 (working tree) and its successor's check scripts
+     - flat timing check on three extractions of release 1.1's layouts
+     - +0.316 (layout tool's extraction), +0.412 (OpenROAD's)
+     - 0
+     - +0.078, +0.077
+     - not run
+     - not run
+     - the check's own extraction now runs in OpenROAD, as the ECO's does
+     - ``compare-2.rst``
