@@ -30,12 +30,12 @@ CHECK_BAD_LIMITS := tests/cases/check_limits_tight.tcl
 check_spefs = $(foreach corner,$(CHECK_CORNERS),$(1)$(corner).spef)
 newer_spefs = $(foreach spef,$(call check_spefs,$(1)),[ $(spef) -nt $(2) ] &&) true
 
-$(CHECK_OUT)/%/parasitics.ok: $(call check_built,$(BUILD)/%/final.def) scripts/check_extract.tcl $(call check_read_only,FORCE)
+$(CHECK_OUT)/%/parasitics.ok: $(call check_built,$(BUILD)/%/final.def) scripts/check_extract.tcl flow/eco1_extract.tcl $(call check_read_only,FORCE)
 	@mkdir -p $(@D)
 	@def=$(CHECK_LAYOUT)/$*/final.def; \
 	routed=$(CHECK_LAYOUT)/$*/routed_; \
 	signoff=$(BUILD)/signoff/$*$(CHECK_SUFFIX)/parasitics/; \
-	if [ -f $@ ] && [ -z "$$(find $$def scripts/check_extract.tcl $(call check_spefs,$${routed}) $(call check_spefs,$${signoff}) \
+	if [ -f $@ ] && [ -z "$$(find $$def scripts/check_extract.tcl flow/eco1_extract.tcl $(call check_spefs,$${routed}) $(call check_spefs,$${signoff}) \
 	    -newer $@ 2>/dev/null)" ]; then \
 	    echo "$*: parasitics up to date"; \
 	elif $(call newer_spefs,$${routed},$$def); then \
@@ -46,7 +46,7 @@ $(CHECK_OUT)/%/parasitics.ok: $(call check_built,$(BUILD)/%/final.def) scripts/c
 	    echo "$*: parasitics of the sign-off run"; \
 	else \
 	    CHECK_LEVEL=$* CHECK_DEF=$$def CHECK_OUT=$(CHECK_OUT) \
-	        $(LAYOUT) -exit -no_splash -threads $(THREADS) scripts/check_extract.tcl \
+	        openroad -exit -no_init -no_splash -threads 1 scripts/check_extract.tcl \
 	        > $(@D)/extract.log 2>&1 || { tail -20 $(@D)/extract.log; exit 1; }; \
 	    echo "$*: parasitics extracted from $$def"; \
 	fi
