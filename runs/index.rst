@@ -513,3 +513,14 @@ first held those inputs.
      - not run
      - the check's own extraction now runs in OpenROAD, as the ECO's does
      - ``compare-2.rst``
+   * - release-7
+     - both (release 1.2, ECO eco1)
+     - 771ae83 (clean clone)
+     - make signoff SIGNOFF_FLAGS=--release
+     - +0.144 (group), +0.100 (top)
+     - 0
+     - +0.070 (group), +0.050 (top)
+     - 0
+     - 0
+     - group PASS; top FAIL on the power aim alone (187.28 mW, at most 178.6); 25 of 26 steps passed in 2,837 s; GDS equal to ``runs/release-1.2.md5``
+     - ``release-7.rst``
