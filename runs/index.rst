@@ -524,3 +524,14 @@ first held those inputs.
      - 0
      - group PASS; top FAIL on the power aim alone (187.28 mW, at most 178.6); 25 of 26 steps passed in 2,837 s; GDS equal to ``runs/release-1.2.md5``
      - ``release-7.rst``
+   * - ci-7
+     - both
+     - ad6cc50 (clean clone)
+     - make ci: synthesis, placement, early checks of every mode, antenna cases
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 10 of 10 steps passed in 400 s
+     - ``ci-7.rst``
