@@ -74,10 +74,12 @@ wire length 2,661,459 um (``report.json`` of each run).
 ``make handoff`` in the same clone afterwards gave both levels' folders, 24
 files each.
 
-The commits after 771ae83 (the check's own extraction in OpenROAD, run
-``compare-2``, and notes) change nothing that ``make signoff`` runs: its
-flat timing reads the ECO's extraction, which was already made in
-OpenROAD.
+The commits after 771ae83 change the checks' own extraction (run
+``compare-2``), which ``make signoff`` does not reach, and notes. ``make
+checks-eco`` at bf99d59 in the same clone afterwards copied the ECO's own
+extraction for both levels ("parasitics of the layout's sign-off
+extraction") and passed as here (checks: 11 passed; check_flat_timing: 73
+passed; 10 min 34 s).
 
 Not covered by this run: CI (run ``ci-7``), ``make skew-sim`` (run
 ``unrun-1``) and the memory orientation DRC, which the ECO does not touch,
