@@ -23,3 +23,7 @@ timing check's extraction, which the commits since ``ci-6`` changed.
     step   antenna-cases      pass       18
     ci: 400 s
     10 passed, 0 failed
+
+At 91b2b86 (README and run records only since ad6cc50), from a clean
+clone in the same way: 10 of 10 steps passed in 343 s (top-function 343
+s, the longest step).

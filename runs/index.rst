@@ -526,12 +526,12 @@ first held those inputs.
      - ``release-7.rst``
    * - ci-7
      - both
-     - ad6cc50 (clean clone)
+     - ad6cc50 and 91b2b86 (clean clones)
      - make ci: synthesis, placement, early checks of every mode, antenna cases
      - not run
      - not run
      - not run
      - not run
      - not run
-     - 10 of 10 steps passed in 400 s
+     - 10 of 10 steps passed in 400 s and 343 s
      - ``ci-7.rst``
