@@ -138,6 +138,7 @@ module carrier_group (
   group_registers u_registers (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .group_id   (group_id_q),
     .cfg_valid  (cfg_valid_q),
     .cfg_addr   (cfg_addr_q),
@@ -167,6 +168,7 @@ module carrier_group (
     .wr_full     (wr_full),
     .clk_core    (clk_core),
     .core_rst_n  (core_rst_n),
+    .scan_en     (scan_en),
     .frame_cycle (frame_cycle),
     .advance     (advance),
     .flush_mark  (flush_mark),
@@ -188,6 +190,7 @@ module carrier_group (
   carrier_sequencer u_sequencer (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .frame_cycle  (frame_cycle),
     .start_valid  (start_valid_q),
     .start_op     (start_op_q),
@@ -237,6 +240,7 @@ module carrier_group (
   carrier_mixer u_mixer (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .frame_cycle  (frame_cycle),
     .sample       (resampled),
     .gain         (gain),
@@ -269,6 +273,7 @@ module carrier_group (
   sub_band_rotator u_rotator (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .frame_cycle     (frame_cycle),
     .frame_parity    (frame_parity),
     .running         (running),

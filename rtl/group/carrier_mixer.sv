@@ -5,6 +5,7 @@
 module carrier_mixer (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic [4:0]            frame_cycle,
   input  logic signed [15:0]    sample,
   input  logic [3:0][7:0]       gain,
@@ -31,6 +32,59 @@ module carrier_mixer (
   assign slot_cycle = frame_cycle[2:0];
   assign slot       = frame_cycle[4:3];
 
+  // Slot-cycle clocks. Each bank loads in its own cycles of the slot, so it
+  // is clocked only then. Gates open while in reset: from a random start the
+  // reset can be low with no falling edge, and a closed gate would keep its
+  // bank's start value.
+  logic gain_clk;
+  logic cycle1_clk;
+  logic cycle3_clk;
+  logic cycle5_clk;
+  logic cycle6_clk;
+  logic cycle7_clk;
+
+  sfb_clock_gate u_gain_gate (
+    .clk     (clk),
+    .enable  (slot_cycle == 3'd6 || slot_cycle == 3'd2 || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (gain_clk)
+  );
+
+  sfb_clock_gate u_cycle1_gate (
+    .clk     (clk),
+    .enable  (slot_cycle == 3'd1 || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (cycle1_clk)
+  );
+
+  sfb_clock_gate u_cycle3_gate (
+    .clk     (clk),
+    .enable  (slot_cycle == 3'd3 || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (cycle3_clk)
+  );
+
+  sfb_clock_gate u_cycle5_gate (
+    .clk     (clk),
+    .enable  (slot_cycle == 3'd5 || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (cycle5_clk)
+  );
+
+  sfb_clock_gate u_cycle6_gate (
+    .clk     (clk),
+    .enable  (slot_cycle == 3'd6 || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (cycle6_clk)
+  );
+
+  sfb_clock_gate u_cycle7_gate (
+    .clk     (clk),
+    .enable  (slot_cycle == 3'd7 || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (cycle7_clk)
+  );
+
   // Gain, in-phase in slot cycle 7, quadrature in slot cycle 3
   logic [1:0]         gain_slot;
   logic [7:0]         gain_value;
@@ -41,21 +95,27 @@ module carrier_mixer (
   assign gain_slot = (slot_cycle == 3'd6) ? slot - 2'd1 : slot - 2'd2;
   assign gained    = sample * signed'({1'b0, gain_value}) + 25'sd128;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gain_clk or negedge rst_n) begin
     if (!rst_n) begin
       gain_value <= '0;
-      gain_i     <= '0;
-      gain_q     <= '0;
     end else begin
-      if (slot_cycle == 3'd6 || slot_cycle == 3'd2) begin
-        gain_value <= gain[gain_slot];
-      end
-      if (slot_cycle == 3'd7) begin
-        gain_i <= 16'(gained >>> 8);
-      end
-      if (slot_cycle == 3'd3) begin
-        gain_q <= 16'(gained >>> 8);
-      end
+      gain_value <= gain[gain_slot];
+    end
+  end
+
+  always_ff @(posedge cycle7_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_i <= '0;
+    end else begin
+      gain_i <= 16'(gained >>> 8);
+    end
+  end
+
+  always_ff @(posedge cycle3_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_q <= '0;
+    end else begin
+      gain_q <= 16'(gained >>> 8);
     end
   end
 
@@ -71,44 +131,56 @@ module carrier_mixer (
   assign address     = phase[0][23:14];
   assign table_index = (slot_cycle == 3'd4) ? {1'b0, address[7:0]} : 9'd256 - {1'b0, address[7:0]};
 
+  always_ff @(posedge cycle1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= '0;
+    end else begin
+      phase[0] <= frame_clear ? '0 : phase[3] + nco_freq[slot - 2'd1];
+      phase[1] <= phase[0];
+      phase[2] <= phase[1];
+      phase[3] <= phase[2];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase       <= '0;
       table_value <= '0;
-      sine_low    <= '0;
-      cosine      <= '0;
-      sine        <= '0;
     end else begin
-      if (slot_cycle == 3'd1) begin
-        phase[0] <= frame_clear ? '0 : phase[3] + nco_freq[slot - 2'd1];
-        phase[1] <= phase[0];
-        phase[2] <= phase[1];
-        phase[3] <= phase[2];
-      end
       table_value <= sfb_coef_pkg::SINE_QUARTER[16*table_index +: 16];
-      if (slot_cycle == 3'd5) begin
-        sine_low <= table_value;
-      end
-      if (slot_cycle == 3'd6) begin
-        case (address[9:8])
-          2'd0: begin
-            cosine <= table_value;
-            sine   <= sine_low;
-          end
-          2'd1: begin
-            cosine <= -sine_low;
-            sine   <= table_value;
-          end
-          2'd2: begin
-            cosine <= -table_value;
-            sine   <= -sine_low;
-          end
-          default: begin
-            cosine <= sine_low;
-            sine   <= -table_value;
-          end
-        endcase
-      end
+    end
+  end
+
+  always_ff @(posedge cycle5_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sine_low <= '0;
+    end else begin
+      sine_low <= table_value;
+    end
+  end
+
+  always_ff @(posedge cycle6_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cosine <= '0;
+      sine   <= '0;
+    end else begin
+      case (address[9:8])
+        2'd0: begin
+          cosine <= table_value;
+          sine   <= sine_low;
+        end
+        2'd1: begin
+          cosine <= -sine_low;
+          sine   <= table_value;
+        end
+        2'd2: begin
+          cosine <= -table_value;
+          sine   <= -sine_low;
+        end
+        default: begin
+          cosine <= sine_low;
+          sine   <= -table_value;
+        end
+      endcase
     end
   end
 
@@ -159,25 +231,37 @@ module carrier_mixer (
       product      <= '0;
       mix_use_i    <= 1'b0;
       mix_use_sine <= 1'b0;
-      active_late  <= 1'b0;
-      active_last  <= 1'b0;
-      mixed_i      <= '0;
-      mixed_q      <= '0;
     end else begin
       product      <= halves_sum;
       mix_use_i    <= !slot_cycle[0];
       mix_use_sine <= (slot_cycle == 3'd3 || slot_cycle == 3'd4);
-      if (slot_cycle == 3'd1) begin
-        active_late <= frame_active;
-        active_last <= active_late;
-      end
-      // Idle carriers give exact zeros, whatever the memories hold.
-      if (slot_cycle == 3'd5) begin
-        mixed_i <= active_last ? saturate16(combined_scaled) : '0;
-      end
-      if (slot_cycle == 3'd7) begin
-        mixed_q <= active_last ? saturate16(combined_scaled) : '0;
-      end
+    end
+  end
+
+  always_ff @(posedge cycle1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_late <= 1'b0;
+      active_last <= 1'b0;
+    end else begin
+      active_late <= frame_active;
+      active_last <= active_late;
+    end
+  end
+
+  // Idle carriers give exact zeros, whatever the memories hold.
+  always_ff @(posedge cycle5_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mixed_i <= '0;
+    end else begin
+      mixed_i <= active_last ? saturate16(combined_scaled) : '0;
+    end
+  end
+
+  always_ff @(posedge cycle7_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mixed_q <= '0;
+    end else begin
+      mixed_q <= active_last ? saturate16(combined_scaled) : '0;
     end
   end
 

@@ -8,6 +8,7 @@
 module carrier_sequencer (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic [4:0]      frame_cycle,
   input  logic            start_valid,
   input  logic [1:0]      start_op,
@@ -60,9 +61,10 @@ module carrier_sequencer (
   logic [3:0]       flush_after_next;
   logic [3:0]       silent_next;
   logic [3:0][3:0]  stale_next;
-  logic [3:0][11:0] remaining_next;
   logic [3:0][2:0]  tail_next;
-  logic [3:0][7:0]  gain_next;
+  logic             gain_load;
+  logic             remaining_load;
+  logic [11:0]      remaining_value;
 
   logic       take;
   logic       drop;
@@ -90,9 +92,10 @@ module carrier_sequencer (
     flush_after_next = flush_after;
     silent_next      = silent;
     stale_next       = stale;
-    remaining_next   = remaining;
     tail_next        = tail;
-    gain_next        = gain;
+    gain_load        = 1'b0;
+    remaining_load   = 1'b0;
+    remaining_value  = remaining[slot] - 12'd1;
     take             = 1'b0;
     drop             = 1'b0;
     start_ok         = 1'b0;
@@ -129,9 +132,10 @@ module carrier_sequencer (
         flushing_next[slot]    = 1'b0;
         active_next[slot]      = 1'b1;
         silent_next[slot]      = !start_ok;
-        remaining_next[slot]   = (start_length == '0) ? '0 : start_length - 12'd1;
+        remaining_load         = 1'b1;
+        remaining_value        = (start_length == '0) ? '0 : start_length - 12'd1;
         tail_next[slot]        = '0;
-        gain_next[slot]        = start_gain;
+        gain_load              = 1'b1;
         if (!start_ok && stale_next[slot] != STALE_MAX) begin
           stale_next[slot] = stale_next[slot] + 4'd1;
         end
@@ -144,7 +148,7 @@ module carrier_sequencer (
         if (symbol_due) begin
           shift_line = 1'b1;
           if (remaining[slot] != '0) begin
-            remaining_next[slot] = remaining[slot] - 12'd1;
+            remaining_load = 1'b1;
             take = !silent[slot] && head_valid && !head_first;
             if (!take) begin
               silent_next[slot] = 1'b1;
@@ -193,9 +197,7 @@ module carrier_sequencer (
       flush_after <= '0;
       silent      <= '0;
       stale       <= '0;
-      remaining   <= '0;
       tail        <= '0;
-      gain        <= '0;
       busy        <= '0;
       run_seen    <= 1'b0;
     end else begin
@@ -204,22 +206,68 @@ module carrier_sequencer (
       flush_after <= flush_after_next;
       silent      <= silent_next;
       stale       <= stale_next;
-      remaining   <= remaining_next;
       tail        <= tail_next;
-      gain        <= gain_next;
       busy        <= active_next;
       run_seen    <= buffer_run;
     end
   end
 
+  // Gain and remaining count of each carrier, loaded only in its decision
+  // cycle. Gates open while in reset: from a random start the reset can be
+  // low with no falling edge, and a closed gate would keep its bank's start
+  // value.
+  for (genvar carrier = 0; carrier < 4; carrier++) begin : g_carrier
+    logic gain_clk;
+    logic remaining_clk;
+
+    sfb_clock_gate u_gain_gate (
+      .clk     (clk),
+      .enable  ((gain_load && slot == 2'(carrier)) || !rst_n),
+      .scan_en (scan_en),
+      .gclk    (gain_clk)
+    );
+
+    sfb_clock_gate u_remaining_gate (
+      .clk     (clk),
+      .enable  ((remaining_load && slot == 2'(carrier)) || !rst_n),
+      .scan_en (scan_en),
+      .gclk    (remaining_clk)
+    );
+
+    always_ff @(posedge gain_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        gain[carrier] <= '0;
+      end else begin
+        gain[carrier] <= start_gain;
+      end
+    end
+
+    always_ff @(posedge remaining_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        remaining[carrier] <= '0;
+      end else begin
+        remaining[carrier] <= remaining_value;
+      end
+    end
+  end
+
   // Frame of the deciding carrier, held for the slot
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic frame_clk;
+
+  sfb_clock_gate u_frame_gate (
+    .clk     (clk),
+    .enable  (decide || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_active <= 1'b0;
       frame_clear  <= 1'b0;
       frame_shift  <= 1'b0;
       frame_symbol <= '0;
-    end else if (decide) begin
+    end else begin
       frame_active <= produce;
       frame_clear  <= clear_line;
       frame_shift  <= shift_line;

@@ -252,41 +252,86 @@ module first_stage (
 
   assign sum_start = (sum_cycle[2:1] == 2'd0) ? SUM_BITS'(32768) : (sum_cycle[0] ? sum_q : sum_i);
 
+  // Gates open while in reset: from a random start the reset can be low
+  // with no falling edge, and a closed gate would keep its bank's start value.
+  logic sum_i_clk;
+  logic sum_q_clk;
+  logic band_clk;
+  logic pair_clk;
+
+  sfb_clock_gate u_sum_i_gate (
+    .clk     (clk),
+    .enable  (!sum_cycle[0] || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (sum_i_clk)
+  );
+
+  sfb_clock_gate u_sum_q_gate (
+    .clk     (clk),
+    .enable  (sum_cycle[0] || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (sum_q_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       group_sum[0] <= '0;
       group_sum[1] <= '0;
-      sum_i        <= '0;
-      sum_q        <= '0;
     end else begin
       group_sum[0] <= group_next[0];
       group_sum[1] <= group_next[1];
-      if (sum_cycle[0]) begin
-        sum_q <= sum_start + group_sum[0] + group_sum[1];
-      end else begin
-        sum_i <= sum_start + group_sum[0] + group_sum[1];
-      end
+    end
+  end
+
+  always_ff @(posedge sum_i_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_i <= '0;
+    end else begin
+      sum_i <= sum_start + group_sum[0] + group_sum[1];
+    end
+  end
+
+  always_ff @(posedge sum_q_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_q <= '0;
+    end else begin
+      sum_q <= sum_start + group_sum[0] + group_sum[1];
     end
   end
 
   // U = sat16((A + 2^15) >>> 16), both sums complete in slot cycle 7
-  always_ff @(posedge clk or negedge rst_n) begin
+  sfb_clock_gate u_band_gate (
+    .clk     (clk),
+    .enable  (slot_cycle == 3'd7 || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (band_clk)
+  );
+
+  sfb_clock_gate u_pair_gate (
+    .clk     (clk),
+    .enable  (slot_cycle == 3'd0 || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (pair_clk)
+  );
+
+  always_ff @(posedge band_clk or negedge rst_n) begin
     if (!rst_n) begin
-      band_i          <= '0;
-      band_q          <= '0;
-      band_difference <= '0;
-      band_sum        <= '0;
+      band_i <= '0;
+      band_q <= '0;
     end else begin
-      if (slot_cycle == 3'd7) begin
-        band_i <= saturate16(sum_i);
-        band_q <= saturate16(sum_q);
-      end
-      if (slot_cycle == 3'd0) begin
-        band_difference <= 17'(band_i) - 17'(band_q);
-        band_sum        <= 17'(band_i) + 17'(band_q);
-      end
+      band_i <= saturate16(sum_i);
+      band_q <= saturate16(sum_q);
     end
   end
 
+  always_ff @(posedge pair_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      band_difference <= '0;
+      band_sum        <= '0;
+    end else begin
+      band_difference <= 17'(band_i) - 17'(band_q);
+      band_sum        <= 17'(band_i) + 17'(band_q);
+    end
+  end
 
 endmodule

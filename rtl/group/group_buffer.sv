@@ -14,6 +14,7 @@ module group_buffer (
   output logic [3:0]  wr_full,
   input  logic        clk_core,
   input  logic        core_rst_n,
+  input  logic        scan_en,
   input  logic [4:0]  frame_cycle,
   input  logic        advance,
   input  logic        flush_mark,
@@ -136,15 +137,32 @@ module group_buffer (
     assign read_gray_now[carrier] = read_pointer[carrier] ^ (read_pointer[carrier] >> 1);
   end
 
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
+  // Gates open while in reset: from a random start the reset can be low
+  // with no falling edge, and a closed gate would keep its bank's start value.
+  logic flush_clk;
+
+  sfb_clock_gate u_flush_gate (
+    .clk     (clk_core),
+    .enable  ((run && flush_mark) || !core_rst_n),
+    .scan_en (scan_en),
+    .gclk    (flush_clk)
+  );
+
+  always_ff @(posedge flush_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       flush_end <= '0;
-      old_left  <= '0;
+    end else begin
+      flush_end <= write_gray_seen;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      old_left <= '0;
     end else if (!run) begin
       old_left <= '0;
     end else begin
       if (flush_mark) begin
-        flush_end <= write_gray_seen;
         for (int carrier = 0; carrier < 4; carrier++) begin
           old_left[carrier] <= read_gray_now[carrier] != write_gray_seen[carrier];
         end

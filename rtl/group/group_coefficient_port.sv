@@ -7,6 +7,7 @@
 module group_coefficient_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [2:0]  slot_cycle,
   input  logic [6:0]  phase,
   input  logic        coef_write,
@@ -87,21 +88,36 @@ module group_coefficient_port (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetched     <= '0;
-      carried_tap <= '0;
-      coef        <= '0;
-      chain       <= '0;
+      fetched <= '0;
+      coef    <= '0;
+      chain   <= '0;
     end else begin
       fetched <= mem_rdata;
-      if (slot_cycle == 3'd7) begin
-        carried_tap <= fetched[15:0];
-      end
       if (slot_cycle == 3'd5 || slot_cycle == 3'd6 || slot_cycle == 3'd7 || slot_cycle == 3'd0) begin
         coef <= word;
       end else begin
         coef <= chain[2];
       end
       chain <= {chain[1:0], coef};
+    end
+  end
+
+  // Gates open while in reset: from a random start the reset can be low
+  // with no falling edge, and a closed gate would keep its bank's start value.
+  logic carried_clk;
+
+  sfb_clock_gate u_carried_gate (
+    .clk     (clk),
+    .enable  (slot_cycle == 3'd7 || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (carried_clk)
+  );
+
+  always_ff @(posedge carried_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carried_tap <= '0;
+    end else begin
+      carried_tap <= fetched[15:0];
     end
   end
 

@@ -2,6 +2,7 @@
 module group_registers (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [1:0]       group_id,
   input  logic             cfg_valid,
   input  logic [11:0]      cfg_addr,
@@ -27,7 +28,6 @@ module group_registers (
   // Coefficient words
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      coef_low   <= '0;
       coef_write <= 1'b0;
       coef_word  <= '0;
       coef_high  <= '0;
@@ -35,26 +35,63 @@ module group_registers (
       coef_write <= selected && coef_space && local_addr[0];
       coef_word  <= local_addr[8:1];
       coef_high  <= cfg_data;
-      if (selected && coef_space && !local_addr[0]) begin
-        coef_low <= cfg_data;
-      end
+    end
+  end
+
+  // Gates open while in reset: from a random start the reset can be low
+  // with no falling edge, and a closed gate would keep its bank's start value.
+  logic coef_low_clk;
+
+  sfb_clock_gate u_coef_low_gate (
+    .clk     (clk),
+    .enable  ((selected && coef_space && !local_addr[0]) || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (coef_low_clk)
+  );
+
+  always_ff @(posedge coef_low_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_low <= '0;
+    end else begin
+      coef_low <= cfg_data;
     end
   end
 
   // Slot registers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      nco_freq <= '0;
-      step     <= '0;
-    end else begin
-      for (int slot = 0; slot < 4; slot++) begin
-        if (selected && slot_space && local_addr[2:1] == slot[1:0]) begin
-          if (local_addr[0]) begin
-            step[slot] <= cfg_data[23:0];
-          end else begin
-            nco_freq[slot] <= cfg_data[23:0];
-          end
-        end
+  for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+    logic write;
+    logic freq_clk;
+    logic step_clk;
+
+    assign write = selected && slot_space && (local_addr[2:1] == 2'(slot));
+
+    sfb_clock_gate u_freq_gate (
+      .clk     (clk),
+      .enable  ((write && !local_addr[0]) || !rst_n),
+      .scan_en (scan_en),
+      .gclk    (freq_clk)
+    );
+
+    sfb_clock_gate u_step_gate (
+      .clk     (clk),
+      .enable  ((write && local_addr[0]) || !rst_n),
+      .scan_en (scan_en),
+      .gclk    (step_clk)
+    );
+
+    always_ff @(posedge freq_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        nco_freq[slot] <= '0;
+      end else begin
+        nco_freq[slot] <= cfg_data[23:0];
+      end
+    end
+
+    always_ff @(posedge step_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        step[slot] <= '0;
+      end else begin
+        step[slot] <= cfg_data[23:0];
       end
     end
   end

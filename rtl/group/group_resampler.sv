@@ -67,22 +67,43 @@ module group_resampler (
   assign delayed_start   = 24'(delayed_product >> 5);
   assign symbol_due      = mu_sum[24];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gates open while in reset: from a random start the reset can be low
+  // with no falling edge, and a closed gate would keep its bank's start value.
+  logic cycle0_clk;
+  logic cycle1_clk;
+
+  sfb_clock_gate u_cycle0_gate (
+    .clk     (clk),
+    .enable  (slot_cycle == 3'd0 || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (cycle0_clk)
+  );
+
+  sfb_clock_gate u_cycle1_gate (
+    .clk     (clk),
+    .enable  (slot_cycle == 3'd1 || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (cycle1_clk)
+  );
+
+  always_ff @(posedge cycle0_clk or negedge rst_n) begin
     if (!rst_n) begin
-      mu        <= '0;
       mu_sum    <= '0;
       slot_step <= '0;
     end else begin
-      if (slot_cycle == 3'd0) begin
-        mu_sum    <= {1'b0, mu[3]} + {1'b0, step[slot]};
-        slot_step <= step[slot];
-      end
-      if (slot_cycle == 3'd1) begin
-        mu[0] <= burst_start ? delayed_start : mu_sum[23:0];
-        mu[1] <= mu[0];
-        mu[2] <= mu[1];
-        mu[3] <= mu[2];
-      end
+      mu_sum    <= {1'b0, mu[3]} + {1'b0, step[slot]};
+      slot_step <= step[slot];
+    end
+  end
+
+  always_ff @(posedge cycle1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mu <= '0;
+    end else begin
+      mu[0] <= burst_start ? delayed_start : mu_sum[23:0];
+      mu[1] <= mu[0];
+      mu[2] <= mu[1];
+      mu[3] <= mu[2];
     end
   end
 
@@ -92,6 +113,7 @@ module group_resampler (
   group_coefficient_port u_coefficients (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .slot_cycle  (slot_cycle),
     .phase       (mu[0][23:17]),
     .coef_write  (coef_write),
@@ -186,20 +208,37 @@ module group_resampler (
   logic signed [25:0] weighted;
   logic signed [17:0] interpolated;
 
+  logic phase_low_clk;
+
+  sfb_clock_gate u_phase_low_gate (
+    .clk     (clk),
+    .enable  (slot_cycle == 3'd2 || slot_cycle == 3'd6 || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (phase_low_clk)
+  );
+
+  always_ff @(posedge cycle1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weight <= '0;
+    end else begin
+      weight <= mu[0][16:9];
+    end
+  end
+
+  always_ff @(posedge phase_low_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_low <= '0;
+    end else begin
+      phase_low <= phase_out;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      weight     <= '0;
-      phase_low  <= '0;
       difference <= '0;
       weighted   <= '0;
       sample     <= '0;
     end else begin
-      if (slot_cycle == 3'd1) begin
-        weight <= mu[0][16:9];
-      end
-      if (slot_cycle == 3'd2 || slot_cycle == 3'd6) begin
-        phase_low <= phase_out;
-      end
       difference <= 17'(phase_out) - 17'(phase_low);
       weighted   <= signed'({1'b0, weight}) * difference + 26'sd128;
       sample     <= saturate16(19'(interpolated));

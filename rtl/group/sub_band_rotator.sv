@@ -4,6 +4,7 @@
 module sub_band_rotator (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic [4:0]         frame_cycle,
   input  logic               frame_parity,
   input  logic               running,
@@ -47,15 +48,38 @@ module sub_band_rotator (
   assign turns      = {!frame_parity, frame_cycle[4]};
   assign factor     = (slot_cycle == 3'd1) ? band_difference : band_sum;
 
+  // Gates open while in reset: from a random start the reset can be low
+  // with no falling edge, and a closed gate would keep its bank's start value.
+  logic rotated_clk;
+  logic output_clk;
+
+  sfb_clock_gate u_rotated_gate (
+    .clk     (clk),
+    .enable  (slot_cycle == 3'd2 || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (rotated_clk)
+  );
+
+  sfb_clock_gate u_output_gate (
+    .clk     (clk),
+    .enable  (slot_cycle == 3'd3 || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (output_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      scaled    <= '0;
-      rotated_i <= '0;
+      scaled <= '0;
     end else begin
       scaled <= factor * HALF_SQRT2 + 33'sd16384;
-      if (slot_cycle == 3'd2) begin
-        rotated_i <= saturate16(18'(scaled >>> 15));
-      end
+    end
+  end
+
+  always_ff @(posedge rotated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rotated_i <= '0;
+    end else begin
+      rotated_i <= saturate16(18'(scaled >>> 15));
     end
   end
 
@@ -88,14 +112,18 @@ module sub_band_rotator (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sub_valid <= 1'b0;
-      sub_i     <= '0;
-      sub_q     <= '0;
     end else begin
       sub_valid <= running && (slot_cycle == 3'd3);
-      if (slot_cycle == 3'd3) begin
-        sub_i <= saturate16(18'(out_i));
-        sub_q <= saturate16(18'(out_q));
-      end
+    end
+  end
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sub_i <= '0;
+      sub_q <= '0;
+    end else begin
+      sub_i <= saturate16(18'(out_i));
+      sub_q <= saturate16(18'(out_q));
     end
   end
 

@@ -50,12 +50,22 @@ module sfb_config_fifo #(
   // Write side
   assign write = wr_en & wr_run;
 
-  // The pointers have no reset, so the handshake alone clears them.
-  always_ff @(posedge wr_clk) begin
+  // The pointers have no reset, so the handshake alone clears them, and
+  // their gate opens for the clear as for a write.
+  logic wr_ptr_clk;
+
+  sfb_clock_gate u_wr_ptr_gate (
+    .clk     (wr_clk),
+    .enable  (wr_clear | write),
+    .scan_en (scan_en),
+    .gclk    (wr_ptr_clk)
+  );
+
+  always_ff @(posedge wr_ptr_clk) begin
     if (wr_clear) begin
       wr_ptr  <= 4'd0;
       wr_gray <= 4'd0;
-    end else if (write) begin
+    end else begin
       wr_ptr  <= wr_ptr + 4'd1;
       wr_gray <= (wr_ptr + 4'd1) ^ ((wr_ptr + 4'd1) >> 1);
     end
@@ -111,11 +121,20 @@ module sfb_config_fifo #(
   assign rd_valid = rd_run & (wr_gray_seen != rd_gray);
   assign rd_word  = words[rd_ptr[2:0]];
 
-  always_ff @(posedge rd_clk) begin
+  logic rd_ptr_clk;
+
+  sfb_clock_gate u_rd_ptr_gate (
+    .clk     (rd_clk),
+    .enable  (rd_clear | (rd_en & rd_valid)),
+    .scan_en (scan_en),
+    .gclk    (rd_ptr_clk)
+  );
+
+  always_ff @(posedge rd_ptr_clk) begin
     if (rd_clear) begin
       rd_ptr  <= 4'd0;
       rd_gray <= 4'd0;
-    end else if (rd_en & rd_valid) begin
+    end else begin
       rd_ptr  <= rd_ptr + 4'd1;
       rd_gray <= (rd_ptr + 4'd1) ^ ((rd_ptr + 4'd1) >> 1);
     end

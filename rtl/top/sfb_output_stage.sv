@@ -6,6 +6,7 @@ module sfb_output_stage #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
   input  logic signed [SUM_WIDTH-1:0] sum,
   input  logic                        sum_is_q,
   input  logic [2:0]                  out_shift,
@@ -42,20 +43,49 @@ module sfb_output_stage #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      shift_hold <= 3'd0;
-      i_hold     <= 14'd0;
-      out_valid  <= 1'b0;
-      out_i      <= 14'd0;
-      out_q      <= 14'd0;
+      out_valid <= 1'b0;
     end else begin
       out_valid <= output_on & sum_is_q;
-      if (sum_is_q) begin
-        out_i <= i_hold;
-        out_q <= limited;
-      end else begin
-        shift_hold <= out_shift;
-        i_hold     <= limited;
-      end
+    end
+  end
+
+  // I is held while Q is formed, and both leave together. Gates open while
+  // in reset: from a random start the reset can be low with no falling
+  // edge, and a closed gate would keep its bank's start value.
+  logic hold_clk;
+  logic out_clk;
+
+  sfb_clock_gate u_hold_gate (
+    .clk     (clk),
+    .enable  (!sum_is_q | !rst_n),
+    .scan_en (scan_en),
+    .gclk    (hold_clk)
+  );
+
+  sfb_clock_gate u_out_gate (
+    .clk     (clk),
+    .enable  (sum_is_q | !rst_n),
+    .scan_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_hold <= 3'd0;
+      i_hold     <= 14'd0;
+    end else begin
+      shift_hold <= out_shift;
+      i_hold     <= limited;
+    end
+  end
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_i <= 14'd0;
+      out_q <= 14'd0;
+    end else begin
+      out_i <= i_hold;
+      out_q <= limited;
     end
   end
 

@@ -37,22 +37,31 @@ module sfb_packet_parser (
   assign fifo_write = beat_move & data_beat & beat_write;
   assign fifo_word  = {address, beat_data};
 
-  // Packet state
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Packet state, loaded by configuration beats only. Gates open while in
+  // reset: from a random start the reset can be low with no falling edge,
+  // and a closed gate would keep its bank's start value.
+  logic packet_clk;
+
+  sfb_clock_gate u_packet_gate (
+    .clk     (clk),
+    .enable  ((beat_move & beat_type) | !rst_n),
+    .scan_en (scan_en),
+    .gclk    (packet_clk)
+  );
+
+  always_ff @(posedge packet_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_packet <= 1'b0;
       remaining <= 8'd0;
       address   <= 16'd0;
-    end else if (beat_move) begin
-      if (header) begin
-        in_packet <= 1'b1;
-        remaining <= beat_data[23:16];
-        address   <= beat_data[15:0];
-      end else if (data_beat) begin
-        in_packet <= (remaining != 8'd0);
-        remaining <= remaining - 8'd1;
-        address   <= address + 16'd1;
-      end
+    end else if (header) begin
+      in_packet <= 1'b1;
+      remaining <= beat_data[23:16];
+      address   <= beat_data[15:0];
+    end else begin
+      in_packet <= (remaining != 8'd0);
+      remaining <= remaining - 8'd1;
+      address   <= address + 16'd1;
     end
   end
 

@@ -170,44 +170,79 @@ module sfb_predictor (
       state   <= IDLE;
       carrier <= 4'd0;
       is_step <= 1'b0;
-      digit   <= 4'd0;
-      high    <= 27'd0;
-      low     <= 20'd0;
-      result  <= 24'd0;
     end else if (trigger) begin
       state   <= MULTIPLY;
       carrier <= 4'd0;
       is_step <= 1'b0;
-      digit   <= 4'd0;
-      high    <= 27'd0;
-      low     <= 20'd0;
     end else begin
       case (state)
         MULTIPLY: begin
-          high  <= {{2{high_sum[26]}}, high_sum[26:2]};
-          low   <= {high_sum[1:0], low[19:2]};
-          digit <= digit + 4'd1;
           if (digit == 4'd9) begin
             state <= ROUND;
           end
         end
         ROUND: begin
-          result <= is_step ? step_value : nco_value;
-          state  <= REQUEST;
+          state <= REQUEST;
         end
         REQUEST: begin
           if (update_grant) begin
             is_step <= ~is_step;
             carrier <= carrier + {3'd0, is_step};
-            digit   <= 4'd0;
-            high    <= 27'd0;
-            low     <= 20'd0;
             state   <= (is_step && (carrier == 4'd15)) ? IDLE : MULTIPLY;
           end
         end
         default: begin
         end
       endcase
+    end
+  end
+
+  // The product and the result load only while an update runs. Gates open
+  // while in reset: from a random start the reset can be low with no
+  // falling edge, and a closed gate would keep its bank's start value.
+  logic product_clk;
+  logic result_clk;
+  logic product_load;
+  logic product_step;
+
+  assign product_step = ~trigger & (state == MULTIPLY);
+  assign product_load = trigger | (state == MULTIPLY) | ((state == REQUEST) & update_grant);
+
+  sfb_clock_gate u_product_gate (
+    .clk     (clk),
+    .enable  (product_load | !rst_n),
+    .scan_en (scan_en),
+    .gclk    (product_clk)
+  );
+
+  sfb_clock_gate u_result_gate (
+    .clk     (clk),
+    .enable  ((~trigger & (state == ROUND)) | !rst_n),
+    .scan_en (scan_en),
+    .gclk    (result_clk)
+  );
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      digit <= 4'd0;
+      high  <= 27'd0;
+      low   <= 20'd0;
+    end else if (product_step) begin
+      high  <= {{2{high_sum[26]}}, high_sum[26:2]};
+      low   <= {high_sum[1:0], low[19:2]};
+      digit <= digit + 4'd1;
+    end else begin
+      digit <= 4'd0;
+      high  <= 27'd0;
+      low   <= 20'd0;
+    end
+  end
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result <= 24'd0;
+    end else begin
+      result <= is_step ? step_value : nco_value;
     end
   end
 

@@ -93,15 +93,28 @@ module sfb_second_stage #(
     assign term[g] = negate ? -part : part;
   end
 
+  logic hold_clk;
+
+  sfb_clock_gate u_hold_gate (
+    .clk     (clk),
+    .enable  (!select_phase[0] | !rst_n),
+    .scan_en (scan_en),
+    .gclk    (hold_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      p_value  <= 18'sd0;
-      p_i_hold <= 18'sd0;
+      p_value <= 18'sd0;
     end else begin
       p_value <= term[0] + term[1] + term[2] + term[3];
-      if (!select_phase[0]) begin
-        p_i_hold <= p_value;
-      end
+    end
+  end
+
+  always_ff @(posedge hold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p_i_hold <= 18'sd0;
+    end else begin
+      p_i_hold <= p_value;
     end
   end
 

@@ -425,6 +425,7 @@ module sfb_top (
   ) u_output_stage (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .sum       (sum),
     .sum_is_q  (sum_is_q),
     .out_shift (out_shift),
