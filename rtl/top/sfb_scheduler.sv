@@ -100,31 +100,59 @@ module sfb_scheduler (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tail           <= 9'd0;
-      head           <= 9'd0;
+      read_issued    <= 1'b0;
+      read_returning <= 1'b0;
+      head_valid     <= 1'b0;
+    end else if (time_lost) begin
       read_issued    <= 1'b0;
       read_returning <= 1'b0;
       head_valid     <= 1'b0;
     end else begin
-      tail <= tail + {8'd0, write};
-      if (time_lost) begin
-        head           <= tail;
-        read_issued    <= 1'b0;
-        read_returning <= 1'b0;
-        head_valid     <= 1'b0;
-      end else begin
-        head           <= head + {8'd0, arm};
-        read_issued    <= read & ~write;
-        read_returning <= read_issued;
-        head_valid     <= read_returning | (head_valid & ~arm);
-      end
+      read_issued    <= read & ~write;
+      read_returning <= read_issued;
+      head_valid     <= read_returning | (head_valid & ~arm);
+    end
+  end
+
+  // Gates open while in reset: from a random start the reset can be low
+  // with no falling edge, and a closed gate would keep its bank's start value.
+  logic tail_clk;
+  logic head_pointer_clk;
+
+  sfb_clock_gate u_tail_gate (
+    .clk     (clk),
+    .enable  (write | !rst_n),
+    .scan_en (scan_en),
+    .gclk    (tail_clk)
+  );
+
+  sfb_clock_gate u_head_pointer_gate (
+    .clk     (clk),
+    .enable  (time_lost | arm | !rst_n),
+    .scan_en (scan_en),
+    .gclk    (head_pointer_clk)
+  );
+
+  always_ff @(posedge tail_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail <= 9'd0;
+    end else begin
+      tail <= tail + 9'd1;
+    end
+  end
+
+  always_ff @(posedge head_pointer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head <= 9'd0;
+    end else if (time_lost) begin
+      head <= tail;
+    end else begin
+      head <= head + 9'd1;
     end
   end
 
   logic head_clk;
 
-  // Gates open while in reset: from a random start the reset can be low
-  // with no falling edge, and a closed gate would keep its bank's start value.
   sfb_clock_gate u_head_gate (
     .clk     (clk),
     .enable  (read_returning | !rst_n),
