@@ -2472,3 +2472,366 @@ every chain of the ECO's final netlists with the testbench of
 stitch, because the ECO changes no flop, and a chain that has gained or
 lost a flop fails. ``make four-state-eco`` runs the four-state reset
 simulation with the ECO's netlists in place of the RTL.
+
+Clock gating estimate
+---------------------
+
+Release 1.1 clocks most of its registers in every cycle and holds them with
+a feedback multiplexer, so registers and clock trees draw three quarters of
+its power (Where the power goes). A bank of registers that loads in few
+cycles can be clocked through an ``sfb_clock_gate`` instead, as the first
+stage's histories and the resampler's delay lines already are. Before the
+RTL was changed we estimated what such gates would save (run ``banks-1``).
+The estimate was made on the RTL of commit fe69624, before the change, and
+every figure of the estimate is of that RTL.
+
+``make register-banks LEVEL=<level>`` (``scripts/register_banks.py``) reads:
+
+* the level's RTL through Yosys (``read_slang``, ``proc``, ``opt_dff``),
+  which gives each register bit with its clock and any clock gate in front
+  of it.
+* the table ``scripts/register_banks.tsv``, one line for each bank of a
+  module, with its registers, its clock and its load condition in the
+  module's terms. The run stops unless the lines hold every register bit of
+  the level exactly once;
+* the workload case of the locked testbench, with a monitor bound into each
+  module for every bank that has a load condition and one into every clock
+  gate (``scripts/register_banks_monitor.sv``). A bank's monitor counts the
+  clock edges and the edges at which the condition held, and the run fails
+  if the bank's value changes at an edge where the condition did not hold,
+  so every condition in the table is checked against the RTL.
+* the sign-off per-instance power reports of release 1.2 for both levels.
+  They stand in for release 1.1's, since the ECO eco1 left the registers
+  and the clock trees alone.
+* the clock network power of run ``power-1``, 7.034 mW in a group and
+  8.848 mW at the top alone.
+
+A bank's fraction is the number of clock edges at which it loads over all
+edges of its clock in the whole run, resets included. A group's banks are
+counted in each of the four copies. A bank is to be gated if it has at
+least 8 bits on one load enable and loads in at most half of the cycles, in
+the copy where it loads most, and is not gated yet. The gate then saves,
+for the share of cycles without a load, the internal power of the bank's
+flip-flops in the power report and the level's clock network power for
+each of those flip-flops (1.594 uW a register sink in the group, 1.362 uW
+at the top). The gate's own power is taken off, at the mean of the report's
+``sg13g2_slgcp_1`` cells (4.090 uW in the group, 2.275 uW at the top). In a
+group the fraction for the saving is the mean over the four copies.
+
+For example, the mixer's ``gain_q`` has 16 flip-flops that draw 78.98 uW
+and loads in slot cycle 3 alone, a fraction of 0.1248. Its gate would save
+78.98 x 0.8752 = 69.12 uW in the registers and 16 x 1.594 x 0.8752 =
+22.32 uW in the clock tree, less 4.09 uW for the gate, which makes
+87.35 uW.
+
+.. list-table:: Banks to gate in a carrier group
+   :header-rows: 1
+
+   * - Bank
+     - Module
+     - Bits
+     - Loads in
+     - Fraction
+     - Saving (uW)
+   * - ``phase``, ``active_late``, ``active_last``
+     - carrier_mixer
+     - 98
+     - slot cycle 1
+     - 0.1248
+     - 543.36
+   * - ``gain_i``, ``mixed_q``
+     - carrier_mixer
+     - 32
+     - slot cycle 7
+     - 0.1247
+     - 181.90
+   * - ``sine_low``, ``mixed_i``
+     - carrier_mixer
+     - 32
+     - slot cycle 5
+     - 0.1248
+     - 179.72
+   * - ``cosine``, ``sine``
+     - carrier_mixer
+     - 32
+     - slot cycle 6
+     - 0.1248
+     - 174.67
+   * - ``gain_q``
+     - carrier_mixer
+     - 16
+     - slot cycle 3
+     - 0.1248
+     - 87.35
+   * - ``gain_value``
+     - carrier_mixer
+     - 8
+     - slot cycles 2 and 6
+     - 0.2496
+     - 38.51
+   * - ``frame_active``, ``frame_clear``, ``frame_shift``, ``frame_symbol``
+     - carrier_sequencer
+     - 27
+     - the decision cycle, frame cycle 1 of every 8
+     - 0.1248
+     - 162.67
+   * - ``remaining[0]`` to ``remaining[3]``, a gate each
+     - carrier_sequencer
+     - 4 x 12
+     - the decision cycle of the carrier's start or of a symbol while it has
+       symbols left
+     - 0.0099 to 0.0105
+     - 309.13
+   * - ``gain[0]`` to ``gain[3]``, a gate each
+     - carrier_sequencer
+     - 4 x 8
+     - the decision cycle of the carrier's start
+     - 0.0002
+     - 199.77
+   * - ``band_difference``, ``band_sum``
+     - first_stage
+     - 34
+     - slot cycle 0
+     - 0.1265
+     - 185.50
+   * - ``band_i``, ``band_q``
+     - first_stage
+     - 32
+     - slot cycle 7
+     - 0.1247
+     - 178.78
+   * - ``sum_q``
+     - first_stage
+     - 33
+     - every other cycle (``sum_cycle[0]``)
+     - 0.4991
+     - 127.68
+   * - ``flush_end``
+     - group_buffer
+     - 28
+     - a flush mark while the buffer runs
+     - 0.0000
+     - 209.35
+   * - ``carried_tap``
+     - group_coefficient_port
+     - 16
+     - slot cycle 7
+     - 0.1247
+     - 90.01
+   * - ``coef_low``
+     - group_registers
+     - 32
+     - a configuration write to the low half of one of the group's
+       coefficient words
+     - 0.0144
+     - 208.47
+   * - ``nco_freq[0]`` to ``nco_freq[3]``, a gate each
+     - group_registers
+     - 4 x 24
+     - a configuration write to the slot's frequency word
+     - 0.0001
+     - 710.50
+   * - ``step[0]`` to ``step[3]``, a gate each
+     - group_registers
+     - 4 x 24
+     - a configuration write to the slot's step word
+     - 0.0001
+     - 708.68
+   * - ``mu``, ``weight``
+     - group_resampler
+     - 104
+     - slot cycle 1
+     - 0.1248
+     - 584.94
+   * - ``mu_sum``, ``slot_step``
+     - group_resampler
+     - 49
+     - slot cycle 0
+     - 0.1265
+     - 295.32
+   * - ``phase_low``
+     - group_resampler
+     - 16
+     - slot cycles 2 and 6
+     - 0.2496
+     - 86.02
+   * - ``sub_i``, ``sub_q``
+     - sub_band_rotator
+     - 32
+     - slot cycle 3
+     - 0.1248
+     - 175.37
+   * - ``rotated_i``
+     - sub_band_rotator
+     - 16
+     - slot cycle 2
+     - 0.1248
+     - 85.37
+   * - 34 gates
+     -
+     - 909
+     -
+     -
+     - 5,523.07
+
+.. list-table:: Banks to gate at the top
+   :header-rows: 1
+
+   * - Bank
+     - Module
+     - Bits
+     - Loads in
+     - Fraction
+     - Saving (uW)
+   * - ``wr_ptr``, ``wr_gray``
+     - sfb_config_fifo
+     - 8
+     - a clear or a write
+     - 0.0509
+     - 32.45
+   * - ``rd_ptr``, ``rd_gray``
+     - sfb_config_fifo
+     - 8
+     - a clear or a read
+     - 0.0362
+     - 42.19
+   * - ``out_i``, ``out_q``
+     - sfb_output_stage
+     - 28
+     - every other cycle (``sum_is_q``)
+     - 0.4991
+     - 119.65
+   * - ``in_packet``, ``remaining``, ``address``
+     - sfb_packet_parser
+     - 25
+     - a beat with ``beat_type`` set moves
+     - 0.0546
+     - 122.04
+   * - ``high``, ``low``, ``digit``
+     - sfb_predictor
+     - 51
+     - a trigger, the multiply state, or an update grant in the request state
+     - 0.0225
+     - 288.71
+   * - ``result``
+     - sfb_predictor
+     - 24
+     - the round state without a trigger
+     - 0.0018
+     - 171.88
+   * - ``head``
+     - sfb_scheduler
+     - 9
+     - an entry armed, or the time lost
+     - 0.0027
+     - 53.90
+   * - ``tail``
+     - sfb_scheduler
+     - 9
+     - an entry written
+     - 0.0027
+     - 53.89
+   * - 8 gates
+     -
+     - 162
+     -
+     -
+     - 884.71
+
+Synthesis keeps 40 of the predictor's 51 multiplier bits, and the saving
+counts the 40 flip-flops of the power report. A group would save
+5.523 mW and the top alone 0.885 mW. The top with its four groups then
+saves 4 x 5.523 + 0.885 = 22.98 mW, which takes release 1.1's 187.996 mW
+to an estimated 165.0 mW, against the aim of at most 178.6 mW.
+
+Some banks load in every other cycle: ``sum_i`` and ``sum_q`` of the first
+stage, ``shift_hold`` with ``i_hold`` and ``out_i`` with ``out_q`` of the
+output stage, and the second stage's ``p_i_hold``. Their measured fractions
+of 0.4991 and 0.5009 differ only by the reset, which holds each of them on
+its I side, so the I side gains 31 edges of the run's 17,837.
+In steady state each side loads in exactly half of the cycles and meets the
+rule, so the pairs are gated together, with ``p_i_hold`` alongside. Of the
+estimate, the sides at 0.4991 count for about 0.128 mW a group and
+0.12 mW at the top, and their partners are not in the sums.
+
+The table also found the scheduler's ``head`` and ``tail`` pointers, 9
+bits each, which load on 0.27% of the cycles. The first RTL change had
+missed them, and they are now gated as well.
+
+On the gated RTL the same table gives the same fraction for every one of
+the group's 152 and the top's 178 bank instances. A gated bank with a load
+condition in the table is counted at the edges of its gated clock at which
+the condition held, and the run fails if its gate stayed closed at an edge
+where the condition held. A gate also opens while the reset holds it open,
+at most 30 edges of the run, which the output gives as the gated clock's
+own fraction. A bank whose elements sit on gates of their own may have
+one line with as many enables. Every bank of the estimate is gated, with
+the three half-rate partners, and no bank is left that the rule would gate.
+
+On the gated RTL the banks below have a load enable but are kept ungated,
+because they have fewer than 8 bits on one enable or load in more than half
+of the cycles:
+
+.. list-table:: Banks kept ungated
+   :header-rows: 1
+
+   * - Module
+     - Banks
+     - Reason
+   * - carrier_sequencer
+     - ``active``, ``silent``, ``flushing``, ``stale``
+     - 1 to 4 bits on each carrier's enable
+   * - carrier_sequencer
+     - ``tail[0]`` to ``tail[3]``
+     - 3 bits each
+   * - group_buffer
+     - ``read_pointer``, ``old_left``
+     - 7 and 1 bits on each of four enables
+   * - group_buffer
+     - ``fetch``
+     - 3 bits
+   * - group_frame_counter
+     - ``aligned``, ``frame_parity``, ``running``
+     - 1 bit each
+   * - group_write_port
+     - ``pointer``
+     - 7 bits on each of four enables
+   * - sfb_fifo_clear (both levels)
+     - write side and read side state
+     - 6 bits each
+   * - sfb_config_decoder
+     - ``broadcast_group``, ``out_shift``
+     - 2 and 3 bits
+   * - sfb_frame_timer
+     - ``epoch``
+     - 2 bits
+   * - sfb_predictor
+     - ``state``, ``carrier`` with ``is_step``
+     - 2 and 5 bits
+   * - sfb_scheduler
+     - ``armed``, ``wait_cycles``
+     - 1 and 5 bits on each of 16 enables
+   * - sfb_scheduler
+     - ``start_op`` with ``start_slot``, ``skip_slot``
+     - 4 and 2 bits on each of four enables
+   * - sfb_scheduler
+     - ``skip_pending``
+     - 1 bit on each of four enables, and loads in 0.9980 of the cycles
+   * - sfb_time_counter
+     - ``zeroed``
+     - 1 bit
+   * - sfb_time_counter
+     - ``count``
+     - loads in 0.9994 of the cycles
+   * - sfb_time_receiver
+     - ``time_now``
+     - loads in 0.9978 of the cycles
+
+The register part of the estimate is somewhat optimistic. The history
+flip-flops, which are already gated and load in one cycle of eight, draw
+1.20 uW each in the power report, against 5.98 uW for an ungated
+flip-flop that never loads (the configuration words and the flush mark). That is a cut of 80%, where the estimate
+assumes 87% for a bank at one eighth. The missing 7.5% of 5.98 uW, over
+the group's 909 bits to gate, comes to about 0.4 mW a group, and to under
+0.1 mW over the top's 162 bits. The estimate then stays well under the
+aim.
