@@ -65,3 +65,22 @@ skew-sim-bad: $(BUILD)/skew/files.f
 	    echo "the bench passed with skew on every first stage"; exit 1; fi; \
 	grep -q "^SKEW [1-9]" $(BUILD)/skew/reset_mod_1_bad.log || { echo "no skew was applied"; exit 1; }; \
 	echo "the bench fails with skew on every first stage, as it must"
+
+# Register banks of a level (LEVEL=carrier_group or sfb_top) with their load
+# conditions and the fraction of the workload's cycles in which each loads,
+# counted by monitors bound into the bench (scripts/register_banks.py);
+# with BANKS_POWER, a sign-off per-instance power report, the saving of clock
+# gates on the banks that qualify. BANKS_ROOT is the repository whose RTL and
+# bench are read, this one by default, BANKS_OUT the results' folder and
+# BANKS_TABLE a table other than scripts/register_banks.tsv.
+LEVEL ?= carrier_group
+BANKS_ROOT ?= .
+BANKS_POWER ?=
+BANKS_OUT ?= $(BUILD)/banks
+BANKS_TABLE ?=
+.PHONY: register-banks
+register-banks:
+	python3 scripts/register_banks.py --level $(LEVEL) --root $(BANKS_ROOT) --out $(BANKS_OUT) \
+	    --kit $(KIT_VERILOG) --models "$(KIT_MODELS)" $(if $(BANKS_POWER),--power $(BANKS_POWER)) \
+	    $(if $(BANKS_TABLE),--table $(BANKS_TABLE)) \
+	    --simulate "$(SIMULATOR) sim -f {files} --top sfb_tb --threads $(THREADS) -nospecify +test=workload +period_ns=7.142"
