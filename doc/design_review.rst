@@ -393,3 +393,84 @@ each fix, and how far it has run.
        paths on the ECO (hold +20.403 ns at least, setup +3.075 ns at
        least, the project's own timing); the budget and its reason in
        ``constraints/LEVEL_capture_scan.sdc``
+
+Release 2.0 plan review (register clock gating)
+-----------------------------------------------
+
+The plan of release 2.0 clocks every register bank that loads rarely
+through a clock gate. One reader had the requirements and the whole plan
+with its new section, and looked by reading for faults of all three kinds
+(ordinary operation, limits and mode changes, and budgets). The last column
+names what must show each fix. Runs ``gating-1`` and ``release-8`` had not
+been run when these rows were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - The plan kept each enable in a register of its own, known from the
+       first cycle of reset, and also put the bank's clear into that
+       enable. A register at its reset value cannot carry the clear. At a
+       reset value of 0, a bank that is cleared by a clock (an NCO phase
+       bank) sees no edge in reset, so it stays unknown after power-up and
+       keeps its old value after ``rst_core_n`` alone. At a reset value of
+       1, the gate is still open in the first cycle after reset, and the
+       bank loads once more than in release 1.1.
+     - serious
+     - A gate's enable is the bank's old load condition in the same cycle,
+       with every clear of the bank ORed in after any register. The gate
+       is then open in every cycle of a clear and closes in the cycle in
+       which the clear ends.
+     - the four-state reset simulation (``make four-state``), and the
+       locked testbench's cases of each reset alone in mid-traffic with
+       its accesses in the first cycle after each reset, bit-exact (runs
+       ``gating-1`` and ``release-8``)
+   * - G2
+     - An enable that is decoded from the frame counter's next value and
+       registered still holds its own reset value in the first cycle after
+       reset, so it adds or drops one load of idle data there. No port
+       shows that load. Each such register thus gives a mutant that the
+       locked testbench cannot catch, and the mutants check cannot pass.
+     - serious
+     - No enable has a register of its own. A slot-cycle enable is a small
+       decode of the frame counter register in the same cycle, timed
+       against the gate's earlier clock. A bank whose load condition fails
+       the gate's setup keeps its feedback mux and is listed with its
+       slack.
+     - the mutants check of both levels within the locked limits (runs
+       ``gating-1`` and ``release-8``), sign-off's timing of every gate's
+       enable in every mode (``release-8``), and the implementation notes'
+       list of banks kept ungated
+   * - G3
+     - At full load the top's input register loads on ``in_valid`` and
+       ``in_ready`` in about half of the ``clk_mod`` cycles. Its enable
+       cannot be known a cycle early, and a registered enable would hold
+       the beat for one more stage. One beat more than the 8 places that a
+       full carrier keeps for writes on their way could then enter it, and
+       overwrite an unread symbol when one carrier is filled back to back.
+     - serious
+     - The fix of G2 covers it. An enable that comes from a port is its
+       load condition in the same cycle, timed against the gate's earlier
+       clock within the port budget, and the input path keeps its stages.
+     - sign-off's port budget from ``in_valid`` to the gate's enable in
+       ``func`` (``release-8``), and bench run ``preload``, which fills a
+       carrier to its limit (``gating-1`` and ``release-8``)
+   * - G4
+     - Gating removes a feedback mux for each gated bit, so the group's
+       cell area falls, and its outline, solved at 54%, shrinks together
+       with the top's column. The plan left open whether release 2.0 keeps
+       release 1.1's outline or takes a new one, which chip integration
+       must then receive.
+     - minor
+     - Release 2.0 takes the outlines that the flow solves at 54%, under
+       the same die-area ceilings, since the locked goals are maxima. Pin
+       sides and order stay as they are, and the integration notes give
+       the new outline and pin positions.
+     - the floorplan check (54% within its tolerance), sign-off's die-area
+       goals (``release-8``), and the integration notes' outline table

@@ -629,13 +629,444 @@ Floorplan and clocking
 ----------------------
 
 The floorplan and clock plan are derived in the implementation notes
-(``doc/implementation.rst``) from the sizes found at synthesis.
+from the sizes found at synthesis.
+
+Clock gating
+~~~~~~~~~~~~
+
+Release 2.0 clocks the register banks that load rarely through clock
+gates. Every bank of at least 8 register bits that shares one load enable
+and loads in at most half of the workload's cycles is clocked through
+``sfb_clock_gate`` (the kit's ``sg13g2_slgcp_1``, with ``scan_en`` as its
+test enable), and has no feedback mux. The gate's enable is the condition
+on which the bank loaded in release 1.1, formed in the same cycle, with
+every clear of the bank ORed in after any register. The gate is therefore
+open in exactly the cycles in which the bank loaded or was cleared before,
+reset and the first cycle after it included, and the bank holds the same
+values as in release 1.1 in every cycle.
+
+No enable is a register of its own. An enable in slot cycles is a small
+decode of the frame counter register (``slot_cycle`` is
+``frame_cycle[2:0]``). The gate's clock pin is earlier than its registers'
+by the tree below the gate, which the 7.142 ns period covers. An enable that
+comes from a port, such as ``in_valid`` and ``in_ready`` at the input
+register, is timed against the gate's earlier clock within the port budget.
+A bank whose load condition could not meet the gate's setup would keep its
+feedback mux and be listed with its slack in the implementation notes. No
+bank needs this so far.
+
+In ``shift`` every gate is open through ``scan_en``, and the gated
+registers stay on their scan chains. In capture (``scan_en`` at 0) every
+gate follows its functional enable.
+
+Every gated bank except the configuration FIFO's words and pointers is
+cleared asynchronously by the reset of its own domain, as synchronized in
+its level, and the reset term keeps its gate open for the whole reset. A
+simulation that starts in reset, without a falling reset edge, therefore
+still clears the bank on its first clock edges. A reset of another domain
+alone does not touch the bank. No gated bank is clocked by ``clk_ncr``. The
+FIFO's words have no reset, and its pointers are cleared only in the clear
+state of the handshake (Resets and errors), which opens their gates. That
+happens after a reset of either domain, so the words are then empty,
+whatever they hold.
+
+The table lists every gate of both levels. Its enables leave out the reset
+term (``| !rst_n`` of the bank's domain), which every gate has but those of
+the configuration FIFO. The gates of a generate loop share a row, and their
+bits are given as count and width. Before release 2.0 the top already gated
+its input register, the parser's write ports, the FIFO's words, the plan
+head and each carrier's armed entry, the predictor's registers, the
+configuration bus and plan low word, and the second stage's input banks and
+delay lines, and the group gated its first-stage histories and its resampler
+delay line (73 gates on 4,397 bits at the top, 2 on 1,762 bits in a group).
+The other rows are new in release 2.0.
+
+.. list-table:: Clock gates and their banks
+   :header-rows: 1
+   :widths: 6 22 17 7 8 24 16
+
+   * - Level
+     - Gate instance
+     - Registers
+     - Bits
+     - Clock
+     - Enable
+     - Reset of its domain alone
+   * - top
+     - ``u_input_port.u_load_gate``
+     - ``beat_type``, ``beat_tag``, ``beat_data``
+     - 37
+     - ``clk_mod``
+     - a beat is accepted (``in_valid & in_ready``)
+     - cleared (``rst_mod_n``)
+   * - top
+     - ``u_packet_parser.u_packet_gate``
+     - ``in_packet``, ``remaining``, ``address``
+     - 25
+     - ``clk_mod``
+     - a configuration beat moves on (``beat_move & beat_type``)
+     - cleared (``rst_mod_n``)
+   * - top
+     - ``u_packet_parser.g_port[g].u_gate``, ``g`` = 0 to 3
+     - ``slot``, ``data``
+     - 4 x 34
+     - ``clk_mod``
+     - a symbol beat for group ``g`` moves on
+       (``beat_move & ~beat_type & beat_write & (beat_tag[3:2] == g)``)
+     - cleared (``rst_mod_n``)
+   * - top
+     - ``u_config_fifo.g_word[i].u_gate``, ``i`` = 0 to 7
+     - ``word``
+     - 8 x 48
+     - ``clk_mod``
+     - a write into word ``i`` (``write & (wr_ptr[2:0] == i)``, with
+       ``write = wr_en & wr_run``)
+     - kept (no reset), and marked empty by the cleared pointers
+   * - top
+     - ``u_config_fifo.u_wr_ptr_gate``
+     - ``wr_ptr``, ``wr_gray``
+     - 8
+     - ``clk_mod``
+     - a write, or the handshake's clear state (``wr_clear | write``)
+     - no reset, cleared in the clear state after ``rst_mod_n`` or
+       ``rst_core_n``
+   * - top
+     - ``u_config_fifo.u_rd_ptr_gate``
+     - ``rd_ptr``, ``rd_gray``
+     - 8
+     - ``clk_core``
+     - a read, or the handshake's clear state
+       (``rd_clear | (rd_en & rd_valid)``)
+     - no reset, cleared in the clear state after ``rst_core_n`` or
+       ``rst_mod_n``
+   * - top
+     - ``u_config_decoder.u_plan_low_gate``
+     - ``plan_low``
+     - 32
+     - ``clk_core``
+     - a ``PLAN_LOW`` word is executed (``fifo_pop & is_plan_low``)
+     - cleared (``rst_core_n``)
+   * - top
+     - ``u_config_decoder.u_bus_gate``
+     - ``cfg_addr``, ``cfg_data``
+     - 44
+     - ``clk_core``
+     - a bus write or a granted predictor write
+       (``update_grant | bus_write``)
+     - cleared (``rst_core_n``)
+   * - top
+     - ``u_predictor.u_range_gate``
+     - ``range_rate``
+     - 20
+     - ``clk_core``
+     - a ``RANGE_RATE`` write (``set_range``)
+     - cleared (``rst_core_n``)
+   * - top
+     - ``u_predictor.g_carrier[c].u_rf_gate``, ``c`` = 0 to 15
+     - ``rf_value``
+     - 16 x 20
+     - ``clk_core``
+     - an ``RF_FREQ[c]`` write (``set_rf & (set_index == c)``)
+     - cleared (``rst_core_n``)
+   * - top
+     - ``u_predictor.g_carrier[c].u_nominal_gate``, ``c`` = 0 to 15
+     - ``nominal_value``
+     - 16 x 24
+     - ``clk_core``
+     - a ``NOMINAL_STEP[c]`` write (``set_nominal & (set_index == c)``)
+     - cleared (``rst_core_n``)
+   * - top
+     - ``u_predictor.u_product_gate``
+     - ``digit``, ``high``, ``low``
+     - 51
+     - ``clk_core``
+     - an update starts, a product step, or the next product after a
+       grant (``trigger | (state == MULTIPLY) |
+       ((state == REQUEST) & update_grant)``)
+     - cleared (``rst_core_n``)
+   * - top
+     - ``u_predictor.u_result_gate``
+     - ``result``
+     - 24
+     - ``clk_core``
+     - the rounding cycle (``~trigger & (state == ROUND)``)
+     - cleared (``rst_core_n``)
+   * - top
+     - ``u_scheduler.u_tail_gate``
+     - ``tail``
+     - 9
+     - ``clk_core``
+     - a plan entry is appended (``write``)
+     - cleared (``rst_core_n``)
+   * - top
+     - ``u_scheduler.u_head_pointer_gate``
+     - ``head``
+     - 9
+     - ``clk_core``
+     - an entry is armed, or the time base is lost (``arm | time_lost``)
+     - cleared (``rst_core_n``)
+   * - top
+     - ``u_scheduler.u_head_gate``
+     - ``head_entry``
+     - 48
+     - ``clk_core``
+     - a plan memory read returns (``read_returning``)
+     - cleared (``rst_core_n``)
+   * - top
+     - ``u_scheduler.g_carrier[c].u_gate``, ``c`` = 0 to 15
+     - ``entry``
+     - 16 x 44
+     - ``clk_core``
+     - the head entry is armed for carrier ``c``
+       (``arm & (head_tag == c)``)
+     - cleared (``rst_core_n``)
+   * - top
+     - ``u_second_stage.g_input[g].u_gate``, ``g`` = 0 to 3
+     - ``sample_i``, ``sample_q``
+     - 4 x 32
+     - ``clk_core``
+     - group ``g``'s sub-band sample arrives (``sub_valid[g]``)
+     - cleared (``rst_core_n``)
+   * - top
+     - ``u_second_stage.u_hold_gate``
+     - ``p_i_hold``
+     - 18
+     - ``clk_core``
+     - every second cycle, with the in-phase part of ``P_r``
+       (``!select_phase[0]``)
+     - cleared (``rst_core_n``)
+   * - top
+     - ``u_second_stage.g_line[r].u_gate``, ``r`` = 0 to 3
+     - ``entry`` (15 entries of 36 bits)
+     - 4 x 540
+     - ``clk_core``
+     - the quadrature pass of branch ``r``
+       (``select_q & (select_branch == r)``)
+     - cleared (``rst_core_n``)
+   * - top
+     - ``u_output_stage.u_hold_gate``
+     - ``shift_hold``, ``i_hold``
+     - 17
+     - ``clk_core``
+     - every second cycle, with the I sum (``!sum_is_q``)
+     - cleared (``rst_core_n``)
+   * - top
+     - ``u_output_stage.u_out_gate``
+     - ``out_i``, ``out_q``
+     - 28
+     - ``clk_core``
+     - every second cycle, with the Q sum (``sum_is_q``)
+     - cleared (``rst_core_n``)
+   * - group
+     - ``u_registers.u_coef_low_gate``
+     - ``coef_low``
+     - 32
+     - ``clk_core``
+     - a ``COEF_LOW`` write to the group
+       (``selected && coef_space && !local_addr[0]``)
+     - cleared (``rst_core_n``)
+   * - group
+     - ``u_registers.g_slot[s].u_freq_gate``, ``s`` = 0 to 3
+     - ``nco_freq[s]``
+     - 4 x 24
+     - ``clk_core``
+     - an ``NCO_FREQ`` write for slot ``s`` (``write && !local_addr[0]``,
+       with ``write = selected && slot_space && local_addr[2:1] == s``)
+     - cleared (``rst_core_n``)
+   * - group
+     - ``u_registers.g_slot[s].u_step_gate``, ``s`` = 0 to 3
+     - ``step[s]``
+     - 4 x 24
+     - ``clk_core``
+     - a ``STEP`` write for slot ``s`` (``write && local_addr[0]``)
+     - cleared (``rst_core_n``)
+   * - group
+     - ``u_buffer.u_flush_gate``
+     - ``flush_end``
+     - 28
+     - ``clk_core``
+     - a flush operation while the read side runs
+       (``run && flush_mark``)
+     - cleared (``rst_core_n``)
+   * - group
+     - ``u_sequencer.g_carrier[c].u_gain_gate``, ``c`` = 0 to 3
+     - ``gain[c]``
+     - 4 x 8
+     - ``clk_core``
+     - a release that starts a burst of carrier ``c``
+       (``gain_load && slot == c``)
+     - cleared (``rst_core_n``)
+   * - group
+     - ``u_sequencer.g_carrier[c].u_remaining_gate``, ``c`` = 0 to 3
+     - ``remaining[c]``
+     - 4 x 12
+     - ``clk_core``
+     - that release, or a symbol due while symbols remain
+       (``remaining_load && slot == c``)
+     - cleared (``rst_core_n``)
+   * - group
+     - ``u_sequencer.u_frame_gate``
+     - ``frame_active``, ``frame_clear``, ``frame_shift``,
+       ``frame_symbol``
+     - 27
+     - ``clk_core``
+     - the decision cycle, slot cycle 1 (``decide``)
+     - cleared (``rst_core_n``)
+   * - group
+     - ``u_resampler.u_cycle0_gate``
+     - ``mu_sum``, ``slot_step``
+     - 49
+     - ``clk_core``
+     - slot cycle 0 (``slot_cycle == 3'd0``)
+     - cleared (``rst_core_n``)
+   * - group
+     - ``u_resampler.u_cycle1_gate``
+     - ``mu`` (4 x 24), ``weight``
+     - 104
+     - ``clk_core``
+     - slot cycle 1 (``slot_cycle == 3'd1``)
+     - cleared (``rst_core_n``)
+   * - group
+     - ``u_resampler.u_line_gate``
+     - ``line`` (4 x 8 symbols of 24 bits)
+     - 768
+     - ``clk_core``
+     - slot cycle 5 (``slot_cycle == 3'd5``)
+     - cleared (``rst_core_n``)
+   * - group
+     - ``u_resampler.u_coefficients.u_carried_gate``
+     - ``carried_tap``
+     - 16
+     - ``clk_core``
+     - slot cycle 7 (``slot_cycle == 3'd7``)
+     - cleared (``rst_core_n``)
+   * - group
+     - ``u_resampler.u_phase_low_gate``
+     - ``phase_low``
+     - 16
+     - ``clk_core``
+     - slot cycles 2 and 6 (``slot_cycle == 3'd2 || slot_cycle == 3'd6``)
+     - cleared (``rst_core_n``)
+   * - group
+     - ``u_mixer.u_gain_gate``
+     - ``gain_value``
+     - 8
+     - ``clk_core``
+     - slot cycles 2 and 6 (``slot_cycle == 3'd6 || slot_cycle == 3'd2``)
+     - cleared (``rst_core_n``)
+   * - group
+     - ``u_mixer.u_cycle1_gate``
+     - ``phase`` (4 x 24), ``active_late``, ``active_last``
+     - 98
+     - ``clk_core``
+     - slot cycle 1 (``slot_cycle == 3'd1``)
+     - cleared (``rst_core_n``)
+   * - group
+     - ``u_mixer.u_cycle3_gate``
+     - ``gain_q``
+     - 16
+     - ``clk_core``
+     - slot cycle 3 (``slot_cycle == 3'd3``)
+     - cleared (``rst_core_n``)
+   * - group
+     - ``u_mixer.u_cycle5_gate``
+     - ``sine_low``, ``mixed_i``
+     - 32
+     - ``clk_core``
+     - slot cycle 5 (``slot_cycle == 3'd5``)
+     - cleared (``rst_core_n``)
+   * - group
+     - ``u_mixer.u_cycle6_gate``
+     - ``cosine``, ``sine``
+     - 32
+     - ``clk_core``
+     - slot cycle 6 (``slot_cycle == 3'd6``)
+     - cleared (``rst_core_n``)
+   * - group
+     - ``u_mixer.u_cycle7_gate``
+     - ``gain_i``, ``mixed_q``
+     - 32
+     - ``clk_core``
+     - slot cycle 7 (``slot_cycle == 3'd7``)
+     - cleared (``rst_core_n``)
+   * - group
+     - ``u_first_stage.u_history_gate``
+     - ``bank0`` (7 x 32), ``bank1`` to ``bank3`` (8 x 32 each),
+       ``phase``
+     - 994
+     - ``clk_core``
+     - slot cycle 3 (``slot_cycle == 3'd3``)
+     - cleared (``rst_core_n``)
+   * - group
+     - ``u_first_stage.u_sum_i_gate``
+     - ``sum_i``
+     - 33
+     - ``clk_core``
+     - every second cycle, on the in-phase sums of the window
+       (``!sum_cycle[0]``)
+     - cleared (``rst_core_n``)
+   * - group
+     - ``u_first_stage.u_sum_q_gate``
+     - ``sum_q``
+     - 33
+     - ``clk_core``
+     - every second cycle, on the quadrature sums (``sum_cycle[0]``)
+     - cleared (``rst_core_n``)
+   * - group
+     - ``u_first_stage.u_band_gate``
+     - ``band_i``, ``band_q``
+     - 32
+     - ``clk_core``
+     - slot cycle 7 (``slot_cycle == 3'd7``)
+     - cleared (``rst_core_n``)
+   * - group
+     - ``u_first_stage.u_pair_gate``
+     - ``band_difference``, ``band_sum``
+     - 34
+     - ``clk_core``
+     - slot cycle 0 (``slot_cycle == 3'd0``)
+     - cleared (``rst_core_n``)
+   * - group
+     - ``u_rotator.u_rotated_gate``
+     - ``rotated_i``
+     - 16
+     - ``clk_core``
+     - slot cycle 2 (``slot_cycle == 3'd2``)
+     - cleared (``rst_core_n``)
+   * - group
+     - ``u_rotator.u_output_gate``
+     - ``sub_i``, ``sub_q``
+     - 32
+     - ``clk_core``
+     - slot cycle 3 (``slot_cycle == 3'd3``)
+     - cleared (``rst_core_n``)
+
+The top has 83 gates on 4,594 register bits, and each group 37 gates on
+2,704 bits, so the four groups hold 148 gates on 10,816 bits. In the group
+``slot_cycle`` is the low three bits of the group's frame counter. The
+first stage's accumulators keep the condition that they had in release 1.1,
+a decode of ``sum_cycle``, a register that runs one slot cycle ahead of the
+counter. At the top ``sum_is_q`` and ``select_phase`` are decoded from
+``stage2_slot_cycle``, a register that equals the low three bits of the
+top's frame counter in every cycle, reset included.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 8310713, the last commit that changed a file
-under ``rtl/``. At freeze the testbench covers 99.2% of the RTL's lines and
-98.9% of its branches (both levels, through the top), and CI checks coverage
-from then on. Any later change to the RTL must give its reason in its commit
-message: a sign-off or timing report, a review finding, or a failing test.
+The RTL was frozen at commit 8310713 for releases 1.0 to 1.2. At that
+freeze the testbench covered 99.2% of the RTL's lines and 98.9% of its
+branches (both levels, through the top), which are release 1.1's figures,
+and CI checks coverage from then on.
+
+Release 2.0 changes the RTL to clock register banks through gates (Clock
+gating, above), at commit 9285cc8 and at commit 0f2c881, which adds the
+scheduler's ring pointers that the register bank table of run ``banks-1``
+found. The reason is the power
+breakdown of run ``power-1``. Registers draw 106.8 of release 1.1's
+188.0 mW for the top with its groups, most of them clocked in every cycle
+behind a feedback mux, and an ECO on the signed-off layout may not change
+them. Release 2.0's coverage figures are in the README's table of targets
+and results.
+
+Any later change to the RTL must give its reason in its commit message: a
+sign-off or timing report, a review finding, or a failing test.
