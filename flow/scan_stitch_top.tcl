@@ -7,7 +7,9 @@ set scan_enable [[$block findBTerm $scan_enable_port] getNet]
 
 source [file dirname [info script]]/scan_common.tcl
 
-# The column of groups splits the top's flops into a west and an east side
+# The column of groups splits the top's flops into a west and an east side.
+# Global placement can leave a flop whose loads lie on both sides over the
+# column, where legalization moves it out later; it joins the nearer side.
 set column_west {}
 set column_east {}
 foreach name $group_instances {
@@ -32,8 +34,12 @@ foreach inst [$block getInsts] {
         dict lappend sides west [list $inst $x $y $clock]
     } elseif {$x > $column_east} {
         dict lappend sides east [list $inst $x $y $clock]
+    } elseif {$x - $column_west < $column_east - $x} {
+        dict lappend sides west [list $inst $x $y $clock]
+        puts "scan stitch: [$inst getName] lies over the column before legalization, joins the west side"
     } else {
-        error "scan stitch: [$inst getName] lies in the column of groups"
+        dict lappend sides east [list $inst $x $y $clock]
+        puts "scan stitch: [$inst getName] lies over the column before legalization, joins the east side"
     }
 }
 
