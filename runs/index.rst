@@ -535,3 +535,47 @@ first held those inputs.
      - not run
      - 10 of 10 steps passed in 400 s and 343 s
      - ``ci-7.rst``
+   * - banks-1
+     - both (RTL of fe69624, then the gated RTL)
+     - fe69624 (worktree), 0f2c881
+     - register bank table on the workload case, clock gating estimate
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 34 banks to gate a group, 8 at the top; estimate 165.0 mW for the top with its groups
+     - ``banks-1.rst``
+   * - gating-1
+     - both (gated RTL)
+     - 9285cc8, 0f2c881 (working tree)
+     - testbench, coverage, mutants, four-state, crossing skew, scan flush
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - every case bit-exact, latency 42; mutants 26 of 30 and 14 of 20 (group), 29 of 30 and 17 of 20 (top)
+     - ``gating-1.rst``
+   * - closure-4
+     - carrier_group
+     - 0f2c881 (working tree)
+     - GDS, whole sign-off with --record
+     - +0.635
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - die 1,512.96 x 808.92 um, cell area 506,493 um2; SIGNOFF PASS, 31.202 mW
+     - ``closure-4.rst``
+   * - closure-4
+     - sfb_top
+     - 0f2c881 (working tree), 2e74c1a (scan stitch)
+     - GDS, whole sign-off with --record
+     - +0.653
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - die 2,122.56 x 3,390.66 um, cell area 728,761 um2; 167.365 mW with its groups; faults failed on the old patches (mended)
+     - ``closure-4.rst``
