@@ -579,3 +579,14 @@ first held those inputs.
      - 0
      - die 2,122.56 x 3,390.66 um, cell area 728,761 um2; 167.365 mW with its groups; faults failed on the old patches (mended)
      - ``closure-4.rst``
+   * - hold-kinds-2
+     - sfb_top
+     - 708367d (working tree, layouts of closure-4)
+     - layout against sign-off hold slack by kind of path
+     - not run
+     - not run
+     - +0.061 (sign-off), +0.073 (layout)
+     - not run
+     - not run
+     - near the margin the layout is at most 41.6 ps optimistic; the 50 ps margin stands
+     - ``hold-kinds-2.rst``
