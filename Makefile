@@ -70,7 +70,7 @@ stage_extra_clock_tree = $(call mode_constraints,$(1))
 stage_extra_clock_trunk = $(call mode_constraints,$(1))
 stage_extra_global_route = $(call mode_constraints,$(1))
 stage_extra_detailed_route = $(call mode_constraints,$(1))
-stage_extra_finish = $(call mode_constraints,$(1))
+stage_extra_finish = $(call mode_constraints,$(1)) flow/decap_fill.tcl
 stage_threads_detailed_route = $(ROUTE_THREADS)
 level_extra_sfb_top = $(BUILD)/carrier_group/carrier_group.lef $(GROUP_VIEWS)
 

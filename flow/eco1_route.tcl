@@ -122,33 +122,13 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
 set violations [check_antennas -report_file $build_dir/antennas.rpt]
 eco_log "antennas: $violations violations at the end"
 
-# Decap cells out: their gates sit on the supply nets, and where a level has
-# only a few of them the kit's antenna deck reads the supply grid's whole
-# area against their gate area (Ant.e, the top's one decap cell of release
-# 1.1 at about 2,000,000 against 20,000). Each becomes the fill cell of its
-# width in the same place, with the same name and supply pins, so no wire
-# and no other cell changes.
-set fill_by_width {}
-foreach name $fill_cells {
-    set master [[ord::get_db] findMaster $name]
-    dict set fill_by_width [$master getWidth] $master
+# Decap cells out, as in the base flow's finish
+source [file dirname [info script]]/decap_fill.tcl
+set swapped [decap_cells_to_fill $fill_cells]
+foreach line $swapped {
+    eco_log "decap: $line"
 }
-set swapped 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![string match sg13g2_decap_* [$master getName]]} {
-        continue
-    }
-    if {![dict exists $fill_by_width [$master getWidth]]} {
-        error "eco: no fill cell as wide as [$inst getName] ([$master getName])"
-    }
-    if {![$inst swapMaster [dict get $fill_by_width [$master getWidth]]]} {
-        error "eco: [$inst getName] ([$master getName]) could not take a fill cell"
-    }
-    eco_log "decap: [$inst getName] [$master getName] -> [[$inst getMaster] getName]"
-    incr swapped
-}
-eco_log "decap: $swapped decap cells turned into fill"
+eco_log "decap: [llength $swapped] decap cells turned into fill"
 
 # Fill in the gaps that smaller and removed cells left
 filler_placement -prefix ECO_FILLER_ $fill_cells

@@ -6,6 +6,15 @@ load_design 9_route
 set ::clock_tree_built 1
 load_scenes
 
+# The router's antenna repair can leave decap cells, which the kit's
+# antenna deck flags on the merged GDS (run antenna-2)
+source [file dirname [info script]]/decap_fill.tcl
+set swapped [decap_cells_to_fill $fill_cells]
+foreach line $swapped {
+    puts "finish: decap $line"
+}
+puts "finish: [llength $swapped] decap cells turned into fill"
+
 global_connect
 check_placement
 report_wire_length -summary
