@@ -4,7 +4,7 @@
 # also on limits that it must fail
 
 # The levels checked lie in CHECK_LAYOUT, with the settings files and
-# sign-off configurations named by CHECK_SUFFIX (flow/LEVEL$(CHECK_SUFFIX).tcl).
+# sign-off runs named by CHECK_SUFFIX (flow/LEVEL$(CHECK_SUFFIX).tcl).
 # Make builds the layouts of $(BUILD) before it checks them. A layout in any
 # other folder, such as the ECO's, is only read: the rules there would
 # rebuild a whole flow, so its files are never named as prerequisites.
@@ -24,9 +24,11 @@ CHECK_BAD_LIMITS := tests/cases/check_limits_tight.tcl
 
 # Parasitics of a finished level, the first of these that is newer than its
 # DEF: the layout's own extraction as sign-off makes it (routed_CORNER.spef,
-# which the ECO writes), the sign-off run's, or else extracted here. A level
-# that is not routed yet has none, and its checks then say so. A layout that
-# is only read is compared by date here, since make must not reach it.
+# which the ECO writes), the sign-off run's under CHECK_SIGNOFF_RUNS, or
+# else extracted here. A level that is not routed yet has none, and its
+# checks then say so. A layout that is only read is compared by date here,
+# since make must not reach it.
+CHECK_SIGNOFF_RUNS := $(BUILD)/signoff
 check_spefs = $(foreach corner,$(CHECK_CORNERS),$(1)$(corner).spef)
 newer_spefs = $(foreach spef,$(call check_spefs,$(1)),[ $(spef) -nt $(2) ] &&) true
 
@@ -34,14 +36,14 @@ $(CHECK_OUT)/%/parasitics.ok: $(call check_built,$(BUILD)/%/final.def) scripts/c
 	@mkdir -p $(@D)
 	@def=$(CHECK_LAYOUT)/$*/final.def; \
 	routed=$(CHECK_LAYOUT)/$*/routed_; \
-	signoff=$(BUILD)/signoff/$*$(CHECK_SUFFIX)/parasitics/; \
+	signoff=$(CHECK_SIGNOFF_RUNS)/$*$(CHECK_SUFFIX)/parasitics/; \
 	if [ -f $@ ] && [ -z "$$(find $$def scripts/check_extract.tcl flow/eco1_extract.tcl $(call check_spefs,$${routed}) $(call check_spefs,$${signoff}) \
 	    -newer $@ 2>/dev/null)" ]; then \
 	    echo "$*: parasitics up to date"; \
 	elif $(call newer_spefs,$${routed},$$def); then \
 	    $(foreach corner,$(CHECK_CORNERS),cp $${routed}$(corner).spef $(@D)/$(corner).spef &&) \
 	    echo "$*: parasitics of the layout's sign-off extraction"; \
-	elif $(call newer_spefs,$${signoff},$$def); then \
+	elif [ -n "$(CHECK_SIGNOFF_RUNS)" ] && $(call newer_spefs,$${signoff},$$def); then \
 	    $(foreach corner,$(CHECK_CORNERS),cp $${signoff}$(corner).spef $(@D)/$(corner).spef &&) \
 	    echo "$*: parasitics of the sign-off run"; \
 	else \
@@ -128,8 +130,9 @@ check-hold-buffers-bad: scripts/check_hold_buffers.tcl $(CHECK_BAD_LIMITS) $(CHE
 VIEWS_WRONG := $(CHECK_OUT)/carrier_group/views_wrong_corner
 
 check_mode_views = $(foreach corner,$(CORNERS),$(CHECK_LAYOUT)/$(1)/$(1)$(call view_mode_suffix,$(2))_$(corner).lib)
+check_level_views = $(foreach mode,$(CHECK_MODES),$(call check_mode_views,$(1),$(mode)))
 
-check-views: scripts/check_views.tcl $(CHECK_COMMON) $(call check_built,$(foreach level,carrier_group sfb_top,$(call level_views,$(level))))
+check-views: scripts/check_views.tcl $(CHECK_COMMON) $(call check_built,$(foreach level,carrier_group sfb_top,$(call check_level_views,$(level))))
 	@( $(call run_check,check_views,carrier_group) ); group=$$?; \
 	( $(call run_check,check_views,sfb_top) ); top=$$?; \
 	[ $$group -eq 0 ] && [ $$top -eq 0 ]
@@ -159,7 +162,7 @@ check-views-capture-bad: scripts/check_views.tcl $(CHECK_COMMON) $(call mode_vie
 	done; \
 	echo "check_views fails on shift views in place of the capture views, as it must"
 
-check-views-bad: scripts/check_views.tcl $(CHECK_COMMON) $(call check_built,$(call level_views,carrier_group))
+check-views-bad: scripts/check_views.tcl $(CHECK_COMMON) $(call check_built,$(call check_level_views,carrier_group))
 	@rm -rf $(VIEWS_WRONG) && mkdir -p $(VIEWS_WRONG)
 	@$(foreach mode,$(CHECK_MODES),$(foreach view,$(call check_mode_views,carrier_group,$(mode)),\
 	    cp $(firstword $(call check_mode_views,carrier_group,$(mode))) $(VIEWS_WRONG)/$(notdir $(view)) &&)) true
@@ -200,4 +203,13 @@ checks-eco:
 	done); \
 	[ -z "$$stale" ] || { echo "older than the final DEF of their level:" $$stale; exit 1; }
 	@$(MAKE) --no-print-directory checks CHECK_LAYOUT=$(ECO) CHECK_SUFFIX=_eco1 CHECK_MODES="$(ECO_MODES)" \
+	    CHECK_STEPS="$(filter-out check-views-capture check-views-capture-bad,$(CHECK_STEPS))"
+
+# The same checks and bad cases on the base layouts in every mode, capture
+# from the eco1 settings, which add it. The sign-off runs that make signoff
+# starts beside them empty their folders first, so the parasitics are
+# extracted here and never copied from a run.
+.PHONY: checks-base
+checks-base:
+	@$(MAKE) --no-print-directory checks CHECK_SUFFIX=_eco1 CHECK_SIGNOFF_RUNS= CHECK_MODES="func shift capture" \
 	    CHECK_STEPS="$(filter-out check-views-capture check-views-capture-bad,$(CHECK_STEPS))"

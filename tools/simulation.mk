@@ -20,18 +20,27 @@ four-state:
 	grep -E "samples checked|XPROP" $(BUILD)/four_state/run.log
 	grep -q "^XPROP PASS" $(BUILD)/four_state/run.log
 
-# The same on the ECO's final netlists, the top's with the group's in place
-# of the RTL. They are only read, so make never reaches the ECO's rules from
-# here, and the simulation runs every time.
-.PHONY: four-state-eco
+# The same on the final netlists of both levels, the top's with the group's
+# in place of the RTL. four-state-final reads the base build folders, and
+# four-state-eco the ECO's, which it only reads, so make never reaches the
+# ECO's rules from there and the simulation runs every time.
+# $(1) the levels' build folders, $(2) output folder
+define four_state_netlists
+	@mkdir -p $(2)
+	test -f $(1)/carrier_group/final.v && test -f $(1)/sfb_top/final.v
+	printf '%s\n' $(KIT_MODELS) $(1)/carrier_group/final.v $(1)/sfb_top/final.v tb/sfb_xprop_tb.sv > $(2)/files.f
+	$(SIMULATOR) sim -f $(2)/files.f --top sfb_xprop_tb --threads $(THREADS) -nospecify \
+	    > $(2)/run.log 2>&1 || { tail -20 $(2)/run.log; exit 1; }
+	grep -E "samples checked|XPROP" $(2)/run.log
+	grep -q "^XPROP PASS" $(2)/run.log
+endef
+
+.PHONY: four-state-final four-state-eco
+four-state-final: $(BUILD)/carrier_group/final.v $(BUILD)/sfb_top/final.v
+	$(call four_state_netlists,$(BUILD),$(BUILD)/four_state_final)
+
 four-state-eco:
-	@mkdir -p $(ECO)/four_state
-	test -f $(ECO)/carrier_group/final.v && test -f $(ECO)/sfb_top/final.v
-	printf '%s\n' $(KIT_MODELS) $(ECO)/carrier_group/final.v $(ECO)/sfb_top/final.v tb/sfb_xprop_tb.sv > $(ECO)/four_state/files.f
-	$(SIMULATOR) sim -f $(ECO)/four_state/files.f --top sfb_xprop_tb --threads $(THREADS) -nospecify \
-	    > $(ECO)/four_state/run.log 2>&1 || { tail -20 $(ECO)/four_state/run.log; exit 1; }
-	grep -E "samples checked|XPROP" $(ECO)/four_state/run.log
-	grep -q "^XPROP PASS" $(ECO)/four_state/run.log
+	$(call four_state_netlists,$(ECO),$(ECO)/four_state)
 
 # The bench with crossing skew (tests/skew/sfb_skew.sv): every case at two
 # seeds with a random extra cycle on each crossing synchronizer's first
