@@ -97,7 +97,9 @@ $(foreach level,carrier_group sfb_top,$(eval $(call level_rules,$(level))))
 $(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v: $(BUILD)/%/10_final.odb ;
 
 # GDS of a finished level, its cells', memories' and groups' layouts merged
-# in by KLayout
+# in by KLayout. The merge stamps every structure with the time of writing,
+# so the merged file is rewritten with zero times (scripts/gds_without_times.py)
+# and a rebuild of the same layout gives the same bytes.
 KIT_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 gds_lef_carrier_group := $(foreach m,$(GROUP_MACROS),$(SRAM)/lef/$(m).lef)
@@ -105,15 +107,33 @@ gds_lef_sfb_top := $(foreach m,$(TOP_MACROS),$(SRAM)/lef/$(m).lef) $(BUILD)/carr
 gds_layouts_carrier_group := $(foreach m,$(GROUP_MACROS),$(SRAM)/gds/$(m).gds)
 gds_layouts_sfb_top := $(foreach m,$(TOP_MACROS),$(SRAM)/gds/$(m).gds) $(BUILD)/carrier_group/final.gds
 
+# $(1) DEF, $(2) merged GDS, $(3) abstracts, $(4) layouts, $(5) log
+define merge_gds
+	$(PYTHON_EXE) scripts/gds_merge.py $(1) $(2) $(KIT_LAYER_MAP) \
+	    --lef $(TECH_LEF) $(PLATFORM)/lef/sg13g2_stdcell.lef $(3) \
+	    --gds $(CELL_GDS) $(4) \
+	    > $(5) 2>&1 || { tail -5 $(5); exit 1; }
+	grep "^gds_merge" $(5)
+endef
+
+# $(1) the level's build folder, $(2) abstracts, $(3) layouts
+define merge_gds_without_times
+	$(call merge_gds,$(1)/final.def,$(1)/merged.gds,$(2),$(3),$(1)/logs/gds.log)
+	$(PYTHON_EXE) scripts/gds_without_times.py $(1)/merged.gds $(1)/final.gds \
+	    > $(1)/logs/gds_times.log 2>&1 || { tail -5 $(1)/logs/gds_times.log; rm -f $(1)/final.gds; exit 1; }
+	rm $(1)/merged.gds
+	grep "^gds_without_times" $(1)/logs/gds_times.log
+endef
+
 define gds_rule
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/10_final.odb scripts/gds_merge.py $(filter $(BUILD)/%,$(gds_layouts_$(1)))
-	$(PYTHON_EXE) scripts/gds_merge.py $(BUILD)/$(1)/final.def $$@ $(KIT_LAYER_MAP) \
-	    --lef $(TECH_LEF) $(PLATFORM)/lef/sg13g2_stdcell.lef $(gds_lef_$(1)) \
-	    --gds $(CELL_GDS) $(gds_layouts_$(1)) \
-	    > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -5 $(BUILD)/$(1)/logs/gds.log; exit 1; }
-	grep "^gds_merge" $(BUILD)/$(1)/logs/gds.log
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/10_final.odb scripts/gds_merge.py scripts/gds_without_times.py $(filter $(BUILD)/%,$(gds_layouts_$(1)))
+	$$(call merge_gds_without_times,$(BUILD)/$(1),$(gds_lef_$(1)),$(gds_layouts_$(1)))
 endef
 $(foreach level,carrier_group sfb_top,$(eval $(call gds_rule,$(level))))
+
+# Merged GDS files that the antenna decks and the times check read: the
+# base build folders, or $(BUILD)/eco1 for the ECO's
+GDS_FROM ?= $(BUILD)
 
 # Abstract, parasitics and timing views of a finished level. One session
 # writes the LEF and the SPEF of every corner; each timing view has a
@@ -356,7 +376,7 @@ synth-group: $(BUILD)/carrier_group/synth.v
 place-group: $(BUILD)/carrier_group/6_place.odb
 route-group: $(BUILD)/carrier_group/10_final.odb $(BUILD)/carrier_group/final.gds
 scan-sim-group: $(BUILD)/carrier_group/scan_shift.ok
-abstract-group: $(BUILD)/carrier_group/carrier_group.lef $(GROUP_VIEWS)
+abstract-group: $(BUILD)/carrier_group/carrier_group.lef $(GROUP_VIEWS) $(call capture_views,carrier_group)
 synth-top: $(BUILD)/sfb_top/synth.v
 place-top: $(BUILD)/sfb_top/6_place.odb
 route-top: $(BUILD)/sfb_top/10_final.odb $(BUILD)/sfb_top/final.gds
@@ -455,69 +475,63 @@ CI_RUN_top-synth = $(ci_make) synth-top
 CI_RUN_group-flow = $(ci_check) ci-flow
 CI_RUN_group-equivalence = $(ci_check) equivalence
 CI_RUN_group-early = signoff run signoff/carrier_group.toml --early $(BUILD)/carrier_group/6_place.def -j $(THREADS) --out $(CI_OUT)/carrier_group_early
-CI_RUN_top-place = $(ci_make) place-top abstract-group views-capture-group
+CI_RUN_top-place = $(ci_make) place-top abstract-group
 CI_RUN_top-early = signoff run signoff/sfb_top.toml --early $(BUILD)/sfb_top/6_place.def -j $(THREADS) --out $(CI_OUT)/sfb_top_early
 CI_RUN_floorplan = $(ci_check) check-floorplan
 CI_RUN_floorplan-wrong = $(ci_check) check-floorplan-wrong
 CI_RUN_antenna-cases = $(ci_make) antenna-strict-cases
 
-# Sign-off of release 1.2: release 1.1's layouts rebuilt from the committed
-# sources and compared with the checksums of its release run, the ECO of
-# both levels with its views, the whole sign-off run on the group's ECO and
-# then on the top's (the top's levels check reads the group's run), and the
-# project's own checks on the ECO databases: flat timing, clocks and hold
-# cells, the scan flush of both levels, the four-state reset simulation,
-# the floorplan checks, the equivalence of both levels' final netlists,
-# and the kit's antenna deck and its stricter copy on both merged GDS
-# files, each also on a wrong input. Without the layouts nothing else can run, so
-# their failure ends the target; every later step runs and is counted.
+# Sign-off: both levels built from the committed sources to their merged
+# GDS, with every view that the top's sign-off and the hand-off read, the
+# whole sign-off run on the group and then on the top (the top's levels
+# check reads the group's run) with the power breakdown of each, and the
+# project's own checks on the same databases: flat timing, clocks and hold
+# cells in every mode, the scan flush of both levels, the four-state reset
+# simulation on the RTL and on the final netlists, the floorplan checks,
+# the equivalence of both levels' final netlists, the hand-off SDC, the
+# kit's antenna deck and its stricter copy on both merged GDS files, the
+# GDS files' creation times and the ECO's one-buffer removal, each also on
+# a wrong input where it has one. Without the layouts nothing else can run,
+# so their failure ends the target; every later step runs and is counted.
 # SIGNOFF_FLAGS=--release holds both runs to the release bars, under which
-# nothing may be pending. A last make of the ECO must find nothing to do.
+# nothing may be pending. A last make of the layouts must find nothing to do.
 SIGNOFF_JOBS := 8
 SIGNOFF_FLAGS ?=
-ECO_TARGETS := eco-group views-eco-group eco-top views-eco-top
-# Expanded when used, since the ECO folder is named further down
-ECO_EQUIVALENCE = GROUP_FINAL_NETLIST=$(ECO)/carrier_group/final.v TOP_FINAL_NETLIST=$(ECO)/sfb_top/final.v \
-    GROUP_FINAL_EQUIVALENCE=$(ECO)/carrier_group/equivalence_final TOP_FINAL_EQUIVALENCE=$(ECO)/sfb_top/equivalence_final
-ECO_POWER_RUNS = POWER_RUN=$(BUILD)/signoff/sfb_top_eco1 POWER_GROUP_RUN=$(BUILD)/signoff/carrier_group_eco1
+FLOW_TARGETS := route-group abstract-group route-top views-top
 
 # Two lanes side by side: the sign-off runs with what reads them, and the
 # project's checks, which read only the layouts
 SIGNOFF_RUNS = \
-    "signoff run signoff/carrier_group_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
-    "signoff run signoff/sfb_top_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
-    "$(MAKE) power-breakdown POWER_LEVEL=carrier_group POWER_RUN=$(BUILD)/signoff/carrier_group_eco1" \
-    "$(MAKE) power-breakdown POWER_LEVEL=sfb_top $(ECO_POWER_RUNS)"
+    "signoff run signoff/carrier_group.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
+    "signoff run signoff/sfb_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
+    "$(MAKE) power-breakdown POWER_LEVEL=carrier_group POWER_RUN=$(BUILD)/signoff/carrier_group" \
+    "$(MAKE) power-breakdown POWER_LEVEL=sfb_top POWER_RUN=$(BUILD)/signoff/sfb_top POWER_GROUP_RUN=$(BUILD)/signoff/carrier_group" \
+    "$(MAKE) gate-enable-slacks" \
+    "$(MAKE) gate-enable-slacks-wrong"
 SIGNOFF_CHECKS = \
-    "$(MAKE) release-1.1-check" \
-    "$(MAKE) release-1.1-check-wrong" \
-    "$(MAKE) release-1.2-check" \
-    "$(MAKE) release-1.2-check-wrong" \
     "$(MAKE) check-gds-times" \
     "$(MAKE) check-gds-times-wrong" \
     "$(MAKE) eco-remove-guard" \
     "$(MAKE) eco-remove-guard-wrong" \
-    "$(MAKE) checks-eco" \
-    "$(MAKE) scan-sim-eco-group" \
-    "$(MAKE) scan-sim-eco-top" \
+    "$(MAKE) checks-base" \
+    "$(MAKE) scan-sim-group" \
+    "$(MAKE) scan-sim-top" \
     "$(MAKE) four-state" \
-    "$(MAKE) four-state-eco" \
+    "$(MAKE) four-state-final" \
     "$(MAKE) check-floorplan" \
     "$(MAKE) check-floorplan-wrong" \
-    "$(MAKE) equivalence-final $(ECO_EQUIVALENCE)" \
-    "$(MAKE) equivalence-final-wrong $(ECO_EQUIVALENCE)" \
+    "$(MAKE) equivalence-final" \
+    "$(MAKE) equivalence-final-wrong" \
     "$(MAKE) check-handoff" \
     "$(MAKE) check-handoff-wrong" \
-    "$(MAKE) eco-rebuilds-nothing" \
+    "$(MAKE) rebuilds-nothing" \
     "$(MAKE) antenna-strict-cases" \
     "$(MAKE) antenna-gds ANTENNA_GDS_THREADS=2"
 SIGNOFF_LANES := $(BUILD)/signoff-lanes
 
-.PHONY: signoff release-1.1-check release-1.1-check-wrong eco-rebuilds-nothing release-1.2-check release-1.2-check-wrong \
-    check-gds-times check-gds-times-wrong eco-remove-guard eco-remove-guard-wrong
+.PHONY: signoff rebuilds-nothing check-gds-times check-gds-times-wrong eco-remove-guard eco-remove-guard-wrong
 signoff:
-	$(MAKE) route-group abstract-group route-top
-	$(MAKE) $(ECO_TARGETS)
+	$(MAKE) $(FLOW_TARGETS)
 	@rm -rf $(SIGNOFF_LANES) && mkdir -p $(SIGNOFF_LANES)
 	@run_lane() { \
 	    lane=$$1; shift; \
@@ -539,28 +553,27 @@ signoff:
 	echo "signoff: $$passed passed, $$(( expected - passed )) failed, $$(( $$(date +%s) - start )) s"; \
 	test $$passed -eq $$expected
 
-# Release 1.1's final DEF and netlist of both levels against the checksums
-# of its release run, and against a copy with one checksum wrong, which
-# must fail
-RELEASE_1_1_SUMS := runs/release-3.md5
-release-1.1-check: $(RELEASE_1_1_SUMS)
-	grep -v "^#" $(RELEASE_1_1_SUMS) | (cd $(BUILD) && md5sum -c -)
+# A second make of the layouts and views, which must run no tool
+rebuilds-nothing:
+	$(MAKE) --no-print-directory $(FLOW_TARGETS) > $(BUILD)/rebuild.log 2>&1 || { tail -20 $(BUILD)/rebuild.log; exit 1; }
+	if grep -E "$(SYNTHESIS)|$(LAYOUT)|openroad|gds_merge.py|gds_without_times.py" $(BUILD)/rebuild.log; then \
+	    echo "the layouts were built again"; exit 1; fi
+	echo "flow: a second make of $(FLOW_TARGETS) ran no tool"
 
-release-1.1-check-wrong: $(RELEASE_1_1_SUMS)
-	if grep -v "^#" $(RELEASE_1_1_SUMS) | awk 'NR == 1 { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2) } { print }' | (cd $(BUILD) && md5sum -c -); then \
-	    echo "release 1.1's checksums passed a wrong sum"; exit 1; fi
+# The merged GDS of both levels in GDS_FROM carry no creation times. The
+# group's layout merged again without the rewrite, in a folder of its own,
+# must fail the same check.
+GDS_TIMES_WRONG := $(BUILD)/gds_times_wrong
+check-gds-times: $(foreach level,carrier_group sfb_top,$(GDS_FROM)/$(level)/final.gds) scripts/gds_without_times.py
+	$(PYTHON_EXE) scripts/gds_without_times.py --check $(GDS_FROM)/carrier_group/final.gds
+	$(PYTHON_EXE) scripts/gds_without_times.py --check $(GDS_FROM)/sfb_top/final.gds
 
-# Release 1.2's final DEF, netlist and merged GDS of both levels against
-# the checksums of the build named in the file's header, and a copy with
-# one checksum wrong, which must fail. The ECO's GDS carries no creation
-# times (scripts/gds_without_times.py), so a rebuild gives the same bytes.
-RELEASE_1_2_SUMS := runs/release-1.2.md5
-release-1.2-check: $(RELEASE_1_2_SUMS)
-	grep -v "^#" $(RELEASE_1_2_SUMS) | (cd $(BUILD) && md5sum -c -)
-
-release-1.2-check-wrong: $(RELEASE_1_2_SUMS)
-	if grep -v "^#" $(RELEASE_1_2_SUMS) | awk 'NR == 1 { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2) } { print }' | (cd $(BUILD) && md5sum -c -); then \
-	    echo "release 1.2's checksums passed a wrong sum"; exit 1; fi
+check-gds-times-wrong: $(BUILD)/carrier_group/10_final.odb scripts/gds_merge.py scripts/gds_without_times.py
+	rm -rf $(GDS_TIMES_WRONG) && mkdir -p $(GDS_TIMES_WRONG)
+	$(call merge_gds,$(BUILD)/carrier_group/final.def,$(GDS_TIMES_WRONG)/carrier_group.gds,$(gds_lef_carrier_group),$(gds_layouts_carrier_group),$(GDS_TIMES_WRONG)/gds.log)
+	if $(PYTHON_EXE) scripts/gds_without_times.py --check $(GDS_TIMES_WRONG)/carrier_group.gds > $(GDS_TIMES_WRONG)/check.log 2>&1; then \
+	    cat $(GDS_TIMES_WRONG)/check.log; echo "the GDS check passed a GDS with creation times"; exit 1; fi
+	grep "^gds_without_times: FAIL .* carries times" $(GDS_TIMES_WRONG)/check.log
 
 # The ECO's one-buffer removal on a small netlist: names that match no
 # buffer or more than one instance must stop it (scripts/eco_remove_guard.tcl)
@@ -577,12 +590,6 @@ eco-remove-guard-wrong: scripts/eco_remove_guard.tcl
 	if ( $(call run_layout,carrier_group,../scripts/eco_remove_guard,eco_remove_guard,GUARD_OUT=$(GUARD_OUT)/wrong GUARD_PROC=$(GUARD_OUT)/wrong/eco1_buffers.tcl,1,$(GUARD_OUT)/wrong) ); then \
 	    echo "the removal test passed a copy without the guard"; exit 1; fi
 	grep -h "^\(PASS\|FAIL\|eco_remove_guard\)" $(GUARD_OUT)/wrong/logs/eco_remove_guard.log
-
-# A second make of the ECO and its views, which must run no tool
-eco-rebuilds-nothing:
-	$(MAKE) --no-print-directory $(ECO_TARGETS) > $(ECO)/rebuild.log 2>&1 || { tail -20 $(ECO)/rebuild.log; exit 1; }
-	if grep -E "$(LAYOUT)|openroad|gds_merge.py|gds_without_times.py" $(ECO)/rebuild.log; then echo "the ECO was built again"; exit 1; fi
-	echo "eco: a second make of $(ECO_TARGETS) ran no tool"
 
 CI_TARGETS := $(addprefix ci-step-,$(CI_BUILDS) $(CI_STEPS))
 .PHONY: ci ci-steps $(CI_TARGETS)
@@ -635,13 +642,15 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# ECO eco1: power recovery on release 1.1's routed databases. Its build
-# folders stand apart and nothing of release 1.1 reads them, so make never
-# rebuilds release 1.1 against the ECO. Each level is chosen on sign-off's
+# ECO eco1: power recovery on the routed databases of both levels in
+# ECO_FROM, by default the base build folders. Its build folders stand
+# apart and nothing of the base flow reads them, so make never rebuilds the
+# base layouts against the ECO. Each level is chosen on sign-off's
 # parasitics of its start, then routed and checked in rounds until no
 # change lies on a failing path. The top is chosen and checked with the
 # group's ECO views.
 ECO := $(BUILD)/eco1
+ECO_FROM ?= $(BUILD)
 ECO_MODES := func shift capture
 ECO_ROUNDS := 4
 eco_settings = flow/$(1)_eco1.tcl flow/$(1).tcl flow/kit.tcl
@@ -652,6 +661,7 @@ eco_parasitics = $(foreach corner,$(CORNERS),$(ECO)/$(1)/$(1)_$(corner).spef)
 eco_block_lefs_sfb_top := $(ECO)/carrier_group/carrier_group.lef
 eco_blocks_sfb_top := $(ECO)/carrier_group/carrier_group.lef $(call eco_views,carrier_group)
 eco_mode_blocks_sfb_top = $(call eco_mode_views,carrier_group,$(1))
+eco_group_files = $(subst $(BUILD)/carrier_group,$(ECO)/carrier_group,$(1))
 
 # Sign-off's extraction in OpenROAD, which the ECO times by: $(1) level,
 # $(2) DEF, $(3) stem of the SPEF files
@@ -663,28 +673,29 @@ endef
 
 # $(1) level
 define eco_rules
-$(ECO)/$(1)/stamps/start: $(BUILD)/$(1)/10_final.odb flow/eco1_extract.tcl $(call eco_settings,$(1)) $(eco_block_lefs_$(1)) FORCE
+$(ECO)/$(1)/stamps/start: $(ECO_FROM)/$(1)/10_final.odb flow/eco1_extract.tcl $(call eco_settings,$(1)) $(eco_block_lefs_$(1)) FORCE
 	$$(update_stamp)
 
 $(ECO)/$(1)/start_slow_1p08V_125C.spef: $(ECO)/$(1)/stamps/start
 	@mkdir -p $(ECO)/$(1)/logs
-	$$(call extract_signoff,$(1),$(BUILD)/$(1)/final.def,$(ECO)/$(1)/start)
+	$$(call extract_signoff,$(1),$(ECO_FROM)/$(1)/final.def,$(ECO)/$(1)/start)
 
-$(ECO)/$(1)/stamps/choose: $(ECO)/$(1)/start_slow_1p08V_125C.spef $(BUILD)/$(1)/10_final.odb flow/eco1_load.tcl flow/eco1_buffers.tcl flow/eco1_choose.tcl \
+$(ECO)/$(1)/stamps/choose: $(ECO)/$(1)/start_slow_1p08V_125C.spef $(ECO_FROM)/$(1)/10_final.odb flow/eco1_load.tcl flow/eco1_buffers.tcl flow/eco1_choose.tcl \
     $(call eco_settings,$(1)) $(call eco_constraints,$(1)) $(eco_blocks_$(1)) FORCE
 	$$(update_stamp)
 
 $(ECO)/$(1)/changes.tcl: $(ECO)/$(1)/stamps/choose
-	$$(call run_layout_at,$(1),flow/eco1_choose.tcl,choose,ECO_BASE=$(BUILD)/$(1),,$(ECO)/$(1),flow/$(1)_eco1.tcl)
+	$$(call run_layout_at,$(1),flow/eco1_choose.tcl,choose,ECO_BASE=$(ECO_FROM)/$(1),,$(ECO)/$(1),flow/$(1)_eco1.tcl)
 	grep "^eco: [a-z]* [a-z_]*: [0-9]*$$$$" $(ECO)/$(1)/logs/choose.log
 
-$(ECO)/$(1)/stamps/route: $(ECO)/$(1)/changes.tcl flow/eco1_load.tcl flow/eco1_buffers.tcl flow/eco1_route.tcl flow/eco1_check.tcl flow/eco1_extract.tcl FORCE
+$(ECO)/$(1)/stamps/route: $(ECO)/$(1)/changes.tcl flow/eco1_load.tcl flow/eco1_buffers.tcl flow/eco1_route.tcl flow/decap_fill.tcl \
+    flow/eco1_check.tcl flow/eco1_extract.tcl FORCE
 	$$(update_stamp)
 
 $(ECO)/$(1)/10_final.odb: $(ECO)/$(1)/stamps/route
 	rm -f $(ECO)/$(1)/restored.txt
 	for round in $$(shell seq $(ECO_ROUNDS)); do \
-	    $$(call run_layout_at,$(1),flow/eco1_route.tcl,route_$$$$round,ECO_BASE=$(BUILD)/$(1),$(ROUTE_THREADS),$(ECO)/$(1),flow/$(1)_eco1.tcl); \
+	    $$(call run_layout_at,$(1),flow/eco1_route.tcl,route_$$$$round,ECO_BASE=$(ECO_FROM)/$(1),$(ROUTE_THREADS),$(ECO)/$(1),flow/$(1)_eco1.tcl); \
 	    $$(call extract_signoff,$(1),$(ECO)/$(1)/10_final.def,$(ECO)/$(1)/routed); \
 	    $$(call run_layout_at,$(1),flow/eco1_check.tcl,check_$$$$round,,,$(ECO)/$(1),flow/$(1)_eco1.tcl); \
 	    grep -h "^eco: \(applied\|antennas: [0-9]* violations at the end\|check\|routed\)" \
@@ -695,17 +706,8 @@ $(ECO)/$(1)/10_final.odb: $(ECO)/$(1)/stamps/route
 
 $(ECO)/$(1)/final.def $(ECO)/$(1)/final.v: $(ECO)/$(1)/10_final.odb ;
 
-$(ECO)/$(1)/final.gds: $(ECO)/$(1)/10_final.odb scripts/gds_merge.py scripts/gds_without_times.py $(filter $(ECO)/%,$(subst $(BUILD)/carrier_group,$(ECO)/carrier_group,$(gds_layouts_$(1))))
-	$(PYTHON_EXE) scripts/gds_merge.py $(ECO)/$(1)/final.def $$@ $(KIT_LAYER_MAP) \
-	    --lef $(TECH_LEF) $(PLATFORM)/lef/sg13g2_stdcell.lef $(subst $(BUILD)/carrier_group,$(ECO)/carrier_group,$(gds_lef_$(1))) \
-	    --gds $(CELL_GDS) $(subst $(BUILD)/carrier_group,$(ECO)/carrier_group,$(gds_layouts_$(1))) \
-	    > $(ECO)/$(1)/logs/gds.log 2>&1 || { tail -5 $(ECO)/$(1)/logs/gds.log; exit 1; }
-	grep "^gds_merge" $(ECO)/$(1)/logs/gds.log
-	mv $$@ $(ECO)/$(1)/merged.gds
-	$(PYTHON_EXE) scripts/gds_without_times.py $(ECO)/$(1)/merged.gds $$@ \
-	    > $(ECO)/$(1)/logs/gds_times.log 2>&1 || { tail -5 $(ECO)/$(1)/logs/gds_times.log; rm -f $$@; exit 1; }
-	rm $(ECO)/$(1)/merged.gds
-	grep "^gds_without_times" $(ECO)/$(1)/logs/gds_times.log
+$(ECO)/$(1)/final.gds: $(ECO)/$(1)/10_final.odb scripts/gds_merge.py scripts/gds_without_times.py $(filter $(ECO)/%,$(call eco_group_files,$(gds_layouts_$(1))))
+	$$(call merge_gds_without_times,$(ECO)/$(1),$(call eco_group_files,$(gds_lef_$(1))),$(call eco_group_files,$(gds_layouts_$(1))))
 
 $(ECO)/$(1)/stamps/abstract: $(ECO)/$(1)/10_final.odb flow/abstract.tcl flow/abstract_antennas.tcl scripts/check_abstract_antennas.tcl \
     $(call eco_settings,$(1)) $(FLOW_COMMON) FORCE | $(eco_blocks_$(1))
@@ -736,18 +738,27 @@ endef
 $(foreach level,carrier_group sfb_top,$(eval $(call eco_rules,$(level)))\
     $(foreach mode,$(ECO_MODES),$(eval $(call eco_mode_view_rules,$(level),$(mode)))))
 
-.PHONY: eco-group eco-top views-eco-group views-eco-top
+ECO_TARGETS := eco-group views-eco-group eco-top views-eco-top
+.PHONY: $(ECO_TARGETS) eco-rebuilds-nothing
 eco-group: $(ECO)/carrier_group/10_final.odb $(ECO)/carrier_group/final.gds
 views-eco-group: $(ECO)/carrier_group/carrier_group.lef $(call eco_views,carrier_group)
 eco-top: $(ECO)/sfb_top/10_final.odb $(ECO)/sfb_top/final.gds
 views-eco-top: $(ECO)/sfb_top/sfb_top.lef $(call eco_views,sfb_top)
 
+# A second make of the ECO and its views, which must run no tool
+eco-rebuilds-nothing:
+	$(MAKE) --no-print-directory $(ECO_TARGETS) > $(ECO)/rebuild.log 2>&1 || { tail -20 $(ECO)/rebuild.log; exit 1; }
+	if grep -E "$(LAYOUT)|openroad|gds_merge.py|gds_without_times.py" $(ECO)/rebuild.log; then echo "the ECO was built again"; exit 1; fi
+	echo "eco: a second make of $(ECO_TARGETS) ran no tool"
+
 # Scan shift through the ECO's final netlists, with the chain lengths of
-# release 1.1's stitch, since the ECO changes no flop. The netlists are only
-# read, so make never reaches the ECO's rules from here, and the simulation
-# runs every time.
+# the stitch in ECO_FROM, since the ECO changes no flop. The netlists are
+# only read, so make never reaches the ECO's rules from here, and the
+# simulation runs every time.
 .PHONY: scan-sim-eco-group scan-sim-eco-top
 eco_below_build := $(patsubst $(BUILD)/%,%,$(ECO))/
+$(ECO)/carrier_group/scan_shift.ok $(ECO)/sfb_top/scan_shift.ok: GROUP_CHAINS = $(ECO_FROM)/carrier_group/scan_chains.txt
+$(ECO)/sfb_top/scan_shift.ok: TOP_CHAINS = $(ECO_FROM)/sfb_top/scan_chains.txt
 
 $(ECO)/carrier_group/scan_shift.ok: scripts/scan_shift_tb.sv FORCE
 	test -f $(ECO)/carrier_group/final.v && test -f $(GROUP_CHAINS)
@@ -807,10 +818,36 @@ power-breakdown-missing: scripts/power_breakdown.tcl
 	@grep -q "^power_breakdown: missing input .*typ_1p20V_25C.spef" $(POWER_OUT)/missing_spef/instances.log
 	@echo "power_breakdown stops on a missing SPEF, as it must"
 
+# Sign-off's slack at every clock gate's enable, in every mode, from the
+# sign-off runs of both levels (GATE_RUNS), and the same on a copy of the
+# group's run with one gate's lines taken out, which must stop the report
+GATE_RUNS := $(BUILD)/signoff/carrier_group $(BUILD)/signoff/sfb_top
+GATE_WRONG := $(BUILD)/gate_enable_wrong
+.PHONY: gate-enable-slacks gate-enable-slacks-wrong
+gate-enable-slacks: scripts/gate_enable_slacks.py
+	@mkdir -p $(BUILD)/gate_enable
+	@for run in $(GATE_RUNS); do \
+	    python3 scripts/gate_enable_slacks.py $$run --out $(BUILD)/gate_enable/$$(basename $$run).txt \
+	        > $(BUILD)/gate_enable/$$(basename $$run).log 2>&1 || { tail -5 $(BUILD)/gate_enable/$$(basename $$run).log; exit 1; }; \
+	    tail -7 $(BUILD)/gate_enable/$$(basename $$run).log; \
+	done
+
+gate-enable-slacks-wrong: scripts/gate_enable_slacks.py
+	@rm -rf $(GATE_WRONG) && mkdir -p $(GATE_WRONG)/layout
+	@run=$(firstword $(GATE_RUNS)); cp $$run/layout/final.v $(GATE_WRONG)/layout/ && \
+	gate=$$(grep -m1 -o 'u_[A-Za-z0-9_.]*_gate\.u_cell' $$run/layout/final.v); test -n "$$gate" && \
+	for table in $$run/timing/*/*/sta.tsv; do \
+	    copy=$(GATE_WRONG)/$${table#$$run/}; mkdir -p $$(dirname $$copy); grep -vF "$$gate/GATE" $$table > $$copy; \
+	done; \
+	if python3 scripts/gate_enable_slacks.py $(GATE_WRONG) > $(GATE_WRONG)/report.log 2>&1; then \
+	    echo "the gate report passed a run without $$gate's slack"; exit 1; fi; \
+	tail -1 $(GATE_WRONG)/report.log; echo "the gate report stops without $$gate's slack, as it must"
+
 # The most that sizing the changeable cells down and taking out the setup
-# repair's buffers could save at the top with its groups, against the aim of
-# release 1.2: 5% under release 1.1's 188.0 mW. Reads the tables that
-# power-breakdown wrote for the top's run (POWER_LEVEL=sfb_top) and the group's.
+# repair's buffers could save at the top with its groups, against the power
+# goal of signoff/sfb_top.toml: 5% under release 1.1's 188.0 mW. Reads the
+# tables that power-breakdown wrote for the top's run (POWER_LEVEL=sfb_top)
+# and the group's.
 POWER_AIM := 178.6
 .PHONY: power-headroom
 power-headroom: scripts/power_headroom.py
@@ -843,23 +880,12 @@ tree-repair-report: scripts/tree_repair_compare.py tools/repair_report_hooks.tcl
 	    > $(TREE_OUT)/repair.txt
 	cat $(TREE_OUT)/repair.txt
 
-# The ECO's merged GDS of both levels carry no creation times, and release
-# 1.1's group GDS, which the unchanged release 1.1 merge stamps, must fail
-# the same check
-check-gds-times: $(ECO)/carrier_group/final.gds $(ECO)/sfb_top/final.gds scripts/gds_without_times.py
-	$(PYTHON_EXE) scripts/gds_without_times.py --check $(ECO)/carrier_group/final.gds
-	$(PYTHON_EXE) scripts/gds_without_times.py --check $(ECO)/sfb_top/final.gds
-
-check-gds-times-wrong: $(BUILD)/carrier_group/final.gds scripts/gds_without_times.py
-	if $(PYTHON_EXE) scripts/gds_without_times.py --check $<; then \
-	    echo "the GDS check passed a GDS with creation times"; exit 1; fi
-
 # Hand-off views of both levels for chip integration: merged GDS, routed
 # netlist, SPEF at every corner, the flat SDC of each mode, the abstract and
-# the timing views of each mode at every corner. They come from the ECO's
-# build folders and settings by default; handoff-1.1 gives release 1.1's
-# from the base build folders and settings.
-HANDOFF_FROM ?= $(BUILD)/eco1
+# the timing views of each mode at every corner. They come from the base
+# build folders by default (HANDOFF_FROM=$(BUILD)/eco1 takes the ECO's), and
+# the capture mode from the eco1 settings, which add it.
+HANDOFF_FROM ?= $(BUILD)
 HANDOFF_SETTINGS ?= _eco1
 HANDOFF_MODES ?= func shift capture
 HANDOFF ?= $(BUILD)/handoff
@@ -909,9 +935,9 @@ endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(level),$(mode)))\
     $(foreach corner,$(CORNERS),$(eval $(call handoff_arrivals_rule,$(level),$(mode),$(corner))))))
 
-.PHONY: handoff handoff-1.1 check-handoff-1.1 check-handoff-wrong-1.1 views-group views-top
-views-group: $(BUILD)/carrier_group/carrier_group.lef $(call level_views,carrier_group)
-views-top: $(BUILD)/sfb_top/sfb_top.lef $(call level_views,sfb_top)
+.PHONY: handoff views-group views-top
+views-group: $(BUILD)/carrier_group/carrier_group.lef $(call level_views,carrier_group) $(call capture_views,carrier_group)
+views-top: $(BUILD)/sfb_top/sfb_top.lef $(call level_views,sfb_top) $(call capture_views,sfb_top)
 
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_sources,$(level)) $(call handoff_sdc_lists,$(level)))
 	rm -rf $(HANDOFF)
@@ -922,11 +948,6 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_sources,$(level)) $(ca
 	    cp $(HANDOFF_FROM)/$(level)/$(level).lef $(call handoff_parasitics,$(level)) $(call handoff_views,$(level)) \
 	        $$(cat $(call handoff_sdc_lists,$(level))) $(HANDOFF)/$(level)/ &&) true
 	ls $(HANDOFF)/*
-
-# Release 1.1's views, from the layouts that make builds here, and their checks
-HANDOFF_1_1 := HANDOFF_FROM=$(BUILD) HANDOFF_SETTINGS= HANDOFF_MODES="func shift" HANDOFF=$(BUILD)/handoff-1.1
-handoff-1.1 check-handoff-1.1 check-handoff-wrong-1.1: %-1.1:
-	$(MAKE) $* $(HANDOFF_1_1)
 
 # Each hand-off SDC read by OpenSTA alone, with the hand-off netlist, Liberty
 # and parasitics of its level, in an environment and a folder that name no
@@ -1014,40 +1035,33 @@ scan-en-capture: eco-group views-eco-group eco-top views-eco-top
 	    grep -h "^scan_en_capture:" $(ECO)/$$level/logs/scan_en_capture_$$corner.log; \
 	done; done
 
-# The group's capture views of release 1.1's layout, which only the
-# sign-off configuration signoff/sfb_top.toml reads, to time release 1.1's
-# top in capture beside the ECO's. Release 1.1's flow reads none of them:
-# they are written from the ECO's settings, which add the capture SDC.
-.PHONY: views-capture-1.1
-views-capture-1.1: $(call level_parasitics,carrier_group)
-	for corner in $(CORNERS); do \
-	    $(call run_layout_at,carrier_group,flow/timing_view.tcl,view_capture_$$corner,FLOW_CORNER=$$corner FLOW_MODE=capture,4,$(BUILD)/carrier_group,flow/carrier_group_eco1.tcl); \
-	done
-
 # The kit's antenna deck as it stands, and a stricter copy of it that gives
 # no protection to a diffusion that joins a gate only through a higher
-# metal (scripts/antenna_strict.sh), on the ECO's final GDS of both levels.
-# Sign-off's antenna check reads the layout database; these read the
-# merged GDS, the top's with its four groups. About 15 minutes for the top.
+# metal (scripts/antenna_strict.sh), on the final GDS of both levels in
+# GDS_FROM. Sign-off's antenna check reads the layout database; these read
+# the merged GDS, the top's with its four groups. About 15 minutes for the
+# top.
 ANTENNA_OUT := $(BUILD)/antenna
+ANTENNA_RUNS = $(ANTENNA_OUT)/$(if $(filter $(ECO),$(GDS_FROM)),eco1,final)
+antenna_layouts = $(foreach level,carrier_group sfb_top,$(GDS_FROM)/$(level)/final.gds)
 ANTENNA_THREADS := 4
 ANTENNA_DECK ?= strict
 .PHONY: antenna-strict antenna-strict-cases antenna-gds
 # $(1) decks, $(2) threads a run: every deck on both levels side by side,
 # from one make, which then reads each run's last line
 define antenna_runs
-mkdir -p $(ANTENNA_OUT)/eco1; \
+mkdir -p $(ANTENNA_RUNS); \
 for deck in $(1); do for level in carrier_group sfb_top; do \
-    sh scripts/antenna_strict.sh $(ECO)/$$level/final.gds $$level $(ANTENNA_OUT)/eco1/$$level $$deck $(2) \
-        > $(ANTENNA_OUT)/eco1/$$level.$$deck.out 2>&1 & \
+    sh scripts/antenna_strict.sh $(GDS_FROM)/$$level/final.gds $$level $(ANTENNA_RUNS)/$$level $$deck $(2) \
+        > $(ANTENNA_RUNS)/$$level.$$deck.out 2>&1 & \
 done; done; wait; \
 status=0; for deck in $(1); do for level in carrier_group sfb_top; do \
-    cat $(ANTENNA_OUT)/eco1/$$level.$$deck.out; \
-    tail -1 $(ANTENNA_OUT)/eco1/$$level.$$deck.out | grep -q "^antenna_strict: PASS" || status=1; \
+    cat $(ANTENNA_RUNS)/$$level.$$deck.out; \
+    tail -1 $(ANTENNA_RUNS)/$$level.$$deck.out | grep -q "^antenna_strict: PASS" || status=1; \
 done; done; exit $$status
 endef
 
-antenna-strict: $(ECO)/carrier_group/final.gds $(ECO)/sfb_top/final.gds scripts/antenna_strict.sh scripts/antenna_report.py
+antenna-strict: $(antenna_layouts) scripts/antenna_strict.sh scripts/antenna_report.py
 	@$(call antenna_runs,$(ANTENNA_DECK),$(ANTENNA_THREADS))
 
 # Both decks on both levels, four runs side by side on three threads each
@@ -1056,7 +1070,7 @@ ANTENNA_GDS_THREADS := 3
 # The strict copy does not replace the kit's deck: it drops the kit's
 # limit for gates with a diode (Ant.e, Ant.f), which the kit's deck applies
 # to every net, supply nets included.
-antenna-gds: $(ECO)/carrier_group/final.gds $(ECO)/sfb_top/final.gds scripts/antenna_strict.sh scripts/antenna_report.py
+antenna-gds: $(antenna_layouts) scripts/antenna_strict.sh scripts/antenna_report.py
 	@$(call antenna_runs,kit strict,$(ANTENNA_GDS_THREADS))
 
 # Three small layouts (scripts/antenna_cases.py) under both decks: a gate

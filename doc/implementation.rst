@@ -1548,11 +1548,12 @@ and the mixer's products failed for the first time (30 ends, down to
 those paths have +0.83 ns or more in sign-off on release 1.1's layout,
 against +0.47 ns or more in release 1.0.
 
-Findings for later work follow from these figures, without a change to the
-frozen design. A reset synchronizer in the east region (an RTL change)
-would shorten the top's core reset tree, which now carries 63 repeaters,
-and up to 7 on its longest way. A register bank next to each group for the
-configuration bus would save little area.
+Two findings for later work follow from these figures. Neither was taken
+up in release 1.1, whose RTL was frozen. A reset synchronizer in the east
+region (an RTL change) would shorten the top's core reset tree, which
+carries 63 repeaters in release 1.1, and up to 7 on its longest way. A
+register bank next to each group for the configuration bus would save
+little area.
 
 Antenna figures of the abstracts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2220,7 +2221,9 @@ removes. To meet the aim by them alone, the changeable cells' whole 36.1 mW
 would have to fall by a quarter. An ECO of sizing and buffer removal
 therefore cannot be expected to reach 178.6 mW. The aim would need the clock network
 or the registers, which draw 144 mW between them, and so a change of the
-clock tree or of the frozen RTL.
+clock tree or of the RTL, which was frozen for releases 1.0 to 1.2. Release
+2.0 makes that change (Clock gating estimate, and Release 2.0: clock gating
+in the layout).
 
 The ECO eco1
 ~~~~~~~~~~~~
@@ -2292,7 +2295,7 @@ Hand-off views
      - Contents
    * - ``LEVEL.gds``
      - merged layout with the kit's cells, the memories and, at the top, the
-       groups; in release 1.2 without creation times
+       groups; in releases 1.2 and 2.0 without creation times
        (``scripts/gds_without_times.py``), so that a rebuild gives the same
        bytes
    * - ``LEVEL.v``
@@ -2835,3 +2838,457 @@ assumes 87% for a bank at one eighth. The missing 7.5% of 5.98 uW, over
 the group's 909 bits to gate, comes to about 0.4 mW a group, and to under
 0.1 mW over the top's 162 bits. The estimate then stays well under the
 aim.
+
+Release 2.0: clock gating in the layout
+---------------------------------------
+
+Release 2.0 is the gated RTL (commits 9285cc8 and 0f2c881) taken through
+the whole flow, from synthesis to GDS, and signed off at both levels (run
+``closure-4``). A group now has 37 clock gates and the top 83. Every bank of
+the estimate above is gated, and so are its three half-rate partners. Here
+we look at what the gates did to the layout. The figures are those of run
+``closure-4``, its sign-off runs and ``make checks`` on its layouts, with
+the checks' own extraction. Release 1.1's come from runs ``release-3``,
+``closure-3`` and ``power-1``. The clock and hold checks of ``closure-3``
+still used the layout tool's extraction (Checks on the ECO's databases).
+
+Outlines
+~~~~~~~~
+
+The floorplan is solved as in Floorplan and group outline, with release
+1.1's P, Q and aspect of 1.6, from the area that synthesis gave. A gated
+bank has no feedback mux, so synthesis gave a smaller group (20,681 cells,
+against 22,675) and its core shrank at the same 54%. The top's column, and
+with it the top, followed. The top's own netlist changed little (26,458
+cells, against 26,647).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 2.0
+   * - group cells, flops counted as their scan twins
+     - 477,405 um2
+     - 461,767 um2
+   * - group macros
+     - 189,447 um2
+     - 189,447 um2
+   * - A = (cells + macros) / 0.54
+     - 1,234,911 um2
+     - 1,205,952 um2
+   * - h from the solve, then in whole rows
+     - 810.25 um, 214 rows (808.92 um)
+     - 802.05 um, 212 rows (801.36 um)
+   * - w = A / h, on the site grid
+     - 1,526.88 um
+     - 1,505.28 um
+   * - group die (goal 1,265,000 um2)
+     - 1,534.56 x 816.48 um, 1,252,938 um2
+     - 1,512.96 x 808.92 um, 1,223,864 um2
+   * - top die, height over width
+     - 2,144.16 x 3,420.90 um, 7,334,957 um2, 1.595
+     - 2,122.56 x 3,390.66 um, 7,196,879 um2, 1.597
+
+The top is 4 x 801.36 + 185.22 = 3,390.66 um tall and 1,512.96 + 300 +
+300 + 9.6 = 2,122.56 um wide. The top's floorplan log gives a utilization
+of 78.7% for its core, with the groups and the plan memory counted as
+macros.
+
+Flow settings
+~~~~~~~~~~~~~
+
+The layout settings of both levels are those of release 1.1, apart from
+one change to the top's scan stitch (commit 2e74c1a). The stitch runs after
+global placement, before legalization, and it stopped twice on the new
+outline. The placer had put the core reset synchronizer's second stage,
+whose loads lie on both sides of the column, in a channel between two
+groups, and on a second try a second-stage slot-cycle register over a
+group. A blockage over the column during global placement, soft and then
+hard, did not keep the flop out. The stitch therefore now counts a flop
+that lies over the column with the west or the east flops, by the nearer
+column edge, and legalization then moves it out. In ``closure-4`` the
+synchronizer was legalized at x = 276 um, west of the column's edge at
+304.8 um.
+
+The routed hold margins by kind of path stay as they were. On release
+2.0's top the sub-band captures and the group inputs would take 84 and
+116 ps by their rule, against the 70 and 95 ps they get, but none of their
+endpoints comes near the margin and their worst sign-off hold slacks are
++0.286 and +0.271 ns (run ``hold-kinds-2``).
+
+Clock trees with the gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A gate's clock pin is a sink of the tree above it, and the tree builder
+makes a tree of its own behind the gate's output. In the group, for
+example, sign-off's reference register for the ``clk_core`` port budgets,
+``u_resampler.line[687]``, hangs six inverter levels below the resampler's
+line gate, which itself sits 18 levels below the pin. The clock check
+follows every path through the gates, so its figures cover every register,
+gated or not.
+
+.. list-table:: Clock trees at the slow corner (``closure-4``)
+   :header-rows: 1
+
+   * - Level, clock, mode
+     - Clock sinks
+     - Skew (ns)
+     - Latest register (ns)
+     - Mean (ns)
+   * - group, ``clk_core``, func
+     - 4,208
+     - 0.311
+     - 2.259
+     - 2.184
+   * - group, ``clk_mod``, func
+     - 208
+     - 0.271
+     - 2.243
+     - 2.233
+   * - group, ``scan_clk``, shift
+     - 4,416
+     - 0.311
+     - 2.259
+     - 2.186
+   * - top, ``clk_core``, func
+     - 22,636
+     - 0.322 across the groups
+     - 3.731
+     - 3.606
+   * - top, ``clk_mod``, func
+     - 1,471
+     - 0.346 across the groups
+     - 3.705
+     - 3.655
+   * - top, ``clk_ncr``, func
+     - 55
+     -
+     - 3.755
+     - 3.751
+   * - top, ``scan_clk``, shift
+     - 24,162
+     - 0.346 across the groups
+     - 3.869
+     - 3.724
+
+The limits are 0.6 ns of skew in a group and 0.8 ns across the groups, and
+2.7 ns of insertion in a group and 4.6 ns from a top pin. The group's trees
+are about 0.46 ns longer than release 1.1's (mean arrivals 1.72 and
+1.71 ns on ``closure-3``). The mean of ``clk_mod`` now lies 49 ps after that
+of ``clk_core`` at the slow corner and 74 ps after it at the fast one,
+where it lay about 10 ps before it. The top balances its trunks against the
+group's views, so the trunk now reaches the group clock pins after 1.38 to
+1.45 ns at the slow corner, where it took 1.86 to 1.89 ns in release 1.1,
+and the latest register from a top pin is only 0.09 ns later than on
+``closure-3`` (0.11 ns in shift).
+
+.. list-table:: ``clk_mod`` later than ``clk_core`` at the group pins (ps, ``closure-4``)
+   :header-rows: 1
+
+   * - Group
+     - func, slow
+     - shift, slow
+     - func, fast
+     - shift, fast
+   * - ``u_group0``
+     - -38
+     - -37
+     - -27
+     - -27
+   * - ``u_group1``
+     - -26
+     - -24
+     - -18
+     - -18
+   * - ``u_group2``
+     - 26
+     - 27
+     - 12
+     - 12
+   * - ``u_group3``
+     - 26
+     - 27
+     - 12
+     - 13
+
+Every gap is inside the group's budget of 150 ps (largest 13 ps on
+``closure-3``), and ``make check-clocks`` passes at both levels (9 items in
+the group, 38 at the top).
+
+Gate enables
+~~~~~~~~~~~~
+
+A gate's enable is timed against the gate's own clock pin, which is earlier
+than its registers by the tree behind the gate.
+``scripts/gate_enable_slacks.py`` reads sign-off's worst slack at every
+gate's enable from the two sign-off runs:
+
+.. list-table:: Worst slack at a gate's enable, setup / hold (``closure-4``)
+   :header-rows: 1
+
+   * - Mode
+     - Group (37 gates)
+     - Top (83 gates)
+   * - func
+     - +2.197 / +0.362 ns
+     - +1.186 / +0.284 ns
+   * - shift
+     - +3.214 / +0.362 ns
+     - +2.960 / +0.286 ns
+   * - capture
+     - +3.214 / +0.362 ns
+     - +2.960 / +0.286 ns
+
+The group's worst functional enable is that of a carrier's ``remaining``
+gate (``u_sequencer.g_carrier[0].u_remaining_gate``), which comes from the
+resampler's carry through the sequencer's decision. The top's is the plan
+low word gate of the configuration decoder, which release 1.1 already had.
+In shift and capture the worst enables are new gates that the raw
+``rst_core_n`` reaches through the reset bypass (``u_first_stage.u_band_gate``
+and ``u_second_stage.u_hold_gate``). No bank had to keep its feedback mux
+for the timing of its enable (specification, Clock gating).
+
+Timing
+~~~~~~
+
+.. list-table:: Worst slack at sign-off
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 2.0
+   * - func setup, slow corner, group and top
+     - +0.692 and +0.413 ns
+     - +0.635 and +0.653 ns
+   * - func hold, fast corner, group and top
+     - +0.070 and +0.050 ns
+     - +0.071 and +0.061 ns
+   * - shift and capture setup, slow corner, group and top
+     - +4.316 and +2.296 ns (run ``compare-1``)
+     - +3.214 and +2.960 ns
+   * - flat timing of the top with its groups, setup and hold
+     - +0.412 and +0.077 ns
+     - +0.652 and +0.070 ns
+
+The top gained 0.24 ns. Its worst path is now in the second stage's
+products (``product_branch[15]`` to ``g_product[15].low_value``), while the
+predictor, whose ``result`` held release 1.1's worst path, gained slack
+once its product and result banks lost their feedback muxes. The group lost
+57 ps. Its worst sign-off path is now a port path, ``cfg_addr[0]`` into
+``cfg_addr_q[0]`` through a port buffer that the hold repair resized into a
+delay cell (0.73 ns at the slow corner). Its worst register-to-register
+path, into a tap product of the resampler, keeps +0.718 ns in flat
+timing. The minimum period of the group's ``clk_core`` view is 6.503 ns
+(6.520 ns in release 1.1).
+
+Sign-off passed the group with 29 checks. The top passed 30 and failed its
+fault patches alone, which edit the output stage that the gating change had
+rewritten. They were written again (commit d0efb23), and the faults check
+then passed 2 of 2.
+
+Hold cells
+~~~~~~~~~~
+
+The hold cell check (Hold cells by domain and path) on release 2.0's
+layouts gives 1.36% of the group's cell area and 1.75% at the top, against
+1.07% and 1.32% in release 1.1, both far under the limit of 8%.
+
+.. list-table:: Hold cells by kind of path (cells)
+   :header-rows: 1
+
+   * - Kind of path
+     - Group, 1.1
+     - Group, 2.0
+     - Top, 1.1
+     - Top, 2.0
+   * - macro inputs
+     - 211
+     - 225
+     - 113
+     - 129
+   * - port registers
+     - 132
+     - 142
+     - 410
+     - 449
+   * - crossings timed in shift
+     - 60
+     - 98
+     - 61
+     - 82
+   * - scan links and lockup latches
+     - 13
+     - 42
+     - 177
+     - 426
+   * - other
+     - 0
+     - 4
+     - 29
+     - 53
+   * - **total**
+     - 416
+     - 511
+     - 790
+     - 1,139
+   * - share of the cell area (%)
+     - 1.07
+     - 1.36
+     - 1.32
+     - 1.75
+
+.. list-table:: Hold cells by capture domain, share of the level's cell area (%)
+   :header-rows: 1
+
+   * - Level
+     - clk_core
+     - clk_mod
+     - clk_ncr
+     - scan_clk (shift)
+   * - group, 1.1
+     - 0.60
+     - 0.26
+     -
+     - 0.21
+   * - group, 2.0
+     - 0.77 (273 cells)
+     - 0.28 (98)
+     -
+     - 0.31 (140)
+   * - top, 1.1
+     - 0.91
+     - 0.16
+     - 0.00
+     - 0.26
+   * - top, 2.0
+     - 0.97 (504 cells)
+     - 0.20 (127)
+     - 0.00 (0)
+     - 0.57 (508)
+
+At the top most of the growth is on scan links, 311 of them ending in the
+second stage and 93 in the scheduler (125 and 37 on ``closure-3``). In the
+group it is on the crossings timed in shift, all 98 into the buffer's
+synchronizers, and on scan links (28 of the 42 in the resampler). Both
+kinds count in shift, where every gate is open but still lies on the clock
+path of its registers. Which branches give the short paths was not
+traced.
+
+Power
+~~~~~
+
+``make power-breakdown`` on the two sign-off runs gives these classes. The
+clock network holds the trees, the gates and the
+other cells on clock nets, and the other logic holds the changeable logic
+with the hold, tie, port and fanout tree cells.
+
+.. list-table:: Power on the workload by class (mW)
+   :header-rows: 1
+
+   * - Class
+     - Group, 1.1
+     - Group, 2.0
+     - Top alone, 1.1
+     - Top alone, 2.0
+     - Top with groups, 1.1
+     - Top with groups, 2.0
+   * - clock network
+     - 7.034
+     - 6.039
+     - 8.848
+     - 9.370
+     - 36.984
+     - 33.527
+   * - of it the clock gates
+     - 0.008 (2)
+     - 0.127 (37)
+     - 0.166 (73)
+     - 0.209 (83)
+     - 0.199 (81)
+     - 0.716 (231)
+   * - registers and latches
+     - 20.875
+     - 17.328
+     - 23.309
+     - 22.607
+     - 106.807
+     - 91.918
+   * - memories
+     - 1.963
+     - 1.956
+     - 0.006
+     - 0.006
+     - 7.856
+     - 7.831
+   * - other logic and buffers
+     - 6.346
+     - 5.879
+     - 10.964
+     - 10.575
+     - 36.349
+     - 34.089
+   * - total
+     - 36.218
+     - 31.202
+     - 43.125
+     - 42.558
+     - 187.996
+     - 167.365
+
+The top with its groups draws 167.365 mW, 11.0% under release 1.1 and
+11.2 mW under release 1.2's aim of 178.6 mW. Registers and the clock
+network still draw 125 mW of it, three quarters, as in release 1.1.
+
+.. list-table:: Saving against the estimate (mW)
+   :header-rows: 1
+
+   * - Level
+     - Estimate (``banks-1``)
+     - Measured (``closure-4`` against release 1.1)
+   * - a group
+     - 5.523
+     - 5.016
+   * - top alone
+     - 0.885
+     - 0.567
+   * - top with its groups
+     - 22.977
+     - 20.631
+   * - power of the top with its groups
+     - 165.019
+     - 167.365
+
+The measured saving is 90% of the estimate. In a group the registers and
+the clock network save 4.54 mW, where the estimate, which counted nothing
+else, had 5.52 mW. About 0.4 mW of that difference is the estimate's
+known optimism on the registers (Clock gating estimate). The logic and
+buffers save another 0.47 mW, which the estimate left out. That is where
+the gated banks' feedback muxes were, though the saving was not traced cell
+by cell. At the top alone the registers save 0.70 mW and the logic 0.39 mW,
+but the clock network draws 0.52 mW more. Its tree has 1,887 cells, against
+1,762, and the ten new gates draw 0.04 mW. The estimate took each level's
+clock power per register sink from release 1.1's trees, so it could not
+foresee the trees that the layout builds behind the gates.
+
+Banks kept ungated
+~~~~~~~~~~~~~~~~~~
+
+The banks that keep a load enable without a gate are those listed in Clock
+gating estimate (Banks kept ungated), because they have fewer than 8 bits on
+one enable or load in more than half of the cycles. In the group they are
+the sequencer's carrier flags and tails, the buffer's read side, the frame
+counter's flags and the write port's pointers. At the top they are the
+scheduler's armed entries, wait counts, start and skip fields, the
+predictor's state and carrier, the configuration decoder's small fields,
+the frame timer's epoch, and the time counter and receiver, which load in
+nearly every cycle. Both levels' FIFO clear handshakes stay ungated too.
+
+Not covered
+~~~~~~~~~~~
+
+Run ``closure-4`` left the antenna decks on the merged GDS, the
+equivalence of the final netlists, the hand-off and the check of its SDC to
+the release run. The top's layout holds four decap cells
+(``sg13g2_decap_4``), the kind that the kit's antenna deck flagged on
+release 1.1's top (Antenna figures of the abstracts).

@@ -1,11 +1,14 @@
 Stilt-SFB integration notes
 ===========================
 
-``sfb_top`` is delivered as a hard block of 2,144.16 x 3,420.90 um in IHP
+``sfb_top`` is delivered as a hard block of 2,122.56 x 3,390.66 um in IHP
 SG13G2. It holds the four carrier groups, so the chip sees one block with
-one set of pins. ``make handoff`` collects in ``build/handoff/`` the views
-of the top and of the group, the same kinds for each, in a folder named
-after the level (``sfb_top`` or ``carrier_group``):
+one set of pins. Release 2.0 clocks the register banks that load rarely
+through clock gates, and its layouts were built again from synthesis (see
+Changes against release 1.1). ``make handoff`` collects in
+``build/handoff/`` the views of the top and of the group, the same kinds
+for each, in a folder named after the level (``sfb_top`` or
+``carrier_group``):
 
 .. list-table::
    :header-rows: 1
@@ -15,8 +18,8 @@ after the level (``sfb_top`` or ``carrier_group``):
      - Contents
    * - ``LEVEL.gds``
      - merged GDS, with the kit's cells and the memories, and at the top
-       also the groups; release 1.2's carries no creation times, so its
-       checksum identifies the layout (``runs/release-1.2.md5``)
+       also the groups. Release 2.0's carries no creation times, so its
+       checksum identifies the layout.
    * - ``LEVEL.v``
      - routed netlist
    * - ``LEVEL.lef``
@@ -31,20 +34,18 @@ after the level (``sfb_top`` or ``carrier_group``):
        port budgets written as numbers (see Constraints)
 
 ``CORNER`` is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or
-``fast_1p32V_m40C``. Release 1.2's views come from the ECO's layouts in
-``build/eco1/LEVEL`` (``HANDOFF_FROM`` names another folder). A mode whose
+``fast_1p32V_m40C``. Release 2.0's views come from the layouts in
+``build/LEVEL`` (``HANDOFF_FROM`` names another folder). A mode whose
 constraints came out the same at every corner would get a single
 ``LEVEL_MODE.sdc``, but port budgets differ by corner, so a mode that has
-them gets three files. ``make handoff-1.1`` writes release 1.1's views,
-of the functional and shift modes only, to ``build/handoff-1.1/`` from the
-layouts in ``build/LEVEL``.
+them gets three files.
 
 These notes give what the chip's integration needs beyond those views.
 Unless a figure names another run, it comes from the layouts of run
-``closure-3`` (commit 579bbe3), read from the layout files or by the
-project's own checks on those layouts, with parasitics that the checks
-extracted themselves. The release run ``release-3`` rebuilt the same
-layouts, with the same final DEF and netlist at both levels.
+``closure-4``, read from the layout files, from that run's sign-off of both
+levels, or by the project's own checks on those layouts with parasitics
+that the checks extracted themselves. The release run ``release-8``
+rebuilds the same layouts, and its record gives their checksums.
 
 Outline and pins
 ----------------
@@ -63,12 +64,12 @@ route over the block.
      - Pitch (um)
    * - west
      - 56
-     - 1,397.34 down to 711.90
-     - 12.46 (12.18 or 12.60)
+     - 1,382.64 down to 704.34
+     - 12.33 (12.18 or 12.60)
    * - east
      - 37
-     - 2,041.62 down to 1,379.28
-     - 18.40 (18.06 or 18.48)
+     - 2,023.56 down to 1,367.10
+     - 18.24 (18.06 or 18.48)
 
 The pins follow each other from north to south in this order, each bus from
 bit 0 down:
@@ -97,44 +98,96 @@ output, the cumulative ratio that the gates inside already carry, and the
 metal and cut area of the pin's net inside by layer. The chip's router can
 therefore judge the nets that cross the edge itself, and needs no diode at
 the block's pins. Every output is driven by a cell with at least
-0.677 um2 of diffusion (``in_ready``, and at least 0.707 um2 on the
-others), and every input leads to at least 0.109 um2 of gate. The largest figures are
-1.451 um2 of gate on ``rst_core_n`` and ``rst_ncr_n``, and 304.5 um2 of
-metal on ``scan_out[0]``, 255.9 um2 of it on Metal4.
+0.632 um2 of diffusion (``out_i[12]``, and at least 0.707 um2 on the
+others), and every input leads to at least 0.109 um2 of gate. The largest
+figures are 1.451 um2 of gate on ``rst_ncr_n`` and 204.6 um2 of metal on
+``scan_out[7]``, all but 0.003 um2 of it on Metal4.
 
-The kit's KLayout antenna deck and a stricter copy of it, in which a driver
-joined only through a higher metal protects no layer below it, find nothing
-in release 1.2's merged GDS of either level (run ``antenna-2``; ``make
-antenna-gds``). Release 1.1's top GDS holds one decap cell
-(``FILLER_ANT_6``), the only gates on its supply nets, and there the kit's
-deck flags those two gates against the whole supply grid (Ant.e at
-TopMetal1 and TopMetal2, Ant.f at TopVia2, a ratio of about 2,000,000
-against 20,000). The supply nets join diffusion on Metal1, so the gates are
-protected; release 1.2 turns the cell into fill. The strict copy finds
-nothing in release 1.1's merged GDS of either level either (run
-``unrun-1``).
+The group's own pins matter only inside the block, but its abstract
+(``carrier_group.lef``) is handed off too. Its signal pins are 0.72 x
+0.20 um shapes on Metal3 on its west and east edges, and 0.20 x 0.72 um
+shapes on Metal2 on its north and south edges. They keep release 1.1's
+edges and order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Span (um)
+     - Pitch (um)
+   * - west
+     - 127, ``clk_core`` to ``cfg_data[31]``
+     - y = 653.10 down to 134.82
+     - 4.11 (3.78 or 4.20)
+   * - east
+     - 33, ``sub_valid`` to ``sub_q[15]``
+     - y = 559.86 down to 249.06
+     - 9.71 (9.66 or 10.08)
+   * - north
+     - 8, ``scan_in[0]`` to ``scan_in[7]``
+     - x = 835.68 to 1,390.08
+     - 79.20
+   * - south
+     - 8, ``scan_out[0]`` to ``scan_out[7]``
+     - x = 904.80 to 1,402.56
+     - 71.11 (71.04 or 71.52)
+
+Run ``closure-4`` did not check the merged GDS with the kit's KLayout
+antenna deck or with the stricter copy of it, in which a driver joined only
+through a higher metal protects no layer below it (``make antenna-gds``).
+That is left to the release run. Note that release 2.0's top holds four
+decap cells (``sg13g2_decap_4``, ``FILLER_ANT_1``, ``FILLER_ANT_4``,
+``FILLER_ANT_11`` and ``FILLER_ANT_13``). Release 1.1's top held one, whose
+two gates were the only ones on its supply nets, and the kit's deck flagged
+them against the whole supply grid (Ant.e at TopMetal1 and TopMetal2, Ant.f
+at TopVia2, a ratio of about 2,000,000 against 20,000). The supply nets join
+diffusion on Metal1, so such gates are protected. Release 1.2's ECO turned
+that cell into fill, and both decks then found nothing in its merged GDS of
+either level (run ``antenna-2``).
 
 Supplies
 --------
 
 ``VDD`` and ``VSS`` are the top's TopMetal2 straps. They are 4 um wide and
-run east to west from x = 4.8 um to 2,139.36 um, 4.8 um short of each edge.
-Each net has 85 of them, every 40 um, ``VSS`` centred at y = 17.56 um +
-40 k and ``VDD`` at 37.56 um + 40 k (k = 0 to 84). Each net also has one
-shorter shape, ``VDD`` at y = 26.0 um near the south edge (x = 292.5 to
-1,857.9 um) and ``VSS`` at y = 3,406.0 um near the north edge (x = 267.3
-to 1,883.1 um). TopMetal2 also joins the groups' TopMetal1 supply pins,
-and the plan memory's Metal4 pins take via stacks from the top's TopMetal1
-straps, so the TopMetal2 straps are the block's only supply connection.
-The chip's grid must join the straps at their west and east ends on
-TopMetal2, for example through a ring that meets every end.
+run east to west from x = 4.8 um to 2,117.76 um, 4.8 um short of each edge,
+every 40 um. ``VSS`` has 85 of them, centred at y = 17.56 um + 40 k (k = 0
+to 84), and ``VDD`` has 84, centred at y = 37.56 um + 40 k (k = 0 to 83).
+``VDD`` also has one shorter shape at y = 26.0 um near the south edge
+(x = 292.5 to 1,857.9 um). TopMetal2 also joins the groups' TopMetal1
+supply pins, and the plan memory's Metal4 pins take via stacks from the
+top's TopMetal1 straps, so the TopMetal2 straps are the block's only supply
+connection. The chip's grid must join the straps at their west and east
+ends on TopMetal2, for example through a ring that meets every end.
 
 The specification gives the block a static drop of 2.5% of the supply, of
-which 1.0% is spent inside a group and 1.5% at the top. Sign-off in run
-``release-3`` measured 0.073% at the top and 0.046% in a group, and the
-top with its groups draws 188.0 mW on the workload. The specification sets no
-share for the chip's own grid, so the chip's drop up to the strap ends must
-be agreed with the chip team.
+which 1.0% is spent inside a group and 1.5% at the top. Sign-off of both
+levels in run ``closure-4`` gave these figures on the workload, with the
+power at the typical corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power (mW)
+     - Static drop
+     - Drop limit
+   * - carrier group, each of four
+     - 31.202
+     - 0.045% (0.54 mV)
+     - 1.0%
+   * - top alone
+     - 42.558
+     - 0.067% (0.81 mV)
+     - 1.5%
+   * - top with its groups
+     - 167.365
+     -
+     - 2.5%
+
+Each level is fed at its own supply pins in sign-off. The specification
+sets no share for the chip's own grid, so the chip's drop up to the strap
+ends must be agreed with the chip team.
 
 Clocks
 ------
@@ -149,9 +202,9 @@ hold (setup 0.2 ns on ``clk_core``, 0.3 ns on ``clk_mod``, 1.111 ns on
 
 The block's own insertion from the pin to its registers and memories is
 given below at the slow corner, with the fast corner in parentheses. It is
-read by the project's clock check (``scripts/check_clocks.tcl``) on the
-layouts of run ``closure-3`` (commit 579bbe3), with the check's own
-extraction.
+read by the project's clock check (``scripts/check_clocks.tcl``), with the
+check's own extraction. Every register counts, whether a clock gate lies
+on its way or not.
 
 .. list-table::
    :header-rows: 1
@@ -163,32 +216,33 @@ extraction.
      - Skew across the groups (ns)
    * - ``clk_core``, 140 MHz
      - func
-     - 3.644 (1.591)
-     - 3.523 (1.538)
-     - 0.366 (0.177)
+     - 3.731 (1.663)
+     - 3.606 (1.529)
+     - 0.322 (0.133)
    * - ``clk_mod``, 100 MHz
      - func
-     - 3.606 (1.556)
-     - 3.571 (1.540)
-     - 0.300 (0.136)
+     - 3.705 (1.604)
+     - 3.655 (1.572)
+     - 0.346 (0.166)
    * - ``clk_ncr``, 27 MHz
      - func
-     - 3.611 (1.571)
-     - 3.606 (1.566)
+     - 3.755 (1.654)
+     - 3.751 (1.652)
      -
    * - ``scan_clk``, 25 MHz
      - shift
-     - 3.757 (1.641)
-     - 3.639 (1.588)
-     - 0.368 (0.177)
+     - 3.869 (1.714)
+     - 3.724 (1.583)
+     - 0.346 (0.201)
 
 The port budgets below count from the mean arrival at the registers next to
 the ports, not from the pin. A neighbour that registers the block's signals
 must therefore see its clock about as late as the block's registers do. For
 ``clk_core`` at the slow corner the top's own registers and the plan memory
-are reached 3.34 to 3.64 ns after the edge reaches the ``clk_core`` pin. The chip's clock tree should give the block's clock
-pins an insertion that is earlier than the neighbours' registers by the mean
-figure of the table, or the neighbours' budgets must absorb the difference.
+are reached 3.47 to 3.73 ns after the edge reaches the ``clk_core`` pin.
+The chip's clock tree should give the block's clock pins an insertion that
+is earlier than the neighbours' registers by the mean figure of the table,
+or the neighbours' budgets must absorb the difference.
 
 Resets
 ------
@@ -242,8 +296,9 @@ the domains follow as ``clk_core``, ``clk_mod``, ``clk_ncr``, and within a
 group segment as ``clk_core``, ``clk_mod``. A lockup latch
 (``sg13g2_dllrq_1``) follows every change of domain, the end of the west
 band and the end of every group segment. The lengths and latch counts
-below come from the scan stitch reports (``scan_chains.txt`` of each level)
-of the layouts of run ``closure-3``.
+below come from the scan stitch reports (``scan_chains.txt`` of each level).
+They are those of release 1.1. Every gated register stays on its chain,
+and in shift every clock gate is held open by ``scan_en``.
 
 .. list-table::
    :header-rows: 1
@@ -308,20 +363,16 @@ at every flop, clock gate and scan output gate of both levels, and keeps
 the other ports' budgets against ``scan_clk`` (see Constraints). Sign-off
 times the capture mode of both levels at the slow, typical and fast
 corners, the top with the groups' capture views, and the placement checks
-of both levels cover it too. On the ECO's layouts (runs ``signoff-eco1-1``
-and ``release-4``, which gave the same top figures) the worst capture slacks at the top are +1.746 ns for
-setup (slow corner, ``rst_core_n`` to a clock gate's enable) and +0.050 ns
-for hold (fast corner, ``in_data[28]``), and ``scan_en``'s worst output
-path, to ``scan_out[0]``, has +3.417 ns at the slow corner. The hold
-slack of ``scan_en``'s own paths was not among the worst paths of sign-off's
-reports. ``make scan-en-capture`` reads it on the ECO's routed databases
-(those of run ``signoff-eco1-2``), one corner a session, with the project's
-own timing, not sign-off's: from ``scan_en`` the worst hold slack is
-+20.570 ns at the top (fast corner, a scan flop's scan enable in the second
-stage) and +20.403 ns in the group, since the tester changes ``scan_en``
-20 ns from the capture edge; the worst setup slack is +3.075 ns at the top
-(slow corner, to ``scan_out[0]``) and +4.445 ns in the group (to
-``scan_out[1]``).
+of both levels cover it too. The worst capture slacks at the top are
++2.960 ns for setup (slow corner, ``rst_core_n`` to the enable of the
+second stage's clock gate ``u_second_stage.u_hold_gate``) and +0.076 ns
+for hold (fast corner, a scan link inside the second stage), and
+``scan_en``'s worst output path, to ``scan_out[0]``, has +3.301 ns at the
+slow corner. Sign-off's reports do not list the hold slack of ``scan_en``'s
+own paths. Since the tester changes ``scan_en`` 20 ns from the capture
+edge, those paths keep about 20 ns, and ``make scan-en-capture`` reads
+them with the project's own timing (at least +20.4 ns at both levels of
+release 1.2).
 
 Latency
 -------
@@ -444,6 +495,12 @@ the pin, so ``carrier_group_func_slow_1p08V_125C.sdc`` holds::
     set_output_delay -clock clk_core -max 3.3382 [get_ports busy*]
     set_output_delay -clock clk_core -min -1.5035 [get_ports busy*]
 
+Release 2.0's group trees are longer. Sign-off of run ``closure-4`` counts
+the same budgets from ``u_resampler.line[687]``, which the edge reaches
+1.976 to 2.184 ns after the pin at the slow corner, so in release 2.0's
+file these numbers move by about half a nanosecond, the input delays up and
+the output delays down.
+
 A comment above each group of budgets names the clock and its edge, the
 reference register with its early and late arrival, the corner and the
 mean arrival. The clocks are propagated before the first budget, as the
@@ -466,11 +523,13 @@ clock edges at it. A plain Tcl interpreter runs the same files again with
 SDC commands that print themselves, and writes each budget with that
 corner's numbers (``scripts/handoff_sdc.tcl``).
 
-The references of release 1.1 are given below as early to late arrival of
-the rising edge, in ns, beside those of the ECO's layouts, read from
-``build/handoff-work/LEVEL/MODE_CORNER.arrivals`` of run ``release-4``
-(release 1.2's release run, which did not sign off: the top missed its power
-aim).
+The references are given below as early to late arrival of the rising
+edge, in ns. Release 1.1's come from its hand-off session in run
+``release-4``. Release 2.0's are those of sign-off in run ``closure-4``,
+its mean arrival with the constraints' 5% early and late derate, which
+matches the arrival at the register that it picked to within a
+picosecond. The hand-off session, with the hand-off's own parasitics, lands
+a few picoseconds away from them.
 
 .. list-table::
    :header-rows: 1
@@ -479,56 +538,47 @@ aim).
      - Clock
      - Release 1.1, slow
      - Release 1.1, fast
-     - Release 1.2, slow
-     - Release 1.2, fast
+     - Release 2.0, slow
+     - Release 2.0, fast
    * - group, func
      - ``clk_core``
      - 1.504 to 1.662
      - 0.632 to 0.698
-     - 1.507 to 1.666
-     - 0.633 to 0.699
+     - 1.976 to 2.184
+     - 0.804 to 0.889
    * - group, func
      - ``clk_mod``
      - 1.530 to 1.691
      - 0.648 to 0.717
-     - 1.530 to 1.692
-     - 0.649 to 0.717
-   * - group, shift
+     - 2.022 to 2.235
+     - 0.872 to 0.964
+   * - group, shift and capture
      - ``scan_clk``
      - 1.505 to 1.663
      - 0.633 to 0.699
-     - 1.508 to 1.667
-     - 0.633 to 0.700
+     - 1.978 to 2.187
+     - 0.808 to 0.893
    * - top, func
      - ``clk_core``
      - 3.076 to 3.400
      - 1.291 to 1.427
-     - 3.076 to 3.400
-     - 1.291 to 1.428
+     - 3.298 to 3.646
+     - 1.443 to 1.595
    * - top, func
      - ``clk_mod``
      - 3.202 to 3.539
      - 1.355 to 1.498
-     - 3.202 to 3.539
-     - 1.355 to 1.498
-   * - top, shift
+     - 3.322 to 3.672
+     - 1.417 to 1.566
+   * - top, shift and capture
      - ``scan_clk``
      - 3.188 to 3.524
      - 1.343 to 1.485
-     - 3.188 to 3.524
-     - 1.343 to 1.485
-   * - group, capture
-     - ``scan_clk``
-     -
-     -
-     - 1.508 to 1.667
-     - 0.633 to 0.700
-   * - top, capture
-     - ``scan_clk``
-     -
-     -
-     - 3.188 to 3.524
-     - 1.343 to 1.485
+     - 3.406 to 3.764
+     - 1.487 to 1.643
+
+Release 1.1 had no capture mode, so its columns give the shift mode
+there.
 
 Checking the hand-off SDC
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -539,7 +589,8 @@ session runs in an empty environment and a folder of its own, with the
 sign-off command's folder hidden, and the check fails if the file names
 that folder or sources a file. Each port's worst setup and hold slack must
 then agree within 1 ps with those of the measuring session, which read
-the project's files with the helper on the same layout.
+the project's files with the helper on the same layout. Release 2.0's
+hand-off is checked in the release run. The earlier hand-offs gave:
 
 .. list-table::
    :header-rows: 1
@@ -562,9 +613,138 @@ the project's files with the helper on the same layout.
 group's functional SDC at the slow corner in which one input budget is
 10 ps later, and on a copy that sources the helper again.
 
+Changes against release 1.1
+---------------------------
+
+Release 2.0 changes the RTL so that the register banks that load rarely are
+clocked through clock gates (``sfb_clock_gate``, the kit's
+``sg13g2_slgcp_1`` with ``scan_en`` as its test enable) instead of holding
+their value through a feedback mux. The top now has 83 gates on 4,594 of
+its 6,504 register bits, where it had 73 on 4,397, and a group has 37 on
+2,704 of its 4,431 bits, where it had 2 on 1,762. A gated bank holds the
+same value as in release 1.1 in every cycle, so the ports behave as before,
+and the testbench's cases pass unchanged with the same latency (run
+``gating-1``). Both levels were synthesized and laid out again by the whole
+flow with release 1.1's settings, apart from one change of the top's scan
+stitch (implementation notes, Release 2.0: clock gating in the layout), so
+the group's outline shrank with its cell area and the top's followed.
+
+Release 1.1's figures below are those of run ``release-3`` and of the
+project's checks on its layouts in run ``closure-3``, with the shift and
+capture slacks of run ``compare-1`` and the top's own power of run
+``power-1``. The clock figures of ``closure-3``
+came from the layout tool's extraction, which gives 1.7 to 4.9% more wire
+capacitance than the checks' present one (run ``compare-2``). The views'
+clock-to-output delays are read by ``scripts/view_arc_ranges.py``, for
+release 1.1's group on its views as run ``release-7`` rebuilt them, and for
+the top on release 1.2's hand-off of that run, since the ECO changed no
+clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Release 1.1
+     - Release 2.0 (``closure-4``)
+   * - Top die
+     - 2,144.16 x 3,420.90 um, 7,334,957 um2
+     - 2,122.56 x 3,390.66 um, 7,196,879 um2 (-1.9%)
+   * - Group die
+     - 1,534.56 x 816.48 um, 1,252,938 um2
+     - 1,512.96 x 808.92 um, 1,223,864 um2 (-2.3%)
+   * - West pins (y, um)
+     - 1,397.34 down to 711.90
+     - 1,382.64 down to 704.34
+   * - East pins (y, um)
+     - 2,041.62 down to 1,379.28
+     - 2,023.56 down to 1,367.10
+   * - TopMetal2 supply straps
+     - 85 of each net to x = 2,139.36 um, one short shape of each
+     - 85 ``VSS`` and 84 ``VDD`` to x = 2,117.76 um, one short ``VDD``
+       shape
+   * - Clock gates, top and group
+     - 73 and 2
+     - 83 and 37
+   * - Power, top with its groups
+     - 187.996 mW
+     - 167.365 mW (-11.0%)
+   * - Power, group and top alone
+     - 36.218 and 43.125 mW
+     - 31.202 (-13.8%) and 42.558 mW (-1.3%)
+   * - Static drop, group and top
+     - 0.046% and 0.073%
+     - 0.045% and 0.067%
+   * - Hold cells, group and top
+     - 1.07% and 1.32%
+     - 1.36% and 1.75%
+   * - Worst setup in func, slow corner, group and top
+     - +0.692 and +0.413 ns
+     - +0.635 and +0.653 ns
+   * - Worst hold in func, fast corner, group and top
+     - +0.070 and +0.050 ns
+     - +0.071 and +0.061 ns
+   * - Worst setup in shift and capture, slow corner, group and top
+     - +4.316 and +2.296 ns
+     - +3.214 and +2.960 ns
+   * - ``clk_core`` insertion in func, slow corner, latest and mean
+     - 3.644 and 3.523 ns
+     - 3.731 and 3.606 ns
+   * - ``scan_clk`` insertion in shift, slow corner, latest
+     - 3.757 ns
+     - 3.869 ns
+   * - ``clk_core`` skew across the groups in func, slow corner
+     - 0.366 ns
+     - 0.322 ns
+   * - Minimum period of the group's ``clk_core`` view, slow corner
+     - 6.520 ns
+     - 6.503 ns
+   * - Clock-to-output of the group's functional view, slow corner
+     - 1.939 to 2.164 ns
+     - 2.440 to 2.918 ns
+   * - Clock-to-output of the top's functional view, slow corner
+     - 3.690 to 4.799 ns (release 1.2)
+     - 3.989 to 4.981 ns
+   * - Views against flat timing, largest difference, group and top
+     - -3.0 and -4.8 ps
+     - -3.0 and -6.1 ps
+
+The group's clock trees are about 0.45 ns longer (mean arrival 2.18 ns at
+the slow corner, against 1.72 ns), and the top's trunk to the group clock
+pins is shorter by about as much, so the insertion from the block's pins
+grew by about 0.1 ns. The
+group's outputs leave later, which the top's timing already covers, and
+the top's outputs leave up to 0.3 ns later than in release 1.2 at the slow
+corner, inside the same port budgets. The worst shift and capture setup
+paths of both levels still run from ``rst_core_n`` to a clock gate's
+enable, now that of a new gate (``u_first_stage.u_band_gate`` in the
+group, ``u_second_stage.u_hold_gate`` at the top).
+
+The chip must redo the following for release 2.0:
+
+* Take the whole new hand-off of both levels. The abstract, GDS, netlist,
+  parasitics, timing views and SDC all change, and none of release 1.1's
+  files can stand in for them.
+* Place the block at its new outline and join the pins at their new
+  positions. The west pins lie 7.56 to 15.12 um further south, and the east
+  pins 12.18 to 18.06 um further south on an edge 21.6 um further west. The
+  pins keep their names, their edges and their order.
+* Join the supply straps at their new east ends.
+* Time the block again with the new SDC. The constraint files, the clocks
+  and the modes are those of release 1.2, which added the capture mode to
+  release 1.1's functional and shift modes. Only the numbers of the port
+  budgets change with the layout.
+* Set the clock tree's target for the block's pins from the new mean
+  insertion (see Clocks).
+* Generate test patterns from the new netlist. The chains are those of
+  release 1.1, and in a capture cycle each clock gate follows its
+  functional enable.
+
 Open items
 ----------
 
 * The configuration bus is driven to the four groups from one register
   bank in the west logic rather than a bank next to each group.
 * The chip's share of the static drop is not set (see Supplies).
+* The antenna decks have not yet judged release 2.0's merged GDS, whose top
+  holds four decap cells (see Outline and pins).

@@ -28,7 +28,7 @@ as the flow already does, and the top's column followed:
 
     floorplan: cells 461767 um2 (4403 flops as scan), macros 189447 um2, core 1505.3 x 801.4 um,
         utilization 54.0%, height over width 0.53
-    floorplan: cells 645132 um2 (6483 flops as scan), macros 4966304 um2, core 2113.0 x 3375.5 um,
+    floorplan: cells 645573 um2 (6483 flops as scan), macros 4966304 um2, core 2113.0 x 3375.5 um,
         utilization 78.7%, height over width 1.60
 
 .. list-table::
@@ -162,9 +162,12 @@ every register, gated or not:
     check_flat_timing: 49 passed, 0 failed
 
 Hold cells grew from 1.07% to 1.36% of the group's cell area and from
-1.32% to 1.75% at the top, most of the growth on clk_core port registers
-and memory inputs, whose launching registers now sit on shorter gated
-branches.
+1.32% to 1.75% at the top. Most of the growth is on scan paths timed in
+shift: at the top the scan links took 426 cells where release 1.1 had
+177, and in the group the crossings timed in shift took 98 (60) and the
+scan links 42 (13). The gated registers sit on their own branches of the
+tree, so a scan link between two branches meets more skew at the fast
+corner than one inside a branch.
 
 Gate enables
 ------------

@@ -164,3 +164,9 @@ says = "XPROP FAIL"
 [[fault]]
 patch = "tests/cases/faults/late_output.patch"
 fails = "bench:run/test=latency"
+
+# Power of the top with its four groups on the workload: 5% under release
+# 1.1's 188.0 mW
+[[goal]]
+figure = "power_mw"
+max = 178.6
