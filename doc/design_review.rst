@@ -401,8 +401,8 @@ The plan of release 2.0 clocks every register bank that loads rarely
 through a clock gate. One reader had the requirements and the whole plan
 with its new section, and looked by reading for faults of all three kinds
 (ordinary operation, limits and mode changes, and budgets). The last column
-names what must show each fix. Runs ``gating-1`` and ``release-8`` had not
-been run when these rows were written.
+names what must show each fix; runs ``gating-1`` and ``release-8`` showed
+every one.
 
 .. list-table::
    :header-rows: 1

@@ -3071,10 +3071,11 @@ Timing
      - +0.412 and +0.077 ns
      - +0.652 and +0.070 ns
 
-The top gained 0.24 ns. Its worst path is now in the second stage's
-products (``product_branch[15]`` to ``g_product[15].low_value``), while the
-predictor, whose ``result`` held release 1.1's worst path, gained slack
-once its product and result banks lost their feedback muxes. The group lost
+The top gained 0.24 ns. Its worst path is in the second stage's products
+(``product_branch[15]`` to ``g_product[15].low_value``), as release 1.1's
+was (``product_branch[13]`` to ``g_product[13]``, run ``release-3``); the
+difference comes with the new placement and was not traced further. The
+group lost
 57 ps. Its worst sign-off path is now a port path, ``cfg_addr[0]`` into
 ``cfg_addr_q[0]`` through a port buffer that the hold repair resized into a
 delay cell (0.73 ns at the slow corner). Its worst register-to-register

@@ -45,7 +45,9 @@ Unless a figure names another run, it comes from the layouts of run
 ``closure-4``, read from the layout files, from that run's sign-off of both
 levels, or by the project's own checks on those layouts with parasitics
 that the checks extracted themselves. The release run ``release-8``
-rebuilds the same layouts, and its record gives their checksums.
+rebuilt the same layouts, with the top's four decap cells turned into fill,
+and gave the same sign-off figures; ``runs/release-2.0.md5`` holds their
+checksums.
 
 Outline and pins
 ----------------
@@ -133,18 +135,16 @@ edges and order.
      - x = 904.80 to 1,402.56
      - 71.11 (71.04 or 71.52)
 
-Run ``closure-4`` did not check the merged GDS with the kit's KLayout
-antenna deck or with the stricter copy of it, in which a driver joined only
-through a higher metal protects no layer below it (``make antenna-gds``).
-That is left to the release run. Note that release 2.0's top holds four
-decap cells (``sg13g2_decap_4``, ``FILLER_ANT_1``, ``FILLER_ANT_4``,
-``FILLER_ANT_11`` and ``FILLER_ANT_13``). Release 1.1's top held one, whose
-two gates were the only ones on its supply nets, and the kit's deck flagged
-them against the whole supply grid (Ant.e at TopMetal1 and TopMetal2, Ant.f
-at TopVia2, a ratio of about 2,000,000 against 20,000). The supply nets join
-diffusion on Metal1, so such gates are protected. Release 1.2's ECO turned
-that cell into fill, and both decks then found nothing in its merged GDS of
-either level (run ``antenna-2``).
+The kit's KLayout antenna deck and a stricter copy of it, in which a
+driver joined only through a higher metal protects no layer below it,
+found nothing in release 2.0's merged GDS of either level (``make
+antenna-gds`` in run ``release-8``). The router's antenna repair leaves a
+few decap cells (four at the top in release 2.0), and the finish stage
+turns each into the fill cell of its width in place. A decap cell's gates
+are the only gates on the supply nets, and the kit's deck flags them
+against the whole supply grid (Ant.e at TopMetal1 and TopMetal2, Ant.f at
+TopVia2), as it did release 1.1's one decap cell at the top (run
+``antenna-2``).
 
 Supplies
 --------
@@ -746,5 +746,3 @@ Open items
 * The configuration bus is driven to the four groups from one register
   bank in the west logic rather than a bank next to each group.
 * The chip's share of the static drop is not set (see Supplies).
-* The antenna decks have not yet judged release 2.0's merged GDS, whose top
-  holds four decap cells (see Outline and pins).

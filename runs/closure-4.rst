@@ -78,10 +78,9 @@ Timing in the flow and at sign-off
      - 0, 0
      - 0, 0
 
-The top's worst setup path is now in the second stage's products
-(``product_branch[15]`` to ``g_product[15].low_value``); the predictor, whose
-``result`` had been release 1.1's worst, gained slack once its product and
-result banks lost their feedback muxes.
+The top's worst setup path is in the second stage's products
+(``product_branch[15]`` to ``g_product[15].low_value``), as in release 1.1,
+with 0.24 ns more slack; the difference was not traced further.
 
 ::
 

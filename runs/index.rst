@@ -590,3 +590,25 @@ first held those inputs.
      - not run
      - near the margin the layout is at most 41.6 ps optimistic; the 50 ps margin stands
      - ``hold-kinds-2.rst``
+   * - release-8
+     - both (release 2.0)
+     - 233245c (clean clone)
+     - make signoff SIGNOFF_FLAGS=--release
+     - +0.635 (group), +0.653 (top)
+     - 0
+     - +0.071 (group), +0.061 (top)
+     - 0
+     - 0
+     - SIGNOFF PASS at both levels; 24 of 24 steps passed in 3,039 s; 167.36 mW with the groups; checksums in ``runs/release-2.0.md5``
+     - ``release-8.rst``
+   * - ci-8
+     - both
+     - 233245c (clean clone)
+     - make ci: synthesis, placement, early checks of every mode, antenna cases
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 10 of 10 steps passed in 528 s
+     - ``ci-8.rst``

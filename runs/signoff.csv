@@ -15,22 +15,6 @@ carrier_group,setup_slack_ns,0.634569
 carrier_group,synth_cells,20681
 carrier_group,timed_endpoints,44377
 carrier_group,wire_length_um,1.16723e+06
-carrier_group_eco1,bench_composite_msps,70.008
-carrier_group_eco1,bench_cycles,17808
-carrier_group_eco1,bench_latency_cycles,42
-carrier_group_eco1,cell_area_um2,525875
-carrier_group_eco1,core_area_um2,1.23512e+06
-carrier_group_eco1,die_area_um2,1.25294e+06
-carrier_group_eco1,excepted_endpoints,17308
-carrier_group_eco1,exceptions,12
-carrier_group_eco1,hold_slack_ns,0.069627
-carrier_group_eco1,max_delays_ns,7.142
-carrier_group_eco1,period_ns,7.142
-carrier_group_eco1,power_mw,36.0433
-carrier_group_eco1,setup_slack_ns,0.144277
-carrier_group_eco1,synth_cells,22673
-carrier_group_eco1,timed_endpoints,44237
-carrier_group_eco1,wire_length_um,1.2023e+06
 sfb_top,bench_composite_msps,70.008
 sfb_top,bench_cycles,17808
 sfb_top,bench_latency_cycles,42
@@ -47,19 +31,3 @@ sfb_top,setup_slack_ns,0.652585
 sfb_top,synth_cells,26458
 sfb_top,timed_endpoints,65539
 sfb_top,wire_length_um,2.68284e+06
-sfb_top_eco1,bench_composite_msps,70.008
-sfb_top_eco1,bench_cycles,17808
-sfb_top_eco1,bench_latency_cycles,42
-sfb_top_eco1,cell_area_um2,719292
-sfb_top_eco1,core_area_um2,7.26984e+06
-sfb_top_eco1,die_area_um2,7.33496e+06
-sfb_top_eco1,excepted_endpoints,26466
-sfb_top_eco1,exceptions,10
-sfb_top_eco1,hold_slack_ns,0.050415
-sfb_top_eco1,max_delays_ns,7.142
-sfb_top_eco1,period_ns,7.142
-sfb_top_eco1,power_mw,187.277
-sfb_top_eco1,setup_slack_ns,0.099965
-sfb_top_eco1,synth_cells,26647
-sfb_top_eco1,timed_endpoints,65502
-sfb_top_eco1,wire_length_um,2.66146e+06
