@@ -29,3 +29,7 @@ The top's functional checks, mutants among them, are the longest step, as
 before; with the gated RTL and the release run beside it they took 527 s
 where ``ci-7`` gave 399 s. The commits after 233245c change only documents
 and run records.
+
+At 98b2359 (documents, run records and tools notes only since 233245c),
+from a clean clone in the same way and with nothing else running: 10 of 10
+steps passed in 591 s (07:09 to 07:19), top-function 590 s the longest.

@@ -603,12 +603,12 @@ first held those inputs.
      - ``release-8.rst``
    * - ci-8
      - both
-     - 233245c (clean clone)
+     - 233245c and 98b2359 (clean clones)
      - make ci: synthesis, placement, early checks of every mode, antenna cases
      - not run
      - not run
      - not run
      - not run
      - not run
-     - 10 of 10 steps passed in 528 s
+     - 10 of 10 steps passed in 528 s and 591 s
      - ``ci-8.rst``
