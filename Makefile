@@ -179,10 +179,10 @@ endef
 $(foreach level,carrier_group sfb_top,$(eval $(call abstract_rules,$(level)))\
     $(foreach mode,$(VIEW_MODES),$(eval $(call mode_view_rules,$(level),$(mode)))))
 
-# Capture views of a level, from the eco1 settings, which add that mode.
-# CAPTURE_BUILD holds the levels' build folders: $(BUILD) for the base
-# layouts, or $(BUILD)/eco1 for the ECO's. The top's views read the group's
-# capture views beside them. No layout stage reads these views.
+# Capture views of a level. CAPTURE_BUILD holds the levels' build folders:
+# $(BUILD) for the base layouts, or $(BUILD)/eco1 for the ECO's. The top's
+# views read the group's capture views beside them. No layout stage reads
+# these views.
 CAPTURE_BUILD ?= $(BUILD)
 capture_views = $(foreach corner,$(CORNERS),$(CAPTURE_BUILD)/$(1)/$(1)_capture_$(corner).lib)
 capture_view_blocks_sfb_top = $(call capture_views,carrier_group)
@@ -191,14 +191,14 @@ capture_view_blocks_sfb_top = $(call capture_views,carrier_group)
 define capture_view_rule
 $(CAPTURE_BUILD)/$(1)/$(1)_capture_$(2).lib: $(CAPTURE_BUILD)/$(1)/stamps/views_capture
 	@mkdir -p $(CAPTURE_BUILD)/$(1)/logs
-	$$(call run_layout,$(1),timing_view,view_capture_$(2),FLOW_CORNER=$(2) FLOW_MODE=capture,,$(CAPTURE_BUILD)/$(1),flow/$(1)_eco1.tcl)
+	$$(call run_layout,$(1),timing_view,view_capture_$(2),FLOW_CORNER=$(2) FLOW_MODE=capture,,$(CAPTURE_BUILD)/$(1))
 endef
 
 # $(1) level
 define capture_view_rules
 $(CAPTURE_BUILD)/$(1)/stamps/views_capture: $(CAPTURE_BUILD)/$(1)/10_final.odb \
     $(foreach corner,$(CORNERS),$(CAPTURE_BUILD)/$(1)/$(1)_$(corner).spef) flow/timing_view.tcl flow/kit.tcl \
-    flow/$(1).tcl flow/$(1)_eco1.tcl constraints/$(1)_capture.sdc constraints/$(1).sdc constraints/$(1)_capture_scan.sdc \
+    flow/$(1).tcl constraints/$(1)_capture.sdc constraints/$(1).sdc constraints/$(1)_capture_scan.sdc \
     $(capture_view_blocks_$(1)) FORCE
 	$$(update_stamp)
 
@@ -218,15 +218,15 @@ $(BUILD)/carrier_group/checks_%.ok: $(BUILD)/carrier_group/6_place.odb flow/chec
 	$(call run_layout,carrier_group,checks,checks_$*,FLOW_MODE=$*)
 	touch $@
 
-# The same checks in capture, at both levels, from the eco1 settings, which
-# add that mode. The top is timed with the groups' capture views.
+# The same checks in capture, at both levels. The top is timed with the
+# groups' capture views.
 capture_check_views_sfb_top = $(level_extra_sfb_top) $(BUILD)/carrier_group/carrier_group_capture_slow_1p08V_125C.lib
 
 define capture_checks_rule
-$(BUILD)/$(1)/checks_capture.ok: $(BUILD)/$(1)/6_place.odb flow/checks.tcl flow/$(1).tcl flow/$(1)_eco1.tcl \
+$(BUILD)/$(1)/checks_capture.ok: $(BUILD)/$(1)/6_place.odb flow/checks.tcl flow/$(1).tcl \
     constraints/$(1)_capture.sdc constraints/$(1).sdc constraints/$(1)_capture_scan.sdc $(capture_check_views_$(1))
 	@mkdir -p $(BUILD)/$(1)/logs
-	$$(call run_layout,$(1),checks,checks_capture,FLOW_MODE=capture,,,flow/$(1)_eco1.tcl)
+	$$(call run_layout,$(1),checks,checks_capture,FLOW_MODE=capture)
 	touch $$@
 endef
 $(foreach level,carrier_group sfb_top,$(eval $(call capture_checks_rule,$(level))))
@@ -239,7 +239,7 @@ check-capture: $(BUILD)/carrier_group/checks_capture.ok $(BUILD)/sfb_top/checks_
 CAPTURE_WRONG := $(BUILD)/capture_wrong
 capture_wrong_environment = FLOW_MODE=capture CAPTURE_WRONG_SDC=$(CAPTURE_WRONG)/carrier_group_capture_scan.sdc \
     FLOW_REPORT=$(CAPTURE_WRONG)/checks.rpt
-check-capture-wrong: $(BUILD)/carrier_group/6_place.odb flow/checks.tcl flow/carrier_group_eco1.tcl \
+check-capture-wrong: $(BUILD)/carrier_group/6_place.odb flow/checks.tcl flow/carrier_group.tcl \
     tests/cases/capture_wrong_settings.tcl $(wildcard constraints/carrier_group*.sdc)
 	mkdir -p $(CAPTURE_WRONG)
 	sed 's/get_ports scan_en]/get_ports scan_enable]/' constraints/carrier_group_capture_scan.sdc \
@@ -883,10 +883,9 @@ tree-repair-report: scripts/tree_repair_compare.py tools/repair_report_hooks.tcl
 # Hand-off views of both levels for chip integration: merged GDS, routed
 # netlist, SPEF at every corner, the flat SDC of each mode, the abstract and
 # the timing views of each mode at every corner. They come from the base
-# build folders by default (HANDOFF_FROM=$(BUILD)/eco1 takes the ECO's), and
-# the capture mode from the eco1 settings, which add it.
+# build folders by default (HANDOFF_FROM=$(BUILD)/eco1 takes the ECO's).
 HANDOFF_FROM ?= $(BUILD)
-HANDOFF_SETTINGS ?= _eco1
+HANDOFF_SETTINGS ?=
 HANDOFF_MODES ?= func shift capture
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF)-work
@@ -1092,3 +1091,4 @@ antenna-strict-cases: scripts/antenna_cases.py scripts/antenna_strict.sh scripts
 	    if [ "$$got" != "$$want" ]; then echo "antenna case $$case, $$deck deck: $$want expected, got '$$got'"; status=1; fi; \
 	done; \
 	[ $$status -eq 0 ] && echo "antenna cases: both decks judged all three cases as expected"; exit $$status
+

@@ -516,9 +516,9 @@ pins has no counterpart in capture, so the links between the groups are
 timed through those arcs. Sign-off times the top's capture mode at three
 corners of its own, each with the group's capture view, as it does for
 shift (Shift timing at the top). ``make views-capture-group`` and ``make
-views-capture-top`` write the views from the eco1 settings, in the base
+views-capture-top`` write the views from each level's settings, in the base
 build folders or, with ``CAPTURE_BUILD=build/eco1``, in the ECO's. No
-layout stage of release 1.1 reads them. ``make check-views-capture`` judges
+layout stage reads them. ``make check-views-capture`` judges
 them against flat timing like the other views (Checking the views), and
 ``make check-views-capture-bad`` must fail with the group's shift views in
 their place, since those have no arcs at ``scan_en``. On the layouts of
@@ -531,14 +531,13 @@ levels therefore list the raw resets for capture as crossings of their own
 (scheme ``other``), with the bound of the constraints as the reason.
 
 The placement checks (``flow/checks.tcl``) read each mode's files from the
-settings, so capture is checked from ``flow/LEVEL_eco1.tcl`` like the other
-modes: no query may match nothing, and no endpoint may be left without a
-check. At the top the groups are linked to their view of the checked mode,
-because the timer takes a scene's arcs only where the linked cell has them,
-and the shift view, which the layout's libraries link first, has no arcs at
-``scan_en``. The timer also lists the groups' reset pins as unconstrained
-in every mode, since the bound on the raw resets gives them a setup check
-and no hold check. The check notes such block pins where a bounded path
+settings, so capture is checked like the other modes: no query may match
+nothing, and no endpoint may be left without a check. At the top the groups
+are linked to their view of the checked mode, because the timer takes a
+scene's arcs only where the linked cell has them, and the shift view, which
+the layout's libraries link first, has no arcs at ``scan_en``. The timer
+also lists the groups' reset pins as unconstrained in every mode, since the
+bound on the raw resets gives them a setup check and no hold check. The check notes such block pins where a bounded path
 reaches them and fails on every other one.
 
 In the layout's constraints of the common file, ``scan_clk`` is split into
@@ -546,6 +545,37 @@ one clock per group pin in every mode but func, and only shift adds the
 clock pin budget as hold uncertainty between them (Clock trees of the
 group). Capture needs no budget of its own there, since its paths between
 the two pins are those of shift.
+
+Each level's settings give the capture files (``capture_sdc``) beside those
+of func and shift, and the views and checks above read them from there. The
+layout's repair and timing stay in func and shift (``modes``), since capture
+has nothing for them to mend. Its paths from register to register are those
+of shift, and the paths that capture alone times, from ``scan_en``, have
+20 ns budgets. On release 2.0's layouts sign-off found the same worst
+capture paths as in shift, with the same slack, at both levels and every
+corner (run ``release-8``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Capture setup, slow
+     - Capture hold, fast
+     - From ``scan_en``, setup slow and hold fast
+   * - group
+     - +3.214 ns (raw reset bound)
+     - +0.071 ns (register path)
+     - +4.866 ns, +20.313 ns
+   * - top
+     - +2.960 ns (raw reset bound)
+     - +0.076 ns (register path)
+     - +3.301 ns, +20.448 ns
+
+Flat timing across both levels gives capture the figures of shift,
++13.569 ns of setup and +0.070 ns of hold. Repair in capture would also
+time the top's groups by their functional views, which have no arcs at
+``scan_en``, since the layout links the groups to their shift view in shift
+alone.
 
 Clock trunk of the top
 ----------------------

@@ -395,11 +395,11 @@ Each mode has its own file (``constraints/sfb_top_func.sdc``,
 read before the common one (``constraints/sfb_top.sdc``). The capture mode
 reads a third file after the common one
 (``constraints/sfb_top_capture_scan.sdc``). The layout settings list the
-files of each mode (``flow/sfb_top.tcl``, and ``flow/sfb_top_eco1.tcl`` for
-capture). The hand-off SDC of a mode is flat. It holds the commands of the
-mode's files in their order, with variables and loops resolved and the
-object queries as written, and it sources nothing, so any SDC reader takes
-it without the project's sign-off command.
+files of each mode (``flow/sfb_top.tcl``). The hand-off SDC of a mode is
+flat. It holds the commands of the mode's files in their order, with
+variables and loops resolved and the object queries as written, and it
+sources nothing, so any SDC reader takes it without the project's sign-off
+command.
 
 .. list-table::
    :header-rows: 1

@@ -4,6 +4,7 @@ set design_top carrier_group
 set modes {func shift}
 set func_sdc {constraints/carrier_group_func.sdc constraints/carrier_group.sdc}
 set shift_sdc {constraints/carrier_group_shift.sdc constraints/carrier_group.sdc}
+set capture_sdc {constraints/carrier_group_capture.sdc constraints/carrier_group.sdc constraints/carrier_group_capture_scan.sdc}
 set macro_cells {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 set block_cells {}
 

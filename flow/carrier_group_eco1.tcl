@@ -1,8 +1,7 @@
-# ECO eco1 settings: the base settings, with the capture mode added
+# ECO eco1 settings: the base settings, with capture repaired and timed too
 
 source flow/carrier_group.tcl
 lappend modes capture
-set capture_sdc {constraints/carrier_group_capture.sdc constraints/carrier_group.sdc constraints/carrier_group_capture_scan.sdc}
 
 # Moves in their order, and the slack that a change must leave on every
 # pin that it moves, unless that pin was under it already and gets no worse

@@ -4,6 +4,7 @@ set design_top sfb_top
 set modes {func shift}
 set func_sdc {constraints/sfb_top_func.sdc constraints/sfb_top.sdc}
 set shift_sdc {constraints/sfb_top_shift.sdc constraints/sfb_top.sdc}
+set capture_sdc {constraints/sfb_top_capture.sdc constraints/sfb_top.sdc constraints/sfb_top_capture_scan.sdc}
 set macro_cells {RM_IHPSG13_1P_256x48_c2_bm_bist}
 set block_cells {carrier_group}
 

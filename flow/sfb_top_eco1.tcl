@@ -1,8 +1,7 @@
-# ECO eco1 settings: the base settings, with the capture mode added
+# ECO eco1 settings: the base settings, with capture repaired and timed too
 
 source flow/sfb_top.tcl
 lappend modes capture
-set capture_sdc {constraints/sfb_top_capture.sdc constraints/sfb_top.sdc constraints/sfb_top_capture_scan.sdc}
 
 # Moves in their order, and the slack that a change must leave on every
 # pin that it moves, unless that pin was under it already and gets no worse.

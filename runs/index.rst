@@ -612,3 +612,14 @@ first held those inputs.
      - not run
      - 10 of 10 steps passed in 528 s and 591 s
      - ``ci-8.rst``
+   * - capture-2
+     - both (release 2.0)
+     - 507e8a8 (working tree)
+     - layouts from floorplan to GDS and views with capture in the base settings; capture checks, checks-base
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - final DEF, netlist and GDS of both levels as in ``runs/release-2.0.md5``; capture views byte-identical to release 2.0's
+     - ``capture-2.rst``

@@ -19,8 +19,9 @@ set slow_corner slow_1p08V_125C
 set fast_corner fast_1p32V_m40C
 
 # Settings of both levels: the group's memories, then the level's own, or
-# those that CHECK_SETTINGS names. An ECO's settings (flow/LEVEL_eco1.tcl,
-# by CHECK_SUFFIX) add the capture mode to the base settings.
+# those that CHECK_SETTINGS names. CHECK_SUFFIX takes an ECO's settings
+# (flow/LEVEL_eco1.tcl), and CHECK_MODES the modes checked, if not those that
+# the settings repair.
 set settings_suffix ""
 if {[info exists ::env(CHECK_SUFFIX)]} {
     set settings_suffix $::env(CHECK_SUFFIX)
@@ -31,6 +32,9 @@ if {[info exists ::env(CHECK_SETTINGS)]} {
     source $::env(CHECK_SETTINGS)
 } else {
     source flow/$level$settings_suffix.tcl
+}
+if {[info exists ::env(CHECK_MODES)]} {
+    set modes $::env(CHECK_MODES)
 }
 set memories [lsort -unique [concat $macro_cells $group_macros]]
 

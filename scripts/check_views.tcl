@@ -182,9 +182,6 @@ if {[info exists ::env(CHECK_VIEWS_PART)]} {
 set part_dir [file rootname $report_file]_parts
 file mkdir $part_dir
 set threads [thread_count]
-if {[info exists ::env(CHECK_MODES)]} {
-    set modes $::env(CHECK_MODES)
-}
 foreach mode $modes {
     foreach corner $corners {
         set part $part_dir/${mode}_$corner
