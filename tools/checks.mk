@@ -137,17 +137,16 @@ check-views: scripts/check_views.tcl $(CHECK_COMMON) $(call check_built,$(foreac
 	( $(call run_check,check_views,sfb_top) ); top=$$?; \
 	[ $$group -eq 0 ] && [ $$top -eq 0 ]
 
-# The capture views against flat capture timing, from the eco1 settings,
-# which add that mode
+# The capture views against flat capture timing
 check-views-capture: scripts/check_views.tcl $(CHECK_COMMON) $(foreach level,carrier_group sfb_top,$(call capture_views,$(level)))
-	@( $(call run_check,check_views,carrier_group,CHECK_SETTINGS=flow/carrier_group_eco1.tcl CHECK_MODES=capture,_capture) ); group=$$?; \
-	( $(call run_check,check_views,sfb_top,CHECK_SETTINGS=flow/sfb_top_eco1.tcl CHECK_MODES=capture,_capture) ); top=$$?; \
+	@( $(call run_check,check_views,carrier_group,CHECK_MODES=capture,_capture) ); group=$$?; \
+	( $(call run_check,check_views,sfb_top,CHECK_MODES=capture,_capture) ); top=$$?; \
 	[ $$group -eq 0 ] && [ $$top -eq 0 ]
 
 # The group's shift views copied under the capture names, which have no
 # arcs at scan_en, so the capture check must fail at every corner
 VIEWS_CAPTURE_WRONG := $(CHECK_OUT)/carrier_group/views_capture_wrong
-capture_wrong_views = CHECK_VIEWS=$(VIEWS_CAPTURE_WRONG) CHECK_SETTINGS=flow/carrier_group_eco1.tcl CHECK_MODES=capture
+capture_wrong_views = CHECK_VIEWS=$(VIEWS_CAPTURE_WRONG) CHECK_MODES=capture
 
 check-views-capture-bad: scripts/check_views.tcl $(CHECK_COMMON) $(call mode_views,carrier_group,shift)
 	@rm -rf $(VIEWS_CAPTURE_WRONG) && mkdir -p $(VIEWS_CAPTURE_WRONG)
@@ -205,11 +204,10 @@ checks-eco:
 	@$(MAKE) --no-print-directory checks CHECK_LAYOUT=$(ECO) CHECK_SUFFIX=_eco1 CHECK_MODES="$(ECO_MODES)" \
 	    CHECK_STEPS="$(filter-out check-views-capture check-views-capture-bad,$(CHECK_STEPS))"
 
-# The same checks and bad cases on the base layouts in every mode, capture
-# from the eco1 settings, which add it. The sign-off runs that make signoff
-# starts beside them empty their folders first, so the parasitics are
-# extracted here and never copied from a run.
+# The same checks and bad cases on the base layouts in every mode. The
+# sign-off runs that make signoff starts beside them empty their folders
+# first, so the parasitics are extracted here and never copied from a run.
 .PHONY: checks-base
 checks-base:
-	@$(MAKE) --no-print-directory checks CHECK_SUFFIX=_eco1 CHECK_SIGNOFF_RUNS= CHECK_MODES="func shift capture" \
+	@$(MAKE) --no-print-directory checks CHECK_SIGNOFF_RUNS= CHECK_MODES="func shift capture" \
 	    CHECK_STEPS="$(filter-out check-views-capture check-views-capture-bad,$(CHECK_STEPS))"
