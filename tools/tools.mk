@@ -28,7 +28,8 @@ endef
 
 # Equivalence of a level's netlist with its RTL: $(1) level, $(2) RTL files,
 # $(3) Liberty files, $(4) clocks, $(5) netlist, $(6) output folder, $(7)
-# modules kept as black boxes on both sides, $(8) wall budget in seconds. The
+# modules kept as black boxes on both sides, $(8) wall budget in seconds, $(9)
+# the synthesis stages to take as hints if not the level's own. The
 # checker refuses a path through a link and inputs in its own folder, so it
 # runs in the real folder with its inputs one below. The scan outputs are not
 # compared: the chains are stitched after placement, and shift is tested by
@@ -43,7 +44,7 @@ define run_equivalence
 	perl -0777 -pe 's/\A(module \S+ \([^;]*?)(?:,\s*(?<![\w\\])scan_out(?=\))|\s+scan_out,)/$$1/;' \
 	    -e 's/^ *output \[7:0\] scan_out;/ wire [7:0] scan_out;/m' $(5) > $(6)/in/netlist.v
 	! grep -q "output .*scan_out" $(6)/in/netlist.v
-	cp -r $(BUILD)/$(1)/synth_stages $(6)/in/stages
+	cp -r $(or $(9),$(BUILD)/$(1)/synth_stages) $(6)/in/stages
 	printf '%s\n' \
 	    "input_paths:" \
 	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
