@@ -11,14 +11,19 @@ KIT_MODELS := \
     $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
     $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
+# FOUR_STATE_RTL and FOUR_STATE_OUT take another top's RTL and results'
+# folder (the ECO iq_swap's patched top).
+FOUR_STATE_RTL = $(TOP_RTL)
+FOUR_STATE_OUT = $(BUILD)/four_state
+
 .PHONY: four-state
 four-state:
-	@mkdir -p $(BUILD)/four_state
-	printf '%s\n' $(TOP_RTL) $(KIT_MODELS) tb/sfb_xprop_tb.sv > $(BUILD)/four_state/files.f
-	$(SIMULATOR) sim -f $(BUILD)/four_state/files.f --top sfb_xprop_tb --threads $(THREADS) -nospecify \
-	    > $(BUILD)/four_state/run.log 2>&1 || { tail -20 $(BUILD)/four_state/run.log; exit 1; }
-	grep -E "samples checked|XPROP" $(BUILD)/four_state/run.log
-	grep -q "^XPROP PASS" $(BUILD)/four_state/run.log
+	@mkdir -p $(FOUR_STATE_OUT)
+	printf '%s\n' $(FOUR_STATE_RTL) $(KIT_MODELS) tb/sfb_xprop_tb.sv > $(FOUR_STATE_OUT)/files.f
+	$(SIMULATOR) sim -f $(FOUR_STATE_OUT)/files.f --top sfb_xprop_tb --threads $(THREADS) -nospecify \
+	    > $(FOUR_STATE_OUT)/run.log 2>&1 || { tail -20 $(FOUR_STATE_OUT)/run.log; exit 1; }
+	grep -E "samples checked|XPROP" $(FOUR_STATE_OUT)/run.log
+	grep -q "^XPROP PASS" $(FOUR_STATE_OUT)/run.log
 
 # The same on the final netlists of both levels, the top's with the group's
 # in place of the RTL. four-state-final reads the base build folders, and
@@ -48,32 +53,44 @@ four-state-eco:
 # every first stage, which must fail. The test_mode case is left out: it
 # runs every domain on one clock and requires each round to take its beats
 # at the same edges as the first, which a random skew changes by design.
-SKEW_CASES = $(filter-out test_mode,$(shell python3 -c 'import json; print(" ".join(p[6:] for p in json.load(open("design.json"))["bench"]["plusargs"] if p.startswith("+test=")))'))
+# SKEW_RTL, SKEW_BENCH, SKEW_CASES and SKEW_PLUSARGS (a case folder) take
+# another top's sources, with SKEW_OUT for its results.
+BENCH_TESTS = $(shell python3 -c 'import json; print(" ".join(p[6:] for p in json.load(open("design.json"))["bench"]["plusargs"] if p.startswith("+test=")))')
+SKEW_CASES = $(filter-out test_mode,$(BENCH_TESTS))
 SKEW_SEEDS := 1 2
-skew_run = $(SIMULATOR) sim -f $(BUILD)/skew/files.f --top sfb_tb --seed $(2) --threads $(THREADS) -nospecify \
-    +test=$(1) +period_ns=7.142 $(3) > $(BUILD)/skew/$(1)_$(2)$(4).log 2>&1
+SKEW_RTL = $(TOP_RTL)
+SKEW_BENCH = tb/sfb_tb.sv
+SKEW_PLUSARGS =
+SKEW_OUT = $(BUILD)/skew
+skew_run = $(SIMULATOR) sim -f $(SKEW_OUT)/files.f --top sfb_tb --seed $(2) --threads $(THREADS) -nospecify \
+    +test=$(1) +period_ns=7.142 $(SKEW_PLUSARGS) $(3) > $(SKEW_OUT)/$(1)_$(2)$(4).log 2>&1
 
 .PHONY: skew-sim skew-sim-bad
-$(BUILD)/skew/files.f: $(TOP_RTL) tests/skew/sfb_skew.sv tb/sfb_tb.sv
+$(SKEW_OUT)/files.f: $(SKEW_RTL) tests/skew/sfb_skew.sv $(SKEW_BENCH)
 	@mkdir -p $(@D)
-	printf '%s\n' $(TOP_RTL) $(KIT_MODELS) tests/skew/sfb_skew.sv tb/sfb_tb.sv > $@
+	printf '%s\n' $(SKEW_RTL) $(KIT_MODELS) tests/skew/sfb_skew.sv $(SKEW_BENCH) > $@
 
-skew-sim: $(BUILD)/skew/files.f
+skew-sim: $(SKEW_OUT)/files.f
 	@failed=0; \
 	for test in $(SKEW_CASES); do for seed in $(SKEW_SEEDS); do \
 	    $(call skew_run,$${test},$${seed},+skew,); \
-	    if grep -q "^BENCH PASS" $(BUILD)/skew/$${test}_$$seed.log \
-	        && grep -q "^SKEW [1-9][0-9]* late" $(BUILD)/skew/$${test}_$$seed.log; then result=pass; \
+	    if grep -q "^BENCH PASS" $(SKEW_OUT)/$${test}_$$seed.log \
+	        && grep -q "^SKEW [1-9][0-9]* late" $(SKEW_OUT)/$${test}_$$seed.log; then result=pass; \
 	    else result=FAIL; failed=$$((failed + 1)); fi; \
-	    echo "skew $$test seed $$seed: $$result, $$(grep -h '^SKEW' $(BUILD)/skew/$${test}_$$seed.log)"; \
+	    echo "skew $$test seed $$seed: $$result, $$(grep -h '^SKEW' $(SKEW_OUT)/$${test}_$$seed.log)"; \
 	done; done; \
 	test $$failed -eq 0
 
-skew-sim-bad: $(BUILD)/skew/files.f
-	@if $(call skew_run,reset_mod,1,+skew_all,_bad) && grep -q "^BENCH PASS" $(BUILD)/skew/reset_mod_1_bad.log; then \
+skew-sim-bad: $(SKEW_OUT)/files.f
+	@if $(call skew_run,reset_mod,1,+skew_all,_bad) && grep -q "^BENCH PASS" $(SKEW_OUT)/reset_mod_1_bad.log; then \
 	    echo "the bench passed with skew on every first stage"; exit 1; fi; \
-	grep -q "^SKEW [1-9]" $(BUILD)/skew/reset_mod_1_bad.log || { echo "no skew was applied"; exit 1; }; \
+	grep -q "^SKEW [1-9]" $(SKEW_OUT)/reset_mod_1_bad.log || { echo "no skew was applied"; exit 1; }; \
 	echo "the bench fails with skew on every first stage, as it must"
+
+# A run of the functional bench from a file list: $(1) file list, $(2) test,
+# $(3) log, $(4) more plusargs
+bench_run = $(SIMULATOR) sim -f $(1) --top sfb_tb --seed 1 --threads $(THREADS) -nospecify \
+    +test=$(2) +period_ns=7.142 $(4) > $(3) 2>&1
 
 # Register banks of a level (LEVEL=carrier_group or sfb_top) with their load
 # conditions and the fraction of the workload's cycles in which each loads,
