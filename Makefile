@@ -428,12 +428,13 @@ FORCE:
 # (coverage among them), the group's flow through global placement with its
 # checks, its equivalence, the early sign-off of both levels, the top's
 # placement with the group's abstract and views (capture views too, which the
-# top's early sign-off reads), the floorplan checks, and the antenna decks on
-# three small layouts.
+# top's early sign-off reads), the floorplan checks, the antenna decks on
+# three small layouts, and the ECO iq_swap's patched bench on its patched RTL
+# with its wrong case.
 # Every step runs, the summary counts them, and any failure fails the target.
 CI_OUT := $(BUILD)/ci
 CI_STEPS := top-function group-function group-flow group-equivalence group-early \
-    top-place top-early floorplan floorplan-wrong antenna-cases
+    top-place top-early floorplan floorplan-wrong antenna-cases iq-swap-function
 
 # Builds that several steps read, each made once before them
 CI_BUILDS := group-placed top-synth
@@ -445,7 +446,7 @@ CI_BUILDS := group-placed top-synth
 CI_LANES := \
     top-function \
     group-placed,top-place,top-early,antenna-cases \
-    top-synth,group-function,group-flow,floorplan-wrong,group-equivalence,group-early,floorplan
+    top-synth,group-function,group-flow,floorplan-wrong,group-equivalence,group-early,floorplan,iq-swap-function
 
 # What a step needs to have passed, in another lane or its own
 CI_NEEDS_top-place := group-placed top-synth
@@ -480,6 +481,7 @@ CI_RUN_top-early = signoff run signoff/sfb_top.toml --early $(BUILD)/sfb_top/6_p
 CI_RUN_floorplan = $(ci_check) check-floorplan
 CI_RUN_floorplan-wrong = $(ci_check) check-floorplan-wrong
 CI_RUN_antenna-cases = $(ci_make) antenna-strict-cases
+CI_RUN_iq-swap-function = $(ci_make) iq-swap-bench iq-swap-bench-wrong
 
 # Sign-off: both levels built from the committed sources to their merged
 # GDS, with every view that the top's sign-off and the hand-off read, the
@@ -1091,4 +1093,156 @@ antenna-strict-cases: scripts/antenna_cases.py scripts/antenna_strict.sh scripts
 	    if [ "$$got" != "$$want" ]; then echo "antenna case $$case, $$deck deck: $$want expected, got '$$got'"; status=1; fi; \
 	done; \
 	[ $$status -eq 0 ] && echo "antenna cases: both decks judged all three cases as expected"; exit $$status
+
+# Release 2.1, ECO iq_swap: IQ_SWAP on release 2.0's routed top. The RTL,
+# model, case generator and testbench changes are patches in eco/iq_swap,
+# applied here to copies, and release 2.0's sources stay as they are.
+IQ := $(BUILD)/iq_swap
+IQ_SRC := $(IQ)/src
+IQ_RTL_PATCHED := rtl/top/sfb_config_decoder.sv rtl/top/sfb_output_stage.sv rtl/top/sfb_top.sv
+IQ_TOP_RTL := $(foreach file,$(TOP_RTL),$(if $(filter $(file),$(IQ_RTL_PATCHED)),$(IQ_SRC)/$(file),$(file)))
+
+# Patched copies: $(1) patch, $(2) files it changes, $(3) stamp. The copies
+# are touched, since tar keeps whole seconds of their times and a copy could
+# then look older than its stamp.
+define patch_copies
+	rm -rf $(IQ_SRC)/$(3).work && mkdir -p $(IQ_SRC)/$(3).work
+	tar cf - $(2) | tar xf - -C $(IQ_SRC)/$(3).work
+	patch -s -p1 -d $(IQ_SRC)/$(3).work --no-backup-if-mismatch < $(1)
+	cd $(IQ_SRC)/$(3).work && tar cf - $(2) | tar xf - -C $(abspath $(IQ_SRC))
+	rm -rf $(IQ_SRC)/$(3).work
+	touch $(addprefix $(IQ_SRC)/,$(2))
+endef
+
+$(IQ)/stamps/rtl: eco/iq_swap/rtl.patch $(IQ_RTL_PATCHED) FORCE
+	$(update_stamp)
+
+$(addprefix $(IQ_SRC)/,$(IQ_RTL_PATCHED)): $(IQ)/stamps/rtl
+	$(call patch_copies,eco/iq_swap/rtl.patch,$(IQ_RTL_PATCHED),rtl)
+
+.PHONY: iq-swap-rtl iq-swap-synth
+iq-swap-rtl: $(addprefix $(IQ_SRC)/,$(IQ_RTL_PATCHED))
+
+# Synthesis of the patched top, with the settings of the released one: the
+# ECO's edits are read from it, and sign-off compares the ECO's netlist with it
+$(IQ)/stamps/synth: constraints/sfb_top_func.sdc constraints/sfb_top.sdc tools/synth.tcl $(IQ_TOP_RTL) FORCE
+	$(update_stamp)
+
+$(IQ)/synth/synth.v: $(IQ)/stamps/synth
+	@mkdir -p $(@D)/logs
+	cat constraints/sfb_top_func.sdc constraints/sfb_top.sdc > $(@D)/synth.sdc
+	$(call run_synthesis,iq_swap/synth,sfb_top,$(IQ_TOP_RTL),carrier_group,$(foreach m,$(TOP_MACROS),$(SRAM)/lib/$(m)$(SLOW)))
+
+iq-swap-synth: $(IQ)/synth/synth.v
+
+# ECO iq_swap: patched model, cases and testbench. The model's copy reads the
+# coefficient package and writes its cases in its own tree, so the package
+# and the model's other modules go with it. The patched generator writes
+# every case into IQ_CASES, and release 2.0's must come out exactly as they
+# are in tests/cases.
+IQ_MODEL := model/sfb_model.py model/filters.py model/report.py rtl/lib/sfb_coef_pkg.sv
+IQ_CASES := $(IQ_SRC)/tests/cases
+IQ_BENCH := $(IQ_SRC)/tb/sfb_tb.sv
+IQ_TESTS = $(BENCH_TESTS) iq_swap
+IQ_CASE_FILES = $(foreach test,$(filter-out test_mode,$(BENCH_TESTS)),$(test).stim $(test).expect $(test).bursts)
+
+$(IQ)/stamps/model: eco/iq_swap/model.patch $(IQ_MODEL) FORCE
+	$(update_stamp)
+
+$(addprefix $(IQ_SRC)/,$(IQ_MODEL)) &: $(IQ)/stamps/model
+	$(call patch_copies,eco/iq_swap/model.patch,$(IQ_MODEL),model)
+
+$(IQ)/stamps/generator: eco/iq_swap/generator.patch model/scenarios.py FORCE
+	$(update_stamp)
+
+$(IQ_SRC)/model/scenarios.py: $(IQ)/stamps/generator
+	$(call patch_copies,eco/iq_swap/generator.patch,model/scenarios.py,generator)
+
+$(IQ)/stamps/tb: eco/iq_swap/tb.patch tb/sfb_tb.sv FORCE
+	$(update_stamp)
+
+$(IQ_BENCH): $(IQ)/stamps/tb
+	$(call patch_copies,eco/iq_swap/tb.patch,tb/sfb_tb.sv,tb)
+
+$(IQ)/stamps/cases: $(addprefix $(IQ_SRC)/,$(IQ_MODEL)) $(IQ_SRC)/model/scenarios.py FORCE
+	$(update_stamp)
+
+$(IQ_CASES)/iq_swap.expect: $(IQ)/stamps/cases
+	rm -rf $(IQ_CASES)
+	python3 $(IQ_SRC)/model/scenarios.py > $(IQ)/cases.log 2>&1 || { cat $(IQ)/cases.log; rm -f $@; exit 1; }
+	cat $(IQ)/cases.log
+	for file in $(IQ_CASE_FILES); do cmp $(IQ_CASES)/$$file tests/cases/$$file || { rm -f $@; exit 1; }; done
+	@echo "iq_swap cases: release 2.0's $(words $(IQ_CASE_FILES)) case files come out unchanged"
+
+# Runs of a bench, each of which must end in BENCH PASS: $(1) file list,
+# $(2) tests, $(3) log folder, $(4) more plusargs
+define bench_runs
+	@mkdir -p $(3)
+	@failed=0; for test in $(2); do \
+	    if $(call bench_run,$(1),$$test,$(3)/$$test.log,$(4)) && grep -q "^BENCH PASS" $(3)/$$test.log; then result=pass; \
+	    else result=FAIL; failed=$$((failed + 1)); grep -h "^ERROR" $(3)/$$test.log | head -5; fi; \
+	    echo "$$test: $$result, $$(grep -c '^check .* PASS ' $(3)/$$test.log) checks passed"; \
+	done; \
+	echo "$(words $(2)) runs, $$failed failed"; test $$failed -eq 0
+endef
+
+# The patched bench on the patched RTL: release 2.0's runs and the iq_swap
+# case, all from IQ_CASES
+IQ_BENCH_OUT := $(IQ)/bench
+$(IQ_BENCH_OUT)/files.f: $(IQ_TOP_RTL) $(IQ_BENCH)
+	@mkdir -p $(@D)
+	printf '%s\n' $(IQ_TOP_RTL) $(KIT_MODELS) $(IQ_BENCH) > $@
+
+# Release 2.0's bench and cases as they are, on the patched RTL
+IQ_LOCKED_OUT := $(IQ)/bench_locked
+$(IQ_LOCKED_OUT)/files.f: $(IQ_TOP_RTL) tb/sfb_tb.sv
+	@mkdir -p $(@D)
+	printf '%s\n' $(IQ_TOP_RTL) $(KIT_MODELS) tb/sfb_tb.sv > $@
+
+.PHONY: iq-swap-model iq-swap-cases iq-swap-bit-check iq-swap-bench iq-swap-bench-locked iq-swap-bench-wrong \
+    iq-swap-skew-sim iq-swap-four-state
+iq-swap-model: $(addprefix $(IQ_SRC)/,$(IQ_MODEL)) $(IQ_SRC)/model/scenarios.py $(IQ_BENCH)
+iq-swap-cases: $(IQ_CASES)/iq_swap.expect
+
+# No case of release 2.0 writes IQ_SWAP as 1, and the iq_swap case must
+iq-swap-bit-check: scripts/out_shift_writes.py $(IQ_CASES)/iq_swap.expect
+	python3 scripts/out_shift_writes.py tests/cases/*.stim
+	if python3 scripts/out_shift_writes.py $(IQ_CASES)/iq_swap.stim; then \
+	    echo "the check passed a case that sets IQ_SWAP"; exit 1; fi
+
+iq-swap-bench: $(IQ_BENCH_OUT)/files.f $(IQ_CASES)/iq_swap.expect
+	$(call bench_runs,$(IQ_BENCH_OUT)/files.f,$(IQ_TESTS),$(IQ_BENCH_OUT),+cases=$(IQ_CASES))
+
+iq-swap-bench-locked: $(IQ_LOCKED_OUT)/files.f
+	$(call bench_runs,$(IQ_LOCKED_OUT)/files.f,$(BENCH_TESTS),$(IQ_LOCKED_OUT),)
+
+# The iq_swap case on two wrong copies of the patched RTL, which must fail
+# it: output selects that read the decoder's bit in the quadrature cycle
+# instead of the copy held in the in-phase cycle, and a bit that keeps its
+# value through rst_core_n
+IQ_WRONG := $(IQ)/wrong
+iq-swap-bench-wrong: $(IQ_BENCH_OUT)/files.f $(IQ_CASES)/iq_swap.expect
+	mkdir -p $(IQ_WRONG)/cycle $(IQ_WRONG)/reset
+	sed 's/swap_hold ? /iq_swap ? /' $(IQ_SRC)/rtl/top/sfb_output_stage.sv > $(IQ_WRONG)/cycle/sfb_output_stage.sv
+	sed "s/iq_swap <= 1'b0;/iq_swap <= iq_swap;/" $(IQ_SRC)/rtl/top/sfb_config_decoder.sv > $(IQ_WRONG)/reset/sfb_config_decoder.sv
+	! cmp -s $(IQ_SRC)/rtl/top/sfb_output_stage.sv $(IQ_WRONG)/cycle/sfb_output_stage.sv
+	! cmp -s $(IQ_SRC)/rtl/top/sfb_config_decoder.sv $(IQ_WRONG)/reset/sfb_config_decoder.sv
+	sed 's#^$(IQ_SRC)/rtl/top/sfb_output_stage.sv$$#$(IQ_WRONG)/cycle/sfb_output_stage.sv#' $(IQ_BENCH_OUT)/files.f > $(IQ_WRONG)/cycle/files.f
+	sed 's#^$(IQ_SRC)/rtl/top/sfb_config_decoder.sv$$#$(IQ_WRONG)/reset/sfb_config_decoder.sv#' $(IQ_BENCH_OUT)/files.f > $(IQ_WRONG)/reset/files.f
+	for wrong in cycle reset; do \
+	    if $(call bench_run,$(IQ_WRONG)/$$wrong/files.f,iq_swap,$(IQ_WRONG)/$$wrong/run.log,+cases=$(IQ_CASES)); then \
+	        echo "the iq_swap case passed with the wrong RTL ($$wrong)"; exit 1; fi; \
+	done
+	grep "^check iq_swap .*FAIL" $(IQ_WRONG)/cycle/run.log
+	grep "^check composite .*FAIL" $(IQ_WRONG)/reset/run.log
+
+# The skew simulation and its bad case, and the four-state check, on the
+# patched RTL; the skew simulation with the patched bench and every case of
+# IQ_CASES
+iq-swap-skew-sim: $(IQ_CASES)/iq_swap.expect $(IQ_BENCH) $(addprefix $(IQ_SRC)/,$(IQ_RTL_PATCHED))
+	$(MAKE) --no-print-directory skew-sim skew-sim-bad SKEW_OUT=$(IQ)/skew SKEW_RTL="$(IQ_TOP_RTL)" \
+	    SKEW_BENCH=$(IQ_BENCH) SKEW_CASES="$(filter-out test_mode,$(IQ_TESTS))" SKEW_PLUSARGS=+cases=$(IQ_CASES)
+
+iq-swap-four-state: $(addprefix $(IQ_SRC)/,$(IQ_RTL_PATCHED))
+	$(MAKE) --no-print-directory four-state FOUR_STATE_RTL="$(IQ_TOP_RTL)" FOUR_STATE_OUT=$(IQ)/four_state
 

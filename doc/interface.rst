@@ -136,6 +136,12 @@ be read back. Reset values apply after ``rst_core_n``.
      - 2:0
      - 6
      - composite scaling (output stage)
+   * - 0x0001
+     - ``IQ_SWAP``
+     - 3
+     - 0
+     - I and Q of the composite exchanged at the east port (output stage),
+       from release 2.1
    * - 0x0002
      - ``RANGE_RATE``
      - 19:0
@@ -270,6 +276,11 @@ carrier is idle, and the sample is then 0. The first symbol of a burst first
 shows ``L`` cycles after it was read, as the specification's frame timeline
 gives.
 
+``out_i`` carries the in-phase part and ``out_q`` the quadrature part while
+``IQ_SWAP`` is 0. With ``IQ_SWAP`` at 1 they are exchanged, and the front
+end sees the composite's spectrum mirrored about DC. The setting does not
+change ``out_valid`` or the latency.
+
 Resets at the ports
 -------------------
 
@@ -341,6 +352,12 @@ Where requests meet
    * - A broadcast write
      - Written to the four groups in four bus cycles; a write that follows
        it waits.
+   * - A write to address 0x0001 while carriers run
+     - ``OUT_SHIFT`` and ``IQ_SWAP`` change together from one composite
+       sample on. Which sample it is depends on the configuration path's
+       crossing. The specification (I and Q exchange) bounds it to a window
+       of about 7 samples that opens a few cycles after the write's data
+       beat, and a sample in the window may have either setting.
    * - Symbol beats between the beats of a configuration packet
      - Taken as symbols, in stream order; the packet continues with its next
        configuration beat.

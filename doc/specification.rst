@@ -496,6 +496,46 @@ lower settings give up to 18 dB more gain for a few carriers, and at 0 the
 first composite sample of a lone burst is at least one step even where the
 prototypes' end taps meet.
 
+I and Q exchange
+~~~~~~~~~~~~~~~~
+
+From release 2.1 the output stage can exchange the two parts of the
+composite at the east port. With ``IQ_SWAP`` at 1, ``out_i`` carries the
+quadrature part and ``out_q`` the in-phase part of every sample, which
+mirrors the composite's spectrum about DC. Tag 0, for example, then leaves
+at -2.1875 MHz instead of 2.1875 MHz. Scaling, ``out_valid`` and the latency
+``L`` are the same with either setting.
+
+``IQ_SWAP`` is bit 3 of the ``OUT_SHIFT`` register's word (address 0x0001),
+so one write sets both fields. It is 0 after ``rst_core_n`` and keeps its
+value through ``rst_mod_n`` and ``rst_ncr_n`` alone. No case of release 2.0
+sets the bit. ``scripts/out_shift_writes.py`` (``make iq-swap-bit-check``)
+reads every configuration write of their stimulus files through the model's
+packet parser and finds only the words 0, 3, 5 and 6 at that address, and
+the ``test_mode`` run writes 0 there.
+
+The output stage forms the in-phase part of sample ``n`` in cycle
+``16 + 2 n + L`` and loads a copy of both fields into its hold bank in the
+same cycle. The quadrature part is scaled and the two parts are exchanged
+with these copies, so both fields of one write take effect from the same
+sample, the first whose in-phase cycle comes at or after the decoder's
+write.
+
+The decoder writes the register at the 4th to the 17th ``clk_core`` edge
+after the ``clk_mod`` edge that took the data beat (the first edge after it
+counts as the 1st), as long as no configuration word waits ahead of it. The
+window follows from the configuration path. The input register passes the
+word on at the next ``clk_mod`` edge, the configuration FIFO's crossing
+takes 15 ns to 100 ns, the bounds of the model's corners, and the decoder
+writes at the next ``clk_core`` edge. That is 25 ns to 110 ns after the
+``clk_mod`` edge, so the 4th edge at the earliest and the 17th at the
+latest with a 7.142 ns period. The RTL writes at the 4th or 5th edge, or
+one later when a synchronizer takes a changed pointer bit a cycle late. A
+sample whose in-phase cycle falls between the window's edges may have
+either setting, which makes about 7 samples a write. The expected files of
+the test cases skip these samples and list each of them under both
+settings.
+
 Image limit
 -----------
 
@@ -845,8 +885,8 @@ The other rows are new in release 2.0.
      - cleared (``rst_core_n``)
    * - top
      - ``u_output_stage.u_hold_gate``
-     - ``shift_hold``, ``i_hold``
-     - 17
+     - ``shift_hold``, ``swap_hold``, ``i_hold``
+     - 18
      - ``clk_core``
      - every second cycle, with the I sum (``!sum_is_q``)
      - cleared (``rst_core_n``)
@@ -1041,7 +1081,7 @@ The other rows are new in release 2.0.
      - slot cycle 3 (``slot_cycle == 3'd3``)
      - cleared (``rst_core_n``)
 
-The top has 83 gates on 4,594 register bits, and each group 37 gates on
+The top has 83 gates on 4,595 register bits, and each group 37 gates on
 2,704 bits, so the four groups hold 148 gates on 10,816 bits. In the group
 ``slot_cycle`` is the low three bits of the group's frame counter. The
 first stage's accumulators keep the condition that they had in release 1.1,

@@ -1,0 +1,134 @@
+{
+ "top": "sfb_top",
+ "files": [
+  "rtl/lib/sfb_coef_pkg.sv",
+  "rtl/lib/sfb_clock_gate.sv",
+  "rtl/lib/sfb_clock_mux.sv",
+  "rtl/lib/sfb_fifo_clear.sv",
+  "rtl/lib/sfb_reset_sync.sv",
+  "rtl/lib/sfb_sram_1p_256x48.sv",
+  "rtl/lib/sfb_sram_1p_256x64.sv",
+  "rtl/lib/sfb_sram_2p_256x32.sv",
+  "rtl/lib/sfb_sync.sv",
+  "rtl/lib/sfb_sync_bus.sv",
+  "rtl/top/sfb_timing_pkg.sv",
+  "rtl/top/sfb_clock_reset.sv",
+  "build/iq_swap/src/rtl/top/sfb_config_decoder.sv",
+  "rtl/top/sfb_config_fifo.sv",
+  "rtl/top/sfb_frame_timer.sv",
+  "rtl/top/sfb_input_port.sv",
+  "build/iq_swap/src/rtl/top/sfb_output_stage.sv",
+  "rtl/top/sfb_packet_parser.sv",
+  "rtl/top/sfb_predictor.sv",
+  "rtl/top/sfb_scheduler.sv",
+  "rtl/top/sfb_second_stage.sv",
+  "rtl/top/sfb_time_counter.sv",
+  "rtl/top/sfb_time_receiver.sv",
+  "build/iq_swap/src/rtl/top/sfb_top.sv",
+  "rtl/group/carrier_group.sv",
+  "rtl/group/carrier_mixer.sv",
+  "rtl/group/carrier_sequencer.sv",
+  "rtl/group/first_stage.sv",
+  "rtl/group/group_buffer.sv",
+  "rtl/group/group_coefficient_port.sv",
+  "rtl/group/group_frame_counter.sv",
+  "rtl/group/group_product_halves.sv",
+  "rtl/group/group_registers.sv",
+  "rtl/group/group_resampler.sv",
+  "rtl/group/group_write_port.sv",
+  "rtl/group/sub_band_rotator.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk_core",
+   "period_ns": 7.142,
+   "target_ns": 7.142
+  },
+  {
+   "port": "clk_mod",
+   "period_ns": 10.0,
+   "target_ns": 10.0
+  },
+  {
+   "port": "clk_ncr",
+   "period_ns": 37.037,
+   "target_ns": 37.037
+  },
+  {
+   "port": "scan_clk",
+   "period_ns": 40.0,
+   "target_ns": 40.0
+  }
+ ],
+ "reset": {
+  "port": "rst_core_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "rst_mod_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "rst_ncr_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "sfb_tb",
+  "files": [
+   "build/iq_swap/src/tb/sfb_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases",
+   "build/iq_swap/src/tests/cases"
+  ],
+  "timescale": "1ns/1ps",
+  "seconds": 8,
+  "plusargs": [
+   "+test=workload",
+   "+test=latency",
+   "+test=config",
+   "+test=errors",
+   "+test=plan_reset",
+   "+test=preload",
+   "+test=reset_core",
+   "+test=reset_mod",
+   "+test=reset_ncr",
+   "+test=time_loss",
+   "+test=test_mode",
+   "+test=iq_swap +cases=build/iq_swap/src/tests/cases"
+  ]
+ },
+ "spec": "doc/specification.rst",
+ "model": "model/sfb_model.py",
+ "macros": [
+  "RM_IHPSG13_1P_256x48_c2_bm_bist",
+  "RM_IHPSG13_2P_256x32_c2_bm_bist",
+  "RM_IHPSG13_1P_256x64_c2_bm_bist",
+  "carrier_group"
+ ],
+ "platform": "ihp-sg13g2",
+ "flow": {
+  "config": "Makefile",
+  "sdc": [
+   "constraints/sfb_top_func.sdc",
+   "constraints/sfb_top.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_composite_msps",
+  "claimed": 70.0
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": [
+   "Harris, Multirate Signal Processing for Communication Systems, sections 7.2.1 and 7.5.2, and chapter 4"
+  ]
+ }
+}
