@@ -884,9 +884,10 @@ tree-repair-report: scripts/tree_repair_compare.py tools/repair_report_hooks.tcl
 
 # Hand-off views of both levels for chip integration: merged GDS, routed
 # netlist, SPEF at every corner, the flat SDC of each mode, the abstract and
-# the timing views of each mode at every corner. They come from the base
-# build folders by default (HANDOFF_FROM=$(BUILD)/eco1 takes the ECO's).
-HANDOFF_FROM ?= $(BUILD)
+# the timing views of each mode at every corner. They are release 2.1's by
+# default: the ECO iq_swap's top, and the group of the base build through
+# the ECO's link (HANDOFF_FROM=$(BUILD) gives release 2.0's).
+HANDOFF_FROM ?= $(BUILD)/iq_swap
 HANDOFF_SETTINGS ?=
 HANDOFF_MODES ?= func shift capture
 HANDOFF ?= $(BUILD)/handoff
@@ -1246,3 +1247,214 @@ iq-swap-skew-sim: $(IQ_CASES)/iq_swap.expect $(IQ_BENCH) $(addprefix $(IQ_SRC)/,
 iq-swap-four-state: $(addprefix $(IQ_SRC)/,$(IQ_RTL_PATCHED))
 	$(MAKE) --no-print-directory four-state FOUR_STATE_RTL="$(IQ_TOP_RTL)" FOUR_STATE_OUT=$(IQ)/four_state
 
+# ECO iq_swap: layout. The change file's edits on the top's routed database
+# in ECO_FROM (release 2.0's by default), with the group's layout and views
+# from there as they are. The ECO's folder reaches the group's through a
+# link, which the layout scripts follow as they do beside the base top.
+IQ_TOP := $(IQ)/sfb_top
+iq_settings := flow/sfb_top_iq_swap.tcl flow/sfb_top.tcl flow/kit.tcl
+iq_constraints := $(foreach mode,func shift capture,constraints/sfb_top_$(mode).sdc) constraints/sfb_top.sdc constraints/sfb_top_capture_scan.sdc
+iq_group_views := $(ECO_FROM)/carrier_group/carrier_group.lef $(foreach mode,func shift capture,$(foreach corner,$(CORNERS),\
+    $(ECO_FROM)/carrier_group/carrier_group$(call view_mode_suffix,$(mode))_$(corner).lib))
+
+$(IQ)/carrier_group:
+	@mkdir -p $(IQ)
+	ln -sfn $$(realpath --relative-to=$(IQ) $(ECO_FROM)/carrier_group) $@
+
+# Sign-off's extraction in OpenROAD: $(1) DEF, $(2) output stem
+define iq_extract
+	FLOW_SETTINGS=flow/sfb_top_iq_swap.tcl EXTRACT_DEF=$(1) EXTRACT_STEM=$(2) EXTRACT_BLOCK_LEFS="$(ECO_FROM)/carrier_group/carrier_group.lef" \
+	    openroad -exit -no_init -no_splash -threads 1 flow/eco1_extract.tcl > $(IQ_TOP)/logs/extract_$(notdir $(2)).log 2>&1 \
+	    || { tail -20 $(IQ_TOP)/logs/extract_$(notdir $(2)).log; exit 1; }
+endef
+
+$(IQ_TOP)/stamps/edit: $(ECO_FROM)/sfb_top/10_final.odb eco/iq_swap/edits.tcl flow/iq_swap_edit.tcl flow/eco1_load.tcl scripts/metal1_use.py \
+    $(iq_settings) $(iq_constraints) $(iq_group_views) FORCE
+	$(update_stamp)
+
+$(IQ_TOP)/10_final.odb: $(IQ_TOP)/stamps/edit | $(IQ)/carrier_group
+	@mkdir -p $(IQ_TOP)/logs
+	python3 scripts/metal1_use.py $(ECO_FROM)/sfb_top/final.def $(IQ_TOP)/metal1_use.txt
+	$(call run_layout_at,sfb_top,flow/iq_swap_edit.tcl,edit,ECO_BASE=$(ECO_FROM)/sfb_top ECO_EDITS=eco/iq_swap/edits.tcl ECO_METAL1=$(IQ_TOP)/metal1_use.txt,$(ROUTE_THREADS),$(IQ_TOP),flow/sfb_top_iq_swap.tcl)
+	grep -h "^eco: \(applied\|antennas: [0-9]* violations at the end\|repeat\|tree\|scan\)" $(IQ_TOP)/logs/edit.log
+
+$(IQ_TOP)/final.def $(IQ_TOP)/final.v: $(IQ_TOP)/10_final.odb ;
+
+# Timing of the release and of the ECO on sign-off's extraction, in every
+# mode and corner; the ECO must keep every scene's worst slack of the
+# release, and no pin may pass a limit
+$(IQ_TOP)/start_slow_1p08V_125C.spef: $(ECO_FROM)/sfb_top/final.def flow/eco1_extract.tcl $(iq_settings)
+	@mkdir -p $(IQ_TOP)/logs
+	$(call iq_extract,$(ECO_FROM)/sfb_top/final.def,$(IQ_TOP)/start)
+
+$(IQ_TOP)/routed_slow_1p08V_125C.spef: $(IQ_TOP)/final.def flow/eco1_extract.tcl $(iq_settings)
+	$(call iq_extract,$(IQ_TOP)/final.def,$(IQ_TOP)/routed)
+
+$(IQ_TOP)/%_timing.txt: $(IQ_TOP)/%_slow_1p08V_125C.spef flow/iq_swap_check.tcl flow/eco1_load.tcl $(iq_settings) $(iq_constraints) | $(IQ)/carrier_group
+	$(call run_layout_at,sfb_top,flow/iq_swap_check.tcl,check_$*,ECO_LABEL=$* ECO_CHECK_DB=$(if $(filter start,$*),$(ECO_FROM)/sfb_top/10_final.odb,$(IQ_TOP)/10_final.odb) ECO_CHECK_STEM=$(IQ_TOP)/$*,,$(IQ_TOP),flow/sfb_top_iq_swap.tcl)
+
+$(IQ_TOP)/timing.ok: $(IQ_TOP)/start_timing.txt $(IQ_TOP)/routed_timing.txt scripts/compare_eco_timing.py
+	python3 scripts/compare_eco_timing.py $(IQ_TOP)/start_timing.txt $(IQ_TOP)/routed_timing.txt
+	touch $@
+
+.PHONY: iq-swap-layout iq-swap-timing
+iq-swap-layout: $(IQ_TOP)/10_final.odb
+iq-swap-timing: $(IQ_TOP)/timing.ok
+
+# The ECO's merged GDS with the groups' and memory's layouts, its abstract,
+# parasitics and timing views, made as the base top's are
+iq_gds_lef := $(foreach m,$(TOP_MACROS),$(SRAM)/lef/$(m).lef) $(ECO_FROM)/carrier_group/carrier_group.lef
+iq_gds_layouts := $(foreach m,$(TOP_MACROS),$(SRAM)/gds/$(m).gds) $(ECO_FROM)/carrier_group/final.gds
+
+$(IQ_TOP)/final.gds: $(IQ_TOP)/10_final.odb scripts/gds_merge.py scripts/gds_without_times.py $(filter $(BUILD)/%,$(iq_gds_layouts))
+	$(call merge_gds_without_times,$(IQ_TOP),$(iq_gds_lef),$(iq_gds_layouts))
+
+$(IQ_TOP)/stamps/abstract: $(IQ_TOP)/10_final.odb flow/abstract.tcl flow/abstract_antennas.tcl scripts/check_abstract_antennas.tcl \
+    $(iq_settings) $(FLOW_COMMON) FORCE | $(IQ)/carrier_group
+	$(update_stamp)
+
+$(IQ_TOP)/sfb_top.lef: $(IQ_TOP)/stamps/abstract
+	$(call run_layout_at,sfb_top,flow/abstract.tcl,abstract,,,$(IQ_TOP),flow/sfb_top_iq_swap.tcl)
+	grep "^check_abstract_antennas" $(IQ_TOP)/logs/abstract.log
+
+$(foreach corner,$(CORNERS),$(IQ_TOP)/sfb_top_$(corner).spef): $(IQ_TOP)/sfb_top.lef ;
+
+iq_mode_views = $(foreach corner,$(CORNERS),$(IQ_TOP)/sfb_top$(call view_mode_suffix,$(1))_$(corner).lib)
+IQ_VIEWS := $(foreach mode,func shift capture,$(call iq_mode_views,$(mode)))
+
+# $(1) mode
+define iq_view_rules
+$(IQ_TOP)/stamps/views_$(1): $(foreach corner,$(CORNERS),$(IQ_TOP)/sfb_top_$(corner).spef) flow/timing_view.tcl $(iq_settings) \
+    $(iq_constraints) $(filter %$(call view_mode_suffix,$(1))_slow_1p08V_125C.lib %$(call view_mode_suffix,$(1))_typ_1p20V_25C.lib \
+    %$(call view_mode_suffix,$(1))_fast_1p32V_m40C.lib,$(iq_group_views)) FORCE
+	$$(update_stamp)
+
+$(foreach corner,$(CORNERS),$(eval $(call iq_view_rule,$(1),$(corner))))
+endef
+
+# $(1) mode, $(2) corner
+define iq_view_rule
+$(IQ_TOP)/sfb_top$(call view_mode_suffix,$(1))_$(2).lib: $(IQ_TOP)/stamps/views_$(1) | $(IQ)/carrier_group
+	$$(call run_layout_at,sfb_top,flow/timing_view.tcl,view_$(1)_$(2),FLOW_CORNER=$(2) FLOW_MODE=$(1),,$(IQ_TOP),flow/sfb_top_iq_swap.tcl)
+endef
+
+$(foreach mode,func shift capture,$(eval $(call iq_view_rules,$(mode))))
+
+.PHONY: iq-swap-gds iq-swap-views
+iq-swap-gds: $(IQ_TOP)/final.gds
+iq-swap-views: $(IQ_TOP)/sfb_top.lef $(IQ_VIEWS)
+
+# Equivalence of the ECO's netlist with the patched RTL in full, the groups
+# black boxes on both sides, with the patched synthesis's stages as hints;
+# and of the ECO's netlist with both new registers held at 0 against
+# release 2.0's final netlist, which shows that nothing else changed. Each
+# has a wrong case that must be found unequal: the registers held at 1,
+# which exchanges the outputs.
+IQ_REGISTERS := u_config_decoder.iq_swap$$_DFFE_PN0P_ u_output_stage.swap_hold$$_DFF_PN0_
+IQ_RELEASE_NETLIST ?= $(ECO_FROM)/sfb_top/final.v
+
+.PHONY: iq-swap-equivalence iq-swap-equivalence-release iq-swap-equivalence-release-wrong
+iq-swap-equivalence: $(IQ_TOP)/final.v $(IQ_TOP_RTL) $(IQ)/synth/synth.v
+	$(call run_equivalence,sfb_top,$(IQ_TOP_RTL),$(TOP_LIBS),$(TOP_CLOCKS),$(IQ_TOP)/final.v,$(IQ_TOP)/equivalence_rtl,carrier_group,$(FINAL_EQUIVALENCE_BUDGET),$(IQ)/synth/synth_stages)
+
+IQ_HOLD_VALUE ?= 0
+IQ_HOLD_OUT ?= $(IQ_TOP)/equivalence_release
+iq-swap-equivalence-release: $(IQ_TOP)/final.v scripts/hold_registers.py
+	@mkdir -p $(IQ_HOLD_OUT)
+	python3 scripts/hold_registers.py $(IQ_TOP)/final.v $(IQ_HOLD_OUT)/held.v $(IQ_HOLD_VALUE) $(foreach register,$(IQ_REGISTERS),'$(register)')
+	$(call run_equivalence,sfb_top,$(GROUP_RTL) $(IQ_RELEASE_NETLIST),$(TOP_LIBS),$(TOP_CLOCKS),$(IQ_HOLD_OUT)/held.v,$(IQ_HOLD_OUT)/check,carrier_group,$(FINAL_EQUIVALENCE_BUDGET),$(ECO_FROM)/sfb_top/synth_stages)
+
+iq-swap-equivalence-release-wrong: $(IQ_TOP)/final.v scripts/hold_registers.py
+	if $(MAKE) --no-print-directory iq-swap-equivalence-release IQ_HOLD_VALUE=1 IQ_HOLD_OUT=$(IQ_TOP)/equivalence_release_wrong; then \
+	    echo "the check passed the ECO with IQ_SWAP held at 1"; exit 1; fi
+	$(call equivalence_unequal,$(IQ_TOP)/equivalence_release_wrong/check)
+
+# Scan shift through every chain of the ECO's netlist with the group's, at
+# the chain lengths that the ECO wrote (two chains gain a flop); the
+# four-state reset simulation on the same netlists; and the project's
+# checks of the ECO's top with release 2.0's groups, in every mode. These
+# only read the ECO's files, which make has built before.
+$(IQ_TOP)/scan_shift.ok: GROUP_CHAINS = $(ECO_FROM)/carrier_group/scan_chains.txt
+$(IQ_TOP)/scan_shift.ok: TOP_CHAINS = $(IQ_TOP)/scan_chains.txt
+$(IQ_TOP)/scan_shift.ok: $(IQ_TOP)/10_final.odb scripts/scan_shift_tb.sv | $(IQ)/carrier_group
+	$(call scan_shift_top,iq_swap/)
+
+.PHONY: iq-swap-scan-sim iq-swap-four-state-final checks-iq-swap iq-swap-image
+iq-swap-scan-sim: $(IQ_TOP)/scan_shift.ok
+
+iq-swap-four-state-final: $(IQ_TOP)/final.v | $(IQ)/carrier_group
+	$(call four_state_netlists,$(IQ),$(IQ)/four_state_final)
+
+checks-iq-swap: $(IQ_TOP)/routed_slow_1p08V_125C.spef $(IQ_TOP)/sfb_top.lef $(IQ_VIEWS) | $(IQ)/carrier_group
+	@$(MAKE) --no-print-directory checks CHECK_LAYOUT=$(IQ) CHECK_MODES="func shift capture" \
+	    CHECK_STEPS="$(filter-out check-views-capture check-views-capture-bad,$(CHECK_STEPS))"
+
+# The ECO's cells and the wires of its nets over the top
+iq_picture_lefs := $(TECH_LEF) $(PLATFORM)/lef/sg13g2_stdcell.lef $(foreach m,$(TOP_MACROS),$(SRAM)/lef/$(m).lef) \
+    $(ECO_FROM)/carrier_group/carrier_group.lef
+doc/images/sfb_top_iq_swap.png: $(IQ_TOP)/10_final.odb scripts/eco_picture.py scripts/picture.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/eco_picture.py $(IQ_TOP)/final.def $@ 700 \
+	    $(IQ_TOP)/eco_cells.txt $(IQ_TOP)/eco_nets.txt $(iq_picture_lefs) > $(IQ_TOP)/logs/picture.log 2>&1 \
+	    || { tail -5 $(IQ_TOP)/logs/picture.log; exit 1; }
+	cat $(IQ_TOP)/logs/picture.log
+
+iq-swap-image: doc/images/sfb_top_iq_swap.png
+
+# The ECO's netlist against the patched synthesis: the same new registers,
+# and the same registers reading them. Release 2.0's netlist, which has no
+# edit, must fail it.
+.PHONY: iq-swap-compare iq-swap-compare-wrong
+iq-swap-compare: $(IQ_TOP)/final.v $(IQ)/synth/synth.v $(BUILD)/sfb_top/synth.v scripts/iq_swap_compare.py
+	python3 scripts/iq_swap_compare.py $(ECO_FROM)/sfb_top/synth.v $(IQ)/synth/synth.v $(IQ_TOP)/final.v
+
+iq-swap-compare-wrong: $(IQ)/synth/synth.v $(BUILD)/sfb_top/synth.v scripts/iq_swap_compare.py
+	if python3 scripts/iq_swap_compare.py $(ECO_FROM)/sfb_top/synth.v $(IQ)/synth/synth.v $(ECO_FROM)/sfb_top/final.v \
+	    > $(IQ)/compare_wrong.log; then echo "the comparison passed release 2.0's netlist"; exit 1; fi
+	tail -1 $(IQ)/compare_wrong.log
+
+# The group's files seen through the ECO's link are the base build's
+$(IQ)/carrier_group/%: $(ECO_FROM)/carrier_group/% | $(IQ)/carrier_group
+	@test -e $@
+
+# Release 2.1 hands the group off as release 2.0 did: its hand-off files
+# must have the checksums of release 2.0's. A copy with one file changed
+# must fail the same comparison.
+HANDOFF_GROUP_SUMS := runs/release-2.0-group-handoff.md5
+.PHONY: check-handoff-group check-handoff-group-wrong release-2.0-check
+check-handoff-group: handoff
+	cd $(HANDOFF) && md5sum --quiet -c $(CURDIR)/$(HANDOFF_GROUP_SUMS)
+	test $$(ls $(HANDOFF)/carrier_group | wc -l) -eq $$(grep -c carrier_group/ $(HANDOFF_GROUP_SUMS))
+	echo "hand-off: the group's $$(grep -c carrier_group/ $(HANDOFF_GROUP_SUMS)) files are release 2.0's"
+
+check-handoff-group-wrong: handoff
+	rm -rf $(HANDOFF_WORK)/group_wrong && mkdir -p $(HANDOFF_WORK)/group_wrong
+	cp -r $(HANDOFF)/carrier_group $(HANDOFF_WORK)/group_wrong/
+	echo >> $(HANDOFF_WORK)/group_wrong/carrier_group/carrier_group.lef
+	if ( cd $(HANDOFF_WORK)/group_wrong && md5sum --quiet -c $(CURDIR)/$(HANDOFF_GROUP_SUMS) ); then \
+	    echo "the comparison passed a changed group abstract"; exit 1; fi
+
+# Release 2.0's final DEF, netlist and merged GDS of both levels, rebuilt
+# by the base flow, against the checksums of its release run
+release-2.0-check: $(FLOW_TARGETS)
+	cd $(BUILD) && md5sum -c $(CURDIR)/runs/release-2.0.md5
+
+# Release 2.0's bench and cases as they are, on the ECO's netlist with the
+# groups' netlists, the kit's cell and memory models and no delays
+IQ_LOCKED_FINAL := $(IQ)/bench_locked_final
+$(IQ_LOCKED_FINAL)/files.f: $(IQ_TOP)/final.v $(IQ)/carrier_group/final.v tb/sfb_tb.sv
+	@mkdir -p $(@D)
+	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(IQ)/carrier_group/final.v $(IQ_TOP)/final.v tb/sfb_tb.sv > $@
+
+.PHONY: iq-swap-bench-locked-final
+iq-swap-bench-locked-final: $(IQ_LOCKED_FINAL)/files.f
+	$(call bench_runs,$(IQ_LOCKED_FINAL)/files.f,$(BENCH_TESTS),$(IQ_LOCKED_FINAL),)
+
+# The patched bench with every case of IQ_CASES on the same netlists
+IQ_BENCH_FINAL := $(IQ)/bench_final
+$(IQ_BENCH_FINAL)/files.f: $(IQ_TOP)/final.v $(IQ)/carrier_group/final.v $(IQ_BENCH)
+	@mkdir -p $(@D)
+	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(IQ)/carrier_group/final.v $(IQ_TOP)/final.v $(IQ_BENCH) > $@
+
+.PHONY: iq-swap-bench-final
+iq-swap-bench-final: $(IQ_BENCH_FINAL)/files.f $(IQ_CASES)/iq_swap.expect
+	$(call bench_runs,$(IQ_BENCH_FINAL)/files.f,$(IQ_TESTS),$(IQ_BENCH_FINAL),+cases=$(IQ_CASES))
