@@ -132,7 +132,8 @@ endef
 $(foreach level,carrier_group sfb_top,$(eval $(call gds_rule,$(level))))
 
 # Merged GDS files that the antenna decks and the times check read: the
-# base build folders, or $(BUILD)/eco1 for the ECO's
+# base build folders, $(BUILD)/eco1 for the eco1 ECO's, or $(BUILD)/iq_swap
+# for release 2.1's (the ECO's top with the base group)
 GDS_FROM ?= $(BUILD)
 
 # Abstract, parasitics and timing views of a finished level. One session
@@ -483,57 +484,81 @@ CI_RUN_floorplan-wrong = $(ci_check) check-floorplan-wrong
 CI_RUN_antenna-cases = $(ci_make) antenna-strict-cases
 CI_RUN_iq-swap-function = $(ci_make) iq-swap-bench iq-swap-bench-wrong
 
-# Sign-off: both levels built from the committed sources to their merged
-# GDS, with every view that the top's sign-off and the hand-off read, the
-# whole sign-off run on the group and then on the top (the top's levels
-# check reads the group's run) with the power breakdown of each, and the
-# project's own checks on the same databases: flat timing, clocks and hold
-# cells in every mode, the scan flush of both levels, the four-state reset
-# simulation on the RTL and on the final netlists, the floorplan checks,
-# the equivalence of both levels' final netlists, the hand-off SDC, the
-# kit's antenna deck and its stricter copy on both merged GDS files, the
-# GDS files' creation times and the ECO's one-buffer removal, each also on
-# a wrong input where it has one. Without the layouts nothing else can run,
-# so their failure ends the target; every later step runs and is counted.
-# SIGNOFF_FLAGS=--release holds both runs to the release bars, under which
-# nothing may be pending. A last make of the layouts must find nothing to do.
+# Sign-off of release 2.1: release 2.0's layouts of both levels built from
+# the committed sources to their merged GDS and views, the ECO iq_swap on the
+# top's routed database with its own views, the whole sign-off run on the
+# group and then on the ECO's top (the top's levels check reads the group's
+# run), with the power breakdown of each and the gate enables' slacks, and
+# the project's own checks on the same databases: release 2.0's checksums,
+# the ECO's timing against release 2.0, its edits against the patched
+# synthesis, flat timing, clocks and hold cells in every mode, the scan
+# flush of both levels, the four-state reset simulation on the RTL and on
+# the final netlists, both benches on the patched RTL and on the ECO's
+# netlist, the skew simulation of the patched bench, the floorplan checks,
+# the equivalence of the group's final netlist with its RTL and of the ECO's
+# with the patched RTL and with release 2.0's, the hand-off SDC and the
+# group's unchanged hand-off, the kit's antenna deck and its stricter copy on
+# both merged GDS files, the GDS files' creation times and the ECO's
+# one-buffer removal, each also on a wrong input where it has one. Without
+# the layouts nothing else can run, so their failure ends the target; every
+# later step runs and is counted. SIGNOFF_FLAGS=--release holds both runs to
+# the release bars, under which nothing may be pending. A last make of the
+# layouts must find nothing to do.
 SIGNOFF_JOBS := 8
 SIGNOFF_FLAGS ?=
 FLOW_TARGETS := route-group abstract-group route-top views-top
+IQ_TARGETS := iq-swap-cases iq-swap-synth iq-swap-layout iq-swap-gds iq-swap-views
 
 # Two lanes side by side: the sign-off runs with what reads them, and the
 # project's checks, which read only the layouts
 SIGNOFF_RUNS = \
     "signoff run signoff/carrier_group.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
-    "signoff run signoff/sfb_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
+    "signoff run signoff/sfb_top_iq_swap.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
     "$(MAKE) power-breakdown POWER_LEVEL=carrier_group POWER_RUN=$(BUILD)/signoff/carrier_group" \
-    "$(MAKE) power-breakdown POWER_LEVEL=sfb_top POWER_RUN=$(BUILD)/signoff/sfb_top POWER_GROUP_RUN=$(BUILD)/signoff/carrier_group" \
+    "$(MAKE) power-breakdown POWER_LEVEL=sfb_top POWER_RUN=$(BUILD)/signoff/sfb_top_iq_swap POWER_GROUP_RUN=$(BUILD)/signoff/carrier_group" \
     "$(MAKE) gate-enable-slacks" \
     "$(MAKE) gate-enable-slacks-wrong"
 SIGNOFF_CHECKS = \
-    "$(MAKE) check-gds-times" \
+    "$(MAKE) release-2.0-check" \
+    "$(MAKE) iq-swap-timing" \
+    "$(MAKE) iq-swap-compare" \
+    "$(MAKE) iq-swap-compare-wrong" \
+    "$(MAKE) check-gds-times GDS_FROM=$(BUILD)/iq_swap" \
     "$(MAKE) check-gds-times-wrong" \
     "$(MAKE) eco-remove-guard" \
     "$(MAKE) eco-remove-guard-wrong" \
-    "$(MAKE) checks-base" \
+    "$(MAKE) checks-iq-swap" \
     "$(MAKE) scan-sim-group" \
-    "$(MAKE) scan-sim-top" \
+    "$(MAKE) iq-swap-scan-sim" \
     "$(MAKE) four-state" \
-    "$(MAKE) four-state-final" \
+    "$(MAKE) iq-swap-four-state" \
+    "$(MAKE) iq-swap-four-state-final" \
+    "$(MAKE) iq-swap-bench" \
+    "$(MAKE) iq-swap-bench-locked" \
+    "$(MAKE) iq-swap-bench-wrong" \
+    "$(MAKE) iq-swap-bench-final" \
+    "$(MAKE) iq-swap-bench-locked-final" \
+    "$(MAKE) iq-swap-skew-sim" \
     "$(MAKE) check-floorplan" \
     "$(MAKE) check-floorplan-wrong" \
-    "$(MAKE) equivalence-final" \
+    "$(MAKE) equivalence-final-group" \
     "$(MAKE) equivalence-final-wrong" \
+    "$(MAKE) iq-swap-equivalence" \
+    "$(MAKE) iq-swap-equivalence-release" \
+    "$(MAKE) iq-swap-equivalence-release-wrong" \
     "$(MAKE) check-handoff" \
     "$(MAKE) check-handoff-wrong" \
+    "$(MAKE) check-handoff-group" \
+    "$(MAKE) check-handoff-group-wrong" \
     "$(MAKE) rebuilds-nothing" \
     "$(MAKE) antenna-strict-cases" \
-    "$(MAKE) antenna-gds ANTENNA_GDS_THREADS=2"
+    "$(MAKE) antenna-gds ANTENNA_GDS_THREADS=2 GDS_FROM=$(BUILD)/iq_swap"
 SIGNOFF_LANES := $(BUILD)/signoff-lanes
 
 .PHONY: signoff rebuilds-nothing check-gds-times check-gds-times-wrong eco-remove-guard eco-remove-guard-wrong
 signoff:
 	$(MAKE) $(FLOW_TARGETS)
+	$(MAKE) $(IQ_TARGETS)
 	@rm -rf $(SIGNOFF_LANES) && mkdir -p $(SIGNOFF_LANES)
 	@run_lane() { \
 	    lane=$$1; shift; \
@@ -555,12 +580,13 @@ signoff:
 	echo "signoff: $$passed passed, $$(( expected - passed )) failed, $$(( $$(date +%s) - start )) s"; \
 	test $$passed -eq $$expected
 
-# A second make of the layouts and views, which must run no tool
+# A second make of the layouts, the ECO and their views, which must run no
+# tool
 rebuilds-nothing:
-	$(MAKE) --no-print-directory $(FLOW_TARGETS) > $(BUILD)/rebuild.log 2>&1 || { tail -20 $(BUILD)/rebuild.log; exit 1; }
-	if grep -E "$(SYNTHESIS)|$(LAYOUT)|openroad|gds_merge.py|gds_without_times.py" $(BUILD)/rebuild.log; then \
+	$(MAKE) --no-print-directory $(FLOW_TARGETS) $(IQ_TARGETS) > $(BUILD)/rebuild.log 2>&1 || { tail -20 $(BUILD)/rebuild.log; exit 1; }
+	if grep -E "$(SYNTHESIS)|$(LAYOUT)|openroad|gds_merge.py|gds_without_times.py|metal1_use.py" $(BUILD)/rebuild.log; then \
 	    echo "the layouts were built again"; exit 1; fi
-	echo "flow: a second make of $(FLOW_TARGETS) ran no tool"
+	echo "flow: a second make of $(FLOW_TARGETS) $(IQ_TARGETS) ran no tool"
 
 # The merged GDS of both levels in GDS_FROM carry no creation times. The
 # group's layout merged again without the rewrite, in a folder of its own,
@@ -823,7 +849,7 @@ power-breakdown-missing: scripts/power_breakdown.tcl
 # Sign-off's slack at every clock gate's enable, in every mode, from the
 # sign-off runs of both levels (GATE_RUNS), and the same on a copy of the
 # group's run with one gate's lines taken out, which must stop the report
-GATE_RUNS := $(BUILD)/signoff/carrier_group $(BUILD)/signoff/sfb_top
+GATE_RUNS := $(BUILD)/signoff/carrier_group $(BUILD)/signoff/sfb_top_iq_swap
 GATE_WRONG := $(BUILD)/gate_enable_wrong
 .PHONY: gate-enable-slacks gate-enable-slacks-wrong
 gate-enable-slacks: scripts/gate_enable_slacks.py
@@ -1044,7 +1070,7 @@ scan-en-capture: eco-group views-eco-group eco-top views-eco-top
 # the merged GDS, the top's with its four groups. About 15 minutes for the
 # top.
 ANTENNA_OUT := $(BUILD)/antenna
-ANTENNA_RUNS = $(ANTENNA_OUT)/$(if $(filter $(ECO),$(GDS_FROM)),eco1,final)
+ANTENNA_RUNS = $(ANTENNA_OUT)/$(if $(filter $(ECO),$(GDS_FROM)),eco1,$(if $(filter $(BUILD)/iq_swap,$(GDS_FROM)),iq_swap,final))
 antenna_layouts = $(foreach level,carrier_group sfb_top,$(GDS_FROM)/$(level)/final.gds)
 ANTENNA_THREADS := 4
 ANTENNA_DECK ?= strict

@@ -31,3 +31,19 @@ sfb_top,setup_slack_ns,0.652585
 sfb_top,synth_cells,26458
 sfb_top,timed_endpoints,65539
 sfb_top,wire_length_um,2.68284e+06
+sfb_top_iq_swap,bench_composite_msps,70.008
+sfb_top_iq_swap,bench_cycles,17808
+sfb_top_iq_swap,bench_latency_cycles,42
+sfb_top_iq_swap,cell_area_um2,729501
+sfb_top_iq_swap,core_area_um2,7.13238e+06
+sfb_top_iq_swap,die_area_um2,7.19688e+06
+sfb_top_iq_swap,excepted_endpoints,26428
+sfb_top_iq_swap,exceptions,10
+sfb_top_iq_swap,hold_slack_ns,0.060985
+sfb_top_iq_swap,max_delays_ns,7.142
+sfb_top_iq_swap,period_ns,7.142
+sfb_top_iq_swap,power_mw,167.412
+sfb_top_iq_swap,setup_slack_ns,0.652586
+sfb_top_iq_swap,synth_cells,26554
+sfb_top_iq_swap,timed_endpoints,65559
+sfb_top_iq_swap,wire_length_um,2.68832e+06
