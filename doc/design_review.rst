@@ -474,3 +474,78 @@ every one.
        the new outline and pin positions.
      - the floorplan check (54% within its tolerance), sign-off's die-area
        goals (``release-8``), and the integration notes' outline table
+
+Release 2.1 plan review (I and Q exchange by ECO)
+-------------------------------------------------
+
+The plan of release 2.1 adds ``IQ_SWAP`` by a functional ECO on release
+2.0's routed top. One reader had the requirements, the whole plan with its
+new section and the released design, and looked by reading for faults of
+all three kinds. The last column names what shows each fix. Runs
+``iq-swap-1`` and the release run of release 2.1 (README) showed every one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - H1
+     - ``OUT_SHIFT``'s register and its write decode are in the
+       configuration decoder in the west region, not in the output stage.
+       Edits taken from the output stage's synthesis alone would lack the
+       new bit's decode, so the ECO's netlist would fail its equivalence
+       with the patched RTL. The bit's wire runs about 1,800 um to the east
+       output registers, over an ``_1`` driver's capacitance limit, and then
+       drives 28 selects against the kit's fanout limit of 8.
+     - serious
+     - The edits come from the patched synthesis of both units. The bit's
+       register and load mux sit in the decoder, its wire is repeated at
+       both ends of the channel (which has no rows, so the 1,513 um across
+       the column has no repeater), and the copy drives the selects
+       through 4 buffers of 7 loads each.
+     - ``make iq-swap-compare`` and ``iq-swap-equivalence`` (the ECO's
+       netlist equal to the patched RTL), sign-off's electrical, slack and
+       frozen checks of ``sfb_top_iq_swap`` in every mode and corner, and
+       ``make iq-swap-timing``
+   * - H2
+     - The case generator runs every case at the model's fast, nominal and
+       slow crossing delays and rejects a case whose composites differ. A
+       mid-stream write reaches the output stage about 22 ns after its
+       beat at the fast corner and 114 ns at the slow one, so six or seven
+       samples after each write differ between corners.
+     - serious
+     - The samples inside each write's window are skipped and listed under
+       both settings, and every other sample is bit-exact. The
+       specification and interface give the window as the 4th to the 17th
+       ``clk_core`` edge after the ``clk_mod`` edge that took the beat.
+     - the bench's ``iq_swap`` case on the patched RTL and on the ECO's
+       netlist (``make iq-swap-bench``, ``iq-swap-bench-final``, sign-off's
+       bench and gatesim), and ``make iq-swap-skew-sim`` (22 of 22 with the
+       crossing skew)
+   * - H3
+     - Every locked case keeps the bit at 0 and the new case would change
+       it only by writes, so a mutant that drops the bit's reset passes,
+       and no run shows what a reset of each domain alone does to it.
+     - minor
+     - The ``iq_swap`` case sets the bit and asserts ``rst_core_n`` alone
+       during a burst (the composite leaves unswapped), writes the bit in
+       the first cycles after a reset, and asserts ``rst_mod_n`` and then
+       ``rst_ncr_n`` alone with the bit at 1 (it is kept).
+     - the ``iq_swap`` case, ``make iq-swap-bench-wrong`` (a copy that keeps
+       the bit through ``rst_core_n`` fails it), and the mutants check of
+       ``sfb_top_iq_swap`` (29 of 30, 17 of 20)
+   * - H4
+     - ``OUT_SHIFT`` is held for the Q half in the output stage's hold bank
+       on the I cycle, while a select read when the output registers load
+       at the end of the Q cycle would take a write of both fields one
+       sample early in half of the phases.
+     - minor
+     - The bit is copied into the hold bank with ``OUT_SHIFT`` on the I
+       cycle, and the copy drives the selects.
+     - the ``iq_swap`` case's write of both fields, and
+       ``make iq-swap-bench-wrong`` (a copy that reads the decoder's bit at
+       the Q cycle fails it)

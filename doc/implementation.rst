@@ -3323,3 +3323,118 @@ equivalence of the final netlists, the hand-off and the check of its SDC to
 the release run. The top's layout holds four decap cells
 (``sg13g2_decap_4``), the kind that the kit's antenna deck flagged on
 release 1.1's top (Antenna figures of the abstracts).
+
+Release 2.1: the ECO iq_swap
+----------------------------
+
+Release 2.1 adds ``IQ_SWAP`` (the specification's I and Q exchange) to
+release 2.0's routed top without laying it out again. The RTL change is a
+patch (``eco/iq_swap/rtl.patch``) that make applies to copies under
+``build/iq_swap/src``, so release 2.0's sources and layouts rebuild as they
+were. The ECO stage (``flow/iq_swap_edit.tcl``) reads release 2.0's routed
+database from ``ECO_FROM``, makes the edits of the change file
+``eco/iq_swap/edits.tcl`` in order, places the new cells, routes, repairs
+antennas and fills the gaps. The group is not touched. Its views and
+layout are used as they are, through a link from the ECO's folder.
+
+The edits
+~~~~~~~~~
+
+The patched synthesis adds two registers to the released one,
+``u_config_decoder.iq_swap`` and ``u_output_stage.swap_hold``, and changes
+the next state of the 28 output registers. The change file makes exactly
+that, with the released nets named where they join:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Function
+   * - ``u_config_decoder.iq_swap$_DFFE_PN0P_`` (``sg13g2_sdfrbp_1``)
+     - the bit, reset by the core reset tree
+   * - ``u_config_decoder.iq_swap_load`` (``sg13g2_mux2_2``)
+     - loads data bit 3 of the FIFO head on a write of register 0x0001. It
+       takes that write's select before the inverter that ``OUT_SHIFT``'s
+       bits read it through, with its inputs exchanged.
+   * - ``iq_swap_repeater_1``, ``_2`` (``sg13g2_buf_8``, ``sg13g2_buf_4``)
+     - the bit's wire at the two ends of the channel between ``u_group1``
+       and ``u_group2``
+   * - ``u_output_stage.swap_hold$_DFF_PN0_`` (``sg13g2_sdfrbp_1``)
+     - the copy, on a leaf of the hold bank's gated clock
+   * - ``u_output_stage.swap_select_0`` to ``_3`` (``sg13g2_buf_2``)
+     - the copy to the selects, 7 loads each
+   * - ``u_output_stage.out_i_select_K``, ``out_q_select_K``
+       (``sg13g2_mux2_1``)
+     - in front of each output register's D pin, between the nets that
+       the two registers of bit K had
+
+Each new register joins the nearest leaf of the clock, core reset and
+scan enable trees that drives fewer than the kit's fanout limit of 8, since
+every leaf beside the decoder and the output registers has 8 already.
+``IQ_SWAP``'s clock leaf is named in the change file. It is the leaf with
+room whose clock arrives nearest to ``OUT_SHIFT``'s, because the nearest
+one arrived 0.3 ns earlier and took that much from the write path (run
+``iq-swap-1``). Each register enters chain 3 by one new link within a run
+of ``clk_core`` registers, so no lockup latch is needed under release 1.1's
+rules: ``IQ_SWAP`` follows ``OUT_SHIFT[2]`` ahead of that flop's hold
+buffers, and the copy follows ``i_hold[7]``. The stage writes the chain
+table again with chain 3 two flops longer.
+
+``scripts/iq_swap_compare.py`` (``make iq-swap-compare``) reads the released
+synthesis, the patched synthesis and the ECO's netlist. The ECO must have
+the same new registers as their scan twins, and the same registers reading
+them, and release 2.0's netlist must fail it (``iq-swap-compare-wrong``).
+
+Placement
+~~~~~~~~~
+
+A new cell goes to the free run of fill cells nearest to the centre of the
+instances that the change file names, within 150 um, and takes out the
+fill under it. Runs are cut where a released signal wire lies on Metal1
+over the row (``scripts/metal1_use.py``), since a cell there would meet that
+wire at its pins. No released cell moves.
+
+The plan put repeaters every 500 um along the bit's route through the
+channel between the groups. That channel has no rows: the top's rows stop
+at the group column, at x = 294.7 um and 1,827.8 um. So the ECO puts a
+``sg13g2_buf_8`` at the west end of the channel, which drives the 1,513 um
+across, and a ``sg13g2_buf_4`` at the east end. The stretches on either
+side are shorter than 500 um. Release 2.0's ``OUT_SHIFT`` wires cross in the
+same channel from one ``sg13g2_inv_4``. The crossing is a departure from the
+plan, and sign-off's slew and capacitance checks hold on it.
+
+Routing
+~~~~~~~
+
+Only the new nets and the nets whose pins changed (74 together) are routed.
+Their old wires are taken out, and the global route runs incrementally. A
+first detailed route holds every released net fixed. It leaves violations
+at the new cells' pins in the dense output stage (27 in run
+``iq-swap-1``), so a second route lets go the released nets whose wires pass
+within 3 um of a violation, and the window grows for at most three rounds.
+The route closed in one round, with 115 released nets free to move, of
+which the router moved 32. Holding every released net fixed throughout left
+181 violations, and freeing all of them moved clock nets far from the ECO.
+Antennas are repaired by a layer change first and then by diodes, and fill
+goes back into the sites that the new cells left.
+
+Checks
+~~~~~~
+
+``flow/iq_swap_check.tcl`` times release 2.0 and the ECO on sign-off's
+extraction in every mode and corner, and ``scripts/compare_eco_timing.py``
+requires every scene to keep its worst setup and hold slack within 10 ps,
+which covers the coupling that a new wire adds to a released neighbour.
+The largest move seen was 5 ps, on a release 2.0 reset path at the slow
+corner in shift. The write path into ``IQ_SWAP`` has 0.656 ns of setup,
+above release 2.0's worst of 0.652 ns, and the extra load on the write
+select costs ``OUT_SHIFT``'s own write paths 0.3 ns, at 2.31 ns of slack.
+
+The ECO's netlist is proved equal to the patched RTL with the groups as
+black boxes (``make iq-swap-equivalence``). With both new registers taken
+out and their outputs tied to 0, it is proved equal to release 2.0's final
+netlist (``make iq-swap-equivalence-release``), and with them tied to 1 it
+must be found unequal. The scan flush, the four-state reset simulation, the
+project's checks in every mode, both benches on the ECO's netlist and the
+hand-off checks run on the ECO as on a base layout (README, Building and
+testing).

@@ -5,7 +5,10 @@ Stilt-SFB integration notes
 SG13G2. It holds the four carrier groups, so the chip sees one block with
 one set of pins. Release 2.0 clocks the register banks that load rarely
 through clock gates, and its layouts were built again from synthesis (see
-Changes against release 1.1). ``make handoff`` collects in
+Changes against release 1.1). Release 2.1 adds one configuration bit,
+``IQ_SWAP``, by an ECO on release 2.0's routed top, with the same outline,
+pins, clocks and modes, and the same groups (see Changes in release 2.1).
+``make handoff`` collects in
 ``build/handoff/`` the views of the top and of the group, the same kinds
 for each, in a folder named after the level (``sfb_top`` or
 ``carrier_group``):
@@ -34,8 +37,10 @@ for each, in a folder named after the level (``sfb_top`` or
        port budgets written as numbers (see Constraints)
 
 ``CORNER`` is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or
-``fast_1p32V_m40C``. Release 2.0's views come from the layouts in
-``build/LEVEL`` (``HANDOFF_FROM`` names another folder). A mode whose
+``fast_1p32V_m40C``. Release 2.1's views are the ECO's top from
+``build/iq_swap/sfb_top`` and release 2.0's group from
+``build/carrier_group``, which the ECO's folder reaches through a link
+(``HANDOFF_FROM=build`` gives release 2.0's hand-off). A mode whose
 constraints came out the same at every corner would get a single
 ``LEVEL_MODE.sdc``, but port budgets differ by corner, so a mode that has
 them gets three files.
@@ -297,8 +302,10 @@ group segment as ``clk_core``, ``clk_mod``. A lockup latch
 (``sg13g2_dllrq_1``) follows every change of domain, the end of the west
 band and the end of every group segment. The lengths and latch counts
 below come from the scan stitch reports (``scan_chains.txt`` of each level).
-They are those of release 1.1. Every gated register stays on its chain,
-and in shift every clock gate is held open by ``scan_en``.
+They are those of release 1.1, but for chain 3, which gains the two
+registers of release 2.1's ECO, one in each band. Every gated register
+stays on its chain, and in shift every clock gate is held open by
+``scan_en``.
 
 .. list-table::
    :header-rows: 1
@@ -327,7 +334,13 @@ and in shift every clock gate is held open by ``scan_en``.
      - 463
      - 3,014
      - 6
-   * - 3 to 5
+   * - 3
+     - 348
+     - 4 x 550
+     - 464
+     - 3,012
+     - 6
+   * - 4, 5
      - 347
      - 4 x 550
      - 463
@@ -612,6 +625,45 @@ hand-off is checked in the release run. The earlier hand-offs gave:
 ``make check-handoff-wrong`` must fail the check twice, on a copy of the
 group's functional SDC at the slow corner in which one input budget is
 10 ps later, and on a copy that sources the helper again.
+
+Changes in release 2.1
+----------------------
+
+Release 2.1 exchanges I and Q at the east port while the new configuration
+bit ``IQ_SWAP`` (bit 3 of the ``OUT_SHIFT`` register's word) is 1, which
+mirrors the composite's spectrum about DC. The interface gives the bit, its
+reset and the window in which a write takes effect. With the bit at 0,
+which it is after ``rst_core_n``, the block behaves as release 2.0 did.
+
+The change is an ECO on release 2.0's routed top, so most of what the chip
+holds stays as it is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Release 2.1 against release 2.0
+   * - Ports, pin shapes, pin order, outline
+     - unchanged (sign-off's frozen check against release 2.0's DEF)
+   * - Clocks, resets, modes, memories
+     - unchanged
+   * - Every placed cell of release 2.0
+     - in its place (none moved or removed)
+   * - Group views (``carrier_group/``)
+     - byte-identical to release 2.0's (``make check-handoff-group``)
+   * - Top's GDS, netlist, SPEF, LEF, Liberty, SDC
+     - new: 37 cells added, the ECO's 74 nets routed, and the wires of 32
+       released nets beside them moved by the router
+   * - Scan chain 3
+     - 3,012 flops instead of 3,010 (see Scan)
+   * - Latency, scaling, ``out_valid``
+     - unchanged (42 cycles for all 16 tags)
+
+The hand-off SDC files of the top are those of release 2.0 in content,
+since the constraints did not change, but their port budgets are measured
+again on the ECO's layout. The figures of release 2.1 are given in the
+README against release 2.0's, from its release run.
 
 Changes against release 1.1
 ---------------------------
