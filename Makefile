@@ -507,7 +507,7 @@ CI_RUN_iq-swap-function = $(ci_make) iq-swap-bench iq-swap-bench-wrong
 SIGNOFF_JOBS := 8
 SIGNOFF_FLAGS ?=
 FLOW_TARGETS := route-group abstract-group route-top views-top
-IQ_TARGETS := iq-swap-cases iq-swap-synth iq-swap-layout iq-swap-gds iq-swap-views
+IQ_TARGETS := iq-swap-model iq-swap-cases iq-swap-synth iq-swap-layout iq-swap-gds iq-swap-views
 
 # Two lanes side by side: the sign-off runs with what reads them, and the
 # project's checks, which read only the layouts
