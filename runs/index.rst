@@ -623,3 +623,47 @@ first held those inputs.
      - not run
      - final DEF, netlist and GDS of both levels as in ``runs/release-2.0.md5``; capture views byte-identical to release 2.0's
      - ``capture-2.rst``
+   * - iq-swap-1
+     - top (release 2.1 ECO)
+     - ee8aa63 (working tree)
+     - ten layouts of the ECO iq_swap on release 2.0's top; timing against release 2.0 in every mode and corner
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 37 cells added, 74 nets routed; every scene within 10 ps of release 2.0 (func setup 0.652 ns, hold 0.064 ns)
+     - ``iq-swap-1.rst``
+   * - signoff-iq-1
+     - both (release 2.1)
+     - ee8aa63 (working tree)
+     - whole sign-off of the ECO's top with ``--record``; the group's drc; both with the kit's extra rules
+     - FAIL (goal bound and faults, see record)
+     - not run
+     - not run
+     - not run
+     - not run
+     - extra-rule drc passed at both levels; faults passed run alone
+     - ``signoff-iq-1.rst``
+   * - ci-9
+     - both
+     - bc4dbee (clean clone)
+     - ``bash .ci/run``
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 11 of 11 steps passed in 412 s
+     - ``ci-9.rst``
+   * - release-9
+     - both (release 2.1)
+     - 1aa16cc (clean clone)
+     - ``make signoff SIGNOFF_FLAGS=--release``
+     - group PASS, top FAIL (no bench copy yet)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 38 of 40 steps; release 2.0 and 2.1 checksums as recorded
+     - ``release-9.rst``
