@@ -29,6 +29,21 @@ and its SDC check, the group's unchanged hand-off, a second make that ran
 no tool, the antenna decks on release 2.1's merged GDS, and the GDS times.
 
 Fix: 8991ec2 makes the patched model and testbench copies with the ECO,
-before the sign-off runs. The top's sign-off was then run again alone with
-``--release`` in the same clone at 8991ec2 (its only change); see the
-README for its result. A whole release run at 8991ec2 was not made.
+before the sign-off runs. In the same clone, pulled to 8991ec2 (its only
+change), ``make iq-swap-model`` and then ``signoff run
+signoff/sfb_top_iq_swap.toml -j 12 --release`` were run alone, from 15:03
+to 15:17, on the layouts that ``release-9`` had built:
+
+::
+
+    PASS  goals        9 of 9 items passed
+    PASS  faults       2 of 2 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS sfb_top_iq_swap: 32 passed; not applicable: lock, rebuilt
+
+``lock`` was not applicable because the clone lies outside the folder that
+holds the locked files, as in ``release-8``. So both levels of release 2.1
+have SIGNOFF PASS under the release bars on the same build, and every
+project check of ``release-9`` passed, but not within one ``make signoff``.
+A whole release run at 8991ec2 was not made, and the top's power breakdown
+was not run again.
