@@ -57,7 +57,7 @@ First round
      - First-symbol flag, per-carrier stale count and the idle drop rule;
        skips reach the group as a start operation (see S1).
      - bench run ``errors`` (a late entry skipped on every tag, a busy skip,
-       the stale count saturated)
+       sixteen bursts owed by one carrier)
    * - R5
      - ``rst_ncr_n`` alone: the Gray bus and the valid flag clear through
        separate synchronizers, so a torn time with valid still high releases
@@ -159,9 +159,10 @@ The second round read the reviewed plan and the requirements; nothing was run.
        rule keeps it, and the group is never told of a skip.
      - serious
      - A skip is sent to the group as start operation 1, and each carrier
-       counts stale bursts (skipped or starved) and drops their first
-       symbols and followers.
-     - bench run ``errors`` (starved burst, then the next burst bit-exact)
+       counts up to 511 stale bursts (skipped or starved) and drops their
+       first symbols and followers.
+     - bench run ``errors`` (starved burst, then the next burst bit-exact;
+       sixteen skipped bursts of one carrier, all dropped)
    * - S2
      - Emptying the plan by ``rst_ncr_n`` leaves a carrier's buffer full of
        the old burst with its first symbol at the head, so nothing drains it;

@@ -327,8 +327,12 @@ carrier at most 56 symbols ahead of its bursts.
 Reading a carrier
 ~~~~~~~~~~~~~~~~~
 
-A carrier is idle, active or flushing. Each carrier has a count ``stale``
-(0 to 15, saturating) of bursts whose first symbol is still to be dropped.
+A carrier is idle, active or flushing. Each carrier has a count ``stale`` of
+bursts whose first symbol is still to be dropped. It holds up to 511 and
+stops there, so a carrier can owe at most 511 bursts. A modulator stays far
+below that if it never writes a plan entry for a carrier while 256 of that
+carrier's entries wait for their first symbols to be sent, because the
+buffer and the input register hold at most 65 more first symbols.
 In its read cycle of every frame (frame cycle ``8 s + 2``) a carrier either
 reads one symbol for its burst, or drops at most one symbol, by these rules:
 

@@ -494,18 +494,16 @@ def case_errors():
     traffic.add(1, y_tick, 16, 255, "qpsk", earliest_ns=ready_ns)
     case.notes.append("tag 1: the same busy overlap in group 0")
 
-    # Sixteen late entries saturate the stale count of tag 2 at 15. Their symbols come after all
-    # the skips, and only fifteen of the bursts send any, so exactly those are dropped and F is exact.
+    # Sixteen late entries of tag 2. Their symbols come after all the skips, so the carrier owes
+    # sixteen bursts, drops every one of them and F is exact.
     s_tick = base + 150
     s_write_ns = case.tick_ns(s_tick + 16 + 200)
     for k in range(16):
-        burst = traffic.add(2, s_tick + k, 1, 255, "qpsk", plan_start=k == 0, write_ns=s_write_ns,
-                            earliest_ns=s_write_ns + 1500.0)
-        if k == 15:
-            burst["symbols"] = []
+        traffic.add(2, s_tick + k, 1, 255, "qpsk", plan_start=k == 0, write_ns=s_write_ns,
+                    earliest_ns=s_write_ns + 1500.0)
     traffic.add(2, s_tick + 16 + 400, 12, 255, "qam16", earliest_ns=ready_ns)
-    case.notes.append("tag 2: sixteen entries written late are skipped, fifteen single-symbol bursts are dropped "
-                      "and burst F is exact")
+    case.notes.append("tag 2: sixteen entries written late are skipped, their sixteen single-symbol bursts are "
+                      "dropped and burst F is exact")
 
     # starved burst on slot 0 of group 2, while tag 9 has no stale burst
     a_tick = base + 500

@@ -34,7 +34,7 @@ module carrier_sequencer (
   localparam logic [1:0] OP_RELEASE = 2'd0;
   localparam logic [1:0] OP_SKIP    = 2'd1;
   localparam logic [1:0] OP_FLUSH   = 2'd2;
-  localparam logic [3:0] STALE_MAX  = 4'd15;
+  localparam logic [8:0] STALE_MAX  = 9'd511;
 
   logic [1:0] slot;
   logic       decide;
@@ -52,7 +52,7 @@ module carrier_sequencer (
   logic [3:0]       flushing;
   logic [3:0]       flush_after;
   logic [3:0]       silent;
-  logic [3:0][3:0]  stale;
+  logic [3:0][8:0]  stale;
   logic [3:0][11:0] remaining;
   logic [3:0][2:0]  tail;
 
@@ -60,7 +60,7 @@ module carrier_sequencer (
   logic [3:0]       flushing_next;
   logic [3:0]       flush_after_next;
   logic [3:0]       silent_next;
-  logic [3:0][3:0]  stale_next;
+  logic [3:0][8:0]  stale_next;
   logic [3:0][2:0]  tail_next;
   logic             gain_load;
   logic             remaining_load;
@@ -107,7 +107,7 @@ module carrier_sequencer (
     // Operations on any carrier, any cycle
     for (int carrier = 0; carrier < 4; carrier++) begin
       if (skip_op && start_slot == carrier[1:0] && stale[carrier] != STALE_MAX) begin
-        stale_next[carrier] = stale[carrier] + 4'd1;
+        stale_next[carrier] = stale[carrier] + 9'd1;
       end
       if (flush_all) begin
         stale_next[carrier] = '0;
@@ -137,12 +137,12 @@ module carrier_sequencer (
         tail_next[slot]        = '0;
         gain_load              = 1'b1;
         if (!start_ok && stale_next[slot] != STALE_MAX) begin
-          stale_next[slot] = stale_next[slot] + 4'd1;
+          stale_next[slot] = stale_next[slot] + 9'd1;
         end
       end else if (active_next[slot]) begin
         // A release that finds the carrier busy is taken as a skip.
         if (release_op && start_slot == slot && stale_next[slot] != STALE_MAX) begin
-          stale_next[slot] = stale_next[slot] + 4'd1;
+          stale_next[slot] = stale_next[slot] + 9'd1;
         end
         produce = 1'b1;
         if (symbol_due) begin
@@ -172,7 +172,7 @@ module carrier_sequencer (
             flushing_next[slot] = 1'b0;
             if (stale_next[slot] != '0) begin
               drop = 1'b1;
-              stale_next[slot] = stale_next[slot] - 4'd1;
+              stale_next[slot] = stale_next[slot] - 9'd1;
             end
           end else begin
             drop = 1'b1;
@@ -181,7 +181,7 @@ module carrier_sequencer (
           drop = 1'b1;
         end else if (stale_next[slot] != '0) begin
           drop = 1'b1;
-          stale_next[slot] = stale_next[slot] - 4'd1;
+          stale_next[slot] = stale_next[slot] - 9'd1;
         end
       end
     end
