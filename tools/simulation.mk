@@ -12,7 +12,7 @@ KIT_MODELS := \
     $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
 # FOUR_STATE_RTL and FOUR_STATE_OUT take another top's RTL and results'
-# folder (the ECO iq_swap's patched top).
+# folder.
 FOUR_STATE_RTL = $(TOP_RTL)
 FOUR_STATE_OUT = $(BUILD)/four_state
 
@@ -53,13 +53,14 @@ four-state-eco:
 # every first stage, which must fail. The test_mode case is left out: it
 # runs every domain on one clock and requires each round to take its beats
 # at the same edges as the first, which a random skew changes by design.
-# SKEW_RTL, SKEW_BENCH, SKEW_CASES and SKEW_PLUSARGS (a case folder) take
-# another top's sources, with SKEW_OUT for its results.
+# The bench is the copy with the IQ_SWAP case (IQ_BENCH). SKEW_RTL,
+# SKEW_BENCH, SKEW_CASES and SKEW_PLUSARGS (a case folder) take another
+# top's sources, with SKEW_OUT for its results.
 BENCH_TESTS = $(shell python3 -c 'import json; print(" ".join(p[6:] for p in json.load(open("design.json"))["bench"]["plusargs"] if p.startswith("+test=")))')
 SKEW_CASES = $(filter-out test_mode,$(BENCH_TESTS))
 SKEW_SEEDS := 1 2
 SKEW_RTL = $(TOP_RTL)
-SKEW_BENCH = tb/sfb_tb.sv
+SKEW_BENCH = $(IQ_BENCH)
 SKEW_PLUSARGS =
 SKEW_OUT = $(BUILD)/skew
 skew_run = $(SIMULATOR) sim -f $(SKEW_OUT)/files.f --top sfb_tb --seed $(2) --threads $(THREADS) -nospecify \
