@@ -132,8 +132,7 @@ endef
 $(foreach level,carrier_group sfb_top,$(eval $(call gds_rule,$(level))))
 
 # Merged GDS files that the antenna decks and the times check read: the
-# base build folders, $(BUILD)/eco1 for the eco1 ECO's, or $(BUILD)/iq_swap
-# for release 2.1's (the ECO's top with the base group)
+# base build folders, or $(BUILD)/eco1 for the eco1 ECO's
 GDS_FROM ?= $(BUILD)
 
 # Abstract, parasitics and timing views of a finished level. One session
@@ -430,22 +429,22 @@ FORCE:
 # checks, its equivalence, the early sign-off of both levels, the top's
 # placement with the group's abstract and views (capture views too, which the
 # top's early sign-off reads), the floorplan checks, the antenna decks on
-# three small layouts, and the ECO iq_swap's patched bench on its patched RTL
-# with its wrong case.
+# three small layouts, and the bench with the IQ_SWAP case on the RTL, the
+# fixed bench as it is, and the case's wrong RTL.
 # Every step runs, the summary counts them, and any failure fails the target.
 CI_OUT := $(BUILD)/ci
 CI_STEPS := top-function group-function group-flow group-equivalence group-early \
     top-place top-early floorplan floorplan-wrong antenna-cases iq-swap-function
 
 # Builds that several steps read, each made once before them
-CI_BUILDS := group-placed top-synth
+CI_BUILDS := bench-copy group-placed top-synth
 
 # Lanes run side by side, each step after the one before it in its lane. The
 # functional checks take longest and have a lane to themselves. With every
 # tool on THREADS threads the three lanes take about 12, and four more for the
 # half minute of the group's detailed route on ROUTE_THREADS.
 CI_LANES := \
-    top-function \
+    bench-copy,top-function \
     group-placed,top-place,top-early,antenna-cases \
     top-synth,group-function,group-flow,floorplan-wrong,group-equivalence,group-early,floorplan,iq-swap-function
 
@@ -457,6 +456,7 @@ CI_NEEDS_floorplan-wrong := group-placed
 CI_NEEDS_group-equivalence := group-placed
 CI_NEEDS_group-early := group-placed
 CI_NEEDS_floorplan := group-placed top-place
+CI_NEEDS_iq-swap-function := bench-copy
 
 # Each step's make is kept serial with -j1, so that it takes no job slots
 # from the lanes. Its warning about resetting the jobserver is expected.
@@ -482,83 +482,70 @@ CI_RUN_top-early = signoff run signoff/sfb_top.toml --early $(BUILD)/sfb_top/6_p
 CI_RUN_floorplan = $(ci_check) check-floorplan
 CI_RUN_floorplan-wrong = $(ci_check) check-floorplan-wrong
 CI_RUN_antenna-cases = $(ci_make) antenna-strict-cases
-CI_RUN_iq-swap-function = $(ci_make) iq-swap-bench iq-swap-bench-wrong
+CI_RUN_bench-copy = $(ci_make) iq-swap-bench-copy
+CI_RUN_iq-swap-function = $(ci_make) iq-swap-bench-locked iq-swap-bench-wrong iq-swap-bit-check
 
-# Sign-off of release 2.1: release 2.0's layouts of both levels built from
-# the committed sources to their merged GDS and views, the ECO iq_swap on the
-# top's routed database with its own views, the whole sign-off run on the
-# group and then on the ECO's top (the top's levels check reads the group's
-# run), with the power breakdown of each and the gate enables' slacks, and
-# the project's own checks on the same databases: release 2.0's checksums,
-# the ECO's timing against release 2.0, its edits against the patched
-# synthesis, flat timing, clocks and hold cells in every mode, the scan
-# flush of both levels, the four-state reset simulation on the RTL and on
-# the final netlists, both benches on the patched RTL and on the ECO's
-# netlist, the skew simulation of the patched bench, the floorplan checks,
-# the equivalence of the group's final netlist with its RTL and of the ECO's
-# with the patched RTL and with release 2.0's, the hand-off SDC and the
-# group's unchanged hand-off, the kit's antenna deck and its stricter copy on
-# both merged GDS files, the GDS files' creation times and the ECO's
-# one-buffer removal, each also on a wrong input where it has one. Without
-# the layouts nothing else can run, so their failure ends the target; every
+# Sign-off: both levels built from the committed sources to their merged
+# GDS and views, the whole sign-off run on the group and then on the top
+# (the top's levels check reads the group's run), with the power breakdown
+# of each and the gate enables' slacks, and the project's own checks on the
+# same databases: the GDS files' creation times, the eco1 ECO's one-buffer
+# removal, flat timing, clocks and hold cells in every mode, the scan flush
+# of both levels, the four-state reset simulation on the RTL and on the
+# final netlists, the fixed bench and the one with the IQ_SWAP case on the
+# RTL and on the final netlists, the case's wrong RTL, the skew simulation,
+# the floorplan checks, the equivalence of both final netlists with the RTL,
+# the hand-off SDC, and the kit's antenna deck and its stricter copy on both
+# merged GDS files, each also on a wrong input where it has one. Without the
+# layouts nothing else can run, so their failure ends the target; every
 # later step runs and is counted. SIGNOFF_FLAGS=--release holds both runs to
 # the release bars, under which nothing may be pending. A last make of the
 # layouts must find nothing to do.
 SIGNOFF_JOBS := 8
 SIGNOFF_FLAGS ?=
 FLOW_TARGETS := route-group abstract-group route-top views-top
-IQ_TARGETS := iq-swap-model iq-swap-cases iq-swap-synth iq-swap-layout iq-swap-gds iq-swap-views
+BENCH_TARGETS := iq-swap-bench-copy
 
 # Two lanes side by side: the sign-off runs with what reads them, and the
 # project's checks, which read only the layouts
 SIGNOFF_RUNS = \
     "signoff run signoff/carrier_group.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
-    "signoff run signoff/sfb_top_iq_swap.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
+    "signoff run signoff/sfb_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
     "$(MAKE) power-breakdown POWER_LEVEL=carrier_group POWER_RUN=$(BUILD)/signoff/carrier_group" \
-    "$(MAKE) power-breakdown POWER_LEVEL=sfb_top POWER_RUN=$(BUILD)/signoff/sfb_top_iq_swap POWER_GROUP_RUN=$(BUILD)/signoff/carrier_group" \
+    "$(MAKE) power-breakdown POWER_LEVEL=sfb_top POWER_RUN=$(BUILD)/signoff/sfb_top POWER_GROUP_RUN=$(BUILD)/signoff/carrier_group" \
     "$(MAKE) gate-enable-slacks" \
     "$(MAKE) gate-enable-slacks-wrong"
 SIGNOFF_CHECKS = \
-    "$(MAKE) release-2.0-check" \
-    "$(MAKE) iq-swap-timing" \
-    "$(MAKE) iq-swap-compare" \
-    "$(MAKE) iq-swap-compare-wrong" \
-    "$(MAKE) check-gds-times GDS_FROM=$(BUILD)/iq_swap" \
+    "$(MAKE) check-gds-times" \
     "$(MAKE) check-gds-times-wrong" \
     "$(MAKE) eco-remove-guard" \
     "$(MAKE) eco-remove-guard-wrong" \
-    "$(MAKE) checks-iq-swap" \
+    "$(MAKE) checks-base" \
     "$(MAKE) scan-sim-group" \
-    "$(MAKE) iq-swap-scan-sim" \
+    "$(MAKE) scan-sim-top" \
     "$(MAKE) four-state" \
-    "$(MAKE) iq-swap-four-state" \
-    "$(MAKE) iq-swap-four-state-final" \
+    "$(MAKE) four-state-final" \
     "$(MAKE) iq-swap-bench" \
     "$(MAKE) iq-swap-bench-locked" \
     "$(MAKE) iq-swap-bench-wrong" \
     "$(MAKE) iq-swap-bench-final" \
     "$(MAKE) iq-swap-bench-locked-final" \
-    "$(MAKE) iq-swap-skew-sim" \
+    "$(MAKE) iq-swap-bit-check" \
+    "$(MAKE) skew-sim skew-sim-bad" \
     "$(MAKE) check-floorplan" \
     "$(MAKE) check-floorplan-wrong" \
-    "$(MAKE) equivalence-final-group" \
+    "$(MAKE) equivalence-final" \
     "$(MAKE) equivalence-final-wrong" \
-    "$(MAKE) iq-swap-equivalence" \
-    "$(MAKE) iq-swap-equivalence-release" \
-    "$(MAKE) iq-swap-equivalence-release-wrong" \
     "$(MAKE) check-handoff" \
     "$(MAKE) check-handoff-wrong" \
-    "$(MAKE) check-handoff-group" \
-    "$(MAKE) check-handoff-group-wrong" \
     "$(MAKE) rebuilds-nothing" \
     "$(MAKE) antenna-strict-cases" \
-    "$(MAKE) antenna-gds ANTENNA_GDS_THREADS=2 GDS_FROM=$(BUILD)/iq_swap"
+    "$(MAKE) antenna-gds ANTENNA_GDS_THREADS=2"
 SIGNOFF_LANES := $(BUILD)/signoff-lanes
 
 .PHONY: signoff rebuilds-nothing check-gds-times check-gds-times-wrong eco-remove-guard eco-remove-guard-wrong
 signoff:
-	$(MAKE) $(FLOW_TARGETS)
-	$(MAKE) $(IQ_TARGETS)
+	$(MAKE) $(FLOW_TARGETS) $(BENCH_TARGETS)
 	@rm -rf $(SIGNOFF_LANES) && mkdir -p $(SIGNOFF_LANES)
 	@run_lane() { \
 	    lane=$$1; shift; \
@@ -580,13 +567,12 @@ signoff:
 	echo "signoff: $$passed passed, $$(( expected - passed )) failed, $$(( $$(date +%s) - start )) s"; \
 	test $$passed -eq $$expected
 
-# A second make of the layouts, the ECO and their views, which must run no
-# tool
+# A second make of the layouts and their views, which must run no tool
 rebuilds-nothing:
-	$(MAKE) --no-print-directory $(FLOW_TARGETS) $(IQ_TARGETS) > $(BUILD)/rebuild.log 2>&1 || { tail -20 $(BUILD)/rebuild.log; exit 1; }
-	if grep -E "$(SYNTHESIS)|$(LAYOUT)|openroad|gds_merge.py|gds_without_times.py|metal1_use.py" $(BUILD)/rebuild.log; then \
+	$(MAKE) --no-print-directory $(FLOW_TARGETS) $(BENCH_TARGETS) > $(BUILD)/rebuild.log 2>&1 || { tail -20 $(BUILD)/rebuild.log; exit 1; }
+	if grep -E "$(SYNTHESIS)|$(LAYOUT)|openroad|gds_merge.py|gds_without_times.py|patch " $(BUILD)/rebuild.log; then \
 	    echo "the layouts were built again"; exit 1; fi
-	echo "flow: a second make of $(FLOW_TARGETS) $(IQ_TARGETS) ran no tool"
+	echo "flow: a second make of $(FLOW_TARGETS) $(BENCH_TARGETS) ran no tool"
 
 # The merged GDS of both levels in GDS_FROM carry no creation times. The
 # group's layout merged again without the rewrite, in a folder of its own,
@@ -849,7 +835,7 @@ power-breakdown-missing: scripts/power_breakdown.tcl
 # Sign-off's slack at every clock gate's enable, in every mode, from the
 # sign-off runs of both levels (GATE_RUNS), and the same on a copy of the
 # group's run with one gate's lines taken out, which must stop the report
-GATE_RUNS := $(BUILD)/signoff/carrier_group $(BUILD)/signoff/sfb_top_iq_swap
+GATE_RUNS := $(BUILD)/signoff/carrier_group $(BUILD)/signoff/sfb_top
 GATE_WRONG := $(BUILD)/gate_enable_wrong
 .PHONY: gate-enable-slacks gate-enable-slacks-wrong
 gate-enable-slacks: scripts/gate_enable_slacks.py
@@ -910,10 +896,8 @@ tree-repair-report: scripts/tree_repair_compare.py tools/repair_report_hooks.tcl
 
 # Hand-off views of both levels for chip integration: merged GDS, routed
 # netlist, SPEF at every corner, the flat SDC of each mode, the abstract and
-# the timing views of each mode at every corner. They are release 2.1's by
-# default: the ECO iq_swap's top, and the group of the base build through
-# the ECO's link (HANDOFF_FROM=$(BUILD) gives release 2.0's).
-HANDOFF_FROM ?= $(BUILD)/iq_swap
+# the timing views of each mode at every corner.
+HANDOFF_FROM ?= $(BUILD)
 HANDOFF_SETTINGS ?=
 HANDOFF_MODES ?= func shift capture
 HANDOFF ?= $(BUILD)/handoff
@@ -1070,7 +1054,7 @@ scan-en-capture: eco-group views-eco-group eco-top views-eco-top
 # the merged GDS, the top's with its four groups. About 15 minutes for the
 # top.
 ANTENNA_OUT := $(BUILD)/antenna
-ANTENNA_RUNS = $(ANTENNA_OUT)/$(if $(filter $(ECO),$(GDS_FROM)),eco1,$(if $(filter $(BUILD)/iq_swap,$(GDS_FROM)),iq_swap,final))
+ANTENNA_RUNS = $(ANTENNA_OUT)/$(if $(filter $(ECO),$(GDS_FROM)),eco1,final)
 antenna_layouts = $(foreach level,carrier_group sfb_top,$(GDS_FROM)/$(level)/final.gds)
 ANTENNA_THREADS := 4
 ANTENNA_DECK ?= strict
@@ -1121,85 +1105,25 @@ antenna-strict-cases: scripts/antenna_cases.py scripts/antenna_strict.sh scripts
 	done; \
 	[ $$status -eq 0 ] && echo "antenna cases: both decks judged all three cases as expected"; exit $$status
 
-# Release 2.1, ECO iq_swap: IQ_SWAP on release 2.0's routed top. The RTL,
-# model, case generator and testbench changes are patches in eco/iq_swap,
-# applied here to copies, and release 2.0's sources stay as they are.
-IQ := $(BUILD)/iq_swap
-IQ_SRC := $(IQ)/src
-IQ_RTL_PATCHED := rtl/top/sfb_config_decoder.sv rtl/top/sfb_output_stage.sv rtl/top/sfb_top.sv
-IQ_TOP_RTL := $(foreach file,$(TOP_RTL),$(if $(filter $(file),$(IQ_RTL_PATCHED)),$(IQ_SRC)/$(file),$(file)))
+# The IQ_SWAP case. The testbench is fixed, so its case is a patch
+# (tb/iq_swap.patch) applied to a copy, which the design description names;
+# the case files are in tests/cases with the others.
+IQ := $(BUILD)/bench
+IQ_BENCH := $(IQ)/tb/sfb_tb.sv
+IQ_TESTS = $(BENCH_TESTS)
 
-# Patched copies: $(1) patch, $(2) files it changes, $(3) stamp. The copies
-# are touched, since tar keeps whole seconds of their times and a copy could
-# then look older than its stamp.
-define patch_copies
-	rm -rf $(IQ_SRC)/$(3).work && mkdir -p $(IQ_SRC)/$(3).work
-	tar cf - $(2) | tar xf - -C $(IQ_SRC)/$(3).work
-	patch -s -p1 -d $(IQ_SRC)/$(3).work --no-backup-if-mismatch < $(1)
-	cd $(IQ_SRC)/$(3).work && tar cf - $(2) | tar xf - -C $(abspath $(IQ_SRC))
-	rm -rf $(IQ_SRC)/$(3).work
-	touch $(addprefix $(IQ_SRC)/,$(2))
-endef
-
-$(IQ)/stamps/rtl: eco/iq_swap/rtl.patch $(IQ_RTL_PATCHED) FORCE
+$(IQ)/stamps/tb: tb/iq_swap.patch tb/sfb_tb.sv FORCE
 	$(update_stamp)
 
-$(addprefix $(IQ_SRC)/,$(IQ_RTL_PATCHED)): $(IQ)/stamps/rtl
-	$(call patch_copies,eco/iq_swap/rtl.patch,$(IQ_RTL_PATCHED),rtl)
-
-.PHONY: iq-swap-rtl iq-swap-synth
-iq-swap-rtl: $(addprefix $(IQ_SRC)/,$(IQ_RTL_PATCHED))
-
-# Synthesis of the patched top, with the settings of the released one: the
-# ECO's edits are read from it, and sign-off compares the ECO's netlist with it
-$(IQ)/stamps/synth: constraints/sfb_top_func.sdc constraints/sfb_top.sdc tools/synth.tcl $(IQ_TOP_RTL) FORCE
-	$(update_stamp)
-
-$(IQ)/synth/synth.v: $(IQ)/stamps/synth
-	@mkdir -p $(@D)/logs
-	cat constraints/sfb_top_func.sdc constraints/sfb_top.sdc > $(@D)/synth.sdc
-	$(call run_synthesis,iq_swap/synth,sfb_top,$(IQ_TOP_RTL),carrier_group,$(foreach m,$(TOP_MACROS),$(SRAM)/lib/$(m)$(SLOW)))
-
-iq-swap-synth: $(IQ)/synth/synth.v
-
-# ECO iq_swap: patched model, cases and testbench. The model's copy reads the
-# coefficient package and writes its cases in its own tree, so the package
-# and the model's other modules go with it. The patched generator writes
-# every case into IQ_CASES, and release 2.0's must come out exactly as they
-# are in tests/cases.
-IQ_MODEL := model/sfb_model.py model/filters.py model/report.py rtl/lib/sfb_coef_pkg.sv
-IQ_CASES := $(IQ_SRC)/tests/cases
-IQ_BENCH := $(IQ_SRC)/tb/sfb_tb.sv
-IQ_TESTS = $(BENCH_TESTS) iq_swap
-IQ_CASE_FILES = $(foreach test,$(filter-out test_mode,$(BENCH_TESTS)),$(test).stim $(test).expect $(test).bursts)
-
-$(IQ)/stamps/model: eco/iq_swap/model.patch $(IQ_MODEL) FORCE
-	$(update_stamp)
-
-$(addprefix $(IQ_SRC)/,$(IQ_MODEL)) &: $(IQ)/stamps/model
-	$(call patch_copies,eco/iq_swap/model.patch,$(IQ_MODEL),model)
-
-$(IQ)/stamps/generator: eco/iq_swap/generator.patch model/scenarios.py FORCE
-	$(update_stamp)
-
-$(IQ_SRC)/model/scenarios.py: $(IQ)/stamps/generator
-	$(call patch_copies,eco/iq_swap/generator.patch,model/scenarios.py,generator)
-
-$(IQ)/stamps/tb: eco/iq_swap/tb.patch tb/sfb_tb.sv FORCE
-	$(update_stamp)
-
+# The copy is touched, since tar keeps whole seconds of its time and it
+# could then look older than its stamp.
 $(IQ_BENCH): $(IQ)/stamps/tb
-	$(call patch_copies,eco/iq_swap/tb.patch,tb/sfb_tb.sv,tb)
-
-$(IQ)/stamps/cases: $(addprefix $(IQ_SRC)/,$(IQ_MODEL)) $(IQ_SRC)/model/scenarios.py FORCE
-	$(update_stamp)
-
-$(IQ_CASES)/iq_swap.expect: $(IQ)/stamps/cases
-	rm -rf $(IQ_CASES)
-	python3 $(IQ_SRC)/model/scenarios.py > $(IQ)/cases.log 2>&1 || { cat $(IQ)/cases.log; rm -f $@; exit 1; }
-	cat $(IQ)/cases.log
-	for file in $(IQ_CASE_FILES); do cmp $(IQ_CASES)/$$file tests/cases/$$file || { rm -f $@; exit 1; }; done
-	@echo "iq_swap cases: release 2.0's $(words $(IQ_CASE_FILES)) case files come out unchanged"
+	rm -rf $(IQ)/work && mkdir -p $(IQ)/work
+	tar cf - tb/sfb_tb.sv | tar xf - -C $(IQ)/work
+	patch -s -p1 -d $(IQ)/work --no-backup-if-mismatch < tb/iq_swap.patch
+	mkdir -p $(@D) && mv $(IQ)/work/tb/sfb_tb.sv $@
+	rm -rf $(IQ)/work
+	touch $@
 
 # Runs of a bench, each of which must end in BENCH PASS: $(1) file list,
 # $(2) tests, $(3) log folder, $(4) more plusargs
@@ -1213,274 +1137,70 @@ define bench_runs
 	echo "$(words $(2)) runs, $$failed failed"; test $$failed -eq 0
 endef
 
-# The patched bench on the patched RTL: release 2.0's runs and the iq_swap
-# case, all from IQ_CASES
-IQ_BENCH_OUT := $(IQ)/bench
-$(IQ_BENCH_OUT)/files.f: $(IQ_TOP_RTL) $(IQ_BENCH)
+# The bench with the case on the RTL, every case
+IQ_BENCH_OUT := $(IQ)/rtl
+$(IQ_BENCH_OUT)/files.f: $(TOP_RTL) $(IQ_BENCH)
 	@mkdir -p $(@D)
-	printf '%s\n' $(IQ_TOP_RTL) $(KIT_MODELS) $(IQ_BENCH) > $@
+	printf '%s\n' $(TOP_RTL) $(KIT_MODELS) $(IQ_BENCH) > $@
 
-# Release 2.0's bench and cases as they are, on the patched RTL
-IQ_LOCKED_OUT := $(IQ)/bench_locked
-$(IQ_LOCKED_OUT)/files.f: $(IQ_TOP_RTL) tb/sfb_tb.sv
+# The fixed bench and its cases as they are, on the RTL
+IQ_LOCKED_OUT := $(IQ)/rtl_locked
+IQ_LOCKED_TESTS = $(filter-out iq_swap,$(BENCH_TESTS))
+$(IQ_LOCKED_OUT)/files.f: $(TOP_RTL) tb/sfb_tb.sv
 	@mkdir -p $(@D)
-	printf '%s\n' $(IQ_TOP_RTL) $(KIT_MODELS) tb/sfb_tb.sv > $@
+	printf '%s\n' $(TOP_RTL) $(KIT_MODELS) tb/sfb_tb.sv > $@
 
-.PHONY: iq-swap-model iq-swap-cases iq-swap-bit-check iq-swap-bench iq-swap-bench-locked iq-swap-bench-wrong \
-    iq-swap-skew-sim iq-swap-four-state
-iq-swap-model: $(addprefix $(IQ_SRC)/,$(IQ_MODEL)) $(IQ_SRC)/model/scenarios.py $(IQ_BENCH)
-iq-swap-cases: $(IQ_CASES)/iq_swap.expect
+.PHONY: iq-swap-bench-copy iq-swap-bit-check iq-swap-bench iq-swap-bench-locked iq-swap-bench-wrong
+iq-swap-bench-copy: $(IQ_BENCH)
 
-# No case of release 2.0 writes IQ_SWAP as 1, and the iq_swap case must
-iq-swap-bit-check: scripts/out_shift_writes.py $(IQ_CASES)/iq_swap.expect
-	python3 scripts/out_shift_writes.py tests/cases/*.stim
-	if python3 scripts/out_shift_writes.py $(IQ_CASES)/iq_swap.stim; then \
+# No other case writes IQ_SWAP as 1, and the iq_swap case must
+iq-swap-bit-check: scripts/out_shift_writes.py
+	python3 scripts/out_shift_writes.py $(filter-out tests/cases/iq_swap.stim,$(wildcard tests/cases/*.stim))
+	if python3 scripts/out_shift_writes.py tests/cases/iq_swap.stim; then \
 	    echo "the check passed a case that sets IQ_SWAP"; exit 1; fi
 
-iq-swap-bench: $(IQ_BENCH_OUT)/files.f $(IQ_CASES)/iq_swap.expect
-	$(call bench_runs,$(IQ_BENCH_OUT)/files.f,$(IQ_TESTS),$(IQ_BENCH_OUT),+cases=$(IQ_CASES))
+iq-swap-bench: $(IQ_BENCH_OUT)/files.f
+	$(call bench_runs,$(IQ_BENCH_OUT)/files.f,$(IQ_TESTS),$(IQ_BENCH_OUT),)
 
 iq-swap-bench-locked: $(IQ_LOCKED_OUT)/files.f
-	$(call bench_runs,$(IQ_LOCKED_OUT)/files.f,$(BENCH_TESTS),$(IQ_LOCKED_OUT),)
+	$(call bench_runs,$(IQ_LOCKED_OUT)/files.f,$(IQ_LOCKED_TESTS),$(IQ_LOCKED_OUT),)
 
-# The iq_swap case on two wrong copies of the patched RTL, which must fail
-# it: output selects that read the decoder's bit in the quadrature cycle
-# instead of the copy held in the in-phase cycle, and a bit that keeps its
-# value through rst_core_n
+# The iq_swap case on two wrong copies of the RTL, which must fail it:
+# output selects that read the decoder's bit in the quadrature cycle instead
+# of the copy held in the in-phase cycle, and a bit that keeps its value
+# through rst_core_n
 IQ_WRONG := $(IQ)/wrong
-iq-swap-bench-wrong: $(IQ_BENCH_OUT)/files.f $(IQ_CASES)/iq_swap.expect
+iq-swap-bench-wrong: $(IQ_BENCH_OUT)/files.f
 	mkdir -p $(IQ_WRONG)/cycle $(IQ_WRONG)/reset
-	sed 's/swap_hold ? /iq_swap ? /' $(IQ_SRC)/rtl/top/sfb_output_stage.sv > $(IQ_WRONG)/cycle/sfb_output_stage.sv
-	sed "s/iq_swap <= 1'b0;/iq_swap <= iq_swap;/" $(IQ_SRC)/rtl/top/sfb_config_decoder.sv > $(IQ_WRONG)/reset/sfb_config_decoder.sv
-	! cmp -s $(IQ_SRC)/rtl/top/sfb_output_stage.sv $(IQ_WRONG)/cycle/sfb_output_stage.sv
-	! cmp -s $(IQ_SRC)/rtl/top/sfb_config_decoder.sv $(IQ_WRONG)/reset/sfb_config_decoder.sv
-	sed 's#^$(IQ_SRC)/rtl/top/sfb_output_stage.sv$$#$(IQ_WRONG)/cycle/sfb_output_stage.sv#' $(IQ_BENCH_OUT)/files.f > $(IQ_WRONG)/cycle/files.f
-	sed 's#^$(IQ_SRC)/rtl/top/sfb_config_decoder.sv$$#$(IQ_WRONG)/reset/sfb_config_decoder.sv#' $(IQ_BENCH_OUT)/files.f > $(IQ_WRONG)/reset/files.f
+	sed 's/swap_hold ? /iq_swap ? /' rtl/top/sfb_output_stage.sv > $(IQ_WRONG)/cycle/sfb_output_stage.sv
+	sed "s/iq_swap <= 1'b0;/iq_swap <= iq_swap;/" rtl/top/sfb_config_decoder.sv > $(IQ_WRONG)/reset/sfb_config_decoder.sv
+	! cmp -s rtl/top/sfb_output_stage.sv $(IQ_WRONG)/cycle/sfb_output_stage.sv
+	! cmp -s rtl/top/sfb_config_decoder.sv $(IQ_WRONG)/reset/sfb_config_decoder.sv
+	sed 's#^rtl/top/sfb_output_stage.sv$$#$(IQ_WRONG)/cycle/sfb_output_stage.sv#' $(IQ_BENCH_OUT)/files.f > $(IQ_WRONG)/cycle/files.f
+	sed 's#^rtl/top/sfb_config_decoder.sv$$#$(IQ_WRONG)/reset/sfb_config_decoder.sv#' $(IQ_BENCH_OUT)/files.f > $(IQ_WRONG)/reset/files.f
 	for wrong in cycle reset; do \
-	    if $(call bench_run,$(IQ_WRONG)/$$wrong/files.f,iq_swap,$(IQ_WRONG)/$$wrong/run.log,+cases=$(IQ_CASES)); then \
+	    if $(call bench_run,$(IQ_WRONG)/$$wrong/files.f,iq_swap,$(IQ_WRONG)/$$wrong/run.log,); then \
 	        echo "the iq_swap case passed with the wrong RTL ($$wrong)"; exit 1; fi; \
 	done
 	grep "^check iq_swap .*FAIL" $(IQ_WRONG)/cycle/run.log
 	grep "^check composite .*FAIL" $(IQ_WRONG)/reset/run.log
 
-# The skew simulation and its bad case, and the four-state check, on the
-# patched RTL; the skew simulation with the patched bench and every case of
-# IQ_CASES
-iq-swap-skew-sim: $(IQ_CASES)/iq_swap.expect $(IQ_BENCH) $(addprefix $(IQ_SRC)/,$(IQ_RTL_PATCHED))
-	$(MAKE) --no-print-directory skew-sim skew-sim-bad SKEW_OUT=$(IQ)/skew SKEW_RTL="$(IQ_TOP_RTL)" \
-	    SKEW_BENCH=$(IQ_BENCH) SKEW_CASES="$(filter-out test_mode,$(IQ_TESTS))" SKEW_PLUSARGS=+cases=$(IQ_CASES)
-
-iq-swap-four-state: $(addprefix $(IQ_SRC)/,$(IQ_RTL_PATCHED))
-	$(MAKE) --no-print-directory four-state FOUR_STATE_RTL="$(IQ_TOP_RTL)" FOUR_STATE_OUT=$(IQ)/four_state
-
-# ECO iq_swap: layout. The change file's edits on the top's routed database
-# in ECO_FROM (release 2.0's by default), with the group's layout and views
-# from there as they are. The ECO's folder reaches the group's through a
-# link, which the layout scripts follow as they do beside the base top.
-IQ_TOP := $(IQ)/sfb_top
-iq_settings := flow/sfb_top_iq_swap.tcl flow/sfb_top.tcl flow/kit.tcl
-iq_constraints := $(foreach mode,func shift capture,constraints/sfb_top_$(mode).sdc) constraints/sfb_top.sdc constraints/sfb_top_capture_scan.sdc
-iq_group_views := $(ECO_FROM)/carrier_group/carrier_group.lef $(foreach mode,func shift capture,$(foreach corner,$(CORNERS),\
-    $(ECO_FROM)/carrier_group/carrier_group$(call view_mode_suffix,$(mode))_$(corner).lib))
-
-$(IQ)/carrier_group:
-	@mkdir -p $(IQ)
-	ln -sfn $$(realpath --relative-to=$(IQ) $(ECO_FROM)/carrier_group) $@
-
-# Sign-off's extraction in OpenROAD: $(1) DEF, $(2) output stem
-define iq_extract
-	FLOW_SETTINGS=flow/sfb_top_iq_swap.tcl EXTRACT_DEF=$(1) EXTRACT_STEM=$(2) EXTRACT_BLOCK_LEFS="$(ECO_FROM)/carrier_group/carrier_group.lef" \
-	    openroad -exit -no_init -no_splash -threads 1 flow/eco1_extract.tcl > $(IQ_TOP)/logs/extract_$(notdir $(2)).log 2>&1 \
-	    || { tail -20 $(IQ_TOP)/logs/extract_$(notdir $(2)).log; exit 1; }
-endef
-
-$(IQ_TOP)/stamps/edit: $(ECO_FROM)/sfb_top/10_final.odb eco/iq_swap/edits.tcl flow/iq_swap_edit.tcl flow/eco1_load.tcl scripts/metal1_use.py \
-    $(iq_settings) $(iq_constraints) $(iq_group_views) FORCE
-	$(update_stamp)
-
-$(IQ_TOP)/10_final.odb: $(IQ_TOP)/stamps/edit | $(IQ)/carrier_group
-	@mkdir -p $(IQ_TOP)/logs
-	python3 scripts/metal1_use.py $(ECO_FROM)/sfb_top/final.def $(IQ_TOP)/metal1_use.txt
-	$(call run_layout_at,sfb_top,flow/iq_swap_edit.tcl,edit,ECO_BASE=$(ECO_FROM)/sfb_top ECO_EDITS=eco/iq_swap/edits.tcl ECO_METAL1=$(IQ_TOP)/metal1_use.txt,$(ROUTE_THREADS),$(IQ_TOP),flow/sfb_top_iq_swap.tcl)
-	grep -h "^eco: \(applied\|antennas: [0-9]* violations at the end\|repeat\|tree\|scan\)" $(IQ_TOP)/logs/edit.log
-
-$(IQ_TOP)/final.def $(IQ_TOP)/final.v: $(IQ_TOP)/10_final.odb ;
-
-# Timing of the release and of the ECO on sign-off's extraction, in every
-# mode and corner; the ECO must keep every scene's worst slack of the
-# release, and no pin may pass a limit
-$(IQ_TOP)/start_slow_1p08V_125C.spef: $(ECO_FROM)/sfb_top/final.def flow/eco1_extract.tcl $(iq_settings)
-	@mkdir -p $(IQ_TOP)/logs
-	$(call iq_extract,$(ECO_FROM)/sfb_top/final.def,$(IQ_TOP)/start)
-
-$(IQ_TOP)/routed_slow_1p08V_125C.spef: $(IQ_TOP)/final.def flow/eco1_extract.tcl $(iq_settings)
-	$(call iq_extract,$(IQ_TOP)/final.def,$(IQ_TOP)/routed)
-
-$(IQ_TOP)/%_timing.txt: $(IQ_TOP)/%_slow_1p08V_125C.spef flow/iq_swap_check.tcl flow/eco1_load.tcl $(iq_settings) $(iq_constraints) | $(IQ)/carrier_group
-	$(call run_layout_at,sfb_top,flow/iq_swap_check.tcl,check_$*,ECO_LABEL=$* ECO_CHECK_DB=$(if $(filter start,$*),$(ECO_FROM)/sfb_top/10_final.odb,$(IQ_TOP)/10_final.odb) ECO_CHECK_STEM=$(IQ_TOP)/$*,,$(IQ_TOP),flow/sfb_top_iq_swap.tcl)
-
-$(IQ_TOP)/timing.ok: $(IQ_TOP)/start_timing.txt $(IQ_TOP)/routed_timing.txt scripts/compare_eco_timing.py
-	python3 scripts/compare_eco_timing.py $(IQ_TOP)/start_timing.txt $(IQ_TOP)/routed_timing.txt
-	touch $@
-
-.PHONY: iq-swap-layout iq-swap-timing
-iq-swap-layout: $(IQ_TOP)/10_final.odb
-iq-swap-timing: $(IQ_TOP)/timing.ok
-
-# The ECO's merged GDS with the groups' and memory's layouts, its abstract,
-# parasitics and timing views, made as the base top's are
-iq_gds_lef := $(foreach m,$(TOP_MACROS),$(SRAM)/lef/$(m).lef) $(ECO_FROM)/carrier_group/carrier_group.lef
-iq_gds_layouts := $(foreach m,$(TOP_MACROS),$(SRAM)/gds/$(m).gds) $(ECO_FROM)/carrier_group/final.gds
-
-$(IQ_TOP)/final.gds: $(IQ_TOP)/10_final.odb scripts/gds_merge.py scripts/gds_without_times.py $(filter $(BUILD)/%,$(iq_gds_layouts))
-	$(call merge_gds_without_times,$(IQ_TOP),$(iq_gds_lef),$(iq_gds_layouts))
-
-$(IQ_TOP)/stamps/abstract: $(IQ_TOP)/10_final.odb flow/abstract.tcl flow/abstract_antennas.tcl scripts/check_abstract_antennas.tcl \
-    $(iq_settings) $(FLOW_COMMON) FORCE | $(IQ)/carrier_group
-	$(update_stamp)
-
-$(IQ_TOP)/sfb_top.lef: $(IQ_TOP)/stamps/abstract
-	$(call run_layout_at,sfb_top,flow/abstract.tcl,abstract,,,$(IQ_TOP),flow/sfb_top_iq_swap.tcl)
-	grep "^check_abstract_antennas" $(IQ_TOP)/logs/abstract.log
-
-$(foreach corner,$(CORNERS),$(IQ_TOP)/sfb_top_$(corner).spef): $(IQ_TOP)/sfb_top.lef ;
-
-iq_mode_views = $(foreach corner,$(CORNERS),$(IQ_TOP)/sfb_top$(call view_mode_suffix,$(1))_$(corner).lib)
-IQ_VIEWS := $(foreach mode,func shift capture,$(call iq_mode_views,$(mode)))
-
-# $(1) mode
-define iq_view_rules
-$(IQ_TOP)/stamps/views_$(1): $(foreach corner,$(CORNERS),$(IQ_TOP)/sfb_top_$(corner).spef) flow/timing_view.tcl $(iq_settings) \
-    $(iq_constraints) $(filter %$(call view_mode_suffix,$(1))_slow_1p08V_125C.lib %$(call view_mode_suffix,$(1))_typ_1p20V_25C.lib \
-    %$(call view_mode_suffix,$(1))_fast_1p32V_m40C.lib,$(iq_group_views)) FORCE
-	$$(update_stamp)
-
-$(foreach corner,$(CORNERS),$(eval $(call iq_view_rule,$(1),$(corner))))
-endef
-
-# $(1) mode, $(2) corner
-define iq_view_rule
-$(IQ_TOP)/sfb_top$(call view_mode_suffix,$(1))_$(2).lib: $(IQ_TOP)/stamps/views_$(1) | $(IQ)/carrier_group
-	$$(call run_layout_at,sfb_top,flow/timing_view.tcl,view_$(1)_$(2),FLOW_CORNER=$(2) FLOW_MODE=$(1),,$(IQ_TOP),flow/sfb_top_iq_swap.tcl)
-endef
-
-$(foreach mode,func shift capture,$(eval $(call iq_view_rules,$(mode))))
-
-.PHONY: iq-swap-gds iq-swap-views
-iq-swap-gds: $(IQ_TOP)/final.gds
-iq-swap-views: $(IQ_TOP)/sfb_top.lef $(IQ_VIEWS)
-
-# Equivalence of the ECO's netlist with the patched RTL in full, the groups
-# black boxes on both sides, with the patched synthesis's stages as hints;
-# and of the ECO's netlist with both new registers held at 0 against
-# release 2.0's final netlist, which shows that nothing else changed. Each
-# has a wrong case that must be found unequal: the registers held at 1,
-# which exchanges the outputs.
-IQ_REGISTERS := u_config_decoder.iq_swap$$_DFFE_PN0P_ u_output_stage.swap_hold$$_DFF_PN0_
-IQ_RELEASE_NETLIST ?= $(ECO_FROM)/sfb_top/final.v
-
-.PHONY: iq-swap-equivalence iq-swap-equivalence-release iq-swap-equivalence-release-wrong
-iq-swap-equivalence: $(IQ_TOP)/final.v $(IQ_TOP_RTL) $(IQ)/synth/synth.v
-	$(call run_equivalence,sfb_top,$(IQ_TOP_RTL),$(TOP_LIBS),$(TOP_CLOCKS),$(IQ_TOP)/final.v,$(IQ_TOP)/equivalence_rtl,carrier_group,$(FINAL_EQUIVALENCE_BUDGET),$(IQ)/synth/synth_stages)
-
-IQ_HOLD_VALUE ?= 0
-IQ_HOLD_OUT ?= $(IQ_TOP)/equivalence_release
-iq-swap-equivalence-release: $(IQ_TOP)/final.v scripts/hold_registers.py
-	@mkdir -p $(IQ_HOLD_OUT)
-	python3 scripts/hold_registers.py $(IQ_TOP)/final.v $(IQ_HOLD_OUT)/held.v $(IQ_HOLD_VALUE) $(foreach register,$(IQ_REGISTERS),'$(register)')
-	$(call run_equivalence,sfb_top,$(GROUP_RTL) $(IQ_RELEASE_NETLIST),$(TOP_LIBS),$(TOP_CLOCKS),$(IQ_HOLD_OUT)/held.v,$(IQ_HOLD_OUT)/check,carrier_group,$(FINAL_EQUIVALENCE_BUDGET),$(ECO_FROM)/sfb_top/synth_stages)
-
-iq-swap-equivalence-release-wrong: $(IQ_TOP)/final.v scripts/hold_registers.py
-	if $(MAKE) --no-print-directory iq-swap-equivalence-release IQ_HOLD_VALUE=1 IQ_HOLD_OUT=$(IQ_TOP)/equivalence_release_wrong; then \
-	    echo "the check passed the ECO with IQ_SWAP held at 1"; exit 1; fi
-	$(call equivalence_unequal,$(IQ_TOP)/equivalence_release_wrong/check)
-
-# Scan shift through every chain of the ECO's netlist with the group's, at
-# the chain lengths that the ECO wrote (two chains gain a flop); the
-# four-state reset simulation on the same netlists; and the project's
-# checks of the ECO's top with release 2.0's groups, in every mode. These
-# only read the ECO's files, which make has built before.
-$(IQ_TOP)/scan_shift.ok: GROUP_CHAINS = $(ECO_FROM)/carrier_group/scan_chains.txt
-$(IQ_TOP)/scan_shift.ok: TOP_CHAINS = $(IQ_TOP)/scan_chains.txt
-$(IQ_TOP)/scan_shift.ok: $(IQ_TOP)/10_final.odb scripts/scan_shift_tb.sv | $(IQ)/carrier_group
-	$(call scan_shift_top,iq_swap/)
-
-.PHONY: iq-swap-scan-sim iq-swap-four-state-final checks-iq-swap iq-swap-image
-iq-swap-scan-sim: $(IQ_TOP)/scan_shift.ok
-
-iq-swap-four-state-final: $(IQ_TOP)/final.v | $(IQ)/carrier_group
-	$(call four_state_netlists,$(IQ),$(IQ)/four_state_final)
-
-checks-iq-swap: $(IQ_TOP)/routed_slow_1p08V_125C.spef $(IQ_TOP)/sfb_top.lef $(IQ_VIEWS) | $(IQ)/carrier_group
-	@$(MAKE) --no-print-directory checks CHECK_LAYOUT=$(IQ) CHECK_MODES="func shift capture" \
-	    CHECK_STEPS="$(filter-out check-views-capture check-views-capture-bad,$(CHECK_STEPS))"
-
-# The ECO's cells and the wires of its nets over the top
-iq_picture_lefs := $(TECH_LEF) $(PLATFORM)/lef/sg13g2_stdcell.lef $(foreach m,$(TOP_MACROS),$(SRAM)/lef/$(m).lef) \
-    $(ECO_FROM)/carrier_group/carrier_group.lef
-doc/images/sfb_top_iq_swap.png: $(IQ_TOP)/10_final.odb scripts/eco_picture.py scripts/picture.py
-	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/eco_picture.py $(IQ_TOP)/final.def $@ 700 \
-	    $(IQ_TOP)/eco_cells.txt $(IQ_TOP)/eco_nets.txt $(iq_picture_lefs) > $(IQ_TOP)/logs/picture.log 2>&1 \
-	    || { tail -5 $(IQ_TOP)/logs/picture.log; exit 1; }
-	cat $(IQ_TOP)/logs/picture.log
-
-iq-swap-image: doc/images/sfb_top_iq_swap.png
-
-# The ECO's netlist against the patched synthesis: the same new registers,
-# and the same registers reading them. Release 2.0's netlist, which has no
-# edit, must fail it.
-.PHONY: iq-swap-compare iq-swap-compare-wrong
-iq-swap-compare: $(IQ_TOP)/final.v $(IQ)/synth/synth.v $(BUILD)/sfb_top/synth.v scripts/iq_swap_compare.py
-	python3 scripts/iq_swap_compare.py $(ECO_FROM)/sfb_top/synth.v $(IQ)/synth/synth.v $(IQ_TOP)/final.v
-
-iq-swap-compare-wrong: $(IQ)/synth/synth.v $(BUILD)/sfb_top/synth.v scripts/iq_swap_compare.py
-	if python3 scripts/iq_swap_compare.py $(ECO_FROM)/sfb_top/synth.v $(IQ)/synth/synth.v $(ECO_FROM)/sfb_top/final.v \
-	    > $(IQ)/compare_wrong.log; then echo "the comparison passed release 2.0's netlist"; exit 1; fi
-	tail -1 $(IQ)/compare_wrong.log
-
-# The group's files seen through the ECO's link are the base build's
-$(IQ)/carrier_group/%: $(ECO_FROM)/carrier_group/% | $(IQ)/carrier_group
-	@test -e $@
-
-# Release 2.1 hands the group off as release 2.0 did: its hand-off files
-# must have the checksums of release 2.0's. A copy with one file changed
-# must fail the same comparison.
-HANDOFF_GROUP_SUMS := runs/release-2.0-group-handoff.md5
-.PHONY: check-handoff-group check-handoff-group-wrong release-2.0-check
-check-handoff-group: handoff
-	cd $(HANDOFF) && md5sum --quiet -c $(CURDIR)/$(HANDOFF_GROUP_SUMS)
-	test $$(ls $(HANDOFF)/carrier_group | wc -l) -eq $$(grep -c carrier_group/ $(HANDOFF_GROUP_SUMS))
-	echo "hand-off: the group's $$(grep -c carrier_group/ $(HANDOFF_GROUP_SUMS)) files are release 2.0's"
-
-check-handoff-group-wrong: handoff
-	rm -rf $(HANDOFF_WORK)/group_wrong && mkdir -p $(HANDOFF_WORK)/group_wrong
-	cp -r $(HANDOFF)/carrier_group $(HANDOFF_WORK)/group_wrong/
-	echo >> $(HANDOFF_WORK)/group_wrong/carrier_group/carrier_group.lef
-	if ( cd $(HANDOFF_WORK)/group_wrong && md5sum --quiet -c $(CURDIR)/$(HANDOFF_GROUP_SUMS) ); then \
-	    echo "the comparison passed a changed group abstract"; exit 1; fi
-
-# Release 2.0's final DEF, netlist and merged GDS of both levels, rebuilt
-# by the base flow, against the checksums of its release run
-release-2.0-check: $(FLOW_TARGETS)
-	cd $(BUILD) && md5sum -c $(CURDIR)/runs/release-2.0.md5
-
-# Release 2.0's bench and cases as they are, on the ECO's netlist with the
-# groups' netlists, the kit's cell and memory models and no delays
-IQ_LOCKED_FINAL := $(IQ)/bench_locked_final
-$(IQ_LOCKED_FINAL)/files.f: $(IQ_TOP)/final.v $(IQ)/carrier_group/final.v tb/sfb_tb.sv
+# The fixed bench and its cases, and the bench with the case and every
+# case, on the final netlists of both levels with the kit's cell and memory
+# models and no delays
+IQ_LOCKED_FINAL := $(IQ)/final_locked
+$(IQ_LOCKED_FINAL)/files.f: $(BUILD)/sfb_top/final.v $(BUILD)/carrier_group/final.v tb/sfb_tb.sv
 	@mkdir -p $(@D)
-	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(IQ)/carrier_group/final.v $(IQ_TOP)/final.v tb/sfb_tb.sv > $@
+	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(BUILD)/carrier_group/final.v $(BUILD)/sfb_top/final.v tb/sfb_tb.sv > $@
 
-.PHONY: iq-swap-bench-locked-final
+IQ_BENCH_FINAL := $(IQ)/final
+$(IQ_BENCH_FINAL)/files.f: $(BUILD)/sfb_top/final.v $(BUILD)/carrier_group/final.v $(IQ_BENCH)
+	@mkdir -p $(@D)
+	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(BUILD)/carrier_group/final.v $(BUILD)/sfb_top/final.v $(IQ_BENCH) > $@
+
+.PHONY: iq-swap-bench-locked-final iq-swap-bench-final
 iq-swap-bench-locked-final: $(IQ_LOCKED_FINAL)/files.f
-	$(call bench_runs,$(IQ_LOCKED_FINAL)/files.f,$(BENCH_TESTS),$(IQ_LOCKED_FINAL),)
+	$(call bench_runs,$(IQ_LOCKED_FINAL)/files.f,$(IQ_LOCKED_TESTS),$(IQ_LOCKED_FINAL),)
 
-# The patched bench with every case of IQ_CASES on the same netlists
-IQ_BENCH_FINAL := $(IQ)/bench_final
-$(IQ_BENCH_FINAL)/files.f: $(IQ_TOP)/final.v $(IQ)/carrier_group/final.v $(IQ_BENCH)
-	@mkdir -p $(@D)
-	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(IQ)/carrier_group/final.v $(IQ_TOP)/final.v $(IQ_BENCH) > $@
-
-.PHONY: iq-swap-bench-final
-iq-swap-bench-final: $(IQ_BENCH_FINAL)/files.f $(IQ_CASES)/iq_swap.expect
-	$(call bench_runs,$(IQ_BENCH_FINAL)/files.f,$(IQ_TESTS),$(IQ_BENCH_FINAL),+cases=$(IQ_CASES))
+iq-swap-bench-final: $(IQ_BENCH_FINAL)/files.f
+	$(call bench_runs,$(IQ_BENCH_FINAL)/files.f,$(IQ_TESTS),$(IQ_BENCH_FINAL),)

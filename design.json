@@ -81,7 +81,7 @@
  "bench": {
   "top": "sfb_tb",
   "files": [
-   "tb/sfb_tb.sv"
+   "build/bench/tb/sfb_tb.sv"
   ],
   "inc": [],
   "data": [
@@ -100,7 +100,8 @@
    "+test=reset_mod",
    "+test=reset_ncr",
    "+test=time_loss",
-   "+test=test_mode"
+   "+test=test_mode",
+   "+test=iq_swap"
   ]
  },
  "spec": "doc/specification.rst",

@@ -14,6 +14,7 @@ module sfb_config_decoder (
   output logic        fifo_pop,
   input  logic        bus_window,
   output logic [2:0]  out_shift,
+  output logic        iq_swap,
   output logic        plan_append,
   output logic [47:0] plan_entry,
   input  logic        plan_ready,
@@ -86,6 +87,16 @@ module sfb_config_decoder (
       out_shift <= 3'd6;
     end else if (fifo_pop & is_out_shift) begin
       out_shift <= data[2:0];
+    end
+  end
+
+  // IQ_SWAP, bit 3 of the OUT_SHIFT register's word: written with it, and
+  // reset by the core reset alone
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      iq_swap <= 1'b0;
+    end else if (fifo_pop & is_out_shift) begin
+      iq_swap <= data[3];
     end
   end
 

@@ -1,6 +1,7 @@
 // Output stage: OUT_SHIFT scaling with rounding and saturation to 14 bits.
 // The second stage delivers I and then Q of each composite sample, and both
-// leave together with out_valid.
+// leave together with out_valid. With IQ_SWAP set, I leaves on out_q and Q
+// on out_i, which mirrors the composite's spectrum about DC.
 module sfb_output_stage #(
   parameter int SUM_WIDTH = 37
 ) (
@@ -10,6 +11,7 @@ module sfb_output_stage #(
   input  logic signed [SUM_WIDTH-1:0] sum,
   input  logic                        sum_is_q,
   input  logic [2:0]                  out_shift,
+  input  logic                        iq_swap,
   input  logic                        output_on,
   output logic                        out_valid,
   output logic [13:0]                 out_i,
@@ -20,6 +22,7 @@ module sfb_output_stage #(
   localparam int WIDTH = SUM_WIDTH - SHIFT_MIN + 1;
 
   logic [2:0]              shift_hold;
+  logic                    swap_hold;
   logic [2:0]              shift;
   logic signed [WIDTH-1:0] scaled;
   logic signed [WIDTH-1:0] rounded;
@@ -69,12 +72,16 @@ module sfb_output_stage #(
     .gclk    (out_clk)
   );
 
+  // IQ_SWAP is held with OUT_SHIFT on the I cycle, so both fields of one
+  // write take effect on the same sample, and its copy selects the outputs
   always_ff @(posedge hold_clk or negedge rst_n) begin
     if (!rst_n) begin
       shift_hold <= 3'd0;
+      swap_hold  <= 1'b0;
       i_hold     <= 14'd0;
     end else begin
       shift_hold <= out_shift;
+      swap_hold  <= iq_swap;
       i_hold     <= limited;
     end
   end
@@ -84,8 +91,8 @@ module sfb_output_stage #(
       out_i <= 14'd0;
       out_q <= 14'd0;
     end else begin
-      out_i <= i_hold;
-      out_q <= limited;
+      out_i <= swap_hold ? limited : i_hold;
+      out_q <= swap_hold ? i_hold : limited;
     end
   end
 

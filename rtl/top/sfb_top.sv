@@ -147,6 +147,7 @@ module sfb_top (
 
   // Configuration decoder and predictor
   logic [2:0]  out_shift;
+  logic        iq_swap;
   logic        plan_append;
   logic [47:0] plan_entry;
   logic        plan_ready;
@@ -173,6 +174,7 @@ module sfb_top (
     .fifo_pop       (fifo_pop),
     .bus_window     (bus_window),
     .out_shift      (out_shift),
+    .iq_swap        (iq_swap),
     .plan_append    (plan_append),
     .plan_entry     (plan_entry),
     .plan_ready     (plan_ready),
@@ -429,6 +431,7 @@ module sfb_top (
     .sum       (sum),
     .sum_is_q  (sum_is_q),
     .out_shift (out_shift),
+    .iq_swap   (iq_swap),
     .output_on (output_on),
     .out_valid (out_valid),
     .out_i     (out_i),
