@@ -1,4 +1,5 @@
-# Stilt-SFB top level after ECO iq_swap (release 2.1): sign-off configuration
+# Stilt-SFB top level after ECO iq_swap (release 2.1, never released): sign-off
+# configuration. It runs at commit 76e2367, where make builds the ECO.
 include = "signoff/sfb_top.limits.toml"
 design = "designs/sfb_top_iq_swap.json"
 patience = 3
@@ -9,8 +10,10 @@ def = "build/iq_swap/sfb_top/final.def"
 gds = "build/iq_swap/sfb_top/final.gds"
 
 # IQ_SWAP is added on release 2.0's routed top, whose views chip integration
-# holds: its cells go into free sites and only new and changed nets are
-# routed. The groups are release 2.0's, unchanged.
+# holds: its cells go into free sites and the groups are release 2.0's,
+# unchanged. The router routes the ECO's 74 new and changed nets and also
+# moves the wires of released nets beside the new cells, so 106 nets differ
+# from release 2.0 and the goal on rerouted nets below is missed.
 [frozen]
 start = "build/sfb_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
@@ -176,8 +179,8 @@ patch = "tests/cases/faults/late_output.patch"
 build = "make iq-swap-rtl"
 fails = "bench:run/test=latency"
 
-# The ECO's own targets: cells only added, few nets rerouted, and the power
-# aim of release 2.0 with the four groups
+# The ECO's own targets: cells only added, no nets rerouted beyond the
+# ECO's own, and the power aim of release 2.0 with the four groups
 [[goal]]
 figure = "cells_added"
 max = 40
@@ -192,7 +195,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 110
+max = 74
 
 [[goal]]
 figure = "power_mw"
