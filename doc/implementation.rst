@@ -3327,6 +3327,15 @@ release 1.1's top (Antenna figures of the abstracts).
 Release 2.1: the ECO iq_swap
 ----------------------------
 
+Release 2.1 was never released. The repair of the stale count changed the
+group's RTL, so release 2.2 lays out both levels again and takes
+``IQ_SWAP`` from the RTL (Release 2.2: new layouts of both levels). The
+ECO's change file, stage, checks and sign-off configuration stay in the
+tree, and make builds them at commit 76e2367, which is what this section
+describes. The ECO misses its own goal on rerouted nets: it routes its 74
+new and changed nets, and the router also moves the wires of 32 released
+nets beside them.
+
 Release 2.1 adds ``IQ_SWAP`` (the specification's I and Q exchange) to
 release 2.0's routed top without laying it out again. The RTL change is a
 patch (``eco/iq_swap/rtl.patch``) that make applies to copies under
