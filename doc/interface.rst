@@ -258,9 +258,24 @@ can take it, and ``in_ready`` is low while it waits.
 A carrier reports no space once its buffer holds 56 symbols. The beats behind
 a waiting symbol wait too, whatever their carrier or type, so one full
 carrier stops the whole stream. The modulator must therefore keep every
-carrier at most 56 symbols ahead of the bursts that read it. For example, a
-preload of 70 symbols to one carrier takes 56 at once, and the other 14 go in
-as the carrier's burst reads them.
+carrier at most 56 symbols ahead of the bursts that read it. The beats that
+are already on their way when the carrier reports no space still go in. For
+example, a preload of 70 symbols to one carrier, offered in every cycle,
+stops with 61 symbols in the buffer and one in the input register (62
+taken), and the other 8 go in as the carrier's burst reads them.
+
+A symbol whose carrier has space, with no beat waiting ahead of it, is in
+the buffer at the fourth ``clk_mod`` edge after the edge that accepted it.
+The carrier fetches its head symbol in frame cycle ``8 s - 1`` (cycle 31 of
+the frame before for slot 0), three cycles before its read cycle
+(specification, Frame timeline). The fetch sees the symbol if the
+``clk_core`` edge that starts that cycle is the third ``clk_core`` edge
+after that fourth ``clk_mod`` edge, or a later one. A synchronizer that
+takes a changed pointer bit a cycle late adds one ``clk_core`` edge. At the
+nominal clock rates this is at most four ``clk_mod`` and four ``clk_core``
+periods, so a burst's first symbol is in time if it is accepted at least
+69 ns before the ``clk_core`` edge that starts frame cycle ``8 s - 1`` of
+the release frame.
 
 Configuration words go through a FIFO to the core side. They are executed in
 stream order, at most one bus write every 2 core cycles on average, so a long
