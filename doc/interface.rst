@@ -121,7 +121,8 @@ Registers
 ---------
 
 All registers are written through configuration packets only, and none can
-be read back. Reset values apply after ``rst_core_n``.
+be read back. Reset values apply after ``rst_core_n``. Bits above a
+register's field are ignored when it is written.
 
 .. list-table:: Top registers
    :header-rows: 1
@@ -177,6 +178,9 @@ be read back. Reset values apply after ``rst_core_n``.
      - 31:0
      -
      - written to local address ``address[9:0]`` of all four groups
+
+``PLAN_LOW`` keeps its value after an append, so a second ``PLAN_HIGH``
+write alone appends an entry with the same low word.
 
 In the group space, ``cfg_addr[11:10]`` selects the group (it must equal the
 strap ``group_id``) and ``cfg_addr[9:0]`` is the group's local address.
@@ -346,7 +350,7 @@ Where requests meet
        therefore be appended in start-time order.
    * - A plan entry whose carrier is still in a burst at its release
      - The entry is skipped, and its carrier drops that burst's symbols.
-   * - A plan entry found more than 6 NCR ticks past its start when armed
+   * - A plan entry found 6 or more NCR ticks past its start when armed
      - The entry is skipped, and its carrier drops that burst's symbols.
    * - Coefficient writes while carriers run
      - Bus writes land only in the four cycles of a slot in which the
