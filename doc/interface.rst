@@ -360,8 +360,9 @@ Where requests meet
        coefficients while the carriers that use them are idle.
    * - A range-rate, RF frequency or nominal step update during a burst
      - The predictor sends all 16 carriers' new ``NCO_FREQ`` and ``STEP``.
-       Each carrier takes them in its next frame after its group has stored
-       them; its time accumulator and NCO phase run on without a jump.
+       Each carrier takes them in the frame cycles that the specification
+       gives (Range-rate predictor), and its time accumulator and NCO phase
+       run on without a jump.
    * - A new predictor input while an update is sent
      - The update restarts at carrier 0 after the bus write in progress, so
        the last value written always wins.

@@ -306,9 +306,21 @@ For each carrier ``c`` the predictor computes, with
 to 2^24 - 1. ``>>>`` is an arithmetic shift (floor). A write to
 ``RANGE_RATE``, ``RF_FREQ[c]`` or ``NOMINAL_STEP[c]`` starts an update of all
 16 carriers, carrier 0 first, as 32 bus writes (``NCO_FREQ`` then ``STEP`` for
-each carrier). A write that arrives during an update restarts it at carrier 0
-after the write in progress. A new value takes effect in the carrier's next
-frame after the group has stored it.
+each carrier). The first bus write goes out in the first bus cycle at least
+12 cycles after the edge at which the decoder writes the register that
+started the update, and each later one in the first bus cycle at least 12
+cycles after the one before. From its second write on, an update therefore
+sends one write every 16 cycles. A write that arrives during an update
+restarts it at carrier 0 after the bus write in progress, which keeps the
+value it was computed with.
+
+A bus write driven in cycle ``N`` is stored by the group at edge ``N + 2``,
+whether the predictor or the host sent it. The carrier of slot ``s`` takes
+``STEP`` in frame cycle ``8 s`` and ``NCO_FREQ`` in cycle ``8 s + 9`` of
+every frame (cycle 1 of the next frame for slot 3), as the group holds them
+in that cycle. For example, a ``STEP`` write for slot 1 driven in frame
+cycle 6 is stored at the edge that starts frame cycle 8 and used in the same
+frame, while one driven in frame cycle 7 is used from the next frame on.
 
 Carrier group
 -------------
@@ -420,8 +432,9 @@ Gain and mixer
 ~~~~~~~~~~~~~~
 
 * ``G = (Y x gain + 128) >>> 8`` for I and Q, with ``gain`` from the release.
-* The NCO phase ``phi`` (24 bits) is 0 at release and advances by
-  ``NCO_FREQ`` after each frame's output. Its index ``a = phi[23:14]`` reads
+* The NCO phase ``phi`` (24 bits) of a frame is that of the frame before
+  plus the ``NCO_FREQ`` taken in it (Range-rate predictor), and 0 in the
+  release frame. Its index ``a = phi[23:14]`` reads
   ``cos`` and ``sin`` from a quarter-wave table
   ``T[i] = round(32767 sin(2 pi i / 1024))``, ``i`` = 0 to 256, with
   ``i = a[7:0]``:
