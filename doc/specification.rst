@@ -219,11 +219,22 @@ Configuration bus timing
 
 The top drives ``cfg_valid``, ``cfg_addr`` and ``cfg_data`` to all four
 groups, at most one write a cycle and only in slot cycles 4 to 7 of the top's
-frame counter. The group registers the bus at its pins and writes its
-coefficient memory in the next cycle, which always falls in slot cycles 5 to
-7 or 0 of a slot, where the resampler does not read. A broadcast write takes
-four bus cycles, one for each group. The predictor and the decoder share the
-bus: while the predictor sends an update, the decoder waits.
+frame counter (the bus cycles). The group registers the bus at its pins and
+writes its coefficient memory in the next cycle, which always falls in slot
+cycles 5 to 7 or 0 of a slot, where the resampler does not read. A broadcast
+write takes four bus cycles, one for each group. The predictor and the
+decoder share the bus: while the predictor sends an update, the decoder
+waits.
+
+The decoder executes at most one word of the configuration FIFO a cycle.
+It writes a top register at the end of that cycle, and drives a bus word in
+the next cycle, so it executes a bus word only in the cycle before a bus
+cycle. A word that waits in the FIFO is executed in the cycle after the word
+ahead of it, or, if it is a bus word, driven in the first bus cycle after
+that cycle. For example, a ``COEF_LOW`` and a ``COEF_HIGH`` word that wait
+behind a ``PLAN_HIGH`` word executed in frame cycle 8 are driven in frame
+cycles 12 and 13. The write window that I and Q exchange gives holds for a
+word that finds nothing ahead of it.
 
 Time base and scheduler
 -----------------------
