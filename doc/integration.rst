@@ -277,8 +277,11 @@ synchronizers.
        release (edge 0 is the second ``clk_core`` edge after the rise).
    * - ``rst_mod_n``
      - parser, configuration FIFO and all buffers on both sides
-     - Wait for ``in_ready``. The plan is kept. Send each carrier's next
-       burst with ``plan_start``.
+     - Wait for ``in_ready``. The plan is kept, but the entry that each
+       carrier had armed is lost. An entry is armed once every entry ahead
+       of it in the plan has been armed and its carrier's entry before it
+       has been released or skipped. Send with ``plan_start`` each
+       carrier's first burst whose entry was not yet armed.
    * - ``rst_ncr_n``
      - the time's valid flag, then the plan and the armed entries
      - Write the plan again. The counter restarts at 0 once the core side
