@@ -121,7 +121,8 @@ Registers
 ---------
 
 All registers are written through configuration packets only, and none can
-be read back. Reset values apply after ``rst_core_n``.
+be read back. Reset values apply after ``rst_core_n``. Bits above a
+register's field are ignored when it is written.
 
 .. list-table:: Top registers
    :header-rows: 1
@@ -177,6 +178,9 @@ be read back. Reset values apply after ``rst_core_n``.
      - 31:0
      -
      - written to local address ``address[9:0]`` of all four groups
+
+``PLAN_LOW`` keeps its value after an append, so a second ``PLAN_HIGH``
+write alone appends an entry with the same low word.
 
 In the group space, ``cfg_addr[11:10]`` selects the group (it must equal the
 strap ``group_id``) and ``cfg_addr[9:0]`` is the group's local address.
@@ -258,9 +262,24 @@ can take it, and ``in_ready`` is low while it waits.
 A carrier reports no space once its buffer holds 56 symbols. The beats behind
 a waiting symbol wait too, whatever their carrier or type, so one full
 carrier stops the whole stream. The modulator must therefore keep every
-carrier at most 56 symbols ahead of the bursts that read it. For example, a
-preload of 70 symbols to one carrier takes 56 at once, and the other 14 go in
-as the carrier's burst reads them.
+carrier at most 56 symbols ahead of the bursts that read it. The beats that
+are already on their way when the carrier reports no space still go in. For
+example, a preload of 70 symbols to one carrier, offered in every cycle,
+stops with 61 symbols in the buffer and one in the input register (62
+taken), and the other 8 go in as the carrier's burst reads them.
+
+A symbol whose carrier has space, with no beat waiting ahead of it, is in
+the buffer at the fourth ``clk_mod`` edge after the edge that accepted it.
+The carrier fetches its head symbol in frame cycle ``8 s - 1`` (cycle 31 of
+the frame before for slot 0), three cycles before its read cycle
+(specification, Frame timeline). The fetch sees the symbol if the
+``clk_core`` edge that starts that cycle is the third ``clk_core`` edge
+after that fourth ``clk_mod`` edge, or a later one. A synchronizer that
+takes a changed pointer bit a cycle late adds one ``clk_core`` edge. At the
+nominal clock rates this is at most four ``clk_mod`` and four ``clk_core``
+periods, so a burst's first symbol is in time if it is accepted at least
+69 ns before the ``clk_core`` edge that starts frame cycle ``8 s - 1`` of
+the release frame.
 
 Configuration words go through a FIFO to the core side. They are executed in
 stream order, at most one bus write every 2 core cycles on average, so a long
@@ -331,7 +350,7 @@ Where requests meet
        therefore be appended in start-time order.
    * - A plan entry whose carrier is still in a burst at its release
      - The entry is skipped, and its carrier drops that burst's symbols.
-   * - A plan entry found more than 6 NCR ticks past its start when armed
+   * - A plan entry found 6 or more NCR ticks past its start when armed
      - The entry is skipped, and its carrier drops that burst's symbols.
    * - Coefficient writes while carriers run
      - Bus writes land only in the four cycles of a slot in which the
@@ -341,8 +360,9 @@ Where requests meet
        coefficients while the carriers that use them are idle.
    * - A range-rate, RF frequency or nominal step update during a burst
      - The predictor sends all 16 carriers' new ``NCO_FREQ`` and ``STEP``.
-       Each carrier takes them in its next frame after its group has stored
-       them; its time accumulator and NCO phase run on without a jump.
+       Each carrier takes them in the frame cycles that the specification
+       gives (Range-rate predictor), and its time accumulator and NCO phase
+       run on without a jump.
    * - A new predictor input while an update is sent
      - The update restarts at carrier 0 after the bus write in progress, so
        the last value written always wins.

@@ -219,11 +219,22 @@ Configuration bus timing
 
 The top drives ``cfg_valid``, ``cfg_addr`` and ``cfg_data`` to all four
 groups, at most one write a cycle and only in slot cycles 4 to 7 of the top's
-frame counter. The group registers the bus at its pins and writes its
-coefficient memory in the next cycle, which always falls in slot cycles 5 to
-7 or 0 of a slot, where the resampler does not read. A broadcast write takes
-four bus cycles, one for each group. The predictor and the decoder share the
-bus: while the predictor sends an update, the decoder waits.
+frame counter (the bus cycles). The group registers the bus at its pins and
+writes its coefficient memory in the next cycle, which always falls in slot
+cycles 5 to 7 or 0 of a slot, where the resampler does not read. A broadcast
+write takes four bus cycles, one for each group. The predictor and the
+decoder share the bus: while the predictor sends an update, the decoder
+waits.
+
+The decoder executes at most one word of the configuration FIFO a cycle.
+It writes a top register at the end of that cycle, and drives a bus word in
+the next cycle, so it executes a bus word only in the cycle before a bus
+cycle. A word that waits in the FIFO is executed in the cycle after the word
+ahead of it, or, if it is a bus word, driven in the first bus cycle after
+that cycle. For example, a ``COEF_LOW`` and a ``COEF_HIGH`` word that wait
+behind a ``PLAN_HIGH`` word executed in frame cycle 8 are driven in frame
+cycles 12 and 13. The write window that I and Q exchange gives holds for a
+word that finds nothing ahead of it.
 
 Time base and scheduler
 -----------------------
@@ -306,9 +317,21 @@ For each carrier ``c`` the predictor computes, with
 to 2^24 - 1. ``>>>`` is an arithmetic shift (floor). A write to
 ``RANGE_RATE``, ``RF_FREQ[c]`` or ``NOMINAL_STEP[c]`` starts an update of all
 16 carriers, carrier 0 first, as 32 bus writes (``NCO_FREQ`` then ``STEP`` for
-each carrier). A write that arrives during an update restarts it at carrier 0
-after the write in progress. A new value takes effect in the carrier's next
-frame after the group has stored it.
+each carrier). The first bus write goes out in the first bus cycle at least
+12 cycles after the edge at which the decoder writes the register that
+started the update, and each later one in the first bus cycle at least 12
+cycles after the one before. From its second write on, an update therefore
+sends one write every 16 cycles. A write that arrives during an update
+restarts it at carrier 0 after the bus write in progress, which keeps the
+value it was computed with.
+
+A bus write driven in cycle ``N`` is stored by the group at edge ``N + 2``,
+whether the predictor or the host sent it. The carrier of slot ``s`` takes
+``STEP`` in frame cycle ``8 s`` and ``NCO_FREQ`` in cycle ``8 s + 9`` of
+every frame (cycle 1 of the next frame for slot 3), as the group holds them
+in that cycle. For example, a ``STEP`` write for slot 1 driven in frame
+cycle 6 is stored at the edge that starts frame cycle 8 and used in the same
+frame, while one driven in frame cycle 7 is used from the next frame on.
 
 Carrier group
 -------------
@@ -424,8 +447,9 @@ Gain and mixer
 ~~~~~~~~~~~~~~
 
 * ``G = (Y x gain + 128) >>> 8`` for I and Q, with ``gain`` from the release.
-* The NCO phase ``phi`` (24 bits) is 0 at release and advances by
-  ``NCO_FREQ`` after each frame's output. Its index ``a = phi[23:14]`` reads
+* The NCO phase ``phi`` (24 bits) of a frame is that of the frame before
+  plus the ``NCO_FREQ`` taken in it (Range-rate predictor), and 0 in the
+  release frame. Its index ``a = phi[23:14]`` reads
   ``cos`` and ``sin`` from a quarter-wave table
   ``T[i] = round(32767 sin(2 pi i / 1024))``, ``i`` = 0 to 256, with
   ``i = a[7:0]``:
