@@ -352,6 +352,12 @@ Where requests meet
      - The entry is skipped, and its carrier drops that burst's symbols.
    * - A plan entry found 6 or more NCR ticks past its start when armed
      - The entry is skipped, and its carrier drops that burst's symbols.
+   * - Many skipped or starved bursts of one carrier before their symbols
+       arrive
+     - The carrier counts up to 511 bursts that it owes and drops each
+       one's symbols as they arrive. A modulator stays well below that
+       count if it never writes a plan entry for a carrier while 256 of
+       that carrier's entries wait for their first symbols to be sent.
    * - Coefficient writes while carriers run
      - Bus writes land only in the four cycles of a slot in which the
        resampler does not read, so they never stall the datapath. A word
