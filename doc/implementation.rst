@@ -544,7 +544,14 @@ In the layout's constraints of the common file, ``scan_clk`` is split into
 one clock per group pin in every mode but func, and only shift adds the
 clock pin budget as hold uncertainty between them (Clock trees of the
 group). Capture needs no budget of its own there, since its paths between
-the two pins are those of shift.
+the two pins are those of shift. That holds for the direct crossings too:
+``scan_en`` selects the scan input of the kit's scan flop, but the cell
+checks hold at D whatever ``scan_en`` is, so the timer keeps the paths
+between a group's ``clk_mod`` and ``clk_core`` registers into the other
+domain's first stages (the buffer's Gray pointers and the clear handshake)
+in shift. Sign-off times
+the same 60 such endpoints for hold in shift and in capture, at the same
+slacks, and none in func, where they are false paths (run ``capture-3``).
 
 Each level's settings give the capture files (``capture_sdc``) beside those
 of func and shift, and the views and checks above read them from there. The
