@@ -454,8 +454,62 @@ sample is 0.
 First-stage synthesizer
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The prototype ``h1`` has ``4 T1`` taps (``T1 = TAPS_PER_BRANCH`` = 8), is
-symmetric, and sums to ``4 x 2^14``. Sub-band sample ``n = 4 q + r`` of the
+The prototype ``h1`` has ``4 T1`` taps (``T1 = TAPS_PER_BRANCH`` = 8) and is
+symmetric. Its taps are 16-bit two's complement integers with 14 fractional
+bits. Each branch ``h1[4 k + b]`` sums to exactly 2^14, so the prototype sums
+to ``4 x 2^14``. The RTL's coefficient package ``sfb_coef_pkg`` holds the
+taps, and the reference model reads them from it.
+
+.. list-table:: Taps of ``h1``
+   :header-rows: 1
+
+   * - Taps
+     - +0
+     - +1
+     - +2
+     - +3
+     - +4
+     - +5
+     - +6
+     - +7
+   * - 0 to 7
+     - -153
+     - -389
+     - -416
+     - -187
+     - 406
+     - 1059
+     - 1167
+     - 545
+   * - 8 to 15
+     - -900
+     - -2478
+     - -2925
+     - -1495
+     - 2279
+     - 7621
+     - 12745
+     - 15889
+   * - 16 to 23
+     - 15889
+     - 12745
+     - 7621
+     - 2279
+     - -1495
+     - -2925
+     - -2478
+     - -900
+   * - 24 to 31
+     - 545
+     - 1167
+     - 1059
+     - 406
+     - -187
+     - -416
+     - -389
+     - -153
+
+Sub-band sample ``n = 4 q + r`` of the
 group is
 
 * ``A[n] = sum_s sum_k h1[4 k + b] W(s n) m_s[q - k - e]``, with branch
@@ -483,8 +537,96 @@ with ``sub_valid``.
 Second-stage synthesizer and output
 -----------------------------------
 
-The prototype ``h2`` has ``4 T2`` taps (``T2 = STAGE2_TAPS`` = 16), is symmetric,
-and sums to ``4 x 2^14``. The four groups' sub-band samples ``V_g[q]`` arrive
+The prototype ``h2`` has ``4 T2`` taps (``T2 = STAGE2_TAPS`` = 16) and is
+symmetric. Its taps have the format of ``h1``'s and come from the same
+package, and each branch ``h2[4 k + r]`` sums to exactly 2^14.
+
+.. list-table:: Taps of ``h2``
+   :header-rows: 1
+
+   * - Taps
+     - +0
+     - +1
+     - +2
+     - +3
+     - +4
+     - +5
+     - +6
+     - +7
+   * - 0 to 7
+     - -184
+     - -452
+     - -461
+     - -195
+     - 200
+     - 497
+     - 513
+     - 220
+   * - 8 to 15
+     - -229
+     - -575
+     - -602
+     - -262
+     - 276
+     - 705
+     - 750
+     - 332
+   * - 16 to 23
+     - -545
+     - -1389
+     - -1475
+     - -654
+     - 705
+     - 1854
+     - 2040
+     - 942
+   * - 24 to 31
+     - -1067
+     - -2973
+     - -3522
+     - -1790
+     - 2315
+     - 7882
+     - 13592
+     - 16320
+   * - 32 to 39
+     - 16320
+     - 13592
+     - 7882
+     - 2315
+     - -1790
+     - -3522
+     - -2973
+     - -1067
+   * - 40 to 47
+     - 942
+     - 2040
+     - 1854
+     - 705
+     - -654
+     - -1475
+     - -1389
+     - -545
+   * - 48 to 55
+     - 332
+     - 750
+     - 705
+     - 276
+     - -262
+     - -602
+     - -575
+     - -229
+   * - 56 to 63
+     - 220
+     - 513
+     - 497
+     - 200
+     - -195
+     - -461
+     - -452
+     - -184
+
+The four groups' sub-band samples ``V_g[q]`` arrive
 in the same cycle. With ``P_r[q] = sum_g W(g r) V_g[q]`` (exact, 18 bits),
 composite sample ``4 q + r`` is
 
