@@ -282,7 +282,9 @@ synchronizers.
    * - ``rst_ncr_n``
      - the time's valid flag, then the plan and the armed entries
      - Write the plan again. The counter restarts at 0 once the core side
-       has seen the flag drop, and the first valid count is 1.
+       has seen the flag drop, and the first valid count is 1. Entries
+       still on their way through the configuration path when the core
+       side sees the flag drop are appended to the new plan.
 
 After any reset every carrier drops its symbols until a burst marked
 ``plan_start`` arrives, so the modulator must mark the first burst of each

@@ -271,8 +271,14 @@ for its carrier is armed in the cycle in which that carrier's entry is released
 or skipped (its slot's first cycle), and the entry behind an armed entry is
 armed at most 4 cycles after it if its carrier is free, or 5 when a plan
 append meets its read in the cycle after the arming. An entry armed in cycle ``a`` is due at
-the earliest in cycle ``a + 1``. The time from a ``PLAN_HIGH`` write to the
-arming is left to the RTL.
+the earliest in cycle ``a + 1``.
+
+The decoder writes ``PLAN_HIGH`` at the edge that ends the cycle in which it
+executes the word, and the ring's tail advances at that edge. An entry
+written at edge ``E`` to an empty plan has been read into the head in cycle
+``E + 3``, and it is armed in that cycle if the time is valid and its carrier
+has no armed entry. A second ``PLAN_HIGH`` write at edge ``E + 1`` goes to
+the memory ahead of that read, so the entry is then armed in cycle ``E + 4``.
 
 An armed entry falls *due* in the first cycle in which
 ``(time - start) mod 2^24 < 2^23``. It is *late* if at arming
@@ -286,12 +292,36 @@ its previous burst was released before frame ``f`` and ends in frame ``f`` or
 later, so bursts can follow each other in consecutive frames.
 
 A skip is sent to the group as a start operation (below), so that the
-group drops that burst's symbols.
+group drops that burst's symbols. The group registers the start bus at its
+pins, so a carrier acts on an operation in the cycle after the one in which
+the operation is on the bus, and its new ``stale`` count or flush state holds
+from the cycle after that. Releases follow the frame timeline, and skips and
+flushes are sent in these cycles:
+
+.. list-table:: Skips and flushes on the start bus
+   :header-rows: 1
+
+   * - Operation
+     - On the start bus in cycle
+     - Carrier acts in cycle
+   * - skip of a late entry armed in cycle ``a``
+     - ``a + 3``, or ``a + 4`` when a release or skip of the same group is
+       decided in cycle ``a + 2`` (slot cycle 7)
+     - ``a + 4``, or ``a + 5``
+   * - skip of an entry whose carrier is busy
+     - ``c``, the cycle with frame cycle ``8 s`` in which it would have been
+       released
+     - ``c + 1``
+   * - flush after the time is lost in cycle ``T``
+     - ``T + 1``, to every group
+     - ``T + 2``, every carrier of the group
 
 When the core side loses the time (the valid flag seen low), the plan is
 emptied and the armed entries are disarmed in that cycle. A release whose
 slot cycle is that same cycle was decided in the cycle before and is still
-sent.
+sent. An entry that the decoder writes at the edge that ends that cycle stays
+in the plan, as one written later does, and is armed once the time is valid
+again. Only the entries written at earlier edges are removed.
 
 Range-rate predictor
 --------------------
@@ -509,8 +539,7 @@ taps, and the reference model reads them from it.
      - -389
      - -153
 
-Sub-band sample ``n = 4 q + r`` of the
-group is
+Sub-band sample ``n = 4 q + r`` of the group is
 
 * ``A[n] = sum_s sum_k h1[4 k + b] W(s n) m_s[q - k - e]``, with branch
   ``b = (r - s) mod 4`` and ``e = 1`` where ``r < s``, else 0;
@@ -634,9 +663,16 @@ composite sample ``4 q + r`` is
 * ``out = sat14((B + 2^(z - 1)) >>> z)`` with ``z = 11 + OUT_SHIFT``.
 
 A full load of 16 carriers at full scale suits ``OUT_SHIFT`` = 5 or 6. The
-lower settings give up to 18 dB more gain for a few carriers, and at 0 the
-first composite sample of a lone burst is at least one step even where the
-prototypes' end taps meet.
+lower settings give up to 18 dB more gain for a few carriers. At 0 the first
+composite sample of a lone burst is at least one step when the burst's gain
+is 255, each part of its first symbol is -2048 or 2047, and the resampler's
+coefficient words give tap 0 of every phase the value 32767 and every other
+tap 0, so that the resampler passes its newest symbol at 8 times its value.
+This holds at every start delay. The sample carries the symbol through the
+end taps ``h1[0]`` and ``h2[0]`` alone, and it is 3 steps from 0 in both
+parts for a carrier in an even slot, and 5 steps in one part (0 in the other)
+in an odd slot. The testbench's latency check relies on this to find the
+first sample of each burst.
 
 I and Q exchange
 ~~~~~~~~~~~~~~~~
@@ -792,6 +828,11 @@ clear state. A reset pulse that ends before the other side reacts still
 leaves its side in stop until the other side has stopped, so no reset is
 missed.
 
+After ``rst_mod_n`` falls, the core side sees the mod side stopped at the
+2nd ``clk_core`` edge (the first edge after the fall counts as the 1st) and
+makes no access from then on. At the 3rd edge it enters stop, and every
+carrier is set to flush, an active one after its burst.
+
 ``in_ready`` is a ``clk_mod`` register. It is low while the beat held in the
 input register cannot move on (its carrier reports no space, or the
 configuration FIFO is full), and while either the mod or the core side of the
@@ -799,13 +840,14 @@ FIFOs is in reset or not yet resumed. After ``rst_core_n`` falls, ``in_ready``
 falls on a ``clk_mod`` edge, at most 4 ``clk_mod`` cycles later. A beat that
 was accepted in those cycles is discarded by the clear, as the reset requires.
 
-After a pulse of ``rst_mod_n`` or ``rst_core_n`` alone, with both clocks
-running, ``in_ready`` is high again at the latest at the 16th ``clk_mod`` edge
-after the reset rises, unless a full carrier or a full configuration FIFO
-holds it low. The handshake takes about 13 of these cycles after
-``rst_mod_n`` and 11 after ``rst_core_n``: two synchronizer stages each way,
-two cycles from clear to ``cleared``, a second sample of ``cleared``, and the
-``in_ready`` register.
+After a pulse of ``rst_mod_n`` or ``rst_core_n`` alone, or after resets that
+are released together as at power-up, with both clocks running, ``in_ready``
+is high again at the latest at the 16th ``clk_mod`` edge after the reset
+rises, unless a full carrier or a full configuration FIFO holds it low. The
+handshake takes about 13 of these cycles after ``rst_mod_n``, alone or with
+the other resets, and 11 after ``rst_core_n`` alone: two synchronizer stages
+each way, two cycles from clear to ``cleared``, a second sample of
+``cleared``, and the ``in_ready`` register.
 
 Floorplan and clocking
 ----------------------
