@@ -123,8 +123,12 @@ closed, as long as the total stays at ``L``.
 The group drives ``sub_valid`` high in frame cycles 4, 12, 20 and 28 from
 frame 1 on. In frame cycle ``8 r + 4`` of frame ``F`` its output register
 holds ``V[4 (F - 1) + r]``, so sample ``V[n]`` is at the group's east edge in
-cycle ``52 + 8 n``. No release is made in frame 0, since a group aligns to the
-first ``frame_sync`` only in frame cycle 1.
+cycle ``52 + 8 n``. A group aligns to the first ``frame_sync`` in frame
+cycle 1, so it would miss a release in frame cycle 0 of frame 0 (cycle 16).
+None can happen there, because no plan entry reaches the scheduler that
+early after a reset. Entries that fall due in frame 0 are released in frame
+0 or 1 by the scheduler's rule (Time base and scheduler), with
+``d = c - D - 1``.
 
 The group-to-top step is exactly one register-to-register cycle. The group
 drives ``sub_*`` from registers at its east edge, and the top captures them in
