@@ -596,7 +596,13 @@ than 600 um and a ``sg13g2_buf_8`` in front of each pin. The second stage's
 registers east of the column hang on ``clk_core_east_buffer`` at the east
 end of the middle channel, which two trunk buffers feed through that channel
 from beside the mux. The top's own registers and the plan memory get trees
-from the tree builder (leaves of 8, buffers at most 160 um apart).
+from the tree builder (leaves of 8), with no bound on the distance between
+buffers. With the group's bound of 160 um the builder strung buffers along
+its branches, and the west band's ``clk_core`` tree of the first layout of
+release 2.2 ran 35 to 56 levels and 4.5 to 4.8 ns deep, which put the
+insertion from the pin at 5.05 ns, over the 4.6 ns limit. Without the bound
+it runs 17 to 20 levels and 2.5 to 2.7 ns (runs ``relayout-1`` and
+``relayout-2``).
 
 All trees are then brought to one target at the slow corner: the mean
 arrival at the top's registers in each domain, and the mean arrival at the

@@ -95,9 +95,10 @@ foreach clock $balanced_clocks {
 set_dont_touch [get_cells $trunk_cells]
 
 # Trees of the top's registers and memory; IHP's fanout limit of 8 binds
-# the leaves
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
-    -distance_between_buffers $cts_buffer_distance {*}[step_options clock_tree]
+# the leaves. No buffer distance is given: with one, the tool strings a
+# buffer every 160 um along its branches, and a tree of the west band, which
+# is 295 um wide and 2,000 um tall, once ran 56 levels and 4.8 ns deep.
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}[step_options clock_tree]
 set ::clock_tree_built 1
 
 # The scan clock needs no tree of its own: in shift it passes the muxes into

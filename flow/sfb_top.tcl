@@ -97,7 +97,6 @@ set port_register_width 60.0
 # Every tree is then padded at its root to the latest arrival, the group
 # registers' own insertion counted, within 50 ps.
 set cts_cluster_size 8
-set cts_buffer_distance 160.0
 set cts_max_skew 0.3
 set scan_clock_port scan_clk
 set trunk_clocks {clk_core clk_mod}
