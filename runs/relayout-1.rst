@@ -1,5 +1,5 @@
 relayout-1: both levels laid out again for release 2.2
-=====================================================
+======================================================
 
 The wider stale count changes the group's RTL, and ``IQ_SWAP`` is now in the
 top's RTL, so both levels were built again from synthesis with the base
