@@ -482,8 +482,12 @@ Release 2.1 plan review (I and Q exchange by ECO)
 The plan of release 2.1 adds ``IQ_SWAP`` by a functional ECO on release
 2.0's routed top. One reader had the requirements, the whole plan with its
 new section and the released design, and looked by reading for faults of
-all three kinds. The last column names what shows each fix. Runs
-``iq-swap-1`` and the release run of release 2.1 (README) showed every one.
+all three kinds. The last column names what shows each fix. Release 2.1
+was never released: release 2.2 lays ``IQ_SWAP`` out with the top from its
+RTL, so H1's ECO edits and repeaters are replaced by the flow's synthesis
+and repair, while H2 to H4 hold as they stand. The last column names the
+checks of release 2.2, which its release run passed (README), and those of
+the ECO, which run ``iq-swap-1`` passed at commit 76e2367.
 
 .. list-table::
    :header-rows: 1
@@ -508,10 +512,11 @@ all three kinds. The last column names what shows each fix. Runs
        both ends of the channel (which has no rows, so the 1,513 um across
        the column has no repeater), and the copy drives the selects
        through 4 buffers of 7 loads each.
-     - ``make iq-swap-compare`` and ``iq-swap-equivalence`` (the ECO's
-       netlist equal to the patched RTL), sign-off's electrical, slack and
-       frozen checks of ``sfb_top_iq_swap`` in every mode and corner, and
-       ``make iq-swap-timing``
+     - release 2.2: ``make equivalence-final`` (the final netlist equal to
+       the RTL) and sign-off's electrical and slack checks of ``sfb_top`` in
+       every mode and corner; the ECO: ``make iq-swap-compare``,
+       ``iq-swap-equivalence``, ``iq-swap-timing`` and the frozen checks of
+       ``sfb_top_iq_swap``
    * - H2
      - The case generator runs every case at the model's fast, nominal and
        slow crossing delays and rejects a case whose composites differ. A
@@ -523,10 +528,9 @@ all three kinds. The last column names what shows each fix. Runs
        both settings, and every other sample is bit-exact. The
        specification and interface give the window as the 4th to the 17th
        ``clk_core`` edge after the ``clk_mod`` edge that took the beat.
-     - the bench's ``iq_swap`` case on the patched RTL and on the ECO's
-       netlist (``make iq-swap-bench``, ``iq-swap-bench-final``, sign-off's
-       bench and gatesim), and ``make iq-swap-skew-sim`` (22 of 22 with the
-       crossing skew)
+     - the bench's ``iq_swap`` case on the RTL and on the final netlists
+       (``make iq-swap-bench``, ``iq-swap-bench-final``, sign-off's bench
+       and gatesim), and ``make skew-sim`` with the case
    * - H3
      - Every locked case keeps the bit at 0 and the new case would change
        it only by writes, so a mutant that drops the bit's reset passes,
@@ -538,7 +542,7 @@ all three kinds. The last column names what shows each fix. Runs
        ``rst_ncr_n`` alone with the bit at 1 (it is kept).
      - the ``iq_swap`` case, ``make iq-swap-bench-wrong`` (a copy that keeps
        the bit through ``rst_core_n`` fails it), and the mutants check of
-       ``sfb_top_iq_swap`` (29 of 30, 17 of 20)
+       ``sfb_top`` (29 of 30, 17 of 20)
    * - H4
      - ``OUT_SHIFT`` is held for the Q half in the output stage's hold bank
        on the I cycle, while a select read when the output registers load

@@ -3460,3 +3460,37 @@ must be found unequal. The scan flush, the four-state reset simulation, the
 project's checks in every mode, both benches on the ECO's netlist and the
 hand-off checks run on the ECO as on a base layout (README, Building and
 testing).
+
+Release 2.2: new layouts of both levels
+---------------------------------------
+
+Release 2.2 mends the stale count and keeps ``IQ_SWAP``. The count of owed
+bursts in ``carrier_sequencer`` is 9 bits a carrier instead of 4, which
+adds 20 registers to each group (run ``stale-1``). ``IQ_SWAP`` is in the
+top's RTL as the ECO's patch had it: the bit in the configuration decoder
+beside ``OUT_SHIFT``, its copy in the output stage's hold bank, and the
+selects of the output registers. The flow is release 2.0's, so both levels
+were laid out again from synthesis. The bit's register sits in the west
+band beside the decoder and its copy in the east band beside the output
+registers, and the synthesis and the layout's repair drive the wire
+between them and the 28 selects; sign-off's slew, capacitance and fanout
+checks hold on them.
+
+Three things changed in the flow on the way (runs ``relayout-1`` and
+``relayout-2``):
+
+* The finish stage turns the router's decap cells into fill of the same
+  width. The new top had three ``sg13g2_decap_8``, which are seven sites
+  wide, and the kit has no fill cell of that width, so such a cell now
+  becomes ``fill_4``, ``fill_2`` and ``fill_1`` in its place.
+* The top's tree builder runs without a buffer distance (Clock trunk of the
+  top). With it, the first layout's insertion from the pins was 5.05 ns.
+* The testbench is fixed, so the ``IQ_SWAP`` case stays a patch
+  (``tb/iq_swap.patch``) that make applies to a copy under ``build/bench``.
+  The design description names the copy, so sign-off's bench, coverage,
+  mutants and gate-level checks run the case with the others.
+
+The group grew to 1,513.44 x 812.70 um at the same 54% utilization target,
+and the top's column and outline with it, to 2,123.04 x 3,405.78 um. The
+pin order and edges are release 2.0's. Release 2.2's figures are in the
+README, from its release run.
