@@ -667,3 +667,58 @@ first held those inputs.
      - not run
      - 38 of 40 steps; release 2.0 and 2.1 checksums as recorded
      - ``release-9.rst``
+   * - stale-1
+     - group (release 2.2)
+     - dc98071 (RTL), 9131a58 (working tree)
+     - bench case ``errors`` on the old and new sequencer; group bench, coverage, mutants
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - old count fails ``errors`` (970 of 7,226 samples), new one passes; mutants as release 2.0
+     - ``stale-1.rst``
+   * - relayout-1
+     - both (release 2.2)
+     - 8ed2339
+     - both levels from synthesis; sign-off slack and electrical
+     - group +0.728, top +0.507
+     - 0
+     - group +0.053, top +0.075
+     - 0 (detailed route)
+     - 0
+     - group 1,229,973 um2, top 7,230,607 um2
+     - ``relayout-1.rst``
+   * - capture-3
+     - group (release 2.2)
+     - 8ed2339 (layouts of relayout-1)
+     - sign-off's hold endpoints at the first stages' D pins by mode
+     - not run
+     - not run
+     - +0.259 at those endpoints, shift and capture alike
+     - not run
+     - not run
+     - 60 endpoints in shift and capture, 0 in func
+     - ``capture-3.rst``
+   * - release-10
+     - both (release 2.2)
+     - 8ed2339 (clean clone)
+     - ``make signoff SIGNOFF_FLAGS=--release``, stopped in its last step
+     - group +0.728, top +0.507
+     - 0
+     - group +0.053, top +0.075
+     - 0
+     - 0
+     - FAIL: record (figures of release 2.0), top insertion 5.05 ns; 27 of 31 ended steps passed
+     - ``release-10.rst``
+   * - relayout-2
+     - top (release 2.2)
+     - 790e664
+     - top from floorplan, trees without a buffer distance; sign-off slack, electrical; clock checks
+     - +0.717
+     - 0
+     - +0.070
+     - 0 (detailed route)
+     - 0
+     - insertion 3.312 ns; 52 of 52 clock checks
+     - ``relayout-2.rst``
