@@ -1,14 +1,11 @@
 Stilt-SFB integration notes
 ===========================
 
-``sfb_top`` is delivered as a hard block of 2,122.56 x 3,390.66 um in IHP
-SG13G2. It holds the four carrier groups, so the chip sees one block with
-one set of pins. Release 2.0 clocks the register banks that load rarely
-through clock gates, and its layouts were built again from synthesis (see
-Changes against release 1.1). Release 2.1 adds one configuration bit,
-``IQ_SWAP``, by an ECO on release 2.0's routed top, with the same outline,
-pins, clocks and modes, and the same groups (see Changes in release 2.1).
-``make handoff`` collects in
+``sfb_top`` is delivered as a hard block in IHP SG13G2. It holds the four
+carrier groups, so the chip sees one block with one set of pins. Release
+2.2 widens the group's stale-burst count and adds the configuration bit
+``IQ_SWAP`` at the top, and both levels are laid out again from synthesis
+(see Changes in release 2.2). ``make handoff`` collects in
 ``build/handoff/`` the views of the top and of the group, the same kinds
 for each, in a folder named after the level (``sfb_top`` or
 ``carrier_group``):
@@ -21,8 +18,8 @@ for each, in a folder named after the level (``sfb_top`` or
      - Contents
    * - ``LEVEL.gds``
      - merged GDS, with the kit's cells and the memories, and at the top
-       also the groups. Release 2.0's carries no creation times, so its
-       checksum identifies the layout.
+       also the groups. It carries no creation times, so its checksum
+       identifies the layout.
    * - ``LEVEL.v``
      - routed netlist
    * - ``LEVEL.lef``
@@ -37,30 +34,25 @@ for each, in a folder named after the level (``sfb_top`` or
        port budgets written as numbers (see Constraints)
 
 ``CORNER`` is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or
-``fast_1p32V_m40C``. Release 2.1's views are the ECO's top from
-``build/iq_swap/sfb_top`` and release 2.0's group from
-``build/carrier_group``, which the ECO's folder reaches through a link
-(``HANDOFF_FROM=build`` gives release 2.0's hand-off). A mode whose
-constraints came out the same at every corner would get a single
-``LEVEL_MODE.sdc``, but port budgets differ by corner, so a mode that has
-them gets three files.
+``fast_1p32V_m40C``. A mode whose constraints came out the same at every
+corner would get a single ``LEVEL_MODE.sdc``, but port budgets differ by
+corner, so a mode that has them gets three files.
 
 These notes give what the chip's integration needs beyond those views.
-Unless a figure names another run, it comes from the layouts of run
-``closure-4``, read from the layout files, from that run's sign-off of both
-levels, or by the project's own checks on those layouts with parasitics
-that the checks extracted themselves. The release run ``release-8``
-rebuilt the same layouts, with the top's four decap cells turned into fill,
-and gave the same sign-off figures; ``runs/release-2.0.md5`` holds their
-checksums.
+Unless a figure names another run, it comes from release 2.2's layouts as
+the release run ``release-11`` built them from a clean clone. Such figures
+are read from the layout and view files, from that run's sign-off of both
+levels and its hand-off, or from the project's own checks on those layouts
+(``make checks-base``), which extract their own parasitics.
 
 Outline and pins
 ----------------
 
-Every signal pin is a 0.72 x 0.20 um shape on Metal3 at the die edge. The
-block has no pins on its north and south edges. Inside, signals use Metal1
-to Metal5 and the supplies use TopMetal1 and TopMetal2, so the chip must not
-route over the block.
+The top's die is 2,123.04 x 3,405.78 um, and the coordinates in these notes
+count from its south-west corner. Every signal pin is a 0.72 x 0.20 um
+shape on Metal3 at the die edge. The block has no pins on its north and
+south edges. Inside, signals use Metal1 to Metal5 and the supplies use
+TopMetal1 and TopMetal2, so the chip must not route over the block.
 
 .. list-table::
    :header-rows: 1
@@ -71,12 +63,12 @@ route over the block.
      - Pitch (um)
    * - west
      - 56
-     - 1,382.64 down to 704.34
-     - 12.33 (12.18 or 12.60)
+     - 1,389.78 down to 708.12
+     - 12.39 (12.18 or 12.60)
    * - east
      - 37
-     - 2,023.56 down to 1,367.10
-     - 18.24 (18.06 or 18.48)
+     - 2,032.80 down to 1,372.98
+     - 18.33 (18.06 or 18.48)
 
 The pins follow each other from north to south in this order, each bus from
 bit 0 down:
@@ -105,16 +97,16 @@ output, the cumulative ratio that the gates inside already carry, and the
 metal and cut area of the pin's net inside by layer. The chip's router can
 therefore judge the nets that cross the edge itself, and needs no diode at
 the block's pins. Every output is driven by a cell with at least
-0.632 um2 of diffusion (``out_i[12]``, and at least 0.707 um2 on the
+0.632 um2 of diffusion (``in_ready``, and at least 0.706 um2 on the
 others), and every input leads to at least 0.109 um2 of gate. The largest
-figures are 1.451 um2 of gate on ``rst_ncr_n`` and 204.6 um2 of metal on
-``scan_out[7]``, all but 0.003 um2 of it on Metal4.
+figures are 1.451 um2 of gate on ``rst_mod_n`` and on ``rst_ncr_n``, and
+207.8 um2 of metal on ``scan_out[1]``, all but 0.003 um2 of it on Metal4.
 
 The group's own pins matter only inside the block, but its abstract
-(``carrier_group.lef``) is handed off too. Its signal pins are 0.72 x
-0.20 um shapes on Metal3 on its west and east edges, and 0.20 x 0.72 um
-shapes on Metal2 on its north and south edges. They keep release 1.1's
-edges and order.
+(``carrier_group.lef``) is handed off too. The group's die is 1,513.44 x
+812.70 um. Its signal pins are 0.72 x 0.20 um shapes on Metal3 on its west
+and east edges, and 0.20 x 0.72 um shapes on Metal2 on its north and south
+edges. They keep release 1.1's edges and order.
 
 .. list-table::
    :header-rows: 1
@@ -125,39 +117,39 @@ edges and order.
      - Pitch (um)
    * - west
      - 127, ``clk_core`` to ``cfg_data[31]``
-     - y = 653.10 down to 134.82
-     - 4.11 (3.78 or 4.20)
+     - y = 656.88 down to 134.82
+     - 4.14 (3.78 or 4.20)
    * - east
      - 33, ``sub_valid`` to ``sub_q[15]``
-     - y = 559.86 down to 249.06
-     - 9.71 (9.66 or 10.08)
+     - y = 562.38 down to 250.32
+     - 9.75 (9.66 or 10.08)
    * - north
      - 8, ``scan_in[0]`` to ``scan_in[7]``
-     - x = 835.68 to 1,390.08
-     - 79.20
+     - x = 835.68 to 1,390.56
+     - 79.27 (79.20 or 79.68)
    * - south
      - 8, ``scan_out[0]`` to ``scan_out[7]``
-     - x = 904.80 to 1,402.56
-     - 71.11 (71.04 or 71.52)
+     - x = 904.80 to 1,403.04
+     - 71.18 (71.04 or 71.52)
 
 The kit's KLayout antenna deck and a stricter copy of it, in which a
 driver joined only through a higher metal protects no layer below it,
-found nothing in release 2.0's merged GDS of either level (``make
-antenna-gds`` in run ``release-8``). The router's antenna repair leaves a
-few decap cells (four at the top in release 2.0), and the finish stage
-turns each into the fill cell of its width in place. A decap cell's gates
-are the only gates on the supply nets, and the kit's deck flags them
-against the whole supply grid (Ant.e at TopMetal1 and TopMetal2, Ant.f at
-TopVia2), as it did release 1.1's one decap cell at the top (run
-``antenna-2``).
+found nothing in the merged GDS of either level (``make antenna-gds`` in
+run ``release-11``). The router's antenna repair leaves a few decap cells
+(nine ``sg13g2_decap_4`` at the top, none in the group), and the finish
+stage turns each into fill cells of the same width in place. A decap
+cell's gates are the only gates on the supply nets, and the kit's deck
+flags them against the whole supply grid (Ant.e at TopMetal1 and
+TopMetal2, Ant.f at TopVia2), as it did release 1.1's one decap cell at
+the top (run ``antenna-2``).
 
 Supplies
 --------
 
 ``VDD`` and ``VSS`` are the top's TopMetal2 straps. They are 4 um wide and
-run east to west from x = 4.8 um to 2,117.76 um, 4.8 um short of each edge,
+run east to west from x = 4.8 um to 2,118.24 um, 4.8 um short of each edge,
 every 40 um. ``VSS`` has 85 of them, centred at y = 17.56 um + 40 k (k = 0
-to 84), and ``VDD`` has 84, centred at y = 37.56 um + 40 k (k = 0 to 83).
+to 84), and ``VDD`` has 85, centred at y = 37.56 um + 40 k (k = 0 to 84).
 ``VDD`` also has one shorter shape at y = 26.0 um near the south edge
 (x = 292.5 to 1,857.9 um). TopMetal2 also joins the groups' TopMetal1
 supply pins, and the plan memory's Metal4 pins take via stacks from the
@@ -167,7 +159,7 @@ ends on TopMetal2, for example through a ring that meets every end.
 
 The specification gives the block a static drop of 2.5% of the supply, of
 which 1.0% is spent inside a group and 1.5% at the top. Sign-off of both
-levels in run ``closure-4`` gave these figures on the workload, with the
+levels in run ``release-11`` gave these figures on the workload, with the
 power at the typical corner:
 
 .. list-table::
@@ -178,15 +170,15 @@ power at the typical corner:
      - Static drop
      - Drop limit
    * - carrier group, each of four
-     - 31.202
-     - 0.045% (0.54 mV)
+     - 31.504
+     - 0.041% (0.49 mV)
      - 1.0%
    * - top alone
-     - 42.558
-     - 0.067% (0.81 mV)
+     - 41.917
+     - 0.076% (0.92 mV)
      - 1.5%
    * - top with its groups
-     - 167.365
+     - 167.932
      -
      - 2.5%
 
@@ -207,9 +199,10 @@ hold (setup 0.2 ns on ``clk_core``, 0.3 ns on ``clk_mod``, 1.111 ns on
 
 The block's own insertion from the pin to its registers and memories is
 given below at the slow corner, with the fast corner in parentheses. It is
-read by the project's clock check (``scripts/check_clocks.tcl``), with the
-check's own extraction. Every register counts, whether a clock gate lies
-on its way or not.
+read by the project's clock check (``scripts/check_clocks.tcl``) in run
+``release-11``, with the check's own extraction. Every register counts,
+whether a clock gate lies on its way or not. The capture mode has the
+figures of the shift mode.
 
 .. list-table::
    :header-rows: 1
@@ -221,30 +214,30 @@ on its way or not.
      - Skew across the groups (ns)
    * - ``clk_core``, 140 MHz
      - func
-     - 3.731 (1.663)
-     - 3.606 (1.529)
-     - 0.322 (0.133)
+     - 3.312 (1.507)
+     - 3.227 (1.403)
+     - 0.300 (0.124)
    * - ``clk_mod``, 100 MHz
      - func
-     - 3.705 (1.604)
-     - 3.655 (1.572)
-     - 0.346 (0.166)
+     - 3.378 (1.478)
+     - 3.303 (1.435)
+     - 0.229 (0.104)
    * - ``clk_ncr``, 27 MHz
      - func
-     - 3.755 (1.654)
-     - 3.751 (1.652)
+     - 3.447 (1.548)
+     - 3.445 (1.544)
      -
    * - ``scan_clk``, 25 MHz
      - shift
-     - 3.869 (1.714)
-     - 3.724 (1.583)
-     - 0.346 (0.201)
+     - 3.563 (1.599)
+     - 3.349 (1.456)
+     - 0.367 (0.184)
 
 The port budgets below count from the mean arrival at the registers next to
 the ports, not from the pin. A neighbour that registers the block's signals
 must therefore see its clock about as late as the block's registers do. For
 ``clk_core`` at the slow corner the top's own registers and the plan memory
-are reached 3.47 to 3.73 ns after the edge reaches the ``clk_core`` pin.
+are reached 3.04 to 3.25 ns after the edge reaches the ``clk_core`` pin.
 The chip's clock tree should give the block's clock pins an insertion that
 is earlier than the neighbours' registers by the mean figure of the table,
 or the neighbours' budgets must absorb the difference.
@@ -306,11 +299,9 @@ the domains follow as ``clk_core``, ``clk_mod``, ``clk_ncr``, and within a
 group segment as ``clk_core``, ``clk_mod``. A lockup latch
 (``sg13g2_dllrq_1``) follows every change of domain, the end of the west
 band and the end of every group segment. The lengths and latch counts
-below come from the scan stitch reports (``scan_chains.txt`` of each level).
-They are those of release 1.1, but for chain 3, which gains the two
-registers of release 2.1's ECO, one in each band. Every gated register
-stays on its chain, and in shift every clock gate is held open by
-``scan_en``.
+below come from the scan stitch reports (``scan_chains.txt`` of each level)
+of run ``release-11``. Every gated register stays on its chain, and in
+shift every clock gate is held open by ``scan_en``.
 
 .. list-table::
    :header-rows: 1
@@ -321,57 +312,52 @@ stays on its chain, and in shift every clock gate is held open by
      - East band
      - Flops
      - Lockup latches
-   * - 0
+   * - 0, 1
      - 348
-     - 4 x 551
+     - 4 x 553
      - 464
-     - 3,016
-     - 10
-   * - 1
-     - 348
-     - 4 x 551
-     - 463
-     - 3,015
+     - 3,024
      - 10
    * - 2
-     - 347
-     - 4 x 551
-     - 463
-     - 3,014
-     - 6
-   * - 3
      - 348
-     - 4 x 550
-     - 464
-     - 3,012
-     - 6
-   * - 4, 5
-     - 347
-     - 4 x 550
+     - 4 x 553
      - 463
-     - 3,010
+     - 3,023
      - 6
-   * - 6, 7
+   * - 3, 4, 5
      - 347
-     - 4 x 550
+     - 4 x 553
      - 463
-     - 3,010
+     - 3,022
+     - 6
+   * - 6
+     - 347
+     - 4 x 553
+     - 463
+     - 3,022
+     - 5
+   * - 7
+     - 347
+     - 4 x 552
+     - 463
+     - 3,018
      - 5
 
-The chains shift on ``scan_clk`` at up to 25 MHz. During shift
-``test_mode`` and ``scan_en`` must both be held at 1 from before the first
-shift edge to after the last. In the functional and shift modes the
-constraints hold both by case analysis. ``scan_en`` reaches every scan flop of
-the top and, through the group pins, of the groups, by a buffer tree of at
-most five levels and a repeater every 500 um of wire. At the slow corner a
-change on the pin reaches every flop of the top within 3.4 ns and the
-group pins within 3.2 ns, and inside a group it takes up to 1.6 ns more
-(see the implementation notes, Test enables and resets). ``scan_out`` is held at
-0 while ``scan_en`` is 0. In the functional mode both controls must be 0.
-The constraints leave the tester 12 ns after a rising edge of ``scan_clk``
-to drive ``scan_in``, and 12 ns before the next rising edge to take
-``scan_out``, both counted at the block's registers. ``make scan-sim-top`` shifts through every chain of the final
-netlist in simulation.
+The chains shift on ``scan_clk`` at up to 25 MHz. During shift ``test_mode``
+and ``scan_en`` must both be held at 1 from before the first shift edge to
+after the last. In the functional and shift modes the constraints hold both
+by case analysis. ``scan_en`` reaches every scan flop of the top and,
+through the group pins, of the groups, by a buffer tree of at most five
+levels and a repeater every 500 um of wire (implementation notes, Test
+enables and resets). At the slow corner a change on the pin reaches the
+group pins 2.215 to 3.734 ns later and the latest flop of the top 3.733 ns
+later, and inside a group the latest flop follows its pin by 1.683 ns (the
+fanout tree check of run ``release-11``). ``scan_out`` is held at 0 while
+``scan_en`` is 0. In the functional mode both controls must be 0. The
+constraints leave the tester 12 ns after a rising edge of ``scan_clk`` to
+drive ``scan_in``, and 12 ns before the next rising edge to take
+``scan_out``, both counted at the block's registers. ``make scan-sim-top``
+shifts through every chain of the final netlist in simulation.
 
 A capture cycle runs with ``test_mode`` at 1 and ``scan_en`` at 0, on
 ``scan_clk``. The tester must change ``scan_en`` half a period from the
@@ -381,16 +367,16 @@ at every flop, clock gate and scan output gate of both levels, and keeps
 the other ports' budgets against ``scan_clk`` (see Constraints). Sign-off
 times the capture mode of both levels at the slow, typical and fast
 corners, the top with the groups' capture views, and the placement checks
-of both levels cover it too. The worst capture slacks at the top are
-+2.960 ns for setup (slow corner, ``rst_core_n`` to the enable of the
-second stage's clock gate ``u_second_stage.u_hold_gate``) and +0.076 ns
-for hold (fast corner, a scan link inside the second stage), and
-``scan_en``'s worst output path, to ``scan_out[0]``, has +3.301 ns at the
-slow corner. Sign-off's reports do not list the hold slack of ``scan_en``'s
-own paths. Since the tester changes ``scan_en`` 20 ns from the capture
-edge, those paths keep about 20 ns, and ``make scan-en-capture`` reads
-them with the project's own timing (at least +20.4 ns at both levels of
-release 1.2).
+of both levels cover it too. In the sign-off of run ``release-11`` the
+worst capture slacks at the top are +2.924 ns for setup (slow corner,
+``rst_core_n`` to the enable of the second stage's clock gate
+``u_second_stage.g_input[2].u_gate``) and +0.070 ns for hold (fast corner,
+a scan link inside the second stage), and ``scan_en``'s worst output path,
+to ``scan_out[0]``, has +3.394 ns at the slow corner. Sign-off's reports do
+not list the hold slack of ``scan_en``'s own paths. Since the tester
+changes ``scan_en`` 20 ns from the capture edge, those paths keep about
+20 ns. The project's own timing of them (``make scan-en-capture``) reads
+only the layouts of the ECO eco1, so release 2.2's are not timed there.
 
 Latency
 -------
@@ -503,21 +489,15 @@ same slack from it.
 
 For example, the group's configuration inputs have at most 5.0 ns and at
 least 0 ns of the ``clk_core`` cycle outside the block, and its ``busy``
-outputs 5.0 ns and 0 ns. On release 1.1's layout at the slow corner the
-rising edge of ``clk_core`` reaches the reference register
-``u_first_stage.bank1[46]`` 1.5035 ns (early) to 1.6618 ns (late) after
-the pin, so ``carrier_group_func_slow_1p08V_125C.sdc`` holds::
+outputs 5.0 ns and 0 ns. At the slow corner the rising edge of
+``clk_core`` reaches the reference register ``u_buffer.flush_end[9]``
+1.7597 ns (early) to 1.9450 ns (late) after the pin, so
+``carrier_group_func_slow_1p08V_125C.sdc`` holds::
 
-    set_input_delay -clock clk_core -max 6.6618 [get_ports {cfg_* start_* frame_sync group_id*}]
-    set_input_delay -clock clk_core -min 1.5035 [get_ports {cfg_* start_* frame_sync group_id*}]
-    set_output_delay -clock clk_core -max 3.3382 [get_ports busy*]
-    set_output_delay -clock clk_core -min -1.5035 [get_ports busy*]
-
-Release 2.0's group trees are longer. Sign-off of run ``closure-4`` counts
-the same budgets from ``u_resampler.line[687]``, which the edge reaches
-1.976 to 2.184 ns after the pin at the slow corner, so in release 2.0's
-file these numbers move by about half a nanosecond, the input delays up and
-the output delays down.
+    set_input_delay -clock clk_core -max 6.9450 [get_ports {cfg_* start_* frame_sync group_id*}]
+    set_input_delay -clock clk_core -min 1.7597 [get_ports {cfg_* start_* frame_sync group_id*}]
+    set_output_delay -clock clk_core -max 3.0550 [get_ports busy*]
+    set_output_delay -clock clk_core -min -1.7597 [get_ports busy*]
 
 A comment above each group of budgets names the clock and its edge, the
 reference register with its early and late arrival, the corner and the
@@ -525,10 +505,11 @@ mean arrival. The clocks are propagated before the first budget, as the
 helper propagates them once the trees are built. The numbers hold for
 that layout and its parasitics, so the block must be timed with the
 netlist and SPEF of the same hand-off. Sign-off extracts its own
-parasitics and so lands a few picoseconds away. On release 1.1's group at
-the slow corner it counted the ``clk_mod`` budgets from a register that
-the edge reaches 1.699 ns late, where the hand-off SDC counts from
-1.691 ns.
+parasitics and picks its reference registers on them, so it lands a few
+picoseconds away. For the group's ``clk_core`` budgets at the slow corner
+it counts from ``u_first_stage.bank2[57]``, and it gives the input
+``start_length[6]`` +0.7275 ns of setup slack where the hand-off SDC gives
++0.7249 ns.
 
 The arrivals are measured on the finished layout in one OpenROAD session
 for each level, mode and corner (``scripts/handoff_arrivals.tcl``). It
@@ -541,62 +522,48 @@ clock edges at it. A plain Tcl interpreter runs the same files again with
 SDC commands that print themselves, and writes each budget with that
 corner's numbers (``scripts/handoff_sdc.tcl``).
 
-The references are given below as early to late arrival of the rising
-edge, in ns. Release 1.1's come from its hand-off session in run
-``release-4``. Release 2.0's are those of sign-off in run ``closure-4``,
-its mean arrival with the constraints' 5% early and late derate, which
-matches the arrival at the register that it picked to within a
-picosecond. The hand-off session, with the hand-off's own parasitics, lands
-a few picoseconds away from them.
+The references of the hand-off SDC in run ``release-11`` are given below
+as early to late arrival of the rising edge at the reference register, in
+ns. The helper picks its register anew at each corner.
 
 .. list-table::
    :header-rows: 1
 
    * - Level, mode
      - Clock
-     - Release 1.1, slow
-     - Release 1.1, fast
-     - Release 2.0, slow
-     - Release 2.0, fast
+     - Slow
+     - Typical
+     - Fast
    * - group, func
      - ``clk_core``
-     - 1.504 to 1.662
-     - 0.632 to 0.698
-     - 1.976 to 2.184
-     - 0.804 to 0.889
+     - 1.760 to 1.945
+     - 1.080 to 1.194
+     - 0.714 to 0.789
    * - group, func
      - ``clk_mod``
-     - 1.530 to 1.691
-     - 0.648 to 0.717
-     - 2.022 to 2.235
-     - 0.872 to 0.964
+     - 1.823 to 2.015
+     - 1.143 to 1.263
+     - 0.776 to 0.858
    * - group, shift and capture
      - ``scan_clk``
-     - 1.505 to 1.663
-     - 0.633 to 0.699
-     - 1.978 to 2.187
-     - 0.808 to 0.893
+     - 1.763 to 1.948
+     - 1.083 to 1.197
+     - 0.717 to 0.792
    * - top, func
      - ``clk_core``
-     - 3.076 to 3.400
-     - 1.291 to 1.427
-     - 3.298 to 3.646
-     - 1.443 to 1.595
+     - 2.745 to 3.034
+     - 1.734 to 1.918
+     - 1.174 to 1.298
    * - top, func
      - ``clk_mod``
-     - 3.202 to 3.539
-     - 1.355 to 1.498
-     - 3.322 to 3.672
-     - 1.417 to 1.566
+     - 2.920 to 3.228
+     - 1.832 to 2.026
+     - 1.237 to 1.368
    * - top, shift and capture
      - ``scan_clk``
-     - 3.188 to 3.524
-     - 1.343 to 1.485
-     - 3.406 to 3.764
-     - 1.487 to 1.643
-
-Release 1.1 had no capture mode, so its columns give the shift mode
-there.
+     - 2.870 to 3.172
+     - 1.806 to 1.998
+     - 1.226 to 1.356
 
 Checking the hand-off SDC
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -607,78 +574,100 @@ session runs in an empty environment and a folder of its own, with the
 sign-off command's folder hidden, and the check fails if the file names
 that folder or sources a file. Each port's worst setup and hold slack must
 then agree within 1 ps with those of the measuring session, which read
-the project's files with the helper on the same layout. Release 2.0's
-hand-off is checked in the release run. The earlier hand-offs gave:
+the project's files with the helper on the same layout. The hand-off of
+run ``release-11`` passed in every file:
 
 .. list-table::
    :header-rows: 1
 
-   * - Hand-off
+   * - Level
      - Files
      - Ports
      - Largest difference
-   * - release 1.1 (``make check-handoff-1.1``)
-     - 12, all passed
-     - 176 group, 93 top
-     - 0.050 ps (group, shift, slow, setup at ``clk_core``)
-   * - ECO eco1 (``make check-handoff``, run ``release-4``)
-     - 18 (three modes), all passed
-     - 176 group, 93 top
-     - 0.054 ps (group, shift and capture, typical, setup at
-       ``start_length[8]``)
+   * - group
+     - 9, all passed
+     - 176
+     - 0.049 ps (func, fast corner, setup at ``cfg_addr[10]``)
+   * - top
+     - 9, all passed
+     - 93
+     - 0.048 ps (func, slow corner, hold at ``in_data[20]``)
 
 ``make check-handoff-wrong`` must fail the check twice, on a copy of the
 group's functional SDC at the slow corner in which one input budget is
 10 ps later, and on a copy that sources the helper again.
 
-Changes in release 2.1
+Changes in release 2.2
 ----------------------
 
-Release 2.1 exchanges I and Q at the east port while the new configuration
-bit ``IQ_SWAP`` (bit 3 of the ``OUT_SHIFT`` register's word) is 1, which
-mirrors the composite's spectrum about DC. The interface gives the bit, its
-reset and the window in which a write takes effect. With the bit at 0,
-which it is after ``rst_core_n``, the block behaves as release 2.0 did.
+Release 2.2 changes the RTL of both levels. In the group, each carrier's
+count of stale bursts is 9 bits wide instead of 4, so a carrier drops the
+symbols of every burst it owes up to 511, where release 2.0 stops counting
+at 15. At the top, the new configuration bit ``IQ_SWAP`` (bit 3 of the
+``OUT_SHIFT`` register's word) exchanges I and Q at the east port while it
+is 1, which mirrors the composite's spectrum about DC. The interface gives
+the bit, its reset and the window in which a write takes effect, and the
+specification gives the stale count and its limit. With the bit at 0,
+which it is after ``rst_core_n``, the block behaves as release 2.0 did as
+long as no carrier owes more than 15 bursts.
 
-The change is an ECO on release 2.0's routed top, so most of what the chip
-holds stays as it is:
+Both levels are synthesized and laid out again. The top's clock trees are
+built without a buffer distance (run ``relayout-2``), which shortens the
+insertion from the clock pins. For the chip this gives:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 30 70
 
    * - Item
-     - Release 2.1 against release 2.0
-   * - Ports, pin shapes, pin order, outline
-     - unchanged (sign-off's frozen check against release 2.0's DEF)
+     - Release 2.2 against release 2.0
+   * - Outline
+     - the top 0.48 um wider and 15.12 um taller than release 2.0's
+       2,122.56 x 3,390.66 um, and the group 0.48 um wider and 3.78 um
+       taller than its 1,512.96 x 808.92 um (see Outline and pins)
+   * - Pin positions
+     - new at both levels. At the top the first and last west pins lie
+       7.14 and 3.78 um further north, and those of the east edge 9.24 and
+       5.88 um further north on an edge 0.48 um further east.
+   * - Pin names, edges and order
+     - unchanged
+   * - Supply straps
+     - one more ``VDD`` strap at the north end, and every strap ends
+       0.48 um further east (see Supplies)
+   * - Views of both levels (GDS, netlist, SPEF, LEF, Liberty, SDC)
+     - all new. None of release 2.0's files can stand in for them.
+   * - Port budgets in the SDC
+     - measured again on the new layouts. The constraint files are
+       release 2.0's.
+   * - Insertion from the clock pins
+     - shorter for every clock (see Clocks, and Changes against release 1.1
+       for release 2.0's)
+   * - Scan chains
+     - the same chains and lockup latches, with 3,018 to 3,024 flops
+       instead of 3,010 to 3,016. Each group gains the 20 bits of the
+       wider stale counts, and the top the two registers of ``IQ_SWAP``
+       (see Scan).
    * - Clocks, resets, modes, memories
      - unchanged
-   * - Every placed cell of release 2.0
-     - in its place (none moved or removed)
-   * - Group views (``carrier_group/``)
-     - byte-identical to release 2.0's (``make check-handoff-group``)
-   * - Top's GDS, netlist, SPEF, LEF, Liberty, SDC
-     - new: 37 cells added, the ECO's 74 nets routed, and the wires of 32
-       released nets beside them moved by the router
-   * - Scan chain 3
-     - 3,012 flops instead of 3,010 (see Scan)
    * - Latency, scaling, ``out_valid``
-     - unchanged (42 cycles for all 16 tags)
-
-The hand-off SDC files of the top are those of release 2.0 in content,
-since the constraints did not change, but their port budgets are measured
-again on the ECO's layout. The figures of release 2.1 are given in the
-README against release 2.0's, from its release run.
+     - unchanged (see Latency)
+   * - Interface
+     - unchanged apart from ``IQ_SWAP`` and the limit of the stale count
 
 Changes against release 1.1
 ---------------------------
 
+This section is the record of release 2.0 against release 1.1. Its figures
+are those of release 2.0's layouts, and the sections above give release
+2.2's.
+
 Release 2.0 changes the RTL so that the register banks that load rarely are
 clocked through clock gates (``sfb_clock_gate``, the kit's
 ``sg13g2_slgcp_1`` with ``scan_en`` as its test enable) instead of holding
-their value through a feedback mux. The top now has 83 gates on 4,594 of
-its 6,504 register bits, where it had 73 on 4,397, and a group has 37 on
-2,704 of its 4,431 bits, where it had 2 on 1,762. A gated bank holds the
+their value through a feedback mux. Release 2.0's top has 83 gates on 4,594
+of its 6,504 register bits, where release 1.1's has 73 on 4,397, and its
+group has 37 on 2,704 of its 4,431 bits, where release 1.1's has 2 on
+1,762. A gated bank holds the
 same value as in release 1.1 in every cycle, so the ports behave as before,
 and the testbench's cases pass unchanged with the same latency (run
 ``gating-1``). Both levels were synthesized and laid out again by the whole
@@ -766,18 +755,18 @@ clock tree.
      - -3.0 and -4.8 ps
      - -3.0 and -6.1 ps
 
-The group's clock trees are about 0.45 ns longer (mean arrival 2.18 ns at
-the slow corner, against 1.72 ns), and the top's trunk to the group clock
-pins is shorter by about as much, so the insertion from the block's pins
-grew by about 0.1 ns. The
-group's outputs leave later, which the top's timing already covers, and
-the top's outputs leave up to 0.3 ns later than in release 1.2 at the slow
-corner, inside the same port budgets. The worst shift and capture setup
-paths of both levels still run from ``rst_core_n`` to a clock gate's
-enable, now that of a new gate (``u_first_stage.u_band_gate`` in the
+Release 2.0's group clock trees are about 0.45 ns longer than release
+1.1's (mean arrival 2.18 ns at the slow corner, against 1.72 ns), and its
+top's trunk to the group clock pins is shorter by about as much, so the
+insertion from the block's pins grows by about 0.1 ns. Release 2.0's group
+outputs leave later, which the top's timing covers, and its top's outputs
+leave up to 0.3 ns later than release 1.2's at the slow corner, inside the
+same port budgets. In both releases the worst shift and capture setup
+paths of both levels run from ``rst_core_n`` to a clock gate's enable, in
+release 2.0 that of a new gate (``u_first_stage.u_band_gate`` in the
 group, ``u_second_stage.u_hold_gate`` at the top).
 
-The chip must redo the following for release 2.0:
+Against release 1.1, release 2.0 asks the chip to redo the following:
 
 * Take the whole new hand-off of both levels. The abstract, GDS, netlist,
   parasitics, timing views and SDC all change, and none of release 1.1's
@@ -792,7 +781,7 @@ The chip must redo the following for release 2.0:
   release 1.1's functional and shift modes. Only the numbers of the port
   budgets change with the layout.
 * Set the clock tree's target for the block's pins from the new mean
-  insertion (see Clocks).
+  insertion (release 2.0's in the table above).
 * Generate test patterns from the new netlist. The chains are those of
   release 1.1, and in a capture cycle each clock gate follows its
   functional enable.
