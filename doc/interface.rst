@@ -142,7 +142,7 @@ register's field are ignored when it is written.
      - 3
      - 0
      - I and Q of the composite exchanged at the east port (output stage),
-       from release 2.1
+       from release 2.2
    * - 0x0002
      - ``RANGE_RATE``
      - 19:0

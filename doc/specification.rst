@@ -709,7 +709,7 @@ first sample of each burst.
 I and Q exchange
 ~~~~~~~~~~~~~~~~
 
-From release 2.1 the output stage can exchange the two parts of the
+From release 2.2 the output stage can exchange the two parts of the
 composite at the east port. With ``IQ_SWAP`` at 1, ``out_i`` carries the
 quadrature part and ``out_q`` the in-phase part of every sample, which
 mirrors the composite's spectrum about DC. Tag 0, for example, then leaves
