@@ -722,3 +722,36 @@ first held those inputs.
      - 0
      - insertion 3.312 ns; 52 of 52 clock checks
      - ``relayout-2.rst``
+   * - release-11
+     - both (release 2.2)
+     - 9b56d32 (clean clone)
+     - ``make signoff SIGNOFF_FLAGS=--release``
+     - group +0.728, top +0.717
+     - 0
+     - group +0.053, top +0.070
+     - 0
+     - 0
+     - SIGNOFF PASS at both levels; 31 of 31 steps in 4,142 s; checksums in ``runs/release-2.2.md5``
+     - ``release-11.rst``
+   * - drc-extra-1
+     - both (release 2.2)
+     - 9b56d32 (working tree, layouts of release-11)
+     - sign-off's drc alone with the kit's extra rules
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 (group 814 s, top 1,160 s)
+     - both passed
+     - ``drc-extra-1.rst``
+   * - ci-10
+     - both
+     - 243dbb3 (clean clone)
+     - ``bash .ci/run``
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 11 of 11 steps passed in 515 s
+     - ``ci-10.rst``
