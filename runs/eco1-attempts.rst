@@ -3,7 +3,7 @@ eco1-attempts: three ways of recovering power by ECO on release 1.1
 
 The ECO ``eco1`` (``make eco-group``, ``make eco-top``) starts from release
 1.1's routed databases as make rebuilds them (final DEF and netlist equal
-to ``runs/release-3.md5``). The aim of the issue is the top with its four
+to ``runs/release-3.md5``). The ECO aims at the top with its four
 groups at 178.6 mW or less, 5% under release 1.1's 188.0 mW. Run
 ``power-1`` had already put the reach of any ECO that keeps registers,
 clock trees, memories and the other cells that the specification's ECO
