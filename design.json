@@ -101,7 +101,8 @@
    "+test=reset_ncr",
    "+test=time_loss",
    "+test=test_mode",
-   "+test=iq_swap"
+   "+test=iq_swap",
+   "+test=reset_mod_release"
   ]
  },
  "spec": "doc/specification.rst",

@@ -85,7 +85,8 @@
    "+test=reset_core",
    "+test=reset_mod",
    "+test=reset_ncr",
-   "+test=test_mode"
+   "+test=test_mode",
+   "+test=reset_mod_release"
   ]
  },
  "spec": "doc/specification.rst",

@@ -231,7 +231,14 @@ def run_corners(path, corners=("fast", "nominal", "slow")):
 
 
 def observable(entry):
-    """A late skip happens at arming, whose cycle the output never shows."""
+    """A late skip happens at arming, whose cycle the output never shows.
+
+    An entry that a modulator reset catches is either disarmed or, if the scheduler decided it before it
+    saw the reset, released or skipped without a stale count. The corners can differ on which, and the
+    output cannot, since a burst released then starves.
+    """
+    if entry.outcome == "disarmed" or entry.given_up:
+        return entry.tag, entry.start, "given up"
     if entry.outcome == "skipped_late":
         return entry.tag, entry.start, entry.outcome
     return entry.tag, entry.due, entry.release, entry.delay, entry.outcome
@@ -632,7 +639,7 @@ def case_reset_mod():
     armed = [traffic.add(tag, reset_tick + 60, 20, 200, "qpsk", plan_start=True, earliest_ns=ready_ns)
              for tag in (1, 6, 9, 14)]
     for burst in active + armed:
-        burst["send"]["stop_ns"] = reset_ns - 150.0
+        burst["send"]["stop_ns"] = min(burst["send"].get("stop_ns", reset_ns), reset_ns - 150.0)
     release_ns = reset_ns + 200.0
     first_ns = first_mod_edge_ns(release_ns)
     kept = [traffic.add(tag, reset_tick + 400 + rng.randrange(0, 40), 24, 255, "qpsk", plan_start=True,
@@ -1062,8 +1069,173 @@ def case_iq_swap():
     return case
 
 
+def dry_run(case):
+    """The nominal model on the case as it stands, for timing the next step against its releases."""
+    path = pathlib.Path(os.environ.get("TMPDIR", "/tmp")) / f"{case.name}.{os.getpid()}.stim"
+    saved = case.end_ns
+    case.end_ns = case.end_ns or 1e6
+    path.write_text(case.stimulus_text())
+    case.end_ns = saved
+    try:
+        m, _ = model.simulate(model.read_stimulus(path))
+    finally:
+        path.unlink()
+    return m
+
+
+def last_read(entry, symbols, step=NOMINAL_STEP):
+    """Read cycle in which a sent burst takes its last symbol, or its last tail symbol with 8 more."""
+    mu = (entry.delay * step) >> 5
+    cycle = entry.release + 2
+    taken = 1
+    while taken < symbols:
+        cycle += model.FRAME
+        mu += step
+        if mu >= model.PHASE_ONE:
+            mu -= model.PHASE_ONE
+            taken += 1
+    return cycle
+
+
+def case_reset_mod_release():
+    case = Case("reset_mod_release", "rst_mod_n in the cycles before a release or a skip reaches the start bus")
+    case.release_all()
+    rng = random.Random(909)
+    ready_ns = setup(case, out_shift=4, rf=ka_band_rf())
+    traffic = Traffic(case, rng)
+    plan_lead_ns = 1200 * TICK_NS
+
+    # rounds: carrier hit, whether the operation is a skip, and cycles from the fall to the start bus
+    rounds = [(1, False, 4), (6, False, 3), (11, False, 2), (12, False, 1), (7, True, 4), (13, True, 2)]
+    round_ns = 30000.0
+    first_tick = case.tick_at(ready_ns + plan_lead_ns + 4000.0)
+    stop_tick = case.tick_at(ready_ns + plan_lead_ns + 4000.0 + (len(rounds) + 1) * round_ns)
+    chains = {tag: [] for tag in range(16)}
+    for tag in range(16):
+        tick = first_tick + rng.randrange(0, 60)
+        while tick < stop_tick:
+            burst = traffic.add(tag, tick, rng.randrange(16, 31), rng.choice((128, 192, 255)),
+                                rng.choice(("qpsk", "qam16")), plan_start=not chains[tag], earliest_ns=ready_ns)
+            chains[tag].append(burst)
+            tick = traffic.end_tick(burst) + rng.randrange(0, 12)
+
+    # a skip: the hit carrier's entry starts in the middle of the burst before it
+    for number, (tag, skip, _) in enumerate(rounds):
+        if not skip:
+            continue
+        aim = case.tick_at(ready_ns + plan_lead_ns + 4000.0 + (number + 0.5) * round_ns)
+        chain = chains[tag]
+        index = next(k for k, b in enumerate(chain) if b["start"] >= aim)
+        before = chain[index - 1]
+        chain[index]["start"] = before["start"] + (traffic.end_tick(before) - before["start"]) // 3
+        for later in chain[index + 1:]:
+            later["start"] = max(later["start"], traffic.end_tick(chain[index]) + 4)
+
+    quiet = []
+    resumes = []
+
+    def write_plan():
+        """Every entry 1,200 ticks ahead of its start. Writes that would meet a reset wait for the first
+        clk_mod edge after it, and the first of them is moved there anyway, so that a beat waits when
+        in_ready returns."""
+        waiting = set()
+        for burst in sorted(traffic.bursts, key=lambda b: b["start"]):
+            when = max(ready_ns, case.tick_ns(burst["start"]) - plan_lead_ns)
+            for low, high in quiet:
+                if low <= when < high or (when >= high and high not in waiting):
+                    when = high
+                if when == high:
+                    waiting.add(high)
+            case.plan_entry(when, burst["start"], burst["tag"], burst["length"], burst["gain"])
+
+    def build():
+        case.chunks = []
+        case.resets = [r for r in case.resets if r[1] != "mod" or r[0] < 1000000]
+        load_registers(case, 600.0, 4, 0, ka_band_rf())
+        load_coefficients(case, 600.0)
+        write_plan()
+        traffic.send_symbols()
+        for reset_ns, release_ns in resumes:
+            case.reset(reset_ns, "mod", 0)
+            case.reset(release_ns, "mod", 1)
+
+    intended = {}
+    for number, (tag, skip, cycles) in enumerate(rounds):
+        build()
+        m = dry_run(case)
+        aim = case.tick_at(ready_ns + plan_lead_ns + 4000.0 + (number + 0.5) * round_ns)
+        wanted = "skipped_busy" if skip else "sent"
+        # No other entry may be armed near the fall, where the model's arming cycles are not exact, or
+        # be due just before it, since the testbench takes such an entry as released.
+        entry = next(e for e in m.entries
+                     if e.tag == tag and e.start >= aim - 400 and e.outcome == wanted and e.release >= 0
+                     and not any(e.release - cycles - 8 <= other.armed <= e.release - cycles + 1 or
+                                 (other is not e and e.release - cycles - 40 <= other.due <= e.release - cycles + 8)
+                                 for other in m.entries))
+        bus_cycle = entry.release
+
+        # the fall comes early in a clk_mod cycle, so that in_ready is low at the next edge
+        reset_ns = case.cycle_ns(bus_cycle - cycles) + 0.5
+        while (reset_ns * 1000 - model.MOD_FIRST_PS) % model.MOD_PERIOD_PS > 4000:
+            reset_ns += 0.25
+        assert reset_ns < case.cycle_ns(bus_cycle - cycles + 1) - 0.3
+        release_ns = reset_ns + 200.0
+        first_ns = first_mod_edge_ns(release_ns)
+        reset_cycle = bus_cycle - cycles
+
+        # With one cycle the carrier decides on the release about when it sees the buffer stop, so
+        # the burst's symbols are left out and it starves either way.
+        if cycles == 1:
+            chains[tag][[b["start"] for b in chains[tag]].index(entry.start)]["send"]["stop_ns"] = 0.0
+        case.notes.append(f"rst_mod_n falls at {reset_ns:.3f} ns, {cycles} cycle{'s' if cycles > 1 else ''} before the "
+                          f"{'skip' if skip else 'release'} of tag {tag} start {entry.start} reaches the start bus "
+                          f"in cycle {bus_cycle}, and rises at {release_ns:.3f} ns"
+                          + (", and that burst's symbols are never sent" if cycles == 1 else ""))
+
+        # each carrier gives up its armed entry and the rest of its running burst, and starts again
+        # with plan_start on its first entry that was not armed at the reset
+        for other in range(16):
+            entries = [e for e in m.entries if e.tag == other]
+            chain = chains[other]
+            for position, e in enumerate(entries):
+                burst = chain[position]
+                assert burst["start"] == e.start
+                if e.outcome == "disarmed" or e.given_up:
+                    continue
+                if 0 <= e.release < reset_cycle and last_read(e, len(burst["symbols"]) + 8) > reset_cycle:
+                    burst["send"]["stop_ns"] = min(burst["send"].get("stop_ns", reset_ns), reset_ns - 150.0)
+                    # read cycles from the 3rd edge after the fall find nothing
+                    if last_read(e, len(burst["symbols"])) >= reset_cycle + 3:
+                        intended[e.order] = "underflow"
+                elif e.release >= reset_cycle or e.release < 0:
+                    if 0 <= e.armed < reset_cycle:
+                        burst["send"]["stop_ns"] = min(burst["send"].get("stop_ns", reset_ns), reset_ns - 150.0)
+                        if e.release <= reset_cycle + 4:
+                            intended[e.order] = "skipped_busy" if e.outcome == "skipped_busy" else "starved"
+                        else:
+                            intended[e.order] = "disarmed"
+                        position += 1
+                    for rest in chain[position:]:
+                        rest["earliest_ns"] = max(rest["earliest_ns"], first_ns + 1000.0)
+                    if position < len(chain):
+                        chain[position]["plan_start"] = True
+                    break
+        quiet.append((reset_ns - 1500.0, first_ns))
+        resumes.append((reset_ns, release_ns))
+
+    build()
+    case.notes.append("after each reset every carrier's next burst starts with plan_start, and is exact")
+    counts = {}
+    for outcome in intended.values():
+        counts[outcome] = counts.get(outcome, 0) + 1
+    counts["sent"] = len(traffic.bursts) - sum(counts.values())
+    case.expected_outcomes = counts
+    case.end_ns = case.tick_ns(max(traffic.end_tick(b) for b in traffic.bursts)) + 1500.0
+    return case
+
+
 CASES_IN_ORDER = (case_workload, case_latency, case_reset_mod, case_reset_core, case_reset_ncr, case_preload,
-                  case_errors, case_plan_reset, case_time_loss, case_config, case_iq_swap)
+                  case_errors, case_plan_reset, case_time_loss, case_config, case_iq_swap, case_reset_mod_release)
 
 
 def main():

@@ -431,6 +431,7 @@ class Entry:
     outcome: str = ""
     first_sample: int = -1
     bounded: bool = False
+    given_up: bool = False
 
 
 @dataclasses.dataclass
@@ -457,6 +458,7 @@ class Carrier:
         self.burst = None
         self.buffer = collections.deque()
         self.release = None
+        self.reset_release = False
         self.writes = 0
         self.frees = collections.deque()
         self.freed_seen = 0
@@ -509,6 +511,8 @@ class Model:
         self.time_seen_from = 1 << 60
         self.pending_edge0 = None
         self.pending_mod_clear_ps = None
+        self.pending_mod_stop_edge = None
+        self.mod_fall_edge = None
 
     # reset handling
 
@@ -632,6 +636,10 @@ class Model:
                 self._reset_input_state()
                 self.mod_ready_ps = None
                 self.pending_mod_clear_ps = t + self.corner.reset_seen_ps
+                # The group sees the write side stopped at the 2nd core edge after the fall. A read cycle
+                # that this edge starts was decided while the buffer still ran.
+                self.pending_mod_stop_edge = clocks.core_after(t) + 2
+                self.mod_fall_edge = clocks.core_after(t) - 1
             elif not low and was_low:
                 self.mod_release_ps = clocks.mod_time(clocks.mod_after(t) + 1)
                 self._schedule_resume()
@@ -751,6 +759,7 @@ class Model:
         self.cycle = cycle
 
         self._update_time(k)
+        self._mod_stop(k)
         self._mod_reset_effects(now, cycle)
         self._deliver_ops(cycle, now)
         self._decoder(cycle, now)
@@ -802,19 +811,7 @@ class Model:
         for group in range(4):
             self.ops.append((cycle + self.corner.op_cycles, group, 0, "flush"))
 
-    def _mod_reset_effects(self, now, cycle):
-        clear_ps = self.pending_mod_clear_ps
-        if clear_ps is None or now < clear_ps:
-            return
-        self.pending_mod_clear_ps = None
-        self.config_queue.clear()
-        self._clear_buffers()
-        for tag in range(16):
-            entry = self.armed[tag]
-            if entry is not None:
-                entry.outcome = "disarmed"
-                self.armed[tag] = None
-                self.free_cycle[tag] = cycle
+    def _flush_all(self):
         for group in self.carriers:
             for carrier in group:
                 carrier.stale = 0
@@ -824,12 +821,50 @@ class Model:
                     carrier.state = "flushing"
                     carrier.back_to_flushing = False
 
+    def _mod_stop(self, k):
+        if self.pending_mod_stop_edge is None or k < self.pending_mod_stop_edge:
+            return
+        self.pending_mod_stop_edge = None
+        self._clear_buffers()
+        self._flush_all()
+
+    def _mod_reset_effects(self, now, cycle):
+        clear_ps = self.pending_mod_clear_ps
+        if clear_ps is None or now < clear_ps:
+            return
+        self.pending_mod_clear_ps = None
+        self.config_queue.clear()
+        # An entry armed in the cycle of the fall or later counts as not yet armed, and is kept.
+        fall_cycle = self.mod_fall_edge - self.segment.edge0
+        for tag in range(16):
+            entry = self.armed[tag]
+            if entry is not None and entry.armed < fall_cycle:
+                entry.outcome = "disarmed"
+                self.armed[tag] = None
+                self.free_cycle[tag] = cycle
+        # A release or skip that the scheduler decided before it saw the reset still reaches its carrier,
+        # and the reset operation behind it sets the stale count to 0 again. So a skip on its way counts
+        # for nothing, and a release on its way starts its burst, starved, without a stale count. Either
+        # entry is given up, as an armed one is.
+        given_up = [op for op in self.ops if op[3] == "skip" and op[4].armed < fall_cycle]
+        for op in given_up:
+            op[4].given_up = True
+        self.ops = [op for op in self.ops if op not in given_up]
+        self._flush_all()
+        for group in self.carriers:
+            for carrier in group:
+                carrier.reset_release = carrier.release is not None
+        for entry in self.entries:
+            if entry.segment == self.segment.number and entry.release > fall_cycle and \
+                    entry.outcome in ("starved", "skipped_busy"):
+                entry.given_up = True
+
     def _deliver_ops(self, cycle, now):
         if not self.ops:
             return
         keep = []
         for op in self.ops:
-            when, group, slot, kind = op
+            when, group, slot, kind = op[:4]
             if when > cycle:
                 keep.append(op)
                 continue
@@ -1006,7 +1041,7 @@ class Model:
             entry.outcome = "skipped_late"
             entry.release = cycle
             self.free_cycle[tag] = cycle
-            self.ops.append((cycle + corner.op_cycles, tag >> 2, tag & 3, "skip"))
+            self.ops.append((cycle + corner.op_cycles, tag >> 2, tag & 3, "skip", entry))
             if late < LATE_TICKS + 8:
                 self.hazards.append(f"cycle {cycle}: entry {entry.order} armed close to the late limit")
         else:
@@ -1026,7 +1061,7 @@ class Model:
         entry.release = cycle
         if self._busy(tag):
             entry.outcome = "skipped_busy"
-            self.ops.append((cycle + self.corner.op_cycles, tag >> 2, slot, "skip"))
+            self.ops.append((cycle + self.corner.op_cycles, tag >> 2, slot, "skip", entry))
         else:
             entry.delay = cycle - entry.due - 1
             frame = (cycle - FRAME_START) // FRAME
@@ -1055,6 +1090,8 @@ class Model:
             entry, read_cycle = carrier.release
             assert read_cycle == cycle
             carrier.release = None
+            reset_release = carrier.reset_release
+            carrier.reset_release = False
             step = self.step[group][slot]
             burst = Burst(entry=entry, line=[(0, 0)] * 8, mu=(entry.delay * step) >> 5, phase=0, taken=1,
                           step=step, nco=self.nco_frequency[group][slot])
@@ -1064,7 +1101,9 @@ class Model:
             else:
                 burst.starved = True
                 entry.outcome = "starved"
-                carrier.stale = min(carrier.stale + 1, STALE_MAX)
+                entry.given_up = reset_release
+                if not reset_release:
+                    carrier.stale = min(carrier.stale + 1, STALE_MAX)
                 carrier.back_to_flushing = carrier.state == "flushing"
             carrier.state = "active"
             carrier.burst = burst

@@ -4,7 +4,9 @@
 // time accumulator carries, or drops at most one head symbol by the idle and
 // flushing rules. Start operations of the same cycle act first. A flushing
 // carrier drops the symbols that the buffer marked old at the flush
-// operation before it looks at any flags.
+// operation before it looks at any flags. A reset operation, which follows
+// a modulator reset, flushes every carrier as a flush operation does but
+// marks nothing, since the buffer has been emptied.
 module carrier_sequencer (
   input  logic            clk,
   input  logic            rst_n,
@@ -34,6 +36,7 @@ module carrier_sequencer (
   localparam logic [1:0] OP_RELEASE = 2'd0;
   localparam logic [1:0] OP_SKIP    = 2'd1;
   localparam logic [1:0] OP_FLUSH   = 2'd2;
+  localparam logic [1:0] OP_RESET   = 2'd3;
   localparam logic [8:0] STALE_MAX  = 9'd511;
 
   logic [1:0] slot;
@@ -41,6 +44,7 @@ module carrier_sequencer (
   logic       release_op;
   logic       skip_op;
   logic       flush_op;
+  logic       reset_op;
   logic       run_seen;
   logic       buffer_lost;
   logic       flush_all;
@@ -78,12 +82,15 @@ module carrier_sequencer (
   assign release_op      = start_valid && (start_op == OP_RELEASE);
   assign skip_op         = start_valid && (start_op == OP_SKIP);
   assign flush_op        = start_valid && (start_op == OP_FLUSH);
+  assign reset_op        = start_valid && (start_op == OP_RESET);
   assign head_first      = head[24];
   assign head_plan_start = head[25];
 
-  // A clear of the buffer from the write side flushes every carrier once.
+  // A clear of the buffer from the write side flushes every carrier once,
+  // and the reset operation that follows on the start bus again, after any
+  // release or skip decided before the top saw the modulator reset.
   assign buffer_lost = run_seen && !buffer_run;
-  assign flush_all   = flush_op || buffer_lost;
+  assign flush_all   = flush_op || reset_op || buffer_lost;
   assign flush_mark  = flush_op;
 
   always_comb begin
@@ -274,6 +281,11 @@ module carrier_sequencer (
       frame_symbol <= take ? head[23:0] : '0;
     end
   end
+
+  // The reset operation comes while the buffer is cleared, so that it has
+  // nothing to mark old.
+  a_reset_while_cleared : assert property (@(posedge clk) disable iff (!rst_n)
+    reset_op |-> !buffer_run);
 
   // The top releases a carrier only in its own slot cycle 0.
   a_release_in_slot : assert property (@(posedge clk) disable iff (!rst_n)

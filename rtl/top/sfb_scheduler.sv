@@ -5,8 +5,11 @@
 // carrier's next slot, with the cycles it waited as start_delay, or skipped
 // if the carrier is still busy. A drop of the time-valid flag empties the
 // plan, disarms every carrier and sends a flush to every group. A modulator
-// reset, seen here as the clear of the configuration FIFO, disarms every
-// carrier without any start operation.
+// reset, seen here as the clear of the configuration FIFO four cycles after
+// rst_mod_n falls, disarms every carrier whose entry was armed before the
+// fall and sends a reset operation to every group. It follows on the start
+// bus every release and skip decided before it, so each carrier sets its
+// stale count to 0 after those have acted.
 module sfb_scheduler (
   input  logic         clk,
   input  logic         rst_n,
@@ -32,6 +35,7 @@ module sfb_scheduler (
   localparam logic [1:0] OP_RELEASE = 2'd0;
   localparam logic [1:0] OP_SKIP    = 2'd1;
   localparam logic [1:0] OP_FLUSH   = 2'd2;
+  localparam logic [1:0] OP_RESET   = 2'd3;
 
   // Events
   logic [15:0] busy_seen;
@@ -295,6 +299,10 @@ module sfb_scheduler (
           start_valid[g]       <= 1'b1;
           start_op[2*g +: 2]   <= OP_FLUSH;
           start_slot[2*g +: 2] <= 2'd0;
+        end else if (mod_lost & groups_open) begin
+          start_valid[g]       <= 1'b1;
+          start_op[2*g +: 2]   <= OP_RESET;
+          start_slot[2*g +: 2] <= 2'd0;
         end else if (decide) begin
           start_valid[g]       <= 1'b1;
           start_op[2*g +: 2]   <= carrier_busy ? OP_SKIP : OP_RELEASE;
@@ -307,13 +315,15 @@ module sfb_scheduler (
           start_valid[g]       <= 1'b0;
         end
 
-        // Late entries wait here for a cycle without a release decision.
-        if (time_lost | mod_lost) begin
+        // Late entries wait here for a cycle without a release decision or
+        // reset operation. One that is waiting at a modulator reset was
+        // armed after the fall, so its skip goes out after the reset.
+        if (time_lost) begin
           skip_pending[g] <= 1'b0;
         end else if (fresh_late & (fresh_carrier[3:2] == 2'(g))) begin
           skip_pending[g] <= 1'b1;
           skip_slot[g]    <= fresh_carrier[1:0];
-        end else if (~decide & groups_open) begin
+        end else if (~decide & ~mod_lost & groups_open) begin
           skip_pending[g] <= 1'b0;
         end
       end
@@ -323,10 +333,33 @@ module sfb_scheduler (
       (fresh_late & (fresh_carrier[3:2] == 2'(g))) |-> !(skip_pending[g] & decide));
   end
 
+  // Arms of the last four cycles, which a modulator reset keeps
+  logic [3:0] recent_valid;
+  logic [3:0] recent_tag [4];
+  logic [15:0] recent;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      recent_valid <= '0;
+      for (int i = 0; i < 4; i++) recent_tag[i] <= 4'd0;
+    end else begin
+      recent_valid <= {recent_valid[2:0], arm};
+      recent_tag[0] <= head_tag;
+      for (int i = 1; i < 4; i++) recent_tag[i] <= recent_tag[i - 1];
+    end
+  end
+
+  always_comb begin
+    recent = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (recent_valid[i]) recent[recent_tag[i]] = 1'b1;
+    end
+  end
+
   // Disarm
   always_comb begin
     for (int c = 0; c < 16; c++) begin
-      disarm[c] = time_lost | mod_lost |
+      disarm[c] = time_lost | (mod_lost & ~recent[c]) |
                   (fresh_late & (fresh_carrier == 4'(c))) |
                   (decision_cycle & (c[1:0] == decision_slot) & due_now[c]);
     end
