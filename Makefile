@@ -518,8 +518,6 @@ SIGNOFF_RUNS = \
 SIGNOFF_CHECKS = \
     "$(MAKE) check-gds-times" \
     "$(MAKE) check-gds-times-wrong" \
-    "$(MAKE) eco-remove-guard" \
-    "$(MAKE) eco-remove-guard-wrong" \
     "$(MAKE) checks-base" \
     "$(MAKE) scan-sim-group" \
     "$(MAKE) scan-sim-top" \
@@ -543,7 +541,7 @@ SIGNOFF_CHECKS = \
     "$(MAKE) antenna-gds ANTENNA_GDS_THREADS=2"
 SIGNOFF_LANES := $(BUILD)/signoff-lanes
 
-.PHONY: signoff rebuilds-nothing check-gds-times check-gds-times-wrong eco-remove-guard eco-remove-guard-wrong
+.PHONY: signoff rebuilds-nothing check-gds-times check-gds-times-wrong
 signoff:
 	$(MAKE) $(FLOW_TARGETS) $(BENCH_TARGETS)
 	@rm -rf $(SIGNOFF_LANES) && mkdir -p $(SIGNOFF_LANES)
@@ -588,22 +586,6 @@ check-gds-times-wrong: $(BUILD)/carrier_group/10_final.odb scripts/gds_merge.py 
 	if $(PYTHON_EXE) scripts/gds_without_times.py --check $(GDS_TIMES_WRONG)/carrier_group.gds > $(GDS_TIMES_WRONG)/check.log 2>&1; then \
 	    cat $(GDS_TIMES_WRONG)/check.log; echo "the GDS check passed a GDS with creation times"; exit 1; fi
 	grep "^gds_without_times: FAIL .* carries times" $(GDS_TIMES_WRONG)/check.log
-
-# The ECO's one-buffer removal on a small netlist: names that match no
-# buffer or more than one instance must stop it (scripts/eco_remove_guard.tcl)
-GUARD_OUT := $(BUILD)/eco_remove_guard
-eco-remove-guard: scripts/eco_remove_guard.tcl flow/eco1_buffers.tcl
-	mkdir -p $(GUARD_OUT)/logs
-	$(call run_layout,carrier_group,../scripts/eco_remove_guard,eco_remove_guard,GUARD_OUT=$(GUARD_OUT),1,$(GUARD_OUT))
-	grep -h "^\(PASS\|FAIL\|remove_buffers\|eco_remove_guard\)" $(GUARD_OUT)/logs/eco_remove_guard.log
-
-# The same test on a copy without the guard, which must fail
-eco-remove-guard-wrong: scripts/eco_remove_guard.tcl
-	mkdir -p $(GUARD_OUT)/wrong/logs
-	printf 'proc remove_one_buffer {name} {\n    remove_buffers [get_cells -quiet $$name]\n}\n' > $(GUARD_OUT)/wrong/eco1_buffers.tcl
-	if ( $(call run_layout,carrier_group,../scripts/eco_remove_guard,eco_remove_guard,GUARD_OUT=$(GUARD_OUT)/wrong GUARD_PROC=$(GUARD_OUT)/wrong/eco1_buffers.tcl,1,$(GUARD_OUT)/wrong) ); then \
-	    echo "the removal test passed a copy without the guard"; exit 1; fi
-	grep -h "^\(PASS\|FAIL\|eco_remove_guard\)" $(GUARD_OUT)/wrong/logs/eco_remove_guard.log
 
 CI_TARGETS := $(addprefix ci-step-,$(CI_BUILDS) $(CI_STEPS))
 .PHONY: ci ci-steps $(CI_TARGETS)

@@ -2300,7 +2300,10 @@ checked with the group's ECO views. Each level runs in three steps:
   ``make eco-remove-guard`` shows both on a five-cell netlist and the
   guard stopping on four wrong names, and ``make eco-remove-guard-wrong``
   must fail with the guard taken out (run ``eco-gds-1``). The ECO built
-  with the guard gave release-6's DEF and netlist of both levels.
+  with the guard gave release-6's DEF and netlist of both levels. Both
+  targets run at commit b5c4b1e. Since no release from 2.0 on uses the
+  ECO, they have left the Makefile, and ``scripts/eco_remove_guard.tcl``
+  stays in the tree.
 * Check (``flow/eco1_check.tcl``): the routed result is extracted as
   sign-off extracts it and timed in every mode and corner. Every change on
   a path under the check's margin, or on a net or cell over a limit, goes
