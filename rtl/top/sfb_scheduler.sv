@@ -272,6 +272,21 @@ module sfb_scheduler (
   logic [3:0] skip_pending;
   logic [1:0] skip_slot [4];
 
+  // Late entries of the last three cycles. Arms are at least four cycles
+  // apart, so one carrier number covers them.
+  logic [2:0] late_recent;
+  logic [3:0] late_carrier;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      late_recent  <= '0;
+      late_carrier <= 4'd0;
+    end else begin
+      late_recent <= {late_recent[1:0], fresh_late};
+      if (fresh_late) late_carrier <= fresh_carrier;
+    end
+  end
+
   for (genvar g = 0; g < 4; g++) begin : g_group
     logic [3:0] carrier;
     logic       decide;
@@ -316,13 +331,17 @@ module sfb_scheduler (
         end
 
         // Late entries wait here for a cycle without a release decision or
-        // reset operation. One that is waiting at a modulator reset was
-        // armed after the fall, so its skip goes out after the reset.
+        // reset operation. A late entry of the last three cycles at a
+        // modulator reset was armed after the fall, so its skip goes out
+        // (again) behind the reset operation, which voids the one before.
         if (time_lost) begin
           skip_pending[g] <= 1'b0;
         end else if (fresh_late & (fresh_carrier[3:2] == 2'(g))) begin
           skip_pending[g] <= 1'b1;
           skip_slot[g]    <= fresh_carrier[1:0];
+        end else if (mod_lost & (|late_recent) & (late_carrier[3:2] == 2'(g))) begin
+          skip_pending[g] <= 1'b1;
+          skip_slot[g]    <= late_carrier[1:0];
         end else if (~decide & ~mod_lost & groups_open) begin
           skip_pending[g] <= 1'b0;
         end
