@@ -273,7 +273,11 @@ synchronizers.
      - Wait for ``in_ready``. The plan is kept, but the entry that each
        carrier had armed is lost. An entry is armed once every entry ahead
        of it in the plan has been armed and its carrier's entry before it
-       has been released or skipped. Send with ``plan_start`` each
+       has been released or skipped. It counts as armed at the reset if
+       that happened in a ``clk_core`` cycle before the one in which
+       ``rst_mod_n`` falls, so an entry released in that cycle or later is
+       lost and the entry behind it is kept. The reset crosses a
+       synchronizer, so this boundary can move by one cycle. Send with ``plan_start`` each
        carrier's first burst whose entry was not yet armed.
    * - ``rst_ncr_n``
      - the time's valid flag, then the plan and the armed entries

@@ -277,9 +277,15 @@ the frame before for slot 0), three cycles before its read cycle
 after that fourth ``clk_mod`` edge, or a later one. A synchronizer that
 takes a changed pointer bit a cycle late adds one ``clk_core`` edge. At the
 nominal clock rates this is at most four ``clk_mod`` and four ``clk_core``
-periods, so a burst's first symbol is in time if it is accepted at least
-69 ns before the ``clk_core`` edge that starts frame cycle ``8 s - 1`` of
-the release frame.
+periods, so the first symbol of a burst on an idle carrier is in time if it
+is accepted at least 69 ns before the ``clk_core`` edge that starts frame
+cycle ``8 s - 1`` of the release frame. A release that finds its carrier
+flushing starves, and a flushing carrier ends its flush only in a read cycle
+in which no release acts. After a reset or a flush, the first burst's
+``plan_start`` symbol must therefore be seen by the fetch in frame cycle
+``8 s - 1`` of a frame before the release frame. For example, an entry
+released in frame 0 after ``rst_core_n`` always starves, even with its
+first symbol already in the buffer.
 
 Configuration words go through a FIFO to the core side. They are executed in
 stream order, at most one bus write every 2 core cycles on average, so a long

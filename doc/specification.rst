@@ -393,8 +393,11 @@ buffer and the input register hold at most 65 more first symbols.
 In its read cycle of every frame (frame cycle ``8 s + 2``) a carrier either
 reads one symbol for its burst, or drops at most one symbol, by these rules:
 
-* **Flushing**: every symbol that the read side saw in the buffer when the
-  flush operation arrived is *old* and is dropped first, whatever its flags,
+* **Flushing**: every symbol that a fetch in the cycle after the one in
+  which the flush operation acts would see in the buffer is *old* (one
+  ``clk_core`` edge more than a fetch in the cycle it acts would see). After
+  a time loss in cycle T, that is a fetch in cycle T + 3. Old symbols are
+  dropped first, whatever their flags,
   since it belongs to the emptied plan. A burst that was active then goes on
   reading its own symbols among the old ones, and a starved burst leaves them
   as they are. After the old symbols, the head symbol is dropped, unless it has both ``first`` and
@@ -440,17 +443,19 @@ Start operations arrive on the start bus with ``start_op``:
      - ``stale`` is incremented
    * - 2
      - flush
-     - ``stale`` is set to 0 and the buffered symbols are marked old at
-       once, and every carrier of the group flushes after its active burst,
-       if any
+     - ``stale`` is set to 0 and the buffered symbols are marked old (see
+       Flushing above), and every carrier of the group flushes after its
+       active burst, if any
    * - 3
-     - reserved
-     - ignored
+     - reset
+     - ``stale`` is set to 0, and every carrier of the group flushes after
+       its active burst, if any. Nothing is marked old.
 
 Resets of the group's core side leave every carrier flushing, with no
 symbol old, since the buffers are empty after the clear. A reset of the
 group's write side (``rst_mod_n``), seen on the read side through the buffer
-clear, does the same. The modulator therefore marks with ``plan_start`` the
+clear, does the same, and so does the reset operation that the top sends a
+few cycles later (Resets and errors). The modulator therefore marks with ``plan_start`` the
 first burst that it sends for each carrier after any reset of the bank.
 
 Resampler
@@ -811,9 +816,10 @@ reset pulse lasts at least 100 ns, so that each synchronizer sees it.
      - Effect
    * - ``rst_mod_n``
      - Parser, configuration FIFO and all buffers clear on both sides.
-       Active bursts run on with zeros (underflow), armed entries are
-       disarmed without a skip operation, and every carrier flushes with
-       ``stale`` at 0. The plan is kept.
+       Active bursts run on with zeros (underflow). Entries armed before
+       the fall are disarmed without a skip operation, and every carrier
+       flushes with ``stale`` at 0 once the releases and skips already on
+       their way have acted. The plan is kept.
    * - ``rst_core_n``
      - Scheduler, predictor, configuration FIFO, buffers, the groups' read
        sides, synthesizers and output clear. The plan is empty (the memory
@@ -862,8 +868,31 @@ missed.
 
 After ``rst_mod_n`` falls, the core side sees the mod side stopped at the
 2nd ``clk_core`` edge (the first edge after the fall counts as the 1st) and
-makes no access from then on. At the 3rd edge it enters stop, and every
-carrier is set to flush, an active one after its burst.
+makes no access from then on. A carrier decides in the cycle before its read
+cycle, so a read cycle that the 2nd edge starts still takes its symbol, and
+read cycles from the 3rd edge on find none. At the 3rd edge the read side
+enters stop, and every carrier is set to flush, an active one after its
+burst.
+
+The scheduler sees the reset in the cycle that the 4th edge starts, through
+the configuration FIFO's clear, and decides no release or skip in it. It
+disarms every entry armed in a cycle before the one in which ``rst_mod_n``
+falls. An entry armed in that cycle or later counts as not yet armed and is
+kept, and if it was late its skip is sent again behind the reset operation.
+In the same cycle the scheduler sends a reset operation to every group. It
+reaches the carriers after every release and skip decided before it, so
+these still act. A release starts its burst, which starves unless its read
+cycle still takes a symbol, and a skip, or a release that finds its carrier
+busy, increments ``stale``. The reset operation then sets ``stale`` to 0 and
+flushes every carrier again, so that no entry given up at the reset leaves
+a carrier owing a burst.
+
+For example, a release in the cycle of the fall or in one of the next four
+gives up its entry. Its burst underflows, or starves when the release is
+in the cycle that the 1st edge starts or later. The carrier's next entry,
+armed in the cycle of that release, is kept and later released on its own
+symbols. The crossing can take one cycle more, which moves these figures
+by one cycle.
 
 ``in_ready`` is a ``clk_mod`` register. It is low while the beat held in the
 input register cannot move on (its carrier reports no space, or the
