@@ -335,7 +335,7 @@ class Traffic:
     def send_symbols(self):
         """Sends every burst's symbols, each carrier's bursts strictly one after the other."""
         last = {}
-        for burst in sorted(self.bursts, key=lambda b: b["start"]):
+        for burst in sorted(self.bursts, key=lambda b: b.get("order", b["start"])):
             earliest = max(burst["earliest_ns"], last.get(burst["tag"], 0.0))
             last[burst["tag"]] = send_burst(self.case, burst["tag"], burst["start"], burst["symbols"],
                                             lead_ns=burst["lead_ns"], earliest_ns=earliest,
@@ -1083,6 +1083,20 @@ def dry_run(case):
     return m
 
 
+def reads(entry, symbols, step=NOMINAL_STEP):
+    """Read cycles in which a sent burst takes a symbol."""
+    mu = (entry.delay * step) >> 5
+    cycle = entry.release + 2
+    taken = [cycle]
+    while len(taken) < symbols:
+        cycle += model.FRAME
+        mu += step
+        if mu >= model.PHASE_ONE:
+            mu -= model.PHASE_ONE
+            taken.append(cycle)
+    return set(taken)
+
+
 def last_read(entry, symbols, step=NOMINAL_STEP):
     """Read cycle in which a sent burst takes its last symbol, or its last tail symbol with 8 more."""
     mu = (entry.delay * step) >> 5
@@ -1105,31 +1119,66 @@ def case_reset_mod_release():
     traffic = Traffic(case, rng)
     plan_lead_ns = 1200 * TICK_NS
 
-    # rounds: carrier hit, whether the operation is a skip, and cycles from the fall to the start bus
-    rounds = [(1, False, 4), (6, False, 3), (11, False, 2), (12, False, 1), (7, True, 4), (13, True, 2)]
+    # rounds: carrier hit, the operation on its way, and cycles from the fall to the start bus; in the
+    # round "late" the release is followed by a late entry, armed after the fall
+    rounds = [(7, "skip", 4), (13, "skip", 2), (1, "release", 4), (6, "release", 3), (11, "release", 2),
+              (12, "release", 1), (2, "late", 1)]
     round_ns = 30000.0
     first_tick = case.tick_at(ready_ns + plan_lead_ns + 4000.0)
     stop_tick = case.tick_at(ready_ns + plan_lead_ns + 4000.0 + (len(rounds) + 1) * round_ns)
+    # The late entry waits at the head of the plan for its carrier, so in that last round no other
+    # carrier has traffic, which would wait behind it.
+    late_tag = next(tag for tag, kind, _ in rounds if kind == "late")
+    quiet_tick = case.tick_at(ready_ns + plan_lead_ns + 4000.0 + (len(rounds) - 1.2) * round_ns)
+    # With one cycle, the read cycle that the 3rd edge after the fall starts is the hit carrier's own,
+    # and the crossing decides whether it still finds a symbol, so the other carriers of that slot
+    # rest around the round.
+    gaps = {}
+    for number, (tag, kind, cycles) in enumerate(rounds):
+        if cycles == 1 and kind == "release":
+            aim = case.tick_at(ready_ns + plan_lead_ns + 4000.0 + (number + 0.5) * round_ns)
+            for mate in range(tag % 4, 16, 4):
+                if mate != tag:
+                    gaps[mate] = (aim - 700, aim + 1000)
     chains = {tag: [] for tag in range(16)}
     for tag in range(16):
         tick = first_tick + rng.randrange(0, 60)
-        while tick < stop_tick:
+        while tick < (stop_tick if tag == late_tag else quiet_tick):
+            low, high = gaps.get(tag, (0, 0))
+            if low <= tick < high:
+                tick = high
+                continue
             burst = traffic.add(tag, tick, rng.randrange(16, 31), rng.choice((128, 192, 255)),
                                 rng.choice(("qpsk", "qam16")), plan_start=not chains[tag], earliest_ns=ready_ns)
             chains[tag].append(burst)
             tick = traffic.end_tick(burst) + rng.randrange(0, 12)
 
-    # a skip: the hit carrier's entry starts in the middle of the burst before it
-    for number, (tag, skip, _) in enumerate(rounds):
-        if not skip:
-            continue
+    intended = {}
+
+    # A skip: the hit carrier's entry starts in the middle of the burst before it. A late entry: written
+    # right behind the released one, but with a start 20 ticks before it.
+    for number, (tag, kind, _) in enumerate(rounds):
         aim = case.tick_at(ready_ns + plan_lead_ns + 4000.0 + (number + 0.5) * round_ns)
         chain = chains[tag]
         index = next(k for k, b in enumerate(chain) if b["start"] >= aim)
-        before = chain[index - 1]
-        chain[index]["start"] = before["start"] + (traffic.end_tick(before) - before["start"]) // 3
-        for later in chain[index + 1:]:
-            later["start"] = max(later["start"], traffic.end_tick(chain[index]) + 4)
+        if kind == "skip":
+            # three entries that start in the middle of the burst before them, for the round to choose from
+            for place in (index, index + 3, index + 6):
+                before = chain[place - 1]
+                chain[place]["start"] = before["start"] + (traffic.end_tick(before) - before["start"]) // 3
+                for later in chain[place + 1:]:
+                    later["start"] = max(later["start"], traffic.end_tick(chain[place]) + 4)
+                intended[(tag, chain[place]["start"])] = "skipped_busy"
+        elif kind == "late":
+            released = chain[index]
+            late = traffic.add(tag, released["start"] - 20, 4, 192, "qpsk", earliest_ns=ready_ns)
+            late["order"] = released["start"] + 0.5
+            late["late"] = True
+            chain.insert(index + 1, late)
+            # its symbols are dropped one a frame once the released burst ends
+            shift = max(0, traffic.end_tick(released) + 100 - chain[index + 2]["start"])
+            for later in chain[index + 2:]:
+                later["start"] += shift
 
     quiet = []
     resumes = []
@@ -1139,8 +1188,8 @@ def case_reset_mod_release():
         clk_mod edge after it, and the first of them is moved there anyway, so that a beat waits when
         in_ready returns."""
         waiting = set()
-        for burst in sorted(traffic.bursts, key=lambda b: b["start"]):
-            when = max(ready_ns, case.tick_ns(burst["start"]) - plan_lead_ns)
+        for burst in sorted(traffic.bursts, key=lambda b: b.get("order", b["start"])):
+            when = max(ready_ns, case.tick_ns(int(burst.get("order", burst["start"]))) - plan_lead_ns)
             for low, high in quiet:
                 if low <= when < high or (when >= high and high not in waiting):
                     when = high
@@ -1159,19 +1208,39 @@ def case_reset_mod_release():
             case.reset(reset_ns, "mod", 0)
             case.reset(release_ns, "mod", 1)
 
-    intended = {}
-    for number, (tag, skip, cycles) in enumerate(rounds):
+    for number, (tag, kind, cycles) in enumerate(rounds):
         build()
         m = dry_run(case)
         aim = case.tick_at(ready_ns + plan_lead_ns + 4000.0 + (number + 0.5) * round_ns)
-        wanted = "skipped_busy" if skip else "sent"
-        # No other entry may be armed near the fall, where the model's arming cycles are not exact, or
-        # be due just before it, since the testbench takes such an entry as released.
+        wanted = "skipped_busy" if kind == "skip" else "sent"
+        late = [b for b in chains[tag] if b.get("late")] if kind == "late" else []
+        # No entry of another carrier may be armed near the fall, where the model's arming cycles are
+        # not exact. No other entry may be released in the cycle after the fall's, whose read the
+        # crossing decides, or be due before the fall and disarmed, since the testbench takes such an
+        # entry as released.
+        # With one cycle, the read cycle that the 3rd edge starts is the slot's own, and the crossing
+        # decides whether it finds a symbol, so no other burst of that slot may take one then.
+        lengths = {(b["tag"], b["start"]): len(b["symbols"]) for b in traffic.bursts}
+
+        def reads_then(e):
+            return any(other.tag % 4 == tag % 4 and other.tag != tag and other.outcome == "sent" and
+                       e.release + 2 in reads(other, lengths[(other.tag, other.start)]) for other in m.entries)
+
         entry = next(e for e in m.entries
                      if e.tag == tag and e.start >= aim - 400 and e.outcome == wanted and e.release >= 0
-                     and not any(e.release - cycles - 8 <= other.armed <= e.release - cycles + 1 or
-                                 (other is not e and e.release - cycles - 40 <= other.due <= e.release - cycles + 8)
+                     and (cycles > 1 or not reads_then(e))
+                     and (not late or e.start == late[0]["start"] + 20)
+                     and not any((other.tag != tag and e.release - cycles - 8 <= other.armed <= e.release - cycles + 1)
+                                 or (other is not e and other.outcome != "skipped_late" and
+                                     other.release == e.release - cycles + 1)
+                                 or (other is not e and other.outcome != "skipped_late" and
+                                     0 <= other.due <= e.release - cycles + 1 and
+                                     other.release >= e.release - cycles + 5)
                                  for other in m.entries))
+        if late:
+            follower = next(e for e in m.entries if e.tag == tag and e.start == late[0]["start"])
+            assert follower.outcome == "skipped_late" and follower.armed == entry.release
+            intended[(tag, follower.start)] = "skipped_late"
         bus_cycle = entry.release
 
         # the fall comes early in a clk_mod cycle, so that in_ready is low at the next edge
@@ -1188,9 +1257,11 @@ def case_reset_mod_release():
         if cycles == 1:
             chains[tag][[b["start"] for b in chains[tag]].index(entry.start)]["send"]["stop_ns"] = 0.0
         case.notes.append(f"rst_mod_n falls at {reset_ns:.3f} ns, {cycles} cycle{'s' if cycles > 1 else ''} before the "
-                          f"{'skip' if skip else 'release'} of tag {tag} start {entry.start} reaches the start bus "
-                          f"in cycle {bus_cycle}, and rises at {release_ns:.3f} ns"
-                          + (", and that burst's symbols are never sent" if cycles == 1 else ""))
+                          f"{'skip' if kind == 'skip' else 'release'} of tag {tag} start {entry.start} reaches the "
+                          f"start bus in cycle {bus_cycle}, and rises at {release_ns:.3f} ns"
+                          + (", and that burst's symbols are never sent" if cycles == 1 else "")
+                          + (f"; the late entry behind it (start {entry.start - 20}) is armed after the fall, "
+                             "and its skip counts" if late else ""))
 
         # each carrier gives up its armed entry and the rest of its running burst, and starts again
         # with plan_start on its first entry that was not armed at the reset
@@ -1206,17 +1277,20 @@ def case_reset_mod_release():
                     burst["send"]["stop_ns"] = min(burst["send"].get("stop_ns", reset_ns), reset_ns - 150.0)
                     # read cycles from the 3rd edge after the fall find nothing
                     if last_read(e, len(burst["symbols"])) >= reset_cycle + 3:
-                        intended[e.order] = "underflow"
+                        intended[(e.tag, e.start)] = "underflow"
                 elif e.release >= reset_cycle or e.release < 0:
                     if 0 <= e.armed < reset_cycle:
                         burst["send"]["stop_ns"] = min(burst["send"].get("stop_ns", reset_ns), reset_ns - 150.0)
                         if e.release <= reset_cycle + 4:
-                            intended[e.order] = "skipped_busy" if e.outcome == "skipped_busy" else "starved"
+                            intended[(e.tag, e.start)] = "skipped_busy" if e.outcome == "skipped_busy" else "starved"
                         else:
-                            intended[e.order] = "disarmed"
+                            intended[(e.tag, e.start)] = "disarmed"
+                            # an entry that would have met this burst busy now finds its carrier free
+                            if position + 1 < len(chain):
+                                intended.pop((other, chain[position + 1]["start"]), None)
                         position += 1
                     for rest in chain[position:]:
-                        rest["earliest_ns"] = max(rest["earliest_ns"], first_ns + 1000.0)
+                        rest["earliest_ns"] = max(rest["earliest_ns"], first_ns)
                     if position < len(chain):
                         chain[position]["plan_start"] = True
                     break

@@ -377,18 +377,18 @@ class Corner:
     arm_cycles: int = 3
     next_arm_cycles: int = 4
     op_cycles: int = 3
-    reset_seen_ps: int = 30000
+    mod_seen_late: int = 0
     resume_ps: int = 150000
     ready_fall_cycles: int = 2
 
 
 CORNERS = {
     "fast": Corner(name="fast", symbol_visible_ps=15000, space_visible_ps=15000, ready_extra=0, config_depth=64,
-                   config_cross_ps=15000, decoder_cycles=1, arm_cycles=1, next_arm_cycles=1, op_cycles=1, reset_seen_ps=10000,
+                   config_cross_ps=15000, decoder_cycles=1, arm_cycles=1, next_arm_cycles=1, op_cycles=1, mod_seen_late=0,
                    resume_ps=30000, ready_fall_cycles=0),
     "nominal": Corner(),
     "slow": Corner(name="slow", symbol_visible_ps=150000, space_visible_ps=150000, ready_extra=1, config_depth=8,
-                   config_cross_ps=100000, decoder_cycles=2, arm_cycles=6, next_arm_cycles=5, op_cycles=8, reset_seen_ps=60000,
+                   config_cross_ps=100000, decoder_cycles=2, arm_cycles=6, next_arm_cycles=5, op_cycles=8, mod_seen_late=1,
                    resume_ps=400000, ready_fall_cycles=4),
 }
 
@@ -510,9 +510,10 @@ class Model:
         self.latest_time = (False, 0)
         self.time_seen_from = 1 << 60
         self.pending_edge0 = None
-        self.pending_mod_clear_ps = None
+        self.pending_mod_clear_edge = None
         self.pending_mod_stop_edge = None
         self.mod_fall_edge = None
+        self.late_skips = []
 
     # reset handling
 
@@ -635,7 +636,9 @@ class Model:
             if low and not was_low:
                 self._reset_input_state()
                 self.mod_ready_ps = None
-                self.pending_mod_clear_ps = t + self.corner.reset_seen_ps
+                # The scheduler sees the reset in the cycle that the 4th edge after the fall starts, so
+                # it acts here from the 5th (a cycle later when the crossing takes one more).
+                self.pending_mod_clear_edge = clocks.core_after(t) + 4 + self.corner.mod_seen_late
                 # The group sees the write side stopped at the 2nd core edge after the fall. A read cycle
                 # that this edge starts was decided while the buffer still ran.
                 self.pending_mod_stop_edge = clocks.core_after(t) + 2
@@ -760,7 +763,7 @@ class Model:
 
         self._update_time(k)
         self._mod_stop(k)
-        self._mod_reset_effects(now, cycle)
+        self._mod_reset_effects(k, cycle)
         self._deliver_ops(cycle, now)
         self._decoder(cycle, now)
         self._bus(cycle)
@@ -828,11 +831,10 @@ class Model:
         self._clear_buffers()
         self._flush_all()
 
-    def _mod_reset_effects(self, now, cycle):
-        clear_ps = self.pending_mod_clear_ps
-        if clear_ps is None or now < clear_ps:
+    def _mod_reset_effects(self, k, cycle):
+        if self.pending_mod_clear_edge is None or k < self.pending_mod_clear_edge:
             return
-        self.pending_mod_clear_ps = None
+        self.pending_mod_clear_edge = None
         self.config_queue.clear()
         # An entry armed in the cycle of the fall or later counts as not yet armed, and is kept.
         fall_cycle = self.mod_fall_edge - self.segment.edge0
@@ -851,6 +853,11 @@ class Model:
             op[4].given_up = True
         self.ops = [op for op in self.ops if op not in given_up]
         self._flush_all()
+        # The skip of a late entry armed since the fall goes out again behind the reset operation.
+        for _, carrier, entry in self.late_skips:
+            if entry.armed >= fall_cycle:
+                carrier.stale = min(carrier.stale + 1, STALE_MAX)
+        self.late_skips = []
         for group in self.carriers:
             for carrier in group:
                 carrier.reset_release = carrier.release is not None
@@ -871,6 +878,9 @@ class Model:
             if kind == "skip":
                 carrier = self.carriers[group][slot]
                 carrier.stale = min(carrier.stale + 1, STALE_MAX)
+                self.late_skips = [s for s in self.late_skips if s[0] > cycle - 64]
+                if op[4].outcome == "skipped_late":
+                    self.late_skips.append((cycle, carrier, op[4]))
             elif kind == "flush":
                 # The symbols that the read side sees now belong to the emptied plan. An active
                 # burst still reads its own from them, and the rest are dropped after it.
