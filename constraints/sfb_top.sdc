@@ -91,8 +91,10 @@ if {$constraint_mode eq "func"} {
     # below a cycle of either side, so the far side never sees two bits move
     # at once. Hold is left to the synchronizers. The same bounds cover the
     # scan links that pass between these clocks through a lockup latch,
-    # which carry nothing here, since scan_en is 0.
-    foreach {from to} {clk_mod clk_core clk_core clk_mod clk_ncr clk_core clk_core clk_ncr} {
+    # which carry nothing here, since scan_en is 0. clk_mod and clk_ncr
+    # meet only in such links, where a chain holds flops of both.
+    foreach {from to} {clk_mod clk_core clk_core clk_mod clk_ncr clk_core clk_core clk_ncr
+                       clk_mod clk_ncr clk_ncr clk_mod} {
         set_max_delay 7.142 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
         set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
     }
