@@ -56,7 +56,10 @@ four-state-eco:
 # The bench is the copy with the IQ_SWAP case (IQ_BENCH). SKEW_RTL,
 # SKEW_BENCH, SKEW_CASES and SKEW_PLUSARGS (a case folder) take another
 # top's sources, with SKEW_OUT for its results.
-BENCH_TESTS = $(shell python3 -c 'import json; print(" ".join(p[6:] for p in json.load(open("design.json"))["bench"]["plusargs"] if p.startswith("+test=")))')
+# BENCH_TESTS are the cases of the top's design description and then those
+# that only the group's lists (reset_mod_release), since the top's sign-off
+# takes at most 12 bench runs.
+BENCH_TESTS = $(shell python3 -c 'import json; names = [p[6:] for f in ("design.json", "designs/carrier_group.json") for p in json.load(open(f))["bench"]["plusargs"] if p.startswith("+test=")]; print(" ".join(dict.fromkeys(names)))')
 SKEW_CASES = $(filter-out test_mode,$(BENCH_TESTS))
 SKEW_SEEDS := 1 2
 SKEW_RTL = $(TOP_RTL)
