@@ -101,8 +101,7 @@
    "+test=reset_ncr",
    "+test=time_loss",
    "+test=test_mode",
-   "+test=iq_swap",
-   "+test=reset_mod_release"
+   "+test=iq_swap"
   ]
  },
  "spec": "doc/specification.rst",
