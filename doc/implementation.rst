@@ -3497,3 +3497,34 @@ The group grew to 1,513.44 x 812.70 um at the same 54% utilization target,
 and the top's column and outline with it, to 2,123.04 x 3,405.78 um. The
 pin order and edges are release 2.0's. Release 2.2's figures are in the
 README, from its release run.
+
+Release 2.3: the reset operation
+--------------------------------
+
+Release 2.3 mends the releases and skips that were on their way when
+``rst_mod_n`` fell (run ``mend-1``). The scheduler sends the reset
+operation (``start_op`` 3) in the cycle in which it sees the configuration
+FIFO's clear, and the sequencer treats it as a flush that marks nothing. To
+keep the entries armed after the fall, the scheduler remembers the arms of
+the last four cycles (four carrier numbers with a valid bit each), and a
+late entry of the last three cycles (a carrier number and three valid
+bits), whose skip it sends again behind the reset operation. Arms are at
+least four cycles apart, since each needs a read of the plan memory, so
+these small registers cover every arm in the window. The top gains 27
+registers and the group none.
+
+The new registers moved the boundaries of the top's west band between the
+scan chains, and chain 0 now holds ``clk_mod`` and ``clk_ncr`` flops
+joined by a lockup latch. The scan data check of a flop has no scan-enable
+condition, so func timed that link between the two clocks' nearest edges
+and the first layout failed setup on it by 2.089 ns. The top's constraints
+now bound the links between ``clk_mod`` and ``clk_ncr`` by one ``clk_core``
+period, as they bound those between the other pairs (run ``relayout-3``).
+
+Both levels were laid out again from synthesis with release 2.2's flow.
+The group's core is solved at 54.0% of its synthesized cells and macros,
+as before, and it grew 1.92 um wider with the sequencer's new gates; the
+top follows. Placement adds port buffers and repair, so the placed group
+stands at 55.9%, and a core sized to hold the placed cells at 54% would
+exceed the group's die limit. Release 2.3's figures are in the README, from
+its release run.

@@ -755,3 +755,25 @@ first held those inputs.
      - not run
      - 11 of 11 steps passed in 515 s
      - ``ci-10.rst``
+   * - mend-1
+     - RTL (release 2.3)
+     - 43ae8bc to 665d8f3
+     - bench ``reset_mod_release`` on three versions of the RTL, crossing skew at two seeds
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - release 2.2's RTL 7,596 of 23,118 samples wrong, 15ccfc1 exact
+     - ``mend-1.rst``
+   * - relayout-3
+     - both (release 2.3)
+     - 15ccfc1 (group 43ae8bc), then f3113bb for the top
+     - both levels from synthesis; sign-off slack, electrical
+     - group +0.542, top +0.674 (first top layout -2.089 in the flow)
+     - 0
+     - group +0.073, top +0.080
+     - 0 (detailed route)
+     - 0
+     - group 20,985 cells from synthesis, top 26,785; group 55.9% placed
+     - ``relayout-3.rst``
