@@ -364,6 +364,13 @@ Where requests meet
        one's symbols as they arrive. A modulator stays well below that
        count if it never writes a plan entry for a carrier while 256 of
        that carrier's entries wait for their first symbols to be sent.
+   * - ``rst_mod_n`` falling in the cycles just before a release or a skip
+       reaches a carrier
+     - The operation still acts, and its entry is given up as an armed one
+       is. The carrier's stale count is 0 after the reset, and its next
+       entry, armed in the cycle of that release or later, is kept. The
+       modulator resumes as after any modulator reset (the specification,
+       Resets and errors).
    * - Coefficient writes while carriers run
      - Bus writes land only in the four cycles of a slot in which the
        resampler does not read, so they never stall the datapath. A word
