@@ -3,9 +3,9 @@ Stilt-SFB integration notes
 
 ``sfb_top`` is delivered as a hard block in IHP SG13G2. It holds the four
 carrier groups, so the chip sees one block with one set of pins. Release
-2.2 widens the group's stale-burst count and adds the configuration bit
-``IQ_SWAP`` at the top, and both levels are laid out again from synthesis
-(see Changes in release 2.2). ``make handoff`` collects in
+2.3 mends what a modulator reset does to the releases and skips already on
+their way to the carriers, and both levels are laid out again from
+synthesis (see Changes in release 2.3). ``make handoff`` collects in
 ``build/handoff/`` the views of the top and of the group, the same kinds
 for each, in a folder named after the level (``sfb_top`` or
 ``carrier_group``):
@@ -39,8 +39,8 @@ corner would get a single ``LEVEL_MODE.sdc``, but port budgets differ by
 corner, so a mode that has them gets three files.
 
 These notes give what the chip's integration needs beyond those views.
-Unless a figure names another run, it comes from release 2.2's layouts as
-the release run ``release-11`` built them from a clean clone. Such figures
+Unless a figure names another run, it comes from release 2.3's layouts as
+the release run ``release-12`` built them from a clean clone. Such figures
 are read from the layout and view files, from that run's sign-off of both
 levels and its hand-off, or from the project's own checks on those layouts
 (``make checks-base``), which extract their own parasitics.
@@ -48,7 +48,7 @@ levels and its hand-off, or from the project's own checks on those layouts
 Outline and pins
 ----------------
 
-The top's die is 2,123.04 x 3,405.78 um, and the coordinates in these notes
+The top's die is 2,124.96 x 3,405.78 um, and the coordinates in these notes
 count from its south-west corner. Every signal pin is a 0.72 x 0.20 um
 shape on Metal3 at the die edge. The block has no pins on its north and
 south edges. Inside, signals use Metal1 to Metal5 and the supplies use
@@ -97,13 +97,13 @@ output, the cumulative ratio that the gates inside already carry, and the
 metal and cut area of the pin's net inside by layer. The chip's router can
 therefore judge the nets that cross the edge itself, and needs no diode at
 the block's pins. Every output is driven by a cell with at least
-0.632 um2 of diffusion (``in_ready``, and at least 0.706 um2 on the
-others), and every input leads to at least 0.109 um2 of gate. The largest
-figures are 1.451 um2 of gate on ``rst_mod_n`` and on ``rst_ncr_n``, and
-207.8 um2 of metal on ``scan_out[1]``, all but 0.003 um2 of it on Metal4.
+0.706 um2 of diffusion, and every input leads to at least 0.109 um2 of
+gate. The largest figures are 1.451 um2 of gate on ``rst_core_n`` and on
+``rst_ncr_n``, and 263.1 um2 of metal on ``scan_out[1]``, of which
+212.3 um2 is on Metal4 and 50.2 um2 on Metal5.
 
 The group's own pins matter only inside the block, but its abstract
-(``carrier_group.lef``) is handed off too. The group's die is 1,513.44 x
+(``carrier_group.lef``) is handed off too. The group's die is 1,515.36 x
 812.70 um. Its signal pins are 0.72 x 0.20 um shapes on Metal3 on its west
 and east edges, and 0.20 x 0.72 um shapes on Metal2 on its north and south
 edges. They keep release 1.1's edges and order.
@@ -125,18 +125,18 @@ edges. They keep release 1.1's edges and order.
      - 9.75 (9.66 or 10.08)
    * - north
      - 8, ``scan_in[0]`` to ``scan_in[7]``
-     - x = 835.68 to 1,390.56
-     - 79.27 (79.20 or 79.68)
+     - x = 835.68 to 1,392.48
+     - 79.54 (79.20 or 79.68)
    * - south
      - 8, ``scan_out[0]`` to ``scan_out[7]``
-     - x = 904.80 to 1,403.04
-     - 71.18 (71.04 or 71.52)
+     - x = 905.28 to 1,404.48
+     - 71.31 (71.04 or 71.52)
 
 The kit's KLayout antenna deck and a stricter copy of it, in which a
 driver joined only through a higher metal protects no layer below it,
 found nothing in the merged GDS of either level (``make antenna-gds`` in
-run ``release-11``). The router's antenna repair leaves a few decap cells
-(nine ``sg13g2_decap_4`` at the top, none in the group), and the finish
+run ``release-12``). The router's antenna repair leaves a few decap cells
+(three ``sg13g2_decap_4`` at the top, none in the group), and the finish
 stage turns each into fill cells of the same width in place. A decap
 cell's gates are the only gates on the supply nets, and the kit's deck
 flags them against the whole supply grid (Ant.e at TopMetal1 and
@@ -147,7 +147,7 @@ Supplies
 --------
 
 ``VDD`` and ``VSS`` are the top's TopMetal2 straps. They are 4 um wide and
-run east to west from x = 4.8 um to 2,118.24 um, 4.8 um short of each edge,
+run east to west from x = 4.8 um to 2,120.16 um, 4.8 um short of each edge,
 every 40 um. ``VSS`` has 85 of them, centred at y = 17.56 um + 40 k (k = 0
 to 84), and ``VDD`` has 85, centred at y = 37.56 um + 40 k (k = 0 to 84).
 ``VDD`` also has one shorter shape at y = 26.0 um near the south edge
@@ -159,7 +159,7 @@ ends on TopMetal2, for example through a ring that meets every end.
 
 The specification gives the block a static drop of 2.5% of the supply, of
 which 1.0% is spent inside a group and 1.5% at the top. Sign-off of both
-levels in run ``release-11`` gave these figures on the workload, with the
+levels in run ``release-12`` gave these figures on the workload, with the
 power at the typical corner:
 
 .. list-table::
@@ -170,15 +170,15 @@ power at the typical corner:
      - Static drop
      - Drop limit
    * - carrier group, each of four
-     - 31.504
-     - 0.041% (0.49 mV)
+     - 31.022
+     - 0.063% (0.76 mV)
      - 1.0%
    * - top alone
-     - 41.917
-     - 0.076% (0.92 mV)
+     - 41.781
+     - 0.098% (1.17 mV)
      - 1.5%
    * - top with its groups
-     - 167.932
+     - 165.867
      -
      - 2.5%
 
@@ -200,7 +200,7 @@ hold (setup 0.2 ns on ``clk_core``, 0.3 ns on ``clk_mod``, 1.111 ns on
 The block's own insertion from the pin to its registers and memories is
 given below at the slow corner, with the fast corner in parentheses. It is
 read by the project's clock check (``scripts/check_clocks.tcl``) in run
-``release-11``, with the check's own extraction. Every register counts,
+``release-12``, with the check's own extraction. Every register counts,
 whether a clock gate lies on its way or not. The capture mode has the
 figures of the shift mode.
 
@@ -214,30 +214,30 @@ figures of the shift mode.
      - Skew across the groups (ns)
    * - ``clk_core``, 140 MHz
      - func
-     - 3.312 (1.507)
-     - 3.227 (1.403)
-     - 0.300 (0.124)
+     - 3.423 (1.500)
+     - 3.328 (1.425)
+     - 0.279 (0.138)
    * - ``clk_mod``, 100 MHz
      - func
-     - 3.378 (1.478)
-     - 3.303 (1.435)
-     - 0.229 (0.104)
+     - 3.450 (1.493)
+     - 3.374 (1.456)
+     - 0.253 (0.114)
    * - ``clk_ncr``, 27 MHz
      - func
-     - 3.447 (1.548)
-     - 3.445 (1.544)
+     - 3.556 (1.578)
+     - 3.553 (1.574)
      -
    * - ``scan_clk``, 25 MHz
      - shift
-     - 3.563 (1.599)
-     - 3.349 (1.456)
-     - 0.367 (0.184)
+     - 3.670 (1.629)
+     - 3.448 (1.479)
+     - 0.279 (0.147)
 
 The port budgets below count from the mean arrival at the registers next to
 the ports, not from the pin. A neighbour that registers the block's signals
 must therefore see its clock about as late as the block's registers do. For
 ``clk_core`` at the slow corner the top's own registers and the plan memory
-are reached 3.04 to 3.25 ns after the edge reaches the ``clk_core`` pin.
+are reached 3.18 to 3.42 ns after the edge reaches the ``clk_core`` pin.
 The chip's clock tree should give the block's clock pins an insertion that
 is earlier than the neighbours' registers by the mean figure of the table,
 or the neighbours' budgets must absorb the difference.
@@ -304,7 +304,7 @@ group segment as ``clk_core``, ``clk_mod``. A lockup latch
 (``sg13g2_dllrq_1``) follows every change of domain, the end of the west
 band and the end of every group segment. The lengths and latch counts
 below come from the scan stitch reports (``scan_chains.txt`` of each level)
-of run ``release-11``. Every gated register stays on its chain, and in
+of run ``release-12``. Every gated register stays on its chain, and in
 shift every clock gate is held open by ``scan_en``.
 
 .. list-table::
@@ -316,36 +316,42 @@ shift every clock gate is held open by ``scan_en``.
      - East band
      - Flops
      - Lockup latches
-   * - 0, 1
-     - 348
+   * - 0
+     - 351
      - 4 x 553
      - 464
-     - 3,024
+     - 3,027
+     - 11
+   * - 1
+     - 351
+     - 4 x 553
+     - 464
+     - 3,027
      - 10
    * - 2
-     - 348
+     - 351
      - 4 x 553
-     - 463
-     - 3,023
+     - 464
+     - 3,027
      - 6
-   * - 3, 4, 5
-     - 347
+   * - 3, 4
+     - 351
      - 4 x 553
      - 463
-     - 3,022
+     - 3,026
      - 6
-   * - 6
-     - 347
+   * - 5, 6
+     - 350
      - 4 x 553
      - 463
-     - 3,022
-     - 5
+     - 3,025
+     - 6
    * - 7
-     - 347
+     - 350
      - 4 x 552
      - 463
-     - 3,018
-     - 5
+     - 3,021
+     - 6
 
 The chains shift on ``scan_clk`` at up to 25 MHz. During shift ``test_mode``
 and ``scan_en`` must both be held at 1 from before the first shift edge to
@@ -354,9 +360,9 @@ by case analysis. ``scan_en`` reaches every scan flop of the top and,
 through the group pins, of the groups, by a buffer tree of at most five
 levels and a repeater every 500 um of wire (implementation notes, Test
 enables and resets). At the slow corner a change on the pin reaches the
-group pins 2.215 to 3.734 ns later and the latest flop of the top 3.733 ns
-later, and inside a group the latest flop follows its pin by 1.683 ns (the
-fanout tree check of run ``release-11``). ``scan_out`` is held at 0 while
+group pins 1.867 to 3.046 ns later and the latest flop of the top 3.684 ns
+later, and inside a group the latest flop follows its pin by 1.660 ns (the
+fanout tree check of run ``release-12``). ``scan_out`` is held at 0 while
 ``scan_en`` is 0. In the functional mode both controls must be 0. The
 constraints leave the tester 12 ns after a rising edge of ``scan_clk`` to
 drive ``scan_in``, and 12 ns before the next rising edge to take
@@ -371,16 +377,16 @@ at every flop, clock gate and scan output gate of both levels, and keeps
 the other ports' budgets against ``scan_clk`` (see Constraints). Sign-off
 times the capture mode of both levels at the slow, typical and fast
 corners, the top with the groups' capture views, and the placement checks
-of both levels cover it too. In the sign-off of run ``release-11`` the
-worst capture slacks at the top are +2.924 ns for setup (slow corner,
-``rst_core_n`` to the enable of the second stage's clock gate
-``u_second_stage.g_input[2].u_gate``) and +0.070 ns for hold (fast corner,
+of both levels cover it too. In the sign-off of run ``release-12`` the
+worst capture slacks at the top are +2.471 ns for setup (slow corner,
+``rst_core_n`` to the enable of the predictor's clock gate
+``u_predictor.u_result_gate``) and +0.080 ns for hold (fast corner,
 a scan link inside the second stage), and ``scan_en``'s worst output path,
-to ``scan_out[0]``, has +3.394 ns at the slow corner. Sign-off's reports do
-not list the hold slack of ``scan_en``'s own paths. Since the tester
+to ``scan_out[2]``, has +3.616 ns at the slow corner. Sign-off's hold
+reports do not show ``scan_en``'s own paths among the worst. Since the tester
 changes ``scan_en`` 20 ns from the capture edge, those paths keep about
 20 ns. The project's own timing of them (``make scan-en-capture``) reads
-only the layouts of the ECO eco1, so release 2.2's are not timed there.
+only the layouts of the ECO eco1, so release 2.3's are not timed there.
 
 Latency
 -------
@@ -447,8 +453,10 @@ command.
        word stays below one cycle of either side, and hold is left to the
        synchronizers.
    * - func
-     - the same from ``clk_mod`` to ``clk_ncr``
-     - the scan links between those domains, which carry nothing in func
+     - the same between ``clk_mod`` and ``clk_ncr``, both ways
+     - the scan links between those domains (chain 0 joins them through a
+       lockup latch), which carry nothing in func. Without the bound, func
+       would time such a link between the nearest edges of the two clocks.
    * - shift
      - ``test_mode`` and ``scan_en`` at 1, ``scan_clk`` 40 ns
      - every register shifts on ``scan_clk`` through the clock muxes
@@ -494,14 +502,14 @@ same slack from it.
 For example, the group's configuration inputs have at most 5.0 ns and at
 least 0 ns of the ``clk_core`` cycle outside the block, and its ``busy``
 outputs 5.0 ns and 0 ns. At the slow corner the rising edge of
-``clk_core`` reaches the reference register ``u_buffer.flush_end[9]``
-1.7597 ns (early) to 1.9450 ns (late) after the pin, so
+``clk_core`` reaches the reference register ``u_resampler.line[505]``
+1.9071 ns (early) to 2.1079 ns (late) after the pin, so
 ``carrier_group_func_slow_1p08V_125C.sdc`` holds::
 
-    set_input_delay -clock clk_core -max 6.9450 [get_ports {cfg_* start_* frame_sync group_id*}]
-    set_input_delay -clock clk_core -min 1.7597 [get_ports {cfg_* start_* frame_sync group_id*}]
-    set_output_delay -clock clk_core -max 3.0550 [get_ports busy*]
-    set_output_delay -clock clk_core -min -1.7597 [get_ports busy*]
+    set_input_delay -clock clk_core -max 7.1079 [get_ports {cfg_* start_* frame_sync group_id*}]
+    set_input_delay -clock clk_core -min 1.9071 [get_ports {cfg_* start_* frame_sync group_id*}]
+    set_output_delay -clock clk_core -max 2.8921 [get_ports busy*]
+    set_output_delay -clock clk_core -min -1.9071 [get_ports busy*]
 
 A comment above each group of budgets names the clock and its edge, the
 reference register with its early and late arrival, the corner and the
@@ -511,9 +519,9 @@ that layout and its parasitics, so the block must be timed with the
 netlist and SPEF of the same hand-off. Sign-off extracts its own
 parasitics and picks its reference registers on them, so it lands a few
 picoseconds away. For the group's ``clk_core`` budgets at the slow corner
-it counts from ``u_first_stage.bank2[57]``, and it gives the input
-``start_length[6]`` +0.7275 ns of setup slack where the hand-off SDC gives
-+0.7249 ns.
+it counts from ``u_first_stage.phase[0]``, and it gives the input
+``frame_sync`` +0.6518 ns of setup slack where the hand-off SDC gives
++0.6531 ns.
 
 The arrivals are measured on the finished layout in one OpenROAD session
 for each level, mode and corner (``scripts/handoff_arrivals.tcl``). It
@@ -526,7 +534,7 @@ clock edges at it. A plain Tcl interpreter runs the same files again with
 SDC commands that print themselves, and writes each budget with that
 corner's numbers (``scripts/handoff_sdc.tcl``).
 
-The references of the hand-off SDC in run ``release-11`` are given below
+The references of the hand-off SDC in run ``release-12`` are given below
 as early to late arrival of the rising edge at the reference register, in
 ns. The helper picks its register anew at each corner.
 
@@ -540,34 +548,34 @@ ns. The helper picks its register anew at each corner.
      - Fast
    * - group, func
      - ``clk_core``
-     - 1.760 to 1.945
-     - 1.080 to 1.194
-     - 0.714 to 0.789
+     - 1.907 to 2.108
+     - 1.178 to 1.302
+     - 0.777 to 0.859
    * - group, func
      - ``clk_mod``
-     - 1.823 to 2.015
-     - 1.143 to 1.263
-     - 0.776 to 0.858
+     - 1.932 to 2.136
+     - 1.214 to 1.341
+     - 0.820 to 0.906
    * - group, shift and capture
      - ``scan_clk``
-     - 1.763 to 1.948
-     - 1.083 to 1.197
-     - 0.717 to 0.792
+     - 1.908 to 2.109
+     - 1.179 to 1.303
+     - 0.779 to 0.861
    * - top, func
      - ``clk_core``
-     - 2.745 to 3.034
-     - 1.734 to 1.918
-     - 1.174 to 1.298
+     - 2.954 to 3.265
+     - 1.852 to 2.048
+     - 1.244 to 1.375
    * - top, func
      - ``clk_mod``
-     - 2.920 to 3.228
-     - 1.832 to 2.026
-     - 1.237 to 1.368
+     - 3.070 to 3.393
+     - 1.929 to 2.133
+     - 1.300 to 1.437
    * - top, shift and capture
      - ``scan_clk``
-     - 2.870 to 3.172
-     - 1.806 to 1.998
-     - 1.226 to 1.356
+     - 3.072 to 3.396
+     - 1.923 to 2.126
+     - 1.296 to 1.432
 
 Checking the hand-off SDC
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -579,7 +587,7 @@ sign-off command's folder hidden, and the check fails if the file names
 that folder or sources a file. Each port's worst setup and hold slack must
 then agree within 1 ps with those of the measuring session, which read
 the project's files with the helper on the same layout. The hand-off of
-run ``release-11`` passed in every file:
+run ``release-12`` passed in every file:
 
 .. list-table::
    :header-rows: 1
@@ -591,15 +599,85 @@ run ``release-11`` passed in every file:
    * - group
      - 9, all passed
      - 176
-     - 0.049 ps (func, fast corner, setup at ``cfg_addr[10]``)
+     - 0.050 ps (shift and capture, slow corner, setup at
+       ``cfg_data[10]``, and capture, typical corner, hold at ``scan_en``)
    * - top
      - 9, all passed
      - 93
-     - 0.048 ps (func, slow corner, hold at ``in_data[20]``)
+     - 0.046 ps (func, slow corner, hold at ``in_data[10]``)
 
 ``make check-handoff-wrong`` must fail the check twice, on a copy of the
 group's functional SDC at the slow corner in which one input budget is
 10 ps later, and on a copy that sources the helper again.
+
+Changes in release 2.3
+----------------------
+
+Release 2.3 changes the RTL of both levels for one case, a modulator reset
+that meets releases and skips on their way to the carriers. After
+``rst_mod_n`` falls, the scheduler sends a reset operation to every group
+behind each release and skip that it decided before it saw the reset. Each
+carrier then sets its stale count to 0 and flushes again. An entry armed in
+the ``clk_core`` cycle of the fall or later counts as not yet armed and is
+kept, and if it is late, its skip is sent again. The specification gives
+the cycles (Resets and errors), and the Resets table above gives what the
+modulator must send after the reset. Outside a modulator reset the block
+behaves as release 2.2 did.
+
+The top gains 27 registers in the scheduler, and the group's sequencer
+changes without new registers. Both levels are synthesized and laid out
+again with release 2.2's flow, and the group's new gates make it wider. The
+top's new registers move the boundaries of its west band between the scan
+chains, so chain 0 now joins ``clk_mod`` and ``clk_ncr`` flops through a
+lockup latch. For the chip this gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 2.3 against release 2.2
+   * - Outline
+     - the top 1.92 um wider than release 2.2's 2,123.04 x 3,405.78 um, and
+       the group 1.92 um wider than its 1,513.44 x 812.70 um, both at the
+       same height (see Outline and pins)
+   * - Pin positions
+     - at the top the west pins are where they were, and the east pins keep
+       their heights on an edge 1.92 um further east. In the group the east
+       pins follow their edge and the north and south pins move up to
+       1.92 um east.
+   * - Pin names, edges and order
+     - unchanged
+   * - Supply straps
+     - the same straps, and every full-length strap ends 1.92 um further
+       east (see Supplies)
+   * - Views of both levels (GDS, netlist, SPEF, LEF, Liberty, SDC)
+     - all new. None of release 2.2's files can stand in for them.
+   * - Constraints and port budgets
+     - the top's func constraints also bound the links between ``clk_mod``
+       and ``clk_ncr`` by one ``clk_core`` period (see Constraints). The
+       port budgets are measured again on the new layouts.
+   * - Insertion from the clock pins
+     - 0.07 to 0.11 ns longer at the slow corner for every clock (see
+       Clocks)
+   * - Power and static drop
+     - 165.867 mW for the top with its groups instead of 167.932 mW, and a
+       static drop of 0.063% in a group and 0.098% at the top instead of
+       0.041% and 0.076% (see Supplies)
+   * - Scan chains
+     - the same chains, with 3,021 to 3,027 flops instead of 3,018 to
+       3,024. Chain 0 has 11 lockup latches instead of 10, and chains 6 and
+       7 have 6 instead of 5, since their west bands now hold ``clk_mod``
+       flops (see Scan).
+   * - Resets
+     - ``rst_mod_n`` as described above (see Resets). The other resets are
+       unchanged.
+   * - Clocks, modes, memories
+     - unchanged
+   * - Latency, scaling, ``out_valid``, ``IQ_SWAP``
+     - unchanged (see Latency)
+   * - Interface
+     - unchanged apart from the modulator reset
 
 Changes in release 2.2
 ----------------------
@@ -662,8 +740,8 @@ Changes against release 1.1
 ---------------------------
 
 This section is the record of release 2.0 against release 1.1. Its figures
-are those of release 2.0's layouts, and the sections above give release
-2.2's.
+are those of release 2.0's layouts, and the sections ahead of the change
+records give release 2.3's.
 
 Release 2.0 changes the RTL so that the register banks that load rarely are
 clocked through clock gates (``sfb_clock_gate``, the kit's
