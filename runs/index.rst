@@ -777,3 +777,36 @@ first held those inputs.
      - 0
      - group 20,985 cells from synthesis, top 26,785; group 55.9% placed
      - ``relayout-3.rst``
+   * - ci-11
+     - both
+     - 88629fe (clean clone)
+     - ``bash .ci/run``
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 11 of 11 steps passed in 474 s
+     - ``ci-11.rst``
+   * - release-12
+     - both (release 2.3)
+     - 88629fe (clean clone)
+     - ``make signoff SIGNOFF_FLAGS=--release``
+     - group +0.542, top +0.674
+     - 0
+     - group +0.073, top +0.080
+     - 0
+     - 0
+     - SIGNOFF PASS at both levels; 29 of 29 steps in 3,505 s; checksums in ``runs/release-2.3.md5``
+     - ``release-12.rst``
+   * - drc-extra-2
+     - both (release 2.3)
+     - 88629fe (working tree, layouts of release-12)
+     - sign-off's drc alone with the kit's extra rules
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 (group 661 s, top 1,029 s)
+     - both passed
+     - ``drc-extra-2.rst``
