@@ -58,7 +58,11 @@ The bench on the RTL, with the scheduler and sequencer of each commit:
      - BENCH PASS with 5,388 and 5,968 late first-stage captures
 
 Every other case passes on 15ccfc1 with the fixed bench (the ``iq_swap``
-case with its patched copy).
+case with its patched copy). The sequencer's new assertion, that a reset
+operation comes only while the buffer is stopped, was seen to fail on a
+copy that asserts the opposite: ``reset_mod`` then stops on
+``a_reset_while_cleared`` in all four groups at 47,285 ns, the cycle of its
+reset operation.
 
 Limits
 ------
