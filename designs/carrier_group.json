@@ -86,7 +86,8 @@
    "+test=reset_mod",
    "+test=reset_ncr",
    "+test=test_mode",
-   "+test=reset_mod_release"
+   "+test=reset_mod_release",
+   "+test=reset_mod_decision"
   ]
  },
  "spec": "doc/specification.rst",

@@ -47,6 +47,7 @@ class Case:
         self.zero_edge = None
         self.edge0 = None
         self.expected_outcomes = {}
+        self.corners = ("fast", "nominal", "slow")
 
     # stimulus records
 
@@ -285,7 +286,7 @@ def write_case(case):
     CASES.mkdir(parents=True, exist_ok=True)
     stim_path = CASES / f"{case.name}.stim"
     stim_path.write_text(case.stimulus_text())
-    results = run_corners(stim_path)
+    results = run_corners(stim_path, case.corners)
     problems = compare(results)
     m, outputs = results["nominal"]
     counts = {}
@@ -1308,8 +1309,128 @@ def case_reset_mod_release():
     return case
 
 
+def case_reset_mod_decision():
+    case = Case("reset_mod_decision", "rst_mod_n in the cycle in which an entry is armed whose release or skip "
+                "is decided in the cycle in which the scheduler sees the reset")
+    case.release_all()
+    rng = random.Random(1313)
+    ready_ns = setup(case, out_shift=4, rf=ka_band_rf())
+    # The slow corner's crossing sees the reset a cycle later, which moves each decision of this case before
+    # the reset and so gives its entry up: the specification lets the crossing take that cycle, and the
+    # modulator cannot follow it. The case is checked at the fast and nominal corners only.
+    case.corners = ("fast", "nominal")
+    case.notes.append("checked at the fast and nominal corners only: with one more cycle in the crossing, as at "
+                      "the slow corner, each decision falls before the scheduler sees the reset")
+    intended = {}
+    t_ns = ready_ns + 2000.0
+    last_end_ns = t_ns
+
+    def first_valid_cycle(rise_ns):
+        first = case.clocks.ncr_after(int(round(rise_ns * 1000)))
+        return case.clocks.core_after(case.clocks.ncr_time(first + 3)) + 2 - case.edge0
+
+    def mod_fall_ns(cycle):
+        """A time early in a clk_mod cycle within core cycle `cycle`, or None."""
+        fall_ns = case.cycle_ns(cycle) + 0.5
+        while (fall_ns * 1000 - model.MOD_FIRST_PS) % model.MOD_PERIOD_PS > 4000:
+            fall_ns += 0.25
+        return fall_ns if fall_ns < case.cycle_ns(cycle + 1) - 0.3 else None
+
+    # rounds: the carrier hit, and whether it is free (release) or still in its burst before (skip)
+    for tag, kind in ((9, "release"), (6, "skip"), (12, "release"), (3, "skip")):
+        slot = tag & 3
+        ncr_fall_ns = t_ns + 1000.0
+        busy = None
+        if kind == "skip":
+            # the burst before, written and started ahead of the time loss, still running at the decision
+            start0 = case.tick_at(t_ns + 600.0)
+            busy = dict(start=start0, symbols=burst_symbols(rng, 60, "qam16"))
+            case.plan_entry(t_ns, start0, tag, 60, 192)
+            ncr_fall_ns = case.tick_ns(start0) + 4000.0
+            busy_end_ns = case.tick_ns(start0 + burst_ticks(60))
+        case.reset(ncr_fall_ns, "ncr", 0)
+
+        # The counter's first valid count, 1, is seen in the cycle the hit entry is armed (the plan
+        # emptied at the time loss, and the entry waits at the head for the time). rst_mod_n falls in
+        # that cycle, so the scheduler sees the reset 4 cycles later, in the cycle that decides the
+        # carrier's slot.
+        rise_ns = ncr_fall_ns + 250.0
+        while True:
+            armed = first_valid_cycle(rise_ns)
+            if (armed + 5 - model.FRAME_START) % model.FRAME == 8 * slot and mod_fall_ns(armed) is not None:
+                break
+            rise_ns += 0.5
+        case.reset(rise_ns, "ncr", 1)
+        reset_ns = mod_fall_ns(armed)
+        release_ns = reset_ns + 200.0
+        first_ns = first_mod_edge_ns(release_ns)
+        if busy is not None:
+            # its symbols up to the modulator reset; the rest is never sent, and it underflows
+            send_burst(case, tag, busy["start"], busy["symbols"], plan_start=True, earliest_ns=t_ns,
+                       stop_ns=reset_ns - 150.0)
+            intended[(tag, busy["start"])] = "underflow"
+            case.notes.append(f"tag {tag}: a burst of 60 symbols starts at tick {busy['start']} and runs through "
+                              "the time loss and the modulator reset")
+        case.counter_start(rise_ns)
+        case.reset(reset_ns, "mod", 0)
+        case.reset(release_ns, "mod", 1)
+
+        # the hit entry starts at count 1, and the carrier's next bursts follow it in the plan
+        length = rng.randrange(16, 25)
+        hit = dict(start=1, symbols=burst_symbols(rng, length, "qpsk"))
+        after_ns = busy_end_ns if busy is not None else case.tick_ns(1 + burst_ticks(length))
+        later = []
+        start = case.tick_at(after_ns + (length + 10) * 32 * 7.142 + 2000.0)
+        for _ in range(3):
+            symbols = burst_symbols(rng, rng.randrange(16, 31), rng.choice(("qpsk", "qam16")))
+            later.append(dict(start=start, symbols=symbols))
+            start += burst_ticks(len(symbols)) + rng.randrange(4, 20)
+        # The hit entry is written after the core side has seen the time lost, so that the plan keeps it,
+        # and the next one at the first clk_mod edge after rst_ncr_n rises. Both are in the plan at the
+        # modulator reset; the last two are written after it.
+        gains = [rng.choice((128, 192, 255)) for _ in range(4)]
+        case.plan_entry(ncr_fall_ns + 40.0, hit["start"], tag, len(hit["symbols"]), gains[0])
+        case.plan_entry(first_mod_edge_ns(rise_ns), later[0]["start"], tag, len(later[0]["symbols"]), gains[1])
+
+        if busy is None:
+            # the hit entry's symbols, sent ahead of it after the time loss, are lost at the reset
+            for k, (i, q) in enumerate(hit["symbols"]):
+                if ncr_fall_ns + 200.0 + 10.0 * k < reset_ns - 150.0:
+                    case.symbol(ncr_fall_ns + 200.0 + 10.0 * k, tag, i, q, first=(k == 0), plan_start=(k == 0))
+
+        # After the reset the hit entry counts as not yet armed, so the modulator sends it first with
+        # plan_start, then the later bursts in time.
+        earliest = first_ns
+        for k, (i, q) in enumerate(hit["symbols"]):
+            case.symbol(earliest + 10.0 * k, tag, i, q, first=(k == 0), plan_start=(k == 0))
+        earliest += 10.0 * len(hit["symbols"])
+        for burst, gain in zip(later[1:], gains[2:]):
+            case.plan_entry(earliest, burst["start"], tag, len(burst["symbols"]), gain)
+        earliest += 60.0
+        for burst in later:
+            earliest = send_burst(case, tag, burst["start"], burst["symbols"], earliest_ns=earliest)
+        intended[(tag, 1)] = "skipped_busy" if busy is not None else "starved"
+        case.notes.append(f"tag {tag}: rst_ncr_n low from {ncr_fall_ns:.3f} ns to {rise_ns:.3f} ns; the entry starting "
+                          f"at count 1 is armed in cycle {armed}, rst_mod_n falls at {reset_ns:.3f} ns in that "
+                          f"cycle and rises at {release_ns:.3f} ns, and the scheduler "
+                          f"{'skips' if busy is not None else 'releases'} the entry in cycle {armed + 5}")
+        last_end_ns = case.tick_ns(later[-1]["start"] + burst_ticks(len(later[-1]["symbols"])))
+        t_ns = last_end_ns + 2000.0
+
+    case.notes.append("after each reset the hit carrier's entry is sent again with plan_start, and every later "
+                      "burst is exact")
+    counts = {}
+    for outcome in intended.values():
+        counts[outcome] = counts.get(outcome, 0) + 1
+    counts["sent"] = 12
+    case.expected_outcomes = counts
+    case.end_ns = last_end_ns + 1500.0
+    return case
+
+
 CASES_IN_ORDER = (case_workload, case_latency, case_reset_mod, case_reset_core, case_reset_ncr, case_preload,
-                  case_errors, case_plan_reset, case_time_loss, case_config, case_iq_swap, case_reset_mod_release)
+                  case_errors, case_plan_reset, case_time_loss, case_config, case_iq_swap, case_reset_mod_release,
+                  case_reset_mod_decision)
 
 
 def main():

@@ -521,6 +521,7 @@ class Model:
         self.segment = None
         self.cycle = None
         self.time_valid = False
+        self.time_valid_from = None
         self.time_value = 0
         self.time_accepted = False
         self.out_shift = 6
@@ -793,6 +794,8 @@ class Model:
         if not self.time_accepted or value in (self.time_value, (self.time_value + 1) % TIME_MODULO):
             self.time_value = value
             self.time_accepted = True
+        if not self.time_valid:
+            self.time_valid_from = self.cycle
         self.time_valid = True
 
     def _time_lost(self):
@@ -847,8 +850,11 @@ class Model:
         # A release or skip that the scheduler decided before it saw the reset still reaches its carrier,
         # and the reset operation behind it sets the stale count to 0 again. So a skip on its way counts
         # for nothing, and a release on its way starts its burst, starved, without a stale count. Either
-        # entry is given up, as an armed one is.
-        given_up = [op for op in self.ops if op[3] == "skip" and op[4].armed < fall_cycle]
+        # entry is given up, as an armed one is. Only the skip of a late entry armed since the fall is sent
+        # again behind the reset operation, so it counts once. A release or skip decided in the cycle in
+        # which the scheduler sees the reset comes after this, and counts.
+        given_up = [op for op in self.ops if op[3] == "skip" and
+                    (op[4].armed < fall_cycle or op[4].outcome != "skipped_late")]
         for op in given_up:
             op[4].given_up = True
         self.ops = [op for op in self.ops if op not in given_up]
@@ -1045,7 +1051,10 @@ class Model:
         self.plan.popleft()
         self.last_arm = cycle
         entry.armed = cycle
-        entry.bounded = bounded >= entry.written + corner.arm_cycles
+        # An entry that waited at the head for the time to become valid is armed in that cycle at every
+        # corner, since the time's crossing is the same at all of them.
+        pinned = cycle == self.time_valid_from and ready < cycle
+        entry.bounded = bounded >= entry.written + corner.arm_cycles or pinned
         late = (self.time_value - entry.start) % TIME_MODULO
         if LATE_TICKS <= late < TIME_HALF:
             entry.outcome = "skipped_late"
@@ -1056,7 +1065,7 @@ class Model:
                 self.hazards.append(f"cycle {cycle}: entry {entry.order} armed close to the late limit")
         else:
             self.armed[tag] = entry
-            if late < TIME_HALF:
+            if late < TIME_HALF and not pinned:
                 self.hazards.append(f"cycle {cycle}: entry {entry.order} armed after its start")
 
     def _release_cycle(self, entry, cycle):

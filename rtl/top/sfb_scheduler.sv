@@ -9,7 +9,10 @@
 // rst_mod_n falls, disarms every carrier whose entry was armed before the
 // fall and sends a reset operation to every group. It follows on the start
 // bus every release and skip decided before it, so each carrier sets its
-// stale count to 0 after those have acted.
+// stale count to 0 after those have acted. An entry armed since the fall is
+// kept: if its release or skip is decided in the cycle of the reset, that
+// operation goes first, the group's reset operation a cycle later, and a
+// skip of the same carrier again behind it, so that its count stands.
 module sfb_scheduler (
   input  logic         clk,
   input  logic         rst_n,
@@ -268,90 +271,6 @@ module sfb_scheduler (
     assign slot_last_cycle[s] = {2'(s - 1), 3'b111};
   end
 
-  // Start buses
-  logic [3:0] skip_pending;
-  logic [1:0] skip_slot [4];
-
-  // Late entries of the last three cycles. Arms are at least four cycles
-  // apart, so one carrier number covers them.
-  logic [2:0] late_recent;
-  logic [3:0] late_carrier;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      late_recent  <= '0;
-      late_carrier <= 4'd0;
-    end else begin
-      late_recent <= {late_recent[1:0], fresh_late};
-      if (fresh_late) late_carrier <= fresh_carrier;
-    end
-  end
-
-  for (genvar g = 0; g < 4; g++) begin : g_group
-    logic [3:0] carrier;
-    logic       decide;
-    logic       carrier_busy;
-
-    assign carrier      = {2'(g), decision_slot};
-    assign decide       = decision_cycle & due_now[carrier] & ~time_lost & ~mod_lost;
-    assign carrier_busy = busy_seen[carrier];
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        start_valid[g]           <= 1'b0;
-        start_op[2*g +: 2]       <= OP_RELEASE;
-        start_slot[2*g +: 2]     <= 2'd0;
-        start_length[12*g +: 12] <= 12'd0;
-        start_gain[8*g +: 8]     <= 8'd0;
-        start_delay[5*g +: 5]    <= 5'd0;
-        skip_pending[g]          <= 1'b0;
-        skip_slot[g]             <= 2'd0;
-      end else begin
-        start_length[12*g +: 12] <= (length[carrier] == 12'd0) ? 12'd1 : length[carrier];
-        start_gain[8*g +: 8]     <= gain[carrier];
-        start_delay[5*g +: 5]    <= due[carrier] ? wait_cycles[carrier] : 5'd0;
-        if (time_lost & groups_open) begin
-          start_valid[g]       <= 1'b1;
-          start_op[2*g +: 2]   <= OP_FLUSH;
-          start_slot[2*g +: 2] <= 2'd0;
-        end else if (mod_lost & groups_open) begin
-          start_valid[g]       <= 1'b1;
-          start_op[2*g +: 2]   <= OP_RESET;
-          start_slot[2*g +: 2] <= 2'd0;
-        end else if (decide) begin
-          start_valid[g]       <= 1'b1;
-          start_op[2*g +: 2]   <= carrier_busy ? OP_SKIP : OP_RELEASE;
-          start_slot[2*g +: 2] <= decision_slot;
-        end else if (skip_pending[g] & groups_open) begin
-          start_valid[g]       <= 1'b1;
-          start_op[2*g +: 2]   <= OP_SKIP;
-          start_slot[2*g +: 2] <= skip_slot[g];
-        end else begin
-          start_valid[g]       <= 1'b0;
-        end
-
-        // Late entries wait here for a cycle without a release decision or
-        // reset operation. A late entry of the last three cycles at a
-        // modulator reset was armed after the fall, so its skip goes out
-        // (again) behind the reset operation, which voids the one before.
-        if (time_lost) begin
-          skip_pending[g] <= 1'b0;
-        end else if (fresh_late & (fresh_carrier[3:2] == 2'(g))) begin
-          skip_pending[g] <= 1'b1;
-          skip_slot[g]    <= fresh_carrier[1:0];
-        end else if (mod_lost & (|late_recent) & (late_carrier[3:2] == 2'(g))) begin
-          skip_pending[g] <= 1'b1;
-          skip_slot[g]    <= late_carrier[1:0];
-        end else if (~decide & ~mod_lost & groups_open) begin
-          skip_pending[g] <= 1'b0;
-        end
-      end
-    end
-
-    a_one_skip : assert property (@(posedge clk) disable iff (!rst_n)
-      (fresh_late & (fresh_carrier[3:2] == 2'(g))) |-> !(skip_pending[g] & decide));
-  end
-
   // Arms of the last four cycles, which a modulator reset keeps
   logic [3:0] recent_valid;
   logic [3:0] recent_tag [4];
@@ -375,6 +294,103 @@ module sfb_scheduler (
     end
   end
 
+  // Start buses
+  logic [3:0] skip_pending;
+  logic [1:0] skip_slot [4];
+  logic [3:0] reset_pending;
+  logic [3:0] decided;
+
+  // Late entries of the last three cycles. Arms are at least four cycles
+  // apart, so one carrier number covers them.
+  logic [2:0] late_recent;
+  logic [3:0] late_carrier;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      late_recent  <= '0;
+      late_carrier <= 4'd0;
+    end else begin
+      late_recent <= {late_recent[1:0], fresh_late};
+      if (fresh_late) late_carrier <= fresh_carrier;
+    end
+  end
+
+  for (genvar g = 0; g < 4; g++) begin : g_group
+    logic [3:0] carrier;
+    logic       decide;
+    logic       carrier_busy;
+
+    assign carrier      = {2'(g), decision_slot};
+    // In the cycle of a modulator reset only a kept entry is decided.
+    assign decide       = decision_cycle & due_now[carrier] & ~time_lost & (~mod_lost | recent[carrier]);
+    assign carrier_busy = busy_seen[carrier];
+    assign decided[g]   = decide;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        start_valid[g]           <= 1'b0;
+        start_op[2*g +: 2]       <= OP_RELEASE;
+        start_slot[2*g +: 2]     <= 2'd0;
+        start_length[12*g +: 12] <= 12'd0;
+        start_gain[8*g +: 8]     <= 8'd0;
+        start_delay[5*g +: 5]    <= 5'd0;
+        skip_pending[g]          <= 1'b0;
+        skip_slot[g]             <= 2'd0;
+        reset_pending[g]         <= 1'b0;
+      end else begin
+        start_length[12*g +: 12] <= (length[carrier] == 12'd0) ? 12'd1 : length[carrier];
+        start_gain[8*g +: 8]     <= gain[carrier];
+        start_delay[5*g +: 5]    <= due[carrier] ? wait_cycles[carrier] : 5'd0;
+        if (time_lost & groups_open) begin
+          start_valid[g]       <= 1'b1;
+          start_op[2*g +: 2]   <= OP_FLUSH;
+          start_slot[2*g +: 2] <= 2'd0;
+        end else if (decide) begin
+          start_valid[g]       <= 1'b1;
+          start_op[2*g +: 2]   <= carrier_busy ? OP_SKIP : OP_RELEASE;
+          start_slot[2*g +: 2] <= decision_slot;
+        end else if ((mod_lost | reset_pending[g]) & groups_open) begin
+          start_valid[g]       <= 1'b1;
+          start_op[2*g +: 2]   <= OP_RESET;
+          start_slot[2*g +: 2] <= 2'd0;
+        end else if (skip_pending[g] & groups_open) begin
+          start_valid[g]       <= 1'b1;
+          start_op[2*g +: 2]   <= OP_SKIP;
+          start_slot[2*g +: 2] <= skip_slot[g];
+        end else begin
+          start_valid[g]       <= 1'b0;
+        end
+
+        // A release or skip decided in the cycle of a modulator reset goes
+        // out first, and the reset operation in the next cycle.
+        reset_pending[g] <= mod_lost & decide & groups_open;
+
+        // Late entries wait here for a cycle without a release decision or
+        // reset operation. A late entry of the last three cycles at a
+        // modulator reset was armed after the fall, so its skip goes out
+        // (again) behind the reset operation, which voids the one before.
+        // So does a skip for an entry decided in the cycle of the reset.
+        if (time_lost) begin
+          skip_pending[g] <= 1'b0;
+        end else if (fresh_late & (fresh_carrier[3:2] == 2'(g))) begin
+          skip_pending[g] <= 1'b1;
+          skip_slot[g]    <= fresh_carrier[1:0];
+        end else if (mod_lost & decide) begin
+          skip_pending[g] <= 1'b1;
+          skip_slot[g]    <= decision_slot;
+        end else if (mod_lost & (|late_recent) & (late_carrier[3:2] == 2'(g))) begin
+          skip_pending[g] <= 1'b1;
+          skip_slot[g]    <= late_carrier[1:0];
+        end else if (~decide & ~mod_lost & ~reset_pending[g] & groups_open) begin
+          skip_pending[g] <= 1'b0;
+        end
+      end
+    end
+
+    a_one_skip : assert property (@(posedge clk) disable iff (!rst_n)
+      (fresh_late & (fresh_carrier[3:2] == 2'(g))) |-> !(skip_pending[g] & decide));
+  end
+
   // Disarm
   always_comb begin
     for (int c = 0; c < 16; c++) begin
@@ -382,6 +398,14 @@ module sfb_scheduler (
                   (fresh_late & (fresh_carrier == 4'(c))) |
                   (decision_cycle & (c[1:0] == decision_slot) & due_now[c]);
     end
+  end
+
+  // An armed entry leaves only by a release or skip decided for it, by a late
+  // skip, or by a disarm that the time loss or a modulator reset makes.
+  for (genvar c = 0; c < 16; c++) begin : g_leave
+    a_leave_decided : assert property (@(posedge clk) disable iff (!rst_n)
+      (armed[c] & disarm[c] & ~time_lost & ~(mod_lost & ~recent[c]) & ~(fresh_late & (fresh_carrier == 4'(c))))
+        |-> decided[c / 4]);
   end
 
   // Busy, as seen next to each group
