@@ -53,14 +53,19 @@ four-state-eco:
 # every first stage, which must fail. The test_mode case is left out: it
 # runs every domain on one clock and requires each round to take its beats
 # at the same edges as the first, which a random skew changes by design.
+# reset_mod_decision is left out too: each of its resets falls so that the
+# scheduler sees it in the cycle of a kept entry's decision, and one more
+# cycle in the configuration FIFO's clear crossing, which the skew gives at
+# random, moves that decision before the reset and so gives the entry up
+# (the specification, Resets and errors). It fails there at seeds 1 and 2.
 # The bench is the copy with the IQ_SWAP case (IQ_BENCH). SKEW_RTL,
 # SKEW_BENCH, SKEW_CASES and SKEW_PLUSARGS (a case folder) take another
 # top's sources, with SKEW_OUT for its results.
 # BENCH_TESTS are the cases of the top's design description and then those
-# that only the group's lists (reset_mod_release), since the top's sign-off
-# takes at most 12 bench runs.
+# that only the group's lists (reset_mod_release, reset_mod_decision), since
+# the top's sign-off takes at most 12 bench runs.
 BENCH_TESTS = $(shell python3 -c 'import json; names = [p[6:] for f in ("design.json", "designs/carrier_group.json") for p in json.load(open(f))["bench"]["plusargs"] if p.startswith("+test=")]; print(" ".join(dict.fromkeys(names)))')
-SKEW_CASES = $(filter-out test_mode,$(BENCH_TESTS))
+SKEW_CASES = $(filter-out test_mode reset_mod_decision,$(BENCH_TESTS))
 SKEW_SEEDS := 1 2
 SKEW_RTL = $(TOP_RTL)
 SKEW_BENCH = $(IQ_BENCH)
