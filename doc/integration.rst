@@ -276,9 +276,16 @@ synchronizers.
        has been released or skipped. It counts as armed at the reset if
        that happened in a ``clk_core`` cycle before the one in which
        ``rst_mod_n`` falls, so an entry released in that cycle or later is
-       lost and the entry behind it is kept. The reset crosses a
-       synchronizer, so this boundary can move by one cycle. Send with ``plan_start`` each
-       carrier's first burst whose entry was not yet armed.
+       lost and the entry behind it is kept. An entry armed in that cycle
+       or later is lost as well if its release, or its skip for a busy
+       carrier, was decided before the scheduler saw the reset, that is,
+       if its slot started by the cycle that the 4th ``clk_core`` edge
+       after the fall starts. The reset crosses a synchronizer, so these
+       boundaries can move by one cycle. Send with ``plan_start`` each
+       carrier's first burst whose entry was neither armed before that
+       cycle nor released, or skipped for a busy carrier, by a decision
+       made before the scheduler saw the reset. A late entry armed then
+       stays kept and is skipped again.
    * - ``rst_ncr_n``
      - the time's valid flag, then the plan and the armed entries
      - Write the plan again. The counter restarts at 0 once the core side

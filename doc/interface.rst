@@ -371,6 +371,13 @@ Where requests meet
        entry, armed in the cycle of that release or later, is kept. The
        modulator resumes as after any modulator reset (the specification,
        Resets and errors).
+   * - ``rst_mod_n`` falling in the cycle in which an entry is armed whose
+       slot starts just after the scheduler sees the reset
+     - The entry is kept. It is released in its slot, or skipped if its
+       carrier is busy, the group's reset operation follows a cycle later,
+       and a skip of the carrier again behind it, so the carrier drops the
+       symbols that the modulator sends again for the entry and its later
+       bursts read their own.
    * - Coefficient writes while carriers run
      - Bus writes land only in the four cycles of a slot in which the
        resampler does not read, so they never stall the datapath. A word

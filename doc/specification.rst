@@ -875,24 +875,36 @@ enters stop, and every carrier is set to flush, an active one after its
 burst.
 
 The scheduler sees the reset in the cycle that the 4th edge starts, through
-the configuration FIFO's clear, and decides no release or skip in it. It
-disarms every entry armed in a cycle before the one in which ``rst_mod_n``
-falls. An entry armed in that cycle or later counts as not yet armed and is
-kept, and if it was late its skip is sent again behind the reset operation.
-In the same cycle the scheduler sends a reset operation to every group. It
-reaches the carriers after every release and skip decided before it, so
-these still act. A release starts its burst, which starves unless its read
-cycle still takes a symbol, and a skip, or a release that finds its carrier
-busy, increments ``stale``. The reset operation then sets ``stale`` to 0 and
-flushes every carrier again, so that no entry given up at the reset leaves
-a carrier owing a burst.
+the configuration FIFO's clear. It disarms every entry armed in a cycle
+before the one in which ``rst_mod_n`` falls. An entry armed in that cycle or
+later counts as not yet armed and is kept, unless its release, or a skip for
+a busy carrier, was decided before the scheduler saw the reset. Such an
+entry is given up as an armed one is. In the cycle in which it sees the
+reset, the scheduler decides the release or skip of a kept entry as in any
+other cycle, and no other.
+
+The scheduler puts a reset operation on every group's start bus in the next
+cycle, or one cycle later on a group's bus that carries a release or skip in
+that cycle. The reset operation reaches the carriers after every release and
+skip decided before it, so these still act. A release starts its burst,
+which starves unless its read cycle still takes a symbol, and a skip, or a
+release that finds its carrier busy, increments ``stale``. The reset
+operation then sets ``stale`` to 0 and flushes every carrier again, so that
+no entry given up at the reset leaves a carrier owing a burst. Behind it the
+scheduler sends a skip again for each kept entry that was late, or whose
+release or skip it decided in the cycle in which it saw the reset, so that
+the carrier drops that burst's symbols when the modulator sends them again.
 
 For example, a release in the cycle of the fall or in one of the next four
 gives up its entry. Its burst underflows, or starves when the release is
 in the cycle that the 1st edge starts or later. The carrier's next entry,
 armed in the cycle of that release, is kept and later released on its own
-symbols. The crossing can take one cycle more, which moves these figures
-by one cycle.
+symbols. An entry armed in the cycle of the fall and due at once, whose
+carrier's slot starts in the cycle that the 5th edge starts, is kept: it is
+released there with its delay and starves, or is skipped if its carrier is
+busy, and the skip sent again drops the symbols that the modulator sends
+again for it. The crossing can take one cycle more, which moves these
+figures by one cycle.
 
 ``in_ready`` is a ``clk_mod`` register. It is low while the beat held in the
 input register cannot move on (its carrier reports no space, or the
