@@ -810,3 +810,14 @@ first held those inputs.
      - 0 (group 661 s, top 1,029 s)
      - both passed
      - ``drc-extra-2.rst``
+   * - mend-2
+     - RTL (release 2.4)
+     - 582a1b1
+     - bench ``reset_mod_decision`` on two schedulers, crossing skew at two seeds, the assertion on a bad copy
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - release 2.3's scheduler 8,655 of 19,947 samples wrong, 582a1b1 exact
+     - ``mend-2.rst``
