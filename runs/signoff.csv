@@ -18,19 +18,19 @@ carrier_group,wire_length_um,1.17699e+06
 sfb_top,bench_composite_msps,70.008
 sfb_top,bench_cycles,17808
 sfb_top,bench_latency_cycles,42
-sfb_top,cell_area_um2,722699
+sfb_top,cell_area_um2,727270
 sfb_top,core_area_um2,7.17247e+06
 sfb_top,die_area_um2,7.23715e+06
-sfb_top,excepted_endpoints,26542
+sfb_top,excepted_endpoints,26554
 sfb_top,exceptions,10
-sfb_top,hold_slack_ns,0.079697
+sfb_top,hold_slack_ns,0.045643
 sfb_top,max_delays_ns,7.142
 sfb_top,period_ns,7.142
-sfb_top,power_mw,165.867
-sfb_top,setup_slack_ns,0.674141
-sfb_top,synth_cells,26780
-sfb_top,timed_endpoints,65838
-sfb_top,wire_length_um,2.70323e+06
+sfb_top,power_mw,164.968
+sfb_top,setup_slack_ns,0.519481
+sfb_top,synth_cells,26733
+sfb_top,timed_endpoints,65872
+sfb_top,wire_length_um,2.61144e+06
 sfb_top_iq_swap,bench_composite_msps,70.008
 sfb_top_iq_swap,bench_cycles,17808
 sfb_top_iq_swap,bench_latency_cycles,42
