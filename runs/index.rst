@@ -821,3 +821,14 @@ first held those inputs.
      - not run
      - release 2.3's scheduler 8,655 of 19,947 samples wrong, 582a1b1 exact
      - ``mend-2.rst``
+   * - relayout-4
+     - sfb_top (release 2.4)
+     - 582a1b1 (RTL), f40e79c (record)
+     - the top from synthesis; sign-off slack, electrical; recorded checks
+     - +0.519 (sign-off; flow +0.607)
+     - 0
+     - +0.046
+     - 0 (detailed route)
+     - 0
+     - top 26,733 cells from synthesis
+     - ``relayout-4.rst``
