@@ -3528,3 +3528,23 @@ top follows. Placement adds port buffers and repair, so the placed group
 stands at 55.9%, and a core sized to hold the placed cells at 54% would
 exceed the group's die limit. Release 2.3's figures are in the README, from
 its release run.
+
+Release 2.4: a decision in the cycle of the reset
+-------------------------------------------------
+
+Release 2.4 mends the entry kept at a modulator reset whose release or
+skip falls in the scheduler's cycle of the reset (run ``mend-2``). The
+scheduler's decision term for a group now admits that cycle for a carrier
+in ``recent``, the arms of the last four cycles, which are exactly the
+kept entries. The start bus carries one operation a cycle, so the group's
+reset operation waits one cycle in ``reset_pending`` (four registers), and
+the skip sent again behind it reuses the late entry's ``skip_pending`` and
+``skip_slot``. At most one entry is armed in any four cycles, so a kept
+late entry and a kept decided entry never need that register at once. The
+assertion ``a_leave_decided`` holds that an armed entry leaves only by a
+decision, a late skip, or the disarm of a time loss or a modulator reset.
+
+The group does not change. The top was laid out again from synthesis with
+release 2.3's flow (run ``relayout-4``), and its new registers moved the
+chain boundaries of the west band, which now needs 15 lockup latches
+against 17. Release 2.4's figures are in the README, from its release run.
