@@ -3,9 +3,9 @@ Stilt-SFB integration notes
 
 ``sfb_top`` is delivered as a hard block in IHP SG13G2. It holds the four
 carrier groups, so the chip sees one block with one set of pins. Release
-2.3 mends what a modulator reset does to the releases and skips already on
-their way to the carriers, and both levels are laid out again from
-synthesis (see Changes in release 2.3). ``make handoff`` collects in
+2.4 mends the scheduler's decision in the cycle in which it sees a
+modulator reset. Only the top's RTL changes, and only the top has a new
+layout (see Changes in release 2.4). ``make handoff`` collects in
 ``build/handoff/`` the views of the top and of the group, the same kinds
 for each, in a folder named after the level (``sfb_top`` or
 ``carrier_group``):
@@ -39,8 +39,8 @@ corner would get a single ``LEVEL_MODE.sdc``, but port budgets differ by
 corner, so a mode that has them gets three files.
 
 These notes give what the chip's integration needs beyond those views.
-Unless a figure names another run, it comes from release 2.3's layouts as
-the release run ``release-12`` built them from a clean clone. Such figures
+Unless a figure names another run, it comes from release 2.4's layouts as
+the release run ``release-13`` built them from a clean clone. Such figures
 are read from the layout and view files, from that run's sign-off of both
 levels and its hand-off, or from the project's own checks on those layouts
 (``make checks-base``), which extract their own parasitics.
@@ -99,8 +99,8 @@ therefore judge the nets that cross the edge itself, and needs no diode at
 the block's pins. Every output is driven by a cell with at least
 0.706 um2 of diffusion, and every input leads to at least 0.109 um2 of
 gate. The largest figures are 1.451 um2 of gate on ``rst_core_n`` and on
-``rst_ncr_n``, and 263.1 um2 of metal on ``scan_out[1]``, of which
-212.3 um2 is on Metal4 and 50.2 um2 on Metal5.
+``rst_ncr_n``, and 267.0 um2 of metal on ``scan_out[1]``, of which
+228.0 um2 is on Metal4 and 38.4 um2 on Metal5.
 
 The group's own pins matter only inside the block, but its abstract
 (``carrier_group.lef``) is handed off too. The group's die is 1,515.36 x
@@ -135,13 +135,13 @@ edges. They keep release 1.1's edges and order.
 The kit's KLayout antenna deck and a stricter copy of it, in which a
 driver joined only through a higher metal protects no layer below it,
 found nothing in the merged GDS of either level (``make antenna-gds`` in
-run ``release-12``). The router's antenna repair leaves a few decap cells
-(three ``sg13g2_decap_4`` at the top, none in the group), and the finish
-stage turns each into fill cells of the same width in place. A decap
-cell's gates are the only gates on the supply nets, and the kit's deck
-flags them against the whole supply grid (Ant.e at TopMetal1 and
-TopMetal2, Ant.f at TopVia2), as it did release 1.1's one decap cell at
-the top (run ``antenna-2``).
+run ``release-13``). The router's antenna repair leaves a few decap cells
+(four ``sg13g2_decap_4`` and one ``sg13g2_decap_8`` at the top, none in the
+group), and the finish stage turns each into fill cells of the same width
+in place. A decap cell's gates are the only gates on the supply nets, and
+the kit's deck flags them against the whole supply grid (Ant.e at
+TopMetal1 and TopMetal2, Ant.f at TopVia2), as it did release 1.1's one
+decap cell at the top (run ``antenna-2``).
 
 Supplies
 --------
@@ -159,7 +159,7 @@ ends on TopMetal2, for example through a ring that meets every end.
 
 The specification gives the block a static drop of 2.5% of the supply, of
 which 1.0% is spent inside a group and 1.5% at the top. Sign-off of both
-levels in run ``release-12`` gave these figures on the workload, with the
+levels in run ``release-13`` gave these figures on the workload, with the
 power at the typical corner:
 
 .. list-table::
@@ -174,11 +174,11 @@ power at the typical corner:
      - 0.063% (0.76 mV)
      - 1.0%
    * - top alone
-     - 41.781
-     - 0.098% (1.17 mV)
+     - 40.882
+     - 0.083% (0.995 mV)
      - 1.5%
    * - top with its groups
-     - 165.867
+     - 164.968
      -
      - 2.5%
 
@@ -200,7 +200,7 @@ hold (setup 0.2 ns on ``clk_core``, 0.3 ns on ``clk_mod``, 1.111 ns on
 The block's own insertion from the pin to its registers and memories is
 given below at the slow corner, with the fast corner in parentheses. It is
 read by the project's clock check (``scripts/check_clocks.tcl``) in run
-``release-12``, with the check's own extraction. Every register counts,
+``release-13``, with the check's own extraction. Every register counts,
 whether a clock gate lies on its way or not. The capture mode has the
 figures of the shift mode.
 
@@ -214,30 +214,30 @@ figures of the shift mode.
      - Skew across the groups (ns)
    * - ``clk_core``, 140 MHz
      - func
-     - 3.423 (1.500)
-     - 3.328 (1.425)
-     - 0.279 (0.138)
+     - 3.565 (1.533)
+     - 3.433 (1.470)
+     - 0.275 (0.133)
    * - ``clk_mod``, 100 MHz
      - func
-     - 3.450 (1.493)
-     - 3.374 (1.456)
-     - 0.253 (0.114)
+     - 3.465 (1.500)
+     - 3.434 (1.473)
+     - 0.247 (0.106)
    * - ``clk_ncr``, 27 MHz
      - func
-     - 3.556 (1.578)
-     - 3.553 (1.574)
+     - 3.556 (1.567)
+     - 3.552 (1.563)
      -
    * - ``scan_clk``, 25 MHz
      - shift
-     - 3.670 (1.629)
-     - 3.448 (1.479)
-     - 0.279 (0.147)
+     - 3.681 (1.617)
+     - 3.549 (1.521)
+     - 0.275 (0.138)
 
 The port budgets below count from the mean arrival at the registers next to
 the ports, not from the pin. A neighbour that registers the block's signals
 must therefore see its clock about as late as the block's registers do. For
 ``clk_core`` at the slow corner the top's own registers and the plan memory
-are reached 3.18 to 3.42 ns after the edge reaches the ``clk_core`` pin.
+are reached 3.264 to 3.565 ns after the edge reaches the ``clk_core`` pin.
 The chip's clock tree should give the block's clock pins an insertion that
 is earlier than the neighbours' registers by the mean figure of the table,
 or the neighbours' budgets must absorb the difference.
@@ -311,8 +311,13 @@ group segment as ``clk_core``, ``clk_mod``. A lockup latch
 (``sg13g2_dllrq_1``) follows every change of domain, the end of the west
 band and the end of every group segment. The lengths and latch counts
 below come from the scan stitch reports (``scan_chains.txt`` of each level)
-of run ``release-12``. Every gated register stays on its chain, and in
-shift every clock gate is held open by ``scan_en``.
+of run ``release-13``, and tracing each chain through the final netlist
+gives the same. The west band of chain 0 holds ``clk_core`` and ``clk_ncr``
+flops, those of chains 1 to 6 hold ``clk_core`` and ``clk_mod`` flops, and
+that of chain 7 holds ``clk_core`` flops only. Segments 0 and 1 of each
+group hold both of its domains, and the others ``clk_core`` flops only. The
+east band is all ``clk_core``. Every gated register stays on its chain, and
+in shift every clock gate is held open by ``scan_en``.
 
 .. list-table::
    :header-rows: 1
@@ -323,42 +328,24 @@ shift every clock gate is held open by ``scan_en``.
      - East band
      - Flops
      - Lockup latches
-   * - 0
-     - 351
+   * - 0, 1
+     - 352
      - 4 x 553
      - 464
-     - 3,027
-     - 11
-   * - 1
-     - 351
-     - 4 x 553
-     - 464
-     - 3,027
+     - 3,028
      - 10
-   * - 2
-     - 351
-     - 4 x 553
-     - 464
-     - 3,027
-     - 6
-   * - 3, 4
+   * - 2 to 6
      - 351
      - 4 x 553
      - 463
      - 3,026
      - 6
-   * - 5, 6
-     - 350
-     - 4 x 553
-     - 463
-     - 3,025
-     - 6
    * - 7
-     - 350
+     - 351
      - 4 x 552
      - 463
-     - 3,021
-     - 6
+     - 3,022
+     - 5
 
 The chains shift on ``scan_clk`` at up to 25 MHz. During shift ``test_mode``
 and ``scan_en`` must both be held at 1 from before the first shift edge to
@@ -367,9 +354,9 @@ by case analysis. ``scan_en`` reaches every scan flop of the top and,
 through the group pins, of the groups, by a buffer tree of at most five
 levels and a repeater every 500 um of wire (implementation notes, Test
 enables and resets). At the slow corner a change on the pin reaches the
-group pins 1.867 to 3.046 ns later and the latest flop of the top 3.684 ns
+group pins 1.678 to 3.661 ns later and the latest flop of the top 3.778 ns
 later, and inside a group the latest flop follows its pin by 1.660 ns (the
-fanout tree check of run ``release-12``). ``scan_out`` is held at 0 while
+fanout tree check of run ``release-13``). ``scan_out`` is held at 0 while
 ``scan_en`` is 0. In the functional mode both controls must be 0. The
 constraints leave the tester 12 ns after a rising edge of ``scan_clk`` to
 drive ``scan_in``, and 12 ns before the next rising edge to take
@@ -384,16 +371,18 @@ at every flop, clock gate and scan output gate of both levels, and keeps
 the other ports' budgets against ``scan_clk`` (see Constraints). Sign-off
 times the capture mode of both levels at the slow, typical and fast
 corners, the top with the groups' capture views, and the placement checks
-of both levels cover it too. In the sign-off of run ``release-12`` the
-worst capture slacks at the top are +2.471 ns for setup (slow corner,
-``rst_core_n`` to the enable of the predictor's clock gate
-``u_predictor.u_result_gate``) and +0.080 ns for hold (fast corner,
-a scan link inside the second stage), and ``scan_en``'s worst output path,
-to ``scan_out[2]``, has +3.616 ns at the slow corner. Sign-off's hold
-reports do not show ``scan_en``'s own paths among the worst. Since the tester
+of both levels cover it too. In the sign-off of run ``release-13`` the
+worst capture setup slack at the top is +2.758 ns at the slow corner, on
+``scan_en``'s output path to ``scan_out[1]``. Inside the top the worst is
++3.031 ns (``rst_core_n`` to the enable of the second stage's clock gate
+``u_second_stage.u_hold_gate``). The worst capture hold slack is +0.046 ns
+at the fast corner, from the scheduler's write data register
+``u_scheduler.memory_wdata[35]`` into the plan memory, the same path as in
+the functional and shift modes. Sign-off's hold reports do not show
+``scan_en``'s own paths among the worst. Since the tester
 changes ``scan_en`` 20 ns from the capture edge, those paths keep about
 20 ns. The project's own timing of them (``make scan-en-capture``) reads
-only the layouts of the ECO eco1, so release 2.3's are not timed there.
+only the layouts of the ECO eco1, so release 2.4's are not timed there.
 
 Latency
 -------
@@ -461,9 +450,11 @@ command.
        synchronizers.
    * - func
      - the same between ``clk_mod`` and ``clk_ncr``, both ways
-     - the scan links between those domains (chain 0 joins them through a
-       lockup latch), which carry nothing in func. Without the bound, func
-       would time such a link between the nearest edges of the two clocks.
+     - the scan links between those domains, which carry nothing in func.
+       Release 2.4's chains have none, since no west band holds flops of
+       both, but the stitch puts a lockup latch between them wherever one
+       does. Without the bound, func would time such a link between the
+       nearest edges of the two clocks.
    * - shift
      - ``test_mode`` and ``scan_en`` at 1, ``scan_clk`` 40 ns
      - every register shifts on ``scan_clk`` through the clock muxes
@@ -541,7 +532,7 @@ clock edges at it. A plain Tcl interpreter runs the same files again with
 SDC commands that print themselves, and writes each budget with that
 corner's numbers (``scripts/handoff_sdc.tcl``).
 
-The references of the hand-off SDC in run ``release-12`` are given below
+The references of the hand-off SDC in run ``release-13`` are given below
 as early to late arrival of the rising edge at the reference register, in
 ns. The helper picks its register anew at each corner.
 
@@ -570,19 +561,19 @@ ns. The helper picks its register anew at each corner.
      - 0.779 to 0.861
    * - top, func
      - ``clk_core``
-     - 2.954 to 3.265
-     - 1.852 to 2.048
-     - 1.244 to 1.375
+     - 3.078 to 3.403
+     - 1.932 to 2.138
+     - 1.295 to 1.432
    * - top, func
      - ``clk_mod``
-     - 3.070 to 3.393
-     - 1.929 to 2.133
-     - 1.300 to 1.437
+     - 3.087 to 3.412
+     - 1.928 to 2.133
+     - 1.291 to 1.427
    * - top, shift and capture
      - ``scan_clk``
-     - 3.072 to 3.396
-     - 1.923 to 2.126
-     - 1.296 to 1.432
+     - 3.184 to 3.519
+     - 1.993 to 2.205
+     - 1.340 to 1.481
 
 Checking the hand-off SDC
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -594,7 +585,7 @@ sign-off command's folder hidden, and the check fails if the file names
 that folder or sources a file. Each port's worst setup and hold slack must
 then agree within 1 ps with those of the measuring session, which read
 the project's files with the helper on the same layout. The hand-off of
-run ``release-12`` passed in every file:
+run ``release-13`` passed in every file:
 
 .. list-table::
    :header-rows: 1
@@ -611,32 +602,119 @@ run ``release-12`` passed in every file:
    * - top
      - 9, all passed
      - 93
-     - 0.046 ps (func, slow corner, hold at ``in_data[10]``)
+     - 0.050 ps (func, slow corner, setup at ``in_ready``)
 
 ``make check-handoff-wrong`` must fail the check twice, on a copy of the
 group's functional SDC at the slow corner in which one input budget is
 10 ps later, and on a copy that sources the helper again.
 
+Changes in release 2.4
+----------------------
+
+Release 2.4 changes only the top's RTL, in the scheduler. In the cycle in
+which it sees a modulator reset, the scheduler now decides the release, or
+the skip for a busy carrier, of an entry that it keeps (one armed in the
+``clk_core`` cycle of the fall or later). That operation goes on the
+group's start bus first, the group's reset operation follows one cycle
+later, and a skip of the same carrier goes out again behind it, so the
+carrier drops the symbols that the modulator sends again for the entry. In
+release 2.3 such an entry left the plan without a release or a skip, and
+every later burst of its carrier went out with another burst's symbols
+(run ``mend-2``). The specification gives the cycles (Resets and errors),
+and the Resets table above gives what the modulator must send after the
+reset. Outside a modulator reset the block behaves as release 2.3 did.
+
+The scheduler gains 4 registers. The group's RTL does not change, and only
+the top was laid out again from synthesis, with release 2.3's flow and
+constraints (run ``relayout-4``). Run ``release-13`` built both levels
+from a clean clone, and the group's hand-off files came out byte-identical
+to those of run ``release-12``. Release 2.3's ``carrier_group.gds``,
+``carrier_group.v``, ``carrier_group.lef`` and the group's SPEF, Liberty
+and SDC files therefore stand unchanged. Every file of the top is new:
+``sfb_top.gds`` (which merges the unchanged group), ``sfb_top.v``,
+``sfb_top.lef`` and the top's SPEF, Liberty and SDC files. The top's new
+registers move the boundaries of its west band between the scan chains, so
+the band needs 15 lockup latches instead of 17. For the chip this gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 2.4 (``release-13``) against release 2.3 (``release-12``)
+   * - Outline
+     - unchanged at both levels, with the groups and the plan memory where
+       they were (see Outline and pins)
+   * - Pin positions, names, edges and order
+     - unchanged at both levels
+   * - Supply straps
+     - unchanged (see Supplies)
+   * - Views of the group (GDS, netlist, SPEF, LEF, Liberty, SDC)
+     - unchanged, byte for byte
+   * - Views of the top (GDS, netlist, SPEF, LEF, Liberty, SDC)
+     - all new. None of release 2.3's top files can stand in for them.
+   * - Antenna figures of the top's pins
+     - new in the abstract. The largest metal is 267.0 um2 on
+       ``scan_out[1]`` instead of 263.1 um2, and the smallest diffusion
+       and gate and the largest gate are unchanged (see Outline and pins).
+   * - Constraints and port budgets
+     - the same constraint files. The top's port budgets are measured
+       again on its new layout, with reference arrivals 0.02 to 0.14 ns
+       later at the slow corner, and the group's are unchanged (see Port
+       budgets in the hand-off SDC).
+   * - Insertion from the clock pins
+     - at the slow corner the mean is 0.105 ns later for ``clk_core``,
+       0.060 ns for ``clk_mod`` and 0.101 ns for ``scan_clk``, and
+       ``clk_ncr``'s is unchanged (see Clocks). The chip's clock tree
+       targets must follow.
+   * - Timing
+     - sign-off's worst setup slack at the top is +0.519 ns (func, slow
+       corner) instead of +0.674 ns, and its worst hold slack +0.046 ns
+       (fast corner, every mode) instead of +0.080 ns. The group's are
+       unchanged.
+   * - Power and static drop
+     - 164.968 mW for the top with its groups instead of 165.867 mW, and
+       a static drop of 0.083% at the top instead of 0.098%. The group's
+       figures are unchanged (see Supplies).
+   * - Scan chains
+     - the same chains, with 3,022 to 3,028 flops instead of 3,021 to
+       3,027, and 55 lockup latches instead of 57. Chain 0 has 10 latches
+       instead of 11, since its west band no longer holds ``clk_mod``
+       flops, and chain 7 has 5 instead of 6, since its west band holds
+       ``clk_core`` flops only. Test patterns must be generated again from
+       the new netlist of the top (see Scan).
+   * - Resets
+     - ``rst_mod_n`` as described above. The modulator follows the Resets
+       table, which now also gives up an entry armed in the cycle of the
+       fall or later whose release or skip was decided before the
+       scheduler saw the reset, as release 2.3's design already did. The
+       other resets are unchanged.
+   * - Clocks, modes, memories
+     - unchanged
+   * - Latency, scaling, ``out_valid``, ``IQ_SWAP``
+     - unchanged (see Latency)
+   * - Interface
+     - unchanged apart from the modulator reset
+
 Changes in release 2.3
 ----------------------
+
+This section is the record of release 2.3 against release 2.2, with
+release 2.3's figures from run ``release-12``.
 
 Release 2.3 changes the RTL of both levels for one case, a modulator reset
 that meets releases and skips on their way to the carriers. After
 ``rst_mod_n`` falls, the scheduler sends a reset operation to every group
 behind each release and skip that it decided before it saw the reset. Each
-carrier then sets its stale count to 0 and flushes again. An entry armed in
-the ``clk_core`` cycle of the fall or later counts as not yet armed and is
-kept, and if it is late, its skip is sent again. The specification gives
-the cycles (Resets and errors), and the Resets table above gives what the
-modulator must send after the reset. Outside a modulator reset the block
-behaves as release 2.2 did.
+carrier then sets its stale count to 0 and flushes again. Outside a
+modulator reset the block behaves as release 2.2 did.
 
 The top gains 27 registers in the scheduler, and the group's sequencer
 changes without new registers. Both levels are synthesized and laid out
 again with release 2.2's flow, and the group's new gates make it wider. The
 top's new registers move the boundaries of its west band between the scan
-chains, so chain 0 now joins ``clk_mod`` and ``clk_ncr`` flops through a
-lockup latch. For the chip this gives:
+chains, so release 2.3's chain 0 joins ``clk_mod`` and ``clk_ncr`` flops
+through a lockup latch. For the chip this gives:
 
 .. list-table::
    :header-rows: 1
@@ -674,11 +752,12 @@ lockup latch. For the chip this gives:
    * - Scan chains
      - the same chains, with 3,021 to 3,027 flops instead of 3,018 to
        3,024. Chain 0 has 11 lockup latches instead of 10, and chains 6 and
-       7 have 6 instead of 5, since their west bands now hold ``clk_mod``
-       flops (see Scan).
+       7 have 6 instead of 5, since their west bands hold ``clk_mod``
+       flops in release 2.3.
    * - Resets
-     - ``rst_mod_n`` as described above (see Resets). The other resets are
-       unchanged.
+     - after ``rst_mod_n`` the scheduler sends the reset operation
+       described above (see Resets for the rule as it stands). The other
+       resets are unchanged.
    * - Clocks, modes, memories
      - unchanged
    * - Latency, scaling, ``out_valid``, ``IQ_SWAP``
@@ -688,6 +767,9 @@ lockup latch. For the chip this gives:
 
 Changes in release 2.2
 ----------------------
+
+This section is the record of release 2.2 against release 2.0, with
+release 2.2's figures from run ``release-11``.
 
 Release 2.2 changes the RTL of both levels. In the group, each carrier's
 count of stale bursts is 9 bits wide instead of 4, so a carrier drops the
@@ -748,7 +830,7 @@ Changes against release 1.1
 
 This section is the record of release 2.0 against release 1.1. Its figures
 are those of release 2.0's layouts, and the sections ahead of the change
-records give release 2.3's.
+records give release 2.4's.
 
 Release 2.0 changes the RTL so that the register banks that load rarely are
 clocked through clock gates (``sfb_clock_gate``, the kit's
