@@ -832,3 +832,36 @@ first held those inputs.
      - 0
      - top 26,733 cells from synthesis
      - ``relayout-4.rst``
+   * - release-13
+     - both (release 2.4)
+     - f40e79c (clean clone)
+     - ``make signoff SIGNOFF_FLAGS=--release``
+     - group +0.542, top +0.519
+     - 0
+     - group +0.073, top +0.046
+     - 0
+     - 0
+     - SIGNOFF PASS at both levels; 29 of 29 steps in 3,744 s; checksums in ``runs/release-2.4.md5``
+     - ``release-13.rst``
+   * - ci-12
+     - both
+     - 34b4591 (clean clone)
+     - ``bash .ci/run``
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 11 of 11 steps passed in 547 s
+     - ``ci-12.rst``
+   * - drc-extra-3
+     - sfb_top (release 2.4)
+     - f40e79c (working tree, layout of relayout-4)
+     - sign-off's drc alone with the kit's extra rules
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 (1,302 s)
+     - passed
+     - ``drc-extra-3.rst``
